@@ -1,0 +1,493 @@
+Interface
+=========
+
+Honeyeater-WQM takes work descriptors from the packet engines and the
+packet-input unit, keeps them in 2,048 group lists and 1,024 flow order lists,
+and hands them to 48 thread contexts on request. This chapter specifies what
+is seen at the ports and registers. The pipeline that produces it is in the
+specification's chapters on operations and the pipeline.
+
+Clocks and ports
+----------------
+
+Every port except the register port is sampled and driven on the rising edge
+of ``clk``. The register port is on ``reg_clk``, which is asynchronous to
+``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.25 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous to both clocks
+   * - ``aw_valid``, ``aw_ready``
+     - in, out
+     - 1, 1
+     - engine add-work handshake
+   * - ``aw_data``
+     - in
+     - 128
+     - descriptor
+   * - ``pi_valid``, ``pi_ready``
+     - in, out
+     - 1, 1
+     - packet-input add-work handshake
+   * - ``pi_data``
+     - in
+     - 128
+     - descriptor
+   * - ``gw_req_valid``, ``gw_req_ready``
+     - in, out
+     - 1, 1
+     - get-work request handshake
+   * - ``gw_req_ctx``
+     - in
+     - 6
+     - requesting context, 0 to 47
+   * - ``gw_rsp_valid``
+     - out
+     - 1
+     - one-cycle response pulse
+   * - ``gw_rsp_ctx``
+     - out
+     - 6
+     - context of the response
+   * - ``gw_rsp_status``
+     - out
+     - 2
+     - 0 work, 1 no work, 2 refused
+   * - ``gw_rsp_data``
+     - out
+     - 128
+     - descriptor when the status is 0, else zero
+   * - ``ts_req_valid``, ``ts_req_ready``
+     - in, out
+     - 1, 1
+     - tag-switch request handshake
+   * - ``ts_req_ctx``
+     - in
+     - 6
+     - requesting context
+   * - ``ts_req_op``
+     - in
+     - 2
+     - 0 switch, 1 deschedule, 2 release, 3 reserved
+   * - ``ts_req_tag``, ``ts_req_type``
+     - in
+     - 32, 2
+     - new tag and type of a switch
+   * - ``ts_req_group``
+     - in
+     - 11
+     - group of a deschedule
+   * - ``ts_req_quick``
+     - in
+     - 1
+     - quick-return bit of a deschedule, reserved (ignored) in the base revision
+   * - ``ts_gnt_valid``
+     - out
+     - 2
+     - one-cycle grant pulse on each of two lanes
+   * - ``ts_gnt_ctx``
+     - out
+     - 12
+     - context of lane 0 in bits 5:0, of lane 1 in bits 11:6
+   * - ``reg_clk``, ``reg_rst_n``
+     - in
+     - 1, 1
+     - register-port clock (10 ns) and reset, active low
+   * - ``reg_req``, ``reg_ack``
+     - in, out
+     - 1, 1
+     - four-phase handshake
+   * - ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 16, 32
+     - access, word address and write data, stable while ``reg_req`` is high
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - scan shift enable and eight chains; ``scan_en`` is 0 in functional mode
+
+A request port transfers on a ``clk`` edge at which both valid and ready are
+high. Ready does not depend on valid in the same cycle. A requester may
+raise valid while ready is low, and must then hold the request stable until
+it transfers. Responses and grants have no ready: a context has at most one
+request outstanding, and the engines always take them.
+
+Descriptor
+----------
+
+``aw_data``, ``pi_data`` and ``gw_rsp_data`` carry a descriptor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:0
+     - pointer
+     - work pointer, carried and never interpreted
+   * - 95:64
+     - tag
+     - flow tag
+   * - 97:96
+     - type
+     - 0 ordered, 1 atomic, 2 untagged, 3 reserved
+   * - 108:98
+     - group
+     - group, 0 to 2,047
+   * - 127:109
+     - reserved
+     - must be zero
+
+Ordered and atomic work belongs to the flow whose index is the tag folded
+to ten bits: ``tag[9:0] ^ tag[19:10] ^ tag[29:20] ^ {8'b0, tag[31:30]}``.
+Untagged work belongs to no flow. Different tags can share a flow, and are
+then ordered together.
+
+An add-work descriptor whose reserved bits are not zero or whose type is 3
+is taken from the port, discarded and counted in the refused counter.
+
+A descriptor returned by get-work holds the pointer as added, and the tag,
+type and group that the entry has at the time of the response (a switch
+changes the tag and type, a deschedule the group). Its reserved bits are
+zero.
+
+Entries, groups and flows
+-------------------------
+
+The block holds at most 1,024 entries. An entry is taken from the free
+entries when an add-work issues and returns to them when it leaves its last
+list. Free entries are handed out lowest index first: after a core reset
+the first add-works get entries 0, 1, 2 and so on. While no entry is free,
+add-work operations wait at the head of their port and the port's ready
+falls once its buffer is full.
+
+Each group is a first-in, first-out list of queued entries. Each group
+belongs to one of ``NUM_CLASSES`` scheduling classes (32 in this revision),
+class 0 after a core reset. Each class keeps a ready list of its non-empty
+groups in the order in which they became non-empty or were last served.
+
+Each flow is a list of its ordered and atomic entries in the order in which
+they joined it. Entries leave a flow only from its head. An atomic entry is
+queued in its group, or held by a context, only while it is the head of its
+flow, so at most one context holds atomic work of a flow.
+
+An entry is in exactly one of these states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - free
+     - in no list
+   * - queued
+     - in its group, and in its flow unless untagged
+   * - held
+     - held by one context, and in its flow unless untagged
+   * - parked
+     - in its flow only: atomic work added behind the flow's head
+   * - released
+     - in its flow only: released by its context behind the flow's head
+
+Contexts
+--------
+
+Each of the 48 contexts is idle, waiting for a get-work response, holding
+one entry, or waiting for a switch to complete. A context has at most one
+request outstanding on the get-work and tag-switch ports together.
+
+Operations
+----------
+
+Port operations issue in the order in which their transfers were taken.
+Transfers taken on the same edge issue in the order add-work, packet-input,
+get-work, tag switch. Each operation sees the effect of every operation that
+issued before it.
+
+Completions (described below) and register operations issue between port
+operations. The point at which they issue is not visible at the ports, so
+where an outcome depends on it the order is free, as stated with each case.
+
+Add-work
+~~~~~~~~
+
+The descriptor is stored in a free entry. Ordered and atomic work joins the
+tail of its flow. Ordered and untagged work joins the tail of its group at
+once (queued). Atomic work joins its group at once only if its flow was
+empty, and is otherwise parked until it reaches the head of its flow. A
+group that becomes non-empty joins the tail of its class's ready list.
+
+Get-work
+~~~~~~~~
+
+A get-work from a context outside 0 to 47, or from a context that is not
+idle, gets status 2 (refused) and changes nothing.
+
+Otherwise the class is chosen round robin: starting after the class that
+was last served by any get-work (class ``NUM_CLASSES-1`` after a reset), the
+first class in the context's mask whose ready list is not empty. The group
+at the head of that list gives its head entry, which becomes held by the
+context. The group moves to the tail of the ready list if it still holds
+entries, and leaves the list otherwise. The response has status 0 and the
+entry's descriptor. If no class in the mask has a non-empty ready list, the
+response has status 1 and the context stays idle.
+
+A group whose class was changed while it was on a ready list stays on that
+list. When a get-work reaches it at the head of its old class, the group
+moves to the tail of its new class's ready list, and the get-work chooses
+again as if that had been done before it. Such a get-work can take longer
+than the bound below.
+
+The response leaves at most six cycles after the request transferred: a
+request taken on edge *t* gives ``gw_rsp_valid`` high at edge *t+6* at the
+latest, when no older operation waits to issue and no bank conflict
+stalls the pipeline.
+
+Tag switch
+~~~~~~~~~~
+
+A tag-switch request from a context outside 0 to 47, from a context that
+holds no entry, or with operation 3, is discarded, counted in the refused
+counter, and gets no grant. A switch to type 3 is treated the same way.
+
+*Switch* moves the held entry to tag ``ts_req_tag`` and type
+``ts_req_type``. If the entry is in a flow, it must first leave that flow
+from the head: if entries are ahead of it, the context waits. Once it has
+left, or at once if it was untagged, the entry's tag and type change, and
+ordered or atomic work joins the tail of its new flow. A switch to ordered
+or untagged completes then. A switch to atomic completes when the entry is
+the head of its new flow, at once if the new flow was empty. The context
+holds the entry again when the switch completes, and receives a grant.
+A switch to the same flow also leaves at the head and joins again at the
+tail.
+
+*Deschedule* returns the held entry to group ``ts_req_group`` at its tail
+(the entry's group becomes that group). The entry keeps its place in its
+flow. The context becomes idle and receives a grant at once. An atomic entry
+that is descheduled is still the head of its flow, so it is queued again.
+
+*Release* ends the work. If the entry is untagged, or is the head of its
+flow, it leaves the flow and becomes free. Otherwise it becomes released and
+leaves when it reaches the head. The context becomes idle and receives a
+grant at once in both cases.
+
+Successors and completions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the head of a flow leaves, the next entry, if any, becomes the head,
+and what it was waiting for completes:
+
+- a parked atomic entry joins the tail of its group (queued);
+- a released entry leaves the flow and becomes free, and its successor is
+  treated the same way in turn;
+- an entry whose context waits to leave this flow by a switch leaves it,
+  and continues its switch as above;
+- an entry whose context switched it to atomic and waits for the head gets
+  its grant.
+
+Completions that change table rows (the first three) issue as operations of
+their own, after the operation that caused them. Port operations can issue
+between the cause and the completion. The last case needs no table row, and
+its grant is sent in the same cycle as that of the operation that caused it,
+if that operation sends one.
+
+Grants
+~~~~~~
+
+Every accepted tag-switch request gets exactly one grant. Up to two grants
+leave in one cycle, one on each lane. When only one leaves it uses lane 0.
+When two leave in one cycle, which context is on which lane is free.
+
+A grant that needs no waiting leaves at most five cycles after its request
+transferred (``ts_gnt_valid`` high at edge *t+5* for a request taken at edge
+*t*), when no older operation waits to issue and no bank conflict stalls
+the pipeline. A switch that waits gets its grant no earlier than the
+operation that lets it complete.
+
+Meeting cases
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two add-works to one group on one edge
+     - add-work port first, packet-input second, in group and flow order
+   * - Add-work and get-work on one edge, same group
+     - the add-work issues first and its entry can be returned
+   * - Get-work requests of two contexts on consecutive edges
+     - served in transfer order, each from the state the other left
+   * - Back-to-back operations on one group, flow, class or entry
+     - each sees the previous one's result; none stalls for it
+   * - A second request from a busy context
+     - get-work: refused; tag switch: discarded, no grant
+   * - Get-work and a completion that queues atomic work
+     - order free: the get-work may or may not return that entry
+   * - Release of the head and get-work of the parked successor
+     - the parked entry is queued by a completion; order free as above
+   * - Register write of a group's class and a get-work on that group
+     - order free; the get-work is served either by the old class or by
+       the new one, never by a class outside its context's mask
+   * - Register write of a context's mask and a get-work of that context
+     - order free
+   * - Two grants in one cycle
+     - lane assignment free
+
+Stalls and throughput
+---------------------
+
+One operation issues per cycle. The issue stage stalls only for a bank
+conflict, during initialization, and while its sources are empty. The bank
+rule is in the specification's pipeline chapter. A stalled cycle keeps the
+port buffers from draining, so ready falls only when a port's buffer is
+full, and a port accepts a transfer in every cycle in which the pipeline
+issues one of its operations.
+
+The counters give the figures of a run: cycles, operations issued (port
+operations, completions and register operations), and conflict cycles.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. The requester
+raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
+stable. The block raises ``reg_ack`` when the access is done; read data is
+valid on ``reg_rdata`` while ``reg_ack`` is high. The requester then lowers
+``reg_req``, and the block lowers ``reg_ack``. A new access may start once
+``reg_ack`` is low. Addresses are word addresses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x0000
+     - ID
+     - R
+     - 0x57514D01
+   * - 0x0001
+     - STATUS
+     - R
+     - bit 0 initialization done; bits 13:8 ``NUM_CLASSES``
+   * - 0x0002
+     - CONTROL
+     - R/W
+     - bit 0 reserved for quick return (reads 0, writes ignored); bit 1
+       snapshot: writing 1 copies every counter into its read register at
+       once (reads 0)
+   * - 0x0010
+     - CYCLES
+     - R
+     - core cycles since initialization ended
+   * - 0x0011
+     - ISSUED
+     - R
+     - operations issued (port operations, completions, register operations)
+   * - 0x0012
+     - CONFLICTS
+     - R
+     - cycles stalled by the bank rule
+   * - 0x0013
+     - ADDS
+     - R
+     - add-work operations stored
+   * - 0x0014
+     - GETS
+     - R
+     - get-work responses with work
+   * - 0x0015
+     - EMPTY
+     - R
+     - get-work responses with no work
+   * - 0x0016
+     - REFUSED
+     - R
+     - refused get-works, discarded tag-switch requests and descriptors
+   * - 0x0017
+     - SWITCHES
+     - R
+     - switches accepted
+   * - 0x0018
+     - DESCHEDULES
+     - R
+     - deschedules accepted
+   * - 0x0019
+     - RELEASES
+     - R
+     - releases accepted
+   * - 0x001A
+     - COMPLETIONS
+     - R
+     - completion operations issued
+   * - 0x001B
+     - FREE
+     - R
+     - free entries
+   * - 0x0100 to 0x012F
+     - MASK[c]
+     - R/W
+     - class mask of context c, bits ``NUM_CLASSES-1``:0; all ones after a
+       core reset
+   * - 0x1000 to 0x17FF
+     - CLASS[g]
+     - R/W
+     - class of group g; a write of a value of ``NUM_CLASSES`` or more is
+       ignored
+
+Counters are 32 bits, wrap, and clear on a core reset. They read the value
+copied by the last snapshot. Other addresses read zero and ignore writes.
+A class read or write goes through the pipeline as a register operation, so
+it is ordered with port operations in the way that completions are.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` each reset their own domain, and either may be
+asserted alone, at any time, for at least four cycles of its own clock.
+
+Core reset
+~~~~~~~~~~
+
+While ``rst_n`` is low and for the 256 cycles of initialization after it
+rises (the group and flow tables are cleared), ``aw_ready``, ``pi_ready``,
+``gw_req_ready`` and ``ts_req_ready`` are low, ``gw_rsp_valid`` and
+``ts_gnt_valid`` are low, and every entry, group, flow, context and counter
+returns to its reset state: all entries free, all lists empty, all contexts
+idle, masks all ones, group classes 0. The first transfer can be taken on
+the first edge at which ready is high after initialization; STATUS bit 0 is
+then 1.
+
+A register access that is in progress when the core reset starts, or that
+starts during it, is completed after initialization, so it takes effect
+once or, where the core reset struck after the core had done it, twice.
+Read data that the core had already handed over does not change, because
+the core's read-data register has no reset.
+
+Register-port reset
+~~~~~~~~~~~~~~~~~~~
+
+While ``reg_rst_n`` is low, ``reg_ack`` is low, and the core side abandons
+any access that it has not yet done. An access that the core has done stays
+done. After ``reg_rst_n`` rises, a new access is taken once the core side
+has seen the old request end, which takes a few cycles of each clock. The
+core keeps running, and no other port sees the register-port reset.
