@@ -468,8 +468,10 @@ asserted alone, at any time, for at least four cycles of its own clock.
 Core reset
 ~~~~~~~~~~
 
-While ``rst_n`` is low and for the 256 cycles of initialization after it
-rises (the group and flow tables are cleared), ``aw_ready``, ``pi_ready``,
+The reset is synchronized in two stages, so it takes effect on the third
+``clk`` edge after ``rst_n`` falls and ends on the third edge after it
+rises. From then until the 256 cycles of initialization after it end (the
+group and flow tables are cleared), ``aw_ready``, ``pi_ready``,
 ``gw_req_ready`` and ``ts_req_ready`` are low, ``gw_rsp_valid`` and
 ``ts_gnt_valid`` are low, and every entry, group, flow, context and counter
 returns to its reset state: all entries free, all lists empty, all contexts
@@ -486,7 +488,8 @@ the core's read-data register has no reset.
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
 
-While ``reg_rst_n`` is low, ``reg_ack`` is low, and the core side abandons
+From the third ``reg_clk`` edge after ``reg_rst_n`` falls until it rises
+again, ``reg_ack`` is low, and the core side abandons
 any access that it has not yet done. An access that the core has done stays
 done. After ``reg_rst_n`` rises, a new access is taken once the core side
 has seen the old request end, which takes a few cycles of each clock. The

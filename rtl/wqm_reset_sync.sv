@@ -1,0 +1,18 @@
+module wqm_reset_sync (
+  input  logic clk,
+  input  logic reset_n,
+  output logic reset
+);
+
+  // the stages carry the active-low level, so the raw port drives stage1 directly
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= reset_n;
+    stage2 <= stage1;
+  end
+
+  assign reset = ~stage2;
+
+endmodule
