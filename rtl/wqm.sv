@@ -34,7 +34,9 @@ module wqm
   input  logic [31:0] ts_req_tag,
   input  logic [1:0] ts_req_type,
   input  logic [10:0] ts_req_group,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic ts_req_quick,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0] ts_gnt_valid,
   output logic [11:0] ts_gnt_ctx,
 
@@ -50,8 +52,588 @@ module wqm
 
   // scan
   input  logic scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0] scan_out
 );
+
+  logic core_reset;
+  logic reg_reset;
+
+  // resets, each synchronized in its own domain
+  wqm_reset_sync u_core_reset (
+    .clk(clk),
+    .reset_n(rst_n),
+    .reset(core_reset)
+  );
+
+  wqm_reset_sync u_reg_reset (
+    .clk(reg_clk),
+    .reset_n(reg_rst_n),
+    .reset(reg_reset)
+  );
+
+  // register side
+  logic bridge_req;
+  logic bridge_write;
+  logic [15:0] bridge_addr;
+  logic [31:0] bridge_wdata;
+  logic core_ack;
+  logic [31:0] core_rdata;
+  logic mask_write;
+  logic [CONTEXT_BITS-1:0] mask_context;
+  logic [NUM_CLASSES-1:0] mask_data;
+  logic [NUM_CLASSES-1:0] mask_read_data;
+  logic class_op_valid;
+  logic class_op_write;
+  logic [GROUP_BITS-1:0] class_op_group;
+  logic [CLASS_BITS-1:0] class_op_class;
+  logic class_op_taken;
+  logic class_op_done;
+  logic [CLASS_BITS-1:0] class_op_read_data;
+  logic event_issued;
+  logic event_conflict;
+  logic event_add;
+  logic event_get;
+  logic event_empty;
+  logic event_refused;
+  logic event_switch;
+  logic event_deschedule;
+  logic event_release;
+  logic event_completion;
+  logic [ENTRY_BITS:0] free_count;
+
+  wqm_reg_bridge u_reg_bridge (
+    .reg_clk(reg_clk),
+    .reg_reset(reg_reset),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .bridge_req(bridge_req),
+    .bridge_write(bridge_write),
+    .bridge_addr(bridge_addr),
+    .bridge_wdata(bridge_wdata),
+    .core_ack(core_ack),
+    .core_rdata(core_rdata)
+  );
+
+  logic init_active;
+  logic [ROW_BITS-1:0] init_row;
+  logic init_done;
+
+  wqm_csr #(
+    .NUM_CLASSES(NUM_CLASSES)
+  ) u_csr (
+    .clk(clk),
+    .core_reset(core_reset),
+    .init_done(init_done),
+    .scan_en(scan_en),
+    .bridge_req(bridge_req),
+    .bridge_write(bridge_write),
+    .bridge_addr(bridge_addr),
+    .bridge_wdata(bridge_wdata),
+    .core_ack(core_ack),
+    .core_rdata(core_rdata),
+    .mask_write(mask_write),
+    .mask_context(mask_context),
+    .mask_data(mask_data),
+    .mask_read_data(mask_read_data),
+    .class_op_valid(class_op_valid),
+    .class_op_write(class_op_write),
+    .class_op_group(class_op_group),
+    .class_op_class(class_op_class),
+    .class_op_taken(class_op_taken),
+    .class_op_done(class_op_done),
+    .class_op_read_data(class_op_read_data),
+    .event_issued(event_issued),
+    .event_conflict(event_conflict),
+    .event_add(event_add),
+    .event_get(event_get),
+    .event_empty(event_empty),
+    .event_refused({3'd0, event_refused}),
+    .event_switch(event_switch),
+    .event_deschedule(event_deschedule),
+    .event_release(event_release),
+    .event_completion(event_completion),
+    .free_count(free_count)
+  );
+
+  // request ports
+  logic [1:0] add_valid;
+  logic [1:0][DESC_BITS-1:0] add_desc;
+  logic [1:0] add_buffered;
+  logic [1:0] add_refused;
+  logic [1:0][FLOW_BITS-1:0] add_flow;
+  logic [1:0] add_push;
+  logic [1:0] add_take;
+  logic get_valid;
+  logic [CONTEXT_BITS-1:0] get_port_ctx;
+  logic get_buffered;
+  logic get_push;
+  logic get_take;
+  logic switch_valid;
+  logic [52:0] switch_head;
+  logic switch_buffered;
+  logic switch_push;
+  logic switch_take;
+
+  wqm_ingress u_aw_ingress (
+    .clk(clk),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .enable(init_done),
+    .valid_in(aw_valid),
+    .data_in(aw_data),
+    .ready_out(aw_ready),
+    .head_valid(add_valid[0]),
+    .head_desc(add_desc[0]),
+    .head_buffered(add_buffered[0]),
+    .head_refused(add_refused[0]),
+    .head_flow(add_flow[0]),
+    .take(add_take[0]),
+    .push(add_push[0])
+  );
+
+  wqm_ingress u_pi_ingress (
+    .clk(clk),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .enable(init_done),
+    .valid_in(pi_valid),
+    .data_in(pi_data),
+    .ready_out(pi_ready),
+    .head_valid(add_valid[1]),
+    .head_desc(add_desc[1]),
+    .head_buffered(add_buffered[1]),
+    .head_refused(add_refused[1]),
+    .head_flow(add_flow[1]),
+    .take(add_take[1]),
+    .push(add_push[1])
+  );
+
+  wqm_port #(
+    .WIDTH(CONTEXT_BITS)
+  ) u_gw_port (
+    .clk(clk),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .enable(init_done),
+    .valid_in(gw_req_valid),
+    .data_in(gw_req_ctx),
+    .ready_out(gw_req_ready),
+    .head_valid(get_valid),
+    .head_data(get_port_ctx),
+    .head_buffered(get_buffered),
+    .take(get_take),
+    .push(get_push)
+  );
+
+  // the quick-return bit is reserved in this revision and not taken in
+  wqm_port #(
+    .WIDTH(53)
+  ) u_ts_port (
+    .clk(clk),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .enable(init_done),
+    .valid_in(ts_req_valid),
+    .data_in({ts_req_group, ts_req_type, ts_req_tag, ts_req_op, ts_req_ctx}),
+    .ready_out(ts_req_ready),
+    .head_valid(switch_valid),
+    .head_data(switch_head),
+    .head_buffered(switch_buffered),
+    .take(switch_take),
+    .push(switch_push)
+  );
+
+  // issue
+  logic [CONTEXT_BITS-1:0] get_ctx;
+  logic get_idle;
+  logic [NUM_CLASSES-1:0] get_mask;
+  logic [CONTEXT_BITS-1:0] switch_ctx;
+  logic switch_hold;
+  logic switch_waiting;
+  logic [ENTRY_BITS-1:0] switch_entry;
+  logic [FLOW_BITS-1:0] switch_flow;
+  logic [1:0] switch_type;
+  logic [CONTEXT_BITS-1:0] done_ctx;
+  logic [FLOW_BITS-1:0] done_flow;
+  logic [1:0] done_type;
+  logic pick_valid;
+  logic [CLASS_BITS-1:0] pick_class;
+  logic [GROUP_BITS-1:0] pick_group;
+  logic free_valid;
+  logic [ENTRY_BITS-1:0] free_head;
+  logic allocate;
+  logic done_push;
+  done_t done_entry;
+  logic [3:0] group_occupancy;
+  logic [3:0] flow_occupancy;
+  logic [3:0] links_occupancy;
+  logic [2:0] store_occupancy;
+  logic prefetch_valid;
+  logic [FLOW_BITS-1:0] prefetch_flow;
+  logic pop_valid;
+  logic [ENTRY_BITS-1:0] pop_entry;
+  logic mismatch;
+  logic launch;
+  logic issue;
+  op_t issue_op;
+  logic issue_prefetched;
+  logic preread;
+  logic [FLOW_BITS-1:0] preread_flow;
+  logic store_valid;
+  logic [ENTRY_BITS-1:0] store_entry;
+  logic [118:0] store_data;
+  logic [2:0] store_fields;
+  op_t p2_op;
+  op_t p3_op;
+
+  wqm_issue u_issue (
+    .clk(clk),
+    .reset(core_reset),
+    .init_active(init_active),
+    .init_row(init_row),
+    .init_done(init_done),
+    .add_valid(add_valid),
+    .add_desc(add_desc),
+    .add_buffered(add_buffered),
+    .add_refused(add_refused),
+    .add_flow(add_flow),
+    .add_push(add_push),
+    .add_take(add_take),
+    .get_valid(get_valid),
+    .get_port_ctx(get_port_ctx),
+    .get_buffered(get_buffered),
+    .get_push(get_push),
+    .get_take(get_take),
+    .switch_valid(switch_valid),
+    .switch_port_ctx(switch_head[5:0]),
+    .switch_port_op(switch_head[7:6]),
+    .switch_port_tag(switch_head[39:8]),
+    .switch_port_type(switch_head[41:40]),
+    .switch_port_group(switch_head[52:42]),
+    .switch_buffered(switch_buffered),
+    .switch_push(switch_push),
+    .switch_take(switch_take),
+    .get_ctx(get_ctx),
+    .get_idle(get_idle),
+    .switch_ctx(switch_ctx),
+    .switch_hold(switch_hold),
+    .switch_waiting(switch_waiting),
+    .switch_entry(switch_entry),
+    .switch_flow(switch_flow),
+    .switch_type(switch_type),
+    .done_ctx(done_ctx),
+    .done_flow(done_flow),
+    .done_type(done_type),
+    .pick_valid(pick_valid),
+    .pick_class(pick_class),
+    .pick_group(pick_group),
+    .free_valid(free_valid),
+    .free_head(free_head),
+    .allocate(allocate),
+    .class_op_valid(class_op_valid),
+    .class_op_write(class_op_write),
+    .class_op_group(class_op_group),
+    .class_op_class(class_op_class),
+    .class_op_taken(class_op_taken),
+    .done_push(done_push),
+    .done_entry(done_entry),
+    .group_occupancy(group_occupancy),
+    .flow_occupancy(flow_occupancy),
+    .links_occupancy(links_occupancy),
+    .store_occupancy(store_occupancy),
+    .prefetch_valid(prefetch_valid),
+    .prefetch_flow(prefetch_flow),
+    .pop_valid(pop_valid),
+    .pop_bank(pop_entry[1:0]),
+    .mismatch(mismatch),
+    .launch(launch),
+    .issue(issue),
+    .issue_op(issue_op),
+    .issue_prefetched(issue_prefetched),
+    .preread(preread),
+    .preread_flow(preread_flow),
+    .store_valid(store_valid),
+    .store_entry(store_entry),
+    .store_data(store_data),
+    .store_fields(store_fields),
+    .p2_op(p2_op),
+    .p3_op(p3_op),
+    .event_issued(event_issued),
+    .event_conflict(event_conflict),
+    .event_add(event_add),
+    .event_refused(event_refused),
+    .event_switch(event_switch),
+    .event_deschedule(event_deschedule),
+    .event_release(event_release),
+    .event_completion(event_completion)
+  );
+
+  // class table
+  logic remove_valid;
+  logic [CLASS_BITS-1:0] remove_class;
+  logic [GROUP_BITS-1:0] remove_next;
+  logic append_valid;
+  logic [CLASS_BITS-1:0] append_class;
+  logic [GROUP_BITS-1:0] append_group;
+  logic served_valid;
+  logic [CLASS_BITS-1:0] served_class;
+  logic class_link_valid;
+  logic [GROUP_BITS-1:0] class_link_row;
+  logic [GROUP_BITS-1:0] class_link_data;
+
+  wqm_class #(
+    .NUM_CLASSES(NUM_CLASSES)
+  ) u_class (
+    .clk(clk),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .pick_mask(get_mask),
+    .pick_valid(pick_valid),
+    .pick_class(pick_class),
+    .pick_group(pick_group),
+    .remove_valid(remove_valid),
+    .remove_class(remove_class),
+    .remove_next(remove_next),
+    .append_valid(append_valid),
+    .append_class(append_class),
+    .append_group(append_group),
+    .served_valid(served_valid),
+    .served_class(served_class),
+    .link_valid(class_link_valid),
+    .link_row(class_link_row),
+    .link_data(class_link_data)
+  );
+
+  // group table
+  logic group_join;
+  logic group_link_valid;
+  logic [ENTRY_BITS-1:0] group_link_row;
+  logic [ENTRY_BITS-1:0] group_link_next;
+  logic class_done;
+  logic [CLASS_BITS-1:0] class_value;
+  logic [ENTRY_BITS-1:0] pop_next;
+
+  wqm_group u_group (
+    .clk(clk),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .init_active(init_active),
+    .init_row(init_row),
+    .launch(launch),
+    .issue_op(issue_op),
+    .p2_op(p2_op),
+    .group_join(group_join),
+    .mismatch(mismatch),
+    .pop_valid(pop_valid),
+    .pop_entry(pop_entry),
+    .link_valid(group_link_valid),
+    .link_row(group_link_row),
+    .link_next(group_link_next),
+    .class_done(class_done),
+    .class_value(class_value),
+    .remove_valid(remove_valid),
+    .remove_class(remove_class),
+    .remove_next(remove_next),
+    .append_valid(append_valid),
+    .append_class(append_class),
+    .append_group(append_group),
+    .served_valid(served_valid),
+    .served_class(served_class),
+    .class_link_valid(class_link_valid),
+    .class_link_row(class_link_row),
+    .class_link_data(class_link_data),
+    .pop_next(pop_next),
+    .occupancy(group_occupancy)
+  );
+
+  // flow table
+  links_row_t leave_links;
+  logic leave_ok;
+  logic successor_valid;
+  logic [ENTRY_BITS-1:0] successor_entry;
+  logic [GROUP_BITS-1:0] successor_group;
+  logic successor_atomic;
+  logic successor_released;
+  logic enter_now;
+  logic enter_was_empty;
+  logic return_valid;
+  logic [ENTRY_BITS-1:0] return_entry;
+  logic released_set;
+  logic released_clear;
+  logic flow_link_valid;
+  logic [ENTRY_BITS-1:0] flow_link_row;
+  links_row_t flow_link_data;
+
+  wqm_flow u_flow (
+    .clk(clk),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .init_active(init_active),
+    .init_row(init_row),
+    .launch(launch),
+    .issue(issue),
+    .issue_op(issue_op),
+    .issue_prefetched(issue_prefetched),
+    .preread(preread),
+    .preread_flow(preread_flow),
+    .prefetch_valid(prefetch_valid),
+    .prefetch_flow(prefetch_flow),
+    .p2_op(p2_op),
+    .leave_links(leave_links),
+    .leave_ok(leave_ok),
+    .successor_valid(successor_valid),
+    .successor_entry(successor_entry),
+    .successor_group(successor_group),
+    .successor_atomic(successor_atomic),
+    .enter_now(enter_now),
+    .enter_was_empty(enter_was_empty),
+    .group_join(group_join),
+    .free_valid(return_valid),
+    .free_entry(return_entry),
+    .released_set(released_set),
+    .released_clear(released_clear),
+    .link_valid(flow_link_valid),
+    .link_row(flow_link_row),
+    .link_data(flow_link_data),
+    .occupancy(flow_occupancy)
+  );
+
+  // entries and links
+  logic [118:0] pop_row;
+
+  wqm_entry u_entry (
+    .clk(clk),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .launch(launch),
+    .issue_op(issue_op),
+    .store_valid(store_valid),
+    .store_entry(store_entry),
+    .store_data(store_data),
+    .store_fields(store_fields),
+    .free_valid(free_valid),
+    .free_head(free_head),
+    .allocate(allocate),
+    .free_count(free_count),
+    .p2_op(p2_op),
+    .leave_links(leave_links),
+    .pop_valid(pop_valid),
+    .pop_entry(pop_entry),
+    .group_link_valid(group_link_valid),
+    .group_link_row(group_link_row),
+    .group_link_next(group_link_next),
+    .flow_link_valid(flow_link_valid),
+    .flow_link_row(flow_link_row),
+    .flow_link_data(flow_link_data),
+    .return_valid(return_valid),
+    .return_entry(return_entry),
+    .released_set(released_set),
+    .released_clear(released_clear),
+    .successor_entry(successor_entry),
+    .successor_released(successor_released),
+    .pop_next(pop_next),
+    .pop_row(pop_row),
+    .links_occupancy(links_occupancy),
+    .store_occupancy(store_occupancy)
+  );
+
+  // contexts, successor match and grants
+  logic [1:0] grant_valid;
+  logic [1:0][CONTEXT_BITS-1:0] grant_ctx;
+  logic p3_get;
+  logic [ENTRY_BITS-1:0] p3_entry;
+
+  assign p3_get = p3_op.valid & (p3_op.kind == OP_GET) & p3_op.accepted & p3_op.work;
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      p3_entry <= '0;
+    else
+      p3_entry <= pop_entry;
+  end
+
+  wqm_context #(
+    .NUM_CLASSES(NUM_CLASSES)
+  ) u_context (
+    .clk(clk),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .get_ctx(get_ctx),
+    .get_idle(get_idle),
+    .get_mask(get_mask),
+    .switch_ctx(switch_ctx),
+    .switch_hold(switch_hold),
+    .switch_waiting(switch_waiting),
+    .switch_entry(switch_entry),
+    .switch_flow(switch_flow),
+    .switch_type(switch_type),
+    .done_ctx(done_ctx),
+    .done_flow(done_flow),
+    .done_type(done_type),
+    .issue(issue),
+    .issue_op(issue_op),
+    .p2_op(p2_op),
+    .leave_ok(leave_ok),
+    .enter_now(enter_now),
+    .enter_was_empty(enter_was_empty),
+    .successor_valid(successor_valid),
+    .successor_entry(successor_entry),
+    .successor_group(successor_group),
+    .successor_atomic(successor_atomic),
+    .successor_released(successor_released),
+    .done_push(done_push),
+    .done_entry(done_entry),
+    .grant_valid(grant_valid),
+    .grant_ctx(grant_ctx),
+    .p3_get(p3_get),
+    .p3_ctx(p3_op.ctx),
+    .p3_entry(p3_entry),
+    .p3_flow(pop_row[118:109]),
+    .p3_type(pop_row[TYPE_LSB +: 2]),
+    .mask_write(mask_write),
+    .mask_context(mask_context),
+    .mask_data(mask_data),
+    .mask_read_data(mask_read_data)
+  );
+
+  // responses and grants
+  wqm_egress u_egress (
+    .clk(clk),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .p3_op(p3_op),
+    .pop_row(pop_row[108:0]),
+    .grant_valid(grant_valid),
+    .grant_ctx(grant_ctx),
+    .gw_rsp_valid(gw_rsp_valid),
+    .gw_rsp_ctx(gw_rsp_ctx),
+    .gw_rsp_status(gw_rsp_status),
+    .gw_rsp_data(gw_rsp_data),
+    .ts_gnt_valid(ts_gnt_valid),
+    .ts_gnt_ctx(ts_gnt_ctx),
+    .event_get(event_get),
+    .event_empty(event_empty)
+  );
+
+  // class register operations finish one cycle after P2
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      class_op_done <= 1'b0;
+      class_op_read_data <= '0;
+    end else begin
+      class_op_done <= class_done;
+      class_op_read_data <= class_value;
+    end
+  end
+
+  // scan chains are stitched after placement
+  assign scan_out = '0;
 
 endmodule

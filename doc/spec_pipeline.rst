@@ -1,0 +1,393 @@
+Pipeline
+--------
+
+One operation issues per cycle and passes through three stages after its port
+register. Every table is read at a fixed stage and changed at a fixed stage,
+and a row that an older operation has changed but not yet written reaches a
+younger one through a bypass, so each operation sees the effect of every
+operation issued before it. The pipeline never stalls after issue: an
+operation either issues with all that it needs or waits at issue.
+
+In the tables below a request transferred on edge *t* sits in its port
+register during cycle *t*, the first cycle in which it can issue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - P0
+     - *t*
+     - port register, two-entry buffer, descriptor checks, flow index of the tag
+   * - P1
+     - issue
+     - choice of operation, context check, class pick, entry allocation,
+       entry-store write into its buffer, reads of the group row, the flow rows
+       and the links row of a leaving entry
+   * - P2
+     - issue + 1
+     - group, flow and links rows arrive with their bypasses; flow leave and
+       enter, group append or pop, ready-list changes, context changes,
+       successor match, grants, completions; reads of the links and entry-store
+       rows of a popped head; flow rows, links fields and ready-list links into
+       the write buffers
+   * - P3
+     - issue + 2
+     - links and entry-store rows of the popped head arrive; group row into its
+       write buffer; get-work response
+
+Grants are registered at the end of P2 and responses at the end of P3. A
+get-work that issues in the cycle after its transfer gives ``gw_rsp_valid``
+at edge *t+4* and a tag-switch request ``ts_gnt_valid`` at edge *t+3*, against
+the bounds of six and five in the interface chapter.
+
+Issue
+~~~~~
+
+Four sources compete for the issue slot: a get-work being replayed (below),
+the completion queue, the register operation from the register port, and the
+port operations. A replay always goes first. While the completion queue holds
+four or more of its six entries, completions take the slot; otherwise the
+completion queue, the register operation and the ports take it round robin,
+starting after the source that issued last.
+
+Port operations issue in the order of their transfers, and transfers taken on
+one edge in the order add-work, packet-input, get-work, tag switch. The four
+ports form one source rather than taking turns, so the issue order of port
+operations is the order seen at the ports. An order
+queue holds the port of every buffered request. An add-work with a valid
+descriptor needs an entry: while no entry is free at the start of a cycle it
+waits at the head of its port, and requests of the other ports that came later
+issue past it. This keeps a release from being blocked by an add-work that
+waits for the entry that the release would return.
+
+Every transfer issues as one operation, including refused descriptors,
+refused get-work requests and discarded tag-switch requests, which change no
+table. Each takes the slot and counts in ISSUED, as does every completion and
+every class read or write. A class write of ``NUM_CLASSES`` or more never
+reaches the pipeline and does not count.
+
+A request is judged at issue on the state of its context. A get-work with work
+makes its context hold at issue, and a deschedule or release makes it idle
+at issue, so a following get-work of that context is judged correctly. A
+switch sets the context's state in P2, and a get-work sets the held entry's
+flow and type in P3, so a tag-switch request of a context waits at issue while
+that context's switch is in P2 or its get-work with work is in P2 or P3. It
+also waits while its context waits for a switch to complete and the operation
+in P2 leaves a flow, since that operation may complete the switch. These waits
+arise only when a context sends a request before the response or grant of its
+previous one.
+
+Entries are allocated lowest index first. The free entries are a 1,024-bit map
+and a two-entry queue holding the lowest free entries in order; a two-level
+find-first over the map refills the queue by one entry per cycle. An entry
+returned in P2 is handed directly to an add-work issuing in the same cycle when
+it is the lowest free entry.
+
+Reads and writes of each operation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*L* is the flow that an entry leaves and *J* the flow that it enters, *g* the
+group, *e* the entry, *h* the head popped from a group and *K* a class. Rows
+in brackets are read or written only in the case stated in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - P1
+     - P2
+     - P3
+     - Condition
+   * - add-work (either port)
+     - allocate *e*; write entry *e* (all fields); read group *g*; read flow *J*
+     - write flow *J*; [write links of old *J* tail, flow fields]; [write links
+       of old *g* tail, group field]; [write ready link of *K* tail]
+     - [write group *g*]
+     - *J* only for ordered and atomic work; *g* changes unless atomic work
+       is parked; links written when the flow or group was not empty; ready
+       link when *g* was empty and its class *K* not
+   * - get-work
+     - read group *g* = head of the picked class
+     - read links *h*, read entry *h*; [write ready link of *K* tail]
+     - write group *g*; response
+     - ready link when *g* keeps entries and its class holds other groups
+   * - switch
+     - write entry *e* (tag, type, flow); read flow *L*; read links *e*; read
+       flow *J*
+     - [write flow *L*]; [write flow *J*]; [write links of old *J* tail, flow
+       fields]
+     - 
+     - *L* when the held entry is tagged, *J* when the new type is; *L* written
+       if *e* is its head; *J* written if *e* left or was untagged
+   * - deschedule
+     - write entry *e* (group); read group *g*
+     - [write links of old *g* tail, group field]; [write ready link of *K*
+       tail]
+     - write group *g*
+     - as for the group part of add-work
+   * - release
+     - [read flow *L*; read links *e*]
+     - [write flow *L*]
+     - 
+     - tagged entries only; *L* written if *e* is its head
+   * - completion: queue parked entry
+     - read group *g*
+     - as deschedule
+     - write group *g*
+     - 
+   * - completion: released entry leaves
+     - read flow *L*; read links *e*
+     - write flow *L*
+     - 
+     - 
+   * - completion: waiting switch leaves
+     - read flow *L*; read links *e*; [read flow *J*]
+     - write flow *L*; [write flow *J*]; [write links of old *J* tail]
+     - 
+     - *J* when the new type is tagged
+   * - class read
+     - read group *g*
+     - class read data
+     - 
+     - 
+   * - class write
+     - read group *g*
+     - 
+     - write group *g*
+     - 
+
+A switch reads its new flow at issue even when it will wait; a flow read once
+serves both *L* and *J* when they are the same flow. A get-work that finds no
+work, and every refused or discarded request, reads and writes nothing.
+
+Bypasses
+~~~~~~~~
+
+Every write goes into the write buffer of its table, which is searched by
+every read of that table when the macro data arrives: the buffer's fields
+replace the macro's. A write made in the same cycle in which a younger
+operation's read arrives reaches it directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Read arrives
+     - Written
+     - Direct path
+   * - group
+     - P2
+     - P3, ready links in P2
+     - the P3 row of the same group, with the head just read from the links
+       macro (group pop loop)
+   * - flow
+     - P2
+     - P2
+     - none: the next operation reads the row from the buffer (flow loop)
+   * - links
+     - P2 (leaving entry), P3 (popped head)
+     - P2
+     - none
+   * - entry store
+     - P3
+     - P1
+     - none
+   * - class table (flops)
+     - P1
+     - P2
+     - the class pick at issue sees the ready lists as the operation in P2
+       leaves them (class rotation loop)
+   * - context table (flops)
+     - P1, P2
+     - P1, P2, P3
+     - none; tag-switch requests wait as described under Issue
+
+The three loops close within one cycle. The flow loop runs from the flow and
+links macro outputs through the buffer search, the head comparison and the
+successor match over the 48 contexts into the context table, the completion
+queue, the grant registers and the flow write buffer. The group pop loop runs
+from the links macro output of the popped head to the next pop's links and
+entry-store read addresses. The class rotation loop runs from the group macro
+output through the ready-list update and the round-robin class pick to the
+next group-table read address.
+
+A get-work that finds the group at the head of its class under another class
+moves the group to its own class in P2 and is issued again in the next cycle,
+ahead of every other source, to pick again. The operation that was at issue
+in the cycle of the move waits; the get-work's reissue counts neither in
+ISSUED nor in CONFLICTS.
+
+Write buffers
+~~~~~~~~~~~~~
+
+Each table has one write buffer whose entries each hold one row and the
+fields written to it; a write to a row already in the buffer merges into its
+entry. An entry retires to its own bank in any cycle in which no read is
+presented to that bank, at most one entry per bank and cycle. A row with every
+field written is written to the macro. A row with fields missing, which only
+a partial write leaves (a links field, a ready link, or an entry-store write of
+a switch or deschedule), is first read from the macro in one such cycle and
+written in a later one. The lowest-numbered entry of the bank goes first, and
+a complete row before one that still needs its read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Entries
+     - Limit
+     - Writes per cycle
+   * - group
+     - 8
+     - 3
+     - 2 (the P3 row and a P2 ready link)
+   * - flow
+     - 8
+     - 4
+     - 2 (the P2 leave and enter rows)
+   * - links
+     - 8
+     - 4
+     - 2 (the P2 group and flow fields)
+   * - entry store
+     - 4
+     - 3
+     - 1 (at issue)
+
+The limit leaves room for every write of the operations already issued and of
+the operation at issue, so a buffer never overflows.
+
+Bank rule
+~~~~~~~~~
+
+In a cycle in which an operation is chosen for issue, it issues unless one of
+the following holds. Rules 2 to 4 make the cycle a conflict cycle, counted in
+CONFLICTS.
+
+1. Initialization is running.
+2. A write buffer holds more entries than its limit at the start of the cycle.
+   The operation presents no read, so every bank with buffered rows can
+   retire.
+3. The operation leaves flow *L* and enters flow *J*, both in one flow bank
+   (*L*\ [1:0] equal to *J*\ [1:0]) and *L* not equal to *J*, and row *J* was
+   not read for it in the previous cycle. The cycle reads row *J* alone,
+   which is held for the operation, and the operation can issue in the next
+   cycle.
+4. The operation leaves a flow, and the operation in P2 is a get-work that
+   pops entry *h* with *h*\ [1:0] equal to *e*\ [1:0]. The pop's links read
+   keeps the bank, since its address comes from the group macro in the same
+   cycle.
+
+Rules 3 and 4 apply only to operations that pass their context check. Two
+further waits are not conflicts: the cycle in which a get-work in P2 moves a
+group to its own class, and the waits of a tag-switch request for its own
+context described under Issue. The operation chosen in a cycle presents its
+reads even when it does not issue, except under rule 2; under rule 3 it
+presents the read of *J* only. Retirement uses only the banks left idle.
+
+Issue is chosen only among sources with an operation ready, so a cycle in
+which no source has one is neither an issue nor a conflict.
+
+Ports
+~~~~~
+
+Each request port has its port register, taken straight from the pins, and a
+two-entry buffer behind it. The head of the port is the older buffered request,
+or the request in the port register when the buffer is empty. A port holds at
+most two requests that have not issued. ``*_ready`` is a flop that is low in a
+cycle exactly when the port holds two such requests, counting one transferred
+on the edge that starts the cycle, so ready falls only on the edge of a
+transfer that fills the port and rises in the cycle after an issue empties a
+place. Ready is low during a core reset and the 256 cycles of initialization.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+On uniform random traffic the buffers stay far below their limits (each bank
+of a table is idle in most cycles), so only rules 3 and 4 cost cycles. Take a
+mix in which add-work, get-work and tag-switch requests are a third each, two
+thirds of the entries are ordered or atomic, and a third of the tag-switch
+requests are switches. Then:
+
+- rule 4 hits an operation that leaves a flow (2/9 of operations) behind a
+  get-work that pops (1/3) in the same links bank (1/4): 2/9 × 1/3 × 1/4 =
+  0.019 cycles per operation;
+- rule 3 hits a switch (1/9) from a tagged to a tagged type (4/9) between two
+  flows of one bank (1/4): 1/9 × 4/9 × 1/4 = 0.012 cycles per operation.
+
+The raw sustained rate is about 1 / 1.031 = 0.970 operations per cycle, and one
+operation issues in every cycle that the bank rule allows.
+
+Memories
+--------
+
+The tables live in 20 single-port macros behind their wrappers. Each macro
+returns the row in the cycle after its address, returns the old row during a
+write, and writes a whole row, so no field is written without its row having
+been read, either by the operation itself or by its write buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macros
+     - Bank
+     - Instances
+     - Row
+   * - entry store
+     - 4 x ``wqm_sram_256x128``
+     - entry[1:0]
+     - ``u_entry/u_store_bank0..3``
+     - descriptor 108:0 (pointer, tag, type, group), flow index 118:109
+   * - links
+     - 4 x ``wqm_sram_256x32``
+     - entry[1:0]
+     - ``u_entry/u_links_bank0..3``
+     - group next 9:0, flow next 19:10, successor's group 30:20, successor
+       atomic 31
+   * - group table
+     - 8 x ``wqm_sram_256x64``
+     - group[2:0]
+     - ``u_group/u_table_bank0..7``
+     - head 9:0, tail 19:10, ready-list link 30:20, class 36:31, non-empty 37
+   * - flow table
+     - 4 x ``wqm_sram_256x32``
+     - flow[1:0]
+     - ``u_flow/u_table_bank0..3``
+     - head 9:0, tail 19:10, non-empty 20
+
+The row within the bank is the index shifted right by the bank bits. Each
+wrapper holds its macro as ``u_macro``. After a core reset the group and flow
+tables are written with zeros, one row of every bank per cycle, in 256 cycles;
+the entry store and links hold no state that is read before it is written.
+
+The links row of an entry also carries the group of the entry that follows it
+in its flow and whether that entry came in as atomic work. When a flow's head
+leaves, the successor match thus learns from the one links read whether the
+new head is parked atomic work and which group it joins, without reading the
+entry store. These twelve bits replace the ingress sequence of the plan's
+memory table, which nothing reads. The flow row has no atomic-holder field:
+which context holds the head is found by the successor match, and no
+operation reads the holder.
+
+The other state is in flops, each row behind its own clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Contents
+   * - context table
+     - for each of 48 contexts: state (idle, holding, waiting to leave,
+       waiting for the head), held entry, flow, type, class mask
+   * - class table
+     - for each class: ready-list head, tail and non-empty; the class last
+       served
+   * - released entries
+     - one flag for each entry released behind the head of its flow
+   * - free entries
+     - the 1,024-bit map and its two-entry queue
+   * - completion queue
+     - six completions waiting to issue

@@ -1,0 +1,232 @@
+module wqm_write_buffer #(
+  parameter int BANKS = 4,
+  parameter int BANK_BITS = 2,
+  parameter int ROW_BITS = 8,
+  parameter int DATA_BITS = 32,
+  parameter int FIELDS = 1,
+  parameter logic [FIELDS*DATA_BITS-1:0] FIELD_MASKS = '1,
+  parameter int DEPTH = 8,
+  parameter int INSERTS = 2,
+  parameter int LOOKUPS = 1,
+  parameter int COUNT_BITS = 4
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+
+  // rows written by operations, port 0 the older
+  input  logic [INSERTS-1:0] insert_valid,
+  input  logic [INSERTS-1:0][BANK_BITS+ROW_BITS-1:0] insert_address,
+  input  logic [INSERTS-1:0][DATA_BITS-1:0] insert_data,
+  input  logic [INSERTS-1:0][FIELDS-1:0] insert_fields,
+
+  // rows whose macro data arrives this cycle
+  input  logic [LOOKUPS-1:0][BANK_BITS+ROW_BITS-1:0] lookup_address,
+  input  logic [LOOKUPS-1:0][DATA_BITS-1:0] lookup_macro,
+  output logic [LOOKUPS-1:0][DATA_BITS-1:0] lookup_data,
+
+  // macro side
+  input  logic [BANKS-1:0] bank_busy,
+  input  logic [BANKS-1:0][DATA_BITS-1:0] bank_read_data,
+  output logic [BANKS-1:0] retire_enable,
+  output logic [BANKS-1:0] retire_write,
+  output logic [BANKS-1:0][ROW_BITS-1:0] retire_row,
+  output logic [BANKS-1:0][DATA_BITS-1:0] retire_data,
+
+  output logic [COUNT_BITS-1:0] occupancy
+);
+
+  localparam int ADDRESS_BITS = BANK_BITS + ROW_BITS;
+
+  logic [DEPTH-1:0] valid;
+  logic [DEPTH-1:0] filling;
+  logic [DEPTH-1:0][FIELDS-1:0] fields;
+  logic [DEPTH-1:0][DATA_BITS-1:0] held_bits;
+  logic [INSERTS-1:0][DATA_BITS-1:0] insert_bits;
+  logic [DEPTH-1:0][ADDRESS_BITS-1:0] address;
+  logic [DEPTH-1:0][DATA_BITS-1:0] data;
+
+  logic [DEPTH-1:0][DATA_BITS-1:0] filled_data;
+  logic [DEPTH-1:0][FIELDS-1:0] filled_fields;
+  logic [DEPTH-1:0] complete;
+  logic [DEPTH-1:0] written;
+  logic [DEPTH-1:0] fill_start;
+  logic [INSERTS-1:0][DEPTH-1:0] insert_hit;
+  logic [INSERTS-1:0][DEPTH-1:0] insert_slot;
+  logic [DEPTH-1:0] touched;
+  logic [DEPTH-1:0][DATA_BITS-1:0] next_data;
+  logic [DEPTH-1:0][FIELDS-1:0] next_fields;
+  logic [DEPTH-1:0][ADDRESS_BITS-1:0] next_address;
+
+  function automatic logic [DATA_BITS-1:0] field_bits(input logic [FIELDS-1:0] select);
+    field_bits = '0;
+    for (int f = 0; f < FIELDS; f++)
+      if (select[f])
+        field_bits = field_bits | FIELD_MASKS[f*DATA_BITS +: DATA_BITS];
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      held_bits[i] = field_bits(fields[i]);
+    for (int j = 0; j < INSERTS; j++)
+      insert_bits[j] = field_bits(insert_fields[j]);
+  end
+
+  // fill data merges under the fields that the entry does not hold yet
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      filled_data[i] = data[i];
+      filled_fields[i] = fields[i];
+      if (filling[i]) begin
+        filled_data[i] = (data[i] & held_bits[i]) | (bank_read_data[address[i][BANK_BITS-1:0]] & ~held_bits[i]);
+        filled_fields[i] = '1;
+      end
+      complete[i] = &filled_fields[i];
+    end
+  end
+
+  // one retirement per idle bank: a complete row is written, else a partial row is read
+  always_comb begin
+    written = '0;
+    fill_start = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      logic found_write;
+      logic found_fill;
+      int write_index;
+      int fill_index;
+      found_write = 1'b0;
+      found_fill = 1'b0;
+      write_index = 0;
+      fill_index = 0;
+      for (int i = DEPTH - 1; i >= 0; i--) begin
+        if (valid[i] & (address[i][BANK_BITS-1:0] == BANK_BITS'(b))) begin
+          if (complete[i]) begin
+            found_write = 1'b1;
+            write_index = i;
+          end else if (~filling[i]) begin
+            found_fill = 1'b1;
+            fill_index = i;
+          end
+        end
+      end
+      retire_enable[b] = ~bank_busy[b] & (found_write | found_fill);
+      retire_write[b] = found_write;
+      retire_row[b] = found_write ? address[write_index][ADDRESS_BITS-1:BANK_BITS] : address[fill_index][ADDRESS_BITS-1:BANK_BITS];
+      retire_data[b] = filled_data[write_index];
+      if (~bank_busy[b] & found_write)
+        written[write_index] = 1'b1;
+      if (~bank_busy[b] & ~found_write & found_fill)
+        fill_start[fill_index] = 1'b1;
+    end
+  end
+
+  // inserts: merge into the entry of the same row, else take a free entry
+  always_comb begin
+    logic [DEPTH-1:0] taken;
+    taken = valid;
+    for (int j = 0; j < INSERTS; j++) begin
+      insert_hit[j] = '0;
+      insert_slot[j] = '0;
+      for (int i = 0; i < DEPTH; i++)
+        if (valid[i] & (address[i] == insert_address[j]))
+          insert_hit[j][i] = 1'b1;
+      for (int k = 0; k < j; k++)
+        if (insert_valid[k] & (insert_address[k] == insert_address[j]))
+          insert_hit[j] = insert_hit[j] | insert_slot[k];
+      if (insert_valid[j] & ~(|insert_hit[j])) begin
+        for (int i = DEPTH - 1; i >= 0; i--)
+          if (~taken[i])
+            insert_slot[j] = DEPTH'(1) << i;
+        taken = taken | insert_slot[j];
+      end else if (insert_valid[j]) begin
+        insert_slot[j] = insert_hit[j];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      next_data[i] = filled_data[i];
+      next_fields[i] = valid[i] ? filled_fields[i] : '0;
+      next_address[i] = address[i];
+      touched[i] = filling[i];
+      for (int j = 0; j < INSERTS; j++) begin
+        if (insert_valid[j] & insert_slot[j][i]) begin
+          next_data[i] = (next_data[i] & ~insert_bits[j]) | (insert_data[j] & insert_bits[j]);
+          next_fields[i] = next_fields[i] | insert_fields[j];
+          next_address[i] = insert_address[j];
+          touched[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // entry state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid <= '0;
+      filling <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        logic inserted;
+        inserted = 1'b0;
+        for (int j = 0; j < INSERTS; j++)
+          inserted = inserted | (insert_valid[j] & insert_slot[j][i]);
+        valid[i] <= (valid[i] & ~written[i]) | inserted;
+        filling[i] <= fill_start[i];
+      end
+    end
+  end
+
+  // entry rows, each behind its own clock gate
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    logic [FIELDS-1:0] entry_fields;
+    logic [ADDRESS_BITS-1:0] entry_address;
+    logic [DATA_BITS-1:0] entry_data;
+
+    wqm_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(touched[i] | reset),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (reset) begin
+        entry_fields <= '0;
+        entry_address <= '0;
+      end else begin
+        entry_fields <= next_fields[i];
+        entry_address <= next_address[i];
+      end
+    end
+
+    // row data needs no reset: it is read only under the entry's fields
+    always_ff @(posedge entry_clk) begin
+      entry_data <= next_data[i];
+    end
+
+    assign fields[i] = entry_fields;
+    assign address[i] = entry_address;
+    assign data[i] = entry_data;
+  end
+
+  // reads see the buffered fields over the macro data
+  always_comb begin
+    for (int k = 0; k < LOOKUPS; k++) begin
+      lookup_data[k] = lookup_macro[k];
+      for (int i = 0; i < DEPTH; i++) begin
+        if (valid[i] & (address[i] == lookup_address[k]))
+          lookup_data[k] = (lookup_macro[k] & ~held_bits[i]) | (data[i] & held_bits[i]);
+      end
+    end
+  end
+
+  always_comb begin
+    occupancy = '0;
+    for (int i = 0; i < DEPTH; i++)
+      occupancy = occupancy + COUNT_BITS'(valid[i]);
+  end
+
+endmodule
