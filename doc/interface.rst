@@ -179,7 +179,7 @@ add-work operations wait at the head of their port and the port's ready
 falls once its buffer is full.
 
 Each group is a first-in, first-out list of queued entries. Each group
-belongs to one of ``NUM_CLASSES`` scheduling classes (32 in this revision),
+belongs to one of ``NUM_CLASSES`` scheduling classes (20 in this revision),
 class 0 after a core reset. Each class keeps a ready list of its non-empty
 groups in the order in which they became non-empty or were last served.
 
@@ -220,6 +220,10 @@ Port operations issue in the order in which their transfers were taken.
 Transfers taken on the same edge issue in the order add-work, packet-input,
 get-work, tag switch. Each operation sees the effect of every operation that
 issued before it.
+
+There is one exception. An add-work that finds no free entry waits at the
+head of its port, and younger operations of the other ports issue past it.
+Otherwise a release that would free an entry could be stuck behind it.
 
 Completions (described below) and register operations issue between port
 operations. The point at which they issue is not visible at the ports, so

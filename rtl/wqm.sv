@@ -1,7 +1,7 @@
 module wqm
   import wqm_pkg::*;
 #(
-  parameter int NUM_CLASSES = 32
+  parameter int NUM_CLASSES = 20
 ) (
   // core clock and reset
   input  logic clk,

@@ -1,7 +1,7 @@
 module wqm_context
   import wqm_pkg::*;
 #(
-  parameter int NUM_CLASSES = 32
+  parameter int NUM_CLASSES = 20
 ) (
   input  logic clk,
   input  logic reset,

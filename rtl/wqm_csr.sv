@@ -1,5 +1,5 @@
 module wqm_csr #(
-  parameter int NUM_CLASSES = 32
+  parameter int NUM_CLASSES = 20
 ) (
   input  logic clk,
   input  logic core_reset,
