@@ -1,0 +1,134 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+FLOW_THREADS ?= 8
+SYNTH_NETLIST ?= build/synth/wqm.v
+FLOW_NETLIST ?= $(abspath $(SYNTH_NETLIST))
+FLOW_SDC ?= $(FLOW_ROOT)/constraints/wqm_func.sdc
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/wqm/base
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+PLACE_DEF = $(FLOW_RESULTS)/3_place.def
+PLACE_NETLIST = $(FLOW_RESULTS)/3_place.v
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+# the platform overwrites DONT_USE_CELLS, so it goes on the command line:
+# repair must not bring in a flop that has no scan twin, a scan flop or a
+# clock gate
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DFFASRHQN*_ASAP7*
+FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk FLOW_BUILD=$(FLOW_BUILD) \
+  SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(FLOW_PLATFORM)/lef/fakeram_256x128.lef \
+  $(FLOW_PLATFORM)/lef/fakeram_256x64.lef \
+  $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef
+
+# a stage runs again only when the hash of its inputs differs from the
+# one stored when it last finished; a stage's hash covers the stage before
+flow_hash = hash=$$({ cat $(1); echo '$(TOOL_VERSIONS)'; } | sha256sum | cut -d' ' -f1)
+flow_fresh = test -f $(1) && test "$$hash" = "$$(cat $(2) 2>/dev/null)"
+flow_stamp = mkdir -p $(FLOW_STAMPS) && echo $$hash > $(1)
+
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(wildcard $(FLOW_ROOT)/tools/tools.mk) \
+  $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/flow.mk $(FLOW_ROOT)/flow/floorplan.py \
+  $(wildcard $(FLOW_ROOT)/flow/pins/*.order) $(FLOW_ROOT)/flow/scan_swap.tcl \
+  $(FLOW_ROOT)/flow/pdn.tcl $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
+PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/place_report.tcl
+CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_ROOT)/flow/cts.tcl
+ROUTE_INPUTS = $(FLOW_STAMPS)/cts
+GDS_INPUTS = $(FLOW_STAMPS)/route $(FLOW_ROOT)/flow/final_report.tcl
+
+.PHONY: floorplan place cts route gds picture
+
+floorplan: $(if $(filter $(abspath $(SYNTH_NETLIST)),$(FLOW_NETLIST)),$(SYNTH_NETLIST),$(FLOW_NETLIST))
+	@$(call flow_hash,$(FLOORPLAN_INPUTS)); \
+	if $(call flow_fresh,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOW_STAMPS)/floorplan); then \
+	  echo "floorplan: inputs unchanged"; \
+	else \
+	  set -e; \
+	  python3 $(FLOW_ROOT)/flow/floorplan.py --netlist $(FLOW_NETLIST) $(addprefix --lef ,$(FLOW_LEFS)) \
+	    --pins $(FLOW_ROOT)/flow/pins --out $(FLOW_BUILD)/floorplan; \
+	  mkdir -p $(FLOW_RESULTS); \
+	  cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v; \
+	  cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; \
+	  $(FLOW_MAKE) do-1_synth do-floorplan; \
+	  $(call flow_stamp,$(FLOW_STAMPS)/floorplan); \
+	fi
+
+place: floorplan
+	@$(call flow_hash,$(PLACE_INPUTS)); \
+	if $(call flow_fresh,$(PLACE_DEF),$(FLOW_STAMPS)/place); then \
+	  echo "place: inputs unchanged"; \
+	else \
+	  set -e; \
+	  rm -f $(PLACE_DEF) $(PLACE_NETLIST); \
+	  $(FLOW_MAKE) do-place; \
+	  $(FLOW_MAKE) 3_place.odb.def 3_place.odb.v; \
+	  mv $(FLOW_RESULTS)/3_place.odb.def $(PLACE_DEF); \
+	  mv $(FLOW_RESULTS)/3_place.odb.v $(PLACE_NETLIST); \
+	  $(call flow_stamp,$(FLOW_STAMPS)/place); \
+	fi
+
+cts: place
+	@$(call flow_hash,$(CTS_INPUTS)); \
+	if $(call flow_fresh,$(FLOW_RESULTS)/4_cts.odb,$(FLOW_STAMPS)/cts); then \
+	  echo "cts: inputs unchanged"; \
+	else \
+	  set -e; \
+	  $(FLOW_MAKE) do-cts; \
+	  $(call flow_stamp,$(FLOW_STAMPS)/cts); \
+	fi
+
+route: cts
+	@$(call flow_hash,$(ROUTE_INPUTS)); \
+	if $(call flow_fresh,$(FLOW_RESULTS)/5_route.odb,$(FLOW_STAMPS)/route); then \
+	  echo "route: inputs unchanged"; \
+	else \
+	  set -e; \
+	  $(FLOW_MAKE) do-route; \
+	  $(call flow_stamp,$(FLOW_STAMPS)/route); \
+	fi
+
+gds: route
+	@$(call flow_hash,$(GDS_INPUTS)); \
+	if $(call flow_fresh,$(FLOW_RESULTS)/6_final.gds,$(FLOW_STAMPS)/gds); then \
+	  echo "gds: inputs unchanged"; \
+	else \
+	  set -e; \
+	  $(FLOW_MAKE) do-finish do-gds; \
+	  $(call flow_stamp,$(FLOW_STAMPS)/gds); \
+	fi
+
+# floorplan and scan targets on the placed design
+FLOORPLAN_CHECK = python3 $(FLOW_ROOT)/scripts/check_floorplan.py $(addprefix --lef ,$(FLOW_LEFS)) --pdn $(FLOW_ROOT)/flow/pdn.tcl
+FLOORPLAN_BAD = $(FLOW_ROOT)/tests/cases/floorplan_bad
+
+.PHONY: floorplan-check floorplan-check-bad
+
+floorplan-check:
+	$(FLOORPLAN_CHECK) --def $(PLACE_DEF) --netlist $(FLOW_NETLIST) --pins $(FLOW_ROOT)/flow/pins \
+	  --settings $(FLOW_ROOT)/flow/config.mk --settings $(FLOW_BUILD)/floorplan/floorplan.mk
+
+# the check must refuse a hand-made placement with a turned macro, a
+# packet-input pin on the west edge and a chain ending on a synchronizer
+floorplan-check-bad:
+	@mkdir -p $(FLOW_BUILD)
+	@if $(FLOORPLAN_CHECK) --def $(FLOORPLAN_BAD)/wqm_placed.def --netlist $(FLOORPLAN_BAD)/wqm.v \
+	  --pins $(FLOORPLAN_BAD)/pins --settings $(FLOORPLAN_BAD)/settings.mk > $(FLOW_BUILD)/floorplan_bad.log; then \
+	  cat $(FLOW_BUILD)/floorplan_bad.log; echo "floorplan-check-bad: the check passed a bad placement"; exit 1; fi
+	@grep -vE "^[0-9]+ passed, [0-9]+ failed$$" $(FLOW_BUILD)/floorplan_bad.log
+	@grep -q "is S, only N (R0) and FN (MY)" $(FLOW_BUILD)/floorplan_bad.log
+	@grep -q "pi_valid .* is off the notch edge" $(FLOW_BUILD)/floorplan_bad.log
+	@grep -q "ends on the synchronizer first stage" $(FLOW_BUILD)/floorplan_bad.log
+	@grep -q "MAX_ROUTING_LAYER is M9" $(FLOW_BUILD)/floorplan_bad.log
+	@echo "floorplan-check-bad: refused as expected"
+
+# picture of the placed design, drawn by OpenROAD from the DEF
+picture: $(FLOW_BUILD)/wqm_place.png
+
+$(FLOW_BUILD)/wqm_place.png: $(PLACE_DEF) $(FLOW_ROOT)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen SRAM_MACROS='fakeram_256x128 fakeram_256x64 fakeram7_256x32' \
+	  PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
+	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1

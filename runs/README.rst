@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is one layout run of the ``wqm`` block. Slacks are the flow's own
+figures after global routing (setup at the slow corner, hold at the fast
+corner), not sign-off figures. Area is the placed instance area, macros
+included, and the share of the bounding core. The DRC column counts the
+router's own markers, and the sign-off routing check where it was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC count
+     - Area
+   * - 1
+     - route
+     - -65.1
+     - -7,063
+     - +7.8 ps, 16,911 hold buffers, repair stopped at its buffer limit after the tree
+     - 152 tracks on 150 gcell edges
+     - router 264, sign-off 4 and 1 short
+     - 24,483 um2, 44%
+   * - 2
+     - route
+     - -106.1
+     - -21,204
+     - +2.2 ps, 12,659 hold buffers
+     - 236 tracks on 227 gcell edges
+     - router 260, sign-off 0
+     - 24,115 um2, 44%
+   * - 3
+     - GDS
+     - -110.8
+     - -20,833
+     - +2.8 ps, 6,550 hold buffers
+     - 266 tracks on 255 gcell edges
+     - router 260, sign-off 0
+     - 23,533 um2, 42%
+
+All three runs take the first synthesis of the full RTL (51,993 cells, 9,554
+registers) with ``NUM_CLASSES`` at 32. Run 1 had a die of 240.30 um, and runs
+2 and 3 one of 239.76 um, once the side was rounded to the nearest row pair
+rather than up. The records in this folder say what the runs decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Decision
+   * - L outline
+     - The die is a true L polygon. The router marks the packet-input pins on
+       the notch edge, and the sign-off routing check does not.
+   * - Stacked flow-table macros
+     - The stacked flow-table macros keep a gap of 2.16 um.
+   * - Power grid sizing
+     - The grid stays as built: about 2.0% of static drop is estimated with
+       every SRAM at its Liberty power and 1.5 mW more.
+   * - Scan swap and hold on the scan inputs
+     - Flops are made anew as scan flops, the hold margin of the flow is
+       10 ps, and the constraints are read again once the tree is built.
+       Hold on the scan inputs stays open for the clock-tree stage.
