@@ -209,9 +209,30 @@ An entry is in exactly one of these states.
 Contexts
 --------
 
-Each of the 48 contexts is idle, waiting for a get-work response, holding
-one entry, or waiting for a switch to complete. A context has at most one
-request outstanding on the get-work and tag-switch ports together.
+Each of the 48 contexts is idle, holding one entry, or waiting for a
+switch to complete. A context has at most one request outstanding on the
+get-work and tag-switch ports together.
+
+A request is judged on the state of its context when it issues, not when
+its response or grant leaves. A get-work that finds work makes its context
+hold the entry at once, and a deschedule or release makes it idle at once.
+A context that sends its next request before the response or grant of the
+previous one is therefore served as if it had waited, except that a
+tag-switch request waits at issue until its context's previous operation
+has made its change (at most two cycles).
+
+Progress
+~~~~~~~~
+
+A context that waits on a switch sends no get-work, so the block can stop
+with every context waiting while the entry that would let them complete is
+queued in a group. For example, contexts 0 to 47 each hold an untagged
+entry, ordered entry Q of flow *f* is queued, and each context switches its
+entry to atomic work of flow *f*: every switch waits behind Q, and only a
+get-work could take Q. Software must therefore keep at least one context
+that never sends a switch, has every class in use in its mask, and ends its
+work with a release or a deschedule. With that rule every queued entry is
+eventually taken, and every waiting switch completes.
 
 Operations
 ----------
@@ -352,18 +373,30 @@ Meeting cases
        the new one, never by a class outside its context's mask
    * - Register write of a context's mask and a get-work of that context
      - order free
+   * - Completion of a waiting switch and a port operation on its new flow
+     - order free: the switched entry may join the new flow before or after
+       the other entry
+   * - Completion of a waiting switch and a second request of its context
+     - order free: the request is discarded or refused while the switch
+       waits, and judged on the held entry once it has completed
    * - Two grants in one cycle
      - lane assignment free
 
 Stalls and throughput
 ---------------------
 
-One operation issues per cycle. The issue stage stalls only for a bank
+One operation issues per cycle. The issue stage stalls for a bank
 conflict, during initialization, and while its sources are empty. The bank
-rule is in the specification's pipeline chapter. A stalled cycle keeps the
-port buffers from draining, so ready falls only when a port's buffer is
-full, and a port accepts a transfer in every cycle in which the pipeline
-issues one of its operations.
+rule is in the specification's pipeline chapter. Two further waits are not
+bank conflicts and happen only outside ordinary operation: the cycle in
+which a get-work moves a group whose class was changed, and the wait of a
+tag-switch request sent before its context's previous response or grant.
+
+Each request port holds at most two requests that have not issued. Its
+ready is a register that is low in a cycle exactly when the port holds two
+such requests, counting one transferred on the edge that starts the cycle.
+Ready therefore falls on the edge of the transfer that fills the port and
+rises in the cycle after an issue frees a place.
 
 The counters give the figures of a run: cycles, operations issued (port
 operations, completions and register operations), and conflict cycles.
@@ -451,7 +484,8 @@ valid on ``reg_rdata`` while ``reg_ack`` is high. The requester then lowers
      - MASK[c]
      - R/W
      - class mask of context c, bits ``NUM_CLASSES-1``:0; all ones after a
-       core reset
+       core reset. One word holds at most 32 classes, so a revision with
+       more than 32 classes needs a second mask word
    * - 0x1000 to 0x17FF
      - CLASS[g]
      - R/W
@@ -483,11 +517,14 @@ idle, masks all ones, group classes 0. The first transfer can be taken on
 the first edge at which ready is high after initialization; STATUS bit 0 is
 then 1.
 
-A register access that is in progress when the core reset starts, or that
-starts during it, is completed after initialization, so it takes effect
-once or, where the core reset struck after the core had done it, twice.
-Read data that the core had already handed over does not change, because
-the core's read-data register has no reset.
+A register access that the core had not yet done when the core reset
+started, or that starts during it, is done after initialization, and
+``reg_ack`` then rises once. A write that the core had already done is
+undone by the reset like all other core state, and is done again only if
+``reg_req`` is still high when initialization ends. Whether a write cut by
+a core reset survives is therefore free: the register holds the value
+written or its reset value. Read data that the core had already handed over
+does not change, because the core's read-data register has no reset.
 
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
