@@ -37,11 +37,23 @@
   ],
   "bench": {
     "top": "wqm_tb",
-    "files": ["tb/wqm_tb.sv"],
-    "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "files": ["tb/wqm_tb_pkg.sv", "tb/wqm_tb_model.sv", "tb/wqm_tb.sv", "tb/models/ICGx1_ASAP7_75t_L.v"],
+    "inc": ["tb"],
+    "data": ["tests/cases/workload_trace.hex"],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload +trace=tests/cases/workload_trace.hex",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +reg_period_ns=9.93 +reg_phase_ns=1.9",
+      "+test=ordering",
+      "+test=back_to_back",
+      "+test=review",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=reg_reset +reg_period_ns=10.07 +reg_phase_ns=6.1",
+      "+test=limits"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/wqm_model.py",
