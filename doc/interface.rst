@@ -243,8 +243,15 @@ get-work, tag switch. Each operation sees the effect of every operation that
 issued before it.
 
 There is one exception. An add-work that finds no free entry waits at the
-head of its port, and younger operations of the other ports issue past it.
-Otherwise a release that would free an entry could be stuck behind it.
+head of its port, and requests of the other ports taken after it issue ahead
+of it. Otherwise a release that would free an entry could be stuck behind it.
+Whether a get-work taken after a waiting add-work can return its entry is
+then free, and a waiting add-work does not count as an older operation that
+waits to issue in the latency bounds below.
+
+Every transfer issues as one operation and counts in ISSUED, including
+refused descriptors, refused get-work requests and discarded tag-switch
+requests.
 
 Completions (described below) and register operations issue between port
 operations. The point at which they issue is not visible at the ports, so

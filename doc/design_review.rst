@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+against the requirements. Each finding below came with a failing case.
+Findings R1 to R10 are those of that review, and the plan was changed for
+each. M1 to M3 were found later by the model checking of the operations and
+the pipeline, and are answered in the specification.
+
+Bench runs are those of the top-level testbench (selected with ``+test=``).
+Model runs are those of ``make model``, and model tests those of
+``make model-test``. A cover marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - An ordered add-work of entry 12 to group 40, whose tail entry 7 also
+       links flow 300 on to entry 15, rewrote row 7 without its flow link, and
+       flow 300 lost every entry from 15 on.
+     - high
+     - Every row that an operation rewrites is read first. A partial write
+       waits in its write buffer until the macro row has been read and merged.
+       The pipeline chapter lists every row that each operation reads and
+       writes.
+     - Bench run ``review`` (R1 case). Model test
+       ``test_r1_append_keeps_the_old_tail_flow_link``. Model runs
+       ``pipeline_flows`` and ``pipeline_groups`` (partial links writes
+       merged in the write buffer).
+   * - R2
+     - An add-work writing links row 9 and a get-work reading links row 5,
+       both in bank 1, met in one cycle after issue, where no stall decoded
+       at issue could prevent it.
+     - high
+     - Writes go through a write buffer for each table, which retires only
+       into idle banks and answers reads of its rows, so a read fed from a
+       macro output always gets its bank. The only stalls are decided at
+       issue (bank rule of the pipeline chapter).
+     - Bench runs ``review`` (R2 case) and ``back_to_back``, with the stall
+       prediction checked in every run. Model runs ``pipeline_flows`` and
+       ``pipeline_groups`` (no two reads of one bank in a cycle, every read
+       equal to the sequential tables).
+       Model test ``test_r2_pop_and_append_in_one_links_bank``.
+   * - R3
+     - A get-work popping atomic entry 12 learned its flow only from the
+       entry store and a hash, and answered in cycle 7, past the bound of 6.
+     - high
+     - Each entry keeps its flow index and type from add-work on, and atomic
+       work is queued only at the head of its flow, so get-work decides
+       nothing about flows before it answers. The response leaves at edge
+       *t+4*.
+     - Latency of every get-work and grant without contention, checked in
+       every bench run. Model test
+       ``test_r3_atomic_head_popped_with_its_type_and_tag``.
+   * - R4
+     - Context 2 switched entry B behind head A of flow 300 and waited.
+       Context 1 released A, but nothing could finish B's move, so context 2
+       never got its grant and flow 300 stayed stuck.
+     - high
+     - Completions found by the successor match issue as operations of their
+       own. A release behind the head frees its context at once.
+     - Bench runs ``review`` (R4 case) and ``ordering``. Model runs
+       ``protocol_order`` and ``protocol_classes``. Model tests
+       ``test_r4_waiting_switch_completes_after_head_release`` and
+       ``test_r4_release_behind_the_head_frees_its_context_at_once``.
+   * - R5
+     - With atomic A1 to A49 in one flow of one group, contexts 1 to 47 got
+       A2 to A48 and waited, context 0 descheduled A1 and got A49, and every
+       context waited while A1 sat in the group.
+     - high
+     - Atomic work joins its group only at the head of its flow. The wider
+       case of M1 needs the software rule of the operations chapter.
+     - Bench run ``review`` (R5 case). Model runs ``protocol_order`` and
+       ``protocol_classes`` (atomic work queued or held only at the head, and
+       every switch can complete). Model test
+       ``test_r5_atomic_work_behind_the_head_is_never_handed_out``.
+   * - R6
+     - Context 0 switched atomic head X out of flow f while context 1 waited
+       for the head behind it. Both were owed a grant in one cycle, and the
+       grant port carried one.
+     - high
+     - The grant port has two lanes.
+     - Bench run ``review`` (R6 case, with a third context's switch one cycle
+       later). Model runs ``protocol_order`` and ``protocol_classes`` (at most
+       two grants per operation). Model test
+       ``test_r6_one_switch_owes_two_grants``.
+   * - R7
+     - A flow row cleared to zero could not tell an empty flow from a flow
+       holding only entry 0, so a later append dropped entry 0 or overwrote
+       its links row.
+     - high
+     - The flow row has a non-empty flag, cleared at initialization and when
+       the last entry leaves.
+     - Bench run ``review`` (R7 cases). Model run ``pipeline_flows`` (head and
+       tail of an empty row are undefined, and reading them is an error). Model
+       test ``test_r7_entry_zero_in_a_new_flow_then_drained_and_refilled``.
+   * - R8
+     - Group g2 was moved from class A to class B while on A's ready list,
+       so a context masked to A alone got class-B work and contexts masked to
+       B found B empty.
+     - medium
+     - A get-work that finds a group at the head of a class other than its
+       stored class moves it to the tail of its stored class and picks again.
+     - Bench runs ``review`` (R8 case) and ``registers``. Model run
+       ``protocol_classes``. Model test
+       ``test_r8_class_change_moves_the_group_at_the_next_get_work``.
+   * - R9
+     - A core reset just after the core acknowledged a counter read cleared
+       the read data, and the bridge sampled zero or a changing bus.
+     - medium
+     - The core's read-data register has no reset and holds until the
+       synchronized request falls. The register-port chapter gives the
+       handshake cut by either reset at each phase.
+     - Bench runs ``core_reset`` (R9 cases) and ``reg_reset``. The models do
+       not cover the register port. Model test
+       ``test_r9_register_access_replayed_after_core_reset`` covers only the
+       replayed access.
+   * - R10
+     - Sizing the outline at 52% of the area after repair gave a starting
+       utilization near 49%, and the south-east quarter could not hold the
+       group, links and flow macros with their channels.
+     - medium
+     - The outline is sized at 52% of the synthesized cells and macros over
+       the L's core, and the flow-table macros sit beside the context table.
+     - Floorplan check of the flow (``floorplan-check``: utilization,
+       regions, orientation, halos), and the overflow column of the table of
+       layout runs.
+   * - M1
+     - An ordered entry is queued at the head of a flow. Each of three
+       contexts gets other work and switches it to atomic work in that flow,
+       so every context waits for the queued head and no context is left to
+       fetch it. A deschedule of an ordered head followed by switches of the
+       entries behind it does the same.
+     - high
+     - No hardware fix keeps the interface. Software must keep one context
+       that never switches, has every class in use in its mask and finishes
+       its work with a release or a deschedule (operations chapter).
+     - Model runs ``protocol_order`` and ``protocol_classes`` (every switch
+       can complete under the rule) and ``protocol_no_spare`` (must find the
+       case). Model tests
+       ``test_switches_to_atomic_can_leave_every_context_waiting``,
+       ``test_ordered_deschedule_can_leave_every_context_waiting`` and
+       ``test_context_that_never_switches_drains_the_blocked_flow``. Bench
+       case under the rule: planned.
+   * - M2
+     - With port operations issued strictly in transfer order, four untagged
+       add-works fill the store and a fifth waits for an entry. Every later
+       request, the releases included, waits behind it, so no entry is ever
+       freed.
+     - high
+     - Requests of other ports taken after a waiting add-work issue ahead of
+       it (pipeline chapter, issue).
+     - Model runs ``protocol_order`` (passes with the fix) and
+       ``protocol_strict_order`` (must find the case). Model test
+       ``test_store_full_add_waits_while_others_pass``. Bench case with a
+       full store: planned.
+   * - M3
+     - Two add-works to two empty groups of one class issue in consecutive
+       cycles. The second writes the ready link of the first group in the
+       cycle in which the first writes that group's row, and if the row lands
+       last the second group falls off the ready list. A get-work that keeps
+       its group, just before or after such an add-work, meets it the same
+       way.
+     - high
+     - When two writes meet on one row in one cycle, the write buffer merges
+       the younger operation's fields last.
+     - Model runs ``pipeline_groups`` (passes) and ``pipeline_merge`` (must
+       find the case). Model test
+       ``test_two_groups_join_one_ready_list_back_to_back`` gives the outcome
+       at the ports. A directed bench case is planned.

@@ -1,0 +1,82 @@
+MODEL_DIR ?= model
+MODEL_BUILD ?= build/model
+MODEL_THREADS ?= 4
+MODEL_CC ?= cc
+MODEL_CFLAGS ?= -O2 -mcx16
+MODEL_TIMEOUT ?= 300
+PYTHON ?= python3
+
+# protocol runs: ordering at four entries, classes and masks at three entries
+MODEL_EDITS_protocol_order :=
+MODEL_EDITS_protocol_classes := -e 's/^  ENTRIES: 4;/  ENTRIES: 3;/' -e 's/^  CLASSES: 1;/  CLASSES: 2;/' \
+	-e 's/^  REGISTER_WRITES: false;/  REGISTER_WRITES: true;/'
+
+# runs that must find their counterexample
+MODEL_EDITS_protocol_no_spare := -e 's/^  SPARE_RULE: true;/  SPARE_RULE: false;/'
+MODEL_EDITS_protocol_strict_order := -e 's/^  ADD_PASSES: true;/  ADD_PASSES: false;/'
+
+# pipeline runs: tagged work in one group at three entries, without the drain check, whose
+# pass takes longer than the search; every switch at two entries; untagged work in two groups
+MODEL_EDITS_pipeline_flows := -e '/^liveness "the pipeline drains"/,$$d'
+MODEL_EDITS_pipeline_switches := -e 's/^  ENTRIES: 3;/  ENTRIES: 2;/' -e 's/^  LINK_BANKS: 2;/  LINK_BANKS: 1;/' \
+	-e 's/^  ORDERED_SWITCHES: false;/  ORDERED_SWITCHES: true;/'
+MODEL_EDITS_pipeline_groups := -e 's/^  GROUPS: 1;/  GROUPS: 2;/' -e 's/^  TAGGED_WORK: true;/  TAGGED_WORK: false;/'
+MODEL_EDITS_pipeline_merge := $(MODEL_EDITS_pipeline_groups) -e 's/^  YOUNGER_WINS: true;/  YOUNGER_WINS: false;/'
+
+# progress is the protocol model's job, and the pipeline model checks only that it drains
+MODEL_RUMUR_FLAGS_pipeline_flows := --deadlock-detection off
+MODEL_RUMUR_FLAGS_pipeline_switches := --deadlock-detection off
+MODEL_RUMUR_FLAGS_pipeline_groups := --deadlock-detection off
+MODEL_RUMUR_FLAGS_pipeline_merge := --deadlock-detection off
+
+MODEL_PASS_RUNS := protocol_order protocol_classes pipeline_flows pipeline_switches pipeline_groups
+MODEL_FAIL_RUNS := protocol_no_spare protocol_strict_order pipeline_merge
+
+MODEL_RUNS := $(MODEL_PASS_RUNS) $(MODEL_FAIL_RUNS)
+
+.PHONY: model model-test model-tools
+.SECONDARY: $(foreach run,$(MODEL_RUNS),$(MODEL_BUILD)/$(run).m $(MODEL_BUILD)/$(run).verifier)
+
+model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .pass,$(MODEL_RUNS)))
+	@for run in $(MODEL_RUNS); do \
+	  printf '%-24s %s\n' $$run "$$(grep -E 'states, .* rules fired' $(MODEL_BUILD)/$$run.log | tr -s ' \t' ' ')"; \
+	done
+
+model-test:
+	@$(PYTHON) -c 'import pytest' 2>/dev/null || $(PYTHON) -m pip install -q pytest
+	cd $(MODEL_DIR) && $(PYTHON) -m pytest -q -p no:cacheprovider test_wqm_model.py
+
+model-tools:
+	@command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
+
+$(MODEL_BUILD)/protocol_%.m: $(MODEL_DIR)/wqm_protocol.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e '' $(MODEL_EDITS_protocol_$*) $< > $@.tmp
+	mv $@.tmp $@
+
+$(MODEL_BUILD)/pipeline_%.m: $(MODEL_DIR)/wqm_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e '' $(MODEL_EDITS_pipeline_$*) $< > $@.tmp
+	mv $@.tmp $@
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.m | model-tools
+	rumur --threads $(MODEL_THREADS) $(MODEL_RUMUR_FLAGS_$*) --output $(MODEL_BUILD)/$*.c $<
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $(MODEL_BUILD)/$*.c -lpthread
+
+# a run passes when the checker explores the model within the time limit and finds no error
+$(addprefix $(MODEL_BUILD)/,$(addsuffix .pass,$(MODEL_PASS_RUNS))): $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
+	rm -f $@
+	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1 || (tail -40 $(MODEL_BUILD)/$*.log; exit 1)
+	grep -q 'No error found' $(MODEL_BUILD)/$*.log
+	grep -Eq '^[[:space:]]*[1-9][0-9]* states, ' $(MODEL_BUILD)/$*.log
+	touch $@
+
+# these runs drop a rule of the design, and pass only when the checker reports the expected error
+$(MODEL_BUILD)/protocol_no_spare.pass: MODEL_EXPECTED = some context is free, or a completion will free one
+$(MODEL_BUILD)/protocol_strict_order.pass: MODEL_EXPECTED = a waiting add-work gets a free entry
+$(MODEL_BUILD)/pipeline_merge.pass: MODEL_EXPECTED = the sequential tables
+$(addprefix $(MODEL_BUILD)/,$(addsuffix .pass,$(MODEL_FAIL_RUNS))): $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
+	rm -f $@
+	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1; test $$? -ne 124
+	grep -q '$(MODEL_EXPECTED)' $(MODEL_BUILD)/$*.log
+	touch $@
