@@ -80,10 +80,10 @@ early: $(PLACE_DEF)
 vt-share: $(PLACE_DEF)
 	python3 scripts/vt_share.py $(PLACE_DEF)
 
-# design, lock and testbench on the RTL
+# design, lock, testbench and mutants on the RTL
 .PHONY: function
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) --only lock,design,bench --out $(BUILD)/signoff/$(TOP).function
+	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$(TOP).function
 
 # testbench and models, whose recipes stand in tb/bench.mk and model/model.mk
 -include tb/bench.mk
@@ -104,7 +104,7 @@ endif
 # continuous integration, in which every step runs and each failure is
 # counted, and the steps that need the placed design wait for it
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function place eqcheck early floorplan-check vt-share
+CI_STEPS := function model-test place eqcheck early floorplan-check vt-share
 
 .PHONY: ci
 ci:
@@ -125,7 +125,7 @@ ci-eqcheck ci-early ci-floorplan-check ci-vt-share: ci-place
 ci-eqcheck:
 	@$(call ci_step,eqcheck,$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACE_NETLIST))
 
-ci-function ci-place ci-early ci-floorplan-check ci-vt-share:
+ci-function ci-model-test ci-place ci-early ci-floorplan-check ci-vt-share:
 	@$(call ci_step,$(@:ci-%=%),$(MAKE) --no-print-directory $(@:ci-%=%))
 
 # $(1) names the step and $(2) runs it, and the result file says pass or fail
