@@ -211,7 +211,8 @@ queue, the grant registers and the flow write buffer. The group pop loop runs
 from the links macro output of the popped head to the next pop's links and
 entry-store read addresses. The class rotation loop runs from the group macro
 output through the ready-list update and the round-robin class pick to the
-next group-table read address.
+next group-table read address. How the RTL keeps these paths within the
+period, without a stage of its own, is described in Timing restructuring.
 
 A get-work that finds the group at the head of its class under another class
 moves the group to its own class in P2 and is issued again in the next cycle,
@@ -223,14 +224,32 @@ Write buffers
 ~~~~~~~~~~~~~
 
 Each table has one write buffer whose entries each hold one row and the
-fields written to it; a write to a row already in the buffer merges into its
+fields written to it. A write to a row already in the buffer merges into its
 entry. An entry retires to its own bank in any cycle in which no read is
 presented to that bank, at most one entry per bank and cycle. A row with every
 field written is written to the macro. A row with fields missing, which only
 a partial write leaves (a links field, a ready link, or an entry-store write of
 a switch or deschedule), is first read from the macro in one such cycle and
-written in a later one. The lowest-numbered entry of the bank goes first, and
-a complete row before one that still needs its read.
+written in a later one. In each bank the lowest-numbered complete entry goes
+first. Without a complete entry, the lowest-numbered entry that is not already
+waiting for its read presents that read.
+
+A row that is not in the buffer takes the lowest-numbered free entry. When two
+such rows arrive in one cycle, the write listed first in the table below takes
+the lower entry. An entry is free again only in the cycle after its row is
+written to the macro.
+
+A write can meet its row's entry in the cycle in which that entry retires.
+The write then merges into the entry as usual, and the entry stays. The macro
+receives the row as it was before the write, and the merged row retires in a
+later cycle, so the write takes no new entry and the row is written twice.
+
+Two writes to one row in one cycle occur only in the group buffer, where the
+P3 row of a group meets the ready link that the operation in P2 writes to the
+same group. The ready link belongs to the younger operation, so it replaces
+the ready-list field of the P3 row. This happens whenever two consecutive
+operations join groups to one class, and whenever a get-work moves a group to
+the tail of its class and the next operation joins another group behind it.
 
 .. list-table::
    :header-rows: 1
@@ -242,15 +261,15 @@ a complete row before one that still needs its read.
    * - group
      - 8
      - 3
-     - 2 (the P3 row and a P2 ready link)
+     - 2 (the P3 row, then a P2 ready link)
    * - flow
      - 8
      - 4
-     - 2 (the P2 leave and enter rows)
+     - 2 (the P2 leave row, then the enter row)
    * - links
      - 8
      - 4
-     - 2 (the P2 group and flow fields)
+     - 2 (the P2 group field, then the flow fields)
    * - entry store
      - 4
      - 3
@@ -268,8 +287,11 @@ CONFLICTS.
 
 1. Initialization is running.
 2. A write buffer holds more entries than its limit at the start of the cycle.
-   The operation presents no read, so every bank with buffered rows can
-   retire.
+   The operation presents no read. A get-work in P2 still reads the links and
+   entry-store rows of the head that it pops, so those two banks retire
+   nothing in the cycle. Every other bank that holds a row retires one entry,
+   or presents the read of a row with fields missing, by the order given
+   under Write buffers.
 3. The operation leaves flow *L* and enters flow *J*, both in one flow bank
    (*L*\ [1:0] equal to *J*\ [1:0]) and *L* not equal to *J*, and row *J* was
    not read for it in the previous cycle. The cycle reads row *J* alone,
@@ -301,6 +323,30 @@ cycle exactly when the port holds two such requests, counting one transferred
 on the edge that starts the cycle, so ready falls only on the edge of a
 transfer that fills the port and rises in the cycle after an issue empties a
 place. Ready is low during a core reset and the 256 cycles of initialization.
+
+Register operations
+~~~~~~~~~~~~~~~~~~~
+
+A class read or write reaches the issue stage as the register operation. The
+csr holds its write flag, address and data from the cycle in which it takes
+the access until the pipeline reports the operation done. The csr takes a new
+access only in a cycle in which no access is running, the synchronized request
+is high, ``core_ack`` is low and ``init_done`` is 1. A later access can
+therefore never replace the address or data of a class operation that is still
+held.
+
+A register-port reset does not stop a class operation that the csr has taken.
+The operation completes without an acknowledge. An access raised in the first
+cycle after the reset ends is taken by the bridge at the third ``reg_clk`` edge
+after ``reg_rst_n`` rises, and the csr serves it once the class operation has
+finished, so its ``reg_ack`` comes later than the usual three edges.
+
+A request that stays high through a register-port reset is a new access. The
+bridge takes it at the third ``reg_clk`` edge after ``reg_rst_n`` rises,
+because the synchronized acknowledge has fallen by then. A write is then done
+a second time and ``reg_ack`` rises again. This holds for an access that was
+acknowledged before the reset and for one that the core had done without an
+acknowledge.
 
 Sustained rate
 ~~~~~~~~~~~~~~
@@ -368,7 +414,17 @@ in its flow and whether that entry came in as atomic work. When a flow's head
 leaves, the successor match thus learns from the one links read whether the
 new head is parked atomic work and which group it joins, without reading the
 entry store. These twelve bits replace the ingress sequence of the plan's
-memory table, which nothing reads. The flow row has no atomic-holder field:
+memory table, which nothing reads.
+
+The successor-atomic bit is written whenever an entry joins a flow behind
+another, and it is set only by an add-work of atomic work, which is parked.
+A switch to atomic work, whether it joins at once or when its wait to leave
+the old flow ends, writes the bit as 0, because its context waits for the
+head and the entry must not also be queued in a group. The successor match
+takes the first that applies, in this order: the new head was released, its
+context waits to leave the flow, its context waits for the head, the bit is
+set. A context that waits for the head is therefore granted even if the bit
+were set. The flow row has no atomic-holder field:
 which context holds the head is found by the successor match, and no
 operation reads the holder.
 
@@ -383,8 +439,8 @@ The other state is in flops, each row behind its own clock gate.
      - for each of 48 contexts: state (idle, holding, waiting to leave,
        waiting for the head), held entry, flow, type, class mask
    * - class table
-     - for each class: ready-list head, tail and non-empty; the class last
-       served
+     - for each class: ready-list head, tail and non-empty, and whether the
+       list holds a single group; the class last served
    * - released entries
      - one flag for each entry released behind the head of its flow
    * - free entries

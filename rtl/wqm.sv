@@ -168,17 +168,17 @@ module wqm
   logic [1:0] add_buffered;
   logic [1:0] add_refused;
   logic [1:0][FLOW_BITS-1:0] add_flow;
-  logic [1:0] add_push;
+  logic [1:0] add_arrival;
   logic [1:0] add_take;
   logic get_valid;
   logic [CONTEXT_BITS-1:0] get_port_ctx;
   logic get_buffered;
-  logic get_push;
+  logic get_arrival;
   logic get_take;
   logic switch_valid;
   logic [52:0] switch_head;
   logic switch_buffered;
-  logic switch_push;
+  logic switch_arrival;
   logic switch_take;
 
   wqm_ingress u_aw_ingress (
@@ -195,7 +195,7 @@ module wqm
     .head_refused(add_refused[0]),
     .head_flow(add_flow[0]),
     .take(add_take[0]),
-    .push(add_push[0])
+    .arrival(add_arrival[0])
   );
 
   wqm_ingress u_pi_ingress (
@@ -212,7 +212,7 @@ module wqm
     .head_refused(add_refused[1]),
     .head_flow(add_flow[1]),
     .take(add_take[1]),
-    .push(add_push[1])
+    .arrival(add_arrival[1])
   );
 
   wqm_port #(
@@ -229,7 +229,7 @@ module wqm
     .head_data(get_port_ctx),
     .head_buffered(get_buffered),
     .take(get_take),
-    .push(get_push)
+    .arrival(get_arrival)
   );
 
   // the quick-return bit is reserved in this revision and not taken in
@@ -247,7 +247,7 @@ module wqm
     .head_data(switch_head),
     .head_buffered(switch_buffered),
     .take(switch_take),
-    .push(switch_push)
+    .arrival(switch_arrival)
   );
 
   // issue
@@ -264,6 +264,7 @@ module wqm
   logic [FLOW_BITS-1:0] done_flow;
   logic [1:0] done_type;
   logic pick_valid;
+  logic [7:0] pick_bank;
   logic [CLASS_BITS-1:0] pick_class;
   logic [GROUP_BITS-1:0] pick_group;
   logic free_valid;
@@ -281,6 +282,8 @@ module wqm
   logic [ENTRY_BITS-1:0] pop_entry;
   logic mismatch;
   logic launch;
+  logic group_read;
+  logic [7:0] group_bank;
   logic issue;
   op_t issue_op;
   logic issue_prefetched;
@@ -304,12 +307,12 @@ module wqm
     .add_buffered(add_buffered),
     .add_refused(add_refused),
     .add_flow(add_flow),
-    .add_push(add_push),
+    .add_arrival(add_arrival),
     .add_take(add_take),
     .get_valid(get_valid),
     .get_port_ctx(get_port_ctx),
     .get_buffered(get_buffered),
-    .get_push(get_push),
+    .get_arrival(get_arrival),
     .get_take(get_take),
     .switch_valid(switch_valid),
     .switch_port_ctx(switch_head[5:0]),
@@ -318,7 +321,7 @@ module wqm
     .switch_port_type(switch_head[41:40]),
     .switch_port_group(switch_head[52:42]),
     .switch_buffered(switch_buffered),
-    .switch_push(switch_push),
+    .switch_arrival(switch_arrival),
     .switch_take(switch_take),
     .get_ctx(get_ctx),
     .get_idle(get_idle),
@@ -334,6 +337,7 @@ module wqm
     .pick_valid(pick_valid),
     .pick_class(pick_class),
     .pick_group(pick_group),
+    .pick_bank(pick_bank),
     .free_valid(free_valid),
     .free_head(free_head),
     .allocate(allocate),
@@ -356,6 +360,8 @@ module wqm
     .launch(launch),
     .issue(issue),
     .issue_op(issue_op),
+    .group_read(group_read),
+    .group_bank(group_bank),
     .issue_prefetched(issue_prefetched),
     .preread(preread),
     .preread_flow(preread_flow),
@@ -376,14 +382,15 @@ module wqm
   );
 
   // class table
-  logic remove_valid;
-  logic [CLASS_BITS-1:0] remove_class;
-  logic [GROUP_BITS-1:0] remove_next;
-  logic append_valid;
-  logic [CLASS_BITS-1:0] append_class;
-  logic [GROUP_BITS-1:0] append_group;
-  logic served_valid;
-  logic [CLASS_BITS-1:0] served_class;
+  logic take_valid;
+  logic [CLASS_BITS-1:0] take_class;
+  logic [GROUP_BITS-1:0] change_group;
+  logic empty_after;
+  logic join_valid;
+  logic [CLASS_BITS-1:0] row_class;
+  logic [2:0][CLASS_BITS-1:0] class_sources;
+  logic [1:0] class_source;
+  logic [GROUP_BITS-1:0] row_link;
   logic class_link_valid;
   logic [GROUP_BITS-1:0] class_link_row;
   logic [GROUP_BITS-1:0] class_link_data;
@@ -398,14 +405,17 @@ module wqm
     .pick_valid(pick_valid),
     .pick_class(pick_class),
     .pick_group(pick_group),
-    .remove_valid(remove_valid),
-    .remove_class(remove_class),
-    .remove_next(remove_next),
-    .append_valid(append_valid),
-    .append_class(append_class),
-    .append_group(append_group),
-    .served_valid(served_valid),
-    .served_class(served_class),
+    .pick_bank(pick_bank),
+    .take_valid(take_valid),
+    .take_class(take_class),
+    .change_group(change_group),
+    .mismatch(mismatch),
+    .empty_after(empty_after),
+    .join_valid(join_valid),
+    .row_class(row_class),
+    .class_sources(class_sources),
+    .class_source(class_source),
+    .row_link(row_link),
     .link_valid(class_link_valid),
     .link_row(class_link_row),
     .link_data(class_link_data)
@@ -428,6 +438,8 @@ module wqm
     .init_row(init_row),
     .launch(launch),
     .issue_op(issue_op),
+    .group_read(group_read),
+    .group_bank(group_bank),
     .p2_op(p2_op),
     .group_join(group_join),
     .mismatch(mismatch),
@@ -438,14 +450,15 @@ module wqm
     .link_next(group_link_next),
     .class_done(class_done),
     .class_value(class_value),
-    .remove_valid(remove_valid),
-    .remove_class(remove_class),
-    .remove_next(remove_next),
-    .append_valid(append_valid),
-    .append_class(append_class),
-    .append_group(append_group),
-    .served_valid(served_valid),
-    .served_class(served_class),
+    .take_valid(take_valid),
+    .take_class(take_class),
+    .change_group(change_group),
+    .empty_after(empty_after),
+    .join_valid(join_valid),
+    .row_class(row_class),
+    .class_sources(class_sources),
+    .class_source(class_source),
+    .row_link(row_link),
     .class_link_valid(class_link_valid),
     .class_link_row(class_link_row),
     .class_link_data(class_link_data),

@@ -12,16 +12,21 @@ module wqm_class
   output logic pick_valid,
   output logic [CLASS_BITS-1:0] pick_class,
   output logic [GROUP_BITS-1:0] pick_group,
+  output logic [7:0] pick_bank,
 
-  // ready-list changes made by the operation in P2
-  input  logic remove_valid,
-  input  logic [CLASS_BITS-1:0] remove_class,
-  input  logic [GROUP_BITS-1:0] remove_next,
-  input  logic append_valid,
-  input  logic [CLASS_BITS-1:0] append_class,
-  input  logic [GROUP_BITS-1:0] append_group,
-  input  logic served_valid,
-  input  logic [CLASS_BITS-1:0] served_class,
+  // operation in P2, from the pipeline registers
+  input  logic take_valid,
+  input  logic [CLASS_BITS-1:0] take_class,
+  input  logic [GROUP_BITS-1:0] change_group,
+
+  // operation in P2, from the group row
+  input  logic mismatch,
+  input  logic empty_after,
+  input  logic join_valid,
+  input  logic [CLASS_BITS-1:0] row_class,
+  input  logic [2:0][CLASS_BITS-1:0] class_sources,
+  input  logic [1:0] class_source,
+  input  logic [GROUP_BITS-1:0] row_link,
 
   // ready-list link of the old tail, for the group table
   output logic link_valid,
@@ -32,68 +37,262 @@ module wqm_class
   logic [NUM_CLASSES-1:0][GROUP_BITS-1:0] head;
   logic [NUM_CLASSES-1:0][GROUP_BITS-1:0] tail;
   logic [NUM_CLASSES-1:0] nonempty;
+  logic [NUM_CLASSES-1:0] single;
+  logic [NUM_CLASSES-1:0][7:0] head_bank;
   logic [CLASS_BITS-1:0] last_served;
 
+  logic remove_valid;
+  logic append_valid;
+  logic [CLASS_BITS-1:0] append_class;
+  logic served_valid;
   logic [NUM_CLASSES-1:0][GROUP_BITS-1:0] next_head;
   logic [NUM_CLASSES-1:0][GROUP_BITS-1:0] next_tail;
   logic [NUM_CLASSES-1:0] next_nonempty;
   logic [NUM_CLASSES-1:0] row_change;
   logic [CLASS_BITS-1:0] next_served;
-  logic [NUM_CLASSES-1:0] request;
-  logic [NUM_CLASSES-1:0] above;
 
-  // Every get-work at issue sees the ready lists as the operation in P2
-  // leaves them; this is the class rotation loop.
+  logic [NUM_CLASSES-1:0] take_onehot;
+  logic [NUM_CLASSES-1:0] request;
+  logic [NUM_CLASSES-1:0] request_left;
+  logic [NUM_CLASSES-1:0] request_move;
+  logic take_more;
+  logic take_single;
+  logic take_masked;
+  logic [NUM_CLASSES-1:0] stay_pick;
+  logic [NUM_CLASSES-1:0] after_pick;
+  logic [NUM_CLASSES-1:0] move_pick;
+  logic stay_valid;
+  logic after_valid;
+  logic move_valid;
+  logic move_taken;
+  logic stay_joined;
+  logic move_joined;
+  logic [CLASS_BITS-1:0] stay_class;
+  logic [CLASS_BITS-1:0] after_class;
+  logic [CLASS_BITS-1:0] move_class;
+  logic [GROUP_BITS-1:0] stay_group;
+  logic [GROUP_BITS-1:0] after_group;
+  logic [GROUP_BITS-1:0] move_group;
+  logic [7:0] stay_bank;
+  logic [7:0] after_bank;
+  logic [7:0] move_bank;
+  logic [7:0] change_bank;
+  logic [7:0] link_bank;
+
+  // classes above the one served
+  function automatic logic [NUM_CLASSES-1:0] above(input logic [CLASS_BITS-1:0] served);
+    for (int c = 0; c < NUM_CLASSES; c++)
+      above[c] = CLASS_BITS'(c) > served;
+  endfunction
+
+  function automatic logic [NUM_CLASSES-1:0] lowest(input logic [NUM_CLASSES-1:0] requested);
+    logic [NUM_CLASSES-1:0] lower;
+    lower = '0;
+    for (int c = 1; c < NUM_CLASSES; c++)
+      lower[c] = lower[c-1] | requested[c-1];
+    lowest = requested & ~lower;
+  endfunction
+
+  // one-hot round-robin pick: the first requested class above the one
+  // served, else the lowest
+  function automatic logic [NUM_CLASSES-1:0] first_after(input logic [NUM_CLASSES-1:0] requested,
+                                                        input logic [NUM_CLASSES-1:0] upper);
+    logic [NUM_CLASSES-1:0] high;
+    high = requested & upper;
+    first_after = (|high) ? lowest(high) : lowest(requested);
+  endfunction
+
+  // Whether a class that becomes requested would be picked: it must be open
+  // (in the mask and empty until now) and no requested class may lie between
+  // the one served and it in round-robin order. The row's class comes from
+  // the P3 row, the write buffer or the macro, and each is tried before the
+  // source is chosen, so that only the macro's class waits for the macro.
+  function automatic logic would_take(input logic [NUM_CLASSES-1:0] requested,
+                                      input logic [NUM_CLASSES-1:0] open_classes,
+                                      input logic [CLASS_BITS-1:0] target,
+                                      input logic [CLASS_BITS-1:0] served);
+    logic [NUM_CLASSES-1:0] between;
+    logic target_open;
+    target_open = 1'b0;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (served < target)
+        between[c] = (CLASS_BITS'(c) > served) & (CLASS_BITS'(c) < target);
+      else
+        between[c] = (CLASS_BITS'(c) > served) | (CLASS_BITS'(c) < target);
+      if (target == CLASS_BITS'(c))
+        target_open = open_classes[c];
+    end
+    would_take = target_open & ~(|(requested & between));
+  endfunction
+
+  function automatic logic joins(input logic [NUM_CLASSES-1:0] requested,
+                                 input logic [NUM_CLASSES-1:0] open_classes,
+                                 input logic [CLASS_BITS-1:0] served,
+                                 input logic [2:0][CLASS_BITS-1:0] sources,
+                                 input logic [1:0] source);
+    logic [2:0] taken;
+    for (int s = 0; s < 3; s++)
+      taken[s] = would_take(requested, open_classes, sources[s], served);
+    if (source[0])
+      joins = taken[0];
+    else if (source[1])
+      joins = taken[1];
+    else
+      joins = taken[2];
+  endfunction
+
+  function automatic logic [CLASS_BITS-1:0] encode(input logic [NUM_CLASSES-1:0] onehot);
+    encode = '0;
+    for (int c = 0; c < NUM_CLASSES; c++)
+      if (onehot[c])
+        encode = encode | CLASS_BITS'(c);
+  endfunction
+
+  function automatic logic [GROUP_BITS-1:0] select_head(input logic [NUM_CLASSES-1:0] onehot,
+                                                       input logic [NUM_CLASSES-1:0][GROUP_BITS-1:0] heads);
+    select_head = '0;
+    for (int c = 0; c < NUM_CLASSES; c++)
+      if (onehot[c])
+        select_head = select_head | heads[c];
+  endfunction
+
+  function automatic logic [7:0] select_bank(input logic [NUM_CLASSES-1:0] onehot,
+                                             input logic [NUM_CLASSES-1:0][7:0] banks);
+    select_bank = '0;
+    for (int c = 0; c < NUM_CLASSES; c++)
+      if (onehot[c])
+        select_bank = select_bank | banks[c];
+  endfunction
+
+  function automatic logic [7:0] bank_of(input logic [2:0] bank);
+    bank_of = 8'd1 << bank;
+  endfunction
+
+  // ready-list changes: a served group moves to the tail or leaves, a group
+  // found under an old class moves to its own, a group new to its class joins
+  assign remove_valid = take_valid;
+  assign served_valid = take_valid & ~mismatch;
+  assign append_valid = join_valid | (take_valid & (mismatch | ~empty_after));
+  assign append_class = served_valid ? take_class : row_class;
+
   always_comb begin
     link_valid = 1'b0;
     link_row = '0;
-    link_data = append_group;
+    link_data = change_group;
     for (int c = 0; c < NUM_CLASSES; c++) begin
       logic removed;
       logic appended;
-      removed = remove_valid & (remove_class == CLASS_BITS'(c));
+      removed = remove_valid & (take_class == CLASS_BITS'(c));
       appended = append_valid & (append_class == CLASS_BITS'(c));
       next_head[c] = head[c];
       next_tail[c] = tail[c];
       next_nonempty[c] = nonempty[c];
       if (removed) begin
-        if (head[c] == tail[c])
+        if (single[c])
           next_nonempty[c] = 1'b0;
         else
-          next_head[c] = remove_next;
+          next_head[c] = row_link;
       end
       if (appended) begin
         if (next_nonempty[c]) begin
           link_valid = 1'b1;
           link_row = tail[c];
         end else begin
-          next_head[c] = append_group;
+          next_head[c] = change_group;
         end
-        next_tail[c] = append_group;
+        next_tail[c] = change_group;
         next_nonempty[c] = 1'b1;
       end
       row_change[c] = removed | appended;
     end
   end
 
-  assign next_served = served_valid ? served_class : last_served;
+  assign next_served = served_valid ? take_class : last_served;
 
-  // round robin from the class after the one last served
+  // The pick for the operation at issue is worked out for each outcome of
+  // the operation in P2 from registers alone, and the group row only selects
+  // among them, so that the macro output meets a short mux on its way to the
+  // next group-table address (class rotation loop).
   always_comb begin
-    request = pick_mask & next_nonempty;
-    for (int c = 0; c < NUM_CLASSES; c++)
-      above[c] = request[c] & (CLASS_BITS'(c) > next_served);
-    pick_valid = |request;
-    pick_class = '0;
-    for (int c = NUM_CLASSES - 1; c >= 0; c--)
-      if (request[c])
-        pick_class = CLASS_BITS'(c);
-    if (|above) begin
-      for (int c = NUM_CLASSES - 1; c >= 0; c--)
-        if (above[c])
-          pick_class = CLASS_BITS'(c);
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      take_onehot[c] = take_class == CLASS_BITS'(c);
     end
-    pick_group = next_head[pick_class];
+    take_more = |(take_onehot & ~single);
+    take_single = |(take_onehot & single);
+    take_masked = |(take_onehot & pick_mask);
+    request = pick_mask & nonempty;
+    request_left = request & ~take_onehot;
+    request_move = request_left | (pick_mask & take_onehot & ~single);
+    stay_pick = first_after(request, above(last_served));
+    after_pick = first_after(request_left, above(take_class));
+    move_pick = first_after(request_move, above(last_served));
+    stay_valid = |stay_pick;
+    after_valid = |after_pick;
+    move_valid = |move_pick;
+    move_taken = |(move_pick & take_onehot);
+    stay_joined = joins(request, pick_mask & ~nonempty, last_served, class_sources, class_source);
+    move_joined = joins(request_move, pick_mask & ~nonempty, last_served, class_sources, class_source);
+  end
+
+  // candidates from registers
+  always_comb begin
+    for (int c = 0; c < NUM_CLASSES; c++)
+      head_bank[c] = bank_of(head[c][2:0]);
+    stay_class = encode(stay_pick);
+    after_class = encode(after_pick);
+    move_class = encode(move_pick);
+    stay_group = select_head(stay_pick, head);
+    after_group = select_head(after_pick, head);
+    move_group = select_head(move_pick & ~take_onehot, head);
+    stay_bank = select_bank(stay_pick, head_bank);
+    after_bank = select_bank(after_pick, head_bank);
+    move_bank = select_bank(move_pick & ~take_onehot, head_bank);
+    change_bank = bank_of(change_group[2:0]);
+    link_bank = bank_of(row_link[2:0]);
+  end
+
+  // selection by the group row
+  always_comb begin
+    pick_valid = stay_valid;
+    pick_class = stay_class;
+    pick_group = stay_group;
+    pick_bank = stay_bank;
+    if (take_valid & mismatch) begin
+      pick_valid = move_valid | move_joined;
+      pick_class = move_joined ? row_class : move_class;
+      if (move_joined) begin
+        pick_group = change_group;
+        pick_bank = change_bank;
+      end else if (move_taken) begin
+        pick_group = row_link;
+        pick_bank = link_bank;
+      end else begin
+        pick_group = move_group;
+        pick_bank = move_bank;
+      end
+    end else if (take_valid) begin
+      pick_valid = after_valid | (take_masked & (~empty_after | take_more));
+      pick_class = after_valid ? after_class : take_class;
+      if (after_valid) begin
+        pick_group = after_group;
+        pick_bank = after_bank;
+      end else if (~empty_after & take_single) begin
+        pick_group = change_group;
+        pick_bank = change_bank;
+      end else begin
+        pick_group = row_link;
+        pick_bank = link_bank;
+      end
+    end else if (join_valid) begin
+      pick_valid = stay_valid | stay_joined;
+      pick_class = stay_joined ? row_class : stay_class;
+      pick_group = stay_joined ? change_group : stay_group;
+      pick_bank = stay_joined ? change_bank : stay_bank;
+    end
+    if (~pick_valid) begin
+      pick_class = '0;
+      pick_group = next_head[0];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -103,12 +302,14 @@ module wqm_class
       last_served <= next_served;
   end
 
-  // class rows, each behind its own clock gate
+  // Class rows, each behind its own clock gate. Whether a row holds a single
+  // group is kept with it, so that the pick does not wait for the compare.
   for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_row
     logic row_clk;
     logic [GROUP_BITS-1:0] row_head;
     logic [GROUP_BITS-1:0] row_tail;
     logic row_nonempty;
+    logic row_single;
 
     wqm_clock_gate u_row_gate (
       .clk(clk),
@@ -122,16 +323,19 @@ module wqm_class
         row_head <= '0;
         row_tail <= '0;
         row_nonempty <= 1'b0;
+        row_single <= 1'b1;
       end else begin
         row_head <= next_head[c];
         row_tail <= next_tail[c];
         row_nonempty <= next_nonempty[c];
+        row_single <= next_head[c] == next_tail[c];
       end
     end
 
     assign head[c] = row_head;
     assign tail[c] = row_tail;
     assign nonempty[c] = row_nonempty;
+    assign single[c] = row_single;
   end
 
 endmodule

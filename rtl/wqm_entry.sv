@@ -85,6 +85,7 @@ module wqm_entry
   logic [BANKS-1:0][STORE_BITS-1:0] store_retire_data;
 
   logic [ENTRY_BITS-1:0] p3_entry;
+  logic [ENTRY_BITS-1:0] p3_store_entry;
   logic [WORDS-1:0][31:0] released;
 
   // links: reads of the leaving entry at issue and of the popped head in P2
@@ -151,11 +152,17 @@ module wqm_entry
     .read_data(links_read_data[3])
   );
 
+  // The popped head is registered twice, once for the links lookup that
+  // feeds the next pop and once for the wide entry-store lookup, so that the
+  // loop does not wait for the buffering of the other load.
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       p3_entry <= '0;
-    else
+      p3_store_entry <= '0;
+    end else begin
       p3_entry <= pop_entry;
+      p3_store_entry <= pop_entry;
+    end
   end
 
   assign links_lookup_address[0] = p2_op.entry;
@@ -190,6 +197,10 @@ module wqm_entry
     .lookup_address(links_lookup_address),
     .lookup_macro(links_lookup_macro),
     .lookup_data(links_lookup_data),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .lookup_held(),
+    .lookup_stored(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .bank_busy(pop_bank_hit | leave_bank_hit),
     .bank_read_data(links_read_data),
     .retire_enable(links_retire_enable),
@@ -276,9 +287,13 @@ module wqm_entry
     .insert_address(store_entry),
     .insert_data(store_data),
     .insert_fields(store_fields),
-    .lookup_address(p3_entry),
-    .lookup_macro(store_rows[p3_entry[1:0]]),
+    .lookup_address(p3_store_entry),
+    .lookup_macro(store_rows[p3_store_entry[1:0]]),
     .lookup_data(pop_row),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .lookup_held(),
+    .lookup_stored(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .bank_busy(pop_bank_hit),
     .bank_read_data(store_rows),
     .retire_enable(store_retire_enable),

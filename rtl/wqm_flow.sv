@@ -230,6 +230,10 @@ module wqm_flow
     .lookup_address(lookup_address),
     .lookup_macro(lookup_macro),
     .lookup_data(lookup_data),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .lookup_held(),
+    .lookup_stored(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .bank_busy(bank_busy | {BANKS{init_active}}),
     .bank_read_data(bank_rows),
     .retire_enable(retire_enable),

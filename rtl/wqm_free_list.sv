@@ -26,17 +26,14 @@ module wqm_free_list
   logic [1:0] count;
 
   logic [WORDS-1:0] word_any;
+  logic [WORDS-1:0] first_word;
+  logic [31:0] first_bit;
   logic lowest_valid;
   logic [4:0] lowest_word;
   logic [4:0] lowest_bit;
   logic [ENTRY_BITS-1:0] lowest;
 
-  logic [2:0] list_valid;
-  logic [2:0][ENTRY_BITS-1:0] list_entry;
-  logic [2:0] list_lowest;
-  logic return_queued;
   logic return_first;
-  logic take_return;
   logic lowest_taken;
   logic [1:0] next_count;
   logic [1:0][ENTRY_BITS-1:0] next_queue;
@@ -46,19 +43,35 @@ module wqm_free_list
   logic [ENTRY_BITS-1:0] evict_entry;
   logic queue_clk;
 
-  // two-level find-first over the map
+  function automatic logic [31:0] first_one(input logic [31:0] bits);
+    logic [31:0] below;
+    below[0] = 1'b0;
+    for (int i = 1; i < 32; i++)
+      below[i] = below[i-1] | bits[i-1];
+    first_one = bits & ~below;
+  endfunction
+
+  // Two-level find-first over the map, kept one-hot so that the word and bit
+  // to clear need no decode of the entry number.
   always_comb begin
+    logic [31:0] first_word_bits;
     for (int w = 0; w < WORDS; w++)
       word_any[w] = |map[w];
     lowest_valid = |word_any;
+    first_word = first_one(word_any);
+    first_word_bits = '0;
+    for (int w = 0; w < WORDS; w++)
+      if (first_word[w])
+        first_word_bits = first_word_bits | map[w];
+    first_bit = first_one(first_word_bits);
     lowest_word = '0;
-    for (int w = WORDS - 1; w >= 0; w--)
-      if (word_any[w])
-        lowest_word = 5'(w);
+    for (int w = 0; w < WORDS; w++)
+      if (first_word[w])
+        lowest_word = lowest_word | 5'(w);
     lowest_bit = '0;
-    for (int i = 31; i >= 0; i--)
-      if (map[lowest_word][i])
-        lowest_bit = 5'(i);
+    for (int i = 0; i < 32; i++)
+      if (first_bit[i])
+        lowest_bit = lowest_bit | 5'(i);
     lowest = {lowest_word, lowest_bit};
   end
 
@@ -68,16 +81,27 @@ module wqm_free_list
   assign head_valid = count != 2'd0;
   assign return_first = return_valid & (return_entry < queue[0]);
   assign head_entry = return_first ? return_entry : queue[0];
-  assign take_return = take & return_first;
 
-  // merge what is left of the queue, the returned entry and the map's lowest
-  always_comb begin
+  // Merge what is left of the queue, the returned entry and the map's
+  // lowest. Allocation and the return both come late (from issue and from
+  // the flow row), so the merge is made for each of their four cases and
+  // they only pick one.
+  function automatic logic [2+2*ENTRY_BITS+3+ENTRY_BITS-1:0] merge(input logic taking,
+                                                                 input logic returning);
+    logic first;
+    logic taken_return;
+    logic queued;
     logic [1:0] left_valid;
     logic [1:0][ENTRY_BITS-1:0] left_entry;
+    logic [2:0] merged_valid;
+    logic [2:0][ENTRY_BITS-1:0] merged_entry;
+    logic [2:0] merged_lowest;
     logic [1:0] length;
 
+    first = returning & (return_entry < queue[0]);
+    taken_return = taking & first;
     left_entry = queue;
-    if (take & ~take_return) begin
+    if (taking & ~taken_return) begin
       left_valid = {1'b0, count == 2'd2};
       left_entry[0] = queue[1];
     end else begin
@@ -85,50 +109,52 @@ module wqm_free_list
     end
 
     // a returned entry above the map's lowest goes back to the map
-    return_queued = return_valid & ~take_return & (~lowest_valid | (return_entry < lowest));
+    queued = returning & ~taken_return & (~lowest_valid | (return_entry < lowest));
 
-    list_valid = '0;
-    list_entry = '0;
-    list_lowest = '0;
-    list_valid[1:0] = left_valid;
-    list_entry[1:0] = left_entry;
-    if (return_queued) begin
+    merged_valid = '0;
+    merged_entry = '0;
+    merged_lowest = '0;
+    merged_valid[1:0] = left_valid;
+    merged_entry[1:0] = left_entry;
+    if (queued) begin
       if (~left_valid[0]) begin
-        list_valid[0] = 1'b1;
-        list_entry[0] = return_entry;
+        merged_valid[0] = 1'b1;
+        merged_entry[0] = return_entry;
       end else if (return_entry < left_entry[0]) begin
-        list_valid[2:0] = {left_valid[1], 2'b11};
-        list_entry[2:0] = {left_entry[1], left_entry[0], return_entry};
+        merged_valid[2:0] = {left_valid[1], 2'b11};
+        merged_entry[2:0] = {left_entry[1], left_entry[0], return_entry};
       end else if (~left_valid[1]) begin
-        list_valid[1] = 1'b1;
-        list_entry[1] = return_entry;
+        merged_valid[1] = 1'b1;
+        merged_entry[1] = return_entry;
       end else if (return_entry < left_entry[1]) begin
-        list_valid[2:0] = 3'b111;
-        list_entry[2:0] = {left_entry[1], return_entry, left_entry[0]};
+        merged_valid[2:0] = 3'b111;
+        merged_entry[2:0] = {left_entry[1], return_entry, left_entry[0]};
       end else begin
-        list_valid[2] = 1'b1;
-        list_entry[2] = return_entry;
+        merged_valid[2] = 1'b1;
+        merged_entry[2] = return_entry;
       end
     end
 
     // the map's lowest follows every queued entry
-    length = 2'(list_valid[0]) + 2'(list_valid[1]) + 2'(list_valid[2]);
+    length = 2'(merged_valid[0]) + 2'(merged_valid[1]) + 2'(merged_valid[2]);
     if (lowest_valid & (length != 2'd3)) begin
-      list_valid[length] = 1'b1;
-      list_entry[length] = lowest;
-      list_lowest[length] = 1'b1;
+      merged_valid[length] = 1'b1;
+      merged_entry[length] = lowest;
+      merged_lowest[length] = 1'b1;
     end
-  end
+
+    merge = {2'(merged_valid[0]) + 2'(merged_valid[1]), merged_entry[1], merged_entry[0],
+             merged_lowest[0] | merged_lowest[1], returning & ~taken_return & ~queued,
+             merged_valid[2] & ~merged_lowest[2], merged_entry[2]};
+  endfunction
 
   always_comb begin
-    next_queue[0] = list_entry[0];
-    next_queue[1] = list_entry[1];
-    next_count = 2'(list_valid[0]) + 2'(list_valid[1]);
-    lowest_taken = list_lowest[0] | list_lowest[1];
-    set_valid = return_valid & ~take_return & ~return_queued;
+    logic [3:0][2+2*ENTRY_BITS+3+ENTRY_BITS-1:0] cases;
+    for (int k = 0; k < 4; k++)
+      cases[k] = merge(k[1], k[0]);
+    {next_count, next_queue[1], next_queue[0], lowest_taken, set_valid, evict_valid, evict_entry}
+      = cases[{take, return_valid}];
     set_entry = return_entry;
-    evict_valid = list_valid[2] & ~list_lowest[2];
-    evict_entry = list_entry[2];
   end
 
   always_ff @(posedge clk) begin
@@ -160,7 +186,7 @@ module wqm_free_list
     logic set_hit;
     logic evict_hit;
 
-    assign clear_hit = lowest_taken & (lowest[ENTRY_BITS-1:5] == 5'(w));
+    assign clear_hit = lowest_taken & first_word[w];
     assign set_hit = set_valid & (set_entry[ENTRY_BITS-1:5] == 5'(w));
     assign evict_hit = evict_valid & (evict_entry[ENTRY_BITS-1:5] == 5'(w));
 
@@ -176,7 +202,7 @@ module wqm_free_list
         word <= '1;
       end else begin
         for (int i = 0; i < 32; i++) begin
-          if (clear_hit & (lowest[4:0] == 5'(i)))
+          if (clear_hit & first_bit[i])
             word[i] <= 1'b0;
           if (set_hit & (set_entry[4:0] == 5'(i)))
             word[i] <= 1'b1;

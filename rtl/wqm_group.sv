@@ -14,6 +14,8 @@ module wqm_group
   /* verilator lint_off UNUSEDSIGNAL */
   input  op_t issue_op,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic group_read,
+  input  logic [7:0] group_bank,
 
   // operation in P2
   /* verilator lint_off UNUSEDSIGNAL */
@@ -30,14 +32,15 @@ module wqm_group
   output logic [CLASS_BITS-1:0] class_value,
 
   // ready-list changes for the class table
-  output logic remove_valid,
-  output logic [CLASS_BITS-1:0] remove_class,
-  output logic [GROUP_BITS-1:0] remove_next,
-  output logic append_valid,
-  output logic [CLASS_BITS-1:0] append_class,
-  output logic [GROUP_BITS-1:0] append_group,
-  output logic served_valid,
-  output logic [CLASS_BITS-1:0] served_class,
+  output logic take_valid,
+  output logic [CLASS_BITS-1:0] take_class,
+  output logic [GROUP_BITS-1:0] change_group,
+  output logic empty_after,
+  output logic join_valid,
+  output logic [CLASS_BITS-1:0] row_class,
+  output logic [2:0][CLASS_BITS-1:0] class_sources,
+  output logic [1:0] class_source,
+  output logic [GROUP_BITS-1:0] row_link,
   input  logic class_link_valid,
   input  logic [GROUP_BITS-1:0] class_link_row,
   input  logic [GROUP_BITS-1:0] class_link_data,
@@ -51,7 +54,6 @@ module wqm_group
   localparam int BANKS = 8;
   localparam int ROW_DATA_BITS = 38;
 
-  logic read_group;
   logic [BANKS-1:0] bank_busy;
   logic [BANKS-1:0] bank_enable;
   logic [BANKS-1:0] bank_write;
@@ -64,7 +66,15 @@ module wqm_group
   logic [BANKS-1:0][ROW_BITS-1:0] retire_row;
   logic [BANKS-1:0][ROW_DATA_BITS-1:0] retire_data;
 
+  group_row_t macro_row;
+  /* verilator lint_off UNUSEDSIGNAL */
+  group_row_t stored_row;
+  logic [2:0] lookup_held;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [ROW_DATA_BITS-1:0] lookup_data;
+  logic bypass;
+  logic class_equal;
+  logic single_row;
   logic [1:0] insert_valid;
   logic [1:0][GROUP_BITS-1:0] insert_address;
   logic [1:0][ROW_DATA_BITS-1:0] insert_data;
@@ -82,18 +92,12 @@ module wqm_group
   logic active;
   logic append;
   logic pop;
-  logic empty_after;
   logic write_row;
 
   // read at issue
-  assign read_group = launch & (
-      (issue_op.kind == OP_ADD) | ((issue_op.kind == OP_GET) & issue_op.work)
-    | (issue_op.kind == OP_DESCHEDULE) | (issue_op.kind == OP_QUEUE)
-    | (issue_op.kind == OP_CLASS_READ) | (issue_op.kind == OP_CLASS_WRITE));
-
   always_comb begin
     for (int b = 0; b < BANKS; b++)
-      bank_busy[b] = read_group & (issue_op.group[2:0] == 3'(b));
+      bank_busy[b] = launch & group_read & group_bank[b];
   end
 
   // macro ports: initialization, then the read, then the write buffer
@@ -194,6 +198,8 @@ module wqm_group
       bank_rows[b] = bank_read_data[b][ROW_DATA_BITS-1:0];
   end
 
+  assign macro_row = group_row_t'(bank_rows[p2_op.group[2:0]]);
+
   // write buffer: the P3 row is older than the P2 ready-list link
   assign insert_valid = {class_link_valid, p3_write};
   assign insert_address = {class_link_row, p3_group};
@@ -220,8 +226,10 @@ module wqm_group
     .insert_data(insert_data),
     .insert_fields(insert_fields),
     .lookup_address(p2_op.group),
-    .lookup_macro(bank_rows[p2_op.group[2:0]]),
+    .lookup_macro(macro_row),
     .lookup_data(lookup_data),
+    .lookup_held(lookup_held),
+    .lookup_stored(stored_row),
     .bank_busy(bank_busy | {BANKS{init_active}}),
     .bank_read_data(bank_rows),
     .retire_enable(retire_enable),
@@ -239,15 +247,36 @@ module wqm_group
       p3_final.head = pop_next;
   end
 
-  assign row = (p3_write & (p3_group == p2_op.group)) ? p3_final : group_row_t'(lookup_data);
+  assign bypass = p3_write & (p3_group == p2_op.group);
+  assign row = bypass ? p3_final : group_row_t'(lookup_data);
+
+  // The class and emptiness tests are made on each source of the row before
+  // the row is chosen, so that they start at the macro output and not after
+  // the buffer merge.
+  always_comb begin
+    if (bypass)
+      class_equal = p3_row.cls == p2_op.cls;
+    else if (lookup_held[2])
+      class_equal = stored_row.cls == p2_op.cls;
+    else
+      class_equal = macro_row.cls == p2_op.cls;
+    if (bypass & p3_popped)
+      single_row = pop_next == p3_row.tail;
+    else if (bypass)
+      single_row = p3_row.head == p3_row.tail;
+    else if (lookup_held[0])
+      single_row = stored_row.head == stored_row.tail;
+    else
+      single_row = macro_row.head == macro_row.tail;
+  end
 
   // operation in P2
   assign active = p2_op.valid & p2_op.accepted;
   assign append = active & (((p2_op.kind == OP_ADD) & group_join)
                           | (p2_op.kind == OP_DESCHEDULE) | (p2_op.kind == OP_QUEUE));
-  assign mismatch = active & (p2_op.kind == OP_GET) & p2_op.work & (row.cls != p2_op.cls);
+  assign mismatch = active & (p2_op.kind == OP_GET) & p2_op.work & ~class_equal;
   assign pop = active & (p2_op.kind == OP_GET) & p2_op.work & ~mismatch;
-  assign empty_after = row.head == row.tail;
+  assign empty_after = single_row;
 
   assign pop_valid = pop;
   assign pop_entry = row.head;
@@ -281,29 +310,16 @@ module wqm_group
   assign class_done = p2_op.valid & ((p2_op.kind == OP_CLASS_READ) | (p2_op.kind == OP_CLASS_WRITE));
   assign class_value = row.cls;
 
-  // ready lists: a group new to its class joins it, a served group moves to
-  // the tail or leaves, and a group found under an old class moves to its own
-  always_comb begin
-    remove_valid = 1'b0;
-    remove_class = p2_op.cls;
-    remove_next = row.link;
-    append_valid = 1'b0;
-    append_class = row.cls;
-    append_group = p2_op.group;
-    served_valid = pop;
-    served_class = p2_op.cls;
-    if (append & ~row.nonempty)
-      append_valid = 1'b1;
-    if (pop) begin
-      remove_valid = 1'b1;
-      append_valid = ~empty_after;
-      append_class = p2_op.cls;
-    end
-    if (mismatch) begin
-      remove_valid = 1'b1;
-      append_valid = 1'b1;
-    end
-  end
+  // ready lists: what is known from the pipeline registers is kept apart
+  // from what the row gives
+  assign take_valid = active & (p2_op.kind == OP_GET) & p2_op.work;
+  assign take_class = p2_op.cls;
+  assign change_group = p2_op.group;
+  assign join_valid = append & ~row.nonempty;
+  assign row_class = row.cls;
+  assign class_sources = {macro_row.cls, stored_row.cls, p3_row.cls};
+  assign class_source = {~bypass & lookup_held[2], bypass};
+  assign row_link = row.link;
 
   // P3
   always_ff @(posedge clk) begin

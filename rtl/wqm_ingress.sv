@@ -18,7 +18,7 @@ module wqm_ingress
   output logic head_refused,
   output logic [FLOW_BITS-1:0] head_flow,
   input  logic take,
-  output logic push
+  output logic arrival
 );
 
   wqm_port #(
@@ -35,7 +35,7 @@ module wqm_ingress
     .head_data(head_desc),
     .head_buffered(head_buffered),
     .take(take),
-    .push(push)
+    .arrival(arrival)
   );
 
   // descriptor checks

@@ -22,14 +22,14 @@ module wqm_issue
   input  logic [1:0] add_buffered,
   input  logic [1:0] add_refused,
   input  logic [1:0][FLOW_BITS-1:0] add_flow,
-  input  logic [1:0] add_push,
+  input  logic [1:0] add_arrival,
   output logic [1:0] add_take,
 
   // get-work
   input  logic get_valid,
   input  logic [CONTEXT_BITS-1:0] get_port_ctx,
   input  logic get_buffered,
-  input  logic get_push,
+  input  logic get_arrival,
   output logic get_take,
 
   // tag switch, deschedule and release
@@ -40,7 +40,7 @@ module wqm_issue
   input  logic [1:0] switch_port_type,
   input  logic [GROUP_BITS-1:0] switch_port_group,
   input  logic switch_buffered,
-  input  logic switch_push,
+  input  logic switch_arrival,
   output logic switch_take,
 
   // context lookups
@@ -60,6 +60,7 @@ module wqm_issue
   input  logic pick_valid,
   input  logic [CLASS_BITS-1:0] pick_class,
   input  logic [GROUP_BITS-1:0] pick_group,
+  input  logic [7:0] pick_bank,
 
   // free entries
   input  logic free_valid,
@@ -92,6 +93,8 @@ module wqm_issue
   output logic launch,
   output logic issue,
   output op_t issue_op,
+  output logic group_read,
+  output logic [7:0] group_bank,
   output logic issue_prefetched,
   output logic preread,
   output logic [FLOW_BITS-1:0] preread_flow,
@@ -129,10 +132,15 @@ module wqm_issue
   logic [3:0] order_count;
   logic [3:0] port_head;
   logic [3:0] port_buffered;
-  logic [3:0] port_push;
+  logic [3:0] port_arrival;
+  logic [ORDER_DEPTH-1:0][1:0] order_port_idle;
+  logic [ORDER_DEPTH-1:0][1:0] order_port_issue;
+  logic [3:0] order_count_idle;
+  logic [3:0] order_count_issue;
   logic [3:0] port_eligible;
   logic port_found;
   logic [1:0] port_select;
+  logic [3:0] port_onehot;
   logic port_from_order;
   logic [2:0] order_index;
 
@@ -164,6 +172,14 @@ module wqm_issue
   logic interlock;
   logic needs_preread;
   logic other_stall;
+  logic candidate_ready;
+  logic from_switch;
+  logic from_done;
+  logic switch_preread;
+  logic switch_waits;
+  logic done_preread;
+  logic leave_read;
+  logic [1:0] leave_bank;
 
   function automatic logic [1:0] rotate(input logic [1:0] start, input logic [1:0] step);
     logic [2:0] sum;
@@ -186,32 +202,56 @@ module wqm_issue
   // port heads in transfer order
   assign port_head = {switch_valid, get_valid, add_valid};
   assign port_buffered = {switch_buffered, get_buffered, add_buffered};
-  assign port_push = {switch_push, get_push, add_push};
+  assign port_arrival = {switch_arrival, get_arrival, add_arrival};
 
   // An add-work that needs an entry waits while none is free, and the other
   // ports go on past it; otherwise the oldest request issues first.
   assign port_eligible = port_head & {2'b11, ~(~add_refused & ~{2{free_valid}})};
 
+  // Where each port first stands in the order queue, and which port stands
+  // ahead of which, comes from registers; the eligibility of the heads,
+  // which waits for the descriptor checks, then needs only a short compare.
   always_comb begin
-    port_found = 1'b0;
-    port_select = '0;
-    port_from_order = 1'b0;
-    order_index = '0;
-    for (int i = ORDER_DEPTH - 1; i >= 0; i--) begin
-      if ((4'(i) < order_count) & port_eligible[order_port[i]]) begin
-        port_found = 1'b1;
-        port_select = order_port[i];
-        port_from_order = 1'b1;
-        order_index = 3'(i);
-      end
+    logic [3:0][ORDER_DEPTH-1:0] place;
+    logic [3:0][ORDER_DEPTH-1:0] first_place;
+    logic [3:0][ORDER_DEPTH-1:0] later_place;
+    logic [3:0] queued;
+    logic [3:0] eligible_queued;
+    logic [3:0] oldest;
+    logic [3:0] unbuffered;
+    logic [3:0] lowest_unbuffered;
+    for (int q = 0; q < 4; q++) begin
+      for (int i = 0; i < ORDER_DEPTH; i++)
+        place[q][i] = (4'(i) < order_count) & (order_port[i] == 2'(q));
+      queued[q] = |place[q];
+      later_place[q][0] = 1'b0;
+      for (int i = 1; i < ORDER_DEPTH; i++)
+        later_place[q][i] = later_place[q][i-1] | place[q][i-1];
+      first_place[q] = place[q] & ~later_place[q];
     end
-    if (~port_found) begin
-      for (int p = 3; p >= 0; p--) begin
-        if (port_eligible[p] & ~port_buffered[p]) begin
-          port_found = 1'b1;
-          port_select = 2'(p);
-        end
-      end
+    eligible_queued = port_eligible & queued;
+    for (int q = 0; q < 4; q++) begin
+      oldest[q] = eligible_queued[q];
+      for (int r = 0; r < 4; r++)
+        if ((r != q) & eligible_queued[r] & (|(first_place[q] & later_place[r])))
+          oldest[q] = 1'b0;
+    end
+    unbuffered = port_eligible & ~port_buffered;
+    lowest_unbuffered[0] = unbuffered[0];
+    for (int q = 1; q < 4; q++)
+      lowest_unbuffered[q] = unbuffered[q] & ~(|(unbuffered & ((4'd1 << q) - 4'd1)));
+    port_from_order = |oldest;
+    port_found = port_from_order | (|unbuffered);
+    port_onehot = port_from_order ? oldest : lowest_unbuffered;
+    port_select = '0;
+    order_index = '0;
+    for (int q = 0; q < 4; q++) begin
+      if (port_from_order ? oldest[q] : lowest_unbuffered[q])
+        port_select = port_select | 2'(q);
+      if (oldest[q])
+        for (int i = 0; i < ORDER_DEPTH; i++)
+          if (first_place[q][i])
+            order_index = order_index | 3'(i);
     end
   end
 
@@ -341,6 +381,31 @@ module wqm_issue
     end
   end
 
+  // Group-table read of the candidate, with its bank decoded for each source
+  // apart, so that the choice of source comes last on the way to the macros.
+  always_comb begin
+    group_read = 1'b0;
+    group_bank = '0;
+    if (from_replay) begin
+      group_read = pick_valid;
+      group_bank = pick_bank;
+    end else if (source == 2'(SOURCE_DONE)) begin
+      group_read = done_head.kind == DONE_QUEUE;
+      group_bank = 8'd1 << done_head.aux[2:0];
+    end else if (source == 2'(SOURCE_REGISTER)) begin
+      group_read = 1'b1;
+      group_bank = 8'd1 << class_op_group[2:0];
+    end else begin
+      group_read = port_onehot[PORT_AW] | port_onehot[PORT_PI]
+                 | (port_onehot[PORT_GW] & get_idle & pick_valid)
+                 | (port_onehot[PORT_TS] & (switch_port_op == TS_DESCHEDULE));
+      group_bank = ({8{port_onehot[PORT_AW]}} & (8'd1 << add_desc[0][GROUP_LSB +: 3]))
+                 | ({8{port_onehot[PORT_PI]}} & (8'd1 << add_desc[1][GROUP_LSB +: 3]))
+                 | ({8{port_onehot[PORT_GW]}} & pick_bank)
+                 | ({8{port_onehot[PORT_TS]}} & (8'd1 << switch_port_group[2:0]));
+    end
+  end
+
   // entry-store writes made at issue
   always_comb begin
     candidate_store = 1'b0;
@@ -374,31 +439,61 @@ module wqm_issue
 
   // bank rule: a write buffer above its limit holds issue, and its reads, until
   // the buffer drains, which it can because then no bank is read
+  assign buffer_stall = (group_occupancy > 4'(GROUP_LIMIT)) | (flow_occupancy > 4'(FLOW_LIMIT))
+                      | (links_occupancy > 4'(LINKS_LIMIT)) | (store_occupancy > 3'(STORE_LIMIT));
+  assign issue_prefetched = candidate.accepted & candidate.enter & prefetch_valid
+                          & (prefetch_flow == candidate.enter_flow);
+
+  // Only a tag-switch request and a completion can leave a flow, so the waits
+  // that depend on the operation are worked out for those two sources from
+  // their own registers, and the choice of source picks the result.
   always_comb begin
-    buffer_stall = (group_occupancy > 4'(GROUP_LIMIT)) | (flow_occupancy > 4'(FLOW_LIMIT))
-                 | (links_occupancy > 4'(LINKS_LIMIT)) | (store_occupancy > 3'(STORE_LIMIT));
-    issue_prefetched = candidate.accepted & candidate.enter & prefetch_valid & (prefetch_flow == candidate.enter_flow);
-    needs_preread = candidate.accepted & candidate.leave & candidate.enter
-                  & (candidate.leave_flow != candidate.enter_flow)
-                  & (candidate.leave_flow[1:0] == candidate.enter_flow[1:0]) & ~issue_prefetched;
+    logic switch_static;
+    logic switch_accepted;
+    logic switch_leave;
+    logic switch_enter;
+    logic [FLOW_BITS-1:0] switch_enter_flow;
+    logic done_leave_now;
+    logic done_enter;
+    switch_static = (switch_port_ctx < CONTEXT_BITS'(NUM_CONTEXTS)) & (switch_port_op != 2'd3)
+                  & ~((switch_port_op == TS_SWITCH) & (switch_port_type == 2'd3));
+    switch_accepted = switch_static & switch_hold;
+    switch_leave = switch_accepted & is_tagged(switch_type)
+                 & ((switch_port_op == TS_SWITCH) | (switch_port_op == TS_RELEASE));
+    switch_enter = switch_accepted & (switch_port_op == TS_SWITCH) & is_tagged(switch_port_type);
+    switch_enter_flow = flow_hash(switch_port_tag);
+    switch_preread = switch_leave & switch_enter & (switch_flow != switch_enter_flow)
+                   & (switch_flow[1:0] == switch_enter_flow[1:0])
+                   & ~(prefetch_valid & (prefetch_flow == switch_enter_flow));
+    switch_waits = ((p2_op.valid & (p2_op.ctx == switch_port_ctx) & p2_op.accepted
+                     & (((p2_op.kind == OP_GET) & p2_op.work) | (p2_op.kind == OP_SWITCH)))
+                  | (p3_op.valid & (p3_op.ctx == switch_port_ctx) & p3_op.accepted & (p3_op.kind == OP_GET) & p3_op.work)
+                  | (switch_waiting & p2_op.valid & p2_op.accepted & p2_op.leave));
+    done_leave_now = done_head.kind != DONE_QUEUE;
+    done_enter = (done_head.kind != DONE_QUEUE) & (done_head.kind != DONE_RETIRE) & is_tagged(done_type);
+    done_preread = done_leave_now & done_enter & (done_head.flow != done_flow)
+                 & (done_head.flow[1:0] == done_flow[1:0])
+                 & ~(prefetch_valid & (prefetch_flow == done_flow));
+    from_switch = ~from_replay & (source == 2'(SOURCE_PORT)) & (port_select == 2'(PORT_TS));
+    from_done = ~from_replay & (source == 2'(SOURCE_DONE));
+    needs_preread = (from_switch & switch_preread) | (from_done & done_preread);
+    leave_read = (from_switch & switch_leave) | (from_done & done_leave_now);
+    leave_bank = from_switch ? switch_entry[1:0] : done_head.entry[1:0];
   end
 
   // The popped head's links read in P2 is known only from the group macro,
   // and it keeps its bank, so a leaving entry's read in the same bank waits.
-  assign links_stall = candidate.accepted & candidate.leave & pop_valid & (pop_bank == candidate.entry[1:0]);
+  assign links_stall = leave_read & pop_valid & (pop_bank == leave_bank);
 
   // a tag-switch request waits until its context's older operation has settled
-  assign interlock = ~from_replay & (source == 2'(SOURCE_PORT)) & (port_select == 2'(PORT_TS)) & (
-      (p2_op.valid & (p2_op.ctx == switch_port_ctx) & p2_op.accepted
-        & (((p2_op.kind == OP_GET) & p2_op.work) | (p2_op.kind == OP_SWITCH)))
-    | (p3_op.valid & (p3_op.ctx == switch_port_ctx) & p3_op.accepted & (p3_op.kind == OP_GET) & p3_op.work)
-    | (switch_waiting & p2_op.valid & p2_op.accepted & p2_op.leave));
+  assign interlock = from_switch & switch_waits;
 
   // Reads go out for the operation at issue whether or not it issues, so
   // that no stall reaches a macro address; only state waits for issue.
-  assign launch = selected & candidate.valid & ~init_active & ~buffer_stall;
+  assign candidate_ready = from_replay | (|source_valid);
+  assign launch = candidate_ready & ~init_active & ~buffer_stall;
   assign other_stall = init_active | mismatch | buffer_stall | links_stall | interlock;
-  assign issue = selected & candidate.valid & ~other_stall & ~needs_preread;
+  assign issue = candidate_ready & ~other_stall & ~needs_preread;
   assign preread = launch & needs_preread;
   assign preread_flow = candidate.enter_flow;
 
@@ -424,29 +519,62 @@ module wqm_issue
       round_robin <= (source == 2'(SOURCE_PORT)) ? 2'(SOURCE_DONE) : source + 2'd1;
   end
 
-  // port order queue
+  // Port order queue. Its next state is made both for an issue and for none
+  // from what is known early, and issue, which comes late from the group row
+  // through the bank rule, only picks one.
+  function automatic logic [ORDER_DEPTH*2+3:0] order_next(input logic [ORDER_DEPTH-1:0][1:0] ports,
+                                                         input logic [3:0] count,
+                                                         input logic removing,
+                                                         input logic [2:0] index,
+                                                         input logic [3:0] pushes);
+    logic [ORDER_DEPTH-1:0][1:0] next_ports;
+    logic [3:0] kept;
+    logic [3:0][1:0] pushed;
+    logic [2:0] pushed_count;
+    pushed = '0;
+    pushed_count = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (pushes[p]) begin
+        pushed[pushed_count[1:0]] = 2'(p);
+        pushed_count = pushed_count + 3'd1;
+      end
+    end
+    kept = count - 4'(removing);
+    for (int k = 0; k < ORDER_DEPTH; k++) begin
+      logic [3:0] slot;
+      next_ports[k] = ports[k];
+      slot = 4'(k) - kept;
+      if (4'(k) < kept) begin
+        if (removing & (3'(k) >= index) & (k < ORDER_DEPTH - 1))
+          next_ports[k] = ports[k+1];
+      end else if (slot < 4'(pushed_count)) begin
+        next_ports[k] = pushed[slot[1:0]];
+      end
+    end
+    order_next = {kept + 4'(pushed_count), next_ports};
+  endfunction
+
+  always_comb begin
+    logic port_issue;
+    logic [3:0] issue_take;
+    port_issue = ~from_replay & (source == 2'(SOURCE_PORT));
+    issue_take = '0;
+    issue_take[port_select] = port_issue & ~port_buffered[port_select];
+    {order_count_idle, order_port_idle} = order_next(order_port, order_count, 1'b0, order_index, port_arrival);
+    {order_count_issue, order_port_issue} = order_next(order_port, order_count, port_issue & port_from_order,
+                                                       order_index, port_arrival & ~issue_take);
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       order_count <= '0;
       order_port <= '0;
+    end else if (issue) begin
+      order_count <= order_count_issue;
+      order_port <= order_port_issue;
     end else begin
-      logic [3:0] length;
-      logic removing;
-      removing = issue & ~from_replay & (source == 2'(SOURCE_PORT)) & port_from_order;
-      length = '0;
-      for (int i = 0; i < ORDER_DEPTH; i++) begin
-        if ((4'(i) < order_count) & ~(removing & (order_index == 3'(i)))) begin
-          order_port[length[2:0]] <= order_port[i];
-          length = length + 4'd1;
-        end
-      end
-      for (int p = 0; p < 4; p++) begin
-        if (port_push[p]) begin
-          order_port[length[2:0]] <= 2'(p);
-          length = length + 4'd1;
-        end
-      end
-      order_count <= length;
+      order_count <= order_count_idle;
+      order_port <= order_port_idle;
     end
   end
 
@@ -501,7 +629,7 @@ module wqm_issue
 
   // counter events
   assign event_issued = issue & ~from_replay;
-  assign event_conflict = selected & candidate.valid & ~init_active & ~mismatch & ~interlock
+  assign event_conflict = candidate_ready & ~init_active & ~mismatch & ~interlock
                         & (buffer_stall | links_stall | needs_preread);
   assign event_add = issue & (candidate.kind == OP_ADD) & candidate.accepted;
   assign event_refused = issue & ~candidate.accepted & ~from_replay & (source == 2'(SOURCE_PORT));

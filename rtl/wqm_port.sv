@@ -17,14 +17,14 @@ module wqm_port #(
   output logic head_buffered,
   input  logic take,
 
-  // this cycle's transfer moves into the buffer
-  output logic push
+  // this cycle's transfer
+  output logic arrival
 );
 
   logic capture_valid;
   logic capture_ready;
   logic [WIDTH-1:0] capture_data;
-  logic arrival;
+  logic push;
   logic [1:0] count;
   logic [1:0] next_count;
   logic [WIDTH-1:0] slot0;

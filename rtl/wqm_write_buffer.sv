@@ -24,6 +24,8 @@ module wqm_write_buffer #(
   input  logic [LOOKUPS-1:0][BANK_BITS+ROW_BITS-1:0] lookup_address,
   input  logic [LOOKUPS-1:0][DATA_BITS-1:0] lookup_macro,
   output logic [LOOKUPS-1:0][DATA_BITS-1:0] lookup_data,
+  output logic [LOOKUPS-1:0][FIELDS-1:0] lookup_held,
+  output logic [LOOKUPS-1:0][DATA_BITS-1:0] lookup_stored,
 
   // macro side
   input  logic [BANKS-1:0] bank_busy,
@@ -85,38 +87,59 @@ module wqm_write_buffer #(
     end
   end
 
-  // one retirement per idle bank: a complete row is written, else a partial row is read
+  // One retirement per idle bank: the lowest complete row is written, else
+  // the lowest partial row that is not reading yet is read. The choice is
+  // made from the entries alone, and whether the bank is read this cycle,
+  // which arrives late, only gates it.
   always_comb begin
-    written = '0;
-    fill_start = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      logic found_write;
-      logic found_fill;
-      int write_index;
-      int fill_index;
-      found_write = 1'b0;
-      found_fill = 1'b0;
-      write_index = 0;
-      fill_index = 0;
-      for (int i = DEPTH - 1; i >= 0; i--) begin
-        if (valid[i] & (address[i][BANK_BITS-1:0] == BANK_BITS'(b))) begin
-          if (complete[i]) begin
-            found_write = 1'b1;
-            write_index = i;
-          end else if (~filling[i]) begin
-            found_fill = 1'b1;
-            fill_index = i;
-          end
+    logic [DEPTH-1:0][BANKS-1:0] in_bank;
+    logic [DEPTH-1:0] can_write;
+    logic [DEPTH-1:0] can_fill;
+    logic [DEPTH-1:0] first_write;
+    logic [DEPTH-1:0] first_fill;
+    logic [BANKS-1:0] found_write;
+    logic [BANKS-1:0] found_fill;
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int b = 0; b < BANKS; b++)
+        in_bank[i][b] = address[i][BANK_BITS-1:0] == BANK_BITS'(b);
+      can_write[i] = valid[i] & complete[i];
+      can_fill[i] = valid[i] & ~complete[i] & ~filling[i];
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      first_write[i] = can_write[i];
+      first_fill[i] = can_fill[i];
+      for (int j = 0; j < i; j++) begin
+        if (in_bank[j] == in_bank[i]) begin
+          if (can_write[j])
+            first_write[i] = 1'b0;
+          if (can_fill[j])
+            first_fill[i] = 1'b0;
         end
       end
-      retire_enable[b] = ~bank_busy[b] & (found_write | found_fill);
-      retire_write[b] = found_write;
-      retire_row[b] = found_write ? address[write_index][ADDRESS_BITS-1:BANK_BITS] : address[fill_index][ADDRESS_BITS-1:BANK_BITS];
-      retire_data[b] = filled_data[write_index];
-      if (~bank_busy[b] & found_write)
-        written[write_index] = 1'b1;
-      if (~bank_busy[b] & ~found_write & found_fill)
-        fill_start[fill_index] = 1'b1;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      found_write[b] = 1'b0;
+      found_fill[b] = 1'b0;
+      for (int i = 0; i < DEPTH; i++) begin
+        found_write[b] = found_write[b] | (first_write[i] & in_bank[i][b]);
+        found_fill[b] = found_fill[b] | (first_fill[i] & in_bank[i][b]);
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      retire_enable[b] = ~bank_busy[b] & (found_write[b] | found_fill[b]);
+      retire_write[b] = found_write[b];
+      retire_row[b] = '0;
+      retire_data[b] = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (in_bank[i][b] & (first_write[i] | (first_fill[i] & ~found_write[b])))
+          retire_row[b] = retire_row[b] | address[i][ADDRESS_BITS-1:BANK_BITS];
+        if (in_bank[i][b] & first_write[i])
+          retire_data[b] = retire_data[b] | filled_data[i];
+      end
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      written[i] = first_write[i] & ~(|(bank_busy & in_bank[i]));
+      fill_start[i] = first_fill[i] & ~(|((found_write | bank_busy) & in_bank[i]));
     end
   end
 
@@ -212,14 +235,19 @@ module wqm_write_buffer #(
     assign data[i] = entry_data;
   end
 
-  // reads see the buffered fields over the macro data
+  // reads see the buffered fields over the macro data; which fields the
+  // buffer gave, and their bits, are known before the macro data arrives
   always_comb begin
     for (int k = 0; k < LOOKUPS; k++) begin
-      lookup_data[k] = lookup_macro[k];
+      lookup_held[k] = '0;
+      lookup_stored[k] = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        if (valid[i] & (address[i] == lookup_address[k]))
-          lookup_data[k] = (lookup_macro[k] & ~held_bits[i]) | (data[i] & held_bits[i]);
+        if (valid[i] & (address[i] == lookup_address[k])) begin
+          lookup_held[k] = fields[i];
+          lookup_stored[k] = data[i] & held_bits[i];
+        end
       end
+      lookup_data[k] = (lookup_macro[k] & ~field_bits(lookup_held[k])) | lookup_stored[k];
     end
   end
 

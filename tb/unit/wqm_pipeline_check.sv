@@ -369,14 +369,17 @@ module wqm_pipeline_check #(
       if (trace && cycle >= trace_from) begin
         if (wqm.u_group.mismatch)
           $display("%0d mismatch group %0d", cycle, wqm.p2_op.group);
-        if (wqm.u_group.remove_valid || wqm.u_group.append_valid)
+        if (wqm.u_class.remove_valid || wqm.u_class.append_valid)
           $display("%0d classes: remove %0d %0d next %0d, append %0d %0d group %0d, link %0d row %0d",
-                   cycle, wqm.u_group.remove_valid, wqm.u_group.remove_class, wqm.u_group.remove_next,
-                   wqm.u_group.append_valid, wqm.u_group.append_class, wqm.u_group.append_group,
+                   cycle, wqm.u_class.remove_valid, wqm.u_class.take_class, wqm.u_class.row_link,
+                   wqm.u_class.append_valid, wqm.u_class.append_class, wqm.u_class.change_group,
                    wqm.u_class.link_valid, wqm.u_class.link_row);
         if (wqm.u_csr.class_op_taken)
           $display("%0d class op group %0d class %0d write %0d", cycle, wqm.class_op_group, wqm.class_op_class, wqm.class_op_write);
       end
+      for (int k = 0; k < NC; k++)
+        if (wqm.u_class.single[k] != (wqm.u_class.head[k] == wqm.u_class.tail[k]))
+          fail($sformatf("class %0d single flag %0d disagrees with its head and tail", k, wqm.u_class.single[k]));
       if (wqm.u_issue.preread)
         n_preread++;
       if (wqm.u_issue.buffer_stall && wqm.u_issue.selected)
@@ -387,7 +390,7 @@ module wqm_pipeline_check #(
         n_links_stall++;
       if (wqm.u_issue.interlock)
         n_interlock++;
-      if (wqm.u_entry.u_free_list.take_return)
+      if (wqm.u_entry.u_free_list.take && wqm.u_entry.u_free_list.return_first)
         n_return_first++;
       if (wqm.u_issue.selected && wqm.u_issue.candidate.valid && !wqm.u_issue.issue && !wqm.u_issue.event_conflict
           && !wqm.u_issue.mismatch && !wqm.u_issue.interlock && !wqm.u_issue.init_active)

@@ -777,6 +777,134 @@ module wqm_regs_tb #(
     $display("cut: %s: acknowledged %0d", name, acknowledged);
   endtask
 
+  // A register-port reset while a CLASS write waits in a stalled pipeline,
+  // with a MASK write raised in the first cycle after the reset ends. The csr
+  // takes the MASK write only once the CLASS write has finished, so that
+  // neither access takes the other's address, data or acknowledge.
+  task automatic test_class_then_mask();
+    int group;
+    int context_index;
+    logic [5:0] old_class;
+    logic [5:0] new_class;
+    logic [31:0] mask_value;
+    logic [31:0] value;
+    logic [31:0] ignored;
+    bit acknowledged;
+    bit follow_ack;
+    realtime class_done_time;
+    realtime mask_time;
+    string name;
+
+    name = "register-port reset, held class write, then a mask write";
+    group = $urandom % 2048;
+    context_index = $urandom % 48;
+    old_class = 6'($urandom % NUM_CLASSES);
+    new_class = 6'((32'(old_class) + 1) % NUM_CLASSES);
+    mask_value = ($urandom | 32'h1) & 32'(ALL_ONES);
+    reg_write_word(16'h1000 + 16'(group), 32'(old_class));
+    mask_writes[context_index] = 0;
+    class_done_time = 0;
+    mask_time = 0;
+    class_stall = 150;
+    master_done = 1'b0;
+    follow_ack = 1'b0;
+    fork
+      reg_access(1'b1, 16'h1000 + 16'(group), 32'(new_class), 0, ignored, acknowledged);
+      begin
+        wait (class_op_valid);
+        reg_edge();
+        reg_rst_n = 1'b0;
+        repeat (5) reg_edge();
+        reg_rst_n = 1'b1;
+        wait (master_done);
+        reg_access(1'b1, 16'h0100 + 16'(context_index), mask_value, 0, ignored, follow_ack);
+      end
+      begin
+        wait (class_op_done);
+        class_done_time = $realtime;
+      end
+      begin
+        wait (mask_write && mask_context == 6'(context_index));
+        mask_time = $realtime;
+      end
+    join
+    class_stall = 0;
+    if (acknowledged)
+      fail($sformatf("%s: class write acknowledged across the reset", name));
+    if (!follow_ack)
+      fail($sformatf("%s: mask write not acknowledged", name));
+    if (mask_writes[context_index] != 1)
+      fail($sformatf("%s: mask write done %0d times", name, mask_writes[context_index]));
+    if (mask_time <= class_done_time)
+      fail($sformatf("%s: mask write at %0t, before the class write finished at %0t", name, mask_time, class_done_time));
+    reg_read(16'h0100 + 16'(context_index), value);
+    expect_equal($sformatf("%s: MASK read back", name), value, mask_value);
+    reg_read(16'h1000 + 16'(group), value);
+    expect_equal($sformatf("%s: CLASS read back", name), value, 32'(new_class));
+    $display("cut: %s: class done %0t, mask written %0t", name, class_done_time, mask_time);
+  endtask
+
+  // A request held high through a register-port reset is a new access once
+  // the reset ends: the write is done again and reg_ack rises again. Phase 1
+  // cuts the access after the core has done it and before reg_ack, phase 2
+  // after reg_ack.
+  task automatic test_held_request(input int phase);
+    int context_index;
+    logic [31:0] mask_value;
+    logic [31:0] value;
+    int edges;
+    string name;
+
+    name = $sformatf("register-port reset, request held high, phase %0d", phase);
+    context_index = $urandom % 48;
+    mask_value = ($urandom | 32'h1) & 32'(ALL_ONES);
+    mask_writes[context_index] = 0;
+    while (reg_ack)
+      reg_edge();
+    reg_write = 1'b1;
+    reg_addr = 16'h0100 + 16'(context_index);
+    reg_wdata = mask_value;
+    reg_req = 1'b1;
+    if (phase == 1) begin
+      wait (mask_write);
+      @(posedge reg_clk);
+      #1;
+      if (reg_ack)
+        fail($sformatf("%s: reg_ack already high when the reset starts", name));
+    end else begin
+      edges = 0;
+      while (!reg_ack && edges < 100) begin
+        reg_edge();
+        edges++;
+      end
+    end
+    reg_rst_n = 1'b0;
+    repeat (5) reg_edge();
+    reg_rst_n = 1'b1;
+    edges = 0;
+    while (!bridge_req && edges < 20) begin
+      @(posedge reg_clk);
+      #0.1;
+      edges++;
+    end
+    if (edges != 3)
+      fail($sformatf("%s: held request taken at edge %0d after the reset", name, edges));
+    while (!reg_ack && edges < 100) begin
+      reg_edge();
+      edges++;
+    end
+    if (!reg_ack)
+      fail($sformatf("%s: held request not acknowledged", name));
+    reg_req = 1'b0;
+    while (reg_ack)
+      reg_edge();
+    if (mask_writes[context_index] != 2)
+      fail($sformatf("%s: write done %0d times, expected 2", name, mask_writes[context_index]));
+    reg_read(16'h0100 + 16'(context_index), value);
+    expect_equal($sformatf("%s: MASK read back", name), value, mask_value);
+    $display("cut: %s: writes %0d", name, mask_writes[context_index]);
+  endtask
+
   // a requester that lowers reg_req before reg_ack still gets the access done once
   task automatic test_early_release();
     logic [15:0] addr;
@@ -903,6 +1031,9 @@ module wqm_regs_tb #(
 
     test_class_cut(1'b0);
     test_class_cut(1'b1);
+    test_class_then_mask();
+    test_held_request(1);
+    test_held_request(2);
     test_core_reset_edges();
     wait_init();
     test_first_after_init();
