@@ -532,6 +532,9 @@ module wqm_tb;
   // The engines also keep eight contexts free of switches at any time.
   localparam int SPARE_CONTEXTS = 4;
 
+  // the class that the entry sweep of the limits run gives its fillers, within every revision's range
+  localparam int NUM_CLASSES_SWEEP = 15;
+
   // contexts with a switch outstanding
   function automatic int switching();
     int n;

@@ -45,6 +45,7 @@ package wqm_tb_model_pkg;
     bit reg_pending;
     port_op_t blocked[$];
     grant_t owed[CONTEXTS];
+    grant_t later[CONTEXTS];
     response_t rsp[$];
     int granter;
     int reached[$];
@@ -78,6 +79,7 @@ package wqm_tb_model_pkg;
         ctx[c] = '{st: CTX_IDLE, wid: NONE, tag: 0, typ: 0};
         mask[c] = class_bits();
         owed[c] = '{valid: 0, since: 0, bound: 0, partner: NONE, op: NONE};
+        later[c] = owed[c];
       end
       for (int k = 0; k < MAX_CLASSES; k++) begin
         rhead[k] = NONE;
@@ -202,6 +204,7 @@ package wqm_tb_model_pkg;
         h = fold(h, mask[c]);
         h = fold(h, {31'd0, owed[c].valid, 32'(owed[c].bound ? owed[c].since : 0)});
         h = fold(h, {31'd0, owed[c].bound, 32'(owed[c].partner)});
+        h = fold(h, {30'd0, later[c].valid, later[c].bound, 32'(later[c].partner)});
       end
       for (int k = 0; k < num_classes; k++)
         h = fold(h, {32'(rhead[k]), 32'(rtail[k])});
@@ -337,10 +340,16 @@ package wqm_tb_model_pkg;
       pend.push_back('{kind: kind, a: a, b: b, v: 0, born: now, born_op: ops, window: 4 + 2 * pend.size(), lo: lo_now});
     endfunction
 
+    // a context that sends its next request before the grant of the previous one can be owed two
     function void owe(int c, int since, bit bound, bit own);
-      if (owed[c].valid)
-        why = $sformatf("model: context %0d would be owed two grants", c);
-      owed[c] = '{valid: 1, since: since, bound: bound, partner: NONE, op: (own && in_port_op) ? ops : NONE};
+      grant_t g;
+      g = '{valid: 1, since: since, bound: bound, partner: NONE, op: (own && in_port_op) ? ops : NONE};
+      if (owed[c].valid && later[c].valid)
+        why = $sformatf("model: context %0d would be owed three grants", c);
+      else if (owed[c].valid)
+        later[c] = g;
+      else
+        owed[c] = g;
       if (own)
         granter = c;
     endfunction
@@ -374,8 +383,14 @@ package wqm_tb_model_pkg;
     function void finish();
       foreach (reached[i]) begin
         if (granter != NONE && granter != reached[i]) begin
-          owed[reached[i]].partner = granter;
-          owed[granter].partner = reached[i];
+          if (later[reached[i]].valid)
+            later[reached[i]].partner = granter;
+          else
+            owed[reached[i]].partner = granter;
+          if (later[granter].valid)
+            later[granter].partner = reached[i];
+          else
+            owed[granter].partner = reached[i];
         end
       end
       reached.delete();
@@ -881,7 +896,7 @@ package wqm_tb_model_pkg;
       if (rsp.size() > 0 || pend.size() > 0 || reg_pending || blocked.size() > 0)
         return 1;
       for (int c = 0; c < CONTEXTS; c++)
-        if (owed[c].valid)
+        if (owed[c].valid || later[c].valid)
           return 1;
       return 0;
     endfunction
@@ -1163,7 +1178,8 @@ package wqm_tb_model_pkg;
         foreach (got[j]) begin
           if (cand[i].why == "" && cand[i].owed[got[j]].op != NONE)
             ops_seen.push_back(cand[i].owed[got[j]].op);
-          cand[i].owed[got[j]] = '{valid: 0, since: 0, bound: 0, partner: NONE, op: NONE};
+          cand[i].owed[got[j]] = cand[i].later[got[j]];
+          cand[i].later[got[j]] = '{valid: 0, since: 0, bound: 0, partner: NONE, op: NONE};
         end
       end
       sweep();

@@ -725,17 +725,17 @@
     tag_expect(5, OP_SWITCH, t201, ORDERED, 0, 1, "one entry ordered");
     tag_expect(5, OP_RELEASE, 0, 0, 0, 1, "one entry released");
 
-    // streams: one operation offered per cycle, alternating ports, so no buffer fills without a stall
+    // a stream of one operation per cycle spread over every bank, so that no buffer fills and no port stalls
     wait_quiet("streams");
     snapshot(c0, i0, k0);
     low_ready = 0;
     for (int i = 0; i < 96; i++) begin
       at = cyc + 2 + i;
       case (i % 4)
-        0: void'(queue_add(0, 25 + (i / 4) % 4 * 8, t200, (i / 4) % 3, at));
-        1: void'(queue_add(1, 25, t200, ATOMIC, at));
+        0: void'(queue_add(0, 25 + (i / 4) % 8, tag_for_flow(200 + (i / 4) % 4, 22'(i)), (i / 4) % 3, at));
+        1: void'(queue_add(1, 33 + (i / 4) % 8, tag_for_flow(210 + (i / 4) % 4, 22'(i)), ATOMIC, at));
         2: gw_queue.push_back('{ctx: 8 + (i / 4) % 32, at: at});
-        default: void'(queue_add(0, 25, 0, UNTAGGED, at));
+        default: void'(queue_add(0, 41 + (i / 4) % 8, 0, UNTAGGED, at));
       endcase
       if (i % 4 == 2)
         engine_state[8 + (i / 4) % 32] = ENGINE_GET;
@@ -748,8 +748,32 @@
     wait_quiet("streams");
     snapshot(c1, i1, k1);
     note($sformatf("streams: %0d conflict cycles, %0d cycles with a port not ready", k1 - k0, low_ready));
-    if (low_ready > 0 && k1 == k0)
-      fail("streams: a port is not ready although no bank conflict was counted");
+    if (k1 != k0)
+      fail($sformatf("streams: %0d conflict cycles counted; no operation of the stream leaves a flow, so the bank rule gives none", k1 - k0));
+    if (low_ready > 0)
+      fail("streams: a port is not ready although one operation per cycle issues");
+
+    // the same stream on one group bank and one flow bank fills the write buffers; only results are checked
+    wait_quiet("one-bank stream");
+    for (int c = 8; c < 40; c++)
+      if (engine_state[c] == ENGINE_HOLD)
+        tag_expect(c, OP_RELEASE, 0, 0, 0, 1, "one-bank stream");
+    for (int i = 0; i < 128; i++) begin
+      at = cyc + 2 + i;
+      case (i % 4)
+        0: void'(queue_add(0, 57 + (i / 4) % 4 * 8, tag_for_flow(204, 22'(i)), (i / 4) % 3, at));
+        1: void'(queue_add(1, 57, tag_for_flow(208, 22'(i)), ATOMIC, at));
+        2: gw_queue.push_back('{ctx: 8 + (i / 4) % 32, at: at});
+        default: void'(queue_add(0, 65, 0, UNTAGGED, at));
+      endcase
+      if (i % 4 == 2)
+        engine_state[8 + (i / 4) % 32] = ENGINE_GET;
+    end
+    tick(150);
+    wait_quiet("one-bank stream");
+    for (int c = 8; c < 40; c++)
+      if (engine_state[c] == ENGINE_HOLD)
+        tag_expect(c, c % 3 == 0 ? OP_DESCHEDULE : OP_RELEASE, 0, 0, 57 + (c % 4) * 8, 1, "one-bank stream");
 
     // back-to-back on one flow and one group from twenty-four contexts
     for (int phase = 0; phase < 3; phase++) begin
@@ -1357,6 +1381,96 @@
     tick(60);
   endtask
 
+  // requests sent before the response or grant of the previous one are judged as if the context had waited
+  task automatic eager_requests();
+    int x;
+    int y;
+    int prior;
+    bit [31:0] t;
+    t = tag_for_flow(902, 22'h2);
+    wait_quiet("eager requests");
+    x = queue_add(0, 220, 0, UNTAGGED, 0);
+    wait_quiet("eager requests");
+    prior = gnt_count[12];
+    gw_queue.push_back('{ctx: 12, at: cyc + 2});
+    ts_queue.push_back('{ctx: 12, op: OP_RELEASE, tag: 0, typ: 0, grp: 0, quick: 0, at: cyc + 3});
+    engine_state[12] = ENGINE_TAG;
+    engine_op[12] = OP_RELEASE;
+    tick(20);
+    if (rsp_wid[12] != x || gnt_count[12] != prior + 1)
+      fail("a release sent right after its get-work is not served on the entry that the get-work returned");
+    engine_state[12] = ENGINE_IDLE;
+
+    prior = gnt_count[13];
+    gw_queue.push_back('{ctx: 13, at: cyc + 2});
+    ts_queue.push_back('{ctx: 13, op: OP_RELEASE, tag: 0, typ: 0, grp: 0, quick: 0, at: cyc + 3});
+    engine_state[13] = ENGINE_TAG;
+    engine_op[13] = OP_RELEASE;
+    tick(20);
+    if (rsp_status[13] != STATUS_EMPTY || gnt_count[13] != prior)
+      fail("a release sent right after a get-work that finds no work is not discarded");
+    engine_state[13] = ENGINE_IDLE;
+
+    y = queue_add(0, 220, t, ORDERED, 0);
+    get_expect(14, STATUS_WORK, y, "eager requests");
+    prior = gnt_count[14];
+    ts_queue.push_back('{ctx: 14, op: OP_SWITCH, tag: t, typ: ATOMIC, grp: 0, quick: 0, at: cyc + 2});
+    ts_queue.push_back('{ctx: 14, op: OP_DESCHEDULE, tag: 0, typ: 0, grp: 221, quick: 0, at: cyc + 2});
+    gw_queue.push_back('{ctx: 14, at: cyc + 4});
+    engine_state[14] = ENGINE_GET;
+    tick(24);
+    if (gnt_count[14] != prior + 2 || rsp_wid[14] != y)
+      fail("a switch, deschedule and get-work sent back to back are not served in turn");
+    engine_state[14] = ENGINE_HOLD;
+    engine_desc[14] = descriptor(0, t, ATOMIC, 221);
+    tag_expect(14, OP_RELEASE, 0, 0, 0, 1, "eager requests");
+  endtask
+
+  // ordered entries released or switched behind their head at every part of the entry range: in each
+  // round twelve entries of one flow are held, those of one parity are released behind the head and the
+  // others switch and wait, and the release of the head lets every switch complete in flow order
+  task automatic entry_sweep();
+    int w[12];
+    int prior[12];
+    int held[$];
+    int parity;
+    bit [31:0] t;
+    set_class(210, NUM_CLASSES_SWEEP);
+    set_class(211, NUM_CLASSES_SWEEP - 1);
+    for (int c = 8; c < 20; c++)
+      set_mask(c, 32'(1) << (NUM_CLASSES_SWEEP - 1));
+    for (int round = 0; live_entries() < ENTRIES - 60; round++) begin
+      parity = round % 2;
+      for (int e = 0; e < 19; e++)
+        void'(queue_add(round % 2, 210, 0, UNTAGGED, 0));
+      t = tag_for_flow((round * 37) % FLOWS, 22'(round));
+      for (int e = 0; e < 12; e++)
+        w[e] = queue_add(0, 211, t, ORDERED, 0);
+      wait_quiet("entry sweep");
+      for (int e = 0; e < 12; e++)
+        get_expect(8 + e, STATUS_WORK, w[e], "entry sweep");
+      held.delete();
+      for (int e = 11; e >= 1; e--)
+        if (e % 2 == parity)
+          tag_expect(8 + e, OP_RELEASE, 0, 0, 0, 1, "entry sweep: release behind the head");
+      for (int e = 1; e < 12; e++)
+        if (e % 2 != parity) begin
+          held.push_back(e);
+          tag_expect(8 + e, OP_SWITCH, 0, UNTAGGED, 0, 0, "entry sweep: a switch behind the head waits");
+          prior[e] = gnt_count[8 + e];
+        end
+      tag_expect(8, OP_RELEASE, 0, 0, 0, 1, "entry sweep: release of the head");
+      foreach (held[k]) begin
+        wait_grant(8 + held[k], prior[held[k]], "entry sweep: the switches complete in flow order");
+        if (k > 0 && gnt_cycle[8 + held[k]] <= gnt_cycle[8 + held[k - 1]])
+          fail("entry sweep: a switch completes ahead of one in front of it");
+      end
+      foreach (held[k])
+        tag_expect(8 + held[k], OP_RELEASE, 0, 0, 0, 1, "entry sweep");
+    end
+    restore_masks();
+  endtask
+
   task automatic test_limits();
     int w;
     int x;
@@ -1433,8 +1547,11 @@
     tag_expect(6, OP_RELEASE, 0, 0, 0, 1, "limits");
     check_counters("refusals");
 
+    eager_requests();
+    entry_sweep();
+
     // every entry in use: add-work waits and the port fills
-    for (int i = 0; i < ENTRIES + 40; i++)
+    for (int i = live_entries(); i < ENTRIES + 40; i++)
       void'(queue_add(0, 200, 0, UNTAGGED, 0));
     low = 0;
     start = cyc;
