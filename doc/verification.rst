@@ -1,0 +1,343 @@
+Verification
+============
+
+The top-level testbench ``wqm_tb`` drives the ports of ``wqm`` as the packet
+engines, the packet-input unit and a register master would, and checks every
+output against its own model of the rules in the interface chapter. It was
+written from the specification alone. It runs in Verilator, as the sign-off
+command builds it, and in the four-state simulator, and the two give the same
+port traffic cycle for cycle.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/wqm_tb.sv``
+     - clocks and resets, the design, port drivers, the monitor, the 48
+       engines, the register master and the port trace
+   * - ``tb/wqm_tb_tests.svh``
+     - the runs, included into ``wqm_tb``
+   * - ``tb/wqm_tb_model.sv``
+     - the model of the interface rules and the set of outcomes still open
+   * - ``tb/wqm_tb_pkg.sv``
+     - encodings, the flow index of a tag, and the bench's random source
+   * - ``tb/bench.mk``
+     - ``make bench`` (Verilator), ``make bench-sim`` (four-state
+       simulator), ``make bench-trace``
+   * - ``tests/cases/workload_trace.hex``
+     - the committed port trace of the sustained workload
+   * - ``tests/cases/make_workload_trace.py``
+     - turns the trace that the bench prints into that file
+
+``clk`` runs at the period of ``+period_ns`` and ``reg_clk`` at 10 ns, started
+3.37 ns into the run, so that no edge of one clock meets an edge of the other.
+Two runs move ``reg_clk`` to 9.93 and 10.07 ns with other phases, so that the
+crossing is exercised at every phase. Requests change on the falling edge of
+``clk``, the monitor samples on the rising edge, and the run's own process acts
+a quarter cycle after the rising edge. This keeps the order of events the same
+in both simulators. The bench never uses ``$urandom``: its own generator,
+seeded from ``+seed``, gives the same stimulus in every simulator and on
+netlists, whose runs reseed ``$urandom``.
+
+Engines and register master
+---------------------------
+
+Each of the 48 contexts is an engine with one request outstanding. An idle
+engine asks for work, a holding engine sends a switch, deschedule or release
+after a random hold time, and a switching engine waits for its grant. Adds
+come from both add-work ports with descriptors drawn from a pool of groups and
+flows, or from one group and one flow in a hot phase. Different tags of one
+flow index are mixed. While a port is idle its data inputs carry random
+values.
+
+The engines keep the software rule of the operations chapter (progress and
+the software rule): contexts 0 to 3 never switch and keep every class in
+their masks. They also never have more than 40 switches outstanding.
+
+The register master runs the four-phase handshake on ``reg_clk``. It announces
+each access to the model four ``reg_clk`` cycles before ``reg_req`` rises,
+because a register operation can issue ahead of port operations that were
+taken earlier but are still buffered.
+
+Model and outcomes
+------------------
+
+The model keeps entries, groups, classes with their ready lists and
+round-robin pointer, flows, contexts and masks, and applies port operations in
+transfer order (add-work, packet-input, get-work, tag switch on one edge). It
+predicts every get-work response and every grant.
+
+Completions and register operations issue at points that the ports do not
+show. The model therefore keeps the set of every outcome that the interface
+allows for what has been seen so far. A completion or register write that is
+still floating is tried before each later port operation that it can meet on
+a group, flow, class list or context. Outcomes that reach the same state are
+merged, and an outcome is dropped when an output contradicts it. A run fails
+when no outcome is left. The set is bounded by these rules, taken from the
+pipeline chapter:
+
+- completions issue in the order in which they arise;
+- a completion issues before the fifth port operation taken after its cause,
+  two more for each completion queued ahead of it (issue rules: round robin
+  among the completion queue, the register operation and the ports), and
+  within 48 cycles;
+- a response leaves exactly four cycles and a grant of the issuing operation
+  exactly three cycles after issue, and one operation issues per cycle, so
+  the floating operations placed between two port operations whose issue
+  cycles the outputs show must fit the free cycles between them;
+- a register write is applied between its announcement and ``reg_ack``.
+
+At most 2,048 outcomes are kept. Beyond that the outcomes whose floating
+operations went earliest are kept, which can only make the check stricter, and
+a failure after such a cut says so. Outcomes that differ only in the number of
+completions are merged and keep that number as a range.
+
+Checks
+------
+
+In every cycle after initialization:
+
+- every get-work response (context, status, descriptor, and zero data unless
+  the status is 0) and every grant matches an open outcome;
+- each accepted tag-switch request gets exactly one grant, a discarded one
+  none, and a waiting switch none before the operation that completes it;
+- the grant of a switch that reaches the head of its flow leaves in the same
+  cycle as the grant of the operation that caused it, one grant uses lane 0,
+  and two grants in a cycle go to two contexts;
+- at most one context holds atomic work of a flow, counted from its response
+  or grant to its next request;
+- a response leaves at most six cycles and a grant at most five cycles after
+  its request, for requests taken with no other transfer in the eight cycles
+  before and nothing floating; every response and grant comes within 2,000
+  cycles;
+- ready falls only in the cycle after a transfer on its port, and ready,
+  response and grant valids are never unknown.
+
+Around resets and at the end of each run:
+
+- from the fourth rising edge after ``rst_n`` falls, every ready and every
+  response and grant valid is low; ready stays low for at least 256 cycles
+  after ``rst_n`` rises, all four rise together, and initialization ends
+  within 320 cycles;
+- ``reg_ack`` is low from the fourth ``reg_clk`` edge after ``reg_rst_n``
+  falls, and ``reg_rdata`` is stable while ``reg_ack`` is high;
+- after the run drains, a snapshot of the counters matches the model: ADDS,
+  GETS, EMPTY, REFUSED, SWITCHES, DESCHEDULES, RELEASES and FREE exactly,
+  COMPLETIONS within the merged range, ISSUED as transfers plus completions
+  plus CLASS operations with a class in range, and CYCLES within 16 cycles of
+  the bench's own count.
+
+Runs
+----
+
+Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and the reason. The cycle
+counts include the initial reset and, where a run resets the core, every
+initialization. Times are Verilator's, on a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Cycles
+     - Seconds
+   * - ``test=workload``
+     - sustained workload, figures and port trace (below)
+     - 11,863
+     - 2.9
+   * - ``test=random`` (seeds 1 to 3)
+     - eight phases of random mixes: rates, hold times, hot groups and
+       flows, a sparse phase for latency, mask and class writes in traffic;
+       seed 2 uses six groups, four flows, mostly atomic work and invalid
+       descriptors; seed 3 runs ``reg_clk`` at 9.93 ns
+     - 18,600 to 19,400
+     - 2.1 to 5.3
+   * - ``test=ordering``
+     - releases from the tail of an ordered flow forward; switches out of one
+       ordered flow and into one atomic flow asked in scrambled order, which
+       must complete in flow order; ordered and atomic work in one flow; then
+       sixteen contexts on two groups and two flows
+     - 5,319
+     - 1.8
+   * - ``test=back_to_back``
+     - the bank-rule cases (below); two add-works on one edge to one group
+       and flow; add-work and get-work on one edge; get-works of two contexts
+       on consecutive edges; M3 (two empty groups of one class filled in
+       consecutive cycles); one entry through every operation; a stream of
+       one operation per cycle spread over every bank, and the same stream on
+       one group bank and one flow bank, which fills the write buffers; hot
+       groups and flows from 24 contexts
+     - 12,319
+     - 1.2
+   * - ``test=review``
+     - one case for each of R1 to R8 and M1, each after a core reset so that
+       entries are numbered from 0
+     - 25,383
+     - 0.6
+   * - ``test=registers``
+     - ID, STATUS, CONTROL, unused addresses, every MASK, CLASS with values
+       in and out of range, counters holding between snapshots, masks and
+       classes changed in traffic, an empty mask
+     - 55,247
+     - 4.2
+   * - ``test=core_reset``
+     - core reset three times in traffic with ports stalled and requests
+       open; requests on all four ports waiting when initialization ends;
+       R9: a counter read and a MASK write cut by a core reset at 0 to 40
+       cycles after ``reg_req`` rises (below)
+     - 25,663
+     - 1.3
+   * - ``test=reg_reset``
+     - register-port reset at each phase of a MASK write and while
+       ``reg_ack`` is high or falling, with core traffic running; an access
+       asked for during the reset, taken on its first edge after it;
+       ``reg_clk`` at 10.07 ns
+     - 7,163
+     - 2.8
+   * - ``test=limits``
+     - latency of every kind of request taken alone; refused get-works (out
+       of range, busy context); discarded tag-switch requests (out of range,
+       idle, operation 3, type 3, waiting context); invalid descriptors; the
+       quick-return bit; requests sent before the previous response or
+       grant; twelve ordered entries of one flow per round, those of one
+       parity released behind the head and the others switched and waiting,
+       in windows that tile the whole entry range, twice with the parities
+       swapped; every entry in use (M2), where a release passes the waiting
+       add-work and lets exactly one in
+     - 65,103
+     - 2.5
+
+The review cases follow the review's failing cases: R1 builds group 40 ending
+at entry 7 with entry 15 behind it in flow 300 and appends entry 12 in flow
+611; R2 takes an add-work of entry 9 and a get-work popping entry 5 at every
+spacing from 0 to 5 cycles; R3 times the response for atomic entry 12; R4
+releases and switches out of order in one ordered flow; R5 queues 49 atomic
+entries of one flow in one group with every context on its class; R6 hands an
+atomic flow over with a third switch one cycle later; R7 puts entry 0 in a new
+flow, appends to it, drains a flow and refills it; R8 moves a listed group to
+another class; M1 makes three contexts wait behind a head queued in a group
+and lets context 0 drain it.
+
+In the R9 sweep a read cut by a core reset must return the value from before
+the reset or the value read after initialization (0, since the counter copies
+clear), and 0 when the reset comes in the cycle that ``reg_req`` rises. A
+MASK write cut by a core reset may keep the written value or the reset value,
+as the interface allows, except when the reset comes in the cycle that
+``reg_req`` rises, since the core cannot have done the write then. The run
+notes each write that did not survive; on the current RTL these are the
+resets from ten cycles after ``reg_req`` rises on.
+
+Stalls
+------
+
+The directed bank-rule cases predict the conflict cycles of the bank rule in
+the pipeline chapter and check them against CONFLICTS, the grant's latency and
+the ready signals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Conflict cycles
+     - Grant after request
+   * - release of entry 0 behind a get-work that pops entry 4 (rule 4)
+     - 1
+     - 5 cycles
+   * - release of entry 0 behind a get-work that pops entry 5
+     - 0
+     - 4 cycles
+   * - switch from flow 20 to flow 24, then 25 to 21 (rule 3)
+     - 1 each
+     - 4 cycles
+   * - switch from flow 24 to 25, to an untagged type, from untagged
+     - 0
+     - 3 cycles
+
+The stream of one operation per cycle spreads its groups, flows and entries
+over every bank, so that every bank is idle in most cycles and no write buffer
+reaches its limit. It leaves no flow, so the bench predicts no conflict cycle
+and no cycle with a port not ready, and checks both. The random runs and the workload do not predict
+stalls: there the bench checks only that ready falls after a transfer, that
+CONFLICTS does not exceed CYCLES, and the latency of requests taken alone.
+Rule 2 (a full write buffer) is never predicted.
+
+Sustained workload
+------------------
+
+The workload offers an operation in every cycle. Phases of 500 cycles mix
+every operation over sixteen groups and 24 flows, then run on one group and
+one flow with ordered, atomic and untagged work, then mix switches. Each hot
+phase has a group, class and flow of its own. The window lies between two
+snapshots of CYCLES, ISSUED and CONFLICTS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Result
+   * - ``ops_per_kcycle``
+     - 1000 × ΔISSUED / (ΔCYCLES − ΔCONFLICTS)
+     - 1000.0
+   * - ``raw_ops_per_kcycle``
+     - 1000 × ΔISSUED / ΔCYCLES
+     - 959.3
+   * - ``conflict_cycles``
+     - ΔCONFLICTS
+     - 223
+   * - ``window_cycles``
+     - ΔCYCLES
+     - 5,480
+   * - ``cycles``
+     - cycles of the whole run
+     - 11,863
+
+The raw rate agrees with the estimate of 0.970 in the pipeline chapter
+(sustained rate). The run gives the activity for power.
+
+Port trace
+----------
+
+From the end of initialization to the end of the window, the workload records
+every port output of each ``clk`` cycle as one 192-bit word: the four readies,
+the response valid, context, status and data, the grant valids and contexts,
+and ``reg_ack`` and ``reg_rdata``. Data, contexts and read data are recorded
+as zero while their valid is low, since the interface leaves them open then.
+``scan_out`` is not recorded. ``+trace_print`` prints the words and
+``make bench-trace`` writes them to the committed file, whose first word is
+the number of cycles. ``+trace=FILE`` compares every cycle with the file and
+fails at the first difference or a different length. The committed trace of
+9,200 cycles was taken from the first RTL that passed the workload, and the
+workload run compares against it. Because the stimulus depends only on the
+outputs and the seed, a design that matches the trace sees the same stimulus.
+A change of the workload's stimulus needs a new trace from that same RTL.
+
+What the bench does not check
+-----------------------------
+
+- Scan shift, ``scan_out`` and the shift mode.
+- The quick-return revision. The base revision's ignoring of
+  ``ts_req_quick`` is checked for deschedules only.
+- Stalls in random traffic and rule 2 anywhere, and the exact issue cycle of
+  an add-work or of a completion without a grant.
+- Orders of completions and register operations outside the windows above:
+  a completion issued later than its window, or completions issued out of
+  their order of arising, fail a run even though the interface leaves the
+  order free.
+- The latency bounds for requests that follow other traffic by fewer than
+  eight cycles; the bench cannot see whether an older operation waits.
+- A register write cut by a register-port reset is read back and accepted
+  as done or not done; it is only written to contexts that carry no traffic.
+- Counter wrap at 32 bits, ``NUM_CLASSES`` other than the RTL's 20 (the bench
+  reads it from STATUS), and mask bits above 31.
+- Entry indices, except where a review case builds them after a reset.
+- Netlists; sign-off runs these same runs on them.
+
+Open findings
+-------------
+
+None. Every run passes on the current RTL in both simulators.
