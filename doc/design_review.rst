@@ -9,7 +9,7 @@ the pipeline, and are answered in the specification.
 
 Bench runs are those of the top-level testbench (selected with ``+test=``).
 Model runs are those of ``make model``, and model tests those of
-``make model-test``. A cover marked planned does not exist yet.
+``make model-test``.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +147,7 @@ Model runs are those of ``make model``, and model tests those of
        ``test_switches_to_atomic_can_leave_every_context_waiting``,
        ``test_ordered_deschedule_can_leave_every_context_waiting`` and
        ``test_context_that_never_switches_drains_the_blocked_flow``. Bench
-       case under the rule: planned.
+       run ``review`` (M1 case, under the rule).
    * - M2
      - With port operations issued strictly in transfer order, four untagged
        add-works fill the store and a fifth waits for an entry. Every later
@@ -158,8 +158,8 @@ Model runs are those of ``make model``, and model tests those of
        it (pipeline chapter, issue).
      - Model runs ``protocol_order`` (passes with the fix) and
        ``protocol_strict_order`` (must find the case). Model test
-       ``test_store_full_add_waits_while_others_pass``. Bench case with a
-       full store: planned.
+       ``test_store_full_add_waits_while_others_pass``. Bench run ``limits``
+       (full store).
    * - M3
      - Two add-works to two empty groups of one class issue in consecutive
        cycles. The second writes the ready link of the first group in the
@@ -173,4 +173,5 @@ Model runs are those of ``make model``, and model tests those of
      - Model runs ``pipeline_groups`` (passes) and ``pipeline_merge`` (must
        find the case). Model test
        ``test_two_groups_join_one_ready_list_back_to_back`` gives the outcome
-       at the ports. A directed bench case is planned.
+       at the ports. Bench run ``back_to_back`` (M3 case) and unit bench
+       ``wqm_pipeline_tb +case=same_row``.

@@ -1428,8 +1428,9 @@
 
   // ordered entries released or switched behind their head at every part of the entry range: in each
   // round twelve entries of one flow are held, those of one parity are released behind the head and the
-  // others switch and wait, and the release of the head lets every switch complete in flow order
-  task automatic entry_sweep();
+  // others switch and wait, and the release of the head lets every switch complete in flow order; the
+  // windows tile the entry range, and a second pass swaps the parities
+  task automatic entry_sweep(int pass);
     int w[12];
     int prior[12];
     int held[$];
@@ -1440,8 +1441,8 @@
     for (int c = 8; c < 20; c++)
       set_mask(c, 32'(1) << (NUM_CLASSES_SWEEP - 1));
     for (int round = 0; live_entries() < ENTRIES - 60; round++) begin
-      parity = round % 2;
-      for (int e = 0; e < 19; e++)
+      parity = (round + pass) % 2;
+      for (int e = 0; e < 12; e++)
         void'(queue_add(round % 2, 210, 0, UNTAGGED, 0));
       t = tag_for_flow((round * 37) % FLOWS, 22'(round));
       for (int e = 0; e < 12; e++)
@@ -1548,7 +1549,11 @@
     check_counters("refusals");
 
     eager_requests();
-    entry_sweep();
+    for (int pass = 0; pass < 2; pass++) begin
+      entry_sweep(pass);
+      drain_all("entry sweep");
+      manual(0, CONTEXTS - 1);
+    end
 
     // every entry in use: add-work waits and the port fills
     for (int i = live_entries(); i < ENTRIES + 40; i++)
