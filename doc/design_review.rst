@@ -175,3 +175,76 @@ Model runs are those of ``make model``, and model tests those of
        ``test_two_groups_join_one_ready_list_back_to_back`` gives the outcome
        at the ports. Bench run ``back_to_back`` (M3 case) and unit bench
        ``wqm_pipeline_tb +case=same_row``.
+
+Review of the three-stage pipeline
+----------------------------------
+
+The specification later changed the architecture (three stages after the
+port buffers, issue in transfer order, one write buffer for each table, new
+links fields, no atomic-holder field). That change was reviewed the same
+way, by a reviewer who read only the requirements, the plan, its review and
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - 48 contexts each hold untagged work and switch it to atomic work of
+       flow 5, whose ordered head is queued in a group: every context waits
+       and nothing can fetch the head.
+     - high
+     - The software rule of the interface chapter (Progress), as for M1.
+     - As M1.
+   * - F2
+     - Two add-works join groups 8 and 16 of one class on consecutive
+       edges; the P3 row of group 8 and the P2 ready link meet in one cycle.
+     - medium
+     - None needed in the RTL: the younger ready link is merged last. The
+       pipeline chapter now states the rule.
+     - As M3.
+   * - F3
+     - Two releases of one flow's head and a get-work: the second release's
+       flow row merges into a buffer entry in the cycle in which it retires.
+     - medium
+     - None needed in the RTL: the entry stays and retires again. The
+       pipeline chapter states it.
+     - Unit bench ``wqm_pipeline_tb +case=retire_merge``.
+   * - F4
+     - A get-work that moves a group of a changed class, and a tag-switch
+       request sent before its context's grant, make issue wait without a
+       bank conflict.
+     - low
+     - The interface chapter names both waits. They occur only outside
+       ordinary operation.
+     - Bench runs ``registers`` and ``random`` (early requests).
+   * - F5
+     - The mix behind the stated raw rate cannot be sustained, since
+       releases are fewer than get-works.
+     - low
+     - The rate is measured on the bench's sustained workload: 959.3
+       operations per 1,000 cycles.
+     - Bench run ``workload``.
+   * - F6
+     - With more than 32 classes, classes 32 and up cannot be put in a
+       mask.
+     - low
+     - The interface states that one mask word holds 32 classes; this
+       revision has 20.
+     - None needed at 20 classes.
+   * - F7
+     - The stall path and the links-to-class-pick path run from macro
+       outputs in one cycle but are not listed as loops.
+     - low
+     - Both are timed with the loops at placement (restructuring notes).
+     - Placement runs of the restructuring notes.
+
+The reviewer's ambiguities A1 to A8 are answered in the interface and
+pipeline chapters (context state at issue, completion order, ready timing,
+register-port cases, the successor-atomic bit and retirement in a stall),
+each with a directed case in the unit benches or the testbench.
