@@ -18,9 +18,9 @@ corner, with the scan flops swapped in, the clock gates in place, 5% on-chip
 variation, 40 ps of uncertainty and wires estimated from the placement, as the
 placement report gives it. The specification allows -63 ps at this stage (5%
 of the period). Every run took the RTL through ``make synth`` and ``make
-place`` on four threads, with no setting changed between runs. A path family
-is named by its start and end points, and its figure is the worst slack of any
-path from the one to the other.
+place`` on four threads, and no setting of synthesis or placement changed
+between runs. A path family is named by its start and end points, and its
+figure is the worst slack of any path from the one to the other.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +169,10 @@ and every run of the top-level testbench, with the workload run compared
 against the committed port trace. The final RTL was also run through all nine
 bench tests with seeds 1 to 3 next to the RTL of P0, with the port trace
 printed every cycle: the 27 traces, 501,564 cycles in all, are identical.
+The equivalence check (``make eqcheck``, given the synthesized netlist of P0)
+also finds that netlist equal to the final RTL from a reset of both clock
+domains, with the scan enable held at 0 and the macros compared at their
+pins.
 
 Class pick by outcome
 ---------------------

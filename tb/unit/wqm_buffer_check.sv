@@ -1,6 +1,3 @@
-// Bound into every write buffer. It holds the buffer to the retirement and
-// merge rules of the specification and counts the cases that the review
-// raised, so that a directed case can show it reached them.
 module wqm_buffer_check #(
   parameter int BANKS = 4,
   parameter int BANK_BITS = 2,
@@ -27,6 +24,7 @@ module wqm_buffer_check #(
   input logic [DEPTH-1:0][DATA_BITS-1:0] data
 );
 
+  // counts that let a directed case show that it reached its situation
   int errors = 0;
   int retire_merges = 0;
   int same_row_inserts = 0;
