@@ -43,6 +43,8 @@ export SCAN_SYNC_FIRST_STAGE = stage1
 # clock tree and timing repair; the hold margin covers the few ps by which
 # sign-off reads hold worse than the flow, and no more, because every scan
 # link is a hold path
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export CTS_ARGS = -max_skew 30 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -53,4 +55,5 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
 export SKIP_REPORT_METRICS = 1

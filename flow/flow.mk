@@ -8,6 +8,9 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/wqm/base
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
 PLACE_DEF = $(FLOW_RESULTS)/3_place.def
 PLACE_NETLIST = $(FLOW_RESULTS)/3_place.v
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 # the platform overwrites DONT_USE_CELLS, so it goes on the command line:
@@ -36,9 +39,10 @@ FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(wildcard $(FLOW_ROOT)/tools/too
   $(wildcard $(FLOW_ROOT)/flow/pins/*.order) $(FLOW_ROOT)/flow/scan_swap.tcl \
   $(FLOW_ROOT)/flow/pdn.tcl $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/place_report.tcl
-CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_ROOT)/flow/cts.tcl
+CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_ROOT)/flow/cts_prepare.tcl $(FLOW_ROOT)/flow/cts.tcl \
+  $(FLOW_ROOT)/flow/scan_restitch.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts
-GDS_INPUTS = $(FLOW_STAMPS)/route $(FLOW_ROOT)/flow/final_report.tcl
+GDS_INPUTS = $(FLOW_STAMPS)/route $(FLOW_ROOT)/flow/final_report.tcl $(FLOW_ROOT)/flow/final_timing.tcl
 
 .PHONY: floorplan place cts route gds picture
 
@@ -93,7 +97,7 @@ route: cts
 
 gds: route
 	@$(call flow_hash,$(GDS_INPUTS)); \
-	if $(call flow_fresh,$(FLOW_RESULTS)/6_final.gds,$(FLOW_STAMPS)/gds); then \
+	if $(call flow_fresh,$(FINAL_GDS),$(FLOW_STAMPS)/gds); then \
 	  echo "gds: inputs unchanged"; \
 	else \
 	  set -e; \
@@ -132,3 +136,90 @@ $(FLOW_BUILD)/wqm_place.png: $(PLACE_DEF) $(FLOW_ROOT)/flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen SRAM_MACROS='fakeram_256x128 fakeram_256x64 fakeram7_256x32' \
 	  PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
 	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+
+# picture of the routed design, with the signal layers of the router
+route-picture: $(FLOW_BUILD)/wqm_route.png
+
+$(FLOW_BUILD)/wqm_route.png: $(FINAL_DEF) $(FLOW_ROOT)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen SRAM_MACROS='fakeram_256x128 fakeram_256x64 fakeram7_256x32' \
+	  PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=600 PICTURE_LAYERS='M4 M5 M6 M7' \
+	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/route_picture.log 2>&1
+
+-include $(FLOW_ROOT)/tools/checks.mk
+
+# checks of the final netlist and layout that sign-off does not make: a
+# flush through every scan chain, control outputs known after reset in four
+# states, and skew and insertion delay of each clock at both corners
+CHECK_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib*) \
+  $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_SLVT_SS_nldm_2*.lib*))
+CHECK_MODELS = $(FLOW_ROOT)/tb/models/ICGx1_ASAP7_75t_L.v $(FLOW_ROOT)/tb/models/fakeram_256x128.v \
+  $(FLOW_ROOT)/tb/models/fakeram_256x64.v $(FLOW_ROOT)/tb/models/fakeram7_256x32.v
+SCAN_SHIFT = python3 $(FLOW_ROOT)/scripts/scan_shift.py $(addprefix --lib ,$(CHECK_LIBS)) $(addprefix --model ,$(CHECK_MODELS)) \
+  --clock clk --clock reg_clk --threads $(FLOW_THREADS)
+RESET_CHECK = python3 $(FLOW_ROOT)/scripts/reset_check.py $(addprefix --lib ,$(CHECK_LIBS)) $(addprefix --model ,$(CHECK_MODELS)) \
+  --simulator '$(RESET_SIM)'
+SRAM_VIEWS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib)
+CLOCK_REPORT = python3 $(FLOW_ROOT)/scripts/clock_report.py $(addprefix --lef ,$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)) \
+  $(addprefix --lib slow=,$(CHECK_LIBS) $(SRAM_VIEWS)) $(addprefix --lib fast=,$(subst _SS_,_FF_,$(CHECK_LIBS)) $(SRAM_VIEWS)) \
+  --rcx $(FLOW_PLATFORM)/rcx_patterns.rules --sdc $(FLOW_ROOT)/constraints/wqm_func.sdc
+
+.PHONY: scan-shift reset-check clock-report scan-shift-bad reset-check-bad clock-report-bad route-picture signoff
+
+scan-shift:
+	$(SCAN_SHIFT) --netlist $(FINAL_NETLIST) --out $(FLOW_BUILD)/scan_shift
+
+reset-check:
+	$(RESET_CHECK) --netlist $(FINAL_NETLIST) --clock clk --clock reg_clk --reset rst_n --reset reg_rst_n \
+	  --out $(FLOW_BUILD)/reset_check
+
+# sign-off's own extraction where it is newer than the layout; the tree is
+# balanced to 30 ps, and routing and extraction add some
+SIGNOFF_SPEF = $(FLOW_ROOT)/build/signoff/wqm/parasitics
+CLOCK_SPEF = $(shell for corner in slow:SS fast:FF; do spef=$(SIGNOFF_SPEF)/$${corner#*:}.spef; \
+  test $$spef -nt $(FINAL_DEF) 2>/dev/null && echo --spef $${corner%:*}=$$spef; done)
+
+clock-report:
+	$(CLOCK_REPORT) --def $(FINAL_DEF) $(CLOCK_SPEF) --max-skew 50 --out $(FLOW_BUILD)/clock_report
+
+# each check must refuse a bad input: a chain whose middle flop has its
+# scan enable tied low, an output valid from a flop that no reset reaches,
+# and the placed design, whose clocks have no tree
+CHECK_BAD = $(FLOW_ROOT)/tests/cases/checks_bad
+
+scan-shift-bad:
+	@mkdir -p $(FLOW_BUILD)
+	@if $(SCAN_SHIFT) --netlist $(CHECK_BAD)/scan_chains.v --out $(FLOW_BUILD)/scan_shift_bad > $(FLOW_BUILD)/scan_shift_bad.log 2>&1; then \
+	  cat $(FLOW_BUILD)/scan_shift_bad.log; echo "scan-shift-bad: the check passed a broken chain"; exit 1; fi
+	@grep "^scan shift:" $(FLOW_BUILD)/scan_shift_bad.log
+	@grep -q "chain 1 FAILS" $(FLOW_BUILD)/scan_shift_bad.log
+	@grep -q "chain 0 shifts" $(FLOW_BUILD)/scan_shift_bad.log
+	@echo "scan-shift-bad: refused as expected"
+
+reset-check-bad:
+	@mkdir -p $(FLOW_BUILD)
+	@if $(RESET_CHECK) --netlist $(CHECK_BAD)/reset_outputs.v --clock clk --reset rst_n --out $(FLOW_BUILD)/reset_check_bad \
+	  > $(FLOW_BUILD)/reset_check_bad.log 2>&1; then \
+	  cat $(FLOW_BUILD)/reset_check_bad.log; echo "reset-check-bad: the check passed an unknown output"; exit 1; fi
+	@grep "^reset check:" $(FLOW_BUILD)/reset_check_bad.log
+	@grep -q "out_valid UNKNOWN" $(FLOW_BUILD)/reset_check_bad.log
+	@grep -q "out_ready known" $(FLOW_BUILD)/reset_check_bad.log
+	@echo "reset-check-bad: refused as expected"
+
+clock-report-bad:
+	@mkdir -p $(FLOW_BUILD)
+	@if $(CLOCK_REPORT) --def $(PLACE_DEF) --max-skew 50 --out $(FLOW_BUILD)/clock_report_bad > $(FLOW_BUILD)/clock_report_bad.log 2>&1; then \
+	  cat $(FLOW_BUILD)/clock_report_bad.log; echo "clock-report-bad: the check passed a design without a tree"; exit 1; fi
+	@grep "FAIL" $(FLOW_BUILD)/clock_report_bad.log
+	@echo "clock-report-bad: refused as expected"
+
+# the whole chain from the RTL: layout, the sign-off run, and the checks
+# above; every step runs, and any failure fails the target
+SIGNOFF_FLAGS ?=
+
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	for check in scan-shift reset-check clock-report route-picture; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status

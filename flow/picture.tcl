@@ -7,9 +7,19 @@ foreach macro $::env(SRAM_MACROS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and macros only: the grid and the wires would hide them
+# cells and macros, and the layers that PICTURE_LAYERS names; the grid
+# would hide the rest
+set shown {}
+if {[info exists ::env(PICTURE_LAYERS)]} {
+  set shown $::env(PICTURE_LAYERS)
+}
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
-  lappend options -display_option [list Layers/$layer false]
+  if {$layer ni $shown} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+}
+foreach kind {Power Ground} {
+  lappend options -display_option [list Nets/$kind false]
 }
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)

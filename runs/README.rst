@@ -42,11 +42,47 @@ router's own markers, and the sign-off routing check where it was run.
      - 266 tracks on 255 gcell edges
      - router 260, sign-off 0
      - 23,533 um2, 42%
+   * - 4
+     - clock tree
+     - +31.0 after the tree
+     - 0
+     - +10.0 ps after the tree, 4,197 hold buffers
+     - not routed
+     - not routed
+     - 22,896 um2, 42%
+   * - 5
+     - clock tree
+     - -63.2 after the tree
+     - -931
+     - +10.0 ps after the tree, 2,802 hold buffers
+     - not routed
+     - not routed
+     - not recorded
+   * - 6
+     - GDS
+     - +10.2
+     - 0
+     - +10.1 ps, 994 and 695 hold buffers
+     - 77 tracks on 76 gcell edges
+     - router 260, sign-off not run
+     - 22,597 um2, 42%
+   * - 7
+     - GDS, whole sign-off
+     - +23.7
+     - 0
+     - +10.0 ps, 973 and 614 hold buffers
+     - 1,123 tracks on 1,097 gcell edges
+     - router 260, sign-off 0
+     - 23,002 um2, 42%
 
-All three runs take the first synthesis of the full RTL (51,993 cells, 9,554
+Runs 1 to 3 take the first synthesis of the full RTL (51,993 cells, 9,554
 registers) with ``NUM_CLASSES`` at 32. Run 1 had a die of 240.30 um, and runs
 2 and 3 one of 239.76 um, once the side was rounded to the nearest row pair
-rather than up. The records in this folder say what the runs decided.
+rather than up. Runs 4 to 6 take the RTL after its first restructuring for
+timing, with ``NUM_CLASSES`` at 20 (49,965 cells, 8,702 registers), and run 7
+a later step of it (50,304 cells, 8,732 registers, a die of 239.22 um). The
+hold column of runs 6 and 7 gives the buffers of the tree stage and of the
+global-route stage. The records in this folder say what the runs decided.
 
 .. list-table::
    :header-rows: 1
@@ -65,3 +101,15 @@ rather than up. The records in this folder say what the runs decided.
      - Flops are made anew as scan flops, the hold margin of the flow is
        10 ps, and the constraints are read again once the tree is built.
        Hold on the scan inputs stays open for the clock-tree stage.
+   * - SRAM clock pins on the clock tree
+     - The SRAM clock pins stay on the clock net and the tree builder
+       balances them with the registers. Taking them off before the tree and
+       hanging them on the nearest leaf after it cost the group loop 94 ps.
+   * - Scan order and hold after the tree
+     - The chains are ordered again by clock leaf after the tree, which cut
+       the hold buffers of the tree stage from 4,197 to about 1,000. The hold
+       margin stays at 10 ps.
+   * - First whole sign-off run
+     - Layout, slack, IR drop, DRC and LVS pass on run 7. The constraint
+       audit ran out of its hour, so the configuration sets a patience of 2,
+       and the next whole run records the figures.

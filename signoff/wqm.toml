@@ -1,6 +1,10 @@
 include = "signoff/wqm.limits.toml"
 design = "design.json"
 
+# the timing audit of the constraints goes port by port, and took just over
+# the stock hour at 50,000 cells
+patience = 2
+
 [vars]
 results = "build/flow/results/asap7/wqm/base"
 

@@ -1,0 +1,114 @@
+First whole sign-off run
+========================
+
+Run 7 is the first layout of ``wqm`` that went through the whole sign-off
+run, both modes and all three corners, from ``make signoff``. It took the
+RTL after its restructuring for timing (50,304 cells and 8,732 registers
+after synthesis), built floorplan, placement, clock tree, routing and GDS in
+about five minutes, and then ran ``signoff run signoff/wqm.toml``, the scan
+shift simulation, the reset check and the clock report. The whole target
+took 99 minutes.
+
+Report
+------
+
+The verdict line and the checks that did not pass::
+
+   FAIL  mutants      0 of 2 items passed, 2698 s
+           fail all: 70 % (at least 85), 21 of 30 caught (0 others proved equivalent)
+           fail control: 55 % (at least 70), 11 of 20 caught (0 others proved equivalent)
+   ERROR sdc          0 of 1 items passed, 5296 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out);
+           see .../timing/func/SS/audit.log
+   ERROR exceptions   0 of 1 items passed, 5296 s   (the same session)
+   ERROR clocks       0 of 1 items passed, 5296 s   (the same session)
+   ERROR constrained  0 of 1 items passed, 5296 s   (the same session)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for wqm: run once with --record, and commit it
+   SIGNOFF FAIL wqm (not signed off): 23 passed; failed: mutants, clocks, sdc, constrained,
+   exceptions, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The other 23 checks passed, the layout ones among them: placement, macros,
+grid, routing (no marker), power, ir, drc (no marker beyond the stock ones),
+lvs, slack in both modes at all corners, electrical, parasitics and corners.
+The scan shift simulation shifted all eight chains (1,235 flops in each of
+chains 0 to 6, 87 in chain 7), the reset check found all eight control
+outputs known in the 400 cycles after reset, and the clock report passed.
+
+Failing classes
+---------------
+
+The four checks that read the constraints (clocks, sdc, constrained and
+exceptions) come from one timing session a mode, which audits the SDC port
+by port. At 50,000 cells it had reached the 557th of 578 ports when the
+hour that the sign-off command gives a session ran out. This is the size of
+the design, not a fault of the constraints or of the command. The
+configuration now sets ``patience = 2``, which doubles every time-out.
+
+The record check compares the main figures with ``runs/signoff.csv``, which
+did not exist yet. The next whole run writes it with ``--record``.
+
+The mutants check measures the testbench: 9 of 30 mutants survive, 9 of the
+20 in control logic among them. It does not depend on the layout, and stays
+open for the testbench.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow, extracted
+     - Sign-off
+   * - Setup WNS, func, slow, typical and fast corners
+     - +52.2 ps at the slow corner
+     - +63.5, +319.9 and +421.9 ps
+   * - Setup WNS, shift, slow corner
+     - not reported
+     - +1,070 ps
+   * - Hold WNS, func and shift, fast, typical and slow corners
+     - +7.9 ps at the fast corner
+     - +7.6, +14.2 and +20.4 ps
+   * - Clock skew and insertion of ``clk``, slow corner
+     - 
+     - 32.0 ps, 275.5 to 307.6 ps
+   * - Clock skew and insertion of ``clk``, fast corner
+     -
+     - 17.1 ps, 161.9 to 179.0 ps
+   * - SRAM clock pins against the register mean, slow corner
+     -
+     - -9.8 to +6.6 ps
+   * - Hold buffers, tree and global route
+     - 973 and 614 (870 BUFx2, 717 BUFx4)
+     -
+   * - Standard-cell area, taps included
+     - 8,957 um2, against 7,169 um2 synthesized
+     - 8,720 um2 (cells alone)
+   * - SLVT share
+     - 8.4% of 61,272 cells
+     -
+   * - Power, each SRAM at its Liberty power and 1.5 mW more
+     -
+     - 82.4 mW (75.7 mW in the SRAMs)
+   * - Static IR drop, VDD and VSS
+     -
+     - 1.89% and 1.44%
+   * - DRC, LVS, routing markers
+     - router 260, all at the notch pins
+     - 0, pass, 0
+
+The clock figures come from the clock report on sign-off's own extraction
+(``make clock-report``). The standard cells grew by 1,788 um2 (25%) from
+synthesis to the final layout: 237 um2 of taps, 154 um2 of clock buffers,
+632 um2 of repair buffers and inverters, about 130 um2 of hold buffers, and
+the scan swap and the sizing of repair for the rest.
+
+Static IR drop
+--------------
+
+Sign-off fed each rail at its M9 pins, at the typical corner (0.7 V), with
+the activity of the testbench's sustained workload and 1.5 mW on each SRAM
+beyond its Liberty power. The worst drop was 13.2 mV (1.89%) on VDD and
+10.0 mV (1.44%) on VSS, against the 3% limit. The grid stays as it is. The
+estimate in the record on power grid sizing (2.04% and 1.47%) was close.
