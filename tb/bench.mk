@@ -42,7 +42,7 @@ bench: $(BENCH_PROGRAM)
 	  $(bench_verdict); \
 	done < <($(BENCH_LIST)); \
 	grep -h '^FIGURE' $(BENCH_DIR)/run.test=workload*.log 2>/dev/null; \
-	[ $$failed -eq 0 ] || { echo "$$failed runs failed; known misses stand in tb/pending"; exit 1; }
+	[ $$failed -eq 0 ] || { echo "$$failed runs failed; known misses stand in signoff/pending"; exit 1; }
 
 # the four-state simulator compiles and runs in one call
 bench-sim: design.json $(BENCH_SOURCES)
@@ -57,7 +57,7 @@ bench-sim: design.json $(BENCH_SOURCES)
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  $(bench_verdict); \
 	done < <($(BENCH_LIST)); \
-	[ $$failed -eq 0 ] || { echo "$$failed runs failed; known misses stand in tb/pending"; exit 1; }
+	[ $$failed -eq 0 ] || { echo "$$failed runs failed; known misses stand in signoff/pending"; exit 1; }
 
 # a new port trace of the sustained workload; only from RTL that the committed trace was taken from
 bench-trace: $(BENCH_PROGRAM)
