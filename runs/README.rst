@@ -74,15 +74,46 @@ router's own markers, and the sign-off routing check where it was run.
      - 1,123 tracks on 1,097 gcell edges
      - router 260, sign-off 0
      - 23,002 um2, 42%
+   * - 8
+     - GDS, sign-off stopped
+     - +29.0
+     - 0
+     - +10.1 ps, 971 and 564 hold buffers
+     - 51 tracks on 50 gcell edges
+     - router 260, sign-off not run
+     - 22,647 um2, 41%
+   * - 9
+     - GDS
+     - +51.2
+     - 0
+     - +10.1 ps, 668 and 410 hold buffers
+     - 55 tracks on 55 gcell edges
+     - router 260, sign-off not run
+     - 22,661 um2, 41%
+   * - ci-4de5f9d
+     - placement
+     - +12.6
+     - 0
+     - +1.4 ps with ideal clocks
+     - not routed
+     - not routed
+     - 22,361 um2 placed, 52.04% starting utilization
+
+Run ci-4de5f9d is ``.ci/run`` on a clean checkout of commit 4de5f9d, the
+final RTL of the timing restructuring (50,909 cells, 8,732 registers,
+``NUM_CLASSES`` 20). Its placement slack repeats the last run of the
+restructuring notes (P9). The whole sign-off run has not yet been made on
+this RTL.
 
 Runs 1 to 3 take the first synthesis of the full RTL (51,993 cells, 9,554
 registers) with ``NUM_CLASSES`` at 32. Run 1 had a die of 240.30 um, and runs
 2 and 3 one of 239.76 um, once the side was rounded to the nearest row pair
 rather than up. Runs 4 to 6 take the RTL after its first restructuring for
-timing, with ``NUM_CLASSES`` at 20 (49,965 cells, 8,702 registers), and run 7
-a later step of it (50,304 cells, 8,732 registers, a die of 239.22 um). The
-hold column of runs 6 and 7 gives the buffers of the tree stage and of the
-global-route stage. The records in this folder say what the runs decided.
+timing, with ``NUM_CLASSES`` at 20 (49,965 cells, 8,702 registers), run 7 a
+later step of it (50,304 cells, 8,732 registers, a die of 239.22 um), and
+runs 8 and 9 the next (50,909 cells, 8,732 registers, a die of 238.14 um).
+The hold column of runs 6 to 9 gives the buffers of the tree stage and of
+the global-route stage. The records in this folder say what the runs decided.
 
 .. list-table::
    :header-rows: 1
@@ -106,9 +137,9 @@ global-route stage. The records in this folder say what the runs decided.
        balances them with the registers. Taking them off before the tree and
        hanging them on the nearest leaf after it cost the group loop 94 ps.
    * - Scan order and hold after the tree
-     - The chains are ordered again by clock leaf after the tree, which cut
-       the hold buffers of the tree stage from 4,197 to about 1,000. The hold
-       margin stays at 10 ps.
+     - The chains are ordered again after the tree, leaf by leaf in the order
+       of the clock tree, which cut the hold buffers of the tree stage from
+       4,197 on run 4 to 668 on run 9. The hold margin stays at 10 ps.
    * - First whole sign-off run
      - Layout, slack, IR drop, DRC and LVS pass on run 7. The constraint
        audit ran out of its hour, so the configuration sets a patience of 2,
