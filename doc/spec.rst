@@ -7,8 +7,8 @@ flow order lists, hands work to 48 thread contexts on request, and keeps
 ordered and atomic work in ingress order within each flow. It is one flat
 block in ASAP7 at 800 MHz, with 20 single-port SRAM macros.
 
-What is seen at the ports and registers is specified in the interface
-chapter (``interface.rst``'s title: Interface). This document covers the
+What is seen at the ports and registers is specified in the document
+Interface. This document covers the
 inside: operations, pipeline, memories, register port and resets, clocking,
 floorplan and power.
 
