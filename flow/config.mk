@@ -40,9 +40,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export SCAN_CORE_CHAINS = 7
 export SCAN_SYNC_FIRST_STAGE = stage1
 
-# clock tree and timing repair; the hold margin covers the few ps by which
-# sign-off reads hold worse than the flow, and no more, because every scan
-# link is a hold path
+# clock tree and timing repair; the last hold repair is at global route,
+# and the routed design reads 2 to 5 ps less hold than that repair aimed
+# for, so the margin is 10 ps and no more, because every scan link and
+# port input is a hold path
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export CTS_ARGS = -max_skew 30 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1

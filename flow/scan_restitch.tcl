@@ -1,8 +1,9 @@
 set block [ord::get_db_block]
 
-# Every link is a hold path with no logic on it, so a link between two
-# leaves of the tree needs buffers for their skew. Each chain keeps its flops
-# and its ends, and is ordered again leaf by leaf.
+# Every link is a hold path with no logic on it, and a link between two
+# leaves pays for the derates on the part of the tree that they do not
+# share. Each chain keeps its flops and its ends, and is ordered again leaf
+# by leaf, with the leaves in the order of a walk down the tree.
 set chains [dict create]
 set clocks [dict create]
 set record [open $::env(RESULTS_DIR)/scan_chains.tsv r]
@@ -60,6 +61,36 @@ proc order_leaf {flops x y} {
   return $ordered
 }
 
+# rank of every cell of the clock trees, depth first, the loads of each net
+# taken by place
+proc rank_tree {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list [$iterm getInst] $x $y]
+    }
+  }
+  foreach load [lsort -integer -index 2 [lsort -integer -index 1 $loads]] {
+    set inst [lindex $load 0]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+      continue
+    }
+    dict set ::tree_rank [$inst getName] [dict size $::tree_rank]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        rank_tree [$iterm getNet]
+      }
+    }
+  }
+}
+
+set ::tree_rank [dict create]
+foreach port {clk reg_clk} {
+  rank_tree [[$block findBTerm $port] getNet]
+}
+
 set removed 0
 set file [open $::env(RESULTS_DIR)/scan_chains_cts.tsv w]
 puts $file "chain\tposition\tinstance\tclock"
@@ -81,43 +112,22 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set leaves [dict create]
   foreach name $names {
     set inst [$block findInst $name]
-    set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
-    dict lappend leaves [$leaf getName] [list $inst [location $inst]]
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    set leaf [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+    dict lappend leaves $leaf [list $inst [location $inst]]
   }
 
-  # leaves go up the west half of the chain's slice and back down the east
-  # half, by their centres, as the first order did with single flops
-  set centres {}
-  dict for {leaf flops} $leaves {
-    set sum_x 0
-    set sum_y 0
-    foreach flop $flops {
-      lassign [lindex $flop 1] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set count [llength $flops]
-    lappend centres [list $leaf [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+  set route {}
+  foreach leaf [dict keys $leaves] {
+    set rank [expr {[dict exists $::tree_rank $leaf] ? [dict get $::tree_rank $leaf] : -1}]
+    lappend route [list $leaf $rank]
   }
-  set by_x [lsort -real -index 1 $centres]
-  set half [expr {[llength $names] / 2}]
-  set west {}
-  set east {}
-  set counted 0
-  foreach centre $by_x {
-    if {$counted < $half} {
-      lappend west $centre
-    } else {
-      lappend east $centre
-    }
-    incr counted [lindex $centre 3]
-  }
-  set route [concat [lsort -real -index 2 $west] [lsort -real -decreasing -index 2 $east]]
+  set route [lsort -integer -index 1 $route]
 
   lassign [location $first] x y
   set ordered {}
-  foreach centre $route {
-    set part [order_leaf [dict get $leaves [lindex $centre 0]] $x $y]
+  foreach leaf $route {
+    set part [order_leaf [dict get $leaves [lindex $leaf 0]] $x $y]
     lassign [lindex $part end 1] x y
     set ordered [concat $ordered $part]
   }

@@ -70,5 +70,5 @@ and -5.8 to +4.0 ps at the fast corner, inside the skew of the registers
 (32.0 and 17.1 ps). The tree is bounded with
 ``-max_skew 30`` (2.4% of the period). Clock wires are estimated as M5 for
 the build, and the nets that drive only the tree itself get the
-``clock_trunk`` rule (twice the width and spacing on M4 to M7), about 380
+``clock_trunk`` rule (twice the width and spacing on M4 to M7), about 400
 nets. The leaf nets keep the default rule, because their pins lie on M1.

@@ -53,13 +53,23 @@ Fix
 
 After the tree, ``flow/scan_restitch.tcl`` orders each chain again. A chain
 keeps its flops, its scan input and its scan output. Its flops are grouped
-by the cell that drives their clock pin, the groups go up the west half of
-the chain's slice and back down the east half by their centres, and the
-flops of one group follow each other by nearest neighbour. Links within a
-group then need no buffer, and only the links between two leaves are left
-to hold repair. The rule that no chain ends on a synchronizer's first stage
-is kept. The buffers that placement had put on the old links (85 to 145 a
-run) are removed.
+by the cell that drives their clock pin, and the flops of one group follow
+each other by nearest neighbour. Links within a group then need no buffer,
+and only the links between two leaves are left to hold repair. The rule
+that no chain ends on a synchronizer's first stage is kept. The buffers that
+placement had put on the old links (57 to 145 a run) are removed.
+
+Runs 6 to 8 took the groups of a chain up the west half of its slice and
+back down the east half, by their centres. That left about 580 links
+between leaves that still needed a buffer, many more than the skew between
+leaves explains. A link between two leaves also pays for the derates on
+the part of the tree that they do not share (5% each way on about 150 ps
+at the fast corner), and two leaves that stand side by side can hang on
+branches that part at the root. From run 9 on, the groups follow the order
+of a depth-first walk down the clock tree, with the loads of each net taken
+by place, so that neighbouring leaves in a chain share most of their way
+from the clock port. On the same netlist and placement this cut the hold
+buffers by 30% and the setup slack grew, for 0.9% more wire.
 
 The margin stays at 10 ps. On run 6, the worst hold slack that sign-off
 read was +5.5 ps at the fast corner, on an input port path
@@ -73,27 +83,39 @@ flow had aimed at 10 ps. A margin of 5 ps would leave about nothing there.
      - Chain order
      - Hold endpoints after the tree
      - Hold buffers, tree and global route
-     - Worst hold, sign-off, fast corner
+     - Setup WNS after global route
+     - Worst hold, extracted
    * - 4
      - by place
      - 3,512
      - 4,197 and not routed
-     - not run
+     - not routed
+     - not routed
    * - 6
-     - by clock leaf
+     - leaves by place
      - 639
      - 994 and 695
-     - +5.5 ps
+     - +10.2 ps
+     - +5.5 ps (sign-off)
    * - 7
-     - by clock leaf
+     - leaves by place
      - 651
      - 973 and 614
-     - +7.6 ps
+     - +23.7 ps
+     - +7.6 ps (sign-off)
+   * - 8
+     - leaves by place
+     - not kept
+     - 971 and 564
+     - +29.0 ps
+     - +4.6 ps (flow)
+   * - 9
+     - leaves in tree order
+     - 373
+     - 668 and 410
+     - +51.2 ps
+     - +5.3 ps (flow)
 
-Open
-----
-
-About 580 links between two leaves still take a buffer. Ordering the leaves
-of a chain by latency as well as by place, so that each link runs from a
-later leaf to an earlier one, could save most of them, at the cost of longer
-chain wires. This was not tried.
+Runs 8 and 9 share their netlist and placement. The flow figures read the
+extraction once for each corner, as sign-off does. On run 7 the flow read
++7.9 ps of hold where sign-off read +7.6 ps.
