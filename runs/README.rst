@@ -83,12 +83,12 @@ router's own markers, and the sign-off routing check where it was run.
      - router 260, sign-off not run
      - 22,647 um2, 41%
    * - 9
-     - GDS
+     - GDS, whole sign-off
      - +51.2
      - 0
      - +10.1 ps, 668 and 410 hold buffers
      - 55 tracks on 55 gcell edges
-     - router 260, sign-off not run
+     - router 260, sign-off 0
      - 22,661 um2, 41%
    * - ci-4de5f9d
      - placement
@@ -142,5 +142,6 @@ the global-route stage. The records in this folder say what the runs decided.
        4,197 on run 4 to 668 on run 9. The hold margin stays at 10 ps.
    * - First whole sign-off run
      - Layout, slack, IR drop, DRC and LVS pass on run 7. The constraint
-       audit ran out of its hour, so the configuration sets a patience of 2,
-       and the next whole run records the figures.
+       audit ran out of its hour. On run 9 it passed in 108 minutes under a
+       patience of 2, which is now 3, and ``runs/signoff.csv`` holds the
+       figures of run 9. Only the mutants of the testbench stay open.

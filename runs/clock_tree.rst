@@ -64,10 +64,10 @@ Decision
 The SRAM clock pins stay on the clock net, and the tree builder balances
 them as sinks. The clock report of each run lists every SRAM's insertion
 delay against the register mean at both corners, so a tree that puts them
-on a branch of their own shows there. On run 7, with sign-off's extraction,
-the SRAMs lay within -9.8 to +6.6 ps of the register mean at the slow corner
-and -5.8 to +4.0 ps at the fast corner, inside the skew of the registers
-(32.0 and 17.1 ps). The tree is bounded with
+on a branch of their own shows there. On run 9, with sign-off's extraction,
+the SRAMs lay within -5.3 to +8.5 ps of the register mean at the slow corner
+and -7.9 to +5.5 ps at the fast corner, inside the skew of the registers
+(18.2 and 12.7 ps). The tree is bounded with
 ``-max_skew 30`` (2.4% of the period). Clock wires are estimated as M5 for
 the build, and the nets that drive only the tree itself get the
 ``clock_trunk`` rule (twice the width and spacing on M4 to M7), about 400

@@ -24,18 +24,23 @@ chains of buffers ended as follows:
    * - End of the buffer chain
      - Run 4, after the tree
      - Run 7, final
+     - Run 9, final
    * - SI of a scan flop
      - 3,272
      - 578
+     - 109
    * - D of a scan flop
      - 287
      - 461
+     - 560
    * - Output port buffer
      - 10
      - 15
+     - 22
    * - Other cells
      - 1
      - 13
+     - 3
 
 No chain ended on an SRAM input. The worst hold slack at an SRAM pin before
 repair was +23 ps at the fast corner, because every SRAM input is driven

@@ -1,9 +1,9 @@
 include = "signoff/wqm.limits.toml"
 design = "design.json"
 
-# the timing audit of the constraints goes port by port, and took just over
-# the stock hour at 50,000 cells
-patience = 2
+# the timing audit of the constraints goes port by port, twice, and takes
+# close to two hours at 50,000 cells, against a stock time-out of one
+patience = 3
 
 [vars]
 results = "build/flow/results/asap7/wqm/base"
