@@ -80,10 +80,10 @@ early: $(PLACE_DEF)
 vt-share: $(PLACE_DEF)
 	python3 scripts/vt_share.py $(PLACE_DEF)
 
-# design, lock, testbench and mutants on the RTL
+# design, lock, testbench, coverage and mutants on the RTL
 .PHONY: function
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$(TOP).function
+	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).function
 
 # testbench and models, whose recipes stand in tb/bench.mk and model/model.mk
 -include tb/bench.mk
