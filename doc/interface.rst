@@ -181,7 +181,8 @@ falls once its buffer is full.
 Each group is a first-in, first-out list of queued entries. Each group
 belongs to one of ``NUM_CLASSES`` scheduling classes (20 in this revision),
 class 0 after a core reset. Each class keeps a ready list of its non-empty
-groups in the order in which they became non-empty or were last served.
+groups in the order in which they became non-empty, were last served or were
+moved by a class write (see Get-work).
 
 Each flow is a list of its ordered and atomic entries in the order in which
 they joined it. Entries leave a flow only from its head. An atomic entry is
@@ -281,16 +282,20 @@ entries, and leaves the list otherwise. The response has status 0 and the
 entry's descriptor. If no class in the mask has a non-empty ready list, the
 response has status 1 and the context stays idle.
 
-A group whose class was changed while it was on a ready list stays on that
-list. When a get-work reaches it at the head of its old class, the group
-moves to the tail of its new class's ready list, and the get-work chooses
-again as if that had been done before it. Such a get-work can take longer
-than the bound below.
+A CLASS write to a group that holds queued work moves the group at once.
+The groups ahead of it on the ready list of its old class go to the tail of
+that list in their order, and the group joins the tail of the ready list of
+its new class. The class last served does not change. A write to a group
+without queued work, or of the class that the group already has, changes no
+ready list. Every group on a ready list thus belongs to that list's class.
+While the group moves, no other operation issues: for a group at position
+*n* of its old class's list, counted from 1 at the head, that is *n* + 2
+cycles, plus one for each bank conflict of the move.
 
 The response leaves at most six cycles after the request transferred: a
 request taken on edge *t* gives ``gw_rsp_valid`` high at edge *t+6* at the
-latest, when no older operation waits to issue and no bank conflict
-stalls the pipeline.
+latest, when no older operation waits to issue, no class move runs and no
+bank conflict stalls the pipeline.
 
 Tag switch
 ~~~~~~~~~~
@@ -349,9 +354,9 @@ When two leave in one cycle, which context is on which lane is free.
 
 A grant that needs no waiting leaves at most five cycles after its request
 transferred (``ts_gnt_valid`` high at edge *t+5* for a request taken at edge
-*t*), when no older operation waits to issue and no bank conflict stalls
-the pipeline. A switch that waits gets its grant no earlier than the
-operation that lets it complete.
+*t*), when no older operation waits to issue, no class move runs and no bank
+conflict stalls the pipeline. A switch that waits gets its grant no earlier
+than the operation that lets it complete.
 
 Meeting cases
 ~~~~~~~~~~~~~
@@ -376,8 +381,9 @@ Meeting cases
    * - Release of the head and get-work of the parked successor
      - the parked entry is queued by a completion; order free as above
    * - Register write of a group's class and a get-work on that group
-     - order free; the get-work is served either by the old class or by
-       the new one, never by a class outside its context's mask
+     - order free; the get-work is served either by the old class, before
+       the group moves, or by the new one, never by a class outside its
+       context's mask
    * - Register write of a context's mask and a get-work of that context
      - order free
    * - Completion of a waiting switch and a port operation on its new flow
@@ -395,9 +401,9 @@ Stalls and throughput
 One operation issues per cycle. The issue stage stalls for a bank
 conflict, during initialization, and while its sources are empty. The bank
 rule is in the specification's pipeline chapter. Two further waits are not
-bank conflicts and happen only outside ordinary operation: the cycle in
-which a get-work moves a group whose class was changed, and the wait of a
-tag-switch request sent before its context's previous response or grant.
+bank conflicts and happen only outside ordinary operation: a class move
+(see Get-work), apart from the bank conflicts of its steps, and the wait of
+a tag-switch request sent before its context's previous response or grant.
 
 Each request port holds at most two requests that have not issued. Its
 ready is a register that is low in a cycle exactly when the port holds two
@@ -497,7 +503,9 @@ valid on ``reg_rdata`` while ``reg_ack`` is high. The requester then lowers
      - CLASS[g]
      - R/W
      - class of group g; a write of a value of ``NUM_CLASSES`` or more is
-       ignored
+       ignored. A write to a group that holds queued work moves the group to
+       the new class's ready list (see Get-work) and is acknowledged once
+       the group has moved
 
 Counters are 32 bits, wrap, and clear on a core reset. They read the value
 copied by the last snapshot. Other addresses read zero and ignore writes.

@@ -17,24 +17,27 @@ The reference model applies operations in issue order, one call each, and
 keeps completions in a queue until the caller issues them. The caller places
 them between port operations, which covers every order that the interface
 chapter leaves free. It keeps the entries with lowest-first allocation, the
-group, flow and ready lists, the round-robin pointer and the lazy class move,
-the context table, the grants, the refused cases, and the registers MASK,
-CLASS, CONTROL and the counters with their snapshot. CYCLES and CONFLICTS
-depend on timing, which the model does not keep, and read as no value. An
-add-work that finds no free entry returns no result and leaves the caller to
-issue it later.
+group, flow and ready lists, the round-robin pointer, the class move of a
+CLASS write, the context table, the grants, the refused cases, and the
+registers MASK, CLASS, CONTROL and the counters with their snapshot. CYCLES
+and CONFLICTS depend on timing, which the model does not keep, and read as no
+value. An add-work that finds no free entry returns no result and leaves the
+caller to issue it later.
 
 Its tests work the review cases R1 to R9 as directed cases, checking their
 outcome at the ports (the model has no timing, so R2, R3 and R9 are covered
-only in part), the three model findings M1 to M3, the refused requests,
-the registers and the quick-return revision. A random test runs six seeds of
-1,200 operations each over five groups, five tags in four flows and six
-contexts, one of which keeps to the software rule. After every operation it
-checks that each flow leaves in ingress order, that atomic work is held or
-queued only at its head and by at most one context, that every entry is in
-exactly the lists its state names, that every grant goes to a context owed
-one. At the end it checks the counters, and that the block drains until
-every entry is free and every list empty. The 29 tests take about 2 s.
+only in part), the three model findings M1 to M3, the refused requests, the
+registers, class moves and the quick-return revision. One class move test
+changes the class of a listed group and then clears its old class from every
+mask, and a context of the new class must still get the group's work. A random
+test runs six seeds of 1,200 operations each over five groups, five tags in
+four flows and six contexts, one of which keeps to the software rule. After
+every operation it checks that each flow leaves in ingress order, that atomic
+work is held or queued only at its head and by at most one context, that every
+entry is in exactly the lists its state names, that every grant goes to a
+context owed one, and that every group on a ready list has that list's class.
+At the end it checks the counters, and that the block drains until every entry
+is free and every list empty. The 31 tests take about 2 s.
 
 Protocol model
 ~~~~~~~~~~~~~~
@@ -64,8 +67,9 @@ It checks these properties.
        two contexts hold atomic work of one flow
    * - data
      - every entry is in exactly the group, flow and ready lists that its
-       state names, each list runs from its head to its tail, and each held
-       entry belongs to the context that holds it
+       state names, each list runs from its head to its tail, each held
+       entry belongs to the context that holds it, and every group on a
+       ready list has that list's class
    * - order
      - every entry leaves its flow at the head and in the order in which it
        joined (a rank kept beside the lists)
@@ -91,19 +95,19 @@ two parts.
      - 3, 2, 2, 4, 1
      - none
      - 205,687
-     - 19 s
+     - 25 s
    * - ``protocol_classes``
      - 3, 2, 2, 3, 2
      - class writes, mask writes of context 0
-     - 617,920
-     - 49 s
+     - 345,120
+     - 35 s
 
 In both runs context 2 keeps to the software rule of the operations chapter
-and has every class in its mask. In the second run context 0 starts with
-class 0 alone and has its mask written, and context 1 has class 1 alone. The
-first run has every collision of three contexts on one flow and one group
-with four entries, which R5 and M1 need. The second adds classes, masks and
-the lazy class move, at three entries. Neither covers a class change with
+and has every class in its mask. In the second run context 0 starts with class
+0 alone and has its mask written, and context 1 has class 1 alone. The first
+run has every collision of three contexts on one flow and one group with four
+entries, which R5 and M1 need. The second adds classes, masks and the class
+move of a CLASS write, at three entries. Neither covers a class change with
 four entries in use.
 
 Two further runs drop a rule of the design and pass only when the checker
@@ -119,11 +123,11 @@ reports the case that the rule prevents.
    * - ``protocol_no_spare``
      - every context may switch
      - every context waits and no completion is pending (M1)
-     - 100,050
+     - 117,777
    * - ``protocol_strict_order``
      - requests never pass a waiting add-work
      - a waiting add-work can never get an entry (M2)
-     - 229
+     - 343
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -174,25 +178,25 @@ does not finish within five minutes, so ``make model`` runs it in three parts.
      - flow loop, successor match, rules 3 and 4 with two links banks,
        partial links writes, chains of three entries
      - 1,669,540
-     - 42 s
+     - 43 s
    * - ``pipeline_switches``
      - as ``pipeline_flows`` at two entries in one links bank, with switches
        to ordered work as well
      - switches to ordered work, and draining with tagged work
      - 354,373
-     - 35 s
+     - 33 s
    * - ``pipeline_groups``
      - two groups and three entries, with untagged add-work, get-work,
        deschedule, switches to untagged work and release
      - group pop loop, ready list, partial store writes, the meeting of a
        group row with a ready link
      - 120,114
-     - 13 s
+     - 15 s
    * - ``pipeline_merge``
      - as ``pipeline_groups``, with an older row write landing over a
        younger ready link in the same cycle
      - must fail (M3)
-     - 106
+     - 43
      - below 1 s
 
 The drain property is left out of ``pipeline_flows``, because Rumur's pass
@@ -206,7 +210,7 @@ The pipeline model leaves these out:
 - tagged work in two groups, add-work into the second flow (switches reach
   it), and a deschedule or a switch to untagged work of an entry that is in a
   flow, which the protocol model covers at the level of the lists
-- the class move of get-work and its reissue, since there is one class
+- class moves and their steps, since there is one class
 - register operations and the register port
 - the issue arbitration, which the model replaces by a free choice of the
   operation offered in each cycle, including none
@@ -227,7 +231,7 @@ The figures above come from ``make model`` with four checker threads on the
 project's 15-core machine, which other jobs shared. States are counted after
 symmetry reduction, and times are the checker's own, without generating and
 compiling the C, which takes about two minutes for each pipeline run. A clean
-``make model`` took 12.3 minutes. Every passing run finished within five
+``make model`` took 12.0 minutes. Every passing run finished within five
 minutes and found no error, and every run that drops a rule found its
 counterexample. The checker searches with several threads, so a run that
 finds a counterexample stops after a number of states that varies from run

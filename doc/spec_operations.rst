@@ -103,6 +103,11 @@ Effect on the lists
      - leaves at the head, or stays as released
      - none
      - idle
+   * - class write
+     - none
+     - a listed group moves to the tail of its new class, and the groups
+       ahead of it to the tail of the old class
+     - none
 
 A group joins the tail of the ready list of its stored class when it becomes
 non-empty. An add-work of atomic work to a non-empty flow leaves the group
@@ -164,12 +169,21 @@ the head of the flow that the operation left.
 Class changes
 ~~~~~~~~~~~~~
 
-A class write changes only the class field of the group row. A group already
-on a ready list stays there until a get-work finds it at the head of a class
-that is not its stored class. That get-work moves it to the tail of the ready
-list of its stored class and picks again from the same round-robin position,
-so no context is served by a class outside its mask. A group on no ready list
-joins its new class when it next becomes non-empty.
+A class write changes the class field of the group row. A group on no ready
+list joins its new class when it next becomes non-empty. A group that holds
+queued work is on the ready list of its old class, and the write moves it
+before any other operation issues. The groups ahead of it on the old list go
+to the tail of that list in their order, and the group leaves the list and
+joins the tail of the ready list of its new class. The round-robin class
+pointer does not change. A write that keeps the class, or of a value of
+``NUM_CLASSES`` or more, changes no list.
+
+Every group on a ready list therefore belongs to the class of that list, and
+a get-work is served only by classes in its context's mask. A ready list is
+linked in one direction, so a group cannot leave the middle of its list
+without the row of its predecessor. The write walks the old list from its
+head instead, one group per cycle, as the pipeline chapter describes under
+Class moves.
 
 Add-work without a free entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,8 +258,8 @@ chapter leaves room.
 - Every transfer issues as one operation and counts in ISSUED, including
   refused descriptors, refused get-work requests and discarded tag-switch
   requests.
-- A get-work that moves a group to its stored class and picks again counts as
-  one operation.
+- A class write counts as one operation, however many groups its move
+  passes. The steps of the move are not operations.
 - Mask writes change the context table directly and are not register
   operations. Class reads and writes are.
 - Completions of different flows may issue in any order. The models allow

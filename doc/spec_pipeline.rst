@@ -45,12 +45,12 @@ the bounds of six and five in the interface chapter.
 Issue
 ~~~~~
 
-Four sources compete for the issue slot: a get-work being replayed (below),
+Four sources compete for the issue slot: the steps of a class move (below),
 the completion queue, the register operation from the register port, and the
-port operations. A replay always goes first. While the completion queue holds
-four or more of its six entries, completions take the slot; otherwise the
-completion queue, the register operation and the ports take it round robin,
-starting after the source that issued last.
+port operations. While a class move runs, only its steps issue. Otherwise,
+while the completion queue holds four or more of its six entries, completions
+take the slot, and else the completion queue, the register operation and the
+ports take it round robin, starting after the source that issued last.
 
 Port operations issue in the order of their transfers, and transfers taken on
 one edge in the order add-work, packet-input, get-work, tag switch. The four
@@ -157,6 +157,12 @@ in brackets are read or written only in the case stated in the last column.
      - 
      - write group *g*
      - 
+   * - move step
+     - read group *h* = head of class *A*
+     - [write ready link of *K* tail]
+     - 
+     - *K* is *A*, or the new class of the moved group; link when *K* holds
+       other groups
 
 A switch reads its new flow at issue even when it will wait; a flow read once
 serves both *L* and *J* when they are the same flow. A get-work that finds no
@@ -214,11 +220,35 @@ output through the ready-list update and the round-robin class pick to the
 next group-table read address. How the RTL keeps these paths within the
 period, without a stage of its own, is described in Timing restructuring.
 
-A get-work that finds the group at the head of its class under another class
-moves the group to its own class in P2 and is issued again in the next cycle,
-ahead of every other source, to pick again. The operation that was at issue
-in the cycle of the move waits; the get-work's reissue counts neither in
-ISSUED nor in CONFLICTS.
+Class moves
+~~~~~~~~~~~
+
+A class write of group *g* from class *A* to class *B* issues in cycle *t*
+and changes the class field in P2 (*t+1*), as every class write does. When
+the group row there, with its bypasses, shows that *g* holds queued work and
+that its stored class *A* differs from *B*, *g* is on the ready list of *A*,
+and the write starts a move. Issue stalls in *t+1*.
+
+From *t+2* the issue stage issues only move steps, one per cycle and under
+the bank rule like any other operation. A move step takes the group at the
+head of the ready list of *A*, as the class pick of a get-work with *A* alone
+in its mask would, and pops no entry. In P2 a group whose stored class is *A*
+goes to the tail of the list of *A*. The group whose stored class is not *A*
+is *g*: it goes to the tail of the list of *B*, and that step ends the move.
+In the cycle in which the ending step is in P2, issue stalls, so the move
+step chosen in that cycle does not issue. The class write is done in that
+cycle, its acknowledge follows as for any class write, and ordinary issue
+resumes in the next cycle.
+
+With *g* at position *n* of the list of *A*, counted from 1 at the head, no
+port operation, completion or other register operation issues for *n* + 2
+cycles, plus one cycle for each step that the bank rule holds. The round-robin
+class pointer does not change, and move steps count neither in ISSUED nor in
+COMPLETIONS. The class write counts once, when it issues.
+
+A move step is picked by the class pick of a get-work with its mask replaced
+by *A*, so the class rotation loop gains no logic. The two stalls come from
+the group row in P2 and reach issue by the same path as rule 4.
 
 Write buffers
 ~~~~~~~~~~~~~
@@ -302,12 +332,14 @@ CONFLICTS.
    keeps the bank, since its address comes from the group macro in the same
    cycle.
 
-Rules 3 and 4 apply only to operations that pass their context check. Two
-further waits are not conflicts: the cycle in which a get-work in P2 moves a
-group to its own class, and the waits of a tag-switch request for its own
-context described under Issue. The operation chosen in a cycle presents its
-reads even when it does not issue, except under rule 2; under rule 3 it
-presents the read of *J* only. Retirement uses only the banks left idle.
+Rules 3 and 4 apply only to operations that pass their context check, so a
+move step waits only under rule 2. Further waits are not conflicts, even
+when a buffer is above its limit in the same cycle: the cycle in which a
+class write in P2 starts a move, the cycle in which the step that ends it is
+in P2, and the waits of a tag-switch request for its own context described
+under Issue. The operation chosen in a cycle presents its reads even when it
+does not issue, except under rule 2; under rule 3 it presents the read of
+*J* only. Retirement uses only the banks left idle.
 
 Issue is chosen only among sources with an operation ready, so a cycle in
 which no source has one is neither an issue nor a conflict.
@@ -329,11 +361,11 @@ Register operations
 
 A class read or write reaches the issue stage as the register operation. The
 csr holds its write flag, address and data from the cycle in which it takes
-the access until the pipeline reports the operation done. The csr takes a new
-access only in a cycle in which no access is running, the synchronized request
-is high, ``core_ack`` is low and ``init_done`` is 1. A later access can
-therefore never replace the address or data of a class operation that is still
-held.
+the access until the pipeline reports the operation done, which for a write
+that moves a group is when the move ends. The csr takes a new access only in
+a cycle in which no access is running, the synchronized request is high,
+``core_ack`` is low and ``init_done`` is 1. A later access can therefore
+never replace the address or data of a class operation that is still held.
 
 A register-port reset does not stop a class operation that the csr has taken.
 The operation completes without an acknowledge. An access raised in the first
@@ -441,6 +473,8 @@ The other state is in flops, each row behind its own clock gate.
    * - class table
      - for each class: ready-list head, tail and non-empty, and whether the
        list holds a single group; the class last served
+   * - class move
+     - whether a move runs, and the class whose list it walks
    * - released entries
      - one flag for each entry released behind the head of its flow
    * - free entries

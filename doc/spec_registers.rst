@@ -56,8 +56,11 @@ An access runs through these steps.
    write with bit 1 set copies the counters. A CLASS access raises
    ``class_op_valid``, holds it until ``class_op_taken``, and finishes at
    ``class_op_done``, whose ``class_op_read_data`` a read loads into
-   ``core_rdata``. A CLASS write of ``NUM_CLASSES`` or more finishes at once
-   without a pipeline operation.
+   ``core_rdata``. ``class_op_done`` rises in the cycle after the
+   operation's P2, or, for a write that moves a group between ready lists,
+   in the cycle after the P2 of the step that ends the move. A CLASS write
+   of ``NUM_CLASSES`` or more finishes at once without a pipeline
+   operation.
 #. The cycle after the access finishes, ``core_ack`` rises.
 #. At the edge at which the synchronized acknowledge is first high, the
    bridge copies ``core_rdata`` to ``reg_rdata`` (reads only) and raises
@@ -82,7 +85,7 @@ synchronizers.
    * - ``reg_ack`` rises, register and MASK accesses
      - 3
    * - ``reg_ack`` rises, CLASS accesses
-     - 4, or more while the pipeline stalls
+     - 4, or more while the pipeline stalls or the write moves a group
    * - ``reg_ack`` falls, with ``reg_req`` lowered right after ``reg_ack``
        rose
      - 7 (4 after ``reg_ack`` rose)

@@ -221,23 +221,69 @@ def test_r7_entry_zero_in_a_new_flow_then_drained_and_refilled():
     model.check()
 
 
-def test_r8_class_change_moves_the_group_at_the_next_get_work():
+def test_r8_class_change_moves_the_group_at_the_write():
     model = WqmModel()
     first = add(model, 0, UNTAGGED, 1)
     moved = add(model, 0, UNTAGGED, 2)
     third = add(model, 0, UNTAGGED, 3)
     model.write_class(2, 1)
+    assert list(model.ready[0]) == [3, 1]
+    assert list(model.ready[1]) == [2]
     model.write_mask(10, 1 << 0)
     model.write_mask(11, 1 << 0)
     model.write_mask(12, 1 << 1)
-    assert model.get_work(12).status == NO_WORK
-    assert get(model, 10) == first
-    assert get(model, 11) == third
-    assert list(model.ready[1]) == [2]
     assert get(model, 12) == moved
+    assert get(model, 10) == third
+    assert get(model, 11) == first
     for context in (10, 11, 12):
         group = model.entries[model.contexts[context].entry].group
         assert model.contexts[context].mask >> model.group_class[group] & 1
+    assert model.get_work(13).status == NO_WORK
+    model.check()
+
+
+def test_class_change_keeps_the_pointer_and_moves_nothing_else():
+    model = WqmModel()
+    for group in (4, 4, 5, 6):
+        model.write_class(group, 3)
+        add(model, 0, UNTAGGED, group)
+    late = add(model, 0, UNTAGGED, 7)
+    model.write_class(7, 4)
+    assert model.ready[4][0] == 7
+    assert get(model, 0) == 0
+    assert model.last_class == 3
+    model.write_class(6, 3)
+    model.write_class(9, 4)
+    assert list(model.ready[3]) == [5, 6, 4]
+    model.write_class(6, 4)
+    assert list(model.ready[3]) == [4, 5]
+    assert list(model.ready[4]) == [7, 6]
+    assert model.last_class == 3
+    assert get(model, 1) == late
+    model.check()
+
+
+def test_stranded_group_reaches_its_new_class():
+    model = WqmModel(num_classes=20)
+    for group in (4, 5, 6):
+        model.write_class(group, 3)
+    ahead = add(model, 0, UNTAGGED, 4)
+    work = [add(model, 0, UNTAGGED, 5) for _ in range(2)]
+    behind = add(model, 0, UNTAGGED, 6)
+    model.write_class(5, 4)
+    full_mask = (1 << model.num_classes) - 1
+    for context in range(NUM_CONTEXTS):
+        model.write_mask(context, full_mask & ~(1 << 3))
+    model.write_mask(0, 1 << 4)
+    assert get(model, 0) == work[0]
+    model.tag_switch(0, RELEASE)
+    assert get(model, 0) == work[1]
+    model.tag_switch(0, RELEASE)
+    assert model.get_work(0).status == NO_WORK
+    model.write_mask(1, 1 << 3)
+    assert get(model, 1) == behind
+    model.tag_switch(1, RELEASE)
+    assert get(model, 1) == ahead
     model.check()
 
 

@@ -270,19 +270,14 @@ class WqmModel:
             self._count("refused")
             return Result(status=REFUSED, accepted=False)
         context = self.contexts[context_index]
-        while True:
-            cls = self._pick_class(context.mask)
-            if cls is None:
-                self._count("empty")
-                return Result(status=NO_WORK)
-            group = self.ready[cls][0]
-            stored = self.group_class[group]
-            if stored == cls:
-                break
-            # lazy class move, then the pick starts over from the same pointer
-            self.ready[cls].popleft()
-            self.ready[stored].append(group)
-            self.on_ready[group] = stored
+        cls = self._pick_class(context.mask)
+        if cls is None:
+            self._count("empty")
+            return Result(status=NO_WORK)
+        group = self.ready[cls][0]
+        if self.group_class[group] != cls:
+            raise AssertionError("group %d of class %d on the ready list of class %d"
+                                 % (group, self.group_class[group], cls))
         members = self.groups[group]
         entry_index = members.popleft()
         self.ready[cls].popleft()
@@ -379,8 +374,20 @@ class WqmModel:
 
     def write_class(self, group, cls):
         self._count("issued")
-        if cls < self.num_classes:
-            self.group_class[group] = cls
+        if cls >= self.num_classes:
+            return
+        old = self.group_class[group]
+        self.group_class[group] = cls
+        if cls == old or group not in self.on_ready:
+            return
+        # The groups ahead of the moved group go to the tail of the old class
+        # in order, and the moved group to the tail of its new class.
+        ready = self.ready[old]
+        while ready[0] != group:
+            ready.append(ready.popleft())
+        ready.popleft()
+        self.ready[cls].append(group)
+        self.on_ready[group] = cls
 
     def read_class(self, group):
         self._count("issued")
@@ -448,6 +455,7 @@ class WqmModel:
             assert len(set(groups)) == len(groups)
             for group in groups:
                 assert self.on_ready[group] == cls
+                assert self.group_class[group] == cls, "group %d on the ready list of another class" % group
                 assert self.groups.get(group), "empty group %d on a ready list" % group
         for flow, members in self.flows.items():
             stamps = [self.entries[index].stamp for index in members]

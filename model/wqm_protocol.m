@@ -156,6 +156,22 @@ begin
   end;
 end;
 
+-- a class write moves a listed group at once: the groups ahead of it go to
+-- the tail of the old class in order, and it goes to the tail of the new one
+procedure ClassMove(g: Group; k: Class);
+var old: Class;
+    x: Group;
+begin
+  old := groups[g].class;
+  while classes[old].head != g do
+    x := classes[old].head;
+    ReadyPop(old);
+    ReadyAppend(x, old);
+  end;
+  ReadyPop(old);
+  ReadyAppend(g, k);
+end;
+
 -- groups and flows
 
 procedure GroupAppend(e: Entry);
@@ -270,52 +286,40 @@ end;
 procedure GetWork(c: Ctx);
 var served: Class;
     found: boolean;
-    done: boolean;
     g: Group;
     e: Entry;
 begin
-  done := false;
-  while !done do
-    found := false;
-    for step := 1 to CLASSES do
-      if !found then
-        served := (last_class + step) % CLASSES;
-        if contexts[c].mask[served] & !isundefined(classes[served].head) then
-          found := true;
-        end;
-      end;
-    end;
+  found := false;
+  for step := 1 to CLASSES do
     if !found then
-      Send(c, M_NO_WORK);
-      done := true;
-    else
-      g := classes[served].head;
-      if groups[g].class != served then
-        -- lazy class move, then the pick starts over
-        ReadyPop(served);
-        ReadyAppend(g, groups[g].class);
-      else
-        e := groups[g].head;
-        ReadyPop(served);
-        if isundefined(entries[e].group_next) then
-          undefine groups[g].head;
-          undefine groups[g].tail;
-        else
-          groups[g].head := entries[e].group_next;
-          ReadyAppend(g, served);
-        end;
-        last_class := served;
-        entries[e].state := E_HELD;
-        entries[e].holder := c;
-        undefine entries[e].group_next;
-        -- a held entry gets its group again from a deschedule
-        undefine entries[e].group;
-        contexts[c].state := B_HOLDING;
-        contexts[c].entry := e;
-        Send(c, M_WORK);
-        done := true;
+      served := (last_class + step) % CLASSES;
+      if contexts[c].mask[served] & !isundefined(classes[served].head) then
+        found := true;
       end;
     end;
+  end;
+  if !found then
+    Send(c, M_NO_WORK);
+  else
+    g := classes[served].head;
+    e := groups[g].head;
+    ReadyPop(served);
+    if isundefined(entries[e].group_next) then
+      undefine groups[g].head;
+      undefine groups[g].tail;
+    else
+      groups[g].head := entries[e].group_next;
+      ReadyAppend(g, served);
+    end;
+    last_class := served;
+    entries[e].state := E_HELD;
+    entries[e].holder := c;
+    undefine entries[e].group_next;
+    -- a held entry gets its group again from a deschedule
+    undefine entries[e].group;
+    contexts[c].state := B_HOLDING;
+    contexts[c].entry := e;
+    Send(c, M_WORK);
   end;
 end;
 
@@ -589,6 +593,9 @@ ruleset g: Group; k: Class do
     REGISTER_WRITES & groups[g].class != k
   ==>
   begin
+    if !isundefined(groups[g].head) then
+      ClassMove(g, k);
+    end;
     groups[g].class := k;
   end;
 end;
@@ -756,6 +763,32 @@ invariant "each busy context holds one entry of its own"
     -> (entries[contexts[c].entry].state = E_HELD & entries[contexts[c].entry].holder = c)
   end;
 
+function ReadyClassesAgree(): boolean;
+var x: Group;
+    done: boolean;
+    steps: 0..GROUPS;
+begin
+  for k: Class do
+    if !isundefined(classes[k].head) then
+      x := classes[k].head;
+      done := false;
+      steps := 0;
+      while !done do
+        steps := steps + 1;
+        if groups[x].class != k then
+          return false;
+        end;
+        if isundefined(groups[x].ready_next) then
+          done := true;
+        else
+          x := groups[x].ready_next;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
 function ReadyCount(g: Group): Count;
 var n: Count;
     x: Group;
@@ -789,6 +822,9 @@ invariant "non-empty groups are on one ready list, empty ones on none"
   forall g: Group do
     ReadyCount(g) = (isundefined(groups[g].head) ? 0 : 1)
   end;
+
+invariant "every group on a ready list has that list's class"
+  ReadyClassesAgree();
 
 invariant "contexts and the block agree"
   forall c: Ctx do

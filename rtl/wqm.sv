@@ -280,7 +280,11 @@ module wqm
   logic [FLOW_BITS-1:0] prefetch_flow;
   logic pop_valid;
   logic [ENTRY_BITS-1:0] pop_entry;
-  logic mismatch;
+  logic move_start;
+  logic move_end;
+  logic [CLASS_BITS-1:0] row_class;
+  logic moving;
+  logic [CLASS_BITS-1:0] moving_class;
   logic launch;
   logic group_read;
   logic [7:0] group_bank;
@@ -356,7 +360,11 @@ module wqm
     .prefetch_flow(prefetch_flow),
     .pop_valid(pop_valid),
     .pop_bank(pop_entry[1:0]),
-    .mismatch(mismatch),
+    .move_start(move_start),
+    .move_end(move_end),
+    .row_class(row_class),
+    .moving(moving),
+    .moving_class(moving_class),
     .launch(launch),
     .issue(issue),
     .issue_op(issue_op),
@@ -383,11 +391,11 @@ module wqm
 
   // class table
   logic take_valid;
+  logic take_move;
   logic [CLASS_BITS-1:0] take_class;
   logic [GROUP_BITS-1:0] change_group;
   logic empty_after;
   logic join_valid;
-  logic [CLASS_BITS-1:0] row_class;
   logic [2:0][CLASS_BITS-1:0] class_sources;
   logic [1:0] class_source;
   logic [GROUP_BITS-1:0] row_link;
@@ -402,14 +410,17 @@ module wqm
     .reset(core_reset),
     .scan_en(scan_en),
     .pick_mask(get_mask),
+    .moving(moving),
+    .moving_class(moving_class),
     .pick_valid(pick_valid),
     .pick_class(pick_class),
     .pick_group(pick_group),
     .pick_bank(pick_bank),
     .take_valid(take_valid),
+    .take_move(take_move),
     .take_class(take_class),
     .change_group(change_group),
-    .mismatch(mismatch),
+    .move_end(move_end),
     .empty_after(empty_after),
     .join_valid(join_valid),
     .row_class(row_class),
@@ -442,7 +453,8 @@ module wqm
     .group_bank(group_bank),
     .p2_op(p2_op),
     .group_join(group_join),
-    .mismatch(mismatch),
+    .move_start(move_start),
+    .move_end(move_end),
     .pop_valid(pop_valid),
     .pop_entry(pop_entry),
     .link_valid(group_link_valid),
@@ -451,6 +463,7 @@ module wqm
     .class_done(class_done),
     .class_value(class_value),
     .take_valid(take_valid),
+    .take_move(take_move),
     .take_class(take_class),
     .change_group(change_group),
     .empty_after(empty_after),
@@ -635,7 +648,8 @@ module wqm
     .event_empty(event_empty)
   );
 
-  // class register operations finish one cycle after P2
+  // class register operations finish one cycle after P2, or after the move
+  // step that ends a class move
   always_ff @(posedge clk) begin
     if (core_reset) begin
       class_op_done <= 1'b0;

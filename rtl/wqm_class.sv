@@ -7,8 +7,10 @@ module wqm_class
   input  logic reset,
   input  logic scan_en,
 
-  // class pick for the get-work at issue
+  // class pick for the get-work or move step at issue
   input  logic [NUM_CLASSES-1:0] pick_mask,
+  input  logic moving,
+  input  logic [CLASS_BITS-1:0] moving_class,
   output logic pick_valid,
   output logic [CLASS_BITS-1:0] pick_class,
   output logic [GROUP_BITS-1:0] pick_group,
@@ -16,11 +18,12 @@ module wqm_class
 
   // operation in P2, from the pipeline registers
   input  logic take_valid,
+  input  logic take_move,
   input  logic [CLASS_BITS-1:0] take_class,
   input  logic [GROUP_BITS-1:0] change_group,
 
   // operation in P2, from the group row
-  input  logic mismatch,
+  input  logic move_end,
   input  logic empty_after,
   input  logic join_valid,
   input  logic [CLASS_BITS-1:0] row_class,
@@ -51,31 +54,24 @@ module wqm_class
   logic [NUM_CLASSES-1:0] row_change;
   logic [CLASS_BITS-1:0] next_served;
 
+  logic [NUM_CLASSES-1:0] mask;
   logic [NUM_CLASSES-1:0] take_onehot;
   logic [NUM_CLASSES-1:0] request;
   logic [NUM_CLASSES-1:0] request_left;
-  logic [NUM_CLASSES-1:0] request_move;
   logic take_more;
   logic take_single;
   logic take_masked;
   logic [NUM_CLASSES-1:0] stay_pick;
   logic [NUM_CLASSES-1:0] after_pick;
-  logic [NUM_CLASSES-1:0] move_pick;
   logic stay_valid;
   logic after_valid;
-  logic move_valid;
-  logic move_taken;
   logic stay_joined;
-  logic move_joined;
   logic [CLASS_BITS-1:0] stay_class;
   logic [CLASS_BITS-1:0] after_class;
-  logic [CLASS_BITS-1:0] move_class;
   logic [GROUP_BITS-1:0] stay_group;
   logic [GROUP_BITS-1:0] after_group;
-  logic [GROUP_BITS-1:0] move_group;
   logic [7:0] stay_bank;
   logic [7:0] after_bank;
-  logic [7:0] move_bank;
   logic [7:0] change_bank;
   logic [7:0] link_bank;
 
@@ -168,12 +164,13 @@ module wqm_class
     bank_of = 8'd1 << bank;
   endfunction
 
-  // ready-list changes: a served group moves to the tail or leaves, a group
-  // found under an old class moves to its own, a group new to its class joins
+  // ready-list changes: a served group moves to the tail or leaves, a move
+  // step sends its group to the tail of the group's own class, a group new to
+  // its class joins
   assign remove_valid = take_valid;
-  assign served_valid = take_valid & ~mismatch;
-  assign append_valid = join_valid | (take_valid & (mismatch | ~empty_after));
-  assign append_class = served_valid ? take_class : row_class;
+  assign served_valid = take_valid & ~take_move;
+  assign append_valid = join_valid | (take_valid & (take_move | ~empty_after));
+  assign append_class = (take_valid & ~move_end) ? take_class : row_class;
 
   always_comb begin
     link_valid = 1'b0;
@@ -209,29 +206,34 @@ module wqm_class
 
   assign next_served = served_valid ? take_class : last_served;
 
+  // A move step picks from the class being moved out of, whatever the
+  // context's mask.
+  always_comb begin
+    for (int c = 0; c < NUM_CLASSES; c++)
+      mask[c] = moving ? (moving_class == CLASS_BITS'(c)) : pick_mask[c];
+  end
+
   // The pick for the operation at issue is worked out for each outcome of
   // the operation in P2 from registers alone, and the group row only selects
   // among them, so that the macro output meets a short mux on its way to the
-  // next group-table address (class rotation loop).
+  // next group-table address (class rotation loop). A move step in P2 that
+  // rotates its group leaves at least two groups on the class, so the pick
+  // takes the next one whatever the row says, and after the step that ends
+  // the move nothing issues, so move steps need no outcome of their own.
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
       take_onehot[c] = take_class == CLASS_BITS'(c);
     end
     take_more = |(take_onehot & ~single);
     take_single = |(take_onehot & single);
-    take_masked = |(take_onehot & pick_mask);
-    request = pick_mask & nonempty;
+    take_masked = |(take_onehot & mask);
+    request = mask & nonempty;
     request_left = request & ~take_onehot;
-    request_move = request_left | (pick_mask & take_onehot & ~single);
     stay_pick = first_after(request, above(last_served));
     after_pick = first_after(request_left, above(take_class));
-    move_pick = first_after(request_move, above(last_served));
     stay_valid = |stay_pick;
     after_valid = |after_pick;
-    move_valid = |move_pick;
-    move_taken = |(move_pick & take_onehot);
-    stay_joined = joins(request, pick_mask & ~nonempty, last_served, class_sources, class_source);
-    move_joined = joins(request_move, pick_mask & ~nonempty, last_served, class_sources, class_source);
+    stay_joined = joins(request, mask & ~nonempty, last_served, class_sources, class_source);
   end
 
   // candidates from registers
@@ -240,13 +242,10 @@ module wqm_class
       head_bank[c] = bank_of(head[c][2:0]);
     stay_class = encode(stay_pick);
     after_class = encode(after_pick);
-    move_class = encode(move_pick);
     stay_group = select_head(stay_pick, head);
     after_group = select_head(after_pick, head);
-    move_group = select_head(move_pick & ~take_onehot, head);
     stay_bank = select_bank(stay_pick, head_bank);
     after_bank = select_bank(after_pick, head_bank);
-    move_bank = select_bank(move_pick & ~take_onehot, head_bank);
     change_bank = bank_of(change_group[2:0]);
     link_bank = bank_of(row_link[2:0]);
   end
@@ -257,20 +256,7 @@ module wqm_class
     pick_class = stay_class;
     pick_group = stay_group;
     pick_bank = stay_bank;
-    if (take_valid & mismatch) begin
-      pick_valid = move_valid | move_joined;
-      pick_class = move_joined ? row_class : move_class;
-      if (move_joined) begin
-        pick_group = change_group;
-        pick_bank = change_bank;
-      end else if (move_taken) begin
-        pick_group = row_link;
-        pick_bank = link_bank;
-      end else begin
-        pick_group = move_group;
-        pick_bank = move_bank;
-      end
-    end else if (take_valid) begin
+    if (take_valid) begin
       pick_valid = after_valid | (take_masked & (~empty_after | take_more));
       pick_class = after_valid ? after_class : take_class;
       if (after_valid) begin

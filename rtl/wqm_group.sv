@@ -22,7 +22,8 @@ module wqm_group
   input  op_t p2_op,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic group_join,
-  output logic mismatch,
+  output logic move_start,
+  output logic move_end,
   output logic pop_valid,
   output logic [ENTRY_BITS-1:0] pop_entry,
   output logic link_valid,
@@ -33,6 +34,7 @@ module wqm_group
 
   // ready-list changes for the class table
   output logic take_valid,
+  output logic take_move,
   output logic [CLASS_BITS-1:0] take_class,
   output logic [GROUP_BITS-1:0] change_group,
   output logic empty_after,
@@ -74,6 +76,7 @@ module wqm_group
   logic [ROW_DATA_BITS-1:0] lookup_data;
   logic bypass;
   logic class_equal;
+  logic listed;
   logic single_row;
   logic [1:0] insert_valid;
   logic [1:0][GROUP_BITS-1:0] insert_address;
@@ -260,6 +263,12 @@ module wqm_group
       class_equal = stored_row.cls == p2_op.cls;
     else
       class_equal = macro_row.cls == p2_op.cls;
+    if (bypass)
+      listed = p3_row.nonempty;
+    else if (lookup_held[0])
+      listed = stored_row.nonempty;
+    else
+      listed = macro_row.nonempty;
     if (bypass & p3_popped)
       single_row = pop_next == p3_row.tail;
     else if (bypass)
@@ -274,8 +283,7 @@ module wqm_group
   assign active = p2_op.valid & p2_op.accepted;
   assign append = active & (((p2_op.kind == OP_ADD) & group_join)
                           | (p2_op.kind == OP_DESCHEDULE) | (p2_op.kind == OP_QUEUE));
-  assign mismatch = active & (p2_op.kind == OP_GET) & p2_op.work & ~class_equal;
-  assign pop = active & (p2_op.kind == OP_GET) & p2_op.work & ~mismatch;
+  assign pop = active & (p2_op.kind == OP_GET) & p2_op.work;
   assign empty_after = single_row;
 
   assign pop_valid = pop;
@@ -306,13 +314,21 @@ module wqm_group
   assign link_row = row.tail;
   assign link_next = p2_op.entry;
 
+  // A class write to a group on a ready list of another class starts a move,
+  // and the move ends when a step finds the group under its new class.
+  assign move_start = active & (p2_op.kind == OP_CLASS_WRITE) & listed & ~class_equal;
+  assign move_end = active & (p2_op.kind == OP_MOVE) & ~class_equal;
+
   // class register operations
-  assign class_done = p2_op.valid & ((p2_op.kind == OP_CLASS_READ) | (p2_op.kind == OP_CLASS_WRITE));
+  assign class_done = (p2_op.valid & (p2_op.kind == OP_CLASS_READ))
+                    | (p2_op.valid & (p2_op.kind == OP_CLASS_WRITE) & ~move_start)
+                    | move_end;
   assign class_value = row.cls;
 
   // ready lists: what is known from the pipeline registers is kept apart
   // from what the row gives
-  assign take_valid = active & (p2_op.kind == OP_GET) & p2_op.work;
+  assign take_valid = active & p2_op.work & ((p2_op.kind == OP_GET) | (p2_op.kind == OP_MOVE));
+  assign take_move = active & (p2_op.kind == OP_MOVE);
   assign take_class = p2_op.cls;
   assign change_group = p2_op.group;
   assign join_valid = append & ~row.nonempty;

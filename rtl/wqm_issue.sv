@@ -87,7 +87,13 @@ module wqm_issue
   input  logic [FLOW_BITS-1:0] prefetch_flow,
   input  logic pop_valid,
   input  logic [1:0] pop_bank,
-  input  logic mismatch,
+
+  // class move, from the group row in P2
+  input  logic move_start,
+  input  logic move_end,
+  input  logic [CLASS_BITS-1:0] row_class,
+  output logic moving,
+  output logic [CLASS_BITS-1:0] moving_class,
 
   // the operation at issue: its reads, and whether it issues
   output logic launch,
@@ -149,17 +155,14 @@ module wqm_issue
   logic [DONE_BITS-1:0] done_count;
   logic done_high;
   done_t done_head;
-
-  // replay of a get-work that moved a group to its own class
-  logic replay_valid;
-  logic [CONTEXT_BITS-1:0] replay_ctx;
+  logic done_pop;
 
   // arbitration
   logic [1:0] round_robin;
   logic [2:0] source_valid;
   logic selected;
   logic [1:0] source;
-  logic from_replay;
+  logic from_move;
   op_t port_op;
   op_t candidate;
   logic candidate_store;
@@ -256,7 +259,7 @@ module wqm_issue
   end
 
   // the port operation at the head
-  assign get_ctx = from_replay ? replay_ctx : get_port_ctx;
+  assign get_ctx = get_port_ctx;
   assign switch_ctx = switch_port_ctx;
 
   always_comb begin
@@ -310,17 +313,17 @@ module wqm_issue
     endcase
   end
 
-  // sources: replay first, then completions when their queue fills, else round robin
+  // sources: move steps first, then completions when their queue fills, else round robin
   assign done_head = done_queue[0];
   assign done_ctx = CONTEXT_BITS'(done_head.aux);
   assign done_high = done_count >= DONE_BITS'(DONE_HIGH);
   assign source_valid = {port_found, class_op_valid, done_count != '0};
 
   always_comb begin
-    from_replay = replay_valid;
+    from_move = moving;
     selected = 1'b1;
     source = 2'(SOURCE_DONE);
-    if (~replay_valid) begin
+    if (~moving) begin
       if (done_high) begin
         source = 2'(SOURCE_DONE);
       end else begin
@@ -336,12 +339,10 @@ module wqm_issue
   // the candidate operation
   always_comb begin
     candidate = '0;
-    if (from_replay) begin
+    if (from_move) begin
       candidate.valid = 1'b1;
-      candidate.kind = OP_GET;
+      candidate.kind = OP_MOVE;
       candidate.accepted = 1'b1;
-      candidate.replay = 1'b1;
-      candidate.ctx = replay_ctx;
     end else if (source == 2'(SOURCE_DONE)) begin
       candidate.valid = selected;
       candidate.accepted = 1'b1;
@@ -374,7 +375,7 @@ module wqm_issue
     end else begin
       candidate = port_op;
     end
-    if (candidate.kind == OP_GET) begin
+    if ((candidate.kind == OP_GET) | (candidate.kind == OP_MOVE)) begin
       candidate.work = candidate.accepted & pick_valid;
       candidate.cls = pick_class;
       candidate.group = pick_group;
@@ -386,7 +387,7 @@ module wqm_issue
   always_comb begin
     group_read = 1'b0;
     group_bank = '0;
-    if (from_replay) begin
+    if (from_move) begin
       group_read = pick_valid;
       group_bank = pick_bank;
     end else if (source == 2'(SOURCE_DONE)) begin
@@ -474,8 +475,8 @@ module wqm_issue
     done_preread = done_leave_now & done_enter & (done_head.flow != done_flow)
                  & (done_head.flow[1:0] == done_flow[1:0])
                  & ~(prefetch_valid & (prefetch_flow == done_flow));
-    from_switch = ~from_replay & (source == 2'(SOURCE_PORT)) & (port_select == 2'(PORT_TS));
-    from_done = ~from_replay & (source == 2'(SOURCE_DONE));
+    from_switch = ~from_move & (source == 2'(SOURCE_PORT)) & (port_select == 2'(PORT_TS));
+    from_done = ~from_move & (source == 2'(SOURCE_DONE));
     needs_preread = (from_switch & switch_preread) | (from_done & done_preread);
     leave_read = (from_switch & switch_leave) | (from_done & done_leave_now);
     leave_bank = from_switch ? switch_entry[1:0] : done_head.entry[1:0];
@@ -490,9 +491,11 @@ module wqm_issue
 
   // Reads go out for the operation at issue whether or not it issues, so
   // that no stall reaches a macro address; only state waits for issue.
-  assign candidate_ready = from_replay | (|source_valid);
+  // A class write that starts a move, and the move step that ends it, hold
+  // issue from the group row in P2.
+  assign candidate_ready = from_move | (|source_valid);
   assign launch = candidate_ready & ~init_active & ~buffer_stall;
-  assign other_stall = init_active | mismatch | buffer_stall | links_stall | interlock;
+  assign other_stall = init_active | move_start | move_end | buffer_stall | links_stall | interlock;
   assign issue = candidate_ready & ~other_stall & ~needs_preread;
   assign preread = launch & needs_preread;
   assign preread_flow = candidate.enter_flow;
@@ -505,17 +508,17 @@ module wqm_issue
   assign allocate = issue & (candidate.kind == OP_ADD) & candidate.accepted;
 
   // takes
-  assign add_take[0] = issue & ~from_replay & (source == 2'(SOURCE_PORT)) & (port_select == 2'(PORT_AW));
-  assign add_take[1] = issue & ~from_replay & (source == 2'(SOURCE_PORT)) & (port_select == 2'(PORT_PI));
-  assign get_take = issue & ~from_replay & (source == 2'(SOURCE_PORT)) & (port_select == 2'(PORT_GW));
-  assign switch_take = issue & ~from_replay & (source == 2'(SOURCE_PORT)) & (port_select == 2'(PORT_TS));
-  assign class_op_taken = issue & ~from_replay & (source == 2'(SOURCE_REGISTER));
+  assign add_take[0] = issue & ~from_move & (source == 2'(SOURCE_PORT)) & (port_select == 2'(PORT_AW));
+  assign add_take[1] = issue & ~from_move & (source == 2'(SOURCE_PORT)) & (port_select == 2'(PORT_PI));
+  assign get_take = issue & ~from_move & (source == 2'(SOURCE_PORT)) & (port_select == 2'(PORT_GW));
+  assign switch_take = issue & ~from_move & (source == 2'(SOURCE_PORT)) & (port_select == 2'(PORT_TS));
+  assign class_op_taken = issue & ~from_move & (source == 2'(SOURCE_REGISTER));
 
   // round robin moves past the source that issued
   always_ff @(posedge clk) begin
     if (reset)
       round_robin <= 2'(SOURCE_DONE);
-    else if (issue & ~from_replay)
+    else if (issue & ~from_move)
       round_robin <= (source == 2'(SOURCE_PORT)) ? 2'(SOURCE_DONE) : source + 2'd1;
   end
 
@@ -557,7 +560,7 @@ module wqm_issue
   always_comb begin
     logic port_issue;
     logic [3:0] issue_take;
-    port_issue = ~from_replay & (source == 2'(SOURCE_PORT));
+    port_issue = ~from_move & (source == 2'(SOURCE_PORT));
     issue_take = '0;
     issue_take[port_select] = port_issue & ~port_buffered[port_select];
     {order_count_idle, order_port_idle} = order_next(order_port, order_count, 1'b0, order_index, port_arrival);
@@ -579,16 +582,16 @@ module wqm_issue
   end
 
   // completion queue
+  assign done_pop = issue & ~from_move & (source == 2'(SOURCE_DONE));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       done_count <= '0;
       done_queue <= '0;
     end else begin
       logic [DONE_BITS-1:0] length;
-      logic popping;
-      popping = issue & ~from_replay & (source == 2'(SOURCE_DONE));
       length = done_count;
-      if (popping) begin
+      if (done_pop) begin
         for (int i = 0; i < DONE_DEPTH - 1; i++)
           done_queue[i] <= done_queue[i+1];
         length = length - 1'b1;
@@ -601,16 +604,17 @@ module wqm_issue
     end
   end
 
-  // replay
+  // Class move: from the class write's P2 until the step that finds the
+  // group under its new class is in P2, only move steps issue.
   always_ff @(posedge clk) begin
     if (reset) begin
-      replay_valid <= 1'b0;
-      replay_ctx <= '0;
-    end else if (mismatch) begin
-      replay_valid <= 1'b1;
-      replay_ctx <= p2_op.ctx;
-    end else if (issue & from_replay) begin
-      replay_valid <= 1'b0;
+      moving <= 1'b0;
+      moving_class <= '0;
+    end else if (move_start) begin
+      moving <= 1'b1;
+      moving_class <= row_class;
+    end else if (move_end) begin
+      moving <= 1'b0;
     end
   end
 
@@ -622,20 +626,26 @@ module wqm_issue
     end else begin
       p2_op <= issue ? issue_op : '0;
       p3_op <= p2_op;
-      if (mismatch)
-        p3_op.valid <= 1'b0;
+    end
+  end
+
+  // storage bounds
+  always @(posedge clk) begin
+    if (~reset) begin
+      completion_queue_bound: assert (~(done_push & (done_count == DONE_BITS'(DONE_DEPTH)) & ~done_pop));
+      move_class_listed: assert (~(issue & from_move & ~pick_valid));
     end
   end
 
   // counter events
-  assign event_issued = issue & ~from_replay;
-  assign event_conflict = candidate_ready & ~init_active & ~mismatch & ~interlock
+  assign event_issued = issue & ~from_move;
+  assign event_conflict = candidate_ready & ~init_active & ~move_start & ~move_end & ~interlock
                         & (buffer_stall | links_stall | needs_preread);
   assign event_add = issue & (candidate.kind == OP_ADD) & candidate.accepted;
-  assign event_refused = issue & ~candidate.accepted & ~from_replay & (source == 2'(SOURCE_PORT));
+  assign event_refused = issue & ~candidate.accepted & ~from_move & (source == 2'(SOURCE_PORT));
   assign event_switch = issue & (candidate.kind == OP_SWITCH) & candidate.accepted;
   assign event_deschedule = issue & (candidate.kind == OP_DESCHEDULE) & candidate.accepted;
   assign event_release = issue & (candidate.kind == OP_RELEASE) & candidate.accepted;
-  assign event_completion = issue & ~from_replay & (source == 2'(SOURCE_DONE));
+  assign event_completion = issue & ~from_move & (source == 2'(SOURCE_DONE));
 
 endmodule

@@ -50,6 +50,7 @@ package wqm_pkg;
   parameter logic [3:0] OP_CONTINUE = 4'd8;
   parameter logic [3:0] OP_CLASS_READ = 4'd9;
   parameter logic [3:0] OP_CLASS_WRITE = 4'd10;
+  parameter logic [3:0] OP_MOVE = 4'd11;
 
   // completion kinds, as held in the completion queue
   parameter logic [1:0] DONE_QUEUE = 2'd0;
@@ -105,7 +106,6 @@ package wqm_pkg;
     logic valid;
     logic [3:0] kind;
     logic accepted;
-    logic replay;
     logic [CONTEXT_BITS-1:0] ctx;
     logic [ENTRY_BITS-1:0] entry;
     logic [GROUP_BITS-1:0] group;

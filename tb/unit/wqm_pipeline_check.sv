@@ -46,6 +46,13 @@ module wqm_pipeline_check #(
   int n_grants = 0;
   int n_conflicts = 0;
   int n_mismatch = 0;
+  int n_moves = 0;
+  int n_steps = 0;
+  int expect_steps = 0;
+  longint move_from = 0;
+  int move_quiet = 0;
+  int move_stalls = 0;
+  int n_move_stalls = 0;
   int n_preread = 0;
   int n_full = 0;
   int n_done_high = 0;
@@ -205,28 +212,22 @@ module wqm_pipeline_check #(
           rsp_q.push_back('{c, 2, '0, cycle});
           return;
         end
-        forever begin
-          k = -1;
-          for (int i = 1; i <= NC; i++) begin
-            int cls;
-            cls = (rr + i) % NC;
-            if (x_mask[c][cls] && c_list[cls].size() != 0) begin
-              k = cls;
-              break;
-            end
-          end
-          if (k < 0) begin
-            rsp_q.push_back('{c, 1, '0, cycle});
-            return;
-          end
-          g = c_list[k][0];
-          if (trace && cycle >= trace_from)
-            $display("%0d model pick class %0d group %0d of class %0d, list %p", cycle, k, g, g_class[g], c_list[k]);
-          if (g_class[g] == k)
+        k = -1;
+        for (int i = 1; i <= NC; i++) begin
+          int cls;
+          cls = (rr + i) % NC;
+          if (x_mask[c][cls] && c_list[cls].size() != 0) begin
+            k = cls;
             break;
-          void'(c_list[k].pop_front());
-          c_list[g_class[g]].push_back(g);
+          end
         end
+        if (k < 0) begin
+          rsp_q.push_back('{c, 1, '0, cycle});
+          return;
+        end
+        g = c_list[k][0];
+        if (g_class[g] != k)
+          fail($sformatf("group %0d of class %0d at the head of class %0d", g, g_class[g], k));
         if (trace && cycle >= trace_from)
           $display("%0d model get ctx %0d class %0d group %0d list %p", cycle, c, k, g, c_list[k]);
         e = g_list[g].pop_front();
@@ -312,7 +313,20 @@ module wqm_pipeline_check #(
         endcase
       end
       OP_CLASS_WRITE: begin
+        k = g_class[op.group];
         g_class[op.group] = int'(op.cls);
+        if (k != int'(op.cls) && g_list[op.group].size() != 0) begin
+          expect_steps = 0;
+          while (c_list[k][0] != int'(op.group)) begin
+            c_list[k].push_back(c_list[k].pop_front());
+            expect_steps++;
+          end
+          void'(c_list[k].pop_front());
+          c_list[int'(op.cls)].push_back(int'(op.group));
+          expect_steps++;
+          n_moves++;
+          move_from = cycle;
+        end
       end
       default: begin
       end
@@ -364,11 +378,28 @@ module wqm_pipeline_check #(
         fail("unknown value on a control output");
       if (wqm.u_issue.event_conflict)
         n_conflicts++;
-      if (wqm.u_group.mismatch)
+      if (wqm.u_group.move_end)
         n_mismatch++;
+      // cycles without port issue from the class write's P2 to the end of the move
+      if (wqm.u_issue.issue && wqm.u_issue.issue_op.kind == OP_MOVE)
+        n_steps++;
+      if (wqm.u_issue.moving || wqm.u_group.move_start)
+        move_quiet++;
+      if (wqm.u_issue.issue && wqm.u_issue.moving && wqm.u_issue.issue_op.kind != OP_MOVE)
+        fail("an operation other than a move step issued during a move");
+      if (wqm.u_group.move_end) begin
+        if (move_quiet + 0 != expect_steps + 2 + move_stalls)
+          fail($sformatf("move took %0d cycles, expected %0d steps + 2 + %0d stalls", move_quiet, expect_steps, move_stalls));
+        move_quiet = 0;
+        move_stalls = 0;
+      end
+      if (wqm.u_issue.moving && wqm.u_issue.event_conflict) begin
+        move_stalls++;
+        n_move_stalls++;
+      end
       if (trace && cycle >= trace_from) begin
-        if (wqm.u_group.mismatch)
-          $display("%0d mismatch group %0d", cycle, wqm.p2_op.group);
+        if (wqm.u_group.move_end)
+          $display("%0d move end group %0d", cycle, wqm.p2_op.group);
         if (wqm.u_class.remove_valid || wqm.u_class.append_valid)
           $display("%0d classes: remove %0d %0d next %0d, append %0d %0d group %0d, link %0d row %0d",
                    cycle, wqm.u_class.remove_valid, wqm.u_class.take_class, wqm.u_class.row_link,
@@ -393,9 +424,9 @@ module wqm_pipeline_check #(
       if (wqm.u_entry.u_free_list.take && wqm.u_entry.u_free_list.return_first)
         n_return_first++;
       if (wqm.u_issue.selected && wqm.u_issue.candidate.valid && !wqm.u_issue.issue && !wqm.u_issue.event_conflict
-          && !wqm.u_issue.mismatch && !wqm.u_issue.interlock && !wqm.u_issue.init_active)
+          && !wqm.u_issue.move_start && !wqm.u_issue.move_end && !wqm.u_issue.interlock && !wqm.u_issue.init_active)
         fail("an operation waited without a reason");
-      if (!wqm.p2_op.valid && !wqm.p3_op.valid && !wqm.u_issue.issue && !wqm.u_issue.replay_valid) begin
+      if (!wqm.p2_op.valid && !wqm.p3_op.valid && !wqm.u_issue.issue && !wqm.u_issue.moving) begin
         n_quiet++;
         for (int c = 0; c < CTX; c++)
           if (int'(wqm.u_context.state[c]) != x_state[c])
@@ -403,6 +434,8 @@ module wqm_pipeline_check #(
         for (int k = 0; k < NC; k++)
           if (wqm.u_class.nonempty[k] != (c_list[k].size() != 0))
             fail($sformatf("class %0d non-empty %0d, expected %0d", k, wqm.u_class.nonempty[k], c_list[k].size() != 0));
+          else if (c_list[k].size() != 0 && (int'(wqm.u_class.head[k]) != c_list[k][0] || int'(wqm.u_class.tail[k]) != c_list[k][$]))
+            fail($sformatf("class %0d head %0d tail %0d, expected %p", k, wqm.u_class.head[k], wqm.u_class.tail[k], c_list[k]));
         if (int'(wqm.u_entry.free_count) != free_total())
           fail($sformatf("free count %0d, expected %0d", wqm.u_entry.free_count, free_total()));
       end
@@ -444,7 +477,7 @@ module wqm_pipeline_check #(
           if (ts_kind[gc] == 0 && cycle - ts_born[gc] < switch_latency_min)
             switch_latency_min = int'(cycle - ts_born[gc]);
         end
-      if (wqm.u_issue.issue && !wqm.u_issue.issue_op.replay) begin
+      if (wqm.u_issue.issue && wqm.u_issue.issue_op.kind != OP_MOVE) begin
         issued = wqm.u_issue.issue_op;
         issued_desc = wqm.u_issue.add_desc[wqm.u_issue.port_select[0]];
         issued_tag = wqm.u_issue.switch_port_tag;
@@ -544,7 +577,7 @@ module wqm_pipeline_check #(
     end
 
   final
-    $display("CHECK %s: ops %0d completions %0d work %0d grants %0d conflicts %0d quiet %0d errors %0d",
-             (errors == 0) ? "PASS" : "FAIL", n_ops, n_completions, n_work, n_grants, n_conflicts, n_quiet, errors);
+    $display("CHECK %s: ops %0d completions %0d work %0d grants %0d conflicts %0d quiet %0d moves %0d steps %0d move stalls %0d errors %0d",
+             (errors == 0) ? "PASS" : "FAIL", n_ops, n_completions, n_work, n_grants, n_conflicts, n_quiet, n_moves, n_steps, n_move_stalls, errors);
 
 endmodule

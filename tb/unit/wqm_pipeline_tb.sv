@@ -344,7 +344,7 @@ module wqm_pipeline_tb;
         case_fail("the pipeline does not settle");
         return;
       end
-      if (!dut.p2_op.valid && !dut.p3_op.valid && dut.u_issue.done_count == 0 && !dut.u_issue.replay_valid
+      if (!dut.p2_op.valid && !dut.p3_op.valid && dut.u_issue.done_count == 0 && !dut.u_issue.moving
           && !dut.u_issue.port_found && aw_ready && pi_ready && gw_req_ready && ts_req_ready)
         calm++;
       else
