@@ -477,7 +477,7 @@ def test_registers():
     add(model, 0, UNTAGGED, 1)
     assert model.reg_read(COUNTER_BASE + COUNTER_NAMES.index("adds")) == 0
     assert counter(model, "adds") == 1
-    assert counter(model, "issued") == 4
+    assert counter(model, "issued") == 3
 
 
 def test_quick_return_revision_inserts_at_the_group_head():

@@ -373,9 +373,10 @@ class WqmModel:
         self.contexts[context_index].mask = mask & ((1 << self.num_classes) - 1)
 
     def write_class(self, group, cls):
-        self._count("issued")
+        # a class out of range never reaches the pipeline and does not count
         if cls >= self.num_classes:
             return
+        self._count("issued")
         old = self.group_class[group]
         self.group_class[group] = cls
         if cls == old or group not in self.on_ready:
