@@ -184,7 +184,11 @@ its non-empty bit and its ready-list link. The pick ran after all of them.
 
 Now ``wqm_class`` works out the pick for each outcome of the operation in P2
 from registers alone: no change, a pop that keeps the group, a pop that
-empties it, a class move, and a group that joins its class. Each pick is a
+empties it, and a group that joins its class. A fifth outcome, the move of a
+group that a get-work found under its old class, went when class writes
+began to move their group before the acknowledge; a move step in P2 always
+leaves at least two groups on its class, so the pick after it is that of a
+pop that keeps the group. Each pick is a
 one-hot round robin, its group and bank are taken by AND-OR selects, and
 whether a class that becomes non-empty would be picked is tested for each
 candidate class before the row says which class it is. The row then only
