@@ -52,7 +52,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=reg_reset +reg_period_ns=10.07 +reg_phase_ns=6.1",
-      "+test=limits"
+      "+test=limits",
+      "+test=directed"
     ]
   },
   "spec": "doc/spec.rst",

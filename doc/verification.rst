@@ -21,6 +21,10 @@ Structure
        engines, the register master and the port trace
    * - ``tb/wqm_tb_tests.svh``
      - the runs, included into ``wqm_tb``
+   * - ``tb/wqm_tb_directed.svh``
+     - the directed run, which brings the write buffers to their last entry
+       and releases entries across whole blocks of 32, included after the
+       runs
    * - ``tb/wqm_tb_model.sv``
      - the model of the interface rules and the set of outcomes still open
    * - ``tb/wqm_tb_pkg.sv``
@@ -210,6 +214,14 @@ initialization. Times are Verilator's, on a loaded machine.
        add-work and lets exactly one in
      - 65,103
      - 2.5
+   * - ``test=directed``
+     - the flow and links write buffers filled to their last entry from two
+       banks, discarded requests between appends to one flow bank, a
+       get-work behind a class move with the group buffer at its limit,
+       completions arising faster than they issue, and released entries
+       across two blocks of 32 entries (below)
+     - 9,007
+     - 0.6
 
 The review cases follow the review's failing cases: R1 builds group 40 ending
 at entry 7 with entry 15 behind it in flow 300 and appends entry 12 in flow
@@ -230,6 +242,45 @@ as the interface allows, except when the reset comes in the cycle that
 ``reg_req`` rises, since the core cannot have done the write then. The run
 notes each write that did not survive; on the current RTL these are the
 resets from ten cycles after ``reg_req`` rises on.
+
+The directed run builds its cases after a core reset, so that entries are
+numbered from 0, and checks them through the model and the counters alone:
+
+- Eight contexts each hold the only entry of a flow in one flow bank and
+  switch it, on consecutive edges, to an empty flow in the next bank. Each
+  issue reads both banks, so neither retires until rule 2 stops issue, and the
+  flow buffer fills to its eighth entry. Ordered work then added behind each
+  moved entry must wait for it, and atomic work added to each emptied flow
+  must be queued at once. The case runs for the bank pairs 0 and 1, 1 and 2,
+  2 and 3, and 3 and 0.
+- Entries 4m are the tails of groups 64 to 71 and entries 4m+1 the atomic
+  tails of flows 200 to 207. Eight ordered add-works on consecutive edges
+  append to both, so each writes two partial links rows, in banks 0 and 1,
+  and the links buffer fills to its eighth entry with a flow link. Each added
+  entry must be popped after its group tail and wait behind its flow tail.
+- Context 1 holds ordered work of flow 40, and context 2 asks on the next
+  edge and finds none. Two reserved tag-switch operations of context 1, then
+  two releases of context 2, are sent between each of twelve appends to other
+  flows of bank 0. Discarded requests read no table, so the bank rule gives no
+  conflict cycle, and CONFLICTS must not move.
+- Group 323 is listed in class 6 but belongs to class 2. Four add-works to
+  other groups of group bank 3, a get-work of context 40 (class 6 only),
+  which moves the group, and one of context 41 (class 2 only) are taken on
+  consecutive edges. The waiting get-work of context 41 reads the moved
+  group's row in the cycle of the move, so bank 3 retires none of the four
+  rows, the buffer holds four at the start of the next cycle, and CONFLICTS
+  must rise by exactly one.
+- Six heads, each with three entries released behind it, are released on
+  consecutive edges. Each released entry leaves as a completion that finds the
+  next, so the completion queue passes its high mark.
+- Fillers, parked as atomic work behind one held head, take the entries
+  below a block of 32 (416 to 447, then 992 to 1023). In each round one flow
+  runs from a head through all but one entry of the block, each held and
+  waiting to switch, and a second flow from another head through the
+  released entry and the one after it. The released entry's context sends a
+  second release, which is discarded, and the two heads are then released.
+  Every switch must complete and the released entry must leave. Each block
+  has two rounds, with entries 30 and 0 released.
 
 Stalls
 ------
@@ -260,10 +311,13 @@ the ready signals:
 The stream of one operation per cycle spreads its groups, flows and entries
 over every bank, so that every bank is idle in most cycles and no write buffer
 reaches its limit. It leaves no flow, so the bench predicts no conflict cycle
-and no cycle with a port not ready, and checks both. The random runs and the workload do not predict
-stalls: there the bench checks only that ready falls after a transfer, that
-CONFLICTS does not exceed CYCLES, and the latency of requests taken alone.
-Rule 2 (a full write buffer) is never predicted.
+and no cycle with a port not ready, and checks both. The directed run predicts
+no conflict cycle for appends to one flow bank with discarded requests between
+them, and one for the get-work behind a class move, the only case in which
+rule 2 (a full write buffer) is predicted. The random runs and the workload do
+not predict stalls: there the bench checks only that ready falls after a
+transfer, that CONFLICTS does not exceed CYCLES, and the latency of requests
+taken alone.
 
 Sustained workload
 ------------------
@@ -316,14 +370,54 @@ workload run compares against it. Because the stimulus depends only on the
 outputs and the seed, a design that matches the trace sees the same stimulus.
 A change of the workload's stimulus needs a new trace from that same RTL.
 
+Mutants
+-------
+
+Of the sign-off draw of 30 mutants over all modules and 20 in control logic,
+the twelve runs catch 26 and 15, against bars of 26 and 14. The directed run catches the eight that the other runs
+missed: the flow buffer's last entry retiring to a wrong row (two mutants),
+the links buffer's last entry keeping an old row address, reads presented
+by a reserved tag-switch operation and by a context after a get-work with no
+work, the released flag of one entry written with every other flag of its
+block, a retire that leaves its flag set, and the pick of a get-work behind a
+class move. No output shows a change by the survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no run sees it
+   * - bit 57 of a group macro's read data stuck
+     - the group row uses bits 37:0 only
+   * - a free-map word's clock gate held open (two mutants)
+     - each bit of the word loads only under its own clear, set or evict
+       condition, so an open gate reloads the word unchanged
+   * - a write-buffer entry's clock gate held open (links and flow buffers)
+     - address and data reload their own value; only the field flags of a
+       free entry clear, and every use of them is qualified by the entry
+       being valid
+   * - group-buffer entry 3 merging the macro data as if filling
+     - a complete row holds every bit, and the bits that a partial row does
+       not hold are masked at lookup and replaced when its fill arrives
+   * - flow-buffer fill choice stuck at none
+     - a flow row is always written whole, so no flow entry waits for a fill
+   * - launch during initialization
+     - no source holds an operation then: the ports are not ready, the
+       register side takes no access, and the completion queue and replay
+       are reset
+   * - class 1 taken as lying between the last served class and a moved
+       group's class
+     - this differs only when class 0 was served last and the group moves
+       to class 1, which would then have to be both empty and requested
+
 What the bench does not check
 -----------------------------
 
 - Scan shift, ``scan_out`` and the shift mode.
 - The quick-return revision. The base revision's ignoring of
   ``ts_req_quick`` is checked for deschedules only.
-- Stalls in random traffic and rule 2 anywhere, and the exact issue cycle of
-  an add-work or of a completion without a grant.
+- Stalls in random traffic and rule 2 outside the directed case, and the
+  exact issue cycle of an add-work or of a completion without a grant.
 - Orders of completions and register operations outside the windows above:
   a completion issued later than its window, or completions issued out of
   their order of arising, fail a run even though the interface leaves the
@@ -334,7 +428,8 @@ What the bench does not check
   as done or not done; it is only written to contexts that carry no traffic.
 - Counter wrap at 32 bits, ``NUM_CLASSES`` other than the RTL's 20 (the bench
   reads it from STATUS), and mask bits above 31.
-- Entry indices, except where a review case builds them after a reset.
+- Entry indices, except where a review case or the directed run builds them
+  after a reset.
 - Netlists; sign-off runs these same runs on them.
 
 Open findings

@@ -4,7 +4,7 @@ BENCH_DIR := $(BUILD)/tb
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_DESIGN := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) tb/wqm_tb_tests.svh
+BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) tb/wqm_tb_tests.svh tb/wqm_tb_directed.svh
 BENCH_PERIOD := +period_ns=1.25
 BENCH_PROGRAM := $(BENCH_DIR)/verilator/bench
 BENCH_THREADS := 4

@@ -1191,6 +1191,7 @@ module wqm_tb;
   endtask
 
   `include "wqm_tb_tests.svh"
+  `include "wqm_tb_directed.svh"
 
   initial
     run_test();

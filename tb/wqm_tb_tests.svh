@@ -289,6 +289,7 @@
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "limits": test_limits();
+      "directed": test_directed();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
