@@ -7,6 +7,10 @@ from pathlib import Path
 
 TARGET_UTILIZATION = 0.52
 
+# The die side was fixed at RTL freeze from the starting utilization of the
+# frozen netlist (51.95% of the L core), so later netlists keep the outline.
+FROZEN_SIDE = 238.14
+
 # the asap7 row, and the step at which the rows (0.27) and the M4 tracks
 # that the macro pins sit on (0.048) agree
 ROW_HEIGHT = 0.27
@@ -188,6 +192,8 @@ def main():
     margin = CORE_MARGIN
     side = (4 * margin + math.sqrt(4 * margin * margin + 3 * core_target)) / 1.5
     side = round(side / (2 * ROW_HEIGHT)) * 2 * ROW_HEIGHT
+    if FROZEN_SIDE:
+        side = FROZEN_SIDE
     half = side / 2
     core_area = (side - 2 * margin) ** 2 - half ** 2
     utilization = (cell_area + macro_area) / core_area
