@@ -33,8 +33,14 @@ the synthesized standard-cell area plus 14,044.8 um2 of macros, divided by
 bounding box of side D and a core margin m of 2.16 um. D is rounded to a
 multiple of 0.54 um so that the notch corner lands on a row boundary. The
 first synthesis at full size gave 6,871.5 um2 of cells, so D = 237.6 um and
-the starting utilization is 51.89%. The outline is fixed from this figure at
-RTL freeze.
+the starting utilization was 51.89%.
+
+The outline was fixed at RTL freeze from the frozen netlist (50,343 cells,
+about 6,992 um2 by the cells' LEF sizes): D = 238.14 um, a die area of
+56,710.7 um2 for the bounding box and 40,494.1 um2 for the L's core, and a
+starting utilization of 51.95%. The die's corners are (0, 0),
+(238.14, 0), (238.14, 119.07), (119.07, 119.07), (119.07, 238.14) and
+(0, 238.14). The floorplan generator keeps this side whatever the netlist.
 
 .. list-table::
    :header-rows: 1
