@@ -90,6 +90,22 @@ router's own markers, and the sign-off routing check where it was run.
      - 55 tracks on 55 gcell edges
      - router 260, sign-off 0
      - 22,661 um2, 41%
+   * - 10
+     - GDS, whole sign-off
+     - +51.2
+     - 0
+     - +10.1 ps, 668 and 410 hold buffers
+     - 63 tracks on 63 gcell edges
+     - router 260, sign-off 0
+     - 22,661 um2, 41%
+   * - 11
+     - GDS, sign-off slack, electrical and clocks
+     - +28.5
+     - 0
+     - +10.2 ps, 995 and 739 hold buffers
+     - 117 tracks on 112 gcell edges
+     - router 260, sign-off not run
+     - 22,696 um2, 42%
    * - ci-4de5f9d
      - placement
      - +12.6
@@ -112,7 +128,14 @@ rather than up. Runs 4 to 6 take the RTL after its first restructuring for
 timing, with ``NUM_CLASSES`` at 20 (49,965 cells, 8,702 registers), run 7 a
 later step of it (50,304 cells, 8,732 registers, a die of 239.22 um), and
 runs 8 and 9 the next (50,909 cells, 8,732 registers, a die of 238.14 um).
-The hold column of runs 6 to 9 gives the buffers of the tree stage and of
+Run 10 is ``make signoff`` from a clean checkout of commit 34d6dca, the RTL
+of runs 8 and 9, and repeats the sign-off figures of run 9 exactly at eight
+threads. Its whole sign-off run gave SIGNOFF OPEN: 28 checks passed and
+only mutants stayed open, as listed (``signoff_release_34d6dca.rst``). Run 11 takes the frozen
+RTL, in which a class write moves its group (50,343 cells, 8,732 registers,
+a die of 238.14 um): sign-off setup +53.8, +303.4 and +364.6 ps at SS,
+typical and FF in ``func``, +1,083 ps in ``shift``, and hold +8.7 ps at FF.
+The hold column of runs 6 to 11 gives the buffers of the tree stage and of
 the global-route stage. The records in this folder say what the runs decided.
 
 .. list-table::
