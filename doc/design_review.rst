@@ -105,11 +105,14 @@ Model runs are those of ``make model``, and model tests those of
        so a context masked to A alone got class-B work and contexts masked to
        B found B empty.
      - medium
-     - A get-work that finds a group at the head of a class other than its
-       stored class moves it to the tail of its stored class and picks again.
-     - Bench runs ``review`` (R8 case) and ``registers``. Model run
+     - First a get-work that found a group under an old class moved it and
+       picked again. That left a group stranded once its old class was in
+       no mask (S1 below), so the class write now moves the group to its
+       new class before it is acknowledged, and no ready list holds a group
+       of another class.
+     - Bench runs ``review`` (R8 and S1 cases) and ``registers``. Model run
        ``protocol_classes``. Model test
-       ``test_r8_class_change_moves_the_group_at_the_next_get_work``.
+       ``test_r8_class_change_moves_the_group_at_the_write``.
    * - R9
      - A core reset just after the core acknowledged a counter read cleared
        the read data, and the bridge sampled zero or a changing bus.

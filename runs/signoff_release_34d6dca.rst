@@ -37,8 +37,8 @@ figures, against the specification:
      - 1.91% (13.4 mV)
    * - power on the workload
      - 82.2 mW, 75.7 mW of it in the SRAMs
-   * - cells placed, SLVT share
-     - 57,132 placed, synthesis 50,889
+   * - cells placed and synthesized
+     - 57,132 and 50,889
    * - DRC, LVS, router
      - 0, pass, 0
 
