@@ -93,7 +93,16 @@ pipeline chapter:
   exactly three cycles after issue, and one operation issues per cycle, so
   the floating operations placed between two port operations whose issue
   cycles the outputs show must fit the free cycles between them;
-- a register write is applied between its announcement and ``reg_ack``.
+- a register write is applied between its announcement and ``reg_ack``;
+- a CLASS write that moves a group holding work takes *n* + 3 consecutive
+  issue slots, *n* being the group's place on its old ready list, and the
+  completions still queued then wait as long.
+
+The model follows the rule that a CLASS write moves a group that holds work
+to its new class at once. The groups ahead of it on the old ready list go to
+that list's tail in order, the group joins the tail of the new class's list,
+and the round-robin pointer stays. A get-work therefore never meets a group
+of another class, and the model fails a run if one does.
 
 At most 2,048 outcomes are kept. Beyond that the outcomes whose floating
 operations went earliest are kept, which can only make the check stricter, and
@@ -151,8 +160,8 @@ initialization. Times are Verilator's, on a loaded machine.
      - Seconds
    * - ``test=workload``
      - sustained workload, figures and port trace (below)
-     - 11,863
-     - 2.9
+     - 14,519
+     - 3.4
    * - ``test=random`` (seeds 1 to 3)
      - eight phases of random mixes: rates, hold times, hot groups and
        flows, a sparse phase for latency, mask and class writes in traffic;
@@ -179,9 +188,11 @@ initialization. Times are Verilator's, on a loaded machine.
      - 1.2
    * - ``test=review``
      - one case for each of R1 to R8 and M1, each after a core reset so that
-       entries are numbered from 0
-     - 25,383
-     - 0.6
+       entries are numbered from 0; completions arising faster than they
+       issue; the port rate of atomic flows; class writes of groups that hold
+       work
+     - 42,355 (to R8)
+     - 2.7
    * - ``test=registers``
      - ID, STATUS, CONTROL, unused addresses, every MASK, CLASS with values
        in and out of range, counters holding between snapshots, masks and
@@ -230,9 +241,34 @@ spacing from 0 to 5 cycles; R3 times the response for atomic entry 12; R4
 releases and switches out of order in one ordered flow; R5 queues 49 atomic
 entries of one flow in one group with every context on its class; R6 hands an
 atomic flow over with a third switch one cycle later; R7 puts entry 0 in a new
-flow, appends to it, drains a flow and refills it; R8 moves a listed group to
-another class; M1 makes three contexts wait behind a head queued in a group
-and lets context 0 drain it.
+flow, appends to it, drains a flow and refills it; R8 moves the middle one of
+three listed groups to another class; M1 makes three contexts wait behind a
+head queued in a group and lets context 0 drain it.
+
+Three more cases follow M1. In the completion stress 300 flows each hold an
+ordered entry A queued in a group that no context sees yet, and B and C
+behind it, fetched and released. With all masks restored, both add-work ports
+stream untagged work and every context fetches and releases, so each release
+of an A needs two completions (B leaves, then C). The case fails on a hang,
+checks that exactly 600 completions issued and that FREE reads 1,024 once the
+untagged work is drained, and then gives each flow two new ordered entries and
+checks that a switch of the second waits until the first is released. The
+atomic case stocks 64 atomic flows of one group with five entries each and
+then offers every port in every cycle, with each flow kept stocked. Each item
+costs an add-work, a get-work and a release, and each release queues the next
+parked entry by a completion. The case prints
+``FIGURE atomic_port_ops_per_kcycle``, the port operations per 1,000 cycles
+free of conflicts, as a measurement and not a check.
+
+The class cases come last. Group 5 holds three entries on class 3's ready list,
+behind group 6 and ahead of group 7, when it moves to class 4 and class 3 then
+leaves every mask. Contexts that see class 4 must get group 5's entries in
+order, behind group 8 already on class 4, and work added to group 5 later.
+Every response is checked against the context's mask, and class 3 must hold
+groups 7 and 6 in that order once the masks are restored. The slot case moves
+group 34 from fourth place on class 3's list while refused get-works (contexts
+48 to 63) issue in every cycle around the write, and checks that the stream
+has a gap of exactly seven cycles plus the conflict cycles counted.
 
 In the R9 sweep a read cut by a core reset must return the value from before
 the reset or the value read after initialization (0, since the counter copies
@@ -328,6 +364,11 @@ one flow with ordered, atomic and untagged work, then mix switches. Each hot
 phase has a group, class and flow of its own. The window lies between two
 snapshots of CYCLES, ISSUED and CONFLICTS.
 
+Port operations alone need COMPLETIONS at both ends of a window, and a read of
+it within the window would change the committed port trace. They are
+therefore counted over one more round of the five phases, 400 cycles each,
+after the traced window, between the second snapshot and a third.
+
 .. list-table::
    :header-rows: 1
 
@@ -346,12 +387,23 @@ snapshots of CYCLES, ISSUED and CONFLICTS.
    * - ``window_cycles``
      - ΔCYCLES
      - 5,480
+   * - ``port_ops_per_kcycle``
+     - 1000 × (ΔISSUED − ΔCOMPLETIONS − CLASS operations) / (ΔCYCLES −
+       ΔCONFLICTS), over the round after the traced window
+     - 908.4
    * - ``cycles``
      - cycles of the whole run
-     - 11,863
+     - 14,519
 
 The raw rate agrees with the estimate of 0.970 in the pipeline chapter
 (sustained rate). The run gives the activity for power.
+
+The atomic case of the review run gives ``atomic_port_ops_per_kcycle`` 752.6
+over 2,600 cycles with 641 completions. Completions take a quarter of the issue
+slots there, so the ports get about three operations in four cycles, against
+the requirement of one operation per cycle across add-work, get-work and tag
+switch. The completion stress drains its 300 flows in about 2,800 cycles, and
+the ports get 76% of the slots issued meanwhile.
 
 Port trace
 ----------
@@ -435,4 +487,10 @@ What the bench does not check
 Open findings
 -------------
 
-None. Every run passes on the current RTL in both simulators.
+The bench follows the rule that a CLASS write moves a group that holds work at
+once, and the RTL still moves such a group only when a get-work meets it at
+the head of its old class. The runs ``review`` (from R8 on) and ``registers``
+therefore fail on the current RTL. The random runs pass, because each of
+their class writes moves a group from the head of its list, where both rules
+give the same responses. The ports get about 750 operations per 1,000 cycles
+on atomic flows with work always waiting (above), short of one per cycle.

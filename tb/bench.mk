@@ -42,6 +42,7 @@ bench: $(BENCH_PROGRAM)
 	  $(bench_verdict); \
 	done < <($(BENCH_LIST)); \
 	grep -h '^FIGURE' $(BENCH_DIR)/run.test=workload*.log 2>/dev/null; \
+	grep -h '^FIGURE atomic_' $(BENCH_DIR)/run.test=review*.log 2>/dev/null; \
 	[ $$failed -eq 0 ] || { echo "$$failed runs failed; known misses stand in signoff/pending"; exit 1; }
 
 # the four-state simulator compiles and runs in one call

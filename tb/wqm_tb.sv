@@ -158,6 +158,11 @@ module wqm_tb;
   bit reg_acked;
   int gnt_pair_cycles;
 
+  // response cycles, kept while a directed case reads issue cycles from them
+  bit rsp_record;
+  int rsp_record_cycles[$];
+  int rsp_record_contexts[$];
+
   // engine view of the contexts
   localparam int ENGINE_IDLE = 0;
   localparam int ENGINE_GET = 1;
@@ -328,6 +333,7 @@ module wqm_tb;
     gw_taken = 0;
     ts_taken = 0;
     gnt_pair_cycles = 0;
+    rsp_record = 0;
     adds_taken = 0;
     releases_taken = 0;
     stall_ready_low = 0;
@@ -806,6 +812,10 @@ module wqm_tb;
       note($sformatf("  before response: mask %h, %s", board.one().mask[c], board.lists(0)));
     board.response(c, int'(gw_rsp_status), gw_rsp_data);
     rsp_count[c]++;
+    if (rsp_record) begin
+      rsp_record_cycles.push_back(cyc);
+      rsp_record_contexts.push_back(c);
+    end
     rsp_status[c] = int'(gw_rsp_status);
     rsp_wid[c] = wid;
     rsp_cycle[c] = cyc;

@@ -465,7 +465,6 @@ package wqm_tb_model_pkg;
       int k;
       int g;
       int w;
-      bit moved;
       group_t r;
       entry_t e;
       c = o.ctx;
@@ -474,31 +473,29 @@ package wqm_tb_model_pkg;
         rsp.push_back('{ctx: c, status: STATUS_REFUSED, wid: NONE, desc: '0, since: o.since, bound: o.bound, op: ops});
         return;
       end
-      moved = 0;
-      forever begin
-        k = NONE;
-        for (int i = 1; i <= num_classes; i++) begin
-          int cls;
-          cls = (rr + i) % num_classes;
-          if (mask[c][cls] && rhead[cls] != NONE) begin
-            k = cls;
-            break;
-          end
-        end
-        if (k == NONE) begin
-          count[COUNT_EMPTY]++;
-          rsp.push_back('{ctx: c, status: STATUS_EMPTY, wid: NONE, desc: '0, since: o.since, bound: o.bound,
-                          op: moved ? NONE : ops});
-          return;
-        end
-        g = rhead[k];
-        r = gg(g);
-        if (r.cls == k)
+      k = NONE;
+      for (int i = 1; i <= num_classes; i++) begin
+        int cls;
+        cls = (rr + i) % num_classes;
+        if (mask[c][cls] && rhead[cls] != NONE) begin
+          k = cls;
           break;
-        ready_pop(k);
-        ready_append(r.cls, g);
-        moved = 1;
+        end
       end
+      if (k == NONE) begin
+        count[COUNT_EMPTY]++;
+        rsp.push_back('{ctx: c, status: STATUS_EMPTY, wid: NONE, desc: '0, since: o.since, bound: o.bound, op: ops});
+        return;
+      end
+
+      // a class write moves a group that holds work at once, so every listed group is of its list's class
+      g = rhead[k];
+      r = gg(g);
+      if (r.cls != k) begin
+        why = $sformatf("model: group %0d of class %0d is on the ready list of class %0d", g, r.cls, k);
+        return;
+      end
+
       w = r.head;
       e = ge(w);
       ready_pop(k);
@@ -518,8 +515,7 @@ package wqm_tb_model_pkg;
       ctx[c] = '{st: CTX_HOLD, wid: w, tag: 0, typ: 0};
       rr = k;
       count[COUNT_GETS]++;
-      rsp.push_back('{ctx: c, status: STATUS_WORK, wid: w, desc: desc_of(w), since: o.since, bound: o.bound && !moved,
-                      op: moved ? NONE : ops});
+      rsp.push_back('{ctx: c, status: STATUS_WORK, wid: w, desc: desc_of(w), since: o.since, bound: o.bound, op: ops});
     endfunction
 
     function void do_tag(port_op_t o);
@@ -590,13 +586,44 @@ package wqm_tb_model_pkg;
 
     // operations whose issue point is free
 
+    // A class write of a group that holds work moves it before the write completes: the groups ahead
+    // of it go to the tail of the old list in order, and it joins the tail of the new one. Returns the
+    // group's place on the old list, counted from 1 at the head.
+    function int move_group(int g, int k);
+      int old;
+      int h;
+      int n;
+      old = gg(g).rlist;
+      if (old == NONE) begin
+        why = $sformatf("model: group %0d holds work but is on no ready list", g);
+        return 0;
+      end
+      n = 1;
+      while (rhead[old] != g) begin
+        h = rhead[old];
+        if (h == NONE || n > GROUPS) begin
+          why = $sformatf("model: group %0d is not on the ready list of class %0d", g, old);
+          return 0;
+        end
+        ready_pop(old);
+        ready_append(old, h);
+        n++;
+      end
+      ready_pop(old);
+      ready_append(k, g);
+      return n;
+    endfunction
+
     function void apply_float(float_t p);
       entry_t e;
       group_t r;
       int w;
       int f;
-      if (p.kind != FLOAT_MASK)
-        placed.push_back('{lo: p.lo, hi: slot});
+      int n;
+
+      // a class write of NUM_CLASSES or more never reaches the pipeline
+      if (p.kind != FLOAT_MASK && !(p.kind == FLOAT_CLASS && p.b >= num_classes))
+        placed.push_back('{lo: p.lo, hi: slot, slots: 1});
       lo_now = p.lo;
       case (p.kind)
         FLOAT_QUEUE: begin
@@ -627,6 +654,16 @@ package wqm_tb_model_pkg;
         FLOAT_CLASS: begin
           count[COUNT_REGISTER]++;
           if (p.b < num_classes) begin
+            r = gg(p.a);
+            if (r.count > 0 && r.cls != p.b) begin
+              n = move_group(p.a, p.b);
+
+              // The write, a stall and n move steps hold the issue slot until the last step is in P2.
+              // Completions still queued wait that long, so their deadline moves with it.
+              placed[placed.size() - 1].slots = n + 3;
+              foreach (pend[i])
+                pend[i].born += n + 2;
+            end
             r = gg(p.a);
             r.cls = p.b;
             sg(p.a, r);
@@ -852,11 +889,13 @@ package wqm_tb_model_pkg;
         order.sort() with (placed[item].hi);
         left = room[j - 1];
         foreach (order[k]) begin
-          if (left > 0) begin
+          if (left >= placed[order[k]].slots) begin
             done[order[k]] = 1;
-            left--;
+            left -= placed[order[k]].slots;
           end else if (placed[order[k]].hi <= known[j]) begin
-            why = $sformatf("issue slots: no free cycle between port operations issued in cycles %0d and %0d",
+            why = $sformatf("issue slots: no %s between port operations issued in cycles %0d and %0d",
+                            placed[order[k]].slots == 1 ? "free cycle" :
+                            $sformatf("%0d free cycles in a row", placed[order[k]].slots),
                             issue_at[known[j - 1]], issue_at[known[j]]);
             return;
           end

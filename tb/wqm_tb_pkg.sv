@@ -69,6 +69,7 @@ package wqm_tb_pkg;
   localparam bit [15:0] REG_ISSUED = 16'h0011;
   localparam bit [15:0] REG_CONFLICTS = 16'h0012;
   localparam bit [15:0] REG_ADDS = 16'h0013;
+  localparam bit [15:0] REG_COMPLETIONS = 16'h001A;
   localparam bit [15:0] REG_FREE = 16'h001B;
   localparam bit [15:0] REG_MASK = 16'h0100;
   localparam bit [15:0] REG_CLASS = 16'h1000;
@@ -137,10 +138,12 @@ package wqm_tb_pkg;
     int lo;
   } float_t;
 
-  // a floating operation that took an issue slot somewhere before port operation lo to hi
+  // a floating operation that took issue slots somewhere before port operation lo to hi; a class write
+  // that moves its group holds the slot for the whole move, so its slots are consecutive
   typedef struct {
     int lo;
     int hi;
+    int slots;
   } placed_t;
 
   typedef struct {

@@ -304,6 +304,22 @@
     reg_read_word(REG_CONFLICTS, conflicts);
   endtask
 
+  task automatic snapshot_completions(output bit [31:0] cycles, output bit [31:0] issued, output bit [31:0] conflicts,
+                                      output bit [31:0] completions);
+    snapshot(cycles, issued, conflicts);
+    reg_read_word(REG_COMPLETIONS, completions);
+  endtask
+
+  // port operations alone: ISSUED less completions and CLASS operations, per 1,000 cycles free of conflicts
+  function automatic real port_rate(bit [31:0] cycles, bit [31:0] issued, bit [31:0] conflicts, bit [31:0] completions,
+                                    int classes);
+    if (cycles <= conflicts) begin
+      fail("port rate: the window has no cycle free of conflicts");
+      return 0.0;
+    end
+    return 1000.0 * real'(int'(issued) - int'(completions) - classes) / real'(cycles - conflicts);
+  endfunction
+
   // the hot phases each use a group, class and flow of their own, apart from the pool, so that
   // work left over from one phase does not meet the stream of the next
   task automatic workload_phase(int kind, int cycles);
@@ -357,6 +373,12 @@
     bit [31:0] cycles1;
     bit [31:0] issued1;
     bit [31:0] conflicts1;
+    bit [31:0] completions1;
+    bit [31:0] cycles2;
+    bit [31:0] issued2;
+    bit [31:0] conflicts2;
+    bit [31:0] completions2;
+    int classes;
     int window;
     int done;
     int stalled;
@@ -391,6 +413,21 @@
     $display("FIGURE window_cycles %0d", window);
     note($sformatf("workload window: %0d cycles, %0d issued, %0d conflict cycles, %0d cycles with no request offered",
                    window, done, stalled, offer_gaps));
+
+    // Port operations alone need COMPLETIONS at both ends of a window. A further read inside the traced
+    // window would change the committed trace, so they are counted over one more round of the phases,
+    // shortened to 400 cycles each to keep the run's time.
+    reg_read_word(REG_COMPLETIONS, completions1);
+    classes = class_accesses;
+    for (int kind = 0; kind < 5; kind++)
+      workload_phase(kind, 400);
+    snapshot_completions(cycles2, issued2, conflicts2, completions2);
+    rate = port_rate(cycles2 - cycles1, issued2 - issued1, conflicts2 - conflicts1, completions2 - completions1,
+                     class_accesses - classes);
+    $display("FIGURE port_ops_per_kcycle %0.1f", rate);
+    note($sformatf("port window: %0d cycles, %0d issued, %0d completions, %0d conflict cycles, %0.1f operations per 1,000 cycles with completions",
+                   cycles2 - cycles1, issued2 - issued1, completions2 - completions1, conflicts2 - conflicts1,
+                   1000.0 * real'(issued2 - issued1) / real'((cycles2 - cycles1) - (conflicts2 - conflicts1))));
   endtask
 
   // random mixes
@@ -1012,32 +1049,6 @@
     get_expect(3, STATUS_WORK, w[3], "R7");
     tag_expect(3, OP_RELEASE, 0, 0, 0, 1, "R7");
 
-    // R8: a class change of a group on a ready list
-    fresh_core("R8 class change of a listed group");
-    set_class(110, 4);
-    set_class(111, 4);
-    set_class(112, 4);
-    set_mask(10, 32'h10);
-    set_mask(11, 32'h40);
-    for (int i = 0; i < 2; i++) begin
-      w[3 * i] = queue_add(0, 110, 0, UNTAGGED, 0);
-      w[3 * i + 1] = queue_add(0, 111, 0, UNTAGGED, 0);
-      w[3 * i + 2] = queue_add(0, 112, 0, UNTAGGED, 0);
-    end
-    wait_quiet("R8");
-    set_class(111, 6);
-    get_expect(11, STATUS_EMPTY, NONE, "R8 moved group stays on its old list");
-    get_expect(10, STATUS_WORK, w[0], "R8 first group");
-    tag_expect(10, OP_RELEASE, 0, 0, 0, 1, "R8");
-    get_expect(10, STATUS_WORK, w[2], "R8 moved group is skipped by its old class");
-    tag_expect(10, OP_RELEASE, 0, 0, 0, 1, "R8");
-    get_expect(11, STATUS_WORK, w[1], "R8 moved group served by its new class");
-    tag_expect(11, OP_RELEASE, 0, 0, 0, 1, "R8");
-    get_expect(11, STATUS_WORK, w[4], "R8");
-    tag_expect(11, OP_RELEASE, 0, 0, 0, 1, "R8");
-    get_expect(11, STATUS_EMPTY, NONE, "R8 class 6 empty");
-    restore_masks();
-
     // M1: every switching context waits for a head queued in a group; context 0 keeps the software rule
     fresh_core("M1 the context that never switches drains the blocked flow");
     set_class(120, 1);
@@ -1071,6 +1082,444 @@
         wait_grant(c + 1, before1, "M1 next waiting switch");
     end
     restore_masks();
+
+    completion_stress();
+    atomic_port_rate();
+
+    // On the RTL before class writes moved their groups, these fail; they come last so that the cases
+    // above still run there.
+    class_change_listed();
+    class_change_stranded();
+    class_change_slots();
+  endtask
+
+  // completions arriving faster than they issue
+
+  localparam int STRESS_FLOWS = 300;
+
+  function automatic int stress_flow(int k);
+    return (k * 7 + 3) % FLOWS;
+  endfunction
+
+  // every open outcome has emptied the flow
+  function automatic bit flow_drained(int f);
+    foreach (board.cand[i])
+      if (board.cand[i].gf(f).head != NONE)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit completions_pending();
+    foreach (board.cand[i])
+      if (board.cand[i].pend.size() > 0)
+        return 1;
+    return 0;
+  endfunction
+
+  // 300 flows each hold A (queued), then B and C (released behind it). While both add-work ports stream
+  // untagged work and get-work requests keep coming, contexts fetch and release every A, and each release
+  // needs two completions: B leaves, then C.
+  task automatic completion_stress();
+    int f;
+    int start;
+    int drained;
+    int next;
+    int n;
+    int port;
+    int x[24];
+    int y[24];
+    int prior[CONTEXTS];
+    bit [31:0] cycles0;
+    bit [31:0] issued0;
+    bit [31:0] conflicts0;
+    bit [31:0] completions0;
+    bit [31:0] cycles1;
+    bit [31:0] issued1;
+    bit [31:0] conflicts1;
+    bit [31:0] completions1;
+    string what;
+    what = "completion stress: 300 flows of A, B and C";
+    fresh_core(what);
+    set_class(600, 1);
+    set_class(601, 2);
+    set_class(602, 3);
+    set_class(603, 4);
+    for (int c = 0; c < 16; c++)
+      set_mask(c, 32'h4);
+
+    // A in group 600, B and C in group 601, each flow on one port so that it keeps its order
+    for (int k = 0; k < STRESS_FLOWS; k++) begin
+      f = stress_flow(k);
+      void'(queue_add(k % 2, 600, tag_for_flow(f, 22'(3 * k)), ORDERED, 0));
+      void'(queue_add(k % 2, 601, tag_for_flow(f, 22'(3 * k + 1)), ORDERED, 0));
+      void'(queue_add(k % 2, 601, tag_for_flow(f, 22'(3 * k + 2)), ORDERED, 0));
+    end
+    wait_quiet(what);
+
+    // contexts 0 to 15 see class 2 alone, and fetch and release every B and C
+    set_traffic_defaults();
+    manual(16, CONTEXTS - 1);
+    knob_add_aw = 0;
+    knob_add_pi = 0;
+    knob_get = 100;
+    knob_switch = 0;
+    knob_deschedule = 0;
+    knob_hold_min = 0;
+    knob_hold_max = 1;
+    gen_on = 1;
+    start = cyc;
+    while (releases_taken < 2 * STRESS_FLOWS) begin
+      tick(8);
+      if (cyc - start > 20000)
+        fail($sformatf("%s: %0d of %0d releases of B and C taken after 20000 cycles", what, releases_taken,
+                       2 * STRESS_FLOWS));
+    end
+    gen_on = 0;
+    wait_quiet(what);
+    restore_masks();
+
+    // the register port stays idle from here until every flow is empty
+    snapshot_completions(cycles0, issued0, conflicts0, completions0);
+    set_traffic_defaults();
+    knob_add_aw = 100;
+    knob_add_pi = 100;
+    knob_ordered = 0;
+    knob_atomic = 0;
+    knob_groups = 1;
+    knob_group_base = 602;
+    knob_get = 100;
+    knob_switch = 0;
+    knob_deschedule = 0;
+    knob_hold_min = 0;
+    knob_hold_max = 2;
+
+    // B and C hold entries that the engines count as released, so this keeps 100 entries spare
+    knob_high = STRESS_FLOWS + 100;
+    gen_on = 1;
+    start = cyc;
+    next = 0;
+    while (next < STRESS_FLOWS || completions_pending()) begin
+      tick(1);
+      while (next < STRESS_FLOWS && flow_drained(stress_flow(next)))
+        next++;
+      if (cyc - start > 30000)
+        fail($sformatf("%s: flow %0d (%0d of %0d) still holds entries after 30000 cycles", what, stress_flow(next),
+                       next, STRESS_FLOWS));
+    end
+    drained = cyc - start;
+    gen_on = 0;
+    wait_quiet(what);
+    snapshot_completions(cycles1, issued1, conflicts1, completions1);
+    port = int'(issued1 - issued0) - int'(completions1 - completions0);
+    note($sformatf("%s: flows empty %0d cycles after traffic started; between snapshots %0d cycles, %0d issued, %0d port operations (%0.1f%%), %0d completions (%0.1f%%), %0d conflict cycles",
+                   what, drained, cycles1 - cycles0, issued1 - issued0, port,
+                   100.0 * real'(port) / real'(issued1 - issued0), completions1 - completions0,
+                   100.0 * real'(completions1 - completions0) / real'(issued1 - issued0), conflicts1 - conflicts0));
+    if (completions1 - completions0 != 2 * STRESS_FLOWS)
+      fail($sformatf("%s: %0d completions issued, expected %0d (B and C of every flow leave)", what,
+                     completions1 - completions0, 2 * STRESS_FLOWS));
+
+    // every entry is free again once the untagged work is drained
+    drain_all(what);
+    reg_write_word(REG_CONTROL, 32'h2);
+    reg_expect(REG_FREE, ENTRIES, $sformatf("%s: FREE once every entry has left", what));
+
+    // each flow takes new ordered work in order: X heads it, so a switch of Y behind X waits for X
+    manual(0, CONTEXTS - 1);
+    for (int base = 0; base < STRESS_FLOWS; base += 24) begin
+      n = (STRESS_FLOWS - base < 24) ? STRESS_FLOWS - base : 24;
+      for (int i = 0; i < n; i++) begin
+        f = stress_flow(base + i);
+        x[i] = queue_add(0, 603, tag_for_flow(f, 22'h155), ORDERED, 0);
+        y[i] = queue_add(0, 603, tag_for_flow(f, 22'h2aa), ORDERED, 0);
+      end
+      wait_quiet(what);
+      for (int c = 0; c < 2 * n; c++)
+        prior[c] = rsp_count[c];
+      for (int i = 0; i < n; i++) begin
+        queue_get(2 * i, 0);
+        queue_get(2 * i + 1, 0);
+      end
+      for (int c = 0; c < 2 * n; c++)
+        wait_response(c, prior[c], what);
+      for (int i = 0; i < n; i++)
+        if (rsp_wid[2 * i] != x[i] || rsp_wid[2 * i + 1] != y[i])
+          fail($sformatf("%s: new work of flow %0d comes out as %0d and %0d, expected %0d and %0d", what,
+                         stress_flow(base + i), rsp_wid[2 * i], rsp_wid[2 * i + 1], x[i], y[i]));
+      for (int i = 0; i < n; i++) begin
+        prior[2 * i + 1] = gnt_count[2 * i + 1];
+        queue_tag(2 * i + 1, OP_SWITCH, 0, UNTAGGED, 0, 0, 0);
+      end
+      tick(24);
+      for (int i = 0; i < n; i++)
+        if (gnt_count[2 * i + 1] != prior[2 * i + 1])
+          fail($sformatf("%s: a switch behind the new head of flow %0d completes before the head leaves", what,
+                         stress_flow(base + i)));
+      for (int i = 0; i < n; i++) begin
+        prior[2 * i] = gnt_count[2 * i];
+        queue_tag(2 * i, OP_RELEASE, 0, 0, 0, 0, 0);
+      end
+      for (int i = 0; i < n; i++) begin
+        wait_grant(2 * i, prior[2 * i], what);
+        wait_grant(2 * i + 1, prior[2 * i + 1], what);
+        if (gnt_cycle[2 * i + 1] < gnt_cycle[2 * i])
+          fail($sformatf("%s: the switch behind the new head of flow %0d completes before the head's release",
+                         what, stress_flow(base + i)));
+      end
+      for (int i = 0; i < n; i++)
+        queue_tag(2 * i + 1, OP_RELEASE, 0, 0, 0, 0, 0);
+      wait_quiet(what);
+    end
+  endtask
+
+  // atomic flows with work always waiting: each item is an add-work, a get-work and a release, and the
+  // release of an atomic head queues the next parked entry by a completion
+
+  localparam int ATOMIC_FLOWS = 64;
+  localparam int ATOMIC_GROUP = 620;
+
+  // Both add-work ports are offered work in every cycle while fewer than limit entries are live. The
+  // flows take it in turn, as the group hands their heads out in turn, so no flow runs empty. An add-work
+  // to an empty flow would join the group, and its order with each pending completion would stay open
+  // until the group had handed out every entry ahead of them.
+  task automatic atomic_stream(int cycles, int limit, ref int next);
+    for (int i = 0; i < cycles; i++) begin
+      for (int port = 0; port < 2; port++)
+        if ((port == 0 ? aw_queue.size() : pi_queue.size()) == 0 && live_entries() < limit) begin
+          void'(queue_add(port, ATOMIC_GROUP, tag_for_flow(640 + next % ATOMIC_FLOWS, 22'(next)), ATOMIC, 0));
+          next++;
+        end
+      tick(1);
+    end
+  endtask
+
+  task automatic atomic_port_rate();
+    bit [31:0] cycles0;
+    bit [31:0] issued0;
+    bit [31:0] conflicts0;
+    bit [31:0] completions0;
+    bit [31:0] cycles1;
+    bit [31:0] issued1;
+    bit [31:0] conflicts1;
+    bit [31:0] completions1;
+    int next;
+    int empty0;
+    real rate;
+    string what;
+    what = "atomic flows with work always waiting";
+    fresh_core(what);
+    set_traffic_defaults();
+    knob_add_aw = 0;
+    knob_add_pi = 0;
+    knob_get = 100;
+    knob_switch = 0;
+    knob_deschedule = 0;
+    knob_hold_min = 0;
+    knob_hold_max = 0;
+    steer_limit = 1 << 30;
+
+    // five entries a flow before the first get-work, so that the group keeps dozens of queued heads
+    next = 0;
+    atomic_stream(5 * ATOMIC_FLOWS / 2 + 40, 5 * ATOMIC_FLOWS, next);
+    gen_on = 1;
+    atomic_stream(400, 5 * ATOMIC_FLOWS, next);
+    snapshot_completions(cycles0, issued0, conflicts0, completions0);
+    empty0 = board.one().count[COUNT_EMPTY];
+    atomic_stream(2000, 5 * ATOMIC_FLOWS, next);
+    snapshot_completions(cycles1, issued1, conflicts1, completions1);
+    rate = port_rate(cycles1 - cycles0, issued1 - issued0, conflicts1 - conflicts0, completions1 - completions0, 0);
+    $display("FIGURE atomic_port_ops_per_kcycle %0.1f", rate);
+    note($sformatf("%s: %0d cycles, %0d issued, %0d completions, %0d conflict cycles, %0d get-works found no work",
+                   what, cycles1 - cycles0, issued1 - issued0, completions1 - completions0, conflicts1 - conflicts0,
+                   board.one().count[COUNT_EMPTY] - empty0));
+    gen_on = 0;
+    drain_all(what);
+  endtask
+
+  // class writes of groups that hold work
+
+  // R8: class 4 lists groups 110, 111 and 112 when 111 moves to class 6
+  task automatic class_change_listed();
+    int w[6];
+    fresh_core("R8 class change of a listed group");
+    set_class(110, 4);
+    set_class(111, 4);
+    set_class(112, 4);
+    set_mask(10, 32'h10);
+    set_mask(11, 32'h40);
+    for (int i = 0; i < 2; i++) begin
+      w[3 * i] = queue_add(0, 110, 0, UNTAGGED, 0);
+      w[3 * i + 1] = queue_add(0, 111, 0, UNTAGGED, 0);
+      w[3 * i + 2] = queue_add(0, 112, 0, UNTAGGED, 0);
+    end
+    wait_quiet("R8");
+    set_class(111, 6);
+    get_expect(11, STATUS_WORK, w[1], "R8 moved group served by its new class");
+    tag_expect(11, OP_RELEASE, 0, 0, 0, 1, "R8");
+    get_expect(10, STATUS_WORK, w[2], "R8 the group behind the moved one comes first");
+    tag_expect(10, OP_RELEASE, 0, 0, 0, 1, "R8");
+    get_expect(10, STATUS_WORK, w[0], "R8 the group ahead of the moved one went to the tail");
+    tag_expect(10, OP_RELEASE, 0, 0, 0, 1, "R8");
+    get_expect(10, STATUS_WORK, w[5], "R8");
+    tag_expect(10, OP_RELEASE, 0, 0, 0, 1, "R8");
+    get_expect(11, STATUS_WORK, w[4], "R8");
+    tag_expect(11, OP_RELEASE, 0, 0, 0, 1, "R8");
+    get_expect(11, STATUS_EMPTY, NONE, "R8 class 6 empty");
+    get_expect(10, STATUS_WORK, w[3], "R8");
+    tag_expect(10, OP_RELEASE, 0, 0, 0, 1, "R8");
+    restore_masks();
+  endtask
+
+  // work of a group whose class is in the context's mask, then its release
+  task automatic take_in_mask(int c, int wid, bit [31:0] mask, int class_of[int], string what);
+    int g;
+    get_expect(c, STATUS_WORK, wid, what);
+    g = int'(engine_desc[c][108:98]);
+    if (!class_of.exists(g) || !mask[class_of[g]])
+      fail($sformatf("%s: context %0d with mask %h gets work of group %0d", what, c, mask, g));
+    tag_expect(c, OP_RELEASE, 0, 0, 0, 1, what);
+  endtask
+
+  // Group 5 holds work on class 3's ready list, behind group 6 and ahead of group 7, when it moves to
+  // class 4 and class 3 then leaves every mask. Nothing but the class write can bring group 5 to a
+  // context.
+  task automatic class_change_stranded();
+    int w5[3];
+    int w6;
+    int w7;
+    int w8;
+    int later;
+    int class_of[int];
+    bit [31:0] mask[CONTEXTS];
+    string what;
+    what = "class write of group 5 from class 3 to class 4 while it holds work";
+    fresh_core(what);
+    for (int g = 5; g < 8; g++)
+      set_class(g, 3);
+    set_class(8, 4);
+    for (int c = 0; c < CONTEXTS; c++)
+      mask[c] = all_classes();
+    mask[20] = 32'h8;
+    mask[21] = 32'h10;
+    mask[22] = 32'h18;
+    for (int c = 20; c < 23; c++)
+      set_mask(c, mask[c]);
+    w6 = queue_add(0, 6, 0, UNTAGGED, 0);
+    w5[0] = queue_add(0, 5, 0, UNTAGGED, 0);
+    w5[1] = queue_add(0, 5, tag_for_flow(310, 22'h5), ORDERED, 0);
+    w5[2] = queue_add(0, 5, tag_for_flow(311, 22'h5), ATOMIC, 0);
+    w7 = queue_add(0, 7, 0, UNTAGGED, 0);
+    w8 = queue_add(0, 8, 0, UNTAGGED, 0);
+    wait_quiet(what);
+
+    set_class(5, 4);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      mask[c] &= ~32'h8;
+      set_mask(c, mask[c]);
+    end
+    class_of[5] = 4;
+    class_of[6] = 3;
+    class_of[7] = 3;
+    class_of[8] = 4;
+
+    // group 5 joined class 4 behind group 8, and keeps its entries in order
+    get_expect(20, STATUS_EMPTY, NONE, $sformatf("%s: a context left with no class", what));
+    take_in_mask(21, w8, mask[21], class_of, what);
+    take_in_mask(21, w5[0], mask[21], class_of, $sformatf("%s: class 4 serves group 5", what));
+    later = queue_add(0, 5, 0, UNTAGGED, 0);
+    take_in_mask(22, w5[1], mask[22], class_of, what);
+    take_in_mask(21, w5[2], mask[21], class_of, what);
+    take_in_mask(22, later, mask[22], class_of, $sformatf("%s: work added after the write", what));
+    get_expect(21, STATUS_EMPTY, NONE, $sformatf("%s: group 5 drained", what));
+    later = queue_add(0, 5, 0, UNTAGGED, 0);
+    take_in_mask(21, later, mask[21], class_of, $sformatf("%s: group 5 refilled joins class 4", what));
+
+    // class 3 kept groups 7 and 6, in that order, for the masks that hold it again
+    restore_masks();
+    for (int c = 0; c < CONTEXTS; c++)
+      mask[c] = all_classes();
+    take_in_mask(0, w7, mask[0], class_of, $sformatf("%s: the group behind group 5 comes first", what));
+    take_in_mask(1, w6, mask[1], class_of, $sformatf("%s: the group ahead of group 5 went to the tail", what));
+  endtask
+
+  // A class write that moves group 34 from fourth place on class 3's list holds the issue slot for seven
+  // cycles: the write, a stall and four move steps, the last in P2. Refused get-works (contexts 48 to
+  // 63) change nothing and show their issue cycles in their responses. They come every fourth cycle, and
+  // in every cycle from just before the write's request on, where the write must leave a gap of exactly
+  // seven cycles plus any conflict cycles.
+  task automatic class_change_slots();
+    localparam int PLACE = 4;
+    localparam int DENSE = 32;
+    int w[5];
+    int id;
+    int prior;
+    int after;
+    int start;
+    int dense_from;
+    int first;
+    int last;
+    int count;
+    int gap;
+    string what;
+    what = "issue slots of a class write that moves its group";
+    fresh_core(what);
+    for (int i = 0; i < 5; i++)
+      set_class(31 + i, 3);
+    for (int i = 0; i < 5; i++)
+      w[i] = queue_add(0, 31 + i, 0, UNTAGGED, 0);
+    wait_quiet(what);
+    read_conflicts(prior);
+
+    // the slot check needs stream operations from before the write is announced to the model
+    rsp_record_cycles.delete();
+    rsp_record_contexts.delete();
+    rsp_record = 1;
+    start = cyc;
+    id = NONE;
+    dense_from = NONE;
+    while (id == NONE || reg_done_id < id || cyc - dense_from < DENSE + 40) begin
+      if (id == NONE && cyc - start >= 16) begin
+        id = reg_next_id++;
+        reg_queue.push_back('{write: 1, addr: REG_CLASS + 16'd34, data: 4, id: id});
+      end
+      if (id != NONE && dense_from == NONE && (reg_req || (reg_state == REG_ANNOUNCE && reg_lead <= 1)))
+        dense_from = cyc;
+      if (dense_from != NONE && cyc - dense_from < DENSE)
+        gw_queue.push_back('{ctx: CONTEXTS + cyc % 12, at: cyc + 1});
+      else if (cyc % 4 == 0)
+        gw_queue.push_back('{ctx: CONTEXTS + 12 + cyc % 4, at: cyc + 1});
+      tick(1);
+      if (cyc - start > 2000)
+        fail($sformatf("%s: the class write is not acknowledged", what));
+    end
+    wait_quiet(what);
+    rsp_record = 0;
+    read_conflicts(after);
+
+    first = NONE;
+    last = NONE;
+    count = 0;
+    foreach (rsp_record_contexts[i])
+      if (rsp_record_contexts[i] < CONTEXTS + 12) begin
+        if (first == NONE)
+          first = rsp_record_cycles[i];
+        last = rsp_record_cycles[i];
+        count++;
+      end
+    gap = last - first + 1 - count;
+    note($sformatf("%s: %0d refused get-works in every cycle leave a gap of %0d cycles, %0d conflict cycles", what,
+                   count, gap, after - prior));
+    if (count != DENSE || gap != PLACE + 3 + after - prior)
+      fail($sformatf("%s: the stream around the write has a gap of %0d cycles, expected %0d (%0d of %0d responses)",
+                     what, gap, PLACE + 3 + after - prior, count, DENSE));
+
+    // class 3 lists 35, 31, 32 and 33, class 4 lists 34, and the round robin still starts after class 19
+    get_expect(0, STATUS_WORK, w[4], $sformatf("%s: the group behind the moved one leads class 3", what));
+    get_expect(1, STATUS_WORK, w[3], $sformatf("%s: the moved group on class 4", what));
+    for (int i = 0; i < 3; i++)
+      get_expect(2 + i, STATUS_WORK, w[i], $sformatf("%s: groups ahead of the moved one, in order", what));
+    for (int c = 0; c < 5; c++)
+      tag_expect(c, OP_RELEASE, 0, 0, 0, 1, what);
   endtask
 
   // register port
