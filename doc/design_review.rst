@@ -251,3 +251,68 @@ The reviewer's ambiguities A1 to A8 are answered in the interface and
 pipeline chapters (context state at issue, completion order, ready timing,
 register-port cases, the successor-atomic bit and retirement in a stall),
 each with a directed case in the unit benches or the testbench.
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements, with no run behind it,
+gave three more cases, S1 to S3. Each was turned into a bench case and run
+on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - Group 5 holds work on class 3's ready list. A class write moves it to
+       class 4, and class 3 is then cleared from every mask. No get-work
+       reaches class 3 any more, so the group, and all work ordered behind
+       it, waited for ever, and new work for group 5 did not help. The case
+       held on the design: the class-4 context was told that there was no
+       work.
+     - high
+     - The class write moves the group before it is acknowledged. Move
+       steps rotate the old class's ready list until the group is found and
+       sent to the tail of its new class, and nothing else issues meanwhile.
+       No ready list holds a group of another class, so the get-work's
+       move-and-replay path was removed. The operations and pipeline
+       chapters and the reference model state the rule.
+     - Bench run ``review`` (the stranded group, and a move's issue window
+       checked to the cycle), and ``registers``. Model test
+       ``test_stranded_group_reaches_its_new_class`` and protocol model run
+       ``protocol_classes``. Unit bench ``wqm_pipeline_tb`` (move length,
+       class heads and tails).
+   * - S2
+     - 300 flows each hold A, B and C, with B and C released behind A. While
+       the A entries are fetched and released and both add-work ports
+       stream, 600 completions arise and compete with the ports for the
+       issue slot. A finite completion queue that drops one blocks a flow,
+       and one that stalls after issue hangs the block.
+     - high
+     - Already handled. A flow has at most one completion pending, every
+       operation makes at most one, and the completion queue of six takes
+       the issue slot while it holds four or more, so it cannot overflow and
+       nothing after issue waits for it. An assertion in the issue unit
+       checks the bound.
+     - Bench run ``review`` (300 flows drained in 2,808 cycles, 600
+       completions, every entry free afterwards, ports 76.1% of the issued
+       operations meanwhile), and ``directed`` (the queue's high mark).
+   * - S3
+     - Atomic flows with work always waiting. Each item costs add-work,
+       get-work and release at the ports and a join completion, so ports
+       wait in about a quarter of the cycles without a bank conflict, while
+       the plan's throughput figure counts completions and reads 1,000.
+     - medium
+     - Still open. The design keeps the one issue slot of the plan, shared
+       by ports, completions and register operations. A second slot for
+       completions changes the stage and bypass of every table and is left
+       to a later revision with its own review. The bench now reports port
+       operations alone.
+     - Bench runs ``workload`` (``port_ops_per_kcycle`` 908.4) and
+       ``review`` (``atomic_port_ops_per_kcycle`` 752.6). Listed as an open
+       item of the sign-off configuration.

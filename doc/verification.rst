@@ -227,8 +227,8 @@ initialization. Times are Verilator's, on a loaded machine.
      - 2.5
    * - ``test=directed``
      - the flow and links write buffers filled to their last entry from two
-       banks, discarded requests between appends to one flow bank, a
-       get-work behind a class move with the group buffer at its limit,
+       banks, discarded requests between appends to one flow bank,
+       get-works after a class move with four rows for the group buffer,
        completions arising faster than they issue, and released entries
        across two blocks of 32 entries (below)
      - 9,007
@@ -349,8 +349,8 @@ over every bank, so that every bank is idle in most cycles and no write buffer
 reaches its limit. It leaves no flow, so the bench predicts no conflict cycle
 and no cycle with a port not ready, and checks both. The directed run predicts
 no conflict cycle for appends to one flow bank with discarded requests between
-them, and one for the get-work behind a class move, the only case in which
-rule 2 (a full write buffer) is predicted. The random runs and the workload do
+them, and none for the get-works after a class move. No run predicts rule 2
+(a full write buffer) cycle by cycle. The random runs and the workload do
 not predict stalls: there the bench checks only that ready falls after a
 transfer, that CONFLICTS does not exceed CYCLES, and the latency of requests
 taken alone.

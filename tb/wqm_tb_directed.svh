@@ -180,17 +180,17 @@
     tag_expect(1, OP_RELEASE, 0, 0, 0, 1, what);
   endtask
 
-  // Group 323 is listed in class 6 but belongs to class 2. Four add-works to other groups of bank
-  // 3, then get-works of contexts 40 (class 6) and 41 (class 2), issue on consecutive edges. While
-  // the move waits, the get-work of context 41 reads the moved group's row, so bank 3 retires none
-  // of the four rows and the last finds the group buffer over its limit.
+  // Group 323 moves from class 6 to class 2 at its class write, before any get-work. Four
+  // add-works to other groups of bank 3, then get-works of contexts 40 (class 6) and 41 (class 2),
+  // issue on consecutive edges. No get-work waits for a move, so bank 3 retires its rows in time
+  // and the bank rule gives no conflict cycle.
   task automatic class_move_stall();
     int w;
     int at;
     int prior;
     int after;
     string what;
-    what = "get-work behind a class move with the group buffer at its limit";
+    what = "get-works after a class move with four rows for the group buffer";
     fresh_core(what);
     set_class(323, 6);
     set_mask(40, 32'h40);
@@ -215,8 +215,8 @@
       fail($sformatf("%s: the moved group is not served by its own class", what));
     wait_quiet(what);
     read_conflicts(after);
-    if (after - prior != 1)
-      fail($sformatf("%s: %0d conflict cycles counted, the bank rule gives 1", what, after - prior));
+    if (after - prior != 0)
+      fail($sformatf("%s: %0d conflict cycles counted, the bank rule gives 0", what, after - prior));
     tag_expect(41, OP_RELEASE, 0, 0, 0, 1, what);
     restore_masks();
   endtask
