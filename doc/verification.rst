@@ -426,13 +426,13 @@ Mutants
 -------
 
 Of the sign-off draw of 30 mutants over all modules and 20 in control logic,
-the twelve runs catch 26 and 15, against bars of 26 and 14. The directed run catches the eight that the other runs
-missed: the flow buffer's last entry retiring to a wrong row (two mutants),
-the links buffer's last entry keeping an old row address, reads presented
-by a reserved tag-switch operation and by a context after a get-work with no
+the twelve runs catch 26 and 15 on the frozen RTL, against bars of 26 and 14
+(run ci-24283b7). The directed run catches most of those that the other runs
+missed: the flow buffer's last entry retiring to a wrong row, the links
+buffer's last entry keeping an old row address, reads presented by a
+reserved tag-switch operation and by a context after a get-work with no
 work, the released flag of one entry written with every other flag of its
-block, a retire that leaves its flag set, and the pick of a get-work behind a
-class move. No output shows a change by the survivors:
+block, and a retire that leaves its flag set. The survivors:
 
 .. list-table::
    :header-rows: 1
@@ -455,12 +455,15 @@ class move. No output shows a change by the survivors:
      - a flow row is always written whole, so no flow entry waits for a fill
    * - launch during initialization
      - no source holds an operation then: the ports are not ready, the
-       register side takes no access, and the completion queue and replay
-       are reset
-   * - class 1 taken as lying between the last served class and a moved
-       group's class
-     - this differs only when class 0 was served last and the group moves
-       to class 1, which would then have to be both empty and requested
+       register side takes no access, and the completion queue is reset
+   * - a new group-buffer row also written into entry 2
+     - not shown to be harmless. It changes an output only when entry 2
+       holds another row that has not retired while a new row is inserted,
+       that is with three rows in the group buffer. The directed run filled
+       the group buffer past its limit only through a get-work that waited
+       for a class move, which the frozen RTL no longer has. A case that
+       keeps three group rows waiting behind reads of their bank is still
+       to be written.
 
 What the bench does not check
 -----------------------------
@@ -487,10 +490,7 @@ What the bench does not check
 Open findings
 -------------
 
-The bench follows the rule that a CLASS write moves a group that holds work at
-once, and the RTL still moves such a group only when a get-work meets it at
-the head of its old class. The runs ``review`` (from R8 on) and ``registers``
-therefore fail on the current RTL. The random runs pass, because each of
-their class writes moves a group from the head of its list, where both rules
-give the same responses. The ports get about 750 operations per 1,000 cycles
-on atomic flows with work always waiting (above), short of one per cycle.
+The ports get 908.4 operations per 1,000 conflict-free cycles on the
+sustained workload and 752.6 on atomic flows with work always waiting,
+because completions share the one issue slot (design review S3). These are
+figures, not checks, so the runs pass.

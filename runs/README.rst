@@ -106,6 +106,14 @@ router's own markers, and the sign-off routing check where it was run.
      - 117 tracks on 112 gcell edges
      - router 260, sign-off not run
      - 22,696 um2, 42%
+   * - ci-24283b7
+     - placement
+     - +14.3
+     - 0
+     - +0.1 ps with ideal clocks
+     - not routed
+     - not routed
+     - 22,321 um2 placed, 51.95% starting utilization
    * - ci-4de5f9d
      - placement
      - +12.6
@@ -115,7 +123,10 @@ router's own markers, and the sign-off routing check where it was run.
      - not routed
      - 22,361 um2 placed, 52.04% starting utilization
 
-Run ci-4de5f9d is ``.ci/run`` on a clean checkout of commit 4de5f9d, the
+Run ci-24283b7 is ``.ci/run`` on a clean checkout of commit 24283b7, the
+frozen RTL (50,343 cells): seven steps passed in about ten minutes, with
+coverage at 100% of lines and branches, mutants 26 of 30 and 15 of 20, and
+an SLVT share of 14.8% of the placed cells. Run ci-4de5f9d is ``.ci/run`` on a clean checkout of commit 4de5f9d, the
 final RTL of the timing restructuring (50,909 cells, 8,732 registers,
 ``NUM_CLASSES`` 20). Its placement slack repeats the last run of the
 restructuring notes (P9). The whole sign-off run has not yet been made on
