@@ -106,6 +106,14 @@ router's own markers, and the sign-off routing check where it was run.
      - 117 tracks on 112 gcell edges
      - router 260, sign-off not run
      - 22,696 um2, 42%
+   * - 12
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +28.5
+     - 0
+     - +10.2 ps, 995 and 739 hold buffers
+     - 117 tracks on 112 gcell edges
+     - router 260, sign-off 0
+     - 22,696 um2, 42%
    * - ci-24283b7
      - placement
      - +14.3
@@ -146,7 +154,10 @@ only mutants stayed open, as listed (``signoff_release_34d6dca.rst``). Run 11 ta
 RTL, in which a class write moves its group (50,343 cells, 8,732 registers,
 a die of 238.14 um): sign-off setup +53.8, +303.4 and +364.6 ps at SS,
 typical and FF in ``func``, +1,083 ps in ``shift``, and hold +8.7 ps at FF.
-The hold column of runs 6 to 11 gives the buffers of the tree stage and of
+Run 12 is ``make signoff`` from a clean checkout of commit 24283b7, the
+frozen RTL, with the figures recorded (``--record``). It repeats the layout
+of run 11 exactly and gave SIGNOFF PASS (``signoff_release_24283b7.rst``).
+The hold column of runs 6 to 12 gives the buffers of the tree stage and of
 the global-route stage. The records in this folder say what the runs decided.
 
 .. list-table::
@@ -179,3 +190,9 @@ the global-route stage. The records in this folder say what the runs decided.
        audit ran out of its hour. On run 9 it passed in 108 minutes under a
        patience of 2, which is now 3, and ``runs/signoff.csv`` holds the
        figures of run 9. Only the mutants of the testbench stay open.
+   * - Whole sign-off of 34d6dca
+     - Run 10 repeats run 9 and gives SIGNOFF OPEN with only the mutants
+       open, which confirms that run 9's FAIL came from stale open items.
+   * - Whole sign-off of 24283b7
+     - Run 12, on the frozen RTL with the directed bench run, gives SIGNOFF
+       PASS. Its figures are now the record in ``runs/signoff.csv``.
