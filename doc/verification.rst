@@ -23,8 +23,8 @@ Structure
      - the runs, included into ``wqm_tb``
    * - ``tb/wqm_tb_directed.svh``
      - the directed run, which brings the write buffers to their last entry
-       and releases entries across whole blocks of 32, included after the
-       runs
+       or past their limit and releases entries across whole blocks of 32,
+       included after the runs
    * - ``tb/wqm_tb_model.sv``
      - the model of the interface rules and the set of outcomes still open
    * - ``tb/wqm_tb_pkg.sv``
@@ -85,10 +85,11 @@ when no outcome is left. The set is bounded by these rules, taken from the
 pipeline chapter:
 
 - completions issue in the order in which they arise;
-- a completion issues before the fifth port operation taken after its cause,
-  two more for each completion queued ahead of it (issue rules: round robin
-  among the completion queue, the register operation and the ports), and
-  within 48 cycles;
+- at most one port operation issues between a completion's cause and the
+  completion, and one more for each completion queued ahead of it, because
+  the completion queue, the register operation and the ports take the slot
+  round robin (near a full store four more, which pass a waiting add-work),
+  and every completion issues within 48 cycles;
 - a response leaves exactly four cycles and a grant of the issuing operation
   exactly three cycles after issue, and one operation issues per cycle, so
   the floating operations placed between two port operations whose issue
@@ -105,9 +106,19 @@ and the round-robin pointer stays. A get-work therefore never meets a group
 of another class, and the model fails a run if one does.
 
 At most 2,048 outcomes are kept. Beyond that the outcomes whose floating
-operations went earliest are kept, which can only make the check stricter, and
-a failure after such a cut says so. Outcomes that differ only in the number of
-completions are merged and keep that number as a range.
+operations went earliest are kept, and a failure after such a cut says so.
+A cut can drop the outcome that the design took, so a failure after it is not
+proof of a fault. Outcomes that differ only in the number of completions are
+merged and keep that number as a range.
+
+Each bound must be as tight as the pipeline chapter allows, because every
+placement that it admits without need multiplies the outcomes. A looser
+completion bound (four port operations, and two more for each completion
+queued ahead) took the ordering run with seeds 3 and 8 past the cap, and the
+cut dropped the outcome that the design had taken. With the bound above the
+ordering run peaks at 690 outcomes over seeds 1 to 20, and no run reaches the
+cap. The bound is exact for the current RTL: with no port operation allowed,
+or one whatever the queue holds, runs fail.
 
 Checks
 ------
@@ -149,7 +160,8 @@ Runs
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and the reason. The cycle
 counts include the initial reset and, where a run resets the core, every
-initialization. Times are Verilator's, on a loaded machine.
+initialization. Times are Verilator's, on a loaded machine, and the twelve
+runs take about 20 s together.
 
 .. list-table::
    :header-rows: 1
@@ -161,21 +173,21 @@ initialization. Times are Verilator's, on a loaded machine.
    * - ``test=workload``
      - sustained workload, figures and port trace (below)
      - 14,519
-     - 3.4
+     - 2.7
    * - ``test=random`` (seeds 1 to 3)
      - eight phases of random mixes: rates, hold times, hot groups and
        flows, a sparse phase for latency, mask and class writes in traffic;
        seed 2 uses six groups, four flows, mostly atomic work and invalid
        descriptors; seed 3 runs ``reg_clk`` at 9.93 ns
-     - 18,600 to 19,400
-     - 2.1 to 5.3
+     - 18,600 to 19,000
+     - 1.2 to 2.4
    * - ``test=ordering``
      - releases from the tail of an ordered flow forward; switches out of one
        ordered flow and into one atomic flow asked in scrambled order, which
        must complete in flow order; ordered and atomic work in one flow; then
        sixteen contexts on two groups and two flows
      - 5,319
-     - 1.8
+     - 0.5
    * - ``test=back_to_back``
      - the bank-rule cases (below); two add-works on one edge to one group
        and flow; add-work and get-work on one edge; get-works of two contexts
@@ -184,35 +196,35 @@ initialization. Times are Verilator's, on a loaded machine.
        one operation per cycle spread over every bank, and the same stream on
        one group bank and one flow bank, which fills the write buffers; hot
        groups and flows from 24 contexts
-     - 12,319
-     - 1.2
+     - 12,351
+     - 1.0
    * - ``test=review``
      - one case for each of R1 to R8 and M1, each after a core reset so that
        entries are numbered from 0; completions arising faster than they
        issue; the port rate of atomic flows; class writes of groups that hold
        work
      - 42,355 (to R8)
-     - 2.7
+     - 2.6
    * - ``test=registers``
      - ID, STATUS, CONTROL, unused addresses, every MASK, CLASS with values
        in and out of range, counters holding between snapshots, masks and
        classes changed in traffic, an empty mask
-     - 55,247
-     - 4.2
+     - 55,175
+     - 2.9
    * - ``test=core_reset``
      - core reset three times in traffic with ports stalled and requests
        open; requests on all four ports waiting when initialization ends;
        R9: a counter read and a MASK write cut by a core reset at 0 to 40
        cycles after ``reg_req`` rises (below)
-     - 25,663
-     - 1.3
+     - 25,823
+     - 0.9
    * - ``test=reg_reset``
      - register-port reset at each phase of a MASK write and while
        ``reg_ack`` is high or falling, with core traffic running; an access
        asked for during the reset, taken on its first edge after it;
        ``reg_clk`` at 10.07 ns
-     - 7,163
-     - 2.8
+     - 7,131
+     - 0.7
    * - ``test=limits``
      - latency of every kind of request taken alone; refused get-works (out
        of range, busy context); discarded tag-switch requests (out of range,
@@ -224,15 +236,16 @@ initialization. Times are Verilator's, on a loaded machine.
        swapped; every entry in use (M2), where a release passes the waiting
        add-work and lets exactly one in
      - 65,103
-     - 2.5
+     - 2.7
    * - ``test=directed``
      - the flow and links write buffers filled to their last entry from two
        banks, discarded requests between appends to one flow bank,
        get-works after a class move with four rows for the group buffer,
-       completions arising faster than they issue, and released entries
-       across two blocks of 32 entries (below)
-     - 9,007
-     - 0.6
+       group rows held in their buffer by reads of their bank, completions
+       arising faster than they issue, and released entries across two
+       blocks of 32 entries (below)
+     - 9,831
+     - 0.5
 
 The review cases follow the review's failing cases: R1 builds group 40 ending
 at entry 7 with entry 15 behind it in flow 300 and appends entry 12 in flow
@@ -299,13 +312,19 @@ numbered from 0, and checks them through the model and the counters alone:
   two releases of context 2, are sent between each of twelve appends to other
   flows of bank 0. Discarded requests read no table, so the bank rule gives no
   conflict cycle, and CONFLICTS must not move.
-- Group 323 is listed in class 6 but belongs to class 2. Four add-works to
-  other groups of group bank 3, a get-work of context 40 (class 6 only),
-  which moves the group, and one of context 41 (class 2 only) are taken on
-  consecutive edges. The waiting get-work of context 41 reads the moved
-  group's row in the cycle of the move, so bank 3 retires none of the four
-  rows, the buffer holds four at the start of the next cycle, and CONFLICTS
-  must rise by exactly one.
+- Group 323 moves from class 6 to class 2 at its CLASS write, before any
+  get-work. Four add-works to other groups of group bank 3, a get-work of
+  context 40 (class 6 only) and one of context 41 (class 2 only) are then
+  taken on consecutive edges. Context 40 must find no work and context 41
+  must get the group's entry. The get-work of context 40 reads no table, so
+  bank 3 retires in time, and CONFLICTS must not move.
+- Groups 5, 13 and so on to 61, all in group bank 5, hold one entry each.
+  Eight add-works on consecutive edges append to them. Every issue reads bank
+  5, so no row retires while the next ones arrive, and the fourth row is
+  written into the buffer beside three that wait. The buffer then holds four
+  rows for three cycles, which rule 2 counts, and CONFLICTS must rise by
+  exactly three. Get-works on consecutive edges then take every entry, each
+  group's first entry and then the appended one, through the same bank.
 - Six heads, each with three entries released behind it, are released on
   consecutive edges. Each released entry leaves as a completion that finds the
   next, so the completion queue passes its high mark.
@@ -349,8 +368,9 @@ over every bank, so that every bank is idle in most cycles and no write buffer
 reaches its limit. It leaves no flow, so the bench predicts no conflict cycle
 and no cycle with a port not ready, and checks both. The directed run predicts
 no conflict cycle for appends to one flow bank with discarded requests between
-them, and none for the get-works after a class move. No run predicts rule 2
-(a full write buffer) cycle by cycle. The random runs and the workload do
+them, and none for the get-works after a class move. It predicts rule 2 (a
+write buffer above its limit) in one case only, the three conflict cycles of
+eight appends to one group bank. The random runs and the workload do
 not predict stalls: there the bench checks only that ready falls after a
 transfer, that CONFLICTS does not exceed CYCLES, and the latency of requests
 taken alone.
@@ -427,7 +447,8 @@ Mutants
 
 Of the sign-off draw of 30 mutants over all modules and 20 in control logic,
 the twelve runs catch 26 and 15 on the frozen RTL, against bars of 26 and 14
-(run ci-24283b7). The directed run catches most of those that the other runs
+(run ci-24283b7, and the same after the group-buffer case was added to the
+directed run). The directed run catches most of those that the other runs
 missed: the flow buffer's last entry retiring to a wrong row, the links
 buffer's last entry keeping an old row address, reads presented by a
 reserved tag-switch operation and by a context after a get-work with no
@@ -456,14 +477,18 @@ block, and a retire that leaves its flag set. The survivors:
    * - launch during initialization
      - no source holds an operation then: the ports are not ready, the
        register side takes no access, and the completion queue is reset
-   * - a new group-buffer row also written into entry 2
-     - not shown to be harmless. It changes an output only when entry 2
-       holds another row that has not retired while a new row is inserted,
-       that is with three rows in the group buffer. The directed run filled
-       the group buffer past its limit only through a get-work that waited
-       for a class move, which the frozen RTL no longer has. A case that
-       keeps three group rows waiting behind reads of their bank is still
-       to be written.
+   * - the group buffer's second write port (the P2 ready link) passing
+       over a free entry 2
+     - the port never loses a row. Its operation issued in the cycle before,
+       with at most three entries held, so at most five are held when it
+       writes and the P3 row takes a sixth. The ready link only lands in a
+       higher entry, which changes which of two partial rows of one bank is
+       filled first and so the cycles of some stalls. In ``test=random``
+       with seed 2 it gives 386 conflict cycles instead of 393 and another
+       port trace from the 15,600th cycle after initialization, but no run
+       predicts stalls in such traffic. Neither the directed case that
+       holds group rows behind reads of their bank nor 600 random bursts of
+       add-works and get-works on six groups in two banks reach it
 
 What the bench does not check
 -----------------------------
@@ -471,12 +496,14 @@ What the bench does not check
 - Scan shift, ``scan_out`` and the shift mode.
 - The quick-return revision. The base revision's ignoring of
   ``ts_req_quick`` is checked for deschedules only.
-- Stalls in random traffic and rule 2 outside the directed case, and the
-  exact issue cycle of an add-work or of a completion without a grant.
-- Orders of completions and register operations outside the windows above:
-  a completion issued later than its window, or completions issued out of
-  their order of arising, fail a run even though the interface leaves the
-  order free.
+- Stalls in random traffic and rule 2 outside the directed cases, and with
+  them the order in which the write buffers retire and fill rows of one
+  bank. The exact issue cycle of an add-work or of a completion without a
+  grant.
+- Orders of completions and register operations outside the bounds above:
+  a completion issued later than the issue round robin allows, or
+  completions issued out of their order of arising, fail a run even though
+  the interface alone leaves the order free.
 - The latency bounds for requests that follow other traffic by fewer than
   eight cycles; the bench cannot see whether an older operation waits.
 - A register write cut by a register-port reset is read back and accepted

@@ -221,6 +221,42 @@
     restore_masks();
   endtask
 
+  // Groups 5 to 61 of group bank 5 each hold one entry, and eight add-works on consecutive edges
+  // append to them. Every issue reads bank 5, so no row retires while the next ones arrive: the
+  // fourth row is inserted beside three that wait, and the bank rule then stalls issue for three
+  // cycles until the bank has retired down to its limit. Get-works on consecutive edges then pop
+  // every group twice through the same bank, with ready links written to it as partial rows.
+  task automatic group_buffer_burst();
+    int first[8];
+    int added[8];
+    int at;
+    int prior;
+    int after;
+    string what;
+    what = "group rows waiting behind reads of their bank";
+    fresh_core(what);
+    for (int k = 0; k < 8; k++)
+      first[k] = queue_add(0, 5 + 8 * k, 0, UNTAGGED, 0);
+    wait_quiet(what);
+    read_conflicts(prior);
+    tick(8);
+    at = cyc + 2;
+    for (int k = 0; k < 8; k++)
+      added[k] = queue_add(0, 5 + 8 * k, 0, UNTAGGED, at + k);
+    wait_quiet(what);
+    read_conflicts(after);
+    if (after - prior != 3)
+      fail($sformatf("%s: %0d conflict cycles counted, the bank rule gives 3", what, after - prior));
+
+    // each group gives its first entry and then the appended one
+    hold_each(0, 16, what);
+    for (int k = 0; k < 8; k++)
+      if (holder_of(first[k]) != k || holder_of(added[k]) != k + 8)
+        fail($sformatf("%s: group %0d does not give its two entries in order", what, 5 + 8 * k));
+    release_each(0, 16, what);
+    wait_quiet(what);
+  endtask
+
   // Six heads, each with three entries released behind it, leave on consecutive edges, so
   // completions arise faster than the round robin issues them and the queue passes its high mark.
   task automatic completion_burst();
@@ -325,6 +361,7 @@
     links_buffer_burst();
     discarded_requests();
     class_move_stall();
+    group_buffer_burst();
     completion_burst();
     released_blocks();
   endtask

@@ -334,10 +334,15 @@ package wqm_tb_model_pkg;
       end
     endfunction
 
-    // a completion issues within a few port operations of its cause: the issue rules give it every
-    // other slot once it is queued, behind the completions queued before it
+    // Under the issue round robin at most one port operation issues between a completion's cause
+    // and the completion, and one more for each completion queued ahead of it. Near a full store four
+    // more can pass, because later requests pass a waiting add-work and each add-work port holds two.
     function void push_float(int kind, int a, int b);
-      pend.push_back('{kind: kind, a: a, b: b, v: 0, born: now, born_op: ops, window: 4 + 2 * pend.size(), lo: lo_now});
+      int window;
+      window = 1 + pend.size();
+      if (blocked.size() > 0 || live + window + 4 >= ENTRIES)
+        window += 4;
+      pend.push_back('{kind: kind, a: a, b: b, v: 0, born: now, born_op: ops, window: window, lo: lo_now});
     endfunction
 
     // a context that sends its next request before the grant of the previous one can be owed two
