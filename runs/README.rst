@@ -114,6 +114,14 @@ router's own markers, and the sign-off routing check where it was run.
      - 117 tracks on 112 gcell edges
      - router 260, sign-off 0
      - 22,696 um2, 42%
+   * - ci-ceb7cc4
+     - placement
+     - +14.3
+     - 0
+     - +0.1 ps with ideal clocks
+     - not routed
+     - not routed
+     - the frozen RTL, as ci-24283b7
    * - ci-24283b7
      - placement
      - +14.3
@@ -131,7 +139,9 @@ router's own markers, and the sign-off routing check where it was run.
      - not routed
      - 22,361 um2 placed, 52.04% starting utilization
 
-Run ci-24283b7 is ``.ci/run`` on a clean checkout of commit 24283b7, the
+Run ci-ceb7cc4 is ``.ci/run`` on a clean checkout of commit ceb7cc4, which
+changes only the testbench after run 12: seven steps passed in about ten
+minutes, mutants 26 of 30 and 15 of 20, coverage 100%. Run ci-24283b7 is ``.ci/run`` on a clean checkout of commit 24283b7, the
 frozen RTL (50,343 cells): seven steps passed in about ten minutes, with
 coverage at 100% of lines and branches, mutants 26 of 30 and 15 of 20, and
 an SLVT share of 14.8% of the placed cells. Run ci-4de5f9d is ``.ci/run`` on a clean checkout of commit 4de5f9d, the
