@@ -87,7 +87,19 @@ top_supply_layer = "M9"
 [power]
 macro_mw = { fakeram_256x128 = 1.5, fakeram_256x64 = 1.5, fakeram7_256x32 = 1.5 }
 
-# one operation per cycle on the sustained workload, less bank-conflict cycles
+# one port operation per cycle across add-work, get-work and tag switch,
+# stalling only on a bank conflict, on the sustained workload and on atomic
+# flows with work always waiting; completions are not port operations
 [[goal]]
-figure = "bench_ops_per_kcycle"
+figure = "bench_port_ops_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "bench_atomic_port_ops_per_kcycle"
+min = 1000
+
+# outline fixed at RTL freeze by the 52% starting utilization: a 238.14 um
+# square less its north-east quarter
+[[goal]]
+figure = "die_area_um2"
+max = 56711
