@@ -220,7 +220,8 @@ hold the entry at once, and a deschedule or release makes it idle at once.
 A context that sends its next request before the response or grant of the
 previous one is therefore served as if it had waited, except that a
 tag-switch request waits at issue until its context's previous operation
-has made its change (at most two cycles).
+has made its change (at most two cycles), and while its context's previous
+grant waits to leave (see Grants).
 
 Progress
 ~~~~~~~~
@@ -254,9 +255,11 @@ Every transfer issues as one operation and counts in ISSUED, including
 refused descriptors, refused get-work requests and discarded tag-switch
 requests.
 
-Completions (described below) and register operations issue between port
-operations. The point at which they issue is not visible at the ports, so
-where an outcome depends on it the order is free, as stated with each case.
+Completions (described below) and register operations issue in a lane of
+their own, beside the port operations, so they take no cycle from the ports.
+Such an operation is younger than the port operation that issues in the same
+cycle. The point at which it issues is not visible at the ports, so where an
+outcome depends on it the order is free, as stated with each case.
 
 Add-work
 ~~~~~~~~
@@ -340,10 +343,13 @@ and what it was waiting for completes:
   its grant.
 
 Completions that change table rows (the first three) issue as operations of
-their own, after the operation that caused them. Port operations can issue
-between the cause and the completion. The last case needs no table row, and
-its grant is sent in the same cycle as that of the operation that caused it,
-if that operation sends one.
+their own, in the order in which they arose, at the earliest in the second
+cycle after the operation that caused them. Port operations can issue between
+the cause and the completion. A get-work issued in the cycle after a
+completion that queues atomic work in an empty group does not find that group
+on its class's ready list yet. The last case needs no table row, and its
+grant is owed in the same cycle as that of the operation that caused it, if
+that operation sends one.
 
 Grants
 ~~~~~~
@@ -352,11 +358,22 @@ Every accepted tag-switch request gets exactly one grant. Up to two grants
 leave in one cycle, one on each lane. When only one leaves it uses lane 0.
 When two leave in one cycle, which context is on which lane is free.
 
+A port operation and the completion beside it can each complete a switch and
+hand the head of a flow to a waiting context, so up to four grants can be
+owed in one cycle. Those that the two lanes cannot carry wait and leave in
+later cycles, two in each, in the order that the specification's pipeline
+chapter gives. A waiting grant leaves at most 24 cycles later than it would
+have left otherwise, and while it waits, tag-switch requests of its context
+wait at issue.
+
 A grant that needs no waiting leaves at most five cycles after its request
 transferred (``ts_gnt_valid`` high at edge *t+5* for a request taken at edge
-*t*), when no older operation waits to issue, no class move runs and no bank
-conflict stalls the pipeline. A switch that waits gets its grant no earlier
-than the operation that lets it complete.
+*t*), when no older operation waits to issue, no class move runs, no bank
+conflict stalls the pipeline, no earlier grant waits to leave and the request
+is not held while completions are backed up (rule 6 of the bank rule, see
+Stalls and throughput). A switch
+that waits gets its grant no earlier than the operation that lets it
+complete.
 
 Meeting cases
 ~~~~~~~~~~~~~
@@ -373,7 +390,10 @@ Meeting cases
    * - Get-work requests of two contexts on consecutive edges
      - served in transfer order, each from the state the other left
    * - Back-to-back operations on one group, flow, class or entry
-     - each sees the previous one's result; none stalls for it
+     - each sees the previous one's result, and none stalls for it. The
+       exception is a get-work issued in the cycle after a completion that
+       queues atomic work in an empty group, which does not yet find that
+       group (see Successors and completions)
    * - A second request from a busy context
      - get-work: refused; tag switch: discarded, no grant
    * - Get-work and a completion that queues atomic work
@@ -392,18 +412,56 @@ Meeting cases
    * - Completion of a waiting switch and a second request of its context
      - order free: the request is discarded or refused while the switch
        waits, and judged on the held entry once it has completed
+   * - A port operation and a completion that both read one group or flow
+       row in one cycle
+     - they never issue together. The completion waits, or takes the bank
+       when completions have backed up or it has waited eight cycles, and
+       then the port operation waits a cycle (a bank conflict). A class read
+       or write always takes the bank
+   * - A port operation that joins a group to a ready list behind the
+       list's tail group, beside a completion or class write that changes
+       that tail group in the same cycle
+     - they issue together and both take effect, the port operation first:
+       the joining group stays on the ready list, and the tail group's row
+       has the completion's or the class write's change
    * - Two grants in one cycle
      - lane assignment free
+   * - More than two grants owed in one cycle
+     - two leave, and the others leave in later cycles (see Grants)
 
 Stalls and throughput
 ---------------------
 
-One operation issues per cycle. The issue stage stalls for a bank
-conflict, during initialization, and while its sources are empty. The bank
-rule is in the specification's pipeline chapter. Two further waits are not
-bank conflicts and happen only outside ordinary operation: a class move
-(see Get-work), apart from the bank conflicts of its steps, and the wait of
-a tag-switch request sent before its context's previous response or grant.
+One port operation issues per cycle, and a completion or register operation
+can issue beside it. Port operations stall for a bank conflict, during
+initialization, and while the ports hold no request that can issue. A bank
+conflict is a cycle in which the port operation needs a single-port bank that
+another access needs in the same cycle, or a write buffer is full. It also
+includes a cycle in which a get-work waits only to keep its pop out of a
+links bank that a completion with precedence needs in the next cycle (rule 4
+of the bank rule), even when nothing else uses the get-work's own group
+bank. The bank rule is in the specification's pipeline chapter, which also
+gives the order in which a wait below and a bank conflict of the same cycle
+are counted. Three further waits are not bank conflicts:
+
+- a class move (see Get-work), apart from the bank conflicts of its steps;
+- the wait of a tag-switch request sent before its context's previous
+  response or grant;
+- the wait of a switch or release of tagged work while five or more
+  completions wait to issue, unless the completion beside it queues atomic
+  work, which keeps their number bounded.
+
+The first two arise only when software changes a class or sends a request
+early. The third can arise in ordinary traffic when entries of ordered flows
+are released out of order. It then holds the tag-switch port, and by
+transfer order every later request, without a bank conflict. For example,
+six ordered flows each have a held head with 100 released entries behind it,
+and the six contexts release their heads in cycles 0 to 5. Each flow then
+keeps one completion pending until its released entries have all left, so
+five stay queued and every switch or release of tagged work waits. With
+such a request at the head of the tag-switch port, no port operation issues
+for about 588 cycles. A completion store with one pending flag per flow
+would remove this wait. It is not part of this revision.
 
 Each request port holds at most two requests that have not issued. Its
 ready is a register that is low in a cycle exactly when the port holds two
@@ -412,7 +470,9 @@ Ready therefore falls on the edge of the transfer that fills the port and
 rises in the cycle after an issue frees a place.
 
 The counters give the figures of a run: cycles, operations issued (port
-operations, completions and register operations), and conflict cycles.
+operations, completions and register operations, up to two in a cycle), and
+conflict cycles. Port operations are ISSUED less COMPLETIONS and the class
+reads and writes.
 
 Register port
 -------------
@@ -456,7 +516,9 @@ valid on ``reg_rdata`` while ``reg_ack`` is high. The requester then lowers
    * - 0x0012
      - CONFLICTS
      - R
-     - cycles stalled by the bank rule
+     - cycles in which a port operation was stalled by a bank conflict,
+       including a get-work held for a completion with precedence (see
+       Stalls and throughput)
    * - 0x0013
      - ADDS
      - R

@@ -46,7 +46,8 @@ Units
    * - ``wqm_ingress``
      - one for each add-work port: port register, skid buffer, descriptor checks
    * - ``wqm_issue``
-     - issue order, arbitration of ports, register operations and completions, stall
+     - the two issue lanes: port order, completion queue, register operation,
+       bank rule and stalls
    * - ``wqm_class``
      - class table, class pick from the mask, ready-list rotation
    * - ``wqm_group``
@@ -54,11 +55,12 @@ Units
    * - ``wqm_flow``
      - flow-table access and bypass
    * - ``wqm_context``
-     - context table, masks, successor match over 48 contexts, grants
+     - context table, masks, one successor match over 48 contexts for each
+       lane, grants
    * - ``wqm_entry``
      - entry store, links, free map and allocation queue
    * - ``wqm_egress``
-     - get-work response and the two grant lanes
+     - get-work response, the two grant lanes and the grant backlog
    * - ``wqm_reg_bridge``
      - ``reg_clk`` side of the register port
    * - ``wqm_csr``

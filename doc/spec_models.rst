@@ -207,6 +207,10 @@ in 209 s.
 
 The pipeline model leaves these out:
 
+- the completion lane: the model issues one operation per cycle, as the RTL
+  before the lane did, so the meetings of two operations of one cycle, the
+  ready-list join of a join completion in P3, the grant backlog and bank
+  rules 5 and 6 are not checked
 - tagged work in two groups, add-work into the second flow (switches reach
   it), and a deschedule or a switch to untagged work of an entry that is in a
   flow, which the protocol model covers at the level of the lists

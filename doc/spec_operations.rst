@@ -8,9 +8,11 @@ entries of one flow in the order in which they joined it, linked through the
 flow-next field. A ready list holds the non-empty groups of one class, linked
 through the ready-list link of the group rows, with its head and tail in the
 class table. The context table records what each of the 48 contexts holds or
-waits for. Operations change these lists one at a time in issue order, so
-each sees the lists as every older operation left them. How the pipeline
-achieves that is described in the pipeline chapter.
+waits for. Operations change these lists in issue order, so each sees the
+lists as every older operation left them. Up to two operations issue in a
+cycle, a port operation and beside it a completion or register operation,
+and the port operation is the older of the two. How the pipeline achieves
+that is described in the pipeline chapter.
 
 Entry and context states
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -151,11 +153,12 @@ contexts finds a context that holds the next entry and waits.
      - nothing
 
 A flow has at most one completion pending, for its head, because the head
-does not change again until that completion has issued. Completions of
-different flows issue in any order between port operations, and a port
-operation that issues between a cause and its completion sees the head
-already changed and the completion not yet done. A chain of released entries
-empties one entry per completion.
+does not change again until that completion has issued. Completions issue in
+a lane of their own beside the port operations, so they take no cycle from
+the ports, and they issue in the order in which they arose. A port operation
+that issues between a cause and its completion sees the head already changed
+and the completion not yet done. A chain of released entries empties one
+entry per completion.
 
 Grants
 ~~~~~~
@@ -164,7 +167,10 @@ An accepted switch, deschedule or release gets exactly one grant. Deschedule
 and release grant at once. A switch grants when it completes, either at once
 or from the completion or successor match that lets it complete. One
 operation sends at most two grants: its own and that of a context waiting for
-the head of the flow that the operation left.
+the head of the flow that the operation left. The two operations of one
+cycle can therefore owe four grants, and those that the two grant lanes
+cannot carry wait in a backlog, as the pipeline chapter describes under
+Grants.
 
 Class changes
 ~~~~~~~~~~~~~
@@ -263,4 +269,9 @@ chapter leaves room.
 - Mask writes change the context table directly and are not register
   operations. Class reads and writes are.
 - Completions of different flows may issue in any order. The models allow
-  every order, so the completion queue may serve them in any order too.
+  every order, so the completion queue may serve them in any order too. It
+  serves them in the order in which they arose.
+- Completions and class reads and writes issue in a lane of their own, beside
+  the port operation of the same cycle, which is the older. A completion that
+  needs a bank that the port operation uses waits, unless completions have
+  backed up or it has waited long, and a class read or write takes the bank.

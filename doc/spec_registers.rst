@@ -85,7 +85,9 @@ synchronizers.
    * - ``reg_ack`` rises, register and MASK accesses
      - 3
    * - ``reg_ack`` rises, CLASS accesses
-     - 4, or more while the pipeline stalls or the write moves a group
+     - 4, or up to 6 when the operation waits for a completion in its lane
+       (at most 11 ``clk`` cycles), and more while a write buffer is above
+       its limit or the write moves a group
    * - ``reg_ack`` falls, with ``reg_req`` lowered right after ``reg_ack``
        rose
      - 7 (4 after ``reg_ack`` rose)
@@ -200,7 +202,7 @@ after it.
      - 1 while ``init_done`` is high
    * - 0x0011
      - ISSUED
-     - ``event_issued``
+     - number of bits set in ``event_issued[1:0]``, one for each lane
    * - 0x0012
      - CONFLICTS
      - ``event_conflict``

@@ -92,7 +92,7 @@ module wqm
   logic class_op_taken;
   logic class_op_done;
   logic [CLASS_BITS-1:0] class_op_read_data;
-  logic event_issued;
+  logic [LANES-1:0] event_issued;
   logic event_conflict;
   logic event_add;
   logic event_get;
@@ -263,46 +263,54 @@ module wqm
   logic [CONTEXT_BITS-1:0] done_ctx;
   logic [FLOW_BITS-1:0] done_flow;
   logic [1:0] done_type;
+  logic [NUM_CONTEXTS-1:0] grant_waiting;
   logic pick_valid;
   logic [7:0] pick_bank;
+  logic [7:0] pick_avoid;
+  logic pick_shared;
   logic [CLASS_BITS-1:0] pick_class;
   logic [GROUP_BITS-1:0] pick_group;
   logic free_valid;
   logic [ENTRY_BITS-1:0] free_head;
   logic allocate;
-  logic done_push;
-  done_t done_entry;
-  logic [3:0] group_occupancy;
+  logic [LANES-1:0] done_push;
+  done_t [LANES-1:0] done_entry;
+  logic [4:0] group_occupancy;
   logic [3:0] flow_occupancy;
   logic [3:0] links_occupancy;
   logic [2:0] store_occupancy;
-  logic prefetch_valid;
-  logic [FLOW_BITS-1:0] prefetch_flow;
+  logic [LANES-1:0] held_valid;
+  logic [LANES-1:0][FLOW_BITS-1:0] held_flow;
   logic pop_valid;
   logic [ENTRY_BITS-1:0] pop_entry;
   logic move_start;
   logic move_end;
-  logic [CLASS_BITS-1:0] row_class;
+  logic [CLASS_BITS-1:0] move_class;
   logic moving;
   logic [CLASS_BITS-1:0] moving_class;
-  logic launch;
-  logic group_read;
-  logic [7:0] group_bank;
-  logic issue;
-  op_t issue_op;
-  logic issue_prefetched;
-  logic preread;
-  logic [FLOW_BITS-1:0] preread_flow;
+  logic done_first;
+  logic [LANES-1:0] group_read;
+  logic [LANES-1:0][7:0] group_bank;
+  logic [LANES-1:0] flow_read_leave;
+  logic [LANES-1:0] flow_read_enter;
+  logic [LANES-1:0] links_read;
+  logic [LANES-1:0] preread;
+  logic [LANES-1:0] preread_attempt;
+  logic [LANES-1:0] held_keep;
+  logic [LANES-1:0] issue;
+  op_t [LANES-1:0] issue_ops;
+  logic [LANES-1:0] issue_held;
   logic store_valid;
   logic [ENTRY_BITS-1:0] store_entry;
   logic [118:0] store_data;
   logic [2:0] store_fields;
-  op_t p2_op;
-  op_t p3_op;
+  op_t [LANES-1:0] p2_ops;
+  op_t [LANES-1:0] p3_ops;
 
   wqm_issue u_issue (
     .clk(clk),
     .reset(core_reset),
+    .scan_en(scan_en),
     .init_active(init_active),
     .init_row(init_row),
     .init_done(init_done),
@@ -338,10 +346,13 @@ module wqm
     .done_ctx(done_ctx),
     .done_flow(done_flow),
     .done_type(done_type),
+    .grant_waiting(grant_waiting),
     .pick_valid(pick_valid),
     .pick_class(pick_class),
     .pick_group(pick_group),
     .pick_bank(pick_bank),
+    .pick_avoid(pick_avoid),
+    .pick_shared(pick_shared),
     .free_valid(free_valid),
     .free_head(free_head),
     .allocate(allocate),
@@ -356,29 +367,33 @@ module wqm
     .flow_occupancy(flow_occupancy),
     .links_occupancy(links_occupancy),
     .store_occupancy(store_occupancy),
-    .prefetch_valid(prefetch_valid),
-    .prefetch_flow(prefetch_flow),
+    .held_valid(held_valid),
+    .held_flow(held_flow),
     .pop_valid(pop_valid),
     .pop_bank(pop_entry[1:0]),
     .move_start(move_start),
     .move_end(move_end),
-    .row_class(row_class),
+    .move_class(move_class),
     .moving(moving),
     .moving_class(moving_class),
-    .launch(launch),
-    .issue(issue),
-    .issue_op(issue_op),
+    .done_first(done_first),
     .group_read(group_read),
     .group_bank(group_bank),
-    .issue_prefetched(issue_prefetched),
+    .flow_read_leave(flow_read_leave),
+    .flow_read_enter(flow_read_enter),
+    .links_read(links_read),
     .preread(preread),
-    .preread_flow(preread_flow),
+    .preread_attempt(preread_attempt),
+    .held_keep(held_keep),
+    .issue(issue),
+    .issue_ops(issue_ops),
+    .issue_held(issue_held),
     .store_valid(store_valid),
     .store_entry(store_entry),
     .store_data(store_data),
     .store_fields(store_fields),
-    .p2_op(p2_op),
-    .p3_op(p3_op),
+    .p2_ops(p2_ops),
+    .p3_ops(p3_ops),
     .event_issued(event_issued),
     .event_conflict(event_conflict),
     .event_add(event_add),
@@ -396,12 +411,19 @@ module wqm
   logic [GROUP_BITS-1:0] change_group;
   logic empty_after;
   logic join_valid;
-  logic [2:0][CLASS_BITS-1:0] class_sources;
-  logic [1:0] class_source;
+  logic [CLASS_BITS-1:0] row_class;
+  logic [3:0][CLASS_BITS-1:0] class_sources;
+  logic [2:0] class_source;
   logic [GROUP_BITS-1:0] row_link;
+  logic join_done_valid;
+  logic [CLASS_BITS-1:0] join_done_class;
+  logic [GROUP_BITS-1:0] join_done_group;
   logic class_link_valid;
   logic [GROUP_BITS-1:0] class_link_row;
   logic [GROUP_BITS-1:0] class_link_data;
+  logic join_link_valid;
+  logic [GROUP_BITS-1:0] join_link_row;
+  logic [GROUP_BITS-1:0] join_link_data;
 
   wqm_class #(
     .NUM_CLASSES(NUM_CLASSES)
@@ -416,6 +438,8 @@ module wqm
     .pick_class(pick_class),
     .pick_group(pick_group),
     .pick_bank(pick_bank),
+    .pick_avoid(pick_avoid),
+    .pick_shared(pick_shared),
     .take_valid(take_valid),
     .take_move(take_move),
     .take_class(take_class),
@@ -427,16 +451,22 @@ module wqm
     .class_sources(class_sources),
     .class_source(class_source),
     .row_link(row_link),
+    .join_done_valid(join_done_valid),
+    .join_done_class(join_done_class),
+    .join_done_group(join_done_group),
     .link_valid(class_link_valid),
     .link_row(class_link_row),
-    .link_data(class_link_data)
+    .link_data(class_link_data),
+    .join_link_valid(join_link_valid),
+    .join_link_row(join_link_row),
+    .join_link_data(join_link_data)
   );
 
   // group table
   logic group_join;
-  logic group_link_valid;
-  logic [ENTRY_BITS-1:0] group_link_row;
-  logic [ENTRY_BITS-1:0] group_link_next;
+  logic [LANES-1:0] group_link_valid;
+  logic [LANES-1:0][ENTRY_BITS-1:0] group_link_row;
+  logic [LANES-1:0][ENTRY_BITS-1:0] group_link_next;
   logic class_done;
   logic [CLASS_BITS-1:0] class_value;
   logic [ENTRY_BITS-1:0] pop_next;
@@ -447,14 +477,15 @@ module wqm
     .scan_en(scan_en),
     .init_active(init_active),
     .init_row(init_row),
-    .launch(launch),
-    .issue_op(issue_op),
-    .group_read(group_read),
-    .group_bank(group_bank),
-    .p2_op(p2_op),
+    .done_first(done_first),
+    .read_valid(group_read),
+    .read_bank(group_bank),
+    .issue_ops(issue_ops),
+    .p2_ops(p2_ops),
     .group_join(group_join),
     .move_start(move_start),
     .move_end(move_end),
+    .move_class(move_class),
     .pop_valid(pop_valid),
     .pop_entry(pop_entry),
     .link_valid(group_link_valid),
@@ -475,27 +506,33 @@ module wqm
     .class_link_valid(class_link_valid),
     .class_link_row(class_link_row),
     .class_link_data(class_link_data),
+    .join_done_valid(join_done_valid),
+    .join_done_class(join_done_class),
+    .join_done_group(join_done_group),
+    .join_link_valid(join_link_valid),
+    .join_link_row(join_link_row),
+    .join_link_data(join_link_data),
     .pop_next(pop_next),
     .occupancy(group_occupancy)
   );
 
   // flow table
-  links_row_t leave_links;
-  logic leave_ok;
-  logic successor_valid;
-  logic [ENTRY_BITS-1:0] successor_entry;
-  logic [GROUP_BITS-1:0] successor_group;
-  logic successor_atomic;
-  logic successor_released;
-  logic enter_now;
-  logic enter_was_empty;
-  logic return_valid;
-  logic [ENTRY_BITS-1:0] return_entry;
+  links_row_t [LANES-1:0] leave_links;
+  logic [LANES-1:0] leave_ok;
+  logic [LANES-1:0] successor_valid;
+  logic [LANES-1:0][ENTRY_BITS-1:0] successor_entry;
+  logic [LANES-1:0][GROUP_BITS-1:0] successor_group;
+  logic [LANES-1:0] successor_atomic;
+  logic [LANES-1:0] successor_released;
+  logic [LANES-1:0] enter_now;
+  logic [LANES-1:0] enter_was_empty;
+  logic [LANES-1:0] return_valid;
+  logic [LANES-1:0][ENTRY_BITS-1:0] return_entry;
   logic released_set;
   logic released_clear;
-  logic flow_link_valid;
-  logic [ENTRY_BITS-1:0] flow_link_row;
-  links_row_t flow_link_data;
+  logic [LANES-1:0] flow_link_valid;
+  logic [LANES-1:0][ENTRY_BITS-1:0] flow_link_row;
+  links_row_t [LANES-1:0] flow_link_data;
 
   wqm_flow u_flow (
     .clk(clk),
@@ -503,15 +540,18 @@ module wqm
     .scan_en(scan_en),
     .init_active(init_active),
     .init_row(init_row),
-    .launch(launch),
-    .issue(issue),
-    .issue_op(issue_op),
-    .issue_prefetched(issue_prefetched),
+    .done_first(done_first),
+    .read_leave(flow_read_leave),
+    .read_enter(flow_read_enter),
     .preread(preread),
-    .preread_flow(preread_flow),
-    .prefetch_valid(prefetch_valid),
-    .prefetch_flow(prefetch_flow),
-    .p2_op(p2_op),
+    .preread_attempt(preread_attempt),
+    .held_keep(held_keep),
+    .issue(issue),
+    .issue_held(issue_held),
+    .issue_ops(issue_ops),
+    .held_valid(held_valid),
+    .held_flow(held_flow),
+    .p2_ops(p2_ops),
     .leave_links(leave_links),
     .leave_ok(leave_ok),
     .successor_valid(successor_valid),
@@ -538,8 +578,9 @@ module wqm
     .clk(clk),
     .reset(core_reset),
     .scan_en(scan_en),
-    .launch(launch),
-    .issue_op(issue_op),
+    .done_first(done_first),
+    .links_read(links_read),
+    .issue_ops(issue_ops),
     .store_valid(store_valid),
     .store_entry(store_entry),
     .store_data(store_data),
@@ -548,7 +589,7 @@ module wqm
     .free_head(free_head),
     .allocate(allocate),
     .free_count(free_count),
-    .p2_op(p2_op),
+    .p2_ops(p2_ops),
     .leave_links(leave_links),
     .pop_valid(pop_valid),
     .pop_entry(pop_entry),
@@ -570,13 +611,14 @@ module wqm
     .store_occupancy(store_occupancy)
   );
 
-  // contexts, successor match and grants
-  logic [1:0] grant_valid;
-  logic [1:0][CONTEXT_BITS-1:0] grant_ctx;
+  // contexts, successor matches and grants
+  logic [2*LANES-1:0] grant_valid;
+  logic [2*LANES-1:0][CONTEXT_BITS-1:0] grant_ctx;
   logic p3_get;
   logic [ENTRY_BITS-1:0] p3_entry;
 
-  assign p3_get = p3_op.valid & (p3_op.kind == OP_GET) & p3_op.accepted & p3_op.work;
+  assign p3_get = p3_ops[LANE_PORT].valid & (p3_ops[LANE_PORT].kind == OP_GET) & p3_ops[LANE_PORT].accepted
+                & p3_ops[LANE_PORT].work;
 
   always_ff @(posedge clk) begin
     if (core_reset)
@@ -603,9 +645,9 @@ module wqm
     .done_ctx(done_ctx),
     .done_flow(done_flow),
     .done_type(done_type),
-    .issue(issue),
-    .issue_op(issue_op),
-    .p2_op(p2_op),
+    .issue(issue[LANE_PORT]),
+    .issue_op(issue_ops[LANE_PORT]),
+    .p2_ops(p2_ops),
     .leave_ok(leave_ok),
     .enter_now(enter_now),
     .enter_was_empty(enter_was_empty),
@@ -619,7 +661,7 @@ module wqm
     .grant_valid(grant_valid),
     .grant_ctx(grant_ctx),
     .p3_get(p3_get),
-    .p3_ctx(p3_op.ctx),
+    .p3_ctx(p3_ops[LANE_PORT].ctx),
     .p3_entry(p3_entry),
     .p3_flow(pop_row[118:109]),
     .p3_type(pop_row[TYPE_LSB +: 2]),
@@ -629,15 +671,16 @@ module wqm
     .mask_read_data(mask_read_data)
   );
 
-  // responses and grants
+  // responses, grants and the grant backlog
   wqm_egress u_egress (
     .clk(clk),
     .reset(core_reset),
     .scan_en(scan_en),
-    .p3_op(p3_op),
+    .p3_op(p3_ops[LANE_PORT]),
     .pop_row(pop_row[108:0]),
     .grant_valid(grant_valid),
     .grant_ctx(grant_ctx),
+    .grant_waiting(grant_waiting),
     .gw_rsp_valid(gw_rsp_valid),
     .gw_rsp_ctx(gw_rsp_ctx),
     .gw_rsp_status(gw_rsp_status),

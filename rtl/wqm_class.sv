@@ -15,6 +15,8 @@ module wqm_class
   output logic [CLASS_BITS-1:0] pick_class,
   output logic [GROUP_BITS-1:0] pick_group,
   output logic [7:0] pick_bank,
+  input  logic [7:0] pick_avoid,
+  output logic pick_shared,
 
   // operation in P2, from the pipeline registers
   input  logic take_valid,
@@ -27,16 +29,29 @@ module wqm_class
   input  logic empty_after,
   input  logic join_valid,
   input  logic [CLASS_BITS-1:0] row_class,
-  input  logic [2:0][CLASS_BITS-1:0] class_sources,
-  input  logic [1:0] class_source,
+  input  logic [3:0][CLASS_BITS-1:0] class_sources,
+  input  logic [2:0] class_source,
   input  logic [GROUP_BITS-1:0] row_link,
 
-  // ready-list link of the old tail, for the group table
+  // join completion in P3, from registers
+  input  logic join_done_valid,
+  input  logic [CLASS_BITS-1:0] join_done_class,
+  input  logic [GROUP_BITS-1:0] join_done_group,
+
+  // ready-list links of the old tails, for the group table
   output logic link_valid,
   output logic [GROUP_BITS-1:0] link_row,
-  output logic [GROUP_BITS-1:0] link_data
+  output logic [GROUP_BITS-1:0] link_data,
+  output logic join_link_valid,
+  output logic [GROUP_BITS-1:0] join_link_row,
+  output logic [GROUP_BITS-1:0] join_link_data
 );
 
+  logic [NUM_CLASSES-1:0][GROUP_BITS-1:0] stored_head;
+  logic [NUM_CLASSES-1:0][GROUP_BITS-1:0] stored_tail;
+  logic [NUM_CLASSES-1:0] stored_nonempty;
+  logic [NUM_CLASSES-1:0] stored_single;
+  logic [NUM_CLASSES-1:0] joined;
   logic [NUM_CLASSES-1:0][GROUP_BITS-1:0] head;
   logic [NUM_CLASSES-1:0][GROUP_BITS-1:0] tail;
   logic [NUM_CLASSES-1:0] nonempty;
@@ -124,13 +139,15 @@ module wqm_class
   function automatic logic joins(input logic [NUM_CLASSES-1:0] requested,
                                  input logic [NUM_CLASSES-1:0] open_classes,
                                  input logic [CLASS_BITS-1:0] served,
-                                 input logic [2:0][CLASS_BITS-1:0] sources,
-                                 input logic [1:0] source);
-    logic [2:0] taken;
-    for (int s = 0; s < 3; s++)
+                                 input logic [3:0][CLASS_BITS-1:0] sources,
+                                 input logic [2:0] source);
+    logic [3:0] taken;
+    for (int s = 0; s < 4; s++)
       taken[s] = would_take(requested, open_classes, sources[s], served);
     if (source[0])
       joins = taken[0];
+    else if (source[2])
+      joins = taken[3];
     else if (source[1])
       joins = taken[1];
     else
@@ -163,6 +180,34 @@ module wqm_class
   function automatic logic [7:0] bank_of(input logic [2:0] bank);
     bank_of = 8'd1 << bank;
   endfunction
+
+  // A join completion in P3 is older than the port lane's operation in P2,
+  // so its group joins first. It comes from registers, so the class state
+  // that the pick and the changes below start from takes it before the row
+  // arrives.
+  always_comb begin
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      joined[c] = join_done_valid & (join_done_class == CLASS_BITS'(c));
+      head[c] = (joined[c] & ~stored_nonempty[c]) ? join_done_group : stored_head[c];
+      tail[c] = joined[c] ? join_done_group : stored_tail[c];
+      nonempty[c] = stored_nonempty[c] | joined[c];
+      single[c] = joined[c] ? ~stored_nonempty[c] : stored_single[c];
+    end
+  end
+
+  // the join's ready link of the old tail, with its select from registers
+  always_comb begin
+    join_link_valid = 1'b0;
+    join_link_row = '0;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (joined[c] & stored_nonempty[c]) begin
+        join_link_valid = 1'b1;
+        join_link_row = stored_tail[c];
+      end
+    end
+  end
+
+  assign join_link_data = join_done_group;
 
   // ready-list changes: a served group moves to the tail or leaves, a move
   // step sends its group to the tail of the group's own class, a group new to
@@ -200,7 +245,7 @@ module wqm_class
         next_tail[c] = change_group;
         next_nonempty[c] = 1'b1;
       end
-      row_change[c] = removed | appended;
+      row_change[c] = removed | appended | joined[c];
     end
   end
 
@@ -250,30 +295,45 @@ module wqm_class
     link_bank = bank_of(row_link[2:0]);
   end
 
-  // selection by the group row
+  // Selection by the group row. Whether the picked group's bank is one that
+  // the completion lane reads is tested on each candidate first, so that
+  // the issue decision waits only for the last select.
   always_comb begin
+    logic stay_shared;
+    logic after_shared;
+    logic change_shared;
+    logic link_shared;
+    stay_shared = |(stay_bank & pick_avoid);
+    after_shared = |(after_bank & pick_avoid);
+    change_shared = |(change_bank & pick_avoid);
+    link_shared = pick_avoid[row_link[2:0]];
     pick_valid = stay_valid;
     pick_class = stay_class;
     pick_group = stay_group;
     pick_bank = stay_bank;
+    pick_shared = stay_shared;
     if (take_valid) begin
       pick_valid = after_valid | (take_masked & (~empty_after | take_more));
       pick_class = after_valid ? after_class : take_class;
       if (after_valid) begin
         pick_group = after_group;
         pick_bank = after_bank;
+        pick_shared = after_shared;
       end else if (~empty_after & take_single) begin
         pick_group = change_group;
         pick_bank = change_bank;
+        pick_shared = change_shared;
       end else begin
         pick_group = row_link;
         pick_bank = link_bank;
+        pick_shared = link_shared;
       end
     end else if (join_valid) begin
       pick_valid = stay_valid | stay_joined;
       pick_class = stay_joined ? row_class : stay_class;
       pick_group = stay_joined ? change_group : stay_group;
       pick_bank = stay_joined ? change_bank : stay_bank;
+      pick_shared = stay_joined ? change_shared : stay_shared;
     end
     if (~pick_valid) begin
       pick_class = '0;
@@ -318,10 +378,10 @@ module wqm_class
       end
     end
 
-    assign head[c] = row_head;
-    assign tail[c] = row_tail;
-    assign nonempty[c] = row_nonempty;
-    assign single[c] = row_single;
+    assign stored_head[c] = row_head;
+    assign stored_tail[c] = row_tail;
+    assign stored_nonempty[c] = row_nonempty;
+    assign stored_single[c] = row_single;
   end
 
 endmodule

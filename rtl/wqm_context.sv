@@ -21,32 +21,32 @@ module wqm_context
   output logic [FLOW_BITS-1:0] done_flow,
   output logic [1:0] done_type,
 
-  // operation issued this cycle
+  // port lane operation issued this cycle
   input  logic issue,
   /* verilator lint_off UNUSEDSIGNAL */
   input  op_t issue_op,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // operation in P2 and what its flow rows gave
+  // operations in P2 and what their flow rows gave, for each lane
   /* verilator lint_off UNUSEDSIGNAL */
-  input  op_t p2_op,
+  input  op_t [LANES-1:0] p2_ops,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic leave_ok,
-  input  logic enter_now,
-  input  logic enter_was_empty,
-  input  logic successor_valid,
-  input  logic [ENTRY_BITS-1:0] successor_entry,
-  input  logic [GROUP_BITS-1:0] successor_group,
-  input  logic successor_atomic,
-  input  logic successor_released,
+  input  logic [LANES-1:0] leave_ok,
+  input  logic [LANES-1:0] enter_now,
+  input  logic [LANES-1:0] enter_was_empty,
+  input  logic [LANES-1:0] successor_valid,
+  input  logic [LANES-1:0][ENTRY_BITS-1:0] successor_entry,
+  input  logic [LANES-1:0][GROUP_BITS-1:0] successor_group,
+  input  logic [LANES-1:0] successor_atomic,
+  input  logic [LANES-1:0] successor_released,
 
-  // completion found by the successor match
-  output logic done_push,
-  output done_t done_entry,
+  // completions found by the successor matches
+  output logic [LANES-1:0] done_push,
+  output done_t [LANES-1:0] done_entry,
 
-  // grants decided in P2
-  output logic [1:0] grant_valid,
-  output logic [1:0][CONTEXT_BITS-1:0] grant_ctx,
+  // grants owed in P2: each lane's own, then its successor's
+  output logic [2*LANES-1:0] grant_valid,
+  output logic [2*LANES-1:0][CONTEXT_BITS-1:0] grant_ctx,
 
   // get-work result in P3
   input  logic p3_get,
@@ -68,18 +68,18 @@ module wqm_context
   logic [NUM_CONTEXTS-1:0][1:0] kind;
   logic [NUM_CONTEXTS-1:0][NUM_CLASSES-1:0] mask;
 
-  logic [NUM_CONTEXTS-1:0] leave_match;
-  logic [NUM_CONTEXTS-1:0] head_match;
-  logic leave_found;
-  logic head_found;
-  logic [CONTEXT_BITS-1:0] leave_ctx;
-  logic [CONTEXT_BITS-1:0] head_ctx;
+  logic [LANES-1:0][NUM_CONTEXTS-1:0] leave_match;
+  logic [LANES-1:0][NUM_CONTEXTS-1:0] head_match;
+  logic [LANES-1:0] leave_found;
+  logic [LANES-1:0] head_found;
+  logic [LANES-1:0][CONTEXT_BITS-1:0] leave_ctx;
+  logic [LANES-1:0][CONTEXT_BITS-1:0] head_ctx;
 
-  logic own_write;
-  logic [1:0] own_state;
-  logic own_grant;
-  logic own_fields;
-  logic successor_grant;
+  logic [LANES-1:0] own_write;
+  logic [LANES-1:0][1:0] own_state;
+  logic [LANES-1:0] own_grant;
+  logic [LANES-1:0] own_fields;
+  logic [LANES-1:0] successor_grant;
   logic p1_write;
   logic [1:0] p1_state;
   logic [CONTEXT_BITS-1:0] get_index;
@@ -110,101 +110,101 @@ module wqm_context
   assign done_type = kind[done_index];
   assign mask_read_data = mask_present ? mask[mask_index] : '0;
 
-  // successor match over every context
+  // One successor match over every context for each lane. The two lanes
+  // leave different flows, so they find different contexts.
   always_comb begin
-    leave_found = 1'b0;
-    head_found = 1'b0;
-    leave_ctx = '0;
-    head_ctx = '0;
-    for (int i = 0; i < NUM_CONTEXTS; i++) begin
-      leave_match[i] = (state[i] == CTX_LEAVE) & (entry[i] == successor_entry);
-      head_match[i] = (state[i] == CTX_HEAD) & (entry[i] == successor_entry);
-      if (leave_match[i]) begin
-        leave_found = 1'b1;
-        leave_ctx = leave_ctx | CONTEXT_BITS'(i);
-      end
-      if (head_match[i]) begin
-        head_found = 1'b1;
-        head_ctx = head_ctx | CONTEXT_BITS'(i);
-      end
-    end
-  end
-
-  // what the new head of the flow completes
-  always_comb begin
-    done_push = 1'b0;
-    done_entry = '0;
-    done_entry.entry = successor_entry;
-    done_entry.flow = p2_op.leave_flow;
-    successor_grant = 1'b0;
-    if (successor_valid) begin
-      if (successor_released) begin
-        done_push = 1'b1;
-        done_entry.kind = DONE_RETIRE;
-      end else if (leave_found) begin
-        done_push = 1'b1;
-        done_entry.kind = DONE_CONTINUE;
-        done_entry.aux = GROUP_BITS'(leave_ctx);
-      end else if (head_found) begin
-        successor_grant = 1'b1;
-      end else if (successor_atomic) begin
-        done_push = 1'b1;
-        done_entry.kind = DONE_QUEUE;
-        done_entry.aux = successor_group;
+    for (int lane = 0; lane < LANES; lane++) begin
+      leave_found[lane] = 1'b0;
+      head_found[lane] = 1'b0;
+      leave_ctx[lane] = '0;
+      head_ctx[lane] = '0;
+      for (int i = 0; i < NUM_CONTEXTS; i++) begin
+        leave_match[lane][i] = (state[i] == CTX_LEAVE) & (entry[i] == successor_entry[lane]);
+        head_match[lane][i] = (state[i] == CTX_HEAD) & (entry[i] == successor_entry[lane]);
+        if (leave_match[lane][i]) begin
+          leave_found[lane] = 1'b1;
+          leave_ctx[lane] = leave_ctx[lane] | CONTEXT_BITS'(i);
+        end
+        if (head_match[lane][i]) begin
+          head_found[lane] = 1'b1;
+          head_ctx[lane] = head_ctx[lane] | CONTEXT_BITS'(i);
+        end
       end
     end
   end
 
-  // the operation's own context in P2
+  // what the new head of each lane's flow completes
   always_comb begin
-    own_write = 1'b0;
-    own_state = CTX_HOLD;
-    own_grant = 1'b0;
-    own_fields = 1'b0;
-    if (p2_op.valid & p2_op.accepted) begin
-      case (p2_op.kind)
-        OP_SWITCH: begin
-          own_write = 1'b1;
-          own_fields = 1'b1;
-          if (~leave_ok)
-            own_state = CTX_LEAVE;
-          else if (enter_now & (p2_op.new_type == TYPE_ATOMIC) & ~enter_was_empty)
-            own_state = CTX_HEAD;
-          else
-            own_grant = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      done_push[lane] = 1'b0;
+      done_entry[lane] = '0;
+      done_entry[lane].entry = successor_entry[lane];
+      done_entry[lane].flow = p2_ops[lane].leave_flow;
+      successor_grant[lane] = 1'b0;
+      if (successor_valid[lane]) begin
+        if (successor_released[lane]) begin
+          done_push[lane] = 1'b1;
+          done_entry[lane].kind = DONE_RETIRE;
+        end else if (leave_found[lane]) begin
+          done_push[lane] = 1'b1;
+          done_entry[lane].kind = DONE_CONTINUE;
+          done_entry[lane].aux = GROUP_BITS'(leave_ctx[lane]);
+        end else if (head_found[lane]) begin
+          successor_grant[lane] = 1'b1;
+        end else if (successor_atomic[lane]) begin
+          done_push[lane] = 1'b1;
+          done_entry[lane].kind = DONE_QUEUE;
+          done_entry[lane].aux = successor_group[lane];
         end
-        OP_CONTINUE: begin
-          own_write = 1'b1;
-          if (enter_now & (p2_op.new_type == TYPE_ATOMIC) & ~enter_was_empty)
-            own_state = CTX_HEAD;
-          else
-            own_grant = 1'b1;
-        end
-        OP_DESCHEDULE,
-        OP_RELEASE: begin
-          own_grant = 1'b1;
-        end
-        default: begin
-          own_write = 1'b0;
-        end
-      endcase
+      end
     end
   end
 
-  // grant lanes: the operation's own grant first
+  // each lane's operation's own context in P2
   always_comb begin
-    grant_valid = '0;
-    grant_ctx = '0;
-    if (own_grant) begin
-      grant_valid[0] = 1'b1;
-      grant_ctx[0] = p2_op.ctx;
-      if (successor_grant) begin
-        grant_valid[1] = 1'b1;
-        grant_ctx[1] = head_ctx;
+    for (int lane = 0; lane < LANES; lane++) begin
+      own_write[lane] = 1'b0;
+      own_state[lane] = CTX_HOLD;
+      own_grant[lane] = 1'b0;
+      own_fields[lane] = 1'b0;
+      if (p2_ops[lane].valid & p2_ops[lane].accepted) begin
+        case (p2_ops[lane].kind)
+          OP_SWITCH: begin
+            own_write[lane] = 1'b1;
+            own_fields[lane] = 1'b1;
+            if (~leave_ok[lane])
+              own_state[lane] = CTX_LEAVE;
+            else if (enter_now[lane] & (p2_ops[lane].new_type == TYPE_ATOMIC) & ~enter_was_empty[lane])
+              own_state[lane] = CTX_HEAD;
+            else
+              own_grant[lane] = 1'b1;
+          end
+          OP_CONTINUE: begin
+            own_write[lane] = 1'b1;
+            if (enter_now[lane] & (p2_ops[lane].new_type == TYPE_ATOMIC) & ~enter_was_empty[lane])
+              own_state[lane] = CTX_HEAD;
+            else
+              own_grant[lane] = 1'b1;
+          end
+          OP_DESCHEDULE,
+          OP_RELEASE: begin
+            own_grant[lane] = 1'b1;
+          end
+          default: begin
+            own_write[lane] = 1'b0;
+          end
+        endcase
       end
-    end else if (successor_grant) begin
-      grant_valid[0] = 1'b1;
-      grant_ctx[0] = head_ctx;
+    end
+  end
+
+  // grants owed, in the order that the grant lanes take them
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      grant_valid[2 * lane] = own_grant[lane];
+      grant_ctx[2 * lane] = p2_ops[lane].ctx;
+      grant_valid[2 * lane + 1] = successor_grant[lane];
+      grant_ctx[2 * lane + 1] = head_ctx[lane];
     end
   end
 
@@ -234,8 +234,8 @@ module wqm_context
   for (genvar i = 0; i < NUM_CONTEXTS; i++) begin : g_row
     logic row_clk;
     logic mask_clk;
-    logic own_hit;
-    logic successor_hit;
+    logic [LANES-1:0] own_hit;
+    logic [LANES-1:0] successor_hit;
     logic issue_hit;
     logic get_hit;
     logic row_enable;
@@ -246,11 +246,14 @@ module wqm_context
     logic [1:0] row_kind;
     logic [NUM_CLASSES-1:0] row_mask;
 
-    assign own_hit = own_write & (p2_op.ctx == CONTEXT_BITS'(i));
-    assign successor_hit = successor_grant & head_match[i];
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign own_hit[lane] = own_write[lane] & (p2_ops[lane].ctx == CONTEXT_BITS'(i));
+      assign successor_hit[lane] = successor_grant[lane] & head_match[lane][i];
+    end
+
     assign issue_hit = p1_write & (issue_op.ctx == CONTEXT_BITS'(i));
     assign get_hit = p3_get & (p3_ctx == CONTEXT_BITS'(i));
-    assign row_enable = own_hit | successor_hit | issue_hit | get_hit;
+    assign row_enable = (|own_hit) | (|successor_hit) | issue_hit | get_hit;
     assign mask_enable = mask_write & (mask_context == CONTEXT_BITS'(i));
 
     wqm_clock_gate u_row_gate (
@@ -267,15 +270,17 @@ module wqm_context
         row_flow <= '0;
         row_kind <= TYPE_UNTAGGED;
       end else begin
-        if (own_hit)
-          row_state <= own_state;
-        else if (successor_hit)
+        if (own_hit[LANE_PORT])
+          row_state <= own_state[LANE_PORT];
+        else if (own_hit[LANE_DONE])
+          row_state <= own_state[LANE_DONE];
+        else if (|successor_hit)
           row_state <= CTX_HOLD;
         else if (issue_hit)
           row_state <= p1_state;
-        if (own_hit & own_fields) begin
-          row_flow <= p2_op.enter_flow;
-          row_kind <= p2_op.new_type;
+        if (own_hit[LANE_PORT] & own_fields[LANE_PORT]) begin
+          row_flow <= p2_ops[LANE_PORT].enter_flow;
+          row_kind <= p2_ops[LANE_PORT].new_type;
         end else if (get_hit) begin
           row_flow <= p3_flow;
           row_kind <= p3_type;

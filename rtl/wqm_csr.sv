@@ -30,7 +30,7 @@ module wqm_csr #(
   input  logic [5:0] class_op_read_data,
 
   // counter events
-  input  logic event_issued,
+  input  logic [1:0] event_issued,
   input  logic event_conflict,
   input  logic event_add,
   input  logic event_get,
@@ -45,6 +45,7 @@ module wqm_csr #(
 
   localparam logic [31:0] ID_VALUE = 32'h57514D01;
   localparam int NUM_COUNTERS = 11;
+  localparam int ISSUED_INDEX = 1;
   localparam int REFUSED_INDEX = 6;
 
   typedef enum logic [1:0] {
@@ -234,13 +235,14 @@ module wqm_csr #(
     event_get,
     event_add,
     event_conflict,
-    event_issued,
+    |event_issued,
     init_done
   };
 
   always_comb begin
     for (int i = 0; i < NUM_COUNTERS; i++)
       counter_step[i] = 3'd1;
+    counter_step[ISSUED_INDEX] = 3'(event_issued[0]) + 3'(event_issued[1]);
     counter_step[REFUSED_INDEX] = refused_count;
   end
 

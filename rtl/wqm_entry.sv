@@ -1,17 +1,18 @@
 module wqm_entry
   import wqm_pkg::*;
 #(
-  parameter int LINKS_DEPTH = 8,
+  parameter int LINKS_DEPTH = 10,
   parameter int STORE_DEPTH = 4
 ) (
   input  logic clk,
   input  logic reset,
   input  logic scan_en,
 
-  // issue: links read of a leaving entry, entry-store write, allocation
-  input  logic launch,
+  // issue: links reads of leaving entries, entry-store write, allocation
+  input  logic done_first,
+  input  logic [LANES-1:0] links_read,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  op_t issue_op,
+  input  op_t [LANES-1:0] issue_ops,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic store_valid,
   input  logic [ENTRY_BITS-1:0] store_entry,
@@ -24,23 +25,23 @@ module wqm_entry
 
   // P2
   /* verilator lint_off UNUSEDSIGNAL */
-  input  op_t p2_op,
+  input  op_t [LANES-1:0] p2_ops,
   /* verilator lint_on UNUSEDSIGNAL */
-  output links_row_t leave_links,
+  output links_row_t [LANES-1:0] leave_links,
   input  logic pop_valid,
   input  logic [ENTRY_BITS-1:0] pop_entry,
-  input  logic group_link_valid,
-  input  logic [ENTRY_BITS-1:0] group_link_row,
-  input  logic [ENTRY_BITS-1:0] group_link_next,
-  input  logic flow_link_valid,
-  input  logic [ENTRY_BITS-1:0] flow_link_row,
-  input  links_row_t flow_link_data,
-  input  logic return_valid,
-  input  logic [ENTRY_BITS-1:0] return_entry,
+  input  logic [LANES-1:0] group_link_valid,
+  input  logic [LANES-1:0][ENTRY_BITS-1:0] group_link_row,
+  input  logic [LANES-1:0][ENTRY_BITS-1:0] group_link_next,
+  input  logic [LANES-1:0] flow_link_valid,
+  input  logic [LANES-1:0][ENTRY_BITS-1:0] flow_link_row,
+  input  links_row_t [LANES-1:0] flow_link_data,
+  input  logic [LANES-1:0] return_valid,
+  input  logic [LANES-1:0][ENTRY_BITS-1:0] return_entry,
   input  logic released_set,
   input  logic released_clear,
-  input  logic [ENTRY_BITS-1:0] successor_entry,
-  output logic successor_released,
+  input  logic [LANES-1:0][ENTRY_BITS-1:0] successor_entry,
+  output logic [LANES-1:0] successor_released,
 
   // P3: rows of the popped entry
   output logic [ENTRY_BITS-1:0] pop_next,
@@ -54,7 +55,10 @@ module wqm_entry
   localparam int STORE_BITS = 119;
   localparam int WORDS = NUM_ENTRIES / 32;
 
-  logic [BANKS-1:0] leave_bank_hit;
+  localparam int LINKS_INSERTS = 3;
+  localparam int LINKS_LOOKUPS = 3;
+
+  logic [LANES-1:0][BANKS-1:0] leave_bank_hit;
   logic [BANKS-1:0] pop_bank_hit;
 
   logic [BANKS-1:0] links_enable;
@@ -66,13 +70,13 @@ module wqm_entry
   logic [BANKS-1:0] links_retire_write;
   logic [BANKS-1:0][ROW_BITS-1:0] links_retire_row;
   logic [BANKS-1:0][31:0] links_retire_data;
-  logic [1:0][ENTRY_BITS-1:0] links_lookup_address;
-  logic [1:0][31:0] links_lookup_macro;
-  logic [1:0][31:0] links_lookup_data;
-  logic [1:0] links_insert_valid;
-  logic [1:0][ENTRY_BITS-1:0] links_insert_address;
-  logic [1:0][31:0] links_insert_data;
-  logic [1:0][1:0] links_insert_fields;
+  logic [LINKS_LOOKUPS-1:0][ENTRY_BITS-1:0] links_lookup_address;
+  logic [LINKS_LOOKUPS-1:0][31:0] links_lookup_macro;
+  logic [LINKS_LOOKUPS-1:0][31:0] links_lookup_data;
+  logic [LINKS_INSERTS-1:0] links_insert_valid;
+  logic [LINKS_INSERTS-1:0][ENTRY_BITS-1:0] links_insert_address;
+  logic [LINKS_INSERTS-1:0][31:0] links_insert_data;
+  logic [LINKS_INSERTS-1:0][1:0] links_insert_fields;
 
   logic [BANKS-1:0] store_enable;
   logic [BANKS-1:0] store_write;
@@ -88,18 +92,22 @@ module wqm_entry
   logic [ENTRY_BITS-1:0] p3_store_entry;
   logic [WORDS-1:0][31:0] released;
 
-  // links: reads of the leaving entry at issue and of the popped head in P2
+  // links: reads of the leaving entries at issue and of the popped head in P2
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      leave_bank_hit[b] = launch & issue_op.leave & (issue_op.entry[1:0] == 2'(b));
+      for (int lane = 0; lane < LANES; lane++)
+        leave_bank_hit[lane][b] = links_read[lane] & (issue_ops[lane].entry[1:0] == 2'(b));
       pop_bank_hit[b] = pop_valid & (pop_entry[1:0] == 2'(b));
     end
   end
 
   // The popped head's read feeds the next pop, so it always has its bank;
-  // issue keeps a leaving entry's read out of that bank.
+  // issue keeps a leaving entry's read out of that bank. In a bank that both
+  // lanes read, the registered precedence picks the address.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      logic port_wins;
+      port_wins = leave_bank_hit[LANE_PORT][b] & ~(done_first & leave_bank_hit[LANE_DONE][b]);
       links_enable[b] = links_retire_enable[b];
       links_write[b] = links_retire_write[b];
       links_row[b] = links_retire_row[b];
@@ -108,10 +116,11 @@ module wqm_entry
         links_enable[b] = 1'b1;
         links_write[b] = 1'b0;
         links_row[b] = pop_entry[ENTRY_BITS-1:2];
-      end else if (leave_bank_hit[b]) begin
+      end else if (leave_bank_hit[LANE_PORT][b] | leave_bank_hit[LANE_DONE][b]) begin
         links_enable[b] = 1'b1;
         links_write[b] = 1'b0;
-        links_row[b] = issue_op.entry[ENTRY_BITS-1:2];
+        links_row[b] = port_wins ? issue_ops[LANE_PORT].entry[ENTRY_BITS-1:2]
+                                 : issue_ops[LANE_DONE].entry[ENTRY_BITS-1:2];
       end
     end
   end
@@ -165,15 +174,28 @@ module wqm_entry
     end
   end
 
-  assign links_lookup_address[0] = p2_op.entry;
-  assign links_lookup_address[1] = p3_entry;
-  assign links_lookup_macro[0] = links_read_data[p2_op.entry[1:0]];
-  assign links_lookup_macro[1] = links_read_data[p3_entry[1:0]];
+  assign links_lookup_address[0] = p2_ops[LANE_PORT].entry;
+  assign links_lookup_address[1] = p2_ops[LANE_DONE].entry;
+  assign links_lookup_address[2] = p3_entry;
+  assign links_lookup_macro[0] = links_read_data[p2_ops[LANE_PORT].entry[1:0]];
+  assign links_lookup_macro[1] = links_read_data[p2_ops[LANE_DONE].entry[1:0]];
+  assign links_lookup_macro[2] = links_read_data[p3_entry[1:0]];
 
-  assign links_insert_valid = {flow_link_valid, group_link_valid};
-  assign links_insert_address = {flow_link_row, group_link_row};
-  assign links_insert_data = {32'(flow_link_data), {22'd0, group_link_next}};
-  assign links_insert_fields = {2'b10, 2'b01};
+  // Writes in order: the port lane's group field and flow fields, then the
+  // completion lane's one field, a group field for a join completion or the
+  // flow fields for a switch completion.
+  assign links_insert_valid = {group_link_valid[LANE_DONE] | flow_link_valid[LANE_DONE],
+                               flow_link_valid[LANE_PORT], group_link_valid[LANE_PORT]};
+  assign links_insert_address[0] = group_link_row[LANE_PORT];
+  assign links_insert_address[1] = flow_link_row[LANE_PORT];
+  assign links_insert_address[2] = group_link_valid[LANE_DONE] ? group_link_row[LANE_DONE] : flow_link_row[LANE_DONE];
+  assign links_insert_data[0] = {22'd0, group_link_next[LANE_PORT]};
+  assign links_insert_data[1] = 32'(flow_link_data[LANE_PORT]);
+  assign links_insert_data[2] = group_link_valid[LANE_DONE] ? {22'd0, group_link_next[LANE_DONE]}
+                                                            : 32'(flow_link_data[LANE_DONE]);
+  assign links_insert_fields[0] = 2'b01;
+  assign links_insert_fields[1] = 2'b10;
+  assign links_insert_fields[2] = group_link_valid[LANE_DONE] ? 2'b01 : 2'b10;
 
   wqm_write_buffer #(
     .BANKS(BANKS),
@@ -183,8 +205,8 @@ module wqm_entry
     .FIELDS(2),
     .FIELD_MASKS({LINKS_FIELD_FLOW, LINKS_FIELD_GROUP}),
     .DEPTH(LINKS_DEPTH),
-    .INSERTS(2),
-    .LOOKUPS(2),
+    .INSERTS(LINKS_INSERTS),
+    .LOOKUPS(LINKS_LOOKUPS),
     .COUNT_BITS(4)
   ) u_links_buffer (
     .clk(clk),
@@ -201,7 +223,7 @@ module wqm_entry
     .lookup_held(),
     .lookup_stored(),
     /* verilator lint_on PINCONNECTEMPTY */
-    .bank_busy(pop_bank_hit | leave_bank_hit),
+    .bank_busy(pop_bank_hit | leave_bank_hit[LANE_PORT] | leave_bank_hit[LANE_DONE]),
     .bank_read_data(links_read_data),
     .retire_enable(links_retire_enable),
     .retire_write(links_retire_write),
@@ -210,8 +232,9 @@ module wqm_entry
     .occupancy(links_occupancy)
   );
 
-  assign leave_links = links_row_t'(links_lookup_data[0]);
-  assign pop_next = links_lookup_data[1][ENTRY_BITS-1:0];
+  assign leave_links[LANE_PORT] = links_row_t'(links_lookup_data[0]);
+  assign leave_links[LANE_DONE] = links_row_t'(links_lookup_data[1]);
+  assign pop_next = links_lookup_data[2][ENTRY_BITS-1:0];
 
   // entry store: written at issue through its buffer, read by a pop in P2
   always_comb begin
@@ -311,24 +334,33 @@ module wqm_entry
     .head_valid(free_valid),
     .head_entry(free_head),
     .take(allocate),
-    .return_valid(return_valid),
-    .return_entry(return_entry),
+    .return_valid(return_valid[LANE_PORT]),
+    .return_entry(return_entry[LANE_PORT]),
+    .spare_valid(return_valid[LANE_DONE]),
+    .spare_entry(return_entry[LANE_DONE]),
     .free_count(free_count)
   );
 
-  // released entries waiting to reach the head of their flow
-  assign successor_released = released[successor_entry[ENTRY_BITS-1:5]][successor_entry[4:0]];
+  // Released entries waiting to reach the head of their flow. A release in
+  // the port lane sets a flag and a leave completion clears one, and both
+  // lanes' successor lookups read the flags from before the cycle.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++)
+      successor_released[lane] = released[successor_entry[lane][ENTRY_BITS-1:5]][successor_entry[lane][4:0]];
+  end
 
   for (genvar w = 0; w < WORDS; w++) begin : g_released
     logic word_clk;
-    logic word_hit;
+    logic set_hit;
+    logic clear_hit;
     logic [31:0] word;
 
-    assign word_hit = (released_set | released_clear) & (p2_op.entry[ENTRY_BITS-1:5] == 5'(w));
+    assign set_hit = released_set & (p2_ops[LANE_PORT].entry[ENTRY_BITS-1:5] == 5'(w));
+    assign clear_hit = released_clear & (p2_ops[LANE_DONE].entry[ENTRY_BITS-1:5] == 5'(w));
 
     wqm_clock_gate u_word_gate (
       .clk(clk),
-      .enable(word_hit | reset),
+      .enable(set_hit | clear_hit | reset),
       .test_enable(scan_en),
       .gated_clk(word_clk)
     );
@@ -337,9 +369,12 @@ module wqm_entry
       if (reset) begin
         word <= '0;
       end else begin
-        for (int i = 0; i < 32; i++)
-          if (p2_op.entry[4:0] == 5'(i))
-            word[i] <= released_set;
+        for (int i = 0; i < 32; i++) begin
+          if (set_hit & (p2_ops[LANE_PORT].entry[4:0] == 5'(i)))
+            word[i] <= 1'b1;
+          if (clear_hit & (p2_ops[LANE_DONE].entry[4:0] == 5'(i)))
+            word[i] <= 1'b0;
+        end
       end
     end
 

@@ -1,7 +1,7 @@
 module wqm_flow
   import wqm_pkg::*;
 #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 12
 ) (
   input  logic clk,
   input  logic reset,
@@ -9,46 +9,49 @@ module wqm_flow
   input  logic init_active,
   input  logic [ROW_BITS-1:0] init_row,
 
-  // reads at issue
-  input  logic launch,
-  input  logic issue,
+  // reads at issue, for each lane
+  input  logic done_first,
+  input  logic [LANES-1:0] read_leave,
+  input  logic [LANES-1:0] read_enter,
+  input  logic [LANES-1:0] preread,
+  input  logic [LANES-1:0] preread_attempt,
+  input  logic [LANES-1:0] held_keep,
+  input  logic [LANES-1:0] issue,
+  input  logic [LANES-1:0] issue_held,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  op_t issue_op,
+  input  op_t [LANES-1:0] issue_ops,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic issue_prefetched,
-  input  logic preread,
-  input  logic [FLOW_BITS-1:0] preread_flow,
-  output logic prefetch_valid,
-  output logic [FLOW_BITS-1:0] prefetch_flow,
+  output logic [LANES-1:0] held_valid,
+  output logic [LANES-1:0][FLOW_BITS-1:0] held_flow,
 
-  // operation in P2
+  // operations in P2
   /* verilator lint_off UNUSEDSIGNAL */
-  input  op_t p2_op,
+  input  op_t [LANES-1:0] p2_ops,
+  input  links_row_t [LANES-1:0] leave_links,
   /* verilator lint_on UNUSEDSIGNAL */
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  links_row_t leave_links,
-  /* verilator lint_on UNUSEDSIGNAL */
-  output logic leave_ok,
-  output logic successor_valid,
-  output logic [ENTRY_BITS-1:0] successor_entry,
-  output logic [GROUP_BITS-1:0] successor_group,
-  output logic successor_atomic,
-  output logic enter_now,
-  output logic enter_was_empty,
+  output logic [LANES-1:0] leave_ok,
+  output logic [LANES-1:0] successor_valid,
+  output logic [LANES-1:0][ENTRY_BITS-1:0] successor_entry,
+  output logic [LANES-1:0][GROUP_BITS-1:0] successor_group,
+  output logic [LANES-1:0] successor_atomic,
+  output logic [LANES-1:0] enter_now,
+  output logic [LANES-1:0] enter_was_empty,
   output logic group_join,
-  output logic free_valid,
-  output logic [ENTRY_BITS-1:0] free_entry,
+  output logic [LANES-1:0] free_valid,
+  output logic [LANES-1:0][ENTRY_BITS-1:0] free_entry,
   output logic released_set,
   output logic released_clear,
-  output logic link_valid,
-  output logic [ENTRY_BITS-1:0] link_row,
-  output links_row_t link_data,
+  output logic [LANES-1:0] link_valid,
+  output logic [LANES-1:0][ENTRY_BITS-1:0] link_row,
+  output links_row_t [LANES-1:0] link_data,
 
   output logic [3:0] occupancy
 );
 
   localparam int BANKS = 4;
   localparam int ROW_DATA_BITS = 21;
+  localparam int INSERTS = 2 * LANES;
+  localparam int LOOKUPS = 3 * LANES;
 
   logic [BANKS-1:0] bank_enable;
   logic [BANKS-1:0] bank_write;
@@ -63,64 +66,64 @@ module wqm_flow
   logic [BANKS-1:0][ROW_BITS-1:0] retire_row;
   logic [BANKS-1:0][ROW_DATA_BITS-1:0] retire_data;
 
-  logic read_leave;
-  logic read_enter;
-  logic [BANKS-1:0] leave_bank_hit;
-  logic [BANKS-1:0] enter_bank_hit;
+  logic [LANES-1:0][BANKS-1:0] leave_bank_hit;
+  logic [LANES-1:0][BANKS-1:0] enter_bank_hit;
+  logic [LANES-1:0][BANKS-1:0] lane_bank_hit;
 
-  logic p2_captured;
-  logic prefetch_capture_clk;
-  flow_row_t prefetch_row;
-  logic [1:0] prefetch_bank;
+  logic [LANES-1:0] held_arriving;
+  logic [LANES-1:0] p2_held;
+  flow_row_t [LANES-1:0] held_row;
 
-  logic [2:0][FLOW_BITS-1:0] lookup_address;
-  logic [2:0][ROW_DATA_BITS-1:0] lookup_macro;
-  logic [2:0][ROW_DATA_BITS-1:0] lookup_data;
-  logic [1:0] insert_valid;
-  logic [1:0][FLOW_BITS-1:0] insert_address;
-  logic [1:0][ROW_DATA_BITS-1:0] insert_data;
+  logic [LOOKUPS-1:0][FLOW_BITS-1:0] lookup_address;
+  logic [LOOKUPS-1:0][ROW_DATA_BITS-1:0] lookup_macro;
+  logic [LOOKUPS-1:0][ROW_DATA_BITS-1:0] lookup_data;
+  logic [INSERTS-1:0] insert_valid;
+  logic [INSERTS-1:0][FLOW_BITS-1:0] insert_address;
+  logic [INSERTS-1:0][ROW_DATA_BITS-1:0] insert_data;
 
-  flow_row_t leave_row;
-  flow_row_t leave_next;
-  flow_row_t enter_base;
-  flow_row_t enter_next;
-  logic leave_active;
-  logic is_head;
-  logic leaving;
-  logic last;
-  logic same_flow;
-  logic enter_active;
+  flow_row_t [LANES-1:0] leave_row;
+  flow_row_t [LANES-1:0] leave_next;
+  flow_row_t [LANES-1:0] enter_base;
+  flow_row_t [LANES-1:0] enter_next;
+  logic [LANES-1:0] leave_active;
+  logic [LANES-1:0] is_head;
+  logic [LANES-1:0] leaving;
+  logic [LANES-1:0] last;
+  logic [LANES-1:0] same_flow;
+  logic [LANES-1:0] enter_active;
 
-  // A pre-read is the enter row alone; the operation reads its leave row when
-  // it issues in the next cycle.
-  assign read_leave = launch & issue_op.leave & ~preread;
-  assign read_enter = launch & issue_op.enter & ~issue_prefetched
-                    & ~(issue_op.leave & (issue_op.enter_flow == issue_op.leave_flow));
-
+  // reads of both lanes' candidates; a pre-read is the enter row alone
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      leave_bank_hit[b] = read_leave & (issue_op.leave_flow[1:0] == 2'(b));
-      enter_bank_hit[b] = read_enter & (issue_op.enter_flow[1:0] == 2'(b));
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        leave_bank_hit[lane][b] = read_leave[lane] & (issue_ops[lane].leave_flow[1:0] == 2'(b));
+        enter_bank_hit[lane][b] = read_enter[lane] & (issue_ops[lane].enter_flow[1:0] == 2'(b));
+      end
+      lane_bank_hit[lane] = leave_bank_hit[lane] | enter_bank_hit[lane];
     end
   end
 
-  assign bank_busy = leave_bank_hit | enter_bank_hit;
+  assign bank_busy = lane_bank_hit[LANE_PORT] | lane_bank_hit[LANE_DONE];
 
-  // macro ports: initialization, then reads, then the write buffer
+  // Macro ports: initialization, then reads, then the write buffer. In a
+  // bank that both lanes read, the registered precedence picks the address.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      logic port_wins;
+      port_wins = lane_bank_hit[LANE_PORT][b] & ~(done_first & lane_bank_hit[LANE_DONE][b]);
       bank_enable[b] = retire_enable[b];
       bank_write[b] = retire_write[b];
       bank_row[b] = retire_row[b];
       bank_write_data[b] = retire_data[b];
-      if (leave_bank_hit[b]) begin
+      if (bank_busy[b]) begin
         bank_enable[b] = 1'b1;
         bank_write[b] = 1'b0;
-        bank_row[b] = issue_op.leave_flow[FLOW_BITS-1:2];
-      end else if (enter_bank_hit[b]) begin
-        bank_enable[b] = 1'b1;
-        bank_write[b] = 1'b0;
-        bank_row[b] = issue_op.enter_flow[FLOW_BITS-1:2];
+        if (port_wins)
+          bank_row[b] = leave_bank_hit[LANE_PORT][b] ? issue_ops[LANE_PORT].leave_flow[FLOW_BITS-1:2]
+                                                     : issue_ops[LANE_PORT].enter_flow[FLOW_BITS-1:2];
+        else
+          bank_row[b] = leave_bank_hit[LANE_DONE][b] ? issue_ops[LANE_DONE].leave_flow[FLOW_BITS-1:2]
+                                                     : issue_ops[LANE_DONE].enter_flow[FLOW_BITS-1:2];
       end
       if (init_active) begin
         bank_enable[b] = 1'b1;
@@ -172,41 +175,78 @@ module wqm_flow
       bank_rows[b] = bank_read_data[b][ROW_DATA_BITS-1:0];
   end
 
-  // a pre-read row arrives one cycle later and is held for the operation
+  // Held rows. A pre-read row arrives one cycle later and is kept for its
+  // lane's candidate while that stays the same operation; every write of
+  // the row meanwhile is applied to it, as to the buffer. The flow index
+  // loads on every pre-read that the lane presents, since it is used only
+  // while the row is held, and whether the lane got the bank comes late.
   always_ff @(posedge clk) begin
     if (reset) begin
-      prefetch_valid <= 1'b0;
-      prefetch_flow <= '0;
-      p2_captured <= 1'b0;
+      held_valid <= '0;
+      held_arriving <= '0;
+      held_flow <= '0;
+      p2_held <= '0;
     end else begin
-      prefetch_valid <= preread;
-      if (preread)
-        prefetch_flow <= preread_flow;
-      p2_captured <= issue & issue_prefetched;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (preread[lane]) begin
+          held_valid[lane] <= 1'b1;
+          held_arriving[lane] <= 1'b1;
+        end else begin
+          held_valid[lane] <= held_valid[lane] & held_keep[lane];
+          held_arriving[lane] <= 1'b0;
+        end
+        if (preread_attempt[lane])
+          held_flow[lane] <= issue_ops[lane].enter_flow;
+        p2_held[lane] <= issue[lane] & issue_held[lane];
+      end
     end
   end
 
-  assign prefetch_bank = prefetch_flow[1:0];
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_held
+    logic held_clk;
+    logic [INSERTS-1:0] insert_hit;
+    logic capture;
+    flow_row_t held_next;
+    flow_row_t held_data;
 
-  wqm_clock_gate u_prefetch_gate (
-    .clk(clk),
-    .enable(prefetch_valid),
-    .test_enable(scan_en),
-    .gated_clk(prefetch_capture_clk)
-  );
+    always_comb begin
+      held_next = flow_row_t'(lookup_data[2 * LANES + lane]);
+      for (int j = 0; j < INSERTS; j++) begin
+        insert_hit[j] = insert_valid[j] & (insert_address[j] == held_flow[lane]);
+        if (insert_hit[j])
+          held_next = flow_row_t'(insert_data[j]);
+      end
+    end
 
-  // captured row is data, used only by the operation that took it
-  always_ff @(posedge prefetch_capture_clk) begin
-    prefetch_row <= flow_row_t'(lookup_data[2]);
+    assign capture = held_valid[lane] & (held_arriving[lane] | (|insert_hit));
+
+    wqm_clock_gate u_held_gate (
+      .clk(clk),
+      .enable(capture),
+      .test_enable(scan_en),
+      .gated_clk(held_clk)
+    );
+
+    // row data, qualified by held_valid
+    always_ff @(posedge held_clk) begin
+      held_data <= held_next;
+    end
+
+    assign held_row[lane] = held_data;
   end
 
-  // write buffer
-  assign lookup_address[0] = p2_op.leave_flow;
-  assign lookup_address[1] = p2_op.enter_flow;
-  assign lookup_address[2] = prefetch_flow;
-  assign lookup_macro[0] = bank_rows[p2_op.leave_flow[1:0]];
-  assign lookup_macro[1] = p2_captured ? ROW_DATA_BITS'(prefetch_row) : bank_rows[p2_op.enter_flow[1:0]];
-  assign lookup_macro[2] = bank_rows[prefetch_bank];
+  // write buffer: each lane's leave and enter rows, then the held rows
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lookup_address[2 * lane] = p2_ops[lane].leave_flow;
+      lookup_address[2 * lane + 1] = p2_ops[lane].enter_flow;
+      lookup_address[2 * LANES + lane] = held_flow[lane];
+      lookup_macro[2 * lane] = bank_rows[p2_ops[lane].leave_flow[1:0]];
+      lookup_macro[2 * lane + 1] = p2_held[lane] ? ROW_DATA_BITS'(held_row[lane])
+                                                 : bank_rows[p2_ops[lane].enter_flow[1:0]];
+      lookup_macro[2 * LANES + lane] = bank_rows[held_flow[lane][1:0]];
+    end
+  end
 
   wqm_write_buffer #(
     .BANKS(BANKS),
@@ -216,8 +256,8 @@ module wqm_flow
     .FIELDS(1),
     .FIELD_MASKS(FLOW_FIELD_ALL[ROW_DATA_BITS-1:0]),
     .DEPTH(DEPTH),
-    .INSERTS(2),
-    .LOOKUPS(3),
+    .INSERTS(INSERTS),
+    .LOOKUPS(LOOKUPS),
     .COUNT_BITS(4)
   ) u_write_buffer (
     .clk(clk),
@@ -243,66 +283,68 @@ module wqm_flow
     .occupancy(occupancy)
   );
 
-  // leave: only the head leaves a flow
-  assign leave_row = flow_row_t'(lookup_data[0]);
-  assign leave_active = p2_op.valid & p2_op.accepted & p2_op.leave;
-  assign is_head = leave_row.nonempty & (leave_row.head == p2_op.entry);
-  assign leaving = leave_active & is_head;
-  assign leave_ok = ~leave_active | is_head;
-  assign last = leave_row.tail == p2_op.entry;
-
+  // Each lane leaves and enters its own flows. The bank rule keeps the two
+  // lanes off one row, so neither lane's result feeds the other's.
   always_comb begin
-    leave_next = leave_row;
-    if (last)
-      leave_next.nonempty = 1'b0;
-    else
-      leave_next.head = leave_links.flow_next;
+    for (int lane = 0; lane < LANES; lane++) begin
+
+      // leave: only the head leaves a flow
+      leave_row[lane] = flow_row_t'(lookup_data[2 * lane]);
+      leave_active[lane] = p2_ops[lane].valid & p2_ops[lane].accepted & p2_ops[lane].leave;
+      is_head[lane] = leave_row[lane].nonempty & (leave_row[lane].head == p2_ops[lane].entry);
+      leaving[lane] = leave_active[lane] & is_head[lane];
+      leave_ok[lane] = ~leave_active[lane] | is_head[lane];
+      last[lane] = leave_row[lane].tail == p2_ops[lane].entry;
+      leave_next[lane] = leave_row[lane];
+      if (last[lane])
+        leave_next[lane].nonempty = 1'b0;
+      else
+        leave_next[lane].head = leave_links[lane].flow_next;
+
+      successor_valid[lane] = leaving[lane] & ~last[lane];
+      successor_entry[lane] = leave_links[lane].flow_next;
+      successor_group[lane] = leave_links[lane].group;
+      successor_atomic[lane] = leave_links[lane].atomic;
+
+      // enter: join at the tail, after leaving when the flow is the same
+      same_flow[lane] = p2_ops[lane].leave & (p2_ops[lane].enter_flow == p2_ops[lane].leave_flow);
+      enter_active[lane] = p2_ops[lane].valid & p2_ops[lane].accepted & p2_ops[lane].enter & leave_ok[lane];
+      enter_now[lane] = enter_active[lane];
+      enter_base[lane] = same_flow[lane] ? leave_next[lane] : flow_row_t'(lookup_data[2 * lane + 1]);
+      enter_was_empty[lane] = ~enter_base[lane].nonempty;
+      enter_next[lane] = enter_base[lane];
+      enter_next[lane].nonempty = 1'b1;
+      enter_next[lane].tail = p2_ops[lane].entry;
+      if (enter_was_empty[lane])
+        enter_next[lane].head = p2_ops[lane].entry;
+
+      link_valid[lane] = enter_active[lane] & ~enter_was_empty[lane];
+      link_row[lane] = enter_base[lane].tail;
+      link_data[lane] = '0;
+      link_data[lane].flow_next = p2_ops[lane].entry;
+      link_data[lane].group = p2_ops[lane].group;
+      link_data[lane].atomic = (p2_ops[lane].kind == OP_ADD) & (p2_ops[lane].new_type == TYPE_ATOMIC);
+
+      // rows written back, in the buffer's order of writes
+      insert_valid[2 * lane] = leaving[lane] & ~(enter_active[lane] & same_flow[lane]);
+      insert_address[2 * lane] = p2_ops[lane].leave_flow;
+      insert_data[2 * lane] = ROW_DATA_BITS'(leave_next[lane]);
+      insert_valid[2 * lane + 1] = enter_active[lane];
+      insert_address[2 * lane + 1] = p2_ops[lane].enter_flow;
+      insert_data[2 * lane + 1] = ROW_DATA_BITS'(enter_next[lane]);
+
+      // entries returned by a release at the head or a leave completion
+      free_valid[lane] = p2_ops[lane].valid & p2_ops[lane].accepted
+                       & (((p2_ops[lane].kind == OP_RELEASE) & leave_ok[lane]) | (p2_ops[lane].kind == OP_RETIRE));
+      free_entry[lane] = p2_ops[lane].entry;
+    end
   end
 
-  assign successor_valid = leaving & ~last;
-  assign successor_entry = leave_links.flow_next;
-  assign successor_group = leave_links.group;
-  assign successor_atomic = leave_links.atomic;
-
-  // enter: join at the tail, after leaving when the flow is the same
-  assign same_flow = p2_op.leave & (p2_op.enter_flow == p2_op.leave_flow);
-  assign enter_active = p2_op.valid & p2_op.accepted & p2_op.enter & leave_ok;
-  assign enter_now = enter_active;
-  assign enter_base = same_flow ? leave_next : flow_row_t'(lookup_data[1]);
-  assign enter_was_empty = ~enter_base.nonempty;
-
-  always_comb begin
-    enter_next = enter_base;
-    enter_next.nonempty = 1'b1;
-    enter_next.tail = p2_op.entry;
-    if (enter_was_empty)
-      enter_next.head = p2_op.entry;
-  end
-
-  assign link_valid = enter_active & ~enter_was_empty;
-  assign link_row = enter_base.tail;
-
-  always_comb begin
-    link_data = '0;
-    link_data.flow_next = p2_op.entry;
-    link_data.group = p2_op.group;
-    link_data.atomic = (p2_op.kind == OP_ADD) & (p2_op.new_type == TYPE_ATOMIC);
-  end
-
-  // rows written back
-  assign insert_valid[0] = leaving & ~(enter_active & same_flow);
-  assign insert_address[0] = p2_op.leave_flow;
-  assign insert_data[0] = ROW_DATA_BITS'(leave_next);
-  assign insert_valid[1] = enter_active;
-  assign insert_address[1] = p2_op.enter_flow;
-  assign insert_data[1] = ROW_DATA_BITS'(enter_next);
-
-  // what the operation does to its entry
-  assign group_join = (p2_op.new_type != TYPE_ATOMIC) | ~p2_op.enter | enter_was_empty;
-  assign free_valid = p2_op.valid & p2_op.accepted
-                    & (((p2_op.kind == OP_RELEASE) & leave_ok) | (p2_op.kind == OP_RETIRE));
-  assign free_entry = p2_op.entry;
-  assign released_set = p2_op.valid & p2_op.accepted & (p2_op.kind == OP_RELEASE) & ~leave_ok;
-  assign released_clear = p2_op.valid & (p2_op.kind == OP_RETIRE);
+  // what the port lane's operation does to its entry
+  assign group_join = (p2_ops[LANE_PORT].new_type != TYPE_ATOMIC) | ~p2_ops[LANE_PORT].enter
+                    | enter_was_empty[LANE_PORT];
+  assign released_set = p2_ops[LANE_PORT].valid & p2_ops[LANE_PORT].accepted & (p2_ops[LANE_PORT].kind == OP_RELEASE)
+                      & ~leave_ok[LANE_PORT];
+  assign released_clear = p2_ops[LANE_DONE].valid & (p2_ops[LANE_DONE].kind == OP_RETIRE);
 
 endmodule

@@ -10,9 +10,13 @@ module wqm_free_list
   output logic [ENTRY_BITS-1:0] head_entry,
   input  logic take,
 
-  // an entry returned by a release
+  // an entry returned by a release, which an add-work can take at once
   input  logic return_valid,
   input  logic [ENTRY_BITS-1:0] return_entry,
+
+  // an entry returned by a leave completion, free from the next cycle
+  input  logic spare_valid,
+  input  logic [ENTRY_BITS-1:0] spare_entry,
 
   output logic [ENTRY_BITS:0] free_count
 );
@@ -33,14 +37,18 @@ module wqm_free_list
   logic [4:0] lowest_bit;
   logic [ENTRY_BITS-1:0] lowest;
 
+  typedef struct packed {
+    logic [1:0] count;
+    logic [1:0][ENTRY_BITS-1:0] entries;
+    logic lowest_taken;
+    logic set_return;
+    logic set_spare;
+    logic [1:0] evict_valid;
+    logic [1:0][ENTRY_BITS-1:0] evict_entry;
+  } merge_t;
+
   logic return_first;
-  logic lowest_taken;
-  logic [1:0] next_count;
-  logic [1:0][ENTRY_BITS-1:0] next_queue;
-  logic set_valid;
-  logic [ENTRY_BITS-1:0] set_entry;
-  logic evict_valid;
-  logic [ENTRY_BITS-1:0] evict_entry;
+  merge_t next;
   logic queue_clk;
 
   function automatic logic [31:0] first_one(input logic [31:0] bits);
@@ -82,91 +90,100 @@ module wqm_free_list
   assign return_first = return_valid & (return_entry < queue[0]);
   assign head_entry = return_first ? return_entry : queue[0];
 
-  // Merge what is left of the queue, the returned entry and the map's
-  // lowest. Allocation and the return both come late (from issue and from
-  // the flow row), so the merge is made for each of their four cases and
-  // they only pick one.
-  function automatic logic [2+2*ENTRY_BITS+3+ENTRY_BITS-1:0] merge(input logic taking,
-                                                                 input logic returning);
+  // a free entry placed into a list kept in order, lowest first
+  function automatic logic [4+4*ENTRY_BITS-1:0] place(input logic [3:0] list_valid,
+                                                     input logic [3:0][ENTRY_BITS-1:0] list_entry,
+                                                     input logic entry_valid,
+                                                     input logic [ENTRY_BITS-1:0] entry);
+    logic [3:0] placed_valid;
+    logic [3:0][ENTRY_BITS-1:0] placed_entry;
+    logic done;
+    placed_valid = list_valid;
+    placed_entry = list_entry;
+    done = ~entry_valid;
+    for (int k = 0; k < 4; k++) begin
+      if (~done & (~list_valid[k] | (entry < list_entry[k]))) begin
+        placed_valid[k] = 1'b1;
+        placed_entry[k] = entry;
+        for (int m = k + 1; m < 4; m++) begin
+          placed_valid[m] = list_valid[m-1];
+          placed_entry[m] = list_entry[m-1];
+        end
+        done = 1'b1;
+      end
+    end
+    place = {placed_valid, placed_entry};
+  endfunction
+
+  // Merge what is left of the queue, the two returned entries and the map's
+  // lowest. Allocation and the release's return both come late (from issue
+  // and from the flow row), so the merge is made for each of their four
+  // cases and they only pick one. The completion's return is known from the
+  // pipeline registers.
+  function automatic merge_t merge(input logic taking,
+                                   input logic returning);
+    merge_t result;
     logic first;
     logic taken_return;
-    logic queued;
-    logic [1:0] left_valid;
-    logic [1:0][ENTRY_BITS-1:0] left_entry;
-    logic [2:0] merged_valid;
-    logic [2:0][ENTRY_BITS-1:0] merged_entry;
-    logic [2:0] merged_lowest;
+    logic return_queued;
+    logic spare_queued;
+    logic [3:0] list_valid;
+    logic [3:0][ENTRY_BITS-1:0] list_entry;
     logic [1:0] length;
 
     first = returning & (return_entry < queue[0]);
     taken_return = taking & first;
-    left_entry = queue;
+    list_valid = '0;
+    list_entry = '0;
+    list_entry[1:0] = queue;
     if (taking & ~taken_return) begin
-      left_valid = {1'b0, count == 2'd2};
-      left_entry[0] = queue[1];
+      list_valid[0] = count == 2'd2;
+      list_entry[0] = queue[1];
     end else begin
-      left_valid = {count == 2'd2, count != 2'd0};
+      list_valid[1:0] = {count == 2'd2, count != 2'd0};
     end
 
     // a returned entry above the map's lowest goes back to the map
-    queued = returning & ~taken_return & (~lowest_valid | (return_entry < lowest));
-
-    merged_valid = '0;
-    merged_entry = '0;
-    merged_lowest = '0;
-    merged_valid[1:0] = left_valid;
-    merged_entry[1:0] = left_entry;
-    if (queued) begin
-      if (~left_valid[0]) begin
-        merged_valid[0] = 1'b1;
-        merged_entry[0] = return_entry;
-      end else if (return_entry < left_entry[0]) begin
-        merged_valid[2:0] = {left_valid[1], 2'b11};
-        merged_entry[2:0] = {left_entry[1], left_entry[0], return_entry};
-      end else if (~left_valid[1]) begin
-        merged_valid[1] = 1'b1;
-        merged_entry[1] = return_entry;
-      end else if (return_entry < left_entry[1]) begin
-        merged_valid[2:0] = 3'b111;
-        merged_entry[2:0] = {left_entry[1], return_entry, left_entry[0]};
-      end else begin
-        merged_valid[2] = 1'b1;
-        merged_entry[2] = return_entry;
-      end
-    end
+    return_queued = returning & ~taken_return & (~lowest_valid | (return_entry < lowest));
+    spare_queued = spare_valid & (~lowest_valid | (spare_entry < lowest));
+    {list_valid, list_entry} = place(list_valid, list_entry, return_queued, return_entry);
+    {list_valid, list_entry} = place(list_valid, list_entry, spare_queued, spare_entry);
 
     // the map's lowest follows every queued entry
-    length = 2'(merged_valid[0]) + 2'(merged_valid[1]) + 2'(merged_valid[2]);
-    if (lowest_valid & (length != 2'd3)) begin
-      merged_valid[length] = 1'b1;
-      merged_entry[length] = lowest;
-      merged_lowest[length] = 1'b1;
+    result.lowest_taken = 1'b0;
+    length = 2'(list_valid[0]) + 2'(list_valid[1]);
+    if (lowest_valid & (length != 2'd2)) begin
+      list_valid[length] = 1'b1;
+      list_entry[length] = lowest;
+      result.lowest_taken = 1'b1;
     end
 
-    merge = {2'(merged_valid[0]) + 2'(merged_valid[1]), merged_entry[1], merged_entry[0],
-             merged_lowest[0] | merged_lowest[1], returning & ~taken_return & ~queued,
-             merged_valid[2] & ~merged_lowest[2], merged_entry[2]};
+    result.count = 2'(list_valid[0]) + 2'(list_valid[1]);
+    result.entries = list_entry[1:0];
+    result.set_return = returning & ~taken_return & ~return_queued;
+    result.set_spare = spare_valid & ~spare_queued;
+    result.evict_valid = list_valid[3:2];
+    result.evict_entry = list_entry[3:2];
+    merge = result;
   endfunction
 
   always_comb begin
-    logic [3:0][2+2*ENTRY_BITS+3+ENTRY_BITS-1:0] cases;
+    merge_t cases [4];
     for (int k = 0; k < 4; k++)
       cases[k] = merge(k[1], k[0]);
-    {next_count, next_queue[1], next_queue[0], lowest_taken, set_valid, evict_valid, evict_entry}
-      = cases[{take, return_valid}];
-    set_entry = return_entry;
+    next = cases[{take, return_valid}];
   end
 
   always_ff @(posedge clk) begin
     if (reset)
       count <= 2'd0;
     else
-      count <= next_count;
+      count <= next.count;
   end
 
   wqm_clock_gate u_queue_gate (
     .clk(clk),
-    .enable(take | return_valid | (lowest_valid & (count != 2'd2)) | reset),
+    .enable(take | return_valid | spare_valid | (lowest_valid & (count != 2'd2)) | reset),
     .test_enable(scan_en),
     .gated_clk(queue_clk)
   );
@@ -175,7 +192,7 @@ module wqm_free_list
     if (reset)
       queue <= '0;
     else
-      queue <= next_queue;
+      queue <= next.entries;
   end
 
   // map words, each behind its own clock gate
@@ -183,16 +200,19 @@ module wqm_free_list
     logic word_clk;
     logic [31:0] word;
     logic clear_hit;
-    logic set_hit;
-    logic evict_hit;
+    logic return_hit;
+    logic spare_hit;
+    logic [1:0] evict_hit;
 
-    assign clear_hit = lowest_taken & first_word[w];
-    assign set_hit = set_valid & (set_entry[ENTRY_BITS-1:5] == 5'(w));
-    assign evict_hit = evict_valid & (evict_entry[ENTRY_BITS-1:5] == 5'(w));
+    assign clear_hit = next.lowest_taken & first_word[w];
+    assign return_hit = next.set_return & (return_entry[ENTRY_BITS-1:5] == 5'(w));
+    assign spare_hit = next.set_spare & (spare_entry[ENTRY_BITS-1:5] == 5'(w));
+    assign evict_hit[0] = next.evict_valid[0] & (next.evict_entry[0][ENTRY_BITS-1:5] == 5'(w));
+    assign evict_hit[1] = next.evict_valid[1] & (next.evict_entry[1][ENTRY_BITS-1:5] == 5'(w));
 
     wqm_clock_gate u_word_gate (
       .clk(clk),
-      .enable(clear_hit | set_hit | evict_hit | reset),
+      .enable(clear_hit | return_hit | spare_hit | (|evict_hit) | reset),
       .test_enable(scan_en),
       .gated_clk(word_clk)
     );
@@ -204,9 +224,13 @@ module wqm_free_list
         for (int i = 0; i < 32; i++) begin
           if (clear_hit & first_bit[i])
             word[i] <= 1'b0;
-          if (set_hit & (set_entry[4:0] == 5'(i)))
+          if (return_hit & (return_entry[4:0] == 5'(i)))
             word[i] <= 1'b1;
-          if (evict_hit & (evict_entry[4:0] == 5'(i)))
+          if (spare_hit & (spare_entry[4:0] == 5'(i)))
+            word[i] <= 1'b1;
+          if (evict_hit[0] & (next.evict_entry[0][4:0] == 5'(i)))
+            word[i] <= 1'b1;
+          if (evict_hit[1] & (next.evict_entry[1][4:0] == 5'(i)))
             word[i] <= 1'b1;
         end
       end
@@ -219,10 +243,9 @@ module wqm_free_list
   always_ff @(posedge clk) begin
     if (reset)
       free_count <= (ENTRY_BITS + 1)'(NUM_ENTRIES);
-    else if (take & ~return_valid)
-      free_count <= free_count - 1'b1;
-    else if (return_valid & ~take)
-      free_count <= free_count + 1'b1;
+    else
+      free_count <= free_count + (ENTRY_BITS + 1)'(return_valid) + (ENTRY_BITS + 1)'(spare_valid)
+                  - (ENTRY_BITS + 1)'(take);
   end
 
 endmodule

@@ -11,6 +11,12 @@ package wqm_pkg;
   parameter int ROW_BITS = 8;
   parameter int INIT_CYCLES = 256;
 
+  // issue lanes: port operations and move steps, then completions and
+  // register operations
+  parameter int LANES = 2;
+  parameter int LANE_PORT = 0;
+  parameter int LANE_DONE = 1;
+
   // descriptor fields
   parameter int DESC_BITS = 128;
   parameter int TAG_LSB = 64;

@@ -39,6 +39,7 @@ module wqm_write_buffer #(
 );
 
   localparam int ADDRESS_BITS = BANK_BITS + ROW_BITS;
+  localparam int INSERT_BITS = $clog2(INSERTS + 1);
 
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] filling;
@@ -53,8 +54,12 @@ module wqm_write_buffer #(
   logic [DEPTH-1:0] complete;
   logic [DEPTH-1:0] written;
   logic [DEPTH-1:0] fill_start;
+  logic [BANKS-1:0] found_write;
+  logic [BANKS-1:0] found_fill;
   logic [INSERTS-1:0][DEPTH-1:0] insert_hit;
   logic [INSERTS-1:0][DEPTH-1:0] insert_slot;
+  logic [INSERTS-1:0] insert_slot_found;
+  logic [INSERTS-1:0][DEPTH-1:0] free_slot;
   logic [DEPTH-1:0] touched;
   logic [DEPTH-1:0][DATA_BITS-1:0] next_data;
   logic [DEPTH-1:0][FIELDS-1:0] next_fields;
@@ -89,82 +94,99 @@ module wqm_write_buffer #(
 
   // One retirement per idle bank: the lowest complete row is written, else
   // the lowest partial row that is not reading yet is read. The choice is
-  // made from the entries alone, and whether the bank is read this cycle,
-  // which arrives late, only gates it.
+  // made from the entries alone, as a lowest-set-bit search within each bank
+  // (x & -x), and whether the bank is read this cycle, which arrives late,
+  // only gates it.
   always_comb begin
     logic [DEPTH-1:0][BANKS-1:0] in_bank;
-    logic [DEPTH-1:0] can_write;
-    logic [DEPTH-1:0] can_fill;
-    logic [DEPTH-1:0] first_write;
-    logic [DEPTH-1:0] first_fill;
-    logic [BANKS-1:0] found_write;
-    logic [BANKS-1:0] found_fill;
-    for (int i = 0; i < DEPTH; i++) begin
+    logic [BANKS-1:0][DEPTH-1:0] write_choice;
+    logic [BANKS-1:0][DEPTH-1:0] fill_choice;
+    logic [BANKS-1:0][DEPTH-1:0] first_write;
+    logic [BANKS-1:0][DEPTH-1:0] first_fill;
+    for (int i = 0; i < DEPTH; i++)
       for (int b = 0; b < BANKS; b++)
         in_bank[i][b] = address[i][BANK_BITS-1:0] == BANK_BITS'(b);
-      can_write[i] = valid[i] & complete[i];
-      can_fill[i] = valid[i] & ~complete[i] & ~filling[i];
-    end
-    for (int i = 0; i < DEPTH; i++) begin
-      first_write[i] = can_write[i];
-      first_fill[i] = can_fill[i];
-      for (int j = 0; j < i; j++) begin
-        if (in_bank[j] == in_bank[i]) begin
-          if (can_write[j])
-            first_write[i] = 1'b0;
-          if (can_fill[j])
-            first_fill[i] = 1'b0;
-        end
-      end
-    end
     for (int b = 0; b < BANKS; b++) begin
-      found_write[b] = 1'b0;
-      found_fill[b] = 1'b0;
       for (int i = 0; i < DEPTH; i++) begin
-        found_write[b] = found_write[b] | (first_write[i] & in_bank[i][b]);
-        found_fill[b] = found_fill[b] | (first_fill[i] & in_bank[i][b]);
+        write_choice[b][i] = valid[i] & complete[i] & in_bank[i][b];
+        fill_choice[b][i] = valid[i] & ~complete[i] & ~filling[i] & in_bank[i][b];
       end
-    end
-    for (int b = 0; b < BANKS; b++) begin
+      first_write[b] = write_choice[b] & (~write_choice[b] + 1'b1);
+      first_fill[b] = fill_choice[b] & (~fill_choice[b] + 1'b1);
+      found_write[b] = |write_choice[b];
+      found_fill[b] = |fill_choice[b];
       retire_enable[b] = ~bank_busy[b] & (found_write[b] | found_fill[b]);
       retire_write[b] = found_write[b];
       retire_row[b] = '0;
       retire_data[b] = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        if (in_bank[i][b] & (first_write[i] | (first_fill[i] & ~found_write[b])))
+        if (first_write[b][i] | (first_fill[b][i] & ~found_write[b]))
           retire_row[b] = retire_row[b] | address[i][ADDRESS_BITS-1:BANK_BITS];
-        if (in_bank[i][b] & first_write[i])
+        if (first_write[b][i])
           retire_data[b] = retire_data[b] | filled_data[i];
       end
     end
     for (int i = 0; i < DEPTH; i++) begin
-      written[i] = first_write[i] & ~(|(bank_busy & in_bank[i]));
-      fill_start[i] = first_fill[i] & ~(|((found_write | bank_busy) & in_bank[i]));
+      written[i] = 1'b0;
+      fill_start[i] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        written[i] = written[i] | (first_write[b][i] & ~bank_busy[b]);
+        fill_start[i] = fill_start[i] | (first_fill[b][i] & ~found_write[b] & ~bank_busy[b]);
+      end
+    end
+  end
+
+  // Free entries that new rows take, lowest first, come from the registers
+  // alone. A write takes the free entry whose rank is the number of earlier
+  // writes of the cycle that took one, so the late valid signals of those
+  // writes only select among entries already worked out.
+  always_comb begin
+    logic [DEPTH-1:0] remaining;
+    remaining = ~valid;
+    for (int n = 0; n < INSERTS; n++) begin
+      free_slot[n] = '0;
+      for (int i = DEPTH - 1; i >= 0; i--)
+        if (remaining[i])
+          free_slot[n] = DEPTH'(1) << i;
+      remaining = remaining & ~free_slot[n];
     end
   end
 
   // inserts: merge into the entry of the same row, else take a free entry
   always_comb begin
-    logic [DEPTH-1:0] taken;
-    taken = valid;
+    logic [INSERTS-1:0][DEPTH-1:0] slot;
+    logic [INSERTS-1:0] fresh;
+    slot = '0;
+    fresh = '0;
     for (int j = 0; j < INSERTS; j++) begin
+      logic merged;
+      logic [DEPTH-1:0] merge_slot;
+      logic [INSERT_BITS-1:0] rank;
       insert_hit[j] = '0;
-      insert_slot[j] = '0;
       for (int i = 0; i < DEPTH; i++)
         if (valid[i] & (address[i] == insert_address[j]))
           insert_hit[j][i] = 1'b1;
-      for (int k = 0; k < j; k++)
-        if (insert_valid[k] & (insert_address[k] == insert_address[j]))
-          insert_hit[j] = insert_hit[j] | insert_slot[k];
-      if (insert_valid[j] & ~(|insert_hit[j])) begin
-        for (int i = DEPTH - 1; i >= 0; i--)
-          if (~taken[i])
-            insert_slot[j] = DEPTH'(1) << i;
-        taken = taken | insert_slot[j];
-      end else if (insert_valid[j]) begin
-        insert_slot[j] = insert_hit[j];
+      merged = 1'b0;
+      merge_slot = '0;
+      rank = '0;
+      for (int k = 0; k < j; k++) begin
+        if (insert_valid[k] & (insert_address[k] == insert_address[j])) begin
+          merged = 1'b1;
+          merge_slot = merge_slot | slot[k];
+        end
+        rank = rank + INSERT_BITS'(fresh[k]);
       end
+      fresh[j] = insert_valid[j] & ~(|insert_hit[j]) & ~merged;
+      if (|insert_hit[j])
+        slot[j] = insert_hit[j];
+      else if (merged)
+        slot[j] = merge_slot;
+      else
+        slot[j] = free_slot[rank];
+      if (~insert_valid[j])
+        slot[j] = '0;
     end
+    insert_slot = slot;
   end
 
   always_comb begin
@@ -255,6 +277,18 @@ module wqm_write_buffer #(
     occupancy = '0;
     for (int i = 0; i < DEPTH; i++)
       occupancy = occupancy + COUNT_BITS'(valid[i]);
+  end
+
+  // the bank rule's limit leaves an entry for every write
+  always @(posedge clk) begin
+    if (~reset) begin
+      write_buffer_room: assert (~(|(insert_valid & ~insert_slot_found)));
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < INSERTS; j++)
+      insert_slot_found[j] = |insert_slot[j];
   end
 
 endmodule
