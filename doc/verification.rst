@@ -25,6 +25,8 @@ Structure
      - the directed run, which brings the write buffers to their last entry
        or past their limit and releases entries across whole blocks of 32,
        included after the runs
+   * - ``tb/wqm_tb_lane.svh``
+     - the completion-lane cases, which end the directed run
    * - ``tb/wqm_tb_model.sv``
      - the model of the interface rules and the set of outcomes still open
    * - ``tb/wqm_tb_pkg.sv``
@@ -75,29 +77,50 @@ round-robin pointer, flows, contexts and masks, and applies port operations in
 transfer order (add-work, packet-input, get-work, tag switch on one edge). It
 predicts every get-work response and every grant.
 
-Completions and register operations issue at points that the ports do not
-show. The model therefore keeps the set of every outcome that the interface
-allows for what has been seen so far. A completion or register write that is
-still floating is tried before each later port operation that it can meet on
-a group, flow, class list or context. Outcomes that reach the same state are
-merged, and an outcome is dropped when an output contradicts it. A run fails
-when no outcome is left. The set is bounded by these rules, taken from the
-pipeline chapter:
+Completions and register operations issue in the completion lane, beside the
+port operations, at points that the ports do not show. The model therefore
+keeps the set of every outcome that the interface allows for what has been
+seen so far. A completion or register write that is still floating is tried
+before each later port operation that it can meet on a group, flow, class
+list or context. Outcomes that reach the same state are merged, and an
+outcome is dropped when an output contradicts it. A run fails when no outcome
+is left. The set is bounded by these rules, taken from the pipeline chapter:
 
-- completions issue in the order in which they arise;
-- at most one port operation issues between a completion's cause and the
-  completion, and one more for each completion queued ahead of it, because
-  the completion queue, the register operation and the ports take the slot
-  round robin (near a full store four more, which pass a waiting add-work),
-  and every completion issues within 48 cycles;
-- a response leaves exactly four cycles and a grant of the issuing operation
-  exactly three cycles after issue, and one operation issues per cycle, so
-  the floating operations placed between two port operations whose issue
-  cycles the outputs show must fit the free cycles between them;
+- completions issue in the order in which they arise, at the earliest in the
+  second cycle after their cause, and a completion is younger than the port
+  operation issued in its cycle;
+- a completion can follow the first two port operations after its cause. It
+  follows a later one only if something can have held it in the cycle of the
+  port operation before: a completion still ahead of it, a read of the port
+  lane's candidate in one of its banks (rule 5), a pop in P2 after a get-work
+  with work (rule 4), its own pre-read (rule 3) or a register operation
+  waiting for the lane. The bench knows the flow and group banks and treats
+  every links read as a possible conflict, since it does not know entry
+  numbers. With seven or more completions open, at most two of them are
+  still being made in P2, so the queue holds five and its head has
+  precedence, and rule 5 cannot hold it. A join completion can also follow a
+  get-work, which does not see the group that a join completion of the cycle
+  before adds;
+- at most 1 + 13 × (*q* + 1) port operations pass a completion with *q*
+  completions queued ahead of it, because a completion issues by the
+  twelfth cycle after it reaches the head. A completion that no port
+  operation settles is applied once that many cycles and 48 more have
+  passed;
+- completions and register operations take no cycle of the port lane. A
+  response leaves exactly four cycles after issue, so between two port
+  operations whose issue cycles the responses show, the port operations
+  taken between them and any class move placed there must fit the free
+  cycles;
+- a grant of the issuing operation leaves exactly three cycles after issue,
+  except that grants owed beside a completion can wait in the grant backlog.
+  While a completion that can owe a grant is open in any outcome, and for 64
+  cycles after, grants do not show issue cycles, a grant reached by a head
+  need not leave with the grant of its cause, and no latency bound is
+  checked;
 - a register write is applied between its announcement and ``reg_ack``;
-- a CLASS write that moves a group holding work takes *n* + 3 consecutive
-  issue slots, *n* being the group's place on its old ready list, and the
-  completions still queued then wait as long.
+- a CLASS write that moves a group holding work holds the port lane for
+  *n* + 2 consecutive cycles, *n* being the group's place on its old ready
+  list, and the completions still queued then wait as long.
 
 The model follows the rule that a CLASS write moves a group that holds work
 to its new class at once. The groups ahead of it on the old ready list go to
@@ -105,20 +128,26 @@ that list's tail in order, the group joins the tail of the new class's list,
 and the round-robin pointer stays. A get-work therefore never meets a group
 of another class, and the model fails a run if one does.
 
-At most 2,048 outcomes are kept. Beyond that the outcomes whose floating
+At most 4,096 outcomes are kept. Beyond that the outcomes whose floating
 operations went earliest are kept, and a failure after such a cut says so.
 A cut can drop the outcome that the design took, so a failure after it is not
 proof of a fault. Outcomes that differ only in the number of completions are
-merged and keep that number as a range.
+merged and keep that number as a range, and a merged outcome keeps the freer
+bound of each floating operation.
 
 Each bound must be as tight as the pipeline chapter allows, because every
-placement that it admits without need multiplies the outcomes. A looser
-completion bound (four port operations, and two more for each completion
-queued ahead) took the ordering run with seeds 3 and 8 past the cap, and the
-cut dropped the outcome that the design had taken. With the bound above the
-ordering run peaks at 690 outcomes over seeds 1 to 20, and no run reaches the
-cap. The bound is exact for the current RTL: with no port operation allowed,
-or one whatever the queue holds, runs fail.
+placement that it admits without need multiplies the outcomes. With one
+issue slot, a completion could pass only one port operation and one more for
+each completion ahead of it. In the completion lane it waits while the port
+lane's candidates read its banks, for up to eight cycles, and the bench does
+not know the links bank of an entry, so every tagged release or switch may
+hold a leave or switch completion. On the lane's RTL the atomic phase of the
+workload reaches 2,250 outcomes, and the round after the traced window
+passed 4,096 until new work there avoided the groups and flows of open
+outcomes, as in the random runs (``steer_limit``). The other runs peak at
+1,988 outcomes (``back_to_back``). The holds are needed: with a completion
+kept after at most the first two port operations after its cause, the random
+runs with seeds 1 and 3 and the ordering run fail on the lane's RTL.
 
 Checks
 ------
@@ -130,14 +159,15 @@ In every cycle after initialization:
 - each accepted tag-switch request gets exactly one grant, a discarded one
   none, and a waiting switch none before the operation that completes it;
 - the grant of a switch that reaches the head of its flow leaves in the same
-  cycle as the grant of the operation that caused it, one grant uses lane 0,
-  and two grants in a cycle go to two contexts;
+  cycle as the grant of the operation that caused it while no grant can be
+  in the backlog, one grant uses lane 0, and two grants in a cycle go to two
+  contexts;
 - at most one context holds atomic work of a flow, counted from its response
   or grant to its next request;
 - a response leaves at most six cycles and a grant at most five cycles after
   its request, for requests taken with no other transfer in the eight cycles
-  before and nothing floating; every response and grant comes within 2,000
-  cycles;
+  before, nothing floating and no grant that can be in the backlog; every
+  response and grant comes within 2,000 cycles;
 - ready falls only in the cycle after a transfer on its port, and ready,
   response and grant valids are never unknown.
 
@@ -159,9 +189,16 @@ Runs
 ----
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and the reason. The cycle
-counts include the initial reset and, where a run resets the core, every
-initialization. Times are Verilator's, on a loaded machine, and the twelve
-runs take about 20 s together.
+counts are those on the first RTL with the completion lane and include the
+initial reset and, where a run resets the core, every initialization. Times
+are Verilator's on that RTL, with the generated C++ compiled at ``-O0`` on a
+machine heavily shared with other builds, and add up to 461 s; a run of the
+same build a little earlier took 356 s. The same build took 146 s for the
+runs on the frozen RTL, where the directed and review runs stop at their
+first completion-lane check, and those runs took about 20 s together in the
+bench's own build. The twelve runs on the lane's RTL are therefore likely to
+take more than the 40 s that sign-off allows for them. In the four-state
+simulator they take 72 s together.
 
 .. list-table::
    :header-rows: 1
@@ -172,22 +209,22 @@ runs take about 20 s together.
      - Seconds
    * - ``test=workload``
      - sustained workload, figures and port trace (below)
-     - 14,519
-     - 2.7
+     - 14,631
+     - 140.0
    * - ``test=random`` (seeds 1 to 3)
      - eight phases of random mixes: rates, hold times, hot groups and
        flows, a sparse phase for latency, mask and class writes in traffic;
        seed 2 uses six groups, four flows, mostly atomic work and invalid
        descriptors; seed 3 runs ``reg_clk`` at 9.93 ns
-     - 18,600 to 19,000
-     - 1.2 to 2.4
+     - 18,700 to 19,000
+     - 8.6 to 60.7
    * - ``test=ordering``
      - releases from the tail of an ordered flow forward; switches out of one
        ordered flow and into one atomic flow asked in scrambled order, which
        must complete in flow order; ordered and atomic work in one flow; then
        sixteen contexts on two groups and two flows
-     - 5,319
-     - 0.5
+     - 5,303
+     - 9.1
    * - ``test=back_to_back``
      - the bank-rule cases (below); two add-works on one edge to one group
        and flow; add-work and get-work on one edge; get-works of two contexts
@@ -197,34 +234,34 @@ runs take about 20 s together.
        one group bank and one flow bank, which fills the write buffers; hot
        groups and flows from 24 contexts
      - 12,351
-     - 1.0
+     - 84.3
    * - ``test=review``
      - one case for each of R1 to R8 and M1, each after a core reset so that
        entries are numbered from 0; completions arising faster than they
        issue; the port rate of atomic flows; class writes of groups that hold
-       work
-     - 42,355 (to R8)
-     - 2.6
+       work, the last also with completions running
+     - 66,663
+     - 34.5
    * - ``test=registers``
      - ID, STATUS, CONTROL, unused addresses, every MASK, CLASS with values
        in and out of range, counters holding between snapshots, masks and
        classes changed in traffic, an empty mask
-     - 55,175
-     - 2.9
+     - 54,871
+     - 20.6
    * - ``test=core_reset``
      - core reset three times in traffic with ports stalled and requests
        open; requests on all four ports waiting when initialization ends;
        R9: a counter read and a MASK write cut by a core reset at 0 to 40
        cycles after ``reg_req`` rises (below)
-     - 25,823
-     - 0.9
+     - 25,551
+     - 5.7
    * - ``test=reg_reset``
      - register-port reset at each phase of a MASK write and while
        ``reg_ack`` is high or falling, with core traffic running; an access
        asked for during the reset, taken on its first edge after it;
        ``reg_clk`` at 10.07 ns
-     - 7,131
-     - 0.7
+     - 7,300
+     - 5.7
    * - ``test=limits``
      - latency of every kind of request taken alone; refused get-works (out
        of range, busy context); discarded tag-switch requests (out of range,
@@ -236,16 +273,16 @@ runs take about 20 s together.
        swapped; every entry in use (M2), where a release passes the waiting
        add-work and lets exactly one in
      - 65,103
-     - 2.7
+     - 16.4
    * - ``test=directed``
-     - the flow and links write buffers filled to their last entry from two
-       banks, discarded requests between appends to one flow bank,
-       get-works after a class move with four rows for the group buffer,
-       group rows held in their buffer by reads of their bank, completions
-       arising faster than they issue, and released entries across two
-       blocks of 32 entries (below)
-     - 9,831
-     - 0.5
+     - the flow and links write buffers filled from two banks, discarded
+       requests between appends to one flow bank, get-works after a class
+       move with four rows for the group buffer, group rows held in their
+       buffer by reads of their bank, completions arising faster than they
+       issue, released entries across two blocks of 32 entries, and the
+       completion-lane cases (below); ``+lane`` runs the last alone
+     - 34,359
+     - 63.9
 
 The review cases follow the review's failing cases: R1 builds group 40 ending
 at entry 7 with entry 15 behind it in flow 300 and appends entry 12 in flow
@@ -266,12 +303,15 @@ of an A needs two completions (B leaves, then C). The case fails on a hang,
 checks that exactly 600 completions issued and that FREE reads 1,024 once the
 untagged work is drained, and then gives each flow two new ordered entries and
 checks that a switch of the second waits until the first is released. The
+issue cycles of the 300 releases of A, read from their grants, are held to
+the lower bound of queued completions described under Completion lane. The
 atomic case stocks 64 atomic flows of one group with five entries each and
 then offers every port in every cycle, with each flow kept stocked. Each item
 costs an add-work, a get-work and a release, and each release queues the next
 parked entry by a completion. The case prints
 ``FIGURE atomic_port_ops_per_kcycle``, the port operations per 1,000 cycles
-free of conflicts, as a measurement and not a check.
+free of conflicts, and ``FIGURE atomic_raw_port_ops_per_kcycle``, per 1,000
+cycles in which a request is offered, as measurements and not checks.
 
 The class cases come last. Group 5 holds three entries on class 3's ready list,
 behind group 6 and ahead of group 7, when it moves to class 4 and class 3 then
@@ -281,7 +321,13 @@ Every response is checked against the context's mask, and class 3 must hold
 groups 7 and 6 in that order once the masks are restored. The slot case moves
 group 34 from fourth place on class 3's list while refused get-works (contexts
 48 to 63) issue in every cycle around the write, and checks that the stream
-has a gap of exactly seven cycles plus the conflict cycles counted.
+has a gap of exactly six cycles plus the conflict cycles counted. The write
+itself issues in the completion lane, and the port lane then stalls for a
+cycle, issues the four move steps and stalls while the last is in P2. The
+slot case is then repeated while a chain of 24 leave completions runs in the
+completion lane and a join completion adds group 38 to class 3 around the
+write, and the gap must still be exactly six cycles plus the conflict
+cycles.
 
 In the R9 sweep a read cut by a core reset must return the value from before
 the reset or the value read after initialization (0, since the counter copies
@@ -298,15 +344,16 @@ numbered from 0, and checks them through the model and the counters alone:
 - Eight contexts each hold the only entry of a flow in one flow bank and
   switch it, on consecutive edges, to an empty flow in the next bank. Each
   issue reads both banks, so neither retires until rule 2 stops issue, and the
-  flow buffer fills to its eighth entry. Ordered work then added behind each
-  moved entry must wait for it, and atomic work added to each emptied flow
-  must be queued at once. The case runs for the bank pairs 0 and 1, 1 and 2,
-  2 and 3, and 3 and 0.
+  flow buffer fills to its eighth entry of twelve. Ordered work then added
+  behind each moved entry must wait for it, and atomic work added to each
+  emptied flow must be queued at once. The case runs for the bank pairs 0
+  and 1, 1 and 2, 2 and 3, and 3 and 0.
 - Entries 4m are the tails of groups 64 to 71 and entries 4m+1 the atomic
   tails of flows 200 to 207. Eight ordered add-works on consecutive edges
   append to both, so each writes two partial links rows, in banks 0 and 1,
-  and the links buffer fills to its eighth entry with a flow link. Each added
-  entry must be popped after its group tail and wait behind its flow tail.
+  and the links buffer fills to its eighth entry of ten with a flow link.
+  Each added entry must be popped after its group tail and wait behind its
+  flow tail.
 - Context 1 holds ordered work of flow 40, and context 2 asks on the next
   edge and finds none. Two reserved tag-switch operations of context 1, then
   two releases of context 2, are sent between each of twelve appends to other
@@ -318,16 +365,19 @@ numbered from 0, and checks them through the model and the counters alone:
   taken on consecutive edges. Context 40 must find no work and context 41
   must get the group's entry. The get-work of context 40 reads no table, so
   bank 3 retires in time, and CONFLICTS must not move.
-- Groups 5, 13 and so on to 61, all in group bank 5, hold one entry each.
-  Eight add-works on consecutive edges append to them. Every issue reads bank
-  5, so no row retires while the next ones arrive, and the fourth row is
-  written into the buffer beside three that wait. The buffer then holds four
-  rows for three cycles, which rule 2 counts, and CONFLICTS must rise by
-  exactly three. Get-works on consecutive edges then take every entry, each
-  group's first entry and then the appended one, through the same bank.
+- Groups 5, 13 and on, all in group bank 5, hold one entry each, and
+  add-works on consecutive edges append to them. Every issue reads bank 5,
+  so no row retires while the next ones arrive, and the row of the *k*-th
+  append is in the buffer from the start of cycle *k* + 3. Eight appends
+  leave at most five rows waiting, which the limit of five allows, so
+  CONFLICTS must not move. With twelve, the ninth finds six rows and waits
+  three cycles while the bank retires, and the twelfth waits three more, so
+  CONFLICTS must rise by exactly six. Get-works on consecutive edges then
+  take every entry, each group's first entry and then the appended one,
+  through the same bank.
 - Six heads, each with three entries released behind it, are released on
   consecutive edges. Each released entry leaves as a completion that finds the
-  next, so the completion queue passes its high mark.
+  next, so the completion queue reaches its high mark of five.
 - Fillers, parked as atomic work behind one held head, take the entries
   below a block of 32 (416 to 447, then 992 to 1023). In each round one flow
   runs from a head through all but one entry of the block, each held and
@@ -336,6 +386,104 @@ numbered from 0, and checks them through the model and the counters alone:
   second release, which is discarded, and the two heads are then released.
   Every switch must complete and the released entry must leave. Each block
   has two rounds, with entries 30 and 0 released.
+
+Completion lane
+---------------
+
+The directed run ends with the cases of the completion lane, each after a
+core reset so that entries are numbered from 0 (the class move while
+completions run is in the review run, after the slot case). Each case takes its requests
+on chosen edges, so that a completion and a port operation meet in a known
+cycle, and checks the outcome that the pipeline chapter gives for that cycle
+as well as the model's. In the table, *s* is the cycle in which the release
+that makes the completion is taken, and the completion can issue from
+*s* + 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Timing
+     - Expected
+   * - join completion into group 412, add-work to the same group (holding
+       an entry, or empty)
+     - add-work taken at *s* + 1 to *s* + 4
+     - the add-work's entry comes first when it is taken by *s* + 2, since
+       in the same cycle the port lane takes the group's bank (rule 5)
+   * - join completion into empty group 414, add-work to empty group 417 of
+       the same class
+     - add-work at *s* + 2 or *s* + 3
+     - the group whose operation issued first is first on the ready list,
+       also when the join completion joins in P3 and the add-work in P2 of
+       the same cycle
+   * - join completion into group 412, the class's tail, add-work to empty
+       group 417 of the same class
+     - add-work at *s* + 2 or *s* + 3
+     - both groups stay listed, 412 first (the port lane's ready link meets
+       the completion's row of 412)
+   * - join completion into empty group 420 of class 5, get-work of a
+       context that sees class 5 alone
+     - get-work at *s* + 1 to *s* + 4
+     - no work up to *s* + 3, since a get-work in the cycle after the join
+       completion does not see its group, and the parked entry from
+       *s* + 4
+   * - the same with group 420 holding an entry
+     - get-work at *s* + 2 or *s* + 3
+     - the get-work pops the held entry, and the parked one follows
+   * - leave completion of entry 1, get-work popping entry 5 or entry 6
+     - get-work at *s* + 1
+     - the grant that the completion owes to a context waiting for the head
+       leaves at *s* + 6 behind entry 5 (rule 4, links bank 1) and at
+       *s* + 5 behind entry 6
+   * - releases of contexts 1, 5, 20 and 40, and a release of context 10
+       before its grant
+     - on consecutive edges from *s*
+     - four grants owed at *s* + 3 and four at *s* + 4; grants leave for
+       context 1 at *s* + 3, 5 at *s* + 4, 20 and 21 at *s* + 5, 2 and 3
+       at *s* + 6, 10 and 11 at *s* + 7, 40 and 41 at *s* + 8, none more
+       than 24 cycles late, and context 10 gets both its grants
+
+Further cases:
+
+- Flow rows of both lanes. Eight switches from flows of flow bank 0 to
+  empty flows of bank 1 are taken on consecutive edges, while two chains of
+  switch completions move entries from flows 66 and 70 (bank 2) to empty
+  flows of bank 3. Four flow rows are written in most cycles and no bank is
+  idle, so rule 2 must stop both lanes (CONFLICTS rises, by five on the
+  lane's RTL), and atomic work added afterwards to each flow that was entered
+  must be queued at once.
+- The completion queue at its high mark. The heads of flows 200 to 207 each
+  have six released entries behind them, and their releases are asked for on
+  consecutive edges. Without rule 6 the eight chains of leave completions
+  would need more than four places in the queue. The release grants give
+  their issue cycles, from which the bench takes a lower bound of the
+  completions queued at each release (below), which must not exceed four.
+  Refused get-works follow the releases, so that the model settles the
+  completions that it holds open. On the lane's RTL the releases issue over
+  38 cycles, and the bound reaches four.
+- Precedence (rule 5). Two heads in flows 200 and 204 have twelve released
+  entries each, and ordered work is added to flow 240 in every cycle while
+  they are released. Every flow read is in flow bank 0, so a completion loses
+  the bank to the port lane until it has precedence, and the port lane must
+  then wait at least once (six conflict cycles on the lane's RTL).
+- Core resets in mid-traffic: five cycles after the first release of the
+  grant case, with grants in the backlog; six cycles after six releases that
+  start chains of released entries; and some 60 cycles after a CLASS write
+  that moves group 1199 from the tail of a list of 200 groups, during the
+  move. Requests on all four ports wait through each initialization and
+  must be taken on its first edge, the counters must agree with the model
+  afterwards, and the CLASS write must read back as written or as 0.
+
+Each release of a flow head that has *L* released entries behind it starts a
+chain of *L* completions, each made in P2 by the one before. At the start of
+cycle *t*, each chain started by a release issued from cycle *t*\ :sub:`1`
+to *t* − 2 still holds a completion in the queue, unless it has finished or
+its next completion is being made in P2. Finished chains took *L* issues of
+the completion lane each, in cycles *t*\ :sub:`1` + 2 to *t* − 1, and at
+most one completion is being made. The bench takes, at each release, the
+largest such bound over every earlier release *t*\ :sub:`1`, and fails the
+run when it exceeds four. The 300-flow drain of the review run applies the
+same check to its releases of A (*L* = 2).
 
 Stalls
 ------
@@ -369,11 +517,14 @@ reaches its limit. It leaves no flow, so the bench predicts no conflict cycle
 and no cycle with a port not ready, and checks both. The directed run predicts
 no conflict cycle for appends to one flow bank with discarded requests between
 them, and none for the get-works after a class move. It predicts rule 2 (a
-write buffer above its limit) in one case only, the three conflict cycles of
-eight appends to one group bank. The random runs and the workload do
-not predict stalls: there the bench checks only that ready falls after a
-transfer, that CONFLICTS does not exceed CYCLES, and the latency of requests
-taken alone.
+write buffer above its limit) for appends to one group bank, none for eight
+and six conflict cycles for twelve, and at least one conflict cycle where
+both lanes write flow rows in every cycle. In the precedence case it predicts
+at least one conflict cycle under rule 5, and where a leave completion meets
+a pop it predicts the cycle of the completion's grant (rule 4). The random
+runs and the workload do not predict stalls: there the bench checks only that
+ready falls after a transfer, that CONFLICTS does not exceed CYCLES, and the
+latency of requests taken alone.
 
 Sustained workload
 ------------------
@@ -387,43 +538,68 @@ snapshots of CYCLES, ISSUED and CONFLICTS.
 Port operations alone need COMPLETIONS at both ends of a window, and a read of
 it within the window would change the committed port trace. They are
 therefore counted over one more round of the five phases, 400 cycles each,
-after the traced window, between the second snapshot and a third.
+after the traced window, between the second snapshot and a third. In that
+round new work avoids the groups and flows of open outcomes (see Model and
+outcomes), which the traced window does not do.
+
+The table gives the bench run ``workload`` on the frozen RTL (24283b7), with
+one issue slot, whose figures other than the raw port rate are also those of
+run 12, and on the first RTL with the completion lane (``wqm_issue.sv`` with
+SHA-256 543985d0deef…), against a trace taken from that RTL in the build
+folder. With the
+lane ISSUED counts the operations of both lanes, so ``ops_per_kcycle`` can
+pass 1,000.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Definition
-     - Result
+     - One slot
+     - Lane
    * - ``ops_per_kcycle``
      - 1000 × ΔISSUED / (ΔCYCLES − ΔCONFLICTS)
      - 1000.0
+     - 1134.8
    * - ``raw_ops_per_kcycle``
      - 1000 × ΔISSUED / ΔCYCLES
      - 959.3
+     - 1087.4
    * - ``conflict_cycles``
      - ΔCONFLICTS
      - 223
+     - 229
    * - ``window_cycles``
      - ΔCYCLES
+     - 5,480
      - 5,480
    * - ``port_ops_per_kcycle``
      - 1000 × (ΔISSUED − ΔCOMPLETIONS − CLASS operations) / (ΔCYCLES −
        ΔCONFLICTS), over the round after the traced window
      - 908.4
+     - 1000.0
+   * - ``raw_port_ops_per_kcycle``
+     - 1000 × (ΔISSUED − ΔCOMPLETIONS − CLASS operations) / (ΔCYCLES −
+       cycles with no request offered), over the same round
+     - 877.7
+     - 950.4
    * - ``cycles``
      - cycles of the whole run
      - 14,519
+     - 14,631
 
-The raw rate agrees with the estimate of 0.970 in the pipeline chapter
-(sustained rate). The run gives the activity for power.
+The workload offers a request in every cycle, so its raw port rate counts
+conflict cycles as cycles in which a request waits. On the lane's RTL it is
+close to the estimate of 0.970 in the pipeline chapter (sustained rate), and
+the port operations fill every cycle free of conflicts. The run gives the
+activity for power.
 
-The atomic case of the review run gives ``atomic_port_ops_per_kcycle`` 752.6
-over 2,600 cycles with 641 completions. Completions take a quarter of the issue
-slots there, so the ports get about three operations in four cycles, against
-the requirement of one operation per cycle across add-work, get-work and tag
-switch. The completion stress drains its 300 flows in about 2,800 cycles, and
-the ports get 76% of the slots issued meanwhile.
+The atomic case of the review run gives ``atomic_port_ops_per_kcycle`` and
+``atomic_raw_port_ops_per_kcycle``, defined as above over 2,600 cycles: 752.6
+and 750.0 on the frozen RTL (641 completions), and 1000.0 and 971.9 on the lane's
+RTL (770 completions, 73 conflict cycles), against the estimate of 0.973 in
+the pipeline chapter. The completion stress drains its 300 flows in 2,808
+cycles with one slot and 1,980 with the lane.
 
 Port trace
 ----------
@@ -442,8 +618,37 @@ workload run compares against it. Because the stimulus depends only on the
 outputs and the seed, a design that matches the trace sees the same stimulus.
 A change of the workload's stimulus needs a new trace from that same RTL.
 
+The completion lane changes the port trace by design, since completions no
+longer take cycles from the ports. The committed trace is still that of the
+RTL before the lane, so the workload run fails its trace check on the lane's
+RTL until the trace is taken again. ``TRACE_OUT`` sends a trace to another
+file and ``WORKLOAD_TRACE`` makes the workload run compare against another
+file, so that the check can run against a trace in the build folder:
+
+.. code-block:: sh
+
+   make bench-trace TRACE_OUT=build/tb/workload_trace.hex
+   make bench WORKLOAD_TRACE=build/tb/workload_trace.hex
+
+The committed trace is taken again, once, from the first RTL with the lane
+that passes every run, by running this in a checkout of that RTL and
+committing the file with a note of the RTL it came from:
+
+.. code-block:: sh
+
+   make bench-trace
+
+It runs the workload with ``+trace_print`` and writes
+``tests/cases/workload_trace.hex`` through
+``tests/cases/make_workload_trace.py``, which refuses a log without
+``BENCH PASS``.
+
 Mutants
 -------
+
+These figures are of the frozen RTL. The bench of the completion lane has not
+been through the mutant draw on the lane's RTL, whose modules the draw takes
+anew.
 
 Of the sign-off draw of 30 mutants over all modules and 20 in control logic,
 the twelve runs catch 26 and 15 on the frozen RTL, against bars of 26 and 14
@@ -498,12 +703,22 @@ What the bench does not check
   ``ts_req_quick`` is checked for deschedules only.
 - Stalls in random traffic and rule 2 outside the directed cases, and with
   them the order in which the write buffers retire and fill rows of one
-  bank. The exact issue cycle of an add-work or of a completion without a
-  grant.
+  bank. The exact issue cycle of an add-work, and of a completion outside
+  the completion-lane cases.
 - Orders of completions and register operations outside the bounds above:
-  a completion issued later than the issue round robin allows, or
-  completions issued out of their order of arising, fail a run even though
-  the interface alone leaves the order free.
+  a completion issued later than those bounds allow, or completions issued
+  out of their order of arising, fail a run even though the interface alone
+  leaves the order free.
+- The order of grants in the backlog, their lanes, and their 24-cycle bound
+  outside the grant case of the directed run, and the wait of a tag-switch
+  request while its context's grant is in the backlog, which shows only as
+  a later grant.
+- The completion queue's bound itself, which only the RTL's assertion sees.
+  The bench checks the lower bound of queued completions described under
+  Completion lane, which rule 6 keeps at four or less.
+- A class write of the class's tail group beside an add-work that links a
+  group behind it, whose register access the bench cannot time to the
+  cycle, and a register-port reset during a class move.
 - The latency bounds for requests that follow other traffic by fewer than
   eight cycles; the bench cannot see whether an older operation waits.
 - A register write cut by a register-port reset is read back and accepted
@@ -517,7 +732,24 @@ What the bench does not check
 Open findings
 -------------
 
-The ports get 908.4 operations per 1,000 conflict-free cycles on the
-sustained workload and 752.6 on atomic flows with work always waiting,
-because completions share the one issue slot (design review S3). These are
-figures, not checks, so the runs pass.
+On the frozen RTL the ports get 908.4 operations per 1,000 conflict-free
+cycles on the sustained workload and 752.6 on atomic flows with work always
+waiting, because completions share the one issue slot (design review S3). On
+the first RTL with the completion lane both figures are 1000.0. These are
+figures, not checks, so the runs pass either way.
+
+On the RTL with the completion lane every run passes, the workload against a
+trace taken from that RTL, since the committed trace is still that of the
+frozen RTL and its check fails there at cycle 2,665 after initialization.
+The cases of the completion lane fail on the frozen RTL, as they must: the
+group buffer's eight appends count three conflict cycles there (limit three),
+the class write's gap is seven cycles, and a join completion goes ahead of an
+add-work taken in the cycle in which it issues.
+
+The runs are slower on the lane's RTL (see Runs), mostly in the model's
+outcome sets, and the largest file of C++ that Verilator writes for the bench
+has grown from 11.5 MB to 17.5 MB, since Verilator copies a task into every
+place that calls it. An optimized build (``-Os``) of the bench as it stood
+before its cases were given one call site each, with a file of 20.8 MB, had
+not finished that file after more than 30 minutes on the shared machine.
+Neither is addressed yet.

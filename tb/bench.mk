@@ -4,13 +4,16 @@ BENCH_DIR := $(BUILD)/tb
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_DESIGN := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) tb/wqm_tb_tests.svh tb/wqm_tb_directed.svh
+BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) tb/wqm_tb_tests.svh tb/wqm_tb_directed.svh tb/wqm_tb_lane.svh
 BENCH_PERIOD := +period_ns=1.25
 BENCH_PROGRAM := $(BENCH_DIR)/verilator/bench
 BENCH_THREADS := 4
 
-# one line for each run, its plusargs separated by spaces
-BENCH_LIST := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+# one line for each run, its plusargs separated by spaces; the workload's port trace can be taken
+# from another file, such as one that bench-trace wrote into the build folder
+WORKLOAD_TRACE ?= tests/cases/workload_trace.hex
+BENCH_LIST := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+  | sed 's|+trace=[^ ]*|+trace=$(WORKLOAD_TRACE)|'
 
 $(BENCH_PROGRAM): design.json $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)/verilator
@@ -60,7 +63,9 @@ bench-sim: design.json $(BENCH_SOURCES)
 	done < <($(BENCH_LIST)); \
 	[ $$failed -eq 0 ] || { echo "$$failed runs failed; known misses stand in signoff/pending"; exit 1; }
 
-# a new port trace of the sustained workload; only from RTL that the committed trace was taken from
+# a new port trace of the sustained workload, written to TRACE_OUT; the committed trace is only taken
+# from the first RTL that passes the workload
+TRACE_OUT ?= tests/cases/workload_trace.hex
 bench-trace: $(BENCH_PROGRAM)
 	$(BENCH_PROGRAM) +verilator+seed+1 +test=workload +trace_print $(BENCH_PERIOD) > $(BENCH_DIR)/run.trace.log 2>&1
-	python3 tests/cases/make_workload_trace.py $(BENCH_DIR)/run.trace.log tests/cases/workload_trace.hex
+	python3 tests/cases/make_workload_trace.py $(BENCH_DIR)/run.trace.log $(TRACE_OUT)

@@ -158,10 +158,19 @@ module wqm_tb;
   bit reg_acked;
   int gnt_pair_cycles;
 
-  // response cycles, kept while a directed case reads issue cycles from them
+  // response and grant cycles, kept while a directed case reads issue cycles from them
   bit rsp_record;
   int rsp_record_cycles[$];
   int rsp_record_contexts[$];
+  bit gnt_record;
+  int gnt_record_cycles[$];
+  int gnt_record_contexts[$];
+  int add_take[int];
+
+  // issue cycles of releases of work from one group, read from their grants
+  bit chain_record;
+  int chain_group;
+  int chain_issued[$];
 
   // engine view of the contexts
   localparam int ENGINE_IDLE = 0;
@@ -302,6 +311,7 @@ module wqm_tb;
     num_classes = 32;
     board = new(num_classes);
     board.verbose = verbose;
+    void'($value$plusargs("outcome_cap=%d", board.cap));
     cyc = 0;
     next_wid = 1;
     core_live = 0;
@@ -334,6 +344,8 @@ module wqm_tb;
     ts_taken = 0;
     gnt_pair_cycles = 0;
     rsp_record = 0;
+    gnt_record = 0;
+    chain_record = 0;
     adds_taken = 0;
     releases_taken = 0;
     stall_ready_low = 0;
@@ -735,7 +747,7 @@ module wqm_tb;
   endfunction
 
   function automatic bit uncontended(int order);
-    if (order != 0 || cyc - last_transfer < 8 || reg_state != REG_IDLE || reg_req)
+    if (order != 0 || cyc - last_transfer < 8 || reg_state != REG_IDLE || reg_req || !board.backlog_clear())
       return 0;
     foreach (board.cand[i])
       if (board.cand[i].pend.size() > 0 || board.cand[i].blocked.size() > 0)
@@ -756,6 +768,7 @@ module wqm_tb;
       o.typ = 3;
     if (o.typ != 3)
       adds_taken++;
+    add_take[o.wid] = cyc;
     board.set_pointer(o.wid, data[63:0]);
     if (verbose)
       note($sformatf("take add port %0d work %0d group %0d type %0d flow %0d", port, o.wid, o.grp, o.typ, flow_of(o.tag)));
@@ -837,6 +850,13 @@ module wqm_tb;
     grants_seen++;
     gnt_count[c]++;
     gnt_cycle[c] = cyc;
+    if (gnt_record) begin
+      gnt_record_cycles.push_back(cyc);
+      gnt_record_contexts.push_back(c);
+    end
+    if (chain_record && engine_state[c] == ENGINE_TAG && engine_op[c] == OP_RELEASE &&
+        int'(engine_desc[c][108:98]) == chain_group)
+      chain_issued.push_back(cyc - GRANT_LATENCY);
     if (engine_state[c] == ENGINE_TAG) begin
       if (engine_op[c] == OP_SWITCH) begin
         engine_state[c] = ENGINE_HOLD;
@@ -934,8 +954,12 @@ module wqm_tb;
         reg_accesses = 0;
         reg_announce = 0;
         reg_float_open = 0;
-        if (reg_current.write && (reg_state == REG_ANNOUNCE || (reg_state == REG_WAIT_ACK && !reg_ack)))
+        if (reg_current.write && (reg_state == REG_ANNOUNCE || (reg_state == REG_WAIT_ACK && !reg_ack))) begin
+          if (reg_current.addr >= REG_CLASS && reg_current.addr < REG_CLASS + GROUPS &&
+              reg_current.data < 32'(num_classes))
+            class_accesses++;
           reg_model_start();
+        end
         trace_on = trace_print || trace_check;
         trace_index = 0;
         note($sformatf("initialization ended %0d cycles after core reset", cyc - core_release_cycle));
@@ -1018,12 +1042,13 @@ module wqm_tb;
         foreach (board.cand[i]) begin
           text = {text, $sformatf(" [%0d:", i)};
           foreach (board.cand[i].pend[j])
-            text = {text, $sformatf(" %0d/%0d@%0d", board.cand[i].pend[j].kind, board.cand[i].pend[j].a, board.cand[i].pend[j].born)};
+            text = {text, $sformatf(" %0d/%0d@%0d(first %0d hold %0d)", board.cand[i].pend[j].kind, board.cand[i].pend[j].a,
+                                    board.cand[i].pend[j].born, board.cand[i].pend[j].first, board.cand[i].pend[j].hold)};
           text = {text, "]"};
           if (i > 6)
             break;
         end
-        note($sformatf("outcomes %0d:%s", board.cand.size(), text));
+        note($sformatf("outcomes %0d after port operation %0d:%s", board.cand.size(), board.ops, text));
         for (int i = 1; i < board.cand.size() && i < 4; i++)
           note($sformatf("  outcome %0d differs from 0 in%s", i, board.differ(0, i)));
       end
@@ -1202,6 +1227,7 @@ module wqm_tb;
 
   `include "wqm_tb_tests.svh"
   `include "wqm_tb_directed.svh"
+  `include "wqm_tb_lane.svh"
 
   initial
     run_test();

@@ -221,44 +221,45 @@
     restore_masks();
   endtask
 
-  // Groups 5 to 61 of group bank 5 each hold one entry, and eight add-works on consecutive edges
-  // append to them. Every issue reads bank 5, so no row retires while the next ones arrive: the
-  // fourth row is inserted beside three that wait, and the bank rule then stalls issue for three
-  // cycles until the bank has retired down to its limit. Get-works on consecutive edges then pop
-  // every group twice through the same bank, with ready links written to it as partial rows.
-  task automatic group_buffer_burst();
-    int first[8];
-    int added[8];
+  // Groups 5, 13 and on, all of group bank 5, each hold one entry, and appends to them are taken on
+  // consecutive edges. Every issue reads bank 5, so no row retires while the next ones arrive, and the
+  // row of append k is in the buffer from the start of its cycle k + 3. Eight appends leave at most five
+  // rows waiting, which the limit of five allows. With twelve, the ninth finds six and waits three
+  // cycles while the bank retires, and the twelfth waits three more. Get-works on consecutive edges then
+  // pop every group twice through the same bank, with ready links written to it as partial rows.
+  task automatic group_buffer_burst(int appends, int stalls);
+    int first[12];
+    int added[12];
     int at;
     int prior;
     int after;
     string what;
-    what = "group rows waiting behind reads of their bank";
+    what = $sformatf("%0d group rows waiting behind reads of their bank", appends);
     fresh_core(what);
-    for (int k = 0; k < 8; k++)
+    for (int k = 0; k < appends; k++)
       first[k] = queue_add(0, 5 + 8 * k, 0, UNTAGGED, 0);
     wait_quiet(what);
     read_conflicts(prior);
     tick(8);
     at = cyc + 2;
-    for (int k = 0; k < 8; k++)
+    for (int k = 0; k < appends; k++)
       added[k] = queue_add(0, 5 + 8 * k, 0, UNTAGGED, at + k);
     wait_quiet(what);
     read_conflicts(after);
-    if (after - prior != 3)
-      fail($sformatf("%s: %0d conflict cycles counted, the bank rule gives 3", what, after - prior));
+    if (after - prior != stalls)
+      fail($sformatf("%s: %0d conflict cycles counted, the bank rule gives %0d", what, after - prior, stalls));
 
     // each group gives its first entry and then the appended one
-    hold_each(0, 16, what);
-    for (int k = 0; k < 8; k++)
-      if (holder_of(first[k]) != k || holder_of(added[k]) != k + 8)
+    hold_each(0, 2 * appends, what);
+    for (int k = 0; k < appends; k++)
+      if (holder_of(first[k]) != k || holder_of(added[k]) != k + appends)
         fail($sformatf("%s: group %0d does not give its two entries in order", what, 5 + 8 * k));
-    release_each(0, 16, what);
+    release_each(0, 2 * appends, what);
     wait_quiet(what);
   endtask
 
   // Six heads, each with three entries released behind it, leave on consecutive edges, so
-  // completions arise faster than the round robin issues them and the queue passes its high mark.
+  // completions arise faster than the completion lane issues them and the queue reaches its high mark.
   task automatic completion_burst();
     int work[24];
     int prior[CONTEXTS];
@@ -356,12 +357,20 @@
 
   task automatic test_directed();
     manual(0, CONTEXTS - 1);
+
+    // +lane runs the completion-lane cases alone
+    if ($test$plusargs("lane")) begin
+      test_lane();
+      return;
+    end
     for (int bank = 0; bank < 4; bank++)
       flow_buffer_burst(bank, (bank + 1) % 4);
     links_buffer_burst();
     discarded_requests();
     class_move_stall();
-    group_buffer_burst();
+    group_buffer_burst(8, 0);
+    group_buffer_burst(12, 6);
     completion_burst();
     released_blocks();
+    test_lane();
   endtask

@@ -8,6 +8,22 @@ package wqm_tb_model_pkg;
   localparam int GET_LATENCY = 4;
   localparam int GRANT_LATENCY = 3;
 
+  // A completion issues at the latest in the twelfth cycle after it reached the head of the completion
+  // queue when a register operation takes the lane's turn in between, and the next one reaches the head in
+  // the cycle after, so each completion queued ahead lets thirteen more port operations pass. Cycles of
+  // rules 1 and 2 issue no port operation, so the bound holds in port operations.
+  localparam int HEAD_CYCLES = 12;
+  localparam int QUEUE_CYCLES = HEAD_CYCLES + 1;
+
+  // Cycles after a completion that can owe a grant was last open during which grants may still come out
+  // of the grant backlog: 24 of backlog, the grant latency, and the wait of the port operation before which
+  // the completion was placed.
+  localparam int BACKLOG_SLACK = 64;
+
+  // cycles beyond its window in port operations after which a completion that no port operation settled is
+  // applied, for the wait of its cause at issue and cycles of rules 1 and 2
+  localparam int LATE_SLACK = 48;
+
   // rows that every outcome agrees on
   class tb_base;
     entry_t ent[int];
@@ -57,6 +73,8 @@ package wqm_tb_model_pkg;
     int lo_now;
     placed_t placed[$];
     bit in_port_op;
+    bit last_pop;
+    int risk_at;
     string why;
 
     function new(tb_base shared, int classes);
@@ -72,9 +90,11 @@ package wqm_tb_model_pkg;
       slot = 0;
       lo_now = 0;
       in_port_op = 0;
+      last_pop = 0;
+      risk_at = -BACKLOG_SLACK - 1;
       bounded_seen = 0;
       why = "";
-      regop = '{kind: NONE, a: NONE, b: NONE, v: 0, born: 0, born_op: 0, window: 0, lo: 0};
+      regop = '{kind: NONE, a: NONE, b: NONE, v: 0, born: 0, born_op: 0, window: 0, late: 0, first: 0, hold: 1, lo: 0};
       for (int c = 0; c < CONTEXTS; c++) begin
         ctx[c] = '{st: CTX_IDLE, wid: NONE, tag: 0, typ: 0};
         mask[c] = class_bits();
@@ -334,15 +354,155 @@ package wqm_tb_model_pkg;
       end
     endfunction
 
-    // Under the issue round robin at most one port operation issues between a completion's cause
-    // and the completion, and one more for each completion queued ahead of it. Near a full store four
-    // more can pass, because later requests pass a waiting add-work and each add-work port holds two.
+    // One port operation issues in the cycle after a completion's cause, and each completion queued ahead of
+    // it, and the completion itself, can wait at the head while QUEUE_CYCLES more pass. Near a full store
+    // four more can pass, because later requests pass a waiting add-work and each add-work port holds two.
     function void push_float(int kind, int a, int b);
       int window;
-      window = 1 + pend.size();
+      window = 1 + QUEUE_CYCLES * (1 + pend.size());
       if (blocked.size() > 0 || live + window + 4 >= ENTRIES)
         window += 4;
-      pend.push_back('{kind: kind, a: a, b: b, v: 0, born: now, born_op: ops, window: window, lo: lo_now});
+      pend.push_back('{kind: kind, a: a, b: b, v: 0, born: now, born_op: ops, window: window,
+                       late: now + window + LATE_SLACK, first: in_port_op ? ops + 1 : slot, hold: 1, lo: lo_now});
+    endfunction
+
+    // A completion issues at the earliest in the second cycle after its cause, so it can follow the first
+    // two port operations after it whatever happens. It follows a later one only if something held it in
+    // the cycle of the port operation before: a completion ahead of it, a bank that the port lane's
+    // candidate read (rule 5), a pop in P2 in its links bank (rule 4), its own pre-read (rule 3) or the
+    // register operation's turn. A get-work issued in the cycle after a join completion does not see the
+    // group that the completion adds, so a join completion can also follow a get-work.
+    function bit may_stay(float_t p, port_op_t o);
+      return ops <= p.first + 1 || p.hold || (p.kind == FLOAT_QUEUE && o.kind == PORT_GET);
+    endfunction
+
+    // flow banks, group banks and whether links are read, of a port operation at issue; refused and
+    // discarded requests read nothing
+    function void port_reads(port_op_t o, ref bit [3:0] flows, ref bit [7:0] groups, ref bit links);
+      entry_t e;
+      int c;
+      flows = 0;
+      groups = 0;
+      links = 0;
+      if (o.kind == PORT_ADD) begin
+        if (o.typ == 3)
+          return;
+        groups[o.grp % 8] = 1;
+        if (o.typ != UNTAGGED)
+          flows[flow_of(o.tag) % 4] = 1;
+        return;
+      end
+      c = o.ctx;
+      if (c >= CONTEXTS)
+        return;
+      if (o.kind == PORT_GET) begin
+        if (ctx[c].st != CTX_IDLE)
+          return;
+        for (int i = 1; i <= num_classes; i++) begin
+          int k;
+          k = (rr + i) % num_classes;
+          if (mask[c][k] && rhead[k] != NONE) begin
+            groups[rhead[k] % 8] = 1;
+            return;
+          end
+        end
+        return;
+      end
+      if (ctx[c].st != CTX_HOLD || o.op == 3 || (o.op == OP_SWITCH && o.typ == 3))
+        return;
+      e = ge(ctx[c].wid);
+      if (o.op == OP_DESCHEDULE) begin
+        groups[o.grp % 8] = 1;
+        return;
+      end
+      if (e.typ != UNTAGGED) begin
+        flows[e.flow % 4] = 1;
+        links = 1;
+      end
+      if (o.op == OP_SWITCH) begin
+        links = 1;
+        if (o.typ != UNTAGGED)
+          flows[flow_of(o.tag) % 4] = 1;
+      end
+    endfunction
+
+    // whether a floating operation that has not issued can be held in the cycle in which port operation o
+    // issues
+    function bit may_hold(float_t p, port_op_t o);
+      bit [3:0] flows;
+      bit [7:0] groups;
+      bit links;
+      entry_t e;
+      int old;
+      int fresh;
+      if (reg_pending)
+        return 1;
+      if (p.kind == FLOAT_QUEUE) begin
+        port_reads(o, flows, groups, links);
+        return groups[ge(p.a).grp % 8];
+      end
+      if (p.kind != FLOAT_LEAVE && p.kind != FLOAT_SWITCH)
+        return 1;
+      if (last_pop)
+        return 1;
+
+      // At most two of the open completions are still being made in P2, so with seven or more the queue
+      // holds five and its head has precedence over the port lane's reads. Only its own pre-read can then
+      // hold a switch completion.
+      if (pend.size() >= 7)
+        return p.kind == FLOAT_SWITCH && rule_three(p);
+      port_reads(o, flows, groups, links);
+      if (links)
+        return 1;
+      if (p.kind == FLOAT_LEAVE)
+        return flows[p.a % 4];
+      e = ge(ctx[p.a].wid);
+      old = e.flow;
+      if (old != NONE && flows[old % 4])
+        return 1;
+      if (ctx[p.a].typ == UNTAGGED)
+        return 0;
+      fresh = flow_of(ctx[p.a].tag);
+      return flows[fresh % 4] || rule_three(p);
+    endfunction
+
+    // a switch completion that leaves and enters two flows of one bank reads the new row in a cycle of its own
+    function bit rule_three(float_t p);
+      int old;
+      int fresh;
+      if (ctx[p.a].typ == UNTAGGED)
+        return 0;
+      old = ge(ctx[p.a].wid).flow;
+      fresh = flow_of(ctx[p.a].tag);
+      return old != NONE && old != fresh && old % 4 == fresh % 4;
+    endfunction
+
+    // before port operation o is applied with every floating operation still open
+    function void note_holds(port_op_t o);
+      foreach (pend[i])
+        pend[i].hold = i > 0 || may_hold(pend[i], o);
+    endfunction
+
+    // whether applying a floating operation can owe a grant, which may then wait in the grant backlog
+    function bit owes_grant(float_t p);
+      int w;
+      entry_t e;
+      if (p.kind == FLOAT_SWITCH)
+        return 1;
+      if (p.kind != FLOAT_LEAVE)
+        return 0;
+      w = gf(p.a).head;
+      if (w == NONE || ge(w).fnext == NONE)
+        return 0;
+      e = ge(ge(w).fnext);
+      return e.st == ENTRY_HELD && ctx[e.ctx].wid == ge(w).fnext && ctx[e.ctx].st == CTX_HEAD;
+    endfunction
+
+    function bit grant_risk();
+      foreach (pend[i])
+        if (owes_grant(pend[i]))
+          return 1;
+      return 0;
     endfunction
 
     // a context that sends its next request before the grant of the previous one can be owed two
@@ -577,14 +737,18 @@ package wqm_tb_model_pkg;
     endfunction
 
     function void apply_op(port_op_t o);
+      int gets;
       in_port_op = 1;
       lo_now = ops + 1;
       count[COUNT_PORT]++;
+      gets = count[COUNT_GETS];
+      note_holds(o);
       case (o.kind)
         PORT_ADD: do_add(o);
         PORT_GET: do_get(o);
         default: do_tag(o);
       endcase
+      last_pop = count[COUNT_GETS] != gets;
       finish();
       in_port_op = 0;
     endfunction
@@ -626,10 +790,9 @@ package wqm_tb_model_pkg;
       int f;
       int n;
 
-      // a class write of NUM_CLASSES or more never reaches the pipeline
-      if (p.kind != FLOAT_MASK && !(p.kind == FLOAT_CLASS && p.b >= num_classes))
-        placed.push_back('{lo: p.lo, hi: slot, slots: 1});
       lo_now = p.lo;
+      if (owes_grant(p))
+        risk_at = now;
       case (p.kind)
         FLOAT_QUEUE: begin
           completed();
@@ -663,11 +826,13 @@ package wqm_tb_model_pkg;
             if (r.count > 0 && r.cls != p.b) begin
               n = move_group(p.a, p.b);
 
-              // The write, a stall and n move steps hold the issue slot until the last step is in P2.
-              // Completions still queued wait that long, so their deadline moves with it.
-              placed[placed.size() - 1].slots = n + 3;
-              foreach (pend[i])
+              // The write issues in the completion lane. A stall, n move steps and the stall of the last
+              // step in P2 then hold both lanes, so completions still queued wait that long too.
+              placed.push_back('{lo: p.lo, hi: slot, slots: n + 2});
+              foreach (pend[i]) begin
                 pend[i].born += n + 2;
+                pend[i].late += n + 2;
+              end
             end
             r = gg(p.a);
             r.cls = p.b;
@@ -952,7 +1117,6 @@ package wqm_tb_model_pkg;
     tb_model cand[$];
     int now;
     int ops;
-    int deadline;
     int limit;
     int cap;
     int peak;
@@ -964,11 +1128,11 @@ package wqm_tb_model_pkg;
     bit verbose;
     int issue_at[int];
     int known[$];
+    int risk_until;
 
     function new(int classes);
-      deadline = 48;
       limit = 2000;
-      cap = 2048;
+      cap = 4096;
       capped = 0;
       capped_at = NONE;
       ops = 0;
@@ -986,6 +1150,23 @@ package wqm_tb_model_pkg;
       issue_at.delete();
       known.delete();
       ops = 0;
+      risk_until = -1;
+    endfunction
+
+    // Grants owed by a completion and by the port operation beside it can pass the two grant lanes, and
+    // those that wait in the backlog leave later than their operation's issue shows.
+    function void note_risk();
+      foreach (cand[i]) begin
+        if (cand[i].grant_risk())
+          cand[i].risk_at = now;
+        if (cand[i].risk_at + BACKLOG_SLACK > risk_until)
+          risk_until = cand[i].risk_at + BACKLOG_SLACK;
+      end
+    endfunction
+
+    function bit backlog_clear();
+      note_risk();
+      return now > risk_until;
     endfunction
 
     // an output shows the issue cycle of port operation op
@@ -1069,13 +1250,19 @@ package wqm_tb_model_pkg;
             m.completions_high = cand[i].completions_high;
           if (cand[i].count[COUNT_REGISTER] > m.count[COUNT_REGISTER])
             m.count[COUNT_REGISTER] = cand[i].count[COUNT_REGISTER];
+          // the merged outcome keeps the freer bound of each floating operation
           foreach (m.pend[j]) begin
             if (cand[i].pend[j].born < m.pend[j].born)
               m.pend[j].born = cand[i].pend[j].born;
-            if (cand[i].pend[j].born_op < m.pend[j].born_op)
+            if (cand[i].pend[j].born_op > m.pend[j].born_op)
               m.pend[j].born_op = cand[i].pend[j].born_op;
             if (cand[i].pend[j].window > m.pend[j].window)
               m.pend[j].window = cand[i].pend[j].window;
+            if (cand[i].pend[j].late > m.pend[j].late)
+              m.pend[j].late = cand[i].pend[j].late;
+            if (cand[i].pend[j].first > m.pend[j].first)
+              m.pend[j].first = cand[i].pend[j].first;
+            m.pend[j].hold |= cand[i].pend[j].hold;
             if (cand[i].pend[j].lo < m.pend[j].lo)
               m.pend[j].lo = cand[i].pend[j].lo;
           end
@@ -1128,7 +1315,8 @@ package wqm_tb_model_pkg;
         cand[i].now = now;
         cand[i].ops = ops;
         cand[i].slot = ops;
-        while (cand[i].pend.size() > 0 && ops - cand[i].pend[0].born_op > cand[i].pend[0].window)
+        while (cand[i].pend.size() > 0 && (ops - cand[i].pend[0].born_op > cand[i].pend[0].window ||
+                                           !cand[i].may_stay(cand[i].pend[0], o)))
           cand[i].apply_prefix(1);
         frontier.delete();
         options.delete();
@@ -1143,6 +1331,8 @@ package wqm_tb_model_pkg;
           if (relevant) begin
             y = x.copy();
             y.apply_prefix(1);
+            while (y.pend.size() > 0 && !y.may_stay(y.pend[0], o))
+              y.apply_prefix(1);
             frontier.push_back(y);
           end
           if (x.reg_pending && clash(x.float_footprint(x.regop), fp)) begin
@@ -1165,7 +1355,8 @@ package wqm_tb_model_pkg;
 
     function void reg_start(int kind, int a, int b, bit [63:0] v);
       foreach (cand[i]) begin
-        cand[i].regop = '{kind: kind, a: a, b: b, v: v, born: now, born_op: ops, window: 0, lo: ops + 1};
+        cand[i].regop = '{kind: kind, a: a, b: b, v: v, born: now, born_op: ops, window: 0, late: 0, first: ops + 1,
+                          hold: 1, lo: ops + 1};
         cand[i].reg_pending = 1;
       end
     endfunction
@@ -1205,6 +1396,8 @@ package wqm_tb_model_pkg;
       int got[$];
       int ops_seen[$];
       int p;
+      bit clear;
+      clear = backlog_clear();
       if (n > 0)
         got.push_back(c0);
       if (n > 1)
@@ -1216,11 +1409,11 @@ package wqm_tb_model_pkg;
             cand[i].take_grant(got[j]);
         foreach (got[j]) begin
           p = cand[i].owed[got[j]].partner;
-          if (cand[i].why == "" && p != NONE && p != c0 && (n < 2 || p != c1))
+          if (clear && cand[i].why == "" && p != NONE && p != c0 && (n < 2 || p != c1))
             cand[i].why = $sformatf("grant to context %0d without the grant to context %0d in the same cycle", got[j], p);
         end
         foreach (got[j]) begin
-          if (cand[i].why == "" && cand[i].owed[got[j]].op != NONE)
+          if (clear && cand[i].why == "" && cand[i].owed[got[j]].op != NONE)
             ops_seen.push_back(cand[i].owed[got[j]].op);
           cand[i].owed[got[j]] = cand[i].later[got[j]];
           cand[i].later[got[j]] = '{valid: 0, since: 0, bound: 0, partner: NONE, op: NONE};
@@ -1236,7 +1429,7 @@ package wqm_tb_model_pkg;
     function void end_cycle();
       foreach (cand[i]) begin
         cand[i].now = now;
-        while (cand[i].pend.size() > 0 && now - cand[i].pend[0].born >= deadline)
+        while (cand[i].pend.size() > 0 && now >= cand[i].pend[0].late)
           cand[i].apply_prefix(1);
         cand[i].check_bounds(limit);
         if (now % 64 == 0 && known.size() > 0)
@@ -1244,6 +1437,7 @@ package wqm_tb_model_pkg;
       end
       sweep();
       dedupe();
+      note_risk();
       if (cand.size() == 1)
         cand[0].commit();
       else if (now % 16 == 0)

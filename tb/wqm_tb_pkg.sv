@@ -135,11 +135,14 @@ package wqm_tb_pkg;
     int born;
     int born_op;
     int window;
+    int late;
+    int first;
+    bit hold;
     int lo;
   } float_t;
 
-  // a floating operation that took issue slots somewhere before port operation lo to hi; a class write
-  // that moves its group holds the slot for the whole move, so its slots are consecutive
+  // a class move that held the port lane for slots consecutive cycles, somewhere before port operation
+  // lo to hi
   typedef struct {
     int lo;
     int hi;

@@ -1,5 +1,10 @@
   // waits and requests
 
+  // a ternary of string literals would be padded to the longer one
+  function automatic string choose(bit first, string yes, string no);
+    return first ? yes : no;
+  endfunction
+
   // the test process runs a quarter cycle after the rising edge, apart from the monitor and the
   // drivers, so that both simulators see the same order
   task automatic tick(int n);
@@ -310,15 +315,21 @@
     reg_read_word(REG_COMPLETIONS, completions);
   endtask
 
-  // port operations alone: ISSUED less completions and CLASS operations, per 1,000 cycles free of conflicts
-  function automatic real port_rate(bit [31:0] cycles, bit [31:0] issued, bit [31:0] conflicts, bit [31:0] completions,
+  // Port operations alone: ISSUED less completions and CLASS operations, per 1,000 cycles of the window
+  // less those left out. The port rate leaves out the conflict cycles, the raw port rate only the cycles
+  // in which no request was offered.
+  function automatic real port_rate(bit [31:0] cycles, bit [31:0] issued, bit [31:0] left_out, bit [31:0] completions,
                                     int classes);
-    if (cycles <= conflicts) begin
-      fail("port rate: the window has no cycle free of conflicts");
+    if (cycles <= left_out) begin
+      fail("port rate: the window has no cycle left to count");
       return 0.0;
     end
-    return 1000.0 * real'(int'(issued) - int'(completions) - classes) / real'(cycles - conflicts);
+    return 1000.0 * real'(int'(issued) - int'(completions) - classes) / real'(cycles - left_out);
   endfunction
+
+  // Outside the traced window, new work avoids groups and flows that open outcomes still touch, as in the
+  // random runs, since the outcome set of the completion lane's orders there would pass its cap.
+  bit workload_steer = 0;
 
   // the hot phases each use a group, class and flow of their own, apart from the pool, so that
   // work left over from one phase does not meet the stream of the next
@@ -333,7 +344,7 @@
     knob_flows = 24;
     knob_high = 160;
     knob_always = 1;
-    steer_limit = 1 << 30;
+    steer_limit = workload_steer ? 6 : 1 << 30;
     knob_hot_group = 100 + kind;
     knob_hot_flow = 300 + kind;
     case (kind)
@@ -382,6 +393,7 @@
     int window;
     int done;
     int stalled;
+    int gaps;
     real rate;
     real raw;
     spread_classes(0, 16);
@@ -419,14 +431,19 @@
     // shortened to 400 cycles each to keep the run's time.
     reg_read_word(REG_COMPLETIONS, completions1);
     classes = class_accesses;
+    workload_steer = 1;
+    gaps = offer_gaps;
     for (int kind = 0; kind < 5; kind++)
       workload_phase(kind, 400);
     snapshot_completions(cycles2, issued2, conflicts2, completions2);
+    gaps = offer_gaps - gaps;
     rate = port_rate(cycles2 - cycles1, issued2 - issued1, conflicts2 - conflicts1, completions2 - completions1,
                      class_accesses - classes);
     $display("FIGURE port_ops_per_kcycle %0.1f", rate);
-    note($sformatf("port window: %0d cycles, %0d issued, %0d completions, %0d conflict cycles, %0.1f operations per 1,000 cycles with completions",
-                   cycles2 - cycles1, issued2 - issued1, completions2 - completions1, conflicts2 - conflicts1,
+    rate = port_rate(cycles2 - cycles1, issued2 - issued1, gaps, completions2 - completions1, class_accesses - classes);
+    $display("FIGURE raw_port_ops_per_kcycle %0.1f", rate);
+    note($sformatf("port window: %0d cycles, %0d issued, %0d completions, %0d conflict cycles, %0d cycles with no request offered, %0.1f operations per 1,000 cycles with completions",
+                   cycles2 - cycles1, issued2 - issued1, completions2 - completions1, conflicts2 - conflicts1, gaps,
                    1000.0 * real'(issued2 - issued1) / real'((cycles2 - cycles1) - (conflicts2 - conflicts1))));
   endtask
 
@@ -1090,7 +1107,10 @@
     // above still run there.
     class_change_listed();
     class_change_stranded();
-    class_change_slots();
+
+    // the second time with completions running in the completion lane
+    for (int chain = 0; chain <= 24; chain += 24)
+      class_change_slots(chain);
   endtask
 
   // completions arriving faster than they issue
@@ -1195,6 +1215,9 @@
 
     // B and C hold entries that the engines count as released, so this keeps 100 entries spare
     knob_high = STRESS_FLOWS + 100;
+    chain_issued.delete();
+    chain_group = 600;
+    chain_record = 1;
     gen_on = 1;
     start = cyc;
     next = 0;
@@ -1209,6 +1232,11 @@
     drained = cyc - start;
     gen_on = 0;
     wait_quiet(what);
+    chain_record = 0;
+    if (chain_issued.size() != STRESS_FLOWS)
+      fail($sformatf("%s: %0d releases of A seen, expected %0d", what, chain_issued.size(), STRESS_FLOWS));
+    note($sformatf("%s: at least %0d completions queued at a release of A", what,
+                   check_queue_bound(chain_issued, 2, what)));
     snapshot_completions(cycles1, issued1, conflicts1, completions1);
     port = int'(issued1 - issued0) - int'(completions1 - completions0);
     note($sformatf("%s: flows empty %0d cycles after traffic started; between snapshots %0d cycles, %0d issued, %0d port operations (%0.1f%%), %0d completions (%0.1f%%), %0d conflict cycles",
@@ -1304,6 +1332,7 @@
     bit [31:0] completions1;
     int next;
     int empty0;
+    int gaps;
     real rate;
     string what;
     what = "atomic flows with work always waiting";
@@ -1325,13 +1354,17 @@
     atomic_stream(400, 5 * ATOMIC_FLOWS, next);
     snapshot_completions(cycles0, issued0, conflicts0, completions0);
     empty0 = board.one().count[COUNT_EMPTY];
+    gaps = offer_gaps;
     atomic_stream(2000, 5 * ATOMIC_FLOWS, next);
     snapshot_completions(cycles1, issued1, conflicts1, completions1);
+    gaps = offer_gaps - gaps;
     rate = port_rate(cycles1 - cycles0, issued1 - issued0, conflicts1 - conflicts0, completions1 - completions0, 0);
     $display("FIGURE atomic_port_ops_per_kcycle %0.1f", rate);
-    note($sformatf("%s: %0d cycles, %0d issued, %0d completions, %0d conflict cycles, %0d get-works found no work",
+    rate = port_rate(cycles1 - cycles0, issued1 - issued0, gaps, completions1 - completions0, 0);
+    $display("FIGURE atomic_raw_port_ops_per_kcycle %0.1f", rate);
+    note($sformatf("%s: %0d cycles, %0d issued, %0d completions, %0d conflict cycles, %0d cycles with no request offered, %0d get-works found no work",
                    what, cycles1 - cycles0, issued1 - issued0, completions1 - completions0, conflicts1 - conflicts0,
-                   board.one().count[COUNT_EMPTY] - empty0));
+                   gaps, board.one().count[COUNT_EMPTY] - empty0));
     gen_on = 0;
     drain_all(what);
   endtask
@@ -1442,12 +1475,16 @@
     take_in_mask(1, w6, mask[1], class_of, $sformatf("%s: the group ahead of group 5 went to the tail", what));
   endtask
 
-  // A class write that moves group 34 from fourth place on class 3's list holds the issue slot for seven
-  // cycles: the write, a stall and four move steps, the last in P2. Refused get-works (contexts 48 to
-  // 63) change nothing and show their issue cycles in their responses. They come every fourth cycle, and
-  // in every cycle from just before the write's request on, where the write must leave a gap of exactly
-  // seven cycles plus any conflict cycles.
-  task automatic class_change_slots();
+  // A class write that moves group 34 from fourth place on class 3's list issues in the completion lane
+  // and then holds the port lane for six cycles: a stall, four move steps and the stall of the last step
+  // in P2. Refused get-works (contexts 48 to 63) change nothing and show their issue cycles in their
+  // responses. They come every fourth cycle, and in every cycle from just before the write's request on,
+  // where the write must leave a gap of exactly six cycles plus any conflict cycles.
+  //
+  // With a chain, a head in flow 230 with that many released entries behind it is released as the
+  // stream starts, so that leave completions run in the completion lane around the write, and an atomic
+  // head in flow 231 is released a little later, so that a join completion adds group 38 to class 3.
+  task automatic class_change_slots(int chain);
     localparam int PLACE = 4;
     localparam int DENSE = 32;
     int w[5];
@@ -1461,12 +1498,33 @@
     int count;
     int gap;
     string what;
-    what = "issue slots of a class write that moves its group";
+    what = choose(chain == 0, "issue slots of a class write that moves its group",
+                  $sformatf("issue slots of a class write that moves its group while %0d leave completions run", chain));
     fresh_core(what);
     for (int i = 0; i < 5; i++)
       set_class(31 + i, 3);
     for (int i = 0; i < 5; i++)
       w[i] = queue_add(0, 31 + i, 0, UNTAGGED, 0);
+    if (chain > 0) begin
+      set_class(36, 6);
+      set_class(37, 7);
+      set_class(38, 3);
+      set_class(39, 6);
+      set_mask(20, 32'h40);
+      set_mask(22, 32'h40);
+      for (int c = 23; c < 23 + chain; c++)
+        set_mask(c, 32'h80);
+      void'(queue_add(0, 36, tag_for_flow(230, 22'h1), ORDERED, 0));
+      for (int k = 0; k < chain; k++)
+        void'(queue_add(0, 37, tag_for_flow(230, 22'(k + 2)), ORDERED, 0));
+      void'(queue_add(0, 39, tag_for_flow(231, 22'h1), ATOMIC, 0));
+      void'(queue_add(0, 38, tag_for_flow(231, 22'h2), ATOMIC, 0));
+      wait_quiet(what);
+      get_expect(20, STATUS_WORK, NONE, what);
+      get_expect(22, STATUS_WORK, NONE, what);
+      hold_each(23, chain, what);
+      release_each(23, chain, what);
+    end
     wait_quiet(what);
     read_conflicts(prior);
 
@@ -1482,8 +1540,13 @@
         id = reg_next_id++;
         reg_queue.push_back('{write: 1, addr: REG_CLASS + 16'd34, data: 4, id: id});
       end
-      if (id != NONE && dense_from == NONE && (reg_req || (reg_state == REG_ANNOUNCE && reg_lead <= 1)))
+      if (id != NONE && dense_from == NONE && (reg_req || (reg_state == REG_ANNOUNCE && reg_lead <= 1))) begin
         dense_from = cyc;
+        if (chain > 0) begin
+          queue_tag(20, OP_RELEASE, 0, 0, 0, 0, cyc + 1);
+          queue_tag(22, OP_RELEASE, 0, 0, 0, 0, cyc + 12);
+        end
+      end
       if (dense_from != NONE && cyc - dense_from < DENSE)
         gw_queue.push_back('{ctx: CONTEXTS + cyc % 12, at: cyc + 1});
       else if (cyc % 4 == 0)
@@ -1506,20 +1569,31 @@
         last = rsp_record_cycles[i];
         count++;
       end
-    gap = last - first + 1 - count;
+    // the two releases of the chain case are port operations inside the stream
+    gap = last - first + 1 - count - (chain > 0 ? 2 : 0);
     note($sformatf("%s: %0d refused get-works in every cycle leave a gap of %0d cycles, %0d conflict cycles", what,
                    count, gap, after - prior));
-    if (count != DENSE || gap != PLACE + 3 + after - prior)
+    if (count != DENSE || gap != PLACE + 2 + after - prior) begin
+      string text;
+      text = "";
+      foreach (rsp_record_contexts[i])
+        if (rsp_record_contexts[i] < CONTEXTS + 12)
+          text = {text, $sformatf(" %0d", rsp_record_cycles[i])};
+      note($sformatf("%s: responses in cycles%s", what, text));
       fail($sformatf("%s: the stream around the write has a gap of %0d cycles, expected %0d (%0d of %0d responses)",
-                     what, gap, PLACE + 3 + after - prior, count, DENSE));
+                     what, gap, PLACE + 2 + after - prior, count, DENSE));
+    end
 
-    // class 3 lists 35, 31, 32 and 33, class 4 lists 34, and the round robin still starts after class 19
+    // class 3 lists 35, 31, 32 and 33, class 4 lists 34, and the round robin still starts after class 19;
+    // group 38 joins class 3 before or after the move
     get_expect(0, STATUS_WORK, w[4], $sformatf("%s: the group behind the moved one leads class 3", what));
     get_expect(1, STATUS_WORK, w[3], $sformatf("%s: the moved group on class 4", what));
     for (int i = 0; i < 3; i++)
-      get_expect(2 + i, STATUS_WORK, w[i], $sformatf("%s: groups ahead of the moved one, in order", what));
-    for (int c = 0; c < 5; c++)
-      tag_expect(c, OP_RELEASE, 0, 0, 0, 1, what);
+      get_expect(2 + i, STATUS_WORK, chain == 0 ? w[i] : NONE, $sformatf("%s: groups ahead of the moved one, in order", what));
+    if (chain > 0)
+      get_expect(5, STATUS_WORK, NONE, what);
+    release_each(0, CONTEXTS, what);
+    restore_masks();
   endtask
 
   // register port
