@@ -7,8 +7,8 @@ with Rumur, cover the tag and order protocol and the pipeline that carries it.
 ``make model-test`` runs the tests of the reference model, and ``make model``
 builds and runs the Murphi models in ``build/model``. Rumur comes from the
 Debian package ``rumur``, which ``make model`` installs when it is missing.
-The generated C is compiled with ``-O2 -mcx16`` and the checkers run with four
-threads.
+The generated C is compiled with ``-O2 -mcx16``, and the checkers run with
+four threads unless ``MODEL_THREADS`` says otherwise.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -95,12 +95,12 @@ two parts.
      - 3, 2, 2, 4, 1
      - none
      - 205,687
-     - 25 s
+     - 28 s
    * - ``protocol_classes``
      - 3, 2, 2, 3, 2
      - class writes, mask writes of context 0
      - 345,120
-     - 35 s
+     - 48 s
 
 In both runs context 2 keeps to the software rule of the operations chapter
 and has every class in its mask. In the second run context 0 starts with class
@@ -123,45 +123,93 @@ reports the case that the rule prevents.
    * - ``protocol_no_spare``
      - every context may switch
      - every context waits and no completion is pending (M1)
-     - 117,777
+     - 210,013
    * - ``protocol_strict_order``
      - requests never pass a waiting add-work
      - a waiting add-work can never get an entry (M2)
-     - 343
+     - 278
 
 Pipeline model
 ~~~~~~~~~~~~~~
 
 The pipeline model (``wqm_pipeline.m``) follows the stages of the pipeline
-chapter cycle by cycle. At issue an operation reads the group row, the flow
+chapter cycle by cycle, in both lanes. In each cycle the port lane is offered
+one port operation or none, and the completion lane's candidate is the head
+of the completion queue. At issue an operation reads the group row, the flow
 rows and the leaving entry's links row. Stage two makes the list updates, the
 successor match, grants and completions, and reads the popped head. Stage
-three writes the group row and gives the response. It holds the four tables as
-macros that return a row in the cycle after its address, a write buffer for
-each table with partial rows that are read from the macro in an idle cycle
-before they are written and with writes that merge into a row in the cycle in
-which it retires, the bypass of buffered fields over macro data, the
-direct path of the stage-three group row to a stage-two read, the class and
-context tables, the completion queue, and bank rules 2 to 4 with the flow row
-held between the two cycles of rule 3. It has no other stall.
+three writes the group row, joins a join completion's group to the ready
+list and gives the response. The model holds the four tables as macros that
+return a row in the cycle after its address, a write buffer for each table
+with partial rows that are read from the macro in an idle cycle before they
+are written and with writes that merge into a row in the cycle in which it
+retires, the bypass of buffered fields over macro data, the direct paths of
+the group table, the class and context tables, the completion queue with the
+age of its head and its precedence, the grant backlog with its round-robin
+pointer, and bank rules 2 to 6 with a held flow row for each lane.
 
 Every operation also runs at once, at issue, on a sequential copy of the
-tables. The copy records what each of the operation's reads must return, and
-the pipeline's read, after its bypasses, must equal it field for field when
-it arrives. Grants, completions, the popped head and the allocated entry must
-match as well, no bank may see two reads in one cycle, and whenever the
-pipeline is empty the macros under their buffers must equal the copy. A
-freed entry's links and store rows are made undefined in both copies, so any
-use of a field that was never written since allocation is an error.
-Back-to-back operations on one group, flow or entry are among the explored
-cases, and since the only stalls are the bank rules, the model shows that
-they need no stall of their own. From every state the pipeline must be able
-to drain (liveness).
+tables, in the order of the lanes: the port operation first, then the
+completion beside it. The copy records what each of the operation's reads
+must return, and the pipeline's read, after its bypasses, must equal it field
+for field when it arrives. Grants, completions, the popped head and the
+allocated entry must match as well, no bank may see two reads in one cycle,
+and whenever both lanes are empty the macros under their buffers and the
+ready list must equal the copy. A freed entry's links and store rows are made
+undefined in both copies, so any use of a field that was never written since
+allocation is an error. From every state the pipeline must be able to drain
+(liveness), which includes an empty completion queue and grant backlog.
 
-Its size is two contexts, three entries in two links and store banks, two
-flows in one flow bank and one class. The write-buffer limits are scaled to
-one entry so that rule 2 fires. The model with two groups and every operation
-does not finish within five minutes, so ``make model`` runs it in three parts.
+The sequential copy follows the two exceptions that the pipeline chapter
+states. A join completion that makes its group non-empty joins the copy's
+ready list after a get-work of the next cycle whose pick the group would have
+changed, and before every other operation. With one class that is the case
+when the list is empty. An entry that a completion frees is not given to an
+add-work of the next cycle.
+
+The lanes add these checks:
+
+- both lanes read their stage-two rows before either writes, so a row that
+  one lane writes without reading it (the ready link of a class tail, the
+  links fields of an old tail) reaches the other lane's row of the same cycle
+  only by a direct path of the pipeline chapter;
+- the successor match of the completion lane must find the same context and
+  released flag as at the start of the cycle, since both matches read them
+  as the cycle began;
+- a completion with precedence may wait at most two cycles outside rule 2
+  (its pre-read under rule 3 and one cycle under rule 4), which is the
+  bound of the tenth cycle at the head in the model's scale;
+- a grant that enters the backlog at the end of cycle *t* leaves by the end
+  of cycle *t* + *n*, where *n* is the number of contexts divided by the
+  grant lanes and rounded up (24 in the design, 2 in the model), and no
+  context owes two grants at once.
+
+The popped head's links row arrives in stage three, and a completion issued
+beside the get-work can have written its flow fields in stage two before
+that. The get-work uses only the group link of that row, so the model
+compares that field alone.
+
+The size is two contexts, three entries in two links and store banks, two
+flows and one class, with each group in a bank of its own. The write-buffer
+limits are scaled to one entry so that rule 2 fires, the grant port to one
+lane so that two grants owed in one cycle fill it, and the precedence of a
+completion to a high mark of two queued completions or two cycles at the
+head of the queue. Bank rule 3 needs two flows in one bank, while the two
+lanes can use flows in one cycle only with the flows in two banks, so the
+runs take one or the other. The model with two groups and every operation
+does not finish within five minutes, so ``make model`` runs it in parts.
+Tagged work in two groups with two contexts passed 1.2 million states with
+its queue of states still growing, so it runs with one context.
+
+``pipeline_flows`` also takes a high mark of one, so that every queued
+completion has precedence. A run of it with the high mark of two took
+3,684,720 states and 308 s with two threads on the loaded machine, past the
+limit. A completion that waits without precedence and loses a bank to the
+port lane is therefore checked in ``pipeline_switches`` and
+``pipeline_lane_groups``, and the precedence of age in
+``pipeline_switches``. Rule 6 can decide only where a completion and a
+switch or release use different flow banks, since otherwise rule 5 holds the
+port operation first, so only ``pipeline_lane_banks`` reaches it.
 
 .. list-table::
    :header-rows: 1
@@ -174,48 +222,130 @@ does not finish within five minutes, so ``make model`` runs it in three parts.
    * - ``pipeline_flows``
      - one group and three entries, with ordered and atomic add-work into
        one flow, get-work, switches to atomic work in either flow, release
-       and every completion
-     - flow loop, successor match, rules 3 and 4 with two links banks,
-       partial links writes, chains of three entries
-     - 1,669,540
-     - 43 s
+       and every completion; both flows in one bank, and every queued
+       completion has precedence (a high mark of one)
+     - flow loop, successor match, rules 3 to 5 with two links banks and a
+       held row in each lane, the get-work held under rule 4, partial links
+       writes, chains of three entries, the grant backlog, the late
+       ready-list join
+     - 2,017,956
+     - 185 s
    * - ``pipeline_switches``
      - as ``pipeline_flows`` at two entries in one links bank, with switches
        to ordered work as well
      - switches to ordered work, and draining with tagged work
-     - 354,373
-     - 33 s
+     - 867,918
+     - 225 s
    * - ``pipeline_groups``
      - two groups and three entries, with untagged add-work, get-work,
        deschedule, switches to untagged work and release
      - group pop loop, ready list, partial store writes, the meeting of a
        group row with a ready link
-     - 120,114
-     - 15 s
+     - 109,952
+     - 30 s
+   * - ``pipeline_lane_banks``
+     - as ``pipeline_flows``, with the two flows in two banks
+     - both lanes changing flows, links rows and contexts in one cycle, a
+       release and a completion freeing entries in one cycle, rule 6
+     - 1,301,617
+     - 102 s
+   * - ``pipeline_lane_groups``
+     - as ``pipeline_flows`` with two groups and one context
+     - a join completion beside a port operation that joins another group
+       to the ready list behind it (the direct path of the ready link)
+     - 178,831
+     - 22 s
    * - ``pipeline_merge``
      - as ``pipeline_groups``, with an older row write landing over a
        younger ready link in the same cycle
      - must fail (M3)
      - 43
      - below 1 s
+   * - ``pipeline_lane_link``
+     - as ``pipeline_lane_groups``, without the direct path of the port
+       lane's ready link to the completion lane's group row
+     - must fail: the join completion's row lands over the link
+     - 6,343
+     - 1 s
+   * - ``pipeline_lane_bank_rule``
+     - as ``pipeline_flows``, without rule 5
+     - must fail: two reads of one bank
+     - 1,978
+     - below 1 s
+   * - ``pipeline_late_join``
+     - as ``pipeline_flows``, with the join completion's group on the
+       ready list for a get-work of the next cycle
+     - must fail: the get-work finds no work where the copy has some
+     - 3,083
+     - 1 s
 
 The drain property is left out of ``pipeline_flows``, because Rumur's pass
-over it takes four times as long as the search there, which leaves too little
-margin to the five-minute limit on a shared machine. The other two runs check
-it. A single run of ``pipeline_flows`` with the drain property found no error
-in 209 s.
+over it took four times as long as the search already in the model with one
+lane, and of ``pipeline_lane_banks``, which is of the same size. Neither was
+run with it. The other passing runs check it.
+
+Each lane run must also reach the cases of the lane that its size allows.
+They are Rumur cover properties, selected for each run in ``model.mk``, and a
+case that a run does not reach fails that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Reached in
+   * - both lanes issue in one cycle
+     - ``pipeline_flows``, ``pipeline_switches``, ``pipeline_lane_banks``,
+       ``pipeline_lane_groups``
+   * - rule 5 holds a completion
+     - ``pipeline_switches``, ``pipeline_lane_groups``
+   * - rule 5 holds a port operation
+     - ``pipeline_flows``, ``pipeline_switches``, ``pipeline_lane_banks``,
+       ``pipeline_lane_groups``
+   * - rule 6 holds a port operation
+     - ``pipeline_lane_banks``
+   * - a get-work waits behind a completion with precedence (rule 4)
+     - ``pipeline_flows``, ``pipeline_lane_banks``
+   * - a completion with precedence waits
+     - ``pipeline_flows``, ``pipeline_switches``, ``pipeline_lane_banks``
+   * - a grant waits in the backlog
+     - ``pipeline_flows``, ``pipeline_switches``, ``pipeline_lane_banks``
+   * - both lanes owe grants in one cycle
+     - ``pipeline_flows``, ``pipeline_lane_banks``
+   * - a completion issues with its pre-read flow row
+     - ``pipeline_flows``, ``pipeline_switches``
+   * - a join completion joins the ready list in stage three beside a port
+       operation in stage two
+     - ``pipeline_flows``, ``pipeline_switches``, ``pipeline_lane_banks``,
+       ``pipeline_lane_groups``
+   * - a get-work is served before the join completion of the cycle before
+     - ``pipeline_flows``, ``pipeline_switches``, ``pipeline_lane_banks``,
+       ``pipeline_lane_groups``
+   * - an add-work issues while an entry freed by a completion waits to be
+       free
+     - ``pipeline_flows``, ``pipeline_switches``, ``pipeline_lane_banks``,
+       ``pipeline_lane_groups``
+
+No run reaches two completions made in one cycle, which needs two flows
+with two entries each, or four grants owed in one cycle, which needs four
+contexts.
 
 The pipeline model leaves these out:
 
-- tagged work in two groups, add-work into the second flow (switches reach
-  it), and a deschedule or a switch to untagged work of an entry that is in a
-  flow, which the protocol model covers at the level of the lists
+- register operations, so the completion lane's turn between its two
+  sources, the register operation's precedence and the bounds of the
+  completion queue with a register operation between are not checked
 - class moves and their steps, since there is one class
-- register operations and the register port
-- the issue arbitration, which the model replaces by a free choice of the
-  operation offered in each cycle, including none
+- the bound of the completion queue and the part of rule 6 in it, since two
+  flows allow at most two pending completions
+- tagged work in two groups with two contexts, add-work into the second flow
+  (switches reach it), and a deschedule or a switch to untagged work of an
+  entry that is in a flow, which the protocol model covers at the level of
+  the lists
+- the issue arbitration of the port lane, which the model replaces by a free
+  choice of the operation offered in each cycle, including none
 - requests of a context sent before the answer to its previous one, and the
-  issue waits that they cause
+  issue waits that they cause, including the wait for a grant in the backlog
+- the round-robin order of the backlog among more than two contexts
 - a group-table bank shared by two groups, since each group has its own bank
   here to keep the model symmetric, so only the flow table and the links and
   store tables see two rows in one bank
@@ -227,12 +357,16 @@ The pipeline model leaves these out:
 Model runs and their figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures above come from ``make model`` with four checker threads on the
-project's 15-core machine, which other jobs shared. States are counted after
-symmetry reduction, and times are the checker's own, without generating and
-compiling the C, which takes about two minutes for each pipeline run. A clean
-``make model`` took 12.0 minutes. Every passing run finished within five
-minutes and found no error, and every run that drops a rule found its
-counterexample. The checker searches with several threads, so a run that
-finds a counterexample stops after a number of states that varies from run
-to run, and its trace varies too.
+The figures above come from ``make model`` with two checker threads
+(``MODEL_THREADS=2``) on the project's 15-core machine, which other jobs
+shared, so the times vary from run to run. The two passing protocol runs
+come from an earlier ``make model`` of the same protocol model. States are
+counted after symmetry reduction, and times are the checker's own, without
+generating and compiling the C, which takes one to three minutes for each
+pipeline run. That ``make model``, without the two passing protocol runs,
+took 43 minutes, most of it in generating and compiling the C.
+Every passing run finished within five minutes, found no error and reached
+its lane cases, and every run that drops a rule found its counterexample.
+The checker searches with several threads, so a run that finds a
+counterexample stops after a number of states that varies from run to run,
+and its trace varies too.

@@ -16,21 +16,43 @@ MODEL_EDITS_protocol_no_spare := -e 's/^  SPARE_RULE: true;/  SPARE_RULE: false;
 MODEL_EDITS_protocol_strict_order := -e 's/^  ADD_PASSES: true;/  ADD_PASSES: false;/'
 
 # pipeline runs: tagged work in one group at three entries, without the drain check, whose
-# pass takes longer than the search; every switch at two entries; untagged work in two groups
-MODEL_EDITS_pipeline_flows := -e '/^liveness "the pipeline drains"/,$$d'
+# pass takes longer than the search, and with every queued completion taking precedence;
+# every switch at two entries; untagged work in two groups
+MODEL_EDITS_pipeline_flows := -e '/^liveness "the pipeline drains"/,$$d' -e 's/^  HIGH_MARK: 2;/  HIGH_MARK: 1;/'
 MODEL_EDITS_pipeline_switches := -e 's/^  ENTRIES: 3;/  ENTRIES: 2;/' -e 's/^  LINK_BANKS: 2;/  LINK_BANKS: 1;/' \
 	-e 's/^  ORDERED_SWITCHES: false;/  ORDERED_SWITCHES: true;/'
 MODEL_EDITS_pipeline_groups := -e 's/^  GROUPS: 1;/  GROUPS: 2;/' -e 's/^  TAGGED_WORK: true;/  TAGGED_WORK: false;/'
 MODEL_EDITS_pipeline_merge := $(MODEL_EDITS_pipeline_groups) -e 's/^  YOUNGER_WINS: true;/  YOUNGER_WINS: false;/'
+
+# lane runs: as pipeline_flows with two flow banks, so that both lanes use flows in one cycle
+# and rule 6 can decide; tagged work in two groups with one context
+MODEL_EDITS_pipeline_lane_banks := $(MODEL_EDITS_pipeline_flows) -e 's/^  FLOW_BANKS: 1;/  FLOW_BANKS: 2;/'
+MODEL_EDITS_pipeline_lane_groups := -e 's/^  GROUPS: 1;/  GROUPS: 2;/' -e 's/^  CONTEXTS: 2;/  CONTEXTS: 1;/'
+MODEL_EDITS_pipeline_lane_link := $(MODEL_EDITS_pipeline_lane_groups) -e 's/^  LANE_READY_LINK: true;/  LANE_READY_LINK: false;/'
+MODEL_EDITS_pipeline_lane_bank_rule := $(MODEL_EDITS_pipeline_flows) -e 's/^  LANE_BANKS: true;/  LANE_BANKS: false;/'
+MODEL_EDITS_pipeline_late_join := $(MODEL_EDITS_pipeline_flows) -e 's/^  LATE_JOIN: true;/  LATE_JOIN: false;/'
+
+# lane cases that each run must reach, as bits of COVERS (the list at the end of Cycle)
+MODEL_COVERS_pipeline_flows := 7925
+MODEL_COVERS_pipeline_switches := 7783
+MODEL_COVERS_pipeline_lane_banks := 7421
+MODEL_COVERS_pipeline_lane_groups := 7175
 
 # progress is the protocol model's job, and the pipeline model checks only that it drains
 MODEL_RUMUR_FLAGS_pipeline_flows := --deadlock-detection off
 MODEL_RUMUR_FLAGS_pipeline_switches := --deadlock-detection off
 MODEL_RUMUR_FLAGS_pipeline_groups := --deadlock-detection off
 MODEL_RUMUR_FLAGS_pipeline_merge := --deadlock-detection off
+MODEL_RUMUR_FLAGS_pipeline_lane_banks := --deadlock-detection off
+MODEL_RUMUR_FLAGS_pipeline_lane_groups := --deadlock-detection off
+MODEL_RUMUR_FLAGS_pipeline_lane_link := --deadlock-detection off
+MODEL_RUMUR_FLAGS_pipeline_lane_bank_rule := --deadlock-detection off
+MODEL_RUMUR_FLAGS_pipeline_late_join := --deadlock-detection off
 
-MODEL_PASS_RUNS := protocol_order protocol_classes pipeline_flows pipeline_switches pipeline_groups
-MODEL_FAIL_RUNS := protocol_no_spare protocol_strict_order pipeline_merge
+MODEL_PASS_RUNS := protocol_order protocol_classes pipeline_flows pipeline_switches pipeline_groups \
+	pipeline_lane_banks pipeline_lane_groups
+MODEL_FAIL_RUNS := protocol_no_spare protocol_strict_order pipeline_merge \
+	pipeline_lane_link pipeline_lane_bank_rule pipeline_late_join
 
 MODEL_RUNS := $(MODEL_PASS_RUNS) $(MODEL_FAIL_RUNS)
 
@@ -56,7 +78,8 @@ $(MODEL_BUILD)/protocol_%.m: $(MODEL_DIR)/wqm_protocol.m
 
 $(MODEL_BUILD)/pipeline_%.m: $(MODEL_DIR)/wqm_pipeline.m
 	@mkdir -p $(MODEL_BUILD)
-	sed -e '' $(MODEL_EDITS_pipeline_$*) $< > $@.tmp
+	sed -e '' $(MODEL_EDITS_pipeline_$*) \
+	  $(if $(MODEL_COVERS_pipeline_$*),-e 's/^  COVERS: 0;/  COVERS: $(MODEL_COVERS_pipeline_$*);/') $< > $@.tmp
 	mv $@.tmp $@
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.m | model-tools
@@ -75,6 +98,9 @@ $(addprefix $(MODEL_BUILD)/,$(addsuffix .pass,$(MODEL_PASS_RUNS))): $(MODEL_BUIL
 $(MODEL_BUILD)/protocol_no_spare.pass: MODEL_EXPECTED = some context is free, or a completion will free one
 $(MODEL_BUILD)/protocol_strict_order.pass: MODEL_EXPECTED = a waiting add-work gets a free entry
 $(MODEL_BUILD)/pipeline_merge.pass: MODEL_EXPECTED = the sequential tables
+$(MODEL_BUILD)/pipeline_lane_link.pass: MODEL_EXPECTED = group read differs from the sequential tables
+$(MODEL_BUILD)/pipeline_lane_bank_rule.pass: MODEL_EXPECTED = two reads of one .* bank in one cycle
+$(MODEL_BUILD)/pipeline_late_join.pass: MODEL_EXPECTED = issue differs from the sequential tables
 $(addprefix $(MODEL_BUILD)/,$(addsuffix .pass,$(MODEL_FAIL_RUNS))): $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
 	rm -f $@
 	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1; test $$? -ne 124

@@ -160,7 +160,61 @@ type
     ctx: Ctx;
     entry: Entry;
     enter: Flow;
+    row: FlowRow;
   end;
+
+const
+  -- flow banks, flow % FLOW_BANKS; one bank gives rule 3, two let both lanes use flows in one cycle
+  FLOW_BANKS: 1;
+
+  -- the grant port scaled to one lane, so that two grants owed in one cycle fill it
+  GRANT_LANES: 1;
+
+  -- completion precedence, scaled: queue high mark and age of the queue head
+  HIGH_MARK: 2;
+  AGE_LIMIT: 2;
+
+  -- a grant leaves the backlog within this many cycles: every context once, GRANT_LANES a cycle
+  GRANT_BOUND: (CONTEXTS + GRANT_LANES - 1) / GRANT_LANES;
+
+  -- bank rule 5 between the lanes
+  LANE_BANKS: true;
+
+  -- a get-work in the cycle after a join completion misses the group that the join adds
+  LATE_JOIN: true;
+
+  -- the completion lane's stage-two group row takes the port lane's ready link of the
+  -- same cycle; without the path the row's stage-three write drops the link
+  LANE_READY_LINK: true;
+
+  -- lane cases that a run must reach, one bit each as listed at the end of Cycle
+  COVERS: 0;
+
+type
+  FlowBank: 0..FLOW_BANKS-1;
+  LinkBank: 0..LINK_BANKS-1;
+  Age: 0..AGE_LIMIT;
+  GrantWait: 0..GRANT_BOUND;
+  PrecedenceWait: 0..2;
+
+  BankReads: record
+    group: array [Group] of boolean;
+    flow: array [FlowBank] of boolean;
+    links: array [LinkBank] of boolean;
+  end;
+
+  LateJoin: record
+    valid: boolean;
+    group: Group;
+  end;
+
+  OwedGrants: record
+    count: 0..4;
+    ctx: array [0..3] of Ctx;
+  end;
+
+  ContextTable: array [Ctx] of ContextRecord;
+  EntryFlags: array [Entry] of boolean;
 
 var
   group_macro: array [Group] of GroupRow;
@@ -198,9 +252,21 @@ var
   store_touched: array [Entry] of boolean;
   freed: array [Entry] of boolean;
   group_reads: array [Group] of BankCount;
-  flow_reads: BankCount;
+  flow_reads: array [0..FLOW_BANKS-1] of BankCount;
   links_reads: array [0..LINK_BANKS-1] of BankCount;
   store_reads: array [0..LINK_BANKS-1] of BankCount;
+
+var
+  completion_stage2: OpRecord;
+  completion_stage3: OpRecord;
+  completion_held: HeldRead;
+  head_age: Age;
+  precedence_wait: PrecedenceWait;
+  backlog: array [Ctx] of boolean;
+  backlog_wait: array [Ctx] of GrantWait;
+  backlog_last: Ctx;
+  seq_join: LateJoin;
+  seq_late_free: array [Entry] of boolean;
 
 -- field copies that carry undefined values
 
@@ -381,6 +447,8 @@ begin
     flow_buffer[f].valid := true;
     flow_buffer[f].data := row;
     flow_touched[f] := true;
+    if held.valid then if held.enter = f then held.row := row; end; end;
+    if completion_held.valid then if completion_held.enter = f then completion_held.row := row; end; end;
   end;
 end;
 
@@ -470,13 +538,6 @@ begin
   else
     assert op.expect_grant[c] "grant that the sequential tables do not give";
     op.grant[c] := true;
-    assert agents[c] = A_BUSY "grant to a context that waits for none";
-    if sent[c] = OP_SWITCH then
-      agents[c] := A_HOLD;
-    else
-      agents[c] := A_IDLE;
-    end;
-    undefine sent[c];
   end;
 end;
 
@@ -720,6 +781,24 @@ begin
   return true;
 end;
 
+-- a join completion fills its group in stage two, like a deschedule, and joins the
+-- ready list only in stage three, when the group was empty
+procedure JoinAppend(copy: Copy; var op: OpRecord; row: GroupRow);
+var next: GroupRow;
+begin
+  next := row;
+  if row.nonempty then
+    WriteLinksGroupPart(copy, row.tail, op.entry);
+  else
+    next.head := op.entry;
+    undefine next.ready_next;
+  end;
+  next.tail := op.entry;
+  next.nonempty := true;
+  op.group_row := next;
+  op.writes_group := true;
+end;
+
 -- stage two, with the rows that the operation read at issue
 
 procedure StageTwo(copy: Copy; var op: OpRecord; group_row: GroupRow; leave_row: FlowRow; links: LinksRow; enter_row: FlowRow);
@@ -808,7 +887,7 @@ begin
       released[copy][op.entry] := true;
     end;
   case OP_JOIN:
-    GroupAppend(copy, op, group_row);
+    JoinAppend(copy, op, group_row);
   case OP_LEAVE_FREE:
     LeaveHead(copy, op, op.leave, leave_next, op.entry, links);
     leave_written := true;
@@ -921,12 +1000,15 @@ begin
   assert group_reads[g] <= 1 "two reads of one group bank in one cycle";
 end;
 
-procedure NoteRead(table: 1..3; bank: 0..LINK_BANKS-1);
+procedure NoteFlowRead(bank: FlowBank);
+begin
+  flow_reads[bank] := flow_reads[bank] + 1;
+  assert flow_reads[bank] <= 1 "two reads of one flow bank in one cycle";
+end;
+
+procedure NoteRead(table: 2..3; bank: 0..LINK_BANKS-1);
 begin
   switch table
-  case 1:
-    flow_reads := flow_reads + 1;
-    assert flow_reads <= 1 "two reads of one flow bank in one cycle";
   case 2:
     links_reads[bank] := links_reads[bank] + 1;
     assert links_reads[bank] <= 1 "two reads of one links bank in one cycle";
@@ -962,10 +1044,10 @@ begin
       end;
     end;
   end;
-  if flow_reads = 0 then
+  for b: FlowBank do
     done := false;
     for f: Flow do
-      if !done & start_flow[f].valid then
+      if !done & f % FLOW_BANKS = b & flow_reads[b] = 0 & start_flow[f].valid then
         flow_macro[f] := start_flow[f].data;
         if !flow_touched[f] then
           undefine flow_buffer[f];
@@ -1058,19 +1140,362 @@ begin
   return n;
 end;
 
-procedure Cycle(offered: boolean; request: OpRecord; from_queue: boolean);
+-- completion lane: grants, bank reads and the order of the two lanes
+
+procedure Deliver(c: Ctx);
+begin
+  assert agents[c] = A_BUSY "grant to a context that waits for none";
+  if sent[c] = OP_SWITCH then
+    agents[c] := A_HOLD;
+  else
+    agents[c] := A_IDLE;
+  end;
+  undefine sent[c];
+end;
+
+procedure CollectGrants(op: OpRecord; var owed: OwedGrants);
+begin
+  if op.valid then
+    if !isundefined(op.ctx) then
+      if op.grant[op.ctx] then
+        owed.ctx[owed.count] := op.ctx;
+        owed.count := owed.count + 1;
+      end;
+    end;
+    for c: Ctx do
+      if op.grant[c] then
+        if isundefined(op.ctx) then
+          owed.ctx[owed.count] := c;
+          owed.count := owed.count + 1;
+        elsif c != op.ctx then
+          owed.ctx[owed.count] := c;
+          owed.count := owed.count + 1;
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure Backlog(c: Ctx);
+begin
+  assert !backlog[c] "context owes two grants at once";
+  backlog[c] := true;
+  backlog_wait[c] := 0;
+end;
+
+-- the backlog is served round robin after the context last sent from it; with two
+-- contexts that is the other one, so the scalarset order never decides
+procedure HandOutGrants(owed: OwedGrants; waiting: boolean);
+var lanes: 0..GRANT_LANES;
+    flagged: array [Ctx] of boolean;
+    pick: boolean;
+    sent_last: Ctx;
+begin
+  lanes := 0;
+  if waiting then
+    flagged := backlog;
+    for pass: 0..1 do
+      for c: Ctx do
+        if lanes < GRANT_LANES & flagged[c] & backlog[c] then
+          pick := pass = 0;
+          if !isundefined(backlog_last) then
+            pick := (pass = 0) = (c != backlog_last);
+          end;
+          if pick then
+            Deliver(c);
+            backlog[c] := false;
+            undefine backlog_wait[c];
+            sent_last := c;
+            lanes := lanes + 1;
+          end;
+        end;
+      end;
+    end;
+    if lanes > 0 then backlog_last := sent_last; end;
+    for c: Ctx do
+      if flagged[c] & backlog[c] then
+        assert backlog_wait[c] + 1 < GRANT_BOUND "grant waits in the backlog past its bound";
+        backlog_wait[c] := backlog_wait[c] + 1;
+      end;
+    end;
+    for i: 0..3 do
+      if i < owed.count then Backlog(owed.ctx[i]); end;
+    end;
+  else
+    for i: 0..3 do
+      if i < owed.count then
+        if lanes < GRANT_LANES then
+          Deliver(owed.ctx[i]);
+          lanes := lanes + 1;
+        else
+          Backlog(owed.ctx[i]);
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- the popped head's links row arrives in stage three, after the completion issued beside
+-- the get-work may have written its flow fields in stage two; the pop uses only the group link
+function SameGroupLink(a: LinksRow; b: LinksRow): boolean;
+begin
+  if isundefined(a.group_next) != isundefined(b.group_next) then return false; end;
+  if !isundefined(a.group_next) then return a.group_next = b.group_next; end;
+  return true;
+end;
+
+procedure StageTwoReads(op: OpRecord; var group_row: GroupRow; var leave_row: FlowRow; var links: LinksRow;
+                        var enter_row: FlowRow; check_group: boolean);
+begin
+  undefine group_row;
+  undefine leave_row;
+  undefine links;
+  undefine enter_row;
+  if op.reads_group then
+    group_row := GroupRead(op.group);
+    if check_group then
+      assert SameGroupRow(group_row, op.expect_group) "group read differs from the sequential tables";
+    end;
+  end;
+  if op.reads_leave then
+    leave_row := FlowRead(op.leave);
+    links := LinksRead(op.entry);
+    assert SameFlowRow(leave_row, op.expect_leave) "flow read differs from the sequential tables";
+    assert SameLinksRow(links, op.expect_links) "links read differs from the sequential tables";
+  end;
+  if op.reads_enter then
+    if op.enter_held then
+      enter_row := op.enter_row;
+    else
+      enter_row := FlowRead(op.enter);
+    end;
+    assert SameFlowRow(enter_row, op.expect_enter) "flow read differs from the sequential tables";
+  end;
+end;
+
+procedure CheckStageTwo(op: OpRecord);
+begin
+  for c: Ctx do
+    assert op.grant[c] = op.expect_grant[c] "grant missing against the sequential tables";
+  end;
+  assert op.completion_valid = op.expect_completion_valid "completion missing against the sequential tables";
+end;
+
+function WaitsFor(r: ContextRecord; n: Entry): boolean;
+begin
+  if r.state = C_WAIT_LEAVE | r.state = C_WAIT_HEAD then
+    return r.entry = n;
+  end;
+  return false;
+end;
+
+-- both successor matches read the context table and the released flags as the cycle began
+procedure CheckSuccessorInputs(op: OpRecord; leave_row: FlowRow; links: LinksRow;
+                               before_contexts: ContextTable; before_released: EntryFlags);
+var n: Entry;
+begin
+  if op.valid & op.reads_leave then
+    if leave_row.tail != op.entry then
+      n := links.flow_next;
+      assert before_released[n] = released[PIPE][n] "successor match sees the other lane's change of the same cycle";
+      for d: Ctx do
+        assert WaitsFor(before_contexts[d], n) = WaitsFor(contexts[PIPE][d], n)
+          "successor match sees the other lane's change of the same cycle";
+      end;
+    end;
+  end;
+end;
+
+-- rule 3: a lane that does not hold the new flow's row reads it alone
+function NeedsPreRead(op: OpRecord; lane_held: HeldRead): boolean;
+begin
+  if !op.reads_leave | !op.reads_enter then return false; end;
+  if op.leave = op.enter | op.leave % FLOW_BANKS != op.enter % FLOW_BANKS then return false; end;
+  if lane_held.valid then
+    if lane_held.op = op.op & lane_held.enter = op.enter & lane_held.ctx = op.ctx & lane_held.entry = op.entry then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function HoldsRow(op: OpRecord; lane_held: HeldRead): boolean;
+begin
+  if !op.reads_leave | !op.reads_enter | !lane_held.valid then return false; end;
+  if op.leave = op.enter then return false; end;
+  return lane_held.op = op.op & lane_held.enter = op.enter & lane_held.ctx = op.ctx & lane_held.entry = op.entry;
+end;
+
+procedure ClearReads(var reads: BankReads);
+begin
+  for g: Group do reads.group[g] := false; end;
+  for b: FlowBank do reads.flow[b] := false; end;
+  for b: LinkBank do reads.links[b] := false; end;
+end;
+
+procedure CandidateReads(op: OpRecord; pre_read: boolean; var reads: BankReads);
+begin
+  ClearReads(reads);
+  if pre_read then
+    reads.flow[op.enter % FLOW_BANKS] := true;
+  else
+    if op.reads_group then reads.group[op.group] := true; end;
+    if op.reads_leave then
+      reads.flow[op.leave % FLOW_BANKS] := true;
+      reads.links[op.entry % LINK_BANKS] := true;
+    end;
+    if op.reads_enter & !op.enter_held then
+      reads.flow[op.enter % FLOW_BANKS] := true;
+    end;
+  end;
+end;
+
+-- rule 5: the bank goes to the winner, and the loser keeps only its other reads
+procedure SplitBanks(var winner: BankReads; var loser: BankReads; var shared: boolean);
+begin
+  shared := false;
+  for g: Group do
+    if winner.group[g] & loser.group[g] then shared := true; loser.group[g] := false; end;
+  end;
+  for b: FlowBank do
+    if winner.flow[b] & loser.flow[b] then shared := true; loser.flow[b] := false; end;
+  end;
+  for b: LinkBank do
+    if winner.links[b] & loser.links[b] then shared := true; loser.links[b] := false; end;
+  end;
+end;
+
+procedure NoteReads(reads: BankReads);
+begin
+  for g: Group do if reads.group[g] then NoteGroupRead(g); end; end;
+  for b: FlowBank do if reads.flow[b] then NoteFlowRead(b); end; end;
+  for b: LinkBank do if reads.links[b] then NoteRead(2, b); end; end;
+end;
+
+procedure KeepHeld(var lane_held: HeldRead; op: OpRecord);
+begin
+  lane_held.valid := true;
+  lane_held.op := op.op;
+  lane_held.enter := op.enter;
+  lane_held.ctx := op.ctx;
+  lane_held.entry := op.entry;
+  lane_held.row := FlowRead(op.enter);
+end;
+
+procedure DropHeld(var lane_held: HeldRead);
+begin
+  undefine lane_held;
+  lane_held.valid := false;
+end;
+
+-- the join completion adds its group to the ready list only in stage three
+procedure SequentialJoin();
+begin
+  if seq_join.valid then
+    ReadyAppend(SEQ, seq_join.group);
+    undefine seq_join;
+    seq_join.valid := false;
+  end;
+end;
+
+function CompletionRequest(done: Completion): OpRecord;
+var request: OpRecord;
+begin
+  undefine request;
+  request.op := done.op;
+  request.entry := done.entry;
+  switch done.op
+  case OP_JOIN:
+    request.group := done.group;
+  case OP_LEAVE_FREE:
+    request.leave := done.flow;
+  case OP_LEAVE_SWITCH:
+    request.leave := done.flow;
+    request.ctx := done.ctx;
+  else
+  end;
+  return request;
+end;
+
+-- stage three keeps only what it uses, and an operation without stage-three work leaves
+function RetiredStage(op: OpRecord): OpRecord;
+var next: OpRecord;
+begin
+  undefine next;
+  next.valid := false;
+  if op.op != OP_GET & !op.writes_group then
+    return next;
+  end;
+  next := op;
+  undefine next.leave;
+  undefine next.enter;
+  undefine next.kind;
+  undefine next.reads_group;
+  undefine next.reads_leave;
+  undefine next.reads_enter;
+  undefine next.enter_held;
+  undefine next.old_tail;
+  undefine next.expect_group;
+  undefine next.expect_leave;
+  undefine next.expect_links;
+  undefine next.expect_enter;
+  undefine next.enter_row;
+  undefine next.expect_grant;
+  undefine next.grant;
+  undefine next.expect_completion;
+  undefine next.completion_valid;
+  undefine next.expect_completion_valid;
+  return next;
+end;
+
+function Skip(bit: 0..4096): boolean;
+begin
+  return (COVERS / bit) % 2 = 0;
+end;
+
+procedure Cycle(offered: boolean; request: OpRecord);
 var full: boolean;
+    queued: QueueCount;
+    precedence: boolean;
+    waiting: boolean;
     popped_links: LinksRow;
     popped_store: StoreRow;
     group_row: GroupRow;
     leave_row: FlowRow;
     links: LinksRow;
     enter_row: FlowRow;
+    lane_group_row: GroupRow;
+    lane_leave_row: FlowRow;
+    lane_links: LinksRow;
+    lane_enter_row: FlowRow;
+    before_contexts: ContextTable;
+    before_released: EntryFlags;
+    before_free: EntryFlags;
+    lane_freed: EntryFlags;
+    owed: OwedGrants;
     op: OpRecord;
     seq_op: OpRecord;
-    two_flows: boolean;
-    blocked: boolean;
-    held_now: boolean;
+    lane_op: OpRecord;
+    port_candidate: boolean;
+    lane_candidate: boolean;
+    port_pre_read: boolean;
+    lane_pre_read: boolean;
+    port_rule4: boolean;
+    lane_rule4: boolean;
+    port_reads: BankReads;
+    lane_reads: BankReads;
+    shared: boolean;
+    port_issue: boolean;
+    lane_issue: boolean;
+    join_first: boolean;
+    rule6: boolean;
+    get_hold: boolean;
+    join_beside: boolean;
+    lane_grants: boolean;
+    lane_completions: boolean;
+    held_issue: boolean;
+    late_free_add: boolean;
+    join_empty: boolean;
     start_group: GroupBuffer;
     start_flow: FlowBuffer;
     start_links: LinksBuffer;
@@ -1082,144 +1507,267 @@ begin
   start_store := store_buffer;
   full := Occupancy(0) > GROUP_LIMIT | Occupancy(1) > FLOW_LIMIT
           | Occupancy(2) > LINKS_LIMIT | Occupancy(3) > STORE_LIMIT;
+  queued := queue_count;
+  precedence := queued >= HIGH_MARK | (queued > 0 & head_age >= AGE_LIMIT);
+  waiting := exists c: Ctx do backlog[c] end;
+  undefine lane_op;
+  lane_op.valid := false;
+  if queued > 0 then
+    lane_op := CompletionRequest(queue[0]);
+    lane_op.valid := true;
+  end;
 
-  -- stage three
+  -- stage three, port lane first
   if stage3.valid then
     undefine popped_links;
     undefine popped_store;
     if stage3.op = OP_GET then
       popped_links := LinksRead(stage3.popped);
       popped_store := StoreRead(stage3.popped);
-      assert SameLinksRow(popped_links, stage3.expect_popped_links) "links read differs from the sequential tables";
+      assert SameGroupLink(popped_links, stage3.expect_popped_links) "links read differs from the sequential tables";
       assert SameStoreRow(popped_store, stage3.expect_popped_store) "store read differs from the sequential tables";
     end;
     StageThree(PIPE, stage3, popped_links, popped_store);
   end;
-
-  -- stage two, with the stage-three group row already in the buffer
-  if stage2.valid then
-    undefine group_row;
-    undefine leave_row;
-    undefine links;
-    undefine enter_row;
-    if stage2.reads_group then
-      group_row := GroupRead(stage2.group);
-      assert SameGroupRow(group_row, stage2.expect_group) "group read differs from the sequential tables";
-    end;
-    if stage2.reads_leave then
-      leave_row := FlowRead(stage2.leave);
-      links := LinksRead(stage2.entry);
-      assert SameFlowRow(leave_row, stage2.expect_leave) "flow read differs from the sequential tables";
-      assert SameLinksRow(links, stage2.expect_links) "links read differs from the sequential tables";
-    end;
-    if stage2.reads_enter then
-      if stage2.enter_held then
-        enter_row := stage2.enter_row;
-      else
-        enter_row := FlowRead(stage2.enter);
+  join_beside := false;
+  if completion_stage3.valid then
+    undefine popped_links;
+    undefine popped_store;
+    StageThree(PIPE, completion_stage3, popped_links, popped_store);
+    if completion_stage3.op = OP_JOIN then
+      if completion_stage3.group_row.head = completion_stage3.entry then
+        ReadyAppend(PIPE, completion_stage3.group);
+        join_beside := stage2.valid;
       end;
-      assert SameFlowRow(enter_row, stage2.expect_enter) "flow read differs from the sequential tables";
     end;
+  end;
+
+  -- stage two: both lanes read before either writes
+  if stage2.valid then
+    StageTwoReads(stage2, group_row, leave_row, links, enter_row, true);
+  end;
+  if completion_stage2.valid then
+    StageTwoReads(completion_stage2, lane_group_row, lane_leave_row, lane_links, lane_enter_row, !LANE_READY_LINK);
+  end;
+  before_contexts := contexts[PIPE];
+  before_released := released[PIPE];
+  if stage2.valid then
     StageTwo(PIPE, stage2, group_row, leave_row, links, enter_row);
-    for c: Ctx do
-      assert stage2.grant[c] = stage2.expect_grant[c] "grant missing against the sequential tables";
-    end;
-    assert stage2.completion_valid = stage2.expect_completion_valid "completion missing against the sequential tables";
+    CheckStageTwo(stage2);
     if stage2.op = OP_GET then
       assert stage2.popped = stage2.expect_popped "popped head differs from the sequential tables";
       NoteRead(2, stage2.popped % LINK_BANKS);
       NoteRead(3, stage2.popped % LINK_BANKS);
     end;
   end;
+  before_free := free[PIPE];
+  if completion_stage2.valid then
+    if LANE_READY_LINK & completion_stage2.reads_group then
+      MergeGroupLinkPart(lane_group_row, GroupRead(completion_stage2.group));
+      assert SameGroupRow(lane_group_row, completion_stage2.expect_group) "group read differs from the sequential tables";
+    end;
+    CheckSuccessorInputs(completion_stage2, lane_leave_row, lane_links, before_contexts, before_released);
+    StageTwo(PIPE, completion_stage2, lane_group_row, lane_leave_row, lane_links, lane_enter_row);
+    CheckStageTwo(completion_stage2);
+  end;
 
-  -- issue
+  -- an entry that a completion frees is free only from the next cycle
+  for e: Entry do
+    lane_freed[e] := free[PIPE][e] & !before_free[e];
+    if lane_freed[e] then free[PIPE][e] := false; end;
+  end;
+
+  owed.count := 0;
+  undefine owed.ctx;
+  CollectGrants(stage2, owed);
+  lane_grants := owed.count > 0;
+  CollectGrants(completion_stage2, owed);
+  lane_grants := lane_grants & completion_stage2.valid & owed.count > 1;
+  lane_completions := false;
+  if stage2.valid & completion_stage2.valid then
+    lane_completions := stage2.completion_valid & completion_stage2.completion_valid;
+  end;
+  HandOutGrants(owed, waiting);
+
+  -- issue: each lane's candidate and its reads; under rule 2 neither presents one
   undefine op;
   op.valid := false;
-  held_now := false;
-  if offered & !full then
+  port_pre_read := false;
+  lane_pre_read := false;
+  port_rule4 := false;
+  lane_rule4 := false;
+  ClearReads(port_reads);
+  ClearReads(lane_reads);
+  if offered then
     op := request;
     op.valid := true;
     op.enter_held := false;
     Prepare(PIPE, op);
-    two_flows := false;
-    if op.reads_leave & op.reads_enter then
-      two_flows := op.leave != op.enter;
-    end;
+    op.enter_held := HoldsRow(op, held);
+    port_pre_read := NeedsPreRead(op, held);
+  end;
+  if lane_op.valid then
+    Prepare(PIPE, lane_op);
+    lane_op.enter_held := HoldsRow(lane_op, completion_held);
+    lane_pre_read := NeedsPreRead(lane_op, completion_held);
+  end;
+  port_candidate := offered & !full;
+  lane_candidate := lane_op.valid & !full;
 
-    -- rule 3: two rows of one flow bank, the new flow's row is read alone first
-    blocked := false;
-    if two_flows then
-      if held.valid & held.op = op.op & held.enter = op.enter & held.ctx = op.ctx & held.entry = op.entry then
-        op.enter_held := true;
-        op.enter_row := FlowRead(op.enter);
-      else
-        blocked := true;
-        held_now := true;
-        held.valid := true;
-        held.op := op.op;
-        held.enter := op.enter;
-        held.ctx := op.ctx;
-        held.entry := op.entry;
-        NoteRead(1, 0);
+  -- rule 4: the pop in stage two keeps its links bank
+  if stage2.valid then
+    if stage2.op = OP_GET then
+      if port_candidate & !port_pre_read & op.reads_leave then
+        port_rule4 := stage2.popped % LINK_BANKS = op.entry % LINK_BANKS;
       end;
-    end;
-
-    -- rule 4: the pop in stage two keeps its links bank
-    if !blocked & op.reads_leave & stage2.valid then
-      if stage2.op = OP_GET then
-        if stage2.popped % LINK_BANKS = op.entry % LINK_BANKS then
-          blocked := true;
-          if op.reads_group then NoteGroupRead(op.group); end;
-          NoteRead(1, 0);
-        end;
-      end;
-    end;
-
-    if blocked then
-      undefine op;
-      op.valid := false;
-    else
-      seq_op := request;
-      Prepare(SEQ, seq_op);
-      assert SameTouch(op, seq_op) "issue differs from the sequential tables";
-      StageOne(PIPE, op);
-      StageOne(SEQ, op);
-      if op.op != OP_GET | !isundefined(op.group) then
-        RunSequential(op);
-      end;
-      if op.reads_group then NoteGroupRead(op.group); end;
-      if op.reads_leave then
-        NoteRead(1, 0);
-        NoteRead(2, op.entry % LINK_BANKS);
-      end;
-      if op.reads_enter & !op.enter_held & !(op.reads_leave & !two_flows) then
-        NoteRead(1, 0);
-      end;
-      if op.op = OP_GET | op.op = OP_SWITCH | op.op = OP_DESCHEDULE | op.op = OP_RELEASE then
-        assert agents[op.ctx] != A_BUSY "second request of a busy context";
-        agents[op.ctx] := A_BUSY;
-        sent[op.ctx] := op.op;
-      end;
-      if from_queue then
-        for i: QueueIndex do
-          if i + 1 < queue_count then
-            queue[i] := queue[i + 1];
-          end;
-        end;
-        undefine queue[queue_count - 1];
-        queue_count := queue_count - 1;
-      end;
-      if op.op = OP_GET & isundefined(op.group) then
-        agents[op.ctx] := A_IDLE;
-        undefine sent[op.ctx];
-        undefine op;
-        op.valid := false;
+      if lane_candidate & !lane_pre_read & lane_op.reads_leave then
+        lane_rule4 := stage2.popped % LINK_BANKS = lane_op.entry % LINK_BANKS;
       end;
     end;
   end;
-  if !held_now then
-    undefine held;
-    held.valid := false;
+  if port_candidate then
+    CandidateReads(op, port_pre_read, port_reads);
+    if port_rule4 then port_reads.links[stage2.popped % LINK_BANKS] := false; end;
+  end;
+  if lane_candidate then
+    CandidateReads(lane_op, lane_pre_read, lane_reads);
+    if lane_rule4 then lane_reads.links[stage2.popped % LINK_BANKS] := false; end;
+  end;
+
+  -- rule 5: a bank that both want goes to the port lane unless the completion has precedence
+  shared := false;
+  if port_candidate & lane_candidate & LANE_BANKS then
+    if precedence then
+      SplitBanks(lane_reads, port_reads, shared);
+    else
+      SplitBanks(port_reads, lane_reads, shared);
+    end;
+  end;
+  lane_issue := lane_candidate & !lane_pre_read & !lane_rule4 & !(shared & !precedence);
+  port_issue := port_candidate & !port_pre_read & !port_rule4 & !(shared & precedence);
+
+  -- rule 6, and the hold of a get-work behind a completion with precedence under rule 4
+  rule6 := false;
+  get_hold := false;
+  if port_issue & queued >= HIGH_MARK then
+    if (op.op = OP_SWITCH & op.reads_leave) | (op.op = OP_RELEASE & op.kind != UNTAGGED) then
+      if !lane_issue | lane_op.op != OP_JOIN then
+        port_issue := false;
+        rule6 := true;
+      end;
+    end;
+  end;
+  if port_issue & precedence & lane_rule4 & op.op = OP_GET then
+    port_issue := false;
+    get_hold := true;
+  end;
+  NoteReads(port_reads);
+  NoteReads(lane_reads);
+
+  -- held rows of rule 3: kept while the same operation stays the candidate
+  if port_candidate & port_pre_read then
+    if port_reads.flow[op.enter % FLOW_BANKS] then
+      KeepHeld(held, op);
+    else
+      DropHeld(held);
+    end;
+  elsif !offered then
+    DropHeld(held);
+  elsif !op.enter_held then
+    DropHeld(held);
+  end;
+  if lane_candidate & lane_pre_read then
+    if lane_reads.flow[lane_op.enter % FLOW_BANKS] then
+      KeepHeld(completion_held, lane_op);
+    end;
+  end;
+
+  -- the port operation issues first, and the sequential copy follows the order of the lanes
+  held_issue := false;
+  late_free_add := false;
+  join_first := true;
+  if port_issue & op.op = OP_GET & LATE_JOIN & seq_join.valid then
+    -- with one class the join's group changes the pick only when the list is empty
+    join_first := classes[SEQ].nonempty;
+  end;
+  if join_first then SequentialJoin(); end;
+  if port_issue then
+    if op.enter_held then
+      op.enter_row := held.row;
+    end;
+    DropHeld(held);
+    for e: Entry do if seq_late_free[e] then free[SEQ][e] := false; end; end;
+    seq_op := request;
+    Prepare(SEQ, seq_op);
+    assert SameTouch(op, seq_op) "issue differs from the sequential tables";
+    if op.op = OP_ADD then
+      late_free_add := exists e: Entry do lane_freed[e] end;
+    end;
+    StageOne(PIPE, op);
+    StageOne(SEQ, op);
+    for e: Entry do if seq_late_free[e] then free[SEQ][e] := true; end; end;
+    if op.op != OP_GET | !isundefined(op.group) then
+      RunSequential(op);
+    end;
+    if op.op = OP_GET | op.op = OP_SWITCH | op.op = OP_DESCHEDULE | op.op = OP_RELEASE then
+      assert agents[op.ctx] != A_BUSY "second request of a busy context";
+      agents[op.ctx] := A_BUSY;
+      sent[op.ctx] := op.op;
+    end;
+    if op.op = OP_GET & isundefined(op.group) then
+      agents[op.ctx] := A_IDLE;
+      undefine sent[op.ctx];
+      undefine op;
+      op.valid := false;
+    end;
+  else
+    undefine op;
+    op.valid := false;
+  end;
+  SequentialJoin();
+
+  for e: Entry do seq_late_free[e] := false; end;
+  if lane_issue then
+    if lane_op.enter_held then
+      lane_op.enter_row := completion_held.row;
+      held_issue := true;
+    end;
+    DropHeld(completion_held);
+    seq_op := CompletionRequest(queue[0]);
+    Prepare(SEQ, seq_op);
+    assert SameTouch(lane_op, seq_op) "issue differs from the sequential tables";
+    join_empty := false;
+    if lane_op.op = OP_JOIN then
+      join_empty := !group_seq[lane_op.group].nonempty;
+    end;
+    before_free := free[SEQ];
+    RunSequential(lane_op);
+    for e: Entry do
+      seq_late_free[e] := free[SEQ][e] & !before_free[e];
+    end;
+    if join_empty then
+      seq_join.valid := true;
+      seq_join.group := lane_op.group;
+    end;
+    for i: QueueIndex do
+      if i + 1 < queue_count then
+        queue[i] := queue[i + 1];
+      end;
+    end;
+    undefine queue[queue_count - 1];
+    queue_count := queue_count - 1;
+    head_age := 0;
+    precedence_wait := 0;
+  else
+    undefine lane_op;
+    lane_op.valid := false;
+    if queued > 0 then
+      if head_age < AGE_LIMIT then head_age := head_age + 1; end;
+      if precedence & !full then
+        assert precedence_wait < 2 "completion with precedence waits past its bound";
+        precedence_wait := precedence_wait + 1;
+      end;
+    end;
   end;
 
   Retire(start_group, start_flow, start_links, start_store);
@@ -1228,20 +1776,33 @@ begin
   undefine stage3;
   stage3.valid := false;
   if stage2.valid then
-    stage3 := stage2;
-    undefine stage3.expect_group;
-    undefine stage3.expect_leave;
-    undefine stage3.expect_links;
-    undefine stage3.expect_enter;
-    undefine stage3.enter_row;
-    undefine stage3.expect_grant;
-    undefine stage3.grant;
-    undefine stage3.expect_completion;
-    undefine stage3.completion_valid;
-    undefine stage3.expect_completion_valid;
+    stage3 := RetiredStage(stage2);
   end;
   stage2 := op;
+  undefine completion_stage3;
+  completion_stage3.valid := false;
+  if completion_stage2.valid then
+    completion_stage3 := RetiredStage(completion_stage2);
+  end;
+  completion_stage2 := lane_op;
 
+  cover "both lanes issue in one cycle" Skip(1) | (port_issue & lane_issue);
+  cover "rule 5 holds a completion" Skip(2) | (shared & !precedence);
+  cover "rule 5 holds a port operation" Skip(4) | (shared & precedence);
+  cover "rule 6 holds a port operation" Skip(8) | rule6;
+  cover "a get-work waits behind a completion with precedence" Skip(16) | get_hold;
+  cover "a completion with precedence waits" Skip(32) | precedence_wait > 0;
+  cover "a grant waits in the backlog" Skip(64) | exists c: Ctx do backlog[c] end;
+  cover "both lanes owe grants in one cycle" Skip(128) | lane_grants;
+  cover "both lanes make a completion in one cycle" Skip(256) | lane_completions;
+  cover "a completion issues with its pre-read flow row" Skip(512) | held_issue;
+  cover "a join completion joins the ready list beside a port operation" Skip(1024) | join_beside;
+  cover "a get-work is served before the join completion of the cycle before" Skip(2048) | !join_first;
+  cover "an add-work issues while a completion's entry waits to be free" Skip(4096) | late_free_add;
+
+  for e: Entry do
+    if lane_freed[e] then free[PIPE][e] := true; end;
+  end;
   for g: Group do group_touched[g] := false; end;
   for f: Flow do flow_touched[f] := false; end;
   for e: Entry do
@@ -1250,7 +1811,7 @@ begin
     freed[e] := false;
   end;
   for g: Group do group_reads[g] := 0; end;
-  flow_reads := 0;
+  for b: FlowBank do flow_reads[b] := 0; end;
   for b: 0..LINK_BANKS-1 do
     links_reads[b] := 0;
     store_reads[b] := 0;
@@ -1312,8 +1873,22 @@ begin
   queue_count := 0;
   undefine held;
   held.valid := false;
+  undefine completion_stage2;
+  completion_stage2.valid := false;
+  undefine completion_stage3;
+  completion_stage3.valid := false;
+  undefine completion_held;
+  completion_held.valid := false;
+  head_age := 0;
+  precedence_wait := 0;
+  undefine backlog_wait;
+  undefine backlog_last;
+  for c: Ctx do backlog[c] := false; end;
+  undefine seq_join;
+  seq_join.valid := false;
+  for e: Entry do seq_late_free[e] := false; end;
   for g: Group do group_reads[g] := 0; end;
-  flow_reads := 0;
+  for b: FlowBank do flow_reads[b] := 0; end;
   for b: 0..LINK_BANKS-1 do
     links_reads[b] := 0;
     store_reads[b] := 0;
@@ -1328,7 +1903,7 @@ rule "cycle with nothing offered"
 var request: OpRecord;
 begin
   undefine request;
-  Cycle(false, request, false);
+  Cycle(false, request);
 end;
 
 ruleset g: Group do
@@ -1341,7 +1916,7 @@ ruleset g: Group do
     request.op := OP_ADD;
     request.kind := UNTAGGED;
     request.group := g;
-    Cycle(true, request, false);
+    Cycle(true, request);
   end;
 end;
 
@@ -1356,7 +1931,7 @@ ruleset k: Kind; f: Flow; g: Group do
     request.kind := k;
     request.group := g;
     request.enter := f;
-    Cycle(true, request, false);
+    Cycle(true, request);
   end;
 end;
 
@@ -1369,7 +1944,7 @@ ruleset c: Ctx do
     undefine request;
     request.op := OP_GET;
     request.ctx := c;
-    Cycle(true, request, false);
+    Cycle(true, request);
   end;
 
   ruleset k: Kind; f: Flow do
@@ -1383,7 +1958,7 @@ ruleset c: Ctx do
       request.ctx := c;
       request.kind := k;
       request.enter := f;
-      Cycle(true, request, false);
+      Cycle(true, request);
     end;
   end;
 
@@ -1396,7 +1971,7 @@ ruleset c: Ctx do
     request.op := OP_SWITCH;
     request.ctx := c;
     request.kind := UNTAGGED;
-    Cycle(true, request, false);
+    Cycle(true, request);
   end;
 
   ruleset g: Group do
@@ -1409,7 +1984,7 @@ ruleset c: Ctx do
       request.op := OP_DESCHEDULE;
       request.ctx := c;
       request.group := g;
-      Cycle(true, request, false);
+      Cycle(true, request);
     end;
   end;
 
@@ -1421,29 +1996,8 @@ ruleset c: Ctx do
     undefine request;
     request.op := OP_RELEASE;
     request.ctx := c;
-    Cycle(true, request, false);
+    Cycle(true, request);
   end;
-end;
-
-rule "cycle with a completion offered"
-  queue_count > 0
-==>
-var request: OpRecord;
-begin
-  undefine request;
-  request.op := queue[0].op;
-  request.entry := queue[0].entry;
-  switch queue[0].op
-  case OP_JOIN:
-    request.group := queue[0].group;
-  case OP_LEAVE_FREE:
-    request.leave := queue[0].flow;
-  case OP_LEAVE_SWITCH:
-    request.leave := queue[0].flow;
-    request.ctx := queue[0].ctx;
-  else
-  end;
-  Cycle(true, request, true);
 end;
 
 -- with the pipeline empty, the tables hold exactly what the sequential copy holds
@@ -1477,10 +2031,24 @@ begin
 end;
 
 invariant "drained pipeline matches the sequential tables"
-  (!stage2.valid & !stage3.valid) -> TablesMatch();
+  (!stage2.valid & !stage3.valid & !completion_stage2.valid & !completion_stage3.valid) -> TablesMatch();
+
+function SameReadyList(): boolean;
+begin
+  if classes[PIPE].nonempty != classes[SEQ].nonempty then return false; end;
+  if classes[PIPE].nonempty then
+    return classes[PIPE].head = classes[SEQ].head & classes[PIPE].tail = classes[SEQ].tail;
+  end;
+  return true;
+end;
+
+invariant "drained ready list matches the sequential copy"
+  (!stage2.valid & !stage3.valid & !completion_stage2.valid & !completion_stage3.valid) -> SameReadyList();
 
 liveness "the pipeline drains"
   !stage2.valid & !stage3.valid & queue_count = 0
+  & !completion_stage2.valid & !completion_stage3.valid
+  & (forall c: Ctx do !backlog[c] end)
   & (forall g: Group do !group_buffer[g].valid end)
   & (forall f: Flow do !flow_buffer[f].valid end)
   & (forall e: Entry do !links_buffer[e].valid & !store_buffer[e].valid end);
