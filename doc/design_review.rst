@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 against the requirements. Each finding below came with a failing case.
 Findings R1 to R10 are those of that review, and the plan was changed for
-each. M1 to M3 were found later by the model checking of the operations and
-the pipeline, and are answered in the specification.
+each. M1 to M4 were found later by the model checking of the operations and
+the pipeline (M4 with the completion lane), and are answered in the
+specification.
 
 Bench runs are those of the top-level testbench (selected with ``+test=``).
 Model runs are those of ``make model``, and model tests those of
@@ -178,6 +179,25 @@ Model runs are those of ``make model``, and model tests those of
        ``test_two_groups_join_one_ready_list_back_to_back`` gives the outcome
        at the ports. Bench run ``back_to_back`` (M3 case) and unit bench
        ``wqm_pipeline_tb +case=same_row``.
+   * - M4
+     - Entry 1, the held ordered head of flow 0, is released with atomic
+       entry 0 of group 1 parked behind it. Entry 1 goes at once to an
+       add-work into empty group 1, which puts group 1 on the one class's
+       empty ready list. In the next cycle the join completion of entry 0
+       into group 1 issues beside an add-work of entry 2 into empty group
+       0, in another group bank. In P2 the port lane links group 0 behind
+       tail group 1, but the completion's P2 row of group 1 arrives without
+       that link and its full P3 row lands over it, so group 0 and entry 2
+       fall off the ready list.
+     - high
+     - The case of L1, found on the text before its fix. The direct path of
+       the port lane's P2 ready link onto the completion lane's P2 row
+       answers it, and the model follows that path.
+     - Model runs ``pipeline_lane_groups`` (passes with the path) and
+       ``pipeline_lane_link`` (must fail without it, with a group read that
+       differs from the sequential tables). Bench run ``directed`` (L1's
+       case). The class-write form is not run, because the model has one
+       class and no register operations.
 
 Review of the three-stage pipeline
 ----------------------------------
@@ -308,11 +328,225 @@ on the design as it stood.
        wait in about a quarter of the cycles without a bank conflict, while
        the plan's throughput figure counts completions and reads 1,000.
      - medium
-     - Still open. The design keeps the one issue slot of the plan, shared
-       by ports, completions and register operations. A second slot for
-       completions changes the stage and bypass of every table and is left
-       to a later revision with its own review. The bench now reports port
-       operations alone.
-     - Bench runs ``workload`` (``port_ops_per_kcycle`` 908.4) and
-       ``review`` (``atomic_port_ops_per_kcycle`` 752.6). Listed as an open
-       item of the sign-off configuration.
+     - Answered by the completion lane. Completions and class reads and
+       writes issue in a second lane beside the port operation (pipeline
+       chapter, Issue), so they take no cycle from the ports. The lane's
+       timing is not closed. A placement of its RTL gives a setup WNS of
+       -290.3 ps at the slow corner, and synthesis gives 75,100 cells
+       against 50,343 for the frozen RTL. That placement is not one of the
+       recorded layout runs. The bench reports port operations alone.
+     - Bench runs ``workload`` (``port_ops_per_kcycle`` 908.4 with one
+       slot and 1000.0 with the lane, ``raw_port_ops_per_kcycle`` 950.4
+       with the lane) and ``review`` (``atomic_port_ops_per_kcycle`` 752.6
+       with one slot and 1000.0 with the lane,
+       ``atomic_raw_port_ops_per_kcycle`` 971.9 with the lane). Both rate
+       goals are still open items of the sign-off configuration.
+
+Review of the completion lane
+-----------------------------
+
+The completion lane (two issue lanes, bank rules 1 to 6, a completion queue
+of eight and a grant backlog) was reviewed by a reviewer who had no part in
+it and read only the requirements and the revised specification. Its
+findings L1 to L11 each came with a worked case, L12 comes from a review of
+the frozen text, and the specification was changed for each, with L2 kept
+as a stated deviation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - Class *K*'s ready list holds groups *g1* and *g*. A join completion of
+       entry *x* into group *g* issues beside an untagged add-work into
+       empty group *gp* of class *K*. In P2 the port lane links *gp* behind
+       *g*, but the completion's P2 row of *g* arrives without that link and
+       its full P3 row restores the old one, so *gp* falls off the list. A
+       class write of *g* beside such an add-work does the same.
+     - high
+     - The port lane's P2 ready link reaches the completion lane's P2 row of
+       the same group by a direct path (pipeline chapter, Bypasses), so the
+       completion's P3 row carries it. Order of the lanes lists the meeting
+       and states that rule 5 does not cover a write made without a read of
+       its row, and the interface's Meeting cases has both operations take
+       effect, the port operation first. The path feeds only the completion
+       lane's P3 registers and lies on no loop (Loop timing).
+     - Bench run ``directed`` (completion-lane case of group 412, the
+       class's tail, with an add-work into empty group 417). Model runs
+       ``pipeline_lane_groups`` (passes with the path) and
+       ``pipeline_lane_link`` (must fail without it). Nothing covers the
+       class-write form, because the bench cannot time the register access
+       to the cycle and the pipeline model has no register operations.
+   * - L2
+     - Six flows each have a held head with 100 released entries behind
+       it, and the holders release their heads in cycles 0 to 5. Five or
+       more completions then stay queued and rule 6 holds every switch or
+       release of tagged work. With such a request at the head of the
+       tag-switch port, no port operation issues for about 588 cycles,
+       although no bank conflict arises.
+     - high
+     - None. Rule 6 is kept as the bound of the completion queue (pipeline
+       chapter, Completion queue), as a stated deviation. The pipeline
+       chapter (Bank rule) and the interface (Stalls and throughput) state
+       the wait, the latter with this example and its figure of about 588
+       cycles. A completion store with one pending flag per flow would
+       remove the wait and is not part of this revision.
+     - Bench run ``directed`` (the completion queue at its high mark, where
+       rule 6 holds releases and the bench's lower bound of completions
+       queued at a release must not exceed four). Model run
+       ``pipeline_lane_banks`` reaches a port operation held by rule 6. No
+       run measures the long wait, and the figure of 588 cycles is worked
+       out, not measured.
+   * - L3
+     - The pipeline model followed one issue lane, so no model checked the
+       completion lane or two operations issued in one cycle.
+     - high
+     - The pipeline model follows both lanes (specification, Verification
+       models). It has bank rules 2 to 6 with a held row for each lane, the
+       completion queue with its precedence and the grant backlog, and it
+       compares every read of either lane with a sequential copy applied in
+       the order of the lanes. Each lane run must reach its cover cases.
+       The model found M4.
+     - Model runs ``pipeline_lane_banks`` and ``pipeline_lane_groups``, the
+       lane cases of ``pipeline_flows`` and ``pipeline_switches``, and the
+       must-fail runs ``pipeline_lane_link``, ``pipeline_lane_bank_rule``
+       and ``pipeline_late_join``. Register operations, class moves and the
+       queue's bound of eight are left out, as the same chapter lists.
+   * - L4
+     - A switch taken alone while five completions are queued is held by
+       rule 6 and gets its grant more than five cycles after its request,
+       although none of the exceptions to the stated grant bound applies.
+     - medium
+     - The grant bound of the interface (Grants) also excludes a request
+       held while completions are backed up.
+     - The bench checks the bound only for requests taken alone with
+       nothing floating, where rule 6 cannot hold, so no held request is
+       checked against it. The high-mark case of run ``directed`` reads the
+       release grants that rule 6 delays, without a bound.
+   * - L5
+     - A wait that is not a bank conflict (a class move, rule 6 or a
+       tag-switch request waiting for its own context) overlaps rules 3 to
+       5. The text left open whether the held candidate still presents its
+       reads, and so takes a bank or a pre-read row, and which hold decides
+       CONFLICTS, so neither the stall timing nor the count could be
+       predicted.
+     - medium
+     - A candidate presents its reads, or its pre-read under rule 3, in
+       every cycle except during initialization and under rule 2, those
+       waits included (pipeline chapter, Bank rule). The reads take part in
+       rule 5, and a pre-read row that gets its bank is held. The first hold
+       that applies decides CONFLICTS, in the order rule 1, the wait for its
+       own context, rule 6, then rules 2 to 5, with a worked example. The
+       RTL already behaved this way.
+     - Model run ``pipeline_lane_banks`` applies rule 5 to the reads of a
+       candidate held by rule 6. The order of holds in CONFLICTS is not
+       checked. The models keep no counter, the pipeline model has no class
+       moves or early requests, and no bench case predicts a cycle in which
+       such a wait meets rules 3 to 5.
+   * - L6
+     - Under the second clause of rule 4 a get-work waits a cycle beside a
+       completion with precedence, so that no pop is in P2 in the next
+       cycle, even when nothing else uses its group bank. That cycle was not
+       a bank conflict as the interface defined one.
+     - low
+     - The pipeline chapter (Bank rule) and the interface (Stalls and
+       throughput, and CONFLICTS in the register map) count it as a bank
+       conflict, because it keeps a pop out of the links bank that the
+       completion needs in the next cycle. The RTL counts it.
+     - Model runs ``pipeline_flows`` and ``pipeline_lane_banks`` reach the
+       held get-work. No bench case predicts that cycle in CONFLICTS, and
+       the models keep no counter.
+   * - L7
+     - One sentence gave a register operation precedence at all times, so
+       that it waited only for its turn, and another let a completion with
+       precedence pass the register operation whose turn it was. The two
+       give different orders in the completion lane when both are ready.
+     - low
+     - The completion queue and the register operation take the lane
+       strictly in turn, and the source whose turn it is stays the
+       candidate until it issues. Precedence decides only between the lanes
+       (pipeline chapter, Issue and Register operations). A completion with
+       precedence issues by the tenth cycle at the head, or the twelfth with
+       a register operation between, and a register operation within eleven
+       cycles of being ready, not counting rules 1 and 2 (Completion queue).
+       The issue unit follows the turn alone, and a CLASS access may take
+       up to six edges to its acknowledge (Register port and resets,
+       Handshake).
+     - Nothing checks the turn or these bounds. The pipeline model has no
+       register operations, and the bench only allows a register operation
+       waiting for the lane as a reason for a completion to wait. Run
+       ``review`` checks the port stream's gap around a class write during a
+       chain of 24 leave completions.
+   * - L8
+     - The pipeline chapter gave the earliest issue cycle of a request in
+       two ways a cycle apart, so the edges of its grant and response could
+       be read either way.
+     - low
+     - Cycle *t* is the cycle that edge *t* starts, and a request taken on
+       edge *t* can issue in cycle *t* at the earliest. Its grant is loaded
+       on edge *t+2* and its response on *t+3*, which the interface counts
+       as edges *t+3* and *t+4*. The timing did not change.
+     - Bench runs ``back_to_back`` (bank-rule cases, grant three cycles
+       after the request when nothing waits) and ``review`` (R3 case), and
+       the latency check of every run.
+   * - L9
+     - The text did not say that a core reset empties the write buffers and
+       ends a class move, so a reset during a move or with rows still
+       buffered had no stated outcome.
+     - low
+     - The pipeline chapter (Initialization and resets) lists both. The RTL
+       already resets the buffers' valid flags and the move state.
+     - Bench run ``directed`` (core resets with grants in the backlog, in
+       chains of completions and during the move of group 1199) and run
+       ``core_reset`` (resets in traffic). The bench sees the buffers only
+       through later outcomes and the counters.
+   * - L10
+     - One sentence had an add-work wait while no entry is free, and another
+       handed an entry returned by a release directly to an add-work issuing
+       in the same cycle. With every entry in use, the two disagree on the
+       cycle in which the waiting add-work issues.
+     - low
+     - The wait comes first (pipeline chapter, Issue). An add-work that
+       finds no entry free at the start of a cycle does not issue in it,
+       even when an entry is returned in that cycle, and takes that entry in
+       the next. A returned entry is handed over directly only when it is
+       lower than every free entry. The RTL's free list already worked this
+       way.
+     - Bench run ``limits`` (every entry in use, where a release lets
+       exactly one add-work in) checks the entry taken. No run checks the
+       issue cycle of an add-work. The pipeline model offers an add-work
+       only while an entry is free, and its lane runs reach an add-work
+       issuing while an entry freed by a completion waits to be free.
+   * - L11
+     - For a get-work issued in the cycle after a join completion, the text
+       served "any other port operation" as if the join came first, where
+       the completion lane's operation beside the get-work was meant, and
+       the interface's case of back-to-back operations did not name the
+       exception.
+     - low
+     - Order of the lanes (pipeline chapter) names the completion lane's
+       operation issued beside the get-work, and the interface's Meeting
+       cases names the get-work as the exception to back-to-back
+       operations. Timing and RTL are unchanged.
+     - Bench run ``directed`` (get-work one to four cycles after a join
+       completion into group 420). The model runs apply the join after such
+       a get-work and before every other operation, and
+       ``pipeline_late_join`` must fail without the exception.
+   * - L12
+     - An ordered add-work into group *g* and flow *f*, whose old group tail
+       and old flow tail are the same entry, writes that entry's group field
+       and flow fields to the links buffer in one cycle. The text did not
+       state this case.
+     - low
+     - The pipeline chapter (Write buffers) states it. The two writes
+       change different fields and merge into one entry, as the RTL already
+       did.
+     - Model run ``pipeline_flows`` (one group and one flow with ordered
+       work, partial links writes merged). Bench runs ``back_to_back`` (two
+       ordered add-works on one edge to one group and flow) and ``workload``
+       (the ordered phase on one group and one flow).
