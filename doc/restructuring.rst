@@ -292,3 +292,359 @@ pick for the operation at issue and the group read to the group-table write
 enables (+12.6 ps) and addresses (+33.6 ps). The first gates after that
 register are weak cells that placement does not resize. Clock-tree and
 routing effects are not in these figures.
+
+Completion lane
+---------------
+
+The completion lane (see the Pipeline chapter of the specification) adds a
+second issue slot, a completion queue of eight, a grant backlog and the write
+buffers at the specification's sizes. The group buffer went from 8 entries,
+2 writes and 1 lookup per cycle to 16, 4 and 2, the flow buffer from 8, 2 and
+3 to 12, 4 and 6, and the links buffer from 8, 2 and 2 to 10, 3 and 3. The
+lane RTL as first committed synthesizes to 75,100 cells against 50,343 for
+the frozen RTL, and places on the frozen outline at 47% utilization.
+
+Runs lane-1 to lane-5 were measured as above, except that every run took
+three threads, and each family figure comes from ``make place-families``,
+which reports the worst setup slack between the start and end points of every
+family and writes the worst path of each. Run lane-1 is the committed lane
+RTL and reproduces the earlier placement of that RTL exactly. The runs are
+cumulative, except where a change was withdrawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Cells
+     - Registers
+     - WNS (ps)
+     - TNS (ps)
+   * - lane-1
+     - lane RTL as committed
+     - 75,100
+     - 9,688
+     - -290.3
+     - -104,213.9
+   * - lane-2
+     - join test from a table of classes
+     - 75,995
+     - 9,688
+     - -165.0
+     - -75,114.2
+   * - lane-3
+     - lane-2, write-buffer lookup by AND-OR, lowest entry by prefix OR
+     - 72,320
+     - 9,688
+     - -319.5
+     - -198,721.6
+   * - lane-4
+     - lane-2, write-buffer lookup by AND-OR (kept)
+     - 72,713
+     - 9,688
+     - -112.3
+     - -76,515.9
+   * - lane-5
+     - lane-4, emptiness and class tests per bank and per source (withdrawn)
+     - 73,051
+     - 9,688
+     - -233.5
+     - -211,738.3
+
+.. list-table:: Worst slack of each path family in the lane runs (ps)
+   :header-rows: 1
+
+   * - Family
+     - P9
+     - lane-1
+     - lane-2
+     - lane-3
+     - lane-4
+     - lane-5
+   * - group macro to group macro (class rotation loop)
+     - +49.7
+     - -290.3
+     - -92.9
+     - -187.6
+     - -35.1
+     - -183.0
+   * - links macro to group macro
+     - +140.8
+     - -149.3
+     - -106.2
+     - -50.2
+     - +6.8
+     - -123.3
+   * - popped-head registers to group macro
+     - +106.4
+     - -201.2
+     - -135.5
+     - -67.1
+     - -33.8
+     - -96.4
+   * - group macro to group write buffer
+     - +63.2
+     - -181.4
+     - -83.2
+     - -164.6
+     - -82.4
+     - -199.5
+   * - group write buffer to group macro
+     - +63.0
+     - -223.2
+     - -130.8
+     - -319.5
+     - -73.3
+     - -167.3
+   * - add-work ports to group macro
+     - +95.8
+     - -229.1
+     - -165.0
+     - -117.4
+     - +29.8
+     - -146.4
+   * - get-work port to group macro
+     - +47.4
+     - -198.2
+     - -124.3
+     - -129.2
+     - -28.4
+     - -205.4
+   * - links macro to context rows (flow loop)
+     - +111.0
+     - +33.3
+     - +13.8
+     - -1.6
+     - -55.4
+     - -70.0
+   * - links macro to completion queue
+     - none
+     - -117.5
+     - -43.2
+     - -69.6
+     - -80.6
+     - -191.6
+
+Between runs, families moved by up to 230 ps and in both directions, against
+about 90 ps in P0 to P9, so a single figure is read together with the logic
+of its path. The same netlist placed twice gave identical figures (lane-1 and
+the earlier placement), so the spread comes from the netlist and not from the
+placer.
+
+Causes in lane-1
+~~~~~~~~~~~~~~~~
+
+Six of the nine families end at a group-table address, and all six end in
+the same way. The read-bank select of the group unit is placed in the hub,
+and its last gate is a weak cell that drives a long wire. On the worst path
+(``u_group.u_table_bank2`` ``rd_out[31]`` to ``u_group.u_table_bank6``
+``addr_in[5]``) the logic reaches that gate at 1,017.5 ps, and the rest costs
+about 430 ps: the ``AO221x1`` itself (132.7 ps into 16.9 fF), an ``AOI21x1``,
+three buffers (165 ps) and 93 ps of wire to the far corner of the south-east
+quarter. Placement runs no timing repair, so these cells keep the sizes that
+synthesis gave them from a wire estimate. The frozen design had the same last
+select, without the precedence of the completion lane, and its hub held a
+third fewer cells on the same outline. In the picture of lane-1 (``make
+picture``) the cells fill the whole L at an even density, the street between
+the two rows of group macros included, and bank 6 of the group table sits in
+the far south-east corner.
+
+The class rotation loop (-290.3 ps, frozen +49.7) starts at the class field of
+the group row. After the bank select of the port lane's row, the join test
+compared the row's class with the class last served and with every class
+position to find whether a class that becomes requested would be picked. The
+frozen design made the same test on three sources of the row. The lane adds a
+fourth source (the completion lane's P3 row), and the class state that the
+test reads now passes the join completion's update first. On the lane-1
+path the class bit passes 16 levels (355 ps) between the bank select of the
+row and the selects of the pick, which is where the join test lies.
+
+The links macro (-149.3 ps, frozen +140.8) and the popped-head registers
+(-201.2 ps, frozen +106.4) reach the group macros through the popped group's
+emptiness test, in which the next entry from the links buffer is compared
+with the group's tail before it decides the pick. The popped head passes
+three inverters of the placement's buffering (one with a fan-out of 12) and
+then looks itself up in the links buffer, which found its entry by a
+priority chain of one select per entry. The chain was the same in the frozen
+design, over 8 entries instead of 10, and the group buffer's chain grew from
+8 to 16.
+
+The group buffer to group macro family (-223.2 ps, frozen +63.0) runs from an
+entry's valid flag to the read-bank select through about 20 levels of weak
+cells (``INVx1`` into four loads at 111 ps, ``NAND2x1`` into eleven at 79 ps).
+The buffer's lookup and its lowest-entry search both cover 16 entries instead
+of 8.
+
+The group macro to group buffer family (-181.4 ps, frozen +63.2) starts at a
+group macro output with a fan-out of 19 and no buffer (209 ps into the first
+gate). It passes the emptiness test and ends at the entry that the port lane's
+ready link takes in the group buffer, which is known only once the row's class
+has chosen the class tail that the link writes, and then meets the compare
+with all 16 entries.
+
+The add-work and get-work port families (-229.1 and -198.2 ps, frozen +95.8
+and +47.4) start at the port counts and pass the port choice, the class pick
+and the read-bank select. Their logic is that of the frozen design with the
+completion lane's bank test (``pick_shared``) beside it. The add-work path ends
+in an ``AO222x2`` and an ``INVx2`` that drives 35.3 fF and 99 ps of wire.
+
+The flow loop (+33.3 ps, frozen +111.0) gained a second successor match: the
+flow-next field of each lane's links row now fans out to 48 context compares
+per lane (a ``BUFx5`` into 47 loads, 108 ps in lane-4). The links macro to
+completion queue family (-117.5 ps) is new. It ends at the place of the queue
+that the completion takes, where an ``OR5x2`` and an ``OA211x2`` with a fan-out
+of 13 cost 265 ps.
+
+Join test by class
+~~~~~~~~~~~~~~~~~~
+
+``wqm_class`` now works out, for every class, whether it would be picked if it
+became requested, from the mask, the non-empty flags and the class last
+served, which are all registers. The class of each source of the row only
+selects one bit of that vector by an AND-OR of its decode, and a class number
+at or above ``NUM_CLASSES`` selects none. This is the same function as before
+for every input, not only for reachable states. The class rotation loop moved
+from -290.3 ps (lane-1) to -92.9 ps (lane-2), and the worst path of lane-2
+starts at the tail field, not the class field, of the group row.
+
+Write-buffer lookup by AND-OR
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``wqm_write_buffer`` ORs the fields and data of every entry whose row matches
+the lookup, each gated by its own hit, instead of letting the last matching
+entry win. The two forms agree whenever at most one valid entry holds a row,
+which the merge rule of the Write buffers section guarantees. The assertion
+``write_buffer_one_entry`` checks it in every cycle of every bench run. It
+fired on a copy of the buffer whose merge was disabled, given the same row in
+two cycles, and stayed silent on the buffer itself. The popped-head family
+moved from -135.5 ps (lane-2) to -33.8 ps (lane-4) and the links macro to
+group macro family from -106.2 to +6.8 ps. Both moved the same way in lane-3,
+which also held the change. Synthesis gave 3,282 fewer cells.
+
+Withdrawn changes
+~~~~~~~~~~~~~~~~~
+
+Lane-3 also formed the lowest entry of each bank with its own OR of the lower
+entries for every bit, in place of ``x & -x``. The run was the worst of the
+series (-319.5 ps, TNS -198,721.6 ps) and its worst path ran through the
+lookup into four buffers of wire, so the form was returned to ``x & -x`` and
+lane-4 measured the lookup alone.
+
+Lane-5 made the class and emptiness tests of the port lane's row on every bank
+of the macro before the bank select, and tested whether the popped head's
+next entry is the tail on the buffered field and on each links bank before
+the merge. Eight families lost 60 to 180 ps against lane-4 (the flow loop
+lost 15 ps), and the worst rotation path ran from a class bit of a group
+macro through two levels of buffering for the added load into the new
+per-bank compare. The change was withdrawn. It may return once the macro
+outputs are buffered (see below).
+
+Cycle-exact check
+~~~~~~~~~~~~~~~~~
+
+The port trace of the sustained workload was written from the committed lane
+RTL with ``make bench-trace`` into the build folder. It is not
+``tests/cases/workload_trace.hex``, which holds the frozen RTL's trace, and
+it first differs from that one at line 2,667. The RTL of lane-2 and that of
+lane-4 each ran every bench run, with the workload against it. Both bench
+programs were compiled without C++ optimization to save build time, which
+made the workload run take 90 to 116 s instead of 29 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Runs
+     - Result
+   * - lane-2
+     - all twelve runs of the bench, the workload against the lane-1 trace
+     - all pass
+   * - lane-4
+     - all twelve runs of the bench, the workload against the lane-1 trace
+     - all pass, ``port_ops_per_kcycle`` 1000.0,
+       ``atomic_port_ops_per_kcycle`` 1000.0
+   * - lane-2
+     - workload against the frozen RTL's trace, to see the comparison fail
+     - fails at cycle 2,665 after initialization, as expected
+
+The withdrawn forms of lane-3 and lane-5 were not run on the bench.
+
+The equivalence check (``make eqcheck``) was given the synthesized netlist of
+lane-1 against the RTL of later runs, with the scan enable held at 0 and
+the macros compared at their pins. Against the RTL of lane-2 it found them
+equal from a reset of both clock domains. Against the RTL of lane-4, on one
+thread with a wall budget of 1,200 s, it gave no answer (exit 2), with the
+group macros' inputs undecided. The lookup change is equal only over the
+states the buffer can reach, and the check found no relation between the
+registers that would carry the rule of one entry for each row. That result
+is open, and the bench and the assertion are the evidence for lane-4.
+
+What is left
+~~~~~~~~~~~~
+
+In lane-4 the worst paths (-112.3 ps) run from the port lane's P2 operation
+through its group row to the address of the entry that the port lane's ready
+link takes in the group buffer. The rotation loop stands at -35.1 ps, and the
+families into the group addresses still end in the weak select and the long
+wire described above. The flow loop (-55.4 ps) and the completion queue
+(-80.6 ps) are limited by fan-out and by weak cells. Clock-tree and routing
+effects are not in these figures.
+
+Proposals
+~~~~~~~~~
+
+Each gain below is read off the lane-1 or lane-4 paths and is not measured.
+A change of kind "specification" changes behaviour and needs the
+specification, a review and the bench before it is made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Fix
+     - Kind
+     - Expected gain
+   * - last select of the group read address far from the macros, in weak
+       cells
+     - place the eight bank-address selects in the street between the two
+       rows of group macros, and size their drivers (a region for the cells
+       that drive ``addr_in``, or timing repair at placement)
+     - placement
+     - 150 to 250 ps on the seven families that end at a group address
+   * - group macro outputs with a fan-out of 18 or 19 and no buffer
+     - a buffer at each ``rd_out`` of the group macros
+     - placement
+     - 80 to 150 ps on the rotation loop and the group macro to group buffer
+       family
+   * - entry of the port lane's ready link in the group buffer waits for the
+       row's class
+     - compare the tail of every class with every entry from registers, and
+       let the row's class select the hit vector, as the join test does
+     - cycle-exact RTL (about 320 compares of 11 bits)
+     - about 100 ps on the group macro to group buffer family, the worst of
+       lane-4
+   * - fan-out of the flow-next field into two successor matches of 48
+       contexts
+     - a buffer tree placed at the context table, or a copy of the merged
+       field for each half of the contexts
+     - placement, or cycle-exact RTL
+     - 60 to 100 ps on the flow loop
+   * - weak cells on the completion queue's place select
+     - size the select and its driver
+     - placement
+     - about 150 ps on the links macro to completion queue family
+   * - the group buffer's 16 entries, which set every lookup and insert
+       compare and the lowest-entry search
+     - count the writes still in flight in the limit test of rule 2, so that
+       the limit reserves no entries, and shrink the buffer to about 10
+     - specification
+     - about one select level on each lookup and insert, fewer cells in the
+       hub
+   * - the rank of earlier writes in the choice of a free entry
+     - give each write of the cycle its own set of entries
+     - specification (the order of retirement changes)
+     - two select levels on the late write valid paths
+   * - tests before the bank select (lane-5)
+     - retry after the macro outputs are buffered
+     - cycle-exact RTL
+     - unknown, since lane-5 lost up to 180 ps without the buffers

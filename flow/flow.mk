@@ -105,6 +105,17 @@ gds: route
 	  $(call flow_stamp,$(FLOW_STAMPS)/gds); \
 	fi
 
+# worst slack of each path family of the placed design, and its worst path
+FAMILY_REPORT = $(FLOW_BUILD)/reports/asap7/wqm/base/3_place_families.rpt
+
+.PHONY: place-families
+place-families: place
+	rm -f $(FAMILY_REPORT)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/place_families.tcl RUN_LOG_NAME_STEM=3_place_families > /dev/null
+	@test "$$(wc -l < $(FAMILY_REPORT) 2>/dev/null)" = 9 || { echo "place-families: the report does not cover the nine families"; exit 1; }
+	@cat $(FAMILY_REPORT)
+	@! grep -q "no path" $(FAMILY_REPORT) || { echo "place-families: a family has no path"; exit 1; }
+
 # floorplan and scan targets on the placed design
 FLOORPLAN_CHECK = python3 $(FLOW_ROOT)/scripts/check_floorplan.py $(addprefix --lef ,$(FLOW_LEFS)) --pdn $(FLOW_ROOT)/flow/pdn.tcl
 FLOORPLAN_BAD = $(FLOW_ROOT)/tests/cases/floorplan_bad

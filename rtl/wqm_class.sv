@@ -115,43 +115,48 @@ module wqm_class
 
   // Whether a class that becomes requested would be picked: it must be open
   // (in the mask and empty until now) and no requested class may lie between
-  // the one served and it in round-robin order. The row's class comes from
-  // the P3 row, the write buffer or the macro, and each is tried before the
-  // source is chosen, so that only the macro's class waits for the macro.
-  function automatic logic would_take(input logic [NUM_CLASSES-1:0] requested,
-                                      input logic [NUM_CLASSES-1:0] open_classes,
-                                      input logic [CLASS_BITS-1:0] target,
-                                      input logic [CLASS_BITS-1:0] served);
-    logic [NUM_CLASSES-1:0] between;
-    logic target_open;
-    target_open = 1'b0;
-    for (int c = 0; c < NUM_CLASSES; c++) begin
-      if (served < target)
-        between[c] = (CLASS_BITS'(c) > served) & (CLASS_BITS'(c) < target);
-      else
-        between[c] = (CLASS_BITS'(c) > served) | (CLASS_BITS'(c) < target);
-      if (target == CLASS_BITS'(c))
-        target_open = open_classes[c];
+  // the one served and it in round-robin order. The answer is worked out for
+  // every class from registers, and the row's class only indexes it. The
+  // class comes from the P3 row, the write buffer or the macro, and each is
+  // looked up before the source is chosen, so that only the macro's class
+  // waits for the macro.
+  function automatic logic [NUM_CLASSES-1:0] would_take(input logic [NUM_CLASSES-1:0] requested,
+                                                       input logic [NUM_CLASSES-1:0] open_classes,
+                                                       input logic [CLASS_BITS-1:0] served);
+    for (int target = 0; target < NUM_CLASSES; target++) begin
+      logic [NUM_CLASSES-1:0] between;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        if (served < CLASS_BITS'(target))
+          between[c] = (CLASS_BITS'(c) > served) & (c < target);
+        else
+          between[c] = (CLASS_BITS'(c) > served) | (c < target);
+      end
+      would_take[target] = open_classes[target] & ~(|(requested & between));
     end
-    would_take = target_open & ~(|(requested & between));
   endfunction
 
-  function automatic logic joins(input logic [NUM_CLASSES-1:0] requested,
-                                 input logic [NUM_CLASSES-1:0] open_classes,
-                                 input logic [CLASS_BITS-1:0] served,
+  // a class number at or above NUM_CLASSES is never open
+  function automatic logic taken_by(input logic [NUM_CLASSES-1:0] taken,
+                                    input logic [CLASS_BITS-1:0] target);
+    taken_by = 1'b0;
+    for (int c = 0; c < NUM_CLASSES; c++)
+      taken_by = taken_by | (taken[c] & (target == CLASS_BITS'(c)));
+  endfunction
+
+  function automatic logic joins(input logic [NUM_CLASSES-1:0] taken,
                                  input logic [3:0][CLASS_BITS-1:0] sources,
                                  input logic [2:0] source);
-    logic [3:0] taken;
+    logic [3:0] source_taken;
     for (int s = 0; s < 4; s++)
-      taken[s] = would_take(requested, open_classes, sources[s], served);
+      source_taken[s] = taken_by(taken, sources[s]);
     if (source[0])
-      joins = taken[0];
+      joins = source_taken[0];
     else if (source[2])
-      joins = taken[3];
+      joins = source_taken[3];
     else if (source[1])
-      joins = taken[1];
+      joins = source_taken[1];
     else
-      joins = taken[2];
+      joins = source_taken[2];
   endfunction
 
   function automatic logic [CLASS_BITS-1:0] encode(input logic [NUM_CLASSES-1:0] onehot);
@@ -278,7 +283,7 @@ module wqm_class
     after_pick = first_after(request_left, above(take_class));
     stay_valid = |stay_pick;
     after_valid = |after_pick;
-    stay_joined = joins(request, mask & ~nonempty, last_served, class_sources, class_source);
+    stay_joined = joins(would_take(request, mask & ~nonempty, last_served), class_sources, class_source);
   end
 
   // candidates from registers

@@ -61,6 +61,7 @@ module wqm_write_buffer #(
   logic [INSERTS-1:0] insert_slot_found;
   logic [INSERTS-1:0][DEPTH-1:0] free_slot;
   logic [DEPTH-1:0] touched;
+  logic row_shared;
   logic [DEPTH-1:0][DATA_BITS-1:0] next_data;
   logic [DEPTH-1:0][FIELDS-1:0] next_fields;
   logic [DEPTH-1:0][ADDRESS_BITS-1:0] next_address;
@@ -257,17 +258,19 @@ module wqm_write_buffer #(
     assign data[i] = entry_data;
   end
 
-  // reads see the buffered fields over the macro data; which fields the
-  // buffer gave, and their bits, are known before the macro data arrives
+  // Reads see the buffered fields over the macro data. Which fields the
+  // buffer gave, and their bits, are known before the macro data arrives.
+  // At most one entry holds a row, so the hits select by AND-OR rather than
+  // by a priority chain over the entries.
   always_comb begin
     for (int k = 0; k < LOOKUPS; k++) begin
       lookup_held[k] = '0;
       lookup_stored[k] = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        if (valid[i] & (address[i] == lookup_address[k])) begin
-          lookup_held[k] = fields[i];
-          lookup_stored[k] = data[i] & held_bits[i];
-        end
+        logic hit;
+        hit = valid[i] & (address[i] == lookup_address[k]);
+        lookup_held[k] = lookup_held[k] | ({FIELDS{hit}} & fields[i]);
+        lookup_stored[k] = lookup_stored[k] | ({DATA_BITS{hit}} & data[i] & held_bits[i]);
       end
       lookup_data[k] = (lookup_macro[k] & ~field_bits(lookup_held[k])) | lookup_stored[k];
     end
@@ -279,10 +282,19 @@ module wqm_write_buffer #(
       occupancy = occupancy + COUNT_BITS'(valid[i]);
   end
 
+  // a write to a buffered row merges, which the AND-OR lookup relies on
+  always_comb begin
+    row_shared = 1'b0;
+    for (int i = 0; i < DEPTH; i++)
+      for (int j = i + 1; j < DEPTH; j++)
+        row_shared = row_shared | (valid[i] & valid[j] & (address[i] == address[j]));
+  end
+
   // the bank rule's limit leaves an entry for every write
   always @(posedge clk) begin
     if (~reset) begin
       write_buffer_room: assert (~(|(insert_valid & ~insert_slot_found)));
+      write_buffer_one_entry: assert (~row_shared);
     end
   end
 
