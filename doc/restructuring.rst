@@ -311,6 +311,14 @@ family and writes the worst path of each. Run lane-1 is the committed lane
 RTL and reproduces the earlier placement of that RTL exactly. The runs are
 cumulative, except where a change was withdrawn.
 
+From lane-6 on, placement also repairs setup timing, after the last select of
+every group bank address has been moved to its pin (see Placement repair
+below). These runs took three or four threads, and a netlist placed on three
+and on four threads gave the same figures (lane-7, and lane-9 again for the
+global route). Lane-7 is the lane-4 RTL placed as lane-6, so the two differ
+only by the RTL change of lane-6, and lane-8 and lane-9 each leave out one
+placement step of lane-6.
+
 .. list-table::
    :header-rows: 1
 
@@ -350,6 +358,31 @@ cumulative, except where a change was withdrawn.
      - 9,688
      - -233.5
      - -211,738.3
+   * - lane-6
+     - lane-4, ready-link entry by class; placement repair with the address
+       selects at the bank pins and buffers at the macro outputs
+     - 78,295
+     - 9,688
+     - +83.8
+     - 0.0
+   * - lane-7
+     - lane-4 RTL, placed as lane-6
+     - 72,713
+     - 9,688
+     - +71.3
+     - 0.0
+   * - lane-8
+     - lane-6 without the moves of the address selects
+     - 78,295
+     - 9,688
+     - +68.6
+     - 0.0
+   * - lane-9
+     - lane-6 without the macro output buffers (kept)
+     - 78,295
+     - 9,688
+     - +87.5
+     - 0.0
 
 .. list-table:: Worst slack of each path family in the lane runs (ps)
    :header-rows: 1
@@ -430,6 +463,109 @@ about 90 ps in P0 to P9, so a single figure is read together with the logic
 of its path. The same netlist placed twice gave identical figures (lane-1 and
 the earlier placement), so the spread comes from the netlist and not from the
 placer.
+
+.. list-table:: Worst slack of each path family with placement repair (ps)
+   :header-rows: 1
+
+   * - Family
+     - lane-4
+     - lane-6
+     - lane-7
+     - lane-8
+     - lane-9
+   * - group macro to group macro (class rotation loop)
+     - -35.1
+     - +133.8
+     - +96.2
+     - +123.6
+     - +142.3
+   * - links macro to group macro
+     - +6.8
+     - +157.1
+     - +131.5
+     - +147.4
+     - +161.5
+   * - popped-head registers to group macro
+     - -33.8
+     - +158.3
+     - +125.0
+     - +139.8
+     - +153.7
+   * - group macro to group write buffer
+     - -82.4
+     - +113.9
+     - +83.6
+     - +106.5
+     - +119.9
+   * - group write buffer to group macro
+     - -73.3
+     - +129.4
+     - +106.6
+     - +112.2
+     - +99.7
+   * - add-work ports to group macro
+     - +29.8
+     - +186.8
+     - +94.6
+     - +158.4
+     - +165.0
+   * - get-work port to group macro
+     - -28.4
+     - +95.4
+     - +71.3
+     - +77.4
+     - +93.8
+   * - links macro to context rows (flow loop)
+     - -55.4
+     - +126.3
+     - +111.9
+     - +110.3
+     - +139.4
+   * - links macro to completion queue
+     - -80.6
+     - +113.8
+     - +108.5
+     - +120.2
+     - +134.5
+
+The placed design grows with the repair. The area below counts the cells,
+the macros and the tap cells, and is given over the L's core of
+40,494.1 um2 (the placement report divides by the bounding box of the core
+instead). The SLVT share is that of ``make vt-share``.
+
+.. list-table:: Size of the placed design
+   :header-rows: 1
+
+   * - Run
+     - Placed cells
+     - Area (um2)
+     - Share of the L's core
+     - SLVT share
+   * - lane-4
+     - not kept
+     - 25,414
+     - 62.8%
+     - not kept
+   * - lane-6
+     - 91,113
+     - 26,447
+     - 65.3%
+     - 23.4%
+   * - lane-7
+     - 83,559
+     - 25,667
+     - 63.4%
+     - 23.6%
+   * - lane-8
+     - 90,479
+     - 26,379
+     - 65.1%
+     - 21.3%
+   * - lane-9
+     - 90,775
+     - 26,413
+     - 65.2%
+     - 21.9%
 
 Causes in lane-1
 ~~~~~~~~~~~~~~~~
@@ -521,6 +657,151 @@ moved from -135.5 ps (lane-2) to -33.8 ps (lane-4) and the links macro to
 group macro family from -106.2 to +6.8 ps. Both moved the same way in lane-3,
 which also held the change. Synthesis gave 3,282 fewer cells.
 
+Ready-link entry by class
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port lane's ready link in P2 writes the old tail of the class that its
+group joins or returns to. For a join and for the step that ends a move,
+that class is the class field of the row, so the tail was chosen only once
+the row had arrived, and was then compared with all 16 entries of the group
+buffer and with the three older writes of the cycle to find the entry that
+the link merges into.
+
+``wqm_class`` now gives the group buffer the tail of every class, which comes
+from registers after the join completion of P3, and a one-hot choice of the
+class whose tail the link writes (``link_choice``). The buffer compares every
+tail with every entry and with the older writes beforehand (20 times 16
+compares of 11 bits, and 20 times 3), and the choice only selects one hit
+vector by AND-OR, as the join test does with its table. The choice decodes one
+class number, so it never has more than one bit set, and the link is valid
+exactly when a bit is set. Together, the class table and the buffer therefore
+compute the same function as before for every input, not only for reachable
+states, and the change needs no assertion. Synthesis gave 5,582 more cells
+(78,295 against 72,713).
+
+Lane-7 and lane-6 differ by this change alone. The group macro to group
+buffer family, which it aims at, moved from +83.6 to +113.9 ps, but every
+other family moved the same way, by 5 to 92 ps, so the share of the change
+cannot be told from the spread between runs. It is kept because it takes
+the row's class off the compare with the buffer entries.
+
+Placement repair
+~~~~~~~~~~~~~~~~
+
+Placement now runs two steps of its own between global and detailed
+placement. ``flow/place_guide.tcl`` runs before the flow sizes the design
+for slew and load, and moves the address selects of the group banks (see
+below). ``flow/place_repair.tcl`` runs after that sizing and repairs setup
+timing on the placement's own wire estimate, aiming at a slack of 0. The
+repair sizes cells, adds and removes buffers, swaps pins and rebuilds small
+cones of logic between registers. It leaves every register as synthesis
+named it, so the placed netlist keeps the pairing that the equivalence check
+uses. Detailed placement then legalizes the new cells.
+
+The proposals asked for a region or a repair. A region fixes where the
+selects sit but not their size, and the wire from the hub into the group
+quarter needs buffers wherever they sit. The causes found in lane-1 were
+weak cells sized by synthesis from a wire estimate, on the address selects,
+on the completion queue's place select and on the fan-out of the flow-next
+field. The repair sizes every cell on a failing path once the placement is
+known, so it covers all three, and the address selects are moved to the
+macros before it runs.
+
+.. list-table:: The setup repair at placement
+   :header-rows: 1
+
+   * - Run
+     - WNS before (ps)
+     - TNS before (ps)
+     - WNS after (ps)
+     - Cells sized
+     - Buffers added
+     - Buffers removed
+     - Pins swapped
+     - Area
+   * - lane-6
+     - -170.7
+     - -22,330.9
+     - +73.2
+     - 49,722
+     - 3,657
+     - 3,508
+     - 1,559
+     - +0.7%
+   * - lane-7
+     - -196.5
+     - -97,305.8
+     - +64.1
+     - 39,125
+     - 3,508
+     - 2,940
+     - 1,808
+     - +0.8%
+   * - lane-8
+     - -120.5
+     - -22,031.8
+     - +58.2
+     - 30,213
+     - 2,689
+     - 3,000
+     - 896
+     - +0.4%
+   * - lane-9
+     - -170.7
+     - -21,058.2
+     - +80.9
+     - 47,975
+     - 3,189
+     - 3,041
+     - 1,657
+     - +0.7%
+
+The slacks before and after are those of the placement report around the
+repair, before detailed placement and with the selects already moved, and
+the TNS after the repair was 0.0 in every run. The other columns are the
+repair's own counts. The completion queue's place select no longer appears
+on the worst path of its family. In lane-9 that path ends at the queue
+count (+134.5 ps), and the flow loop stands at +139.4 ps with the flow-next
+fan-out buffered by the repair.
+
+Address selects at the bank pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From each address pin of the eight group macros, ``place_guide.tcl`` walks
+back over nets with a single load through buffers and inverters to the
+first other cell, which is the last select of that address bit, and moves
+these cells to 1.5 um outside the pin. It stops at a register or a macro.
+Lane-6 moved 128 cells for the 64 pins, and lane-7 moved 87. The wire from
+the hub then runs into the inputs of the select, and the repair buffers it
+there and sizes the select for its short wire to the pin.
+
+The address pins sit at the north end of each macro, because the macros
+are placed R0 or MY only. The selects of the lower row therefore land in the
+street between the two rows, as proposed, and those of the upper row along
+the north edge of the quarter, next to the hub. Lane-8 leaves the moves out.
+Against lane-6 it loses 15 ps of WNS (+68.6 against +83.8 ps) and 10 to
+28 ps on the families that end at a group address: the rotation loop
+(+123.6 against +133.8 ps), the add-work ports (+158.4 against +186.8 ps)
+and the get-work port (+77.4 against +95.4 ps). Before the repair the moves
+cost 50 ps (-170.7 against -120.5 ps), since the wires into the selects were
+not buffered yet.
+
+Macro output buffers
+~~~~~~~~~~~~~~~~~~~~
+
+Lane-6 also put a ``BUFx4f`` 1.5 um from every macro output with 8 or more
+loads: 357 outputs, the group macros' ``rd_out`` with 18 or 19 loads among
+them. The repair took more than half of them out again and sized most of
+the others down (in lane-7, 137 of 311 remained, most of them as
+``BUFx2``). Lane-9 leaves them out and reaches +87.5 ps against +83.8 ps,
+with five families better and four worse by 2 to 30 ps, which is within
+the spread between runs. In the macros' timing views ``rd_out`` follows the
+clock by 218 ps whatever its load, and its slew grows by 0.44 ps per fF, so a
+buffer at the pin only adds its own delay. The buffers were withdrawn, and
+lane-9 holds the placement steps that are kept. With timing views of real
+SRAMs the choice should be made again, because those drive a large load
+more slowly.
+
 Withdrawn changes
 ~~~~~~~~~~~~~~~~~
 
@@ -545,10 +826,12 @@ Cycle-exact check
 The port trace of the sustained workload was written from the committed lane
 RTL with ``make bench-trace`` into the build folder. It is not
 ``tests/cases/workload_trace.hex``, which holds the frozen RTL's trace, and
-it first differs from that one at line 2,667. The RTL of lane-2 and that of
-lane-4 each ran every bench run, with the workload against it. Both bench
-programs were compiled without C++ optimization to save build time, which
-made the workload run take 90 to 116 s instead of 29 s.
+it first differs from that one at line 2,667. The RTL of lane-2, lane-4 and
+lane-6 each ran every bench run, with the workload against it. The bench
+programs were compiled without C++ optimization to save build time (for
+lane-6, ``OPT_FAST``, ``OPT_GLOBAL`` and ``OPT_SLOW`` at ``-O0`` on the make
+command line), which made the workload run take 90 to 116 s instead of
+29 s.
 
 .. list-table::
    :header-rows: 1
@@ -563,6 +846,9 @@ made the workload run take 90 to 116 s instead of 29 s.
      - all twelve runs of the bench, the workload against the lane-1 trace
      - all pass, ``port_ops_per_kcycle`` 1000.0,
        ``atomic_port_ops_per_kcycle`` 1000.0
+   * - lane-6
+     - all twelve runs of the bench, the workload against the lane-1 trace
+     - all pass, with the same figures as lane-4
    * - lane-2
      - workload against the frozen RTL's trace, to see the comparison fail
      - fails at cycle 2,665 after initialization, as expected
@@ -579,22 +865,83 @@ states the buffer can reach, and the check found no relation between the
 registers that would carry the rule of one entry for each row. That result
 is open, and the bench and the assertion are the evidence for lane-4.
 
+Given the synthesized netlist of lane-4 against the RTL of lane-6, on four
+threads with a wall budget of 1,500 s, the check again gave no answer (exit
+2), with 6,237 points undecided, the group macros' inputs among them, and
+reported registers without a partner as it did for lane-4. A proof of the group buffer alone was also
+tried, with the buffer of lane-4 and that of lane-6 both fed from a class
+number and the class tails as ``wqm_class`` feeds them, and their registers
+paired by name. It proved the class choice, the link and the free entries
+equal, and the entry slots of the three older writes for 44 of their 48 bits,
+but did not decide the slot of the ready link itself within 30 minutes, which
+is the part that changed. The change of lane-6 therefore rests on the bench
+and on its construction. The placed netlist of lane-9, after the repair at
+placement, was found equal to the RTL of lane-6 in 171 s (exit 0), as CI
+checks it.
+
+Clock tree and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane-9 was taken on through the clock tree and the global route (``make
+global-route``), and the detailed route was not started. The placement was
+made anew for this and gave the figures of lane-9 exactly, and a second run
+with the final scripts repeated every figure below. The flow repairs
+timing at both steps as it did for the frozen design: setup and hold after
+the tree on the placement's wires, with a hold margin of 10 ps, then slew,
+load, setup and hold again on the wires of the global route. The tree of
+``clk`` has a latency of 316.7 to 349.4 ps and a skew of 32.7 ps by the tree
+builder's own count, above the 30 ps that the flow asks for and within the
+50 ps that the clock report allows.
+
+.. list-table:: Lane-9 after the global route (ps)
+   :header-rows: 1
+
+   * - Check
+     - Slow corner
+     - Fast corner
+   * - worst setup slack
+     - +23.9
+     - +348.5
+   * - worst hold slack
+     - +24.4
+     - +10.0
+   * - setup TNS, hold TNS
+     - 0.0, 0.0
+     - 0.0, 0.0
+
+The worst setup path after the global route ends at the clock-gate enable of
+a free-map word, and none of the nine families is the worst. The repair at
+the global route added 1,607 buffers and sized 13,487 cells, and the design
+then covers 26,758 um2, 66.1% of the L's core. The global route has
+1,259,871 um of wire. After its repair 1,289 gcell edges exceed the
+adjusted capacity by 1,311 tracks in all, each with tracks left. The
+tightest area, at (141.4, 67.3) to (143.6, 69.5) um, lies in the street
+below bank 0 of the group table, at 111% of what the detailed route can
+fill, and 1.8% of the die is above 100%.
+
 What is left
 ~~~~~~~~~~~~
 
-In lane-4 the worst paths (-112.3 ps) run from the port lane's P2 operation
-through its group row to the address of the entry that the port lane's ready
-link takes in the group buffer. The rotation loop stands at -35.1 ps, and the
-families into the group addresses still end in the weak select and the long
-wire described above. The flow loop (-55.4 ps) and the completion queue
-(-80.6 ps) are limited by fan-out and by weak cells. Clock-tree and routing
-effects are not in these figures.
+With the settings of lane-9 the completion lane meets the placement target
+with +87.5 ps and no negative slack, and keeps +23.9 ps of setup at the slow
+corner and +10.0 ps of hold at the fast corner after the global route. Four
+things are not shown yet. The detailed route was not run, so whether the
+street between the rows of group macros, now the most crowded part of the
+global route, routes without violations is open. No timing on extracted
+parasitics or by the sign-off command exists for this layout, and the early
+sign-off run of CI was not made on its placement. The figures
+rest on the abstract timing views of the SRAMs and are estimates. Last, the
+lane RTL fills 60.4% of the frozen outline's core at synthesis (58.7% for
+lane-4), against the 52% that fixed the outline, so ``make floorplan-check``
+fails on the starting utilization while its other seven checks pass. The
+placed design of lane-9 fills 65.2%.
 
 Proposals
 ~~~~~~~~~
 
-Each gain below is read off the lane-1 or lane-4 paths and is not measured.
-A change of kind "specification" changes behaviour and needs the
+Each expected gain below was read off the lane-1 or lane-4 paths. The
+result names the run that measured the fix, against the run before it. A
+change of kind "specification" changes behaviour and needs the
 specification, a review and the bench before it is made.
 
 .. list-table::
@@ -604,6 +951,7 @@ specification, a review and the bench before it is made.
      - Fix
      - Kind
      - Expected gain
+     - Result
    * - last select of the group read address far from the macros, in weak
        cells
      - place the eight bank-address selects in the street between the two
@@ -611,11 +959,18 @@ specification, a review and the bench before it is made.
        that drive ``addr_in``, or timing repair at placement)
      - placement
      - 150 to 250 ps on the seven families that end at a group address
+     - done in lane-6 by moving the selects to the bank pins and repairing
+       timing at placement; on the lane-4 RTL (lane-7) the six families
+       that end at a group address gained 65 to 180 ps, and the moves alone
+       gave 10 to 28 ps (lane-8 against lane-6)
    * - group macro outputs with a fan-out of 18 or 19 and no buffer
      - a buffer at each ``rd_out`` of the group macros
      - placement
      - 80 to 150 ps on the rotation loop and the group macro to group buffer
        family
+     - tried in lane-6, no gain (lane-9 without them: +87.5 against
+       +83.8 ps), withdrawn while the macros' views drive any load in
+       218 ps
    * - entry of the port lane's ready link in the group buffer waits for the
        row's class
      - compare the tail of every class with every entry from registers, and
@@ -623,16 +978,22 @@ specification, a review and the bench before it is made.
      - cycle-exact RTL (about 320 compares of 11 bits)
      - about 100 ps on the group macro to group buffer family, the worst of
        lane-4
+     - done in lane-6, 5,582 more cells; the family moved from +83.6
+       (lane-7) to +113.9 ps, within the spread of the other families
    * - fan-out of the flow-next field into two successor matches of 48
        contexts
      - a buffer tree placed at the context table, or a copy of the merged
        field for each half of the contexts
      - placement, or cycle-exact RTL
      - 60 to 100 ps on the flow loop
+     - buffered by the repair at placement; the flow loop went from -55.4
+       (lane-4) to +139.4 ps (lane-9), so the copy was not made
    * - weak cells on the completion queue's place select
      - size the select and its driver
      - placement
      - about 150 ps on the links macro to completion queue family
+     - sized by the repair at placement; the family went from -80.6
+       (lane-4) to +134.5 ps (lane-9)
    * - the group buffer's 16 entries, which set every lookup and insert
        compare and the lowest-entry search
      - count the writes still in flight in the limit test of rule 2, so that
@@ -640,11 +1001,14 @@ specification, a review and the bench before it is made.
      - specification
      - about one select level on each lookup and insert, fewer cells in the
        hub
+     - not made
    * - the rank of earlier writes in the choice of a free entry
      - give each write of the cycle its own set of entries
      - specification (the order of retirement changes)
      - two select levels on the late write valid paths
+     - not made
    * - tests before the bank select (lane-5)
      - retry after the macro outputs are buffered
      - cycle-exact RTL
      - unknown, since lane-5 lost up to 180 ps without the buffers
+     - not made, since the buffers brought no gain

@@ -36,6 +36,8 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/place_guide.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export SCAN_CORE_CHAINS = 7
 export SCAN_SYNC_FIRST_STAGE = stage1
@@ -48,6 +50,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export CTS_ARGS = -max_skew 30 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/groute_report.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing: signals up to M7, M8 and M9 carry the supply

@@ -38,13 +38,15 @@ FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(wildcard $(FLOW_ROOT)/tools/too
   $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/flow.mk $(FLOW_ROOT)/flow/floorplan.py \
   $(wildcard $(FLOW_ROOT)/flow/pins/*.order) $(FLOW_ROOT)/flow/scan_swap.tcl \
   $(FLOW_ROOT)/flow/pdn.tcl $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
-PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/place_report.tcl
+PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/place_report.tcl \
+  $(FLOW_ROOT)/flow/place_guide.tcl $(FLOW_ROOT)/flow/place_repair.tcl
 CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_ROOT)/flow/cts_prepare.tcl $(FLOW_ROOT)/flow/cts.tcl \
   $(FLOW_ROOT)/flow/scan_restitch.tcl
+GROUTE_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_ROOT)/flow/groute_report.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts
 GDS_INPUTS = $(FLOW_STAMPS)/route $(FLOW_ROOT)/flow/final_report.tcl $(FLOW_ROOT)/flow/final_timing.tcl
 
-.PHONY: floorplan place cts route gds picture
+.PHONY: floorplan place cts global-route route gds picture
 
 floorplan: $(if $(filter $(abspath $(SYNTH_NETLIST)),$(FLOW_NETLIST)),$(SYNTH_NETLIST),$(FLOW_NETLIST))
 	@$(call flow_hash,$(FLOORPLAN_INPUTS)); \
@@ -84,6 +86,20 @@ cts: place
 	  $(FLOW_MAKE) do-cts; \
 	  $(call flow_stamp,$(FLOW_STAMPS)/cts); \
 	fi
+
+# global route alone, with its repair and a report of setup and hold at
+# both corners, for judging a layout before the detailed route
+global-route: cts
+	@$(call flow_hash,$(GROUTE_INPUTS)); \
+	if $(call flow_fresh,$(FLOW_RESULTS)/5_1_grt.odb,$(FLOW_STAMPS)/global-route); then \
+	  echo "global-route: inputs unchanged"; \
+	else \
+	  set -e; \
+	  rm -f $(FLOW_RESULTS)/5_1_grt.odb; \
+	  $(FLOW_MAKE) do-5_1_grt; \
+	  $(call flow_stamp,$(FLOW_STAMPS)/global-route); \
+	fi
+	@cat $(FLOW_BUILD)/reports/asap7/wqm/base/5_1_grt_summary.rpt
 
 route: cts
 	@$(call flow_hash,$(ROUTE_INPUTS)); \

@@ -421,6 +421,8 @@ module wqm
   logic class_link_valid;
   logic [GROUP_BITS-1:0] class_link_row;
   logic [GROUP_BITS-1:0] class_link_data;
+  logic [NUM_CLASSES-1:0] class_link_choice;
+  logic [NUM_CLASSES-1:0][GROUP_BITS-1:0] class_link_tails;
   logic join_link_valid;
   logic [GROUP_BITS-1:0] join_link_row;
   logic [GROUP_BITS-1:0] join_link_data;
@@ -457,6 +459,8 @@ module wqm
     .link_valid(class_link_valid),
     .link_row(class_link_row),
     .link_data(class_link_data),
+    .link_choice(class_link_choice),
+    .link_tails(class_link_tails),
     .join_link_valid(join_link_valid),
     .join_link_row(join_link_row),
     .join_link_data(join_link_data)
@@ -471,7 +475,9 @@ module wqm
   logic [CLASS_BITS-1:0] class_value;
   logic [ENTRY_BITS-1:0] pop_next;
 
-  wqm_group u_group (
+  wqm_group #(
+    .NUM_CLASSES(NUM_CLASSES)
+  ) u_group (
     .clk(clk),
     .reset(core_reset),
     .scan_en(scan_en),
@@ -506,6 +512,8 @@ module wqm
     .class_link_valid(class_link_valid),
     .class_link_row(class_link_row),
     .class_link_data(class_link_data),
+    .class_link_choice(class_link_choice),
+    .class_link_tails(class_link_tails),
     .join_done_valid(join_done_valid),
     .join_done_class(join_done_class),
     .join_done_group(join_done_group),

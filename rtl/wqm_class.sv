@@ -42,6 +42,8 @@ module wqm_class
   output logic link_valid,
   output logic [GROUP_BITS-1:0] link_row,
   output logic [GROUP_BITS-1:0] link_data,
+  output logic [NUM_CLASSES-1:0] link_choice,
+  output logic [NUM_CLASSES-1:0][GROUP_BITS-1:0] link_tails,
   output logic join_link_valid,
   output logic [GROUP_BITS-1:0] join_link_row,
   output logic [GROUP_BITS-1:0] join_link_data
@@ -223,8 +225,6 @@ module wqm_class
   assign append_class = (take_valid & ~move_end) ? take_class : row_class;
 
   always_comb begin
-    link_valid = 1'b0;
-    link_row = '0;
     link_data = change_group;
     for (int c = 0; c < NUM_CLASSES; c++) begin
       logic removed;
@@ -240,18 +240,28 @@ module wqm_class
         else
           next_head[c] = row_link;
       end
+      link_choice[c] = appended & next_nonempty[c];
       if (appended) begin
-        if (next_nonempty[c]) begin
-          link_valid = 1'b1;
-          link_row = tail[c];
-        end else begin
+        if (~next_nonempty[c])
           next_head[c] = change_group;
-        end
         next_tail[c] = change_group;
         next_nonempty[c] = 1'b1;
       end
       row_change[c] = removed | appended | joined[c];
     end
+  end
+
+  // The old tail that the ready link writes is chosen by a one-hot class,
+  // at most one bit set, and the tails come from registers. The group write
+  // buffer compares every tail with its entries beforehand, and the same
+  // choice selects the hits there.
+  always_comb begin
+    link_tails = tail;
+    link_valid = |link_choice;
+    link_row = '0;
+    for (int c = 0; c < NUM_CLASSES; c++)
+      if (link_choice[c])
+        link_row = link_row | tail[c];
   end
 
   assign next_served = served_valid ? take_class : last_served;

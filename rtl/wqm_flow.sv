@@ -267,6 +267,8 @@ module wqm_flow
     .insert_address(insert_address),
     .insert_data(insert_data),
     .insert_fields('1),
+    .insert_choice('0),
+    .choice_address('0),
     .lookup_address(lookup_address),
     .lookup_macro(lookup_macro),
     .lookup_data(lookup_data),

@@ -1,7 +1,8 @@
 module wqm_group
   import wqm_pkg::*;
 #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 16,
+  parameter int NUM_CLASSES = 20
 ) (
   input  logic clk,
   input  logic reset,
@@ -47,6 +48,8 @@ module wqm_group
   input  logic class_link_valid,
   input  logic [GROUP_BITS-1:0] class_link_row,
   input  logic [GROUP_BITS-1:0] class_link_data,
+  input  logic [NUM_CLASSES-1:0] class_link_choice,
+  input  logic [NUM_CLASSES-1:0][GROUP_BITS-1:0] class_link_tails,
 
   // a join completion in P3, registered from its group row in P2, and the
   // ready link that it writes
@@ -238,7 +241,9 @@ module wqm_group
   assign macro_row[LANE_DONE] = group_row_t'(bank_rows[p2_ops[LANE_DONE].group[2:0]]);
 
   // Writes in age order: the P3 rows of both lanes, the ready link that a
-  // join completion writes in P3, then the port lane's P2 ready link.
+  // join completion writes in P3, then the port lane's P2 ready link. The
+  // last comes from the class table as a choice among the class tails, so
+  // the buffer matches it against its entries by the choice.
   assign insert_valid = {class_link_valid, join_link_valid, p3_write[LANE_DONE], p3_write[LANE_PORT]};
   assign insert_address = {class_link_row, join_link_row, p3_group[LANE_DONE], p3_group[LANE_PORT]};
   assign insert_data = {ROW_DATA_BITS'(class_link_data) << 20, ROW_DATA_BITS'(join_link_data) << 20,
@@ -255,7 +260,8 @@ module wqm_group
     .DEPTH(DEPTH),
     .INSERTS(INSERTS),
     .LOOKUPS(LANES),
-    .COUNT_BITS(5)
+    .COUNT_BITS(5),
+    .CHOICES(NUM_CLASSES)
   ) u_write_buffer (
     .clk(clk),
     .reset(reset),
@@ -264,6 +270,8 @@ module wqm_group
     .insert_address(insert_address),
     .insert_data(insert_data),
     .insert_fields(insert_fields),
+    .insert_choice(class_link_choice),
+    .choice_address(class_link_tails),
     .lookup_address({p2_ops[LANE_DONE].group, p2_ops[LANE_PORT].group}),
     .lookup_macro(macro_row),
     .lookup_data(lookup_data),

@@ -8,7 +8,8 @@ module wqm_write_buffer #(
   parameter int DEPTH = 8,
   parameter int INSERTS = 2,
   parameter int LOOKUPS = 1,
-  parameter int COUNT_BITS = 4
+  parameter int COUNT_BITS = 4,
+  parameter int CHOICES = 0
 ) (
   input  logic clk,
   input  logic reset,
@@ -19,6 +20,13 @@ module wqm_write_buffer #(
   input  logic [INSERTS-1:0][BANK_BITS+ROW_BITS-1:0] insert_address,
   input  logic [INSERTS-1:0][DATA_BITS-1:0] insert_data,
   input  logic [INSERTS-1:0][FIELDS-1:0] insert_fields,
+
+  // With CHOICES above 0, the last insert's address is the candidate that a
+  // one-hot choice picks, and the insert is valid only with a choice.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [(CHOICES > 0 ? CHOICES : 1)-1:0] insert_choice,
+  input  logic [(CHOICES > 0 ? CHOICES : 1)-1:0][BANK_BITS+ROW_BITS-1:0] choice_address,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // rows whose macro data arrives this cycle
   input  logic [LOOKUPS-1:0][BANK_BITS+ROW_BITS-1:0] lookup_address,
@@ -40,6 +48,7 @@ module wqm_write_buffer #(
 
   localparam int ADDRESS_BITS = BANK_BITS + ROW_BITS;
   localparam int INSERT_BITS = $clog2(INSERTS + 1);
+  localparam int CHOICE_SLOTS = CHOICES > 0 ? CHOICES : 1;
 
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] filling;
@@ -57,6 +66,8 @@ module wqm_write_buffer #(
   logic [BANKS-1:0] found_write;
   logic [BANKS-1:0] found_fill;
   logic [INSERTS-1:0][DEPTH-1:0] insert_hit;
+  logic [CHOICE_SLOTS-1:0][DEPTH-1:0] choice_hit;
+  logic [INSERTS-1:0][CHOICE_SLOTS-1:0] choice_same;
   logic [INSERTS-1:0][DEPTH-1:0] insert_slot;
   logic [INSERTS-1:0] insert_slot_found;
   logic [INSERTS-1:0][DEPTH-1:0] free_slot;
@@ -153,6 +164,17 @@ module wqm_write_buffer #(
     end
   end
 
+  // Every candidate of the last insert is compared with the entries and with
+  // the older inserts ahead of the choice, which only selects the result.
+  always_comb begin
+    for (int c = 0; c < CHOICE_SLOTS; c++) begin
+      for (int i = 0; i < DEPTH; i++)
+        choice_hit[c][i] = valid[i] & (address[i] == choice_address[c]);
+      for (int k = 0; k < INSERTS; k++)
+        choice_same[k][c] = insert_address[k] == choice_address[c];
+    end
+  end
+
   // inserts: merge into the entry of the same row, else take a free entry
   always_comb begin
     logic [INSERTS-1:0][DEPTH-1:0] slot;
@@ -164,14 +186,24 @@ module wqm_write_buffer #(
       logic [DEPTH-1:0] merge_slot;
       logic [INSERT_BITS-1:0] rank;
       insert_hit[j] = '0;
-      for (int i = 0; i < DEPTH; i++)
-        if (valid[i] & (address[i] == insert_address[j]))
-          insert_hit[j][i] = 1'b1;
+      if (CHOICES > 0 && j == INSERTS - 1) begin
+        for (int c = 0; c < CHOICE_SLOTS; c++)
+          insert_hit[j] = insert_hit[j] | ({DEPTH{insert_choice[c]}} & choice_hit[c]);
+      end else begin
+        for (int i = 0; i < DEPTH; i++)
+          if (valid[i] & (address[i] == insert_address[j]))
+            insert_hit[j][i] = 1'b1;
+      end
       merged = 1'b0;
       merge_slot = '0;
       rank = '0;
       for (int k = 0; k < j; k++) begin
-        if (insert_valid[k] & (insert_address[k] == insert_address[j])) begin
+        logic same_row;
+        if (CHOICES > 0 && j == INSERTS - 1)
+          same_row = |(insert_choice & choice_same[k]);
+        else
+          same_row = insert_address[k] == insert_address[j];
+        if (insert_valid[k] & same_row) begin
           merged = 1'b1;
           merge_slot = merge_slot | slot[k];
         end
