@@ -188,29 +188,34 @@ module wqm_egress
     end
   end
 
-  // a context owes one grant at a time, so the backlog never overflows
-  always @(posedge clk) begin
-    if (~reset) begin
-      for (int k = 0; k < OWED; k++) begin
+  // A context owes one grant at a time, so the backlog never overflows. Each
+  // labelled assertion stands in a generate block of its own, because a
+  // label repeated by a procedural loop gives one name to several checks,
+  // which a synthesis reader refuses.
+  for (genvar k = 0; k < OWED; k++) begin : g_owed_check
+    always @(posedge clk)
+      if (~reset)
         grant_backlog_single: assert (~(grant_valid[k] & (|(owed_onehot[k] & grant_waiting))));
-        for (int m = 0; m < k; m++)
+
+    for (genvar m = 0; m < k; m++) begin : g_pair
+      always @(posedge clk)
+        if (~reset)
           grant_contexts_differ: assert (~(grant_valid[k] & grant_valid[m] & (grant_ctx[k] == grant_ctx[m])));
-      end
     end
   end
 
 `ifndef SYNTHESIS
   // a grant leaves the backlog within 24 cycles
-  int unsigned waited [NUM_CONTEXTS];
+  for (genvar i = 0; i < NUM_CONTEXTS; i++) begin : g_wait_check
+    int unsigned waited;
 
-  always @(posedge clk) begin
-    for (int i = 0; i < NUM_CONTEXTS; i++) begin
+    always @(posedge clk) begin
       if (reset | ~grant_waiting[i])
-        waited[i] <= 0;
+        waited <= 0;
       else
-        waited[i] <= waited[i] + 1;
+        waited <= waited + 1;
       if (~reset)
-        grant_backlog_bound: assert (waited[i] < 24);
+        grant_backlog_bound: assert (waited < 24);
     end
   end
 `endif
