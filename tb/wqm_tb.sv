@@ -403,24 +403,6 @@ module wqm_tb;
     fail("watchdog: simulated time passed 1 ms");
   end
 
-  task automatic core_reset(int cycles);
-    @(negedge clk);
-    #(period_ns * 0.3);
-    rst_n = 0;
-    repeat (cycles) @(posedge clk);
-    #(period_ns * 0.4);
-    rst_n = 1;
-  endtask
-
-  task automatic reg_reset(int cycles);
-    @(negedge reg_clk);
-    #(reg_period_ns * 0.21);
-    reg_rst_n = 0;
-    repeat (cycles) @(posedge reg_clk);
-    #(reg_period_ns * 0.33);
-    reg_rst_n = 1;
-  endtask
-
   // engines
 
   function automatic void engines_reset();
@@ -1195,41 +1177,69 @@ module wqm_tb;
     end
   endfunction
 
-  task automatic reg_access(bit write, bit [15:0] addr, bit [31:0] data, output bit [31:0] result);
-    int id;
-    int start;
-    id = reg_next_id++;
-    reg_queue.push_back('{write: write, addr: addr, data: data, id: id});
-    start = cyc;
-    while (reg_done_id < id && reg_abandoned_id < id) begin
-      tick(1);
-      if (cyc - start > 4000)
-        fail($sformatf("register access to %h has no acknowledge after 4000 cycles", addr));
-    end
-    result = reg_result;
-  endtask
+  // The runs are methods of a class because Verilator copies a module's task into every place that
+  // calls it, which made one generated C++ function of 17 MB. A method is compiled once.
+  class tb_tests;
+    bit workload_steer = 0;
 
-  task automatic reg_write_word(bit [15:0] addr, bit [31:0] data);
-    bit [31:0] unused;
-    reg_access(1, addr, data, unused);
-  endtask
+    task automatic core_reset(int cycles);
+      @(negedge clk);
+      #(period_ns * 0.3);
+      rst_n = 0;
+      repeat (cycles) @(posedge clk);
+      #(period_ns * 0.4);
+      rst_n = 1;
+    endtask
 
-  task automatic reg_read_word(bit [15:0] addr, output bit [31:0] data);
-    reg_access(0, addr, 0, data);
-  endtask
+    task automatic reg_reset(int cycles);
+      @(negedge reg_clk);
+      #(reg_period_ns * 0.21);
+      reg_rst_n = 0;
+      repeat (cycles) @(posedge reg_clk);
+      #(reg_period_ns * 0.33);
+      reg_rst_n = 1;
+    endtask
 
-  task automatic reg_expect(bit [15:0] addr, bit [31:0] value, string what);
-    bit [31:0] got;
-    reg_read_word(addr, got);
-    if (got !== value)
-      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, got, value));
-  endtask
+    task automatic reg_access(bit write, bit [15:0] addr, bit [31:0] data, output bit [31:0] result);
+      int id;
+      int start;
+      id = reg_next_id++;
+      reg_queue.push_back('{write: write, addr: addr, data: data, id: id});
+      start = cyc;
+      while (reg_done_id < id && reg_abandoned_id < id) begin
+        tick(1);
+        if (cyc - start > 4000)
+          fail($sformatf("register access to %h has no acknowledge after 4000 cycles", addr));
+      end
+      result = reg_result;
+    endtask
 
-  `include "wqm_tb_tests.svh"
-  `include "wqm_tb_directed.svh"
-  `include "wqm_tb_lane.svh"
+    task automatic reg_write_word(bit [15:0] addr, bit [31:0] data);
+      bit [31:0] unused;
+      reg_access(1, addr, data, unused);
+    endtask
 
-  initial
-    run_test();
+    task automatic reg_read_word(bit [15:0] addr, output bit [31:0] data);
+      reg_access(0, addr, 0, data);
+    endtask
+
+    task automatic reg_expect(bit [15:0] addr, bit [31:0] value, string what);
+      bit [31:0] got;
+      reg_read_word(addr, got);
+      if (got !== value)
+        fail($sformatf("%s: register %h reads %h, expected %h", what, addr, got, value));
+    endtask
+
+    `include "wqm_tb_tests.svh"
+    `include "wqm_tb_directed.svh"
+    `include "wqm_tb_lane.svh"
+  endclass
+
+  tb_tests tests;
+
+  initial begin
+    tests = new;
+    tests.run_test();
+  end
 
 endmodule

@@ -355,6 +355,108 @@
     fresh_core(what);
   endtask
 
+  // After a core reset entries are allocated from 0 up, so entries 0 to 2 go to group 204 (class 2),
+  // entry 260 to group 203 (class 1), entry 772 to group 208 (class 5), entry 900 to group 206 (class 4)
+  // and the rest to group 200, and every entry is in use. Contexts 9 to 11 (class 2 alone) and 8
+  // (class 1 alone) take entries 0 to 2 and 260 and release them in that order with no add-work
+  // waiting. Entries 0 and 1 fill the queue of free entries, entry 2 goes to the map, and entry 260,
+  // being above the map's lowest, goes back into the map word of entries 256 to 287 by itself. Five
+  // add-works then take entries 0 to 2 and 260, the fifth waits in its port because no other entry is
+  // free, and FREE must read 0. Context 14 then releases entry 900, which the fifth add-work must take,
+  // and context 15 must still get the work of entry 772.
+  task automatic free_map_return();
+    int low[3];
+    int mid;
+    int kept;
+    int spare;
+    int wid;
+    int group;
+    bit [31:0] free;
+    string what;
+    what = "an entry returned into the map with every other entry in use";
+    fresh_core(what);
+    set_class(203, 1);
+    set_class(204, 2);
+    set_class(206, 4);
+    set_class(208, 5);
+    set_mask(8, 32'h2);
+    set_mask(9, 32'h4);
+    set_mask(10, 32'h4);
+    set_mask(11, 32'h4);
+    set_mask(14, 32'h10);
+    set_mask(15, 32'h20);
+    for (int i = 0; i < ENTRIES; i++) begin
+      case (i)
+        0, 1, 2: group = 204;
+        260: group = 203;
+        772: group = 208;
+        900: group = 206;
+        default: group = 200;
+      endcase
+      wid = queue_add(0, group, 0, UNTAGGED, 0);
+      if (i < 3)
+        low[i] = wid;
+      if (i == 260)
+        mid = wid;
+      if (i == 772)
+        kept = wid;
+      if (i == 900)
+        spare = wid;
+    end
+    wait_quiet(what);
+    get_expect(9, STATUS_WORK, low[0], what);
+    get_expect(10, STATUS_WORK, low[1], what);
+    get_expect(11, STATUS_WORK, low[2], what);
+    get_expect(8, STATUS_WORK, mid, what);
+    tag_expect(9, OP_RELEASE, 0, 0, 0, 1, what);
+    tag_expect(10, OP_RELEASE, 0, 0, 0, 1, what);
+    tag_expect(11, OP_RELEASE, 0, 0, 0, 1, what);
+    tag_expect(8, OP_RELEASE, 0, 0, 0, 1, what);
+    wait_quiet(what);
+    for (int i = 0; i < 5; i++)
+      void'(queue_add(0, 205, 0, UNTAGGED, 0));
+    tick(40);
+    reg_write_word(REG_CONTROL, 32'h2);
+    reg_read_word(REG_FREE, free);
+    if (free != 0)
+      fail($sformatf("%s: FREE reads %0d, expected 0", what, free));
+    get_expect(14, STATUS_WORK, spare, what);
+    tag_expect(14, OP_RELEASE, 0, 0, 0, 1, what);
+    wait_quiet(what);
+    get_expect(15, STATUS_WORK, kept, $sformatf("%s: the work of entry 772", what));
+    restore_masks();
+  endtask
+
+  // Group 207 of class 3 holds one entry. A get-work of context 11 (class 3 alone) pops it on edge s,
+  // so the group leaves the ready list, and an add-work to group 207 is taken on edge s + 1 + spacing.
+  // On s + 2 the add-work's row comes from the group write buffer, class field included, and the group
+  // must join the ready list of class 3 again whatever the source of its row.
+  task automatic class_from_buffer(int spacing);
+    int first;
+    int added;
+    int at;
+    string what;
+    what = $sformatf("append %0d cycles after the pop that emptied a group of class 3", spacing + 1);
+    fresh_core(what);
+    set_class(207, 3);
+    set_mask(11, 32'h8);
+    set_mask(12, 32'h8);
+    first = queue_add(0, 207, 0, UNTAGGED, 0);
+    wait_quiet(what);
+    tick(8);
+    at = cyc + 4;
+    queue_get(11, at);
+    added = queue_add(0, 207, 0, UNTAGGED, at + 1 + spacing);
+    wait_quiet(what);
+    expect_spacing(gw_take_cycle[11], add_take[added], 1 + spacing, what);
+    if (rsp_wid[11] != first)
+      fail($sformatf("%s: the get-work returns work %0d, expected %0d", what, rsp_wid[11], first));
+    get_expect(12, STATUS_WORK, added, $sformatf("%s: the group on class 3 again", what));
+    release_each(0, CONTEXTS, what);
+    wait_quiet(what);
+    restore_masks();
+  endtask
+
   task automatic test_directed();
     manual(0, CONTEXTS - 1);
 
@@ -372,5 +474,8 @@
     group_buffer_burst(12, 6);
     completion_burst();
     released_blocks();
+    free_map_return();
+    for (int spacing = 0; spacing < 3; spacing++)
+      class_from_buffer(spacing);
     test_lane();
   endtask

@@ -497,6 +497,76 @@
     check_counters(what);
   endtask
 
+  // Releases on consecutive edges from s: of context 5, the head of flow 16 behind which context 2
+  // waits to leave; of context 7, the head of flow 19 behind which context 12 waits to leave, with
+  // context 3 waiting for the head behind it; of context 20, the atomic head of flow 17 with context 21
+  // waiting for the head; and of context 0, the atomic head of flow 18 with context 1 waiting for the
+  // head. Three grants are owed in P2 at s + 3 (20 and 21 on the grant lanes, 2 to the backlog) and four
+  // at s + 4, all to the backlog, which sends context 2 alone. The round robin then starts after context
+  // 2, so contexts 3 and 12 leave before 0 and 1.
+  task automatic grant_backlog_single();
+    int order[9] = '{5, 2, 20, 21, 0, 1, 7, 12, 3};
+    int granted[9] = '{5, 7, 20, 21, 2, 3, 12, 0, 1};
+    int expected[9] = '{3, 4, 5, 5, 6, 7, 7, 8, 8};
+    int work[9];
+    int s;
+    int at;
+    int got;
+    bit [31:0] tag[4];
+    string what;
+    what = "a grant sent alone from the backlog, then the contexts after it";
+    fresh_core(what);
+    for (int f = 0; f < 4; f++)
+      tag[f] = tag_for_flow(16 + f, 22'(f + 80));
+    work[0] = queue_add(0, 451, tag[0], ORDERED, 0);
+    work[1] = queue_add(0, 451, tag[0], ORDERED, 0);
+    work[2] = queue_add(0, 451, tag[1], ATOMIC, 0);
+    work[3] = queue_add(0, 451, 0, UNTAGGED, 0);
+    work[4] = queue_add(0, 451, tag[2], ATOMIC, 0);
+    work[5] = queue_add(0, 451, 0, UNTAGGED, 0);
+    work[6] = queue_add(0, 451, tag[3], ORDERED, 0);
+    work[7] = queue_add(0, 451, tag[3], ORDERED, 0);
+    work[8] = queue_add(0, 451, 0, UNTAGGED, 0);
+    wait_quiet(what);
+    foreach (order[i])
+      get_expect(order[i], STATUS_WORK, work[i], what);
+    tag_expect(2, OP_SWITCH, 0, UNTAGGED, 0, 0, what);
+    tag_expect(21, OP_SWITCH, tag[1], ATOMIC, 0, 0, what);
+    tag_expect(1, OP_SWITCH, tag[2], ATOMIC, 0, 0, what);
+    tag_expect(12, OP_SWITCH, 0, UNTAGGED, 0, 0, what);
+    tag_expect(3, OP_SWITCH, tag[3], ATOMIC, 0, 0, what);
+    wait_quiet(what);
+    tick(8);
+
+    gnt_record_cycles.delete();
+    gnt_record_contexts.delete();
+    gnt_record = 1;
+    at = cyc + 4;
+    queue_tag(5, OP_RELEASE, 0, 0, 0, 0, at);
+    queue_tag(7, OP_RELEASE, 0, 0, 0, 0, at + 1);
+    queue_tag(20, OP_RELEASE, 0, 0, 0, 0, at + 2);
+    queue_tag(0, OP_RELEASE, 0, 0, 0, 0, at + 3);
+    while (cyc < at + 3)
+      tick(1);
+    s = ts_take_cycle[5];
+    while (recorded_grant(1) == NONE || recorded_grant(3) == NONE) begin
+      tick(1);
+      if (cyc - s > 200)
+        fail($sformatf("%s: not every grant leaves", what));
+    end
+    gnt_record = 0;
+    wait_quiet(what);
+    expect_spacing(s, ts_take_cycle[0], 3, what);
+    foreach (granted[i]) begin
+      got = recorded_grant(granted[i]) - s;
+      if (got != expected[i])
+        fail($sformatf("%s: the grant to context %0d leaves %0d cycles after the first release, the grant backlog gives %0d",
+                       what, granted[i], got, expected[i]));
+    end
+    release_each(0, CONTEXTS, what);
+    wait_quiet(what);
+  endtask
+
   // each case has one call site, since Verilator copies a task into every place that calls it
   task automatic test_lane();
     int append_layout[10] = '{0, 0, 0, 0, 1, 1, 2, 2, 3, 3};
@@ -515,6 +585,7 @@
     flow_buffer_lanes();
     for (int reset_after = -1; reset_after < 6; reset_after += 6)
       grant_backlog(reset_after);
+    grant_backlog_single();
     foreach (chains[i])
       high_mark(chains[i], lengths[i], streams[i]);
     reset_in_chains(6);

@@ -39,12 +39,30 @@ package wqm_tb_model_pkg;
     endfunction
   endclass
 
+  // rows of each table that one outcome can hold in its own slots
+  localparam int ENTRY_SLOTS = 32;
+  localparam int GROUP_SLOTS = 8;
+  localparam int FLOW_SLOTS = 8;
+
   // one outcome: the shared rows, the rows it changed, and its own small state
   class tb_model;
     tb_base base;
-    entry_t ent_o[int];
-    group_t grp_o[int];
-    flow_t flw_o[int];
+
+    // The rows that this outcome changed are held in slots inside the object, which a copy takes as one
+    // block, and only rows beyond the slots in associative arrays. Outcomes are copied hundreds of times
+    // per cycle where completions float, and copying trees of rows took a third of the run time.
+    int ent_n;
+    int ent_key[ENTRY_SLOTS];
+    entry_t ent_row[ENTRY_SLOTS];
+    entry_t ent_more[int];
+    int grp_n;
+    int grp_key[GROUP_SLOTS];
+    group_t grp_row[GROUP_SLOTS];
+    group_t grp_more[int];
+    int flw_n;
+    int flw_key[FLOW_SLOTS];
+    flow_t flw_row[FLOW_SLOTS];
+    flow_t flw_more[int];
     bit [63:0] delta;
 
     context_t ctx[CONTEXTS];
@@ -64,7 +82,8 @@ package wqm_tb_model_pkg;
     grant_t later[CONTEXTS];
     response_t rsp[$];
     int granter;
-    int reached[$];
+    // heads reached inside one operation, which finish() empties before the next
+    static int reached[$];
     int bounded_seen;
     int seen_op;
     int now;
@@ -128,14 +147,50 @@ package wqm_tb_model_pkg;
 
     // row access
 
+    function int ent_slot(int w);
+      for (int i = 0; i < ent_n; i++)
+        if (ent_key[i] == w)
+          return i;
+      return NONE;
+    endfunction
+
+    function bit ent_held(int w);
+      return ent_slot(w) != NONE || (ent_more.size() > 0 && ent_more.exists(w));
+    endfunction
+
     function entry_t ge(int w);
       entry_t e;
-      if (ent_o.exists(w))
-        return ent_o[w];
+      int i;
+      i = ent_slot(w);
+      if (i != NONE)
+        return ent_row[i];
+      if (ent_more.size() > 0 && ent_more.exists(w))
+        return ent_more[w];
       if (base.ent.exists(w))
         return base.ent[w];
       e = '{st: ENTRY_FREE, grp: NONE, tag: 0, typ: NONE, flow: NONE, ctx: NONE, gnext: NONE, fnext: NONE};
       return e;
+    endfunction
+
+    function void ent_drop(int w);
+      int i;
+      i = ent_slot(w);
+      if (i == NONE)
+        ent_more.delete(w);
+      else begin
+        ent_n--;
+        ent_key[i] = ent_key[ent_n];
+        ent_row[i] = ent_row[ent_n];
+      end
+    endfunction
+
+    // the rows this outcome changed, in no particular order
+    function void ent_keys(ref int keys[$]);
+      keys.delete();
+      for (int i = 0; i < ent_n; i++)
+        keys.push_back(ent_key[i]);
+      foreach (ent_more[w])
+        keys.push_back(w);
     endfunction
 
     function bit [63:0] he(int w, entry_t e);
@@ -154,14 +209,60 @@ package wqm_tb_model_pkg;
     endfunction
 
     function void se(int w, entry_t e);
+      int i;
       delta ^= he(w, ge(w)) ^ he(w, e);
-      ent_o[w] = e;
+      i = ent_slot(w);
+      if (i != NONE)
+        ent_row[i] = e;
+      else if (ent_more.size() > 0 && ent_more.exists(w))
+        ent_more[w] = e;
+      else if (ent_n < ENTRY_SLOTS) begin
+        ent_key[ent_n] = w;
+        ent_row[ent_n] = e;
+        ent_n++;
+      end else
+        ent_more[w] = e;
+    endfunction
+
+    function int grp_slot(int g);
+      for (int i = 0; i < grp_n; i++)
+        if (grp_key[i] == g)
+          return i;
+      return NONE;
+    endfunction
+
+    function bit grp_held(int g);
+      return grp_slot(g) != NONE || (grp_more.size() > 0 && grp_more.exists(g));
     endfunction
 
     function group_t gg(int g);
-      if (grp_o.exists(g))
-        return grp_o[g];
+      int i;
+      i = grp_slot(g);
+      if (i != NONE)
+        return grp_row[i];
+      if (grp_more.size() > 0 && grp_more.exists(g))
+        return grp_more[g];
       return base.grp[g];
+    endfunction
+
+    function void grp_drop(int g);
+      int i;
+      i = grp_slot(g);
+      if (i == NONE)
+        grp_more.delete(g);
+      else begin
+        grp_n--;
+        grp_key[i] = grp_key[grp_n];
+        grp_row[i] = grp_row[grp_n];
+      end
+    endfunction
+
+    function void grp_keys(ref int keys[$]);
+      keys.delete();
+      for (int i = 0; i < grp_n; i++)
+        keys.push_back(grp_key[i]);
+      foreach (grp_more[g])
+        keys.push_back(g);
     endfunction
 
     function bit [63:0] hg(int g, group_t r);
@@ -176,14 +277,60 @@ package wqm_tb_model_pkg;
     endfunction
 
     function void sg(int g, group_t r);
+      int i;
       delta ^= hg(g, gg(g)) ^ hg(g, r);
-      grp_o[g] = r;
+      i = grp_slot(g);
+      if (i != NONE)
+        grp_row[i] = r;
+      else if (grp_more.size() > 0 && grp_more.exists(g))
+        grp_more[g] = r;
+      else if (grp_n < GROUP_SLOTS) begin
+        grp_key[grp_n] = g;
+        grp_row[grp_n] = r;
+        grp_n++;
+      end else
+        grp_more[g] = r;
+    endfunction
+
+    function int flw_slot(int f);
+      for (int i = 0; i < flw_n; i++)
+        if (flw_key[i] == f)
+          return i;
+      return NONE;
+    endfunction
+
+    function bit flw_held(int f);
+      return flw_slot(f) != NONE || (flw_more.size() > 0 && flw_more.exists(f));
     endfunction
 
     function flow_t gf(int f);
-      if (flw_o.exists(f))
-        return flw_o[f];
+      int i;
+      i = flw_slot(f);
+      if (i != NONE)
+        return flw_row[i];
+      if (flw_more.size() > 0 && flw_more.exists(f))
+        return flw_more[f];
       return base.flw[f];
+    endfunction
+
+    function void flw_drop(int f);
+      int i;
+      i = flw_slot(f);
+      if (i == NONE)
+        flw_more.delete(f);
+      else begin
+        flw_n--;
+        flw_key[i] = flw_key[flw_n];
+        flw_row[i] = flw_row[flw_n];
+      end
+    endfunction
+
+    function void flw_keys(ref int keys[$]);
+      keys.delete();
+      for (int i = 0; i < flw_n; i++)
+        keys.push_back(flw_key[i]);
+      foreach (flw_more[f])
+        keys.push_back(f);
     endfunction
 
     function bit [63:0] hf(int f, flow_t r);
@@ -194,37 +341,62 @@ package wqm_tb_model_pkg;
     endfunction
 
     function void sf(int f, flow_t r);
+      int i;
       delta ^= hf(f, gf(f)) ^ hf(f, r);
-      flw_o[f] = r;
+      i = flw_slot(f);
+      if (i != NONE)
+        flw_row[i] = r;
+      else if (flw_more.size() > 0 && flw_more.exists(f))
+        flw_more[f] = r;
+      else if (flw_n < FLOW_SLOTS) begin
+        flw_key[flw_n] = f;
+        flw_row[flw_n] = r;
+        flw_n++;
+      end else
+        flw_more[f] = r;
     endfunction
 
     function void commit();
-      foreach (ent_o[w]) begin
-        if (ent_o[w].st == ENTRY_FREE)
-          base.ent.delete(w);
+      int keys[$];
+      entry_t e;
+      ent_keys(keys);
+      foreach (keys[n]) begin
+        e = ge(keys[n]);
+        if (e.st == ENTRY_FREE)
+          base.ent.delete(keys[n]);
         else
-          base.ent[w] = ent_o[w];
+          base.ent[keys[n]] = e;
       end
-      foreach (grp_o[g])
-        base.grp[g] = grp_o[g];
-      foreach (flw_o[f])
-        base.flw[f] = flw_o[f];
-      ent_o.delete();
-      grp_o.delete();
-      flw_o.delete();
+      grp_keys(keys);
+      foreach (keys[n])
+        base.grp[keys[n]] = gg(keys[n]);
+      flw_keys(keys);
+      foreach (keys[n])
+        base.flw[keys[n]] = gf(keys[n]);
+      ent_n = 0;
+      ent_more.delete();
+      grp_n = 0;
+      grp_more.delete();
+      flw_n = 0;
+      flw_more.delete();
       delta = 0;
     endfunction
 
     function bit [63:0] digest();
       bit [63:0] h;
+      bit [63:0] row;
       h = delta;
+      // The words of each context are first combined by a cheaper step, since the digest is taken of
+      // every outcome after every port operation. The step is a bijection of each word, so two contexts
+      // that differ in one word never combine to the same value.
       for (int c = 0; c < CONTEXTS; c++) begin
-        h = fold(h, {32'(ctx[c].st), 32'(ctx[c].wid)});
-        h = fold(h, {ctx[c].tag, 32'(ctx[c].typ)});
-        h = fold(h, mask[c]);
-        h = fold(h, {31'd0, owed[c].valid, 32'(owed[c].bound ? owed[c].since : 0)});
-        h = fold(h, {31'd0, owed[c].bound, 32'(owed[c].partner)});
-        h = fold(h, {30'd0, later[c].valid, later[c].bound, 32'(later[c].partner)});
+        row = {32'(ctx[c].st), 32'(ctx[c].wid)};
+        row = (row ^ {ctx[c].tag, 32'(ctx[c].typ)}) * 64'h9e3779b97f4a7c15;
+        row = (row ^ mask[c]) * 64'h9e3779b97f4a7c15;
+        row = (row ^ {31'd0, owed[c].valid, 32'(owed[c].bound ? owed[c].since : 0)}) * 64'h9e3779b97f4a7c15;
+        row = (row ^ {31'd0, owed[c].bound, 32'(owed[c].partner)}) * 64'h9e3779b97f4a7c15;
+        row = (row ^ {30'd0, later[c].valid, later[c].bound, 32'(later[c].partner)}) * 64'h9e3779b97f4a7c15;
+        h = fold(h, row);
       end
       for (int k = 0; k < num_classes; k++)
         h = fold(h, {32'(rhead[k]), 32'(rtail[k])});
@@ -1212,38 +1384,49 @@ package wqm_tb_model_pkg;
     endfunction
 
     function void sweep();
-      tb_model keep[$];
       string first;
+      int kept;
       first = "";
+      kept = 0;
       foreach (cand[i]) begin
-        if (cand[i].why == "")
-          keep.push_back(cand[i]);
-        else if (first == "")
+        if (cand[i].why == "") begin
+          if (kept != i)
+            cand[kept] = cand[i];
+          kept++;
+        end else if (first == "")
           first = cand[i].why;
       end
-      if (keep.size() == 0 && verbose)
-        foreach (cand[i])
-          $display("  dropped outcome %0d: %s; %s", i, cand[i].why, lists(i));
-      if (keep.size() == 0)
+      if (kept == cand.size())
+        return;
+      if (kept == 0) begin
+        if (verbose)
+          foreach (cand[i])
+            $display("  dropped outcome %0d: %s; %s", i, cand[i].why, lists(i));
         fail(capped > 0 ? $sformatf("%s (the outcome set was last cut at cycle %0d)", first, capped_at) : first);
-      else
-        cand = keep;
+        return;
+      end
+      while (cand.size() > kept)
+        void'(cand.pop_back());
     endfunction
 
+    // outcomes are compacted in place, keeping the first of each digest where it stands in order
     function void dedupe();
       int seen[bit [63:0]];
-      tb_model keep[$];
+      int kept;
       tb_model m;
       bit [63:0] d;
       if (cand.size() <= 1)
         return;
+      kept = 0;
       foreach (cand[i]) begin
         d = cand[i].digest();
         if (!seen.exists(d)) begin
-          seen[d] = keep.size();
-          keep.push_back(cand[i]);
+          seen[d] = kept;
+          if (kept != i)
+            cand[kept] = cand[i];
+          kept++;
         end else begin
-          m = keep[seen[d]];
+          m = cand[seen[d]];
           if (cand[i].count[COUNT_COMPLETIONS] < m.count[COUNT_COMPLETIONS])
             m.count[COUNT_COMPLETIONS] = cand[i].count[COUNT_COMPLETIONS];
           if (cand[i].completions_high > m.completions_high)
@@ -1277,7 +1460,8 @@ package wqm_tb_model_pkg;
             end
         end
       end
-      cand = keep;
+      while (cand.size() > kept)
+        void'(cand.pop_back());
       if (cand.size() > peak)
         peak = cand.size();
       if (cand.size() > cap)
@@ -1310,6 +1494,8 @@ package wqm_tb_model_pkg;
       tb_model y;
       footprint_t fp;
       bit relevant;
+      bit split;
+      split = 0;
       ops++;
       foreach (cand[i]) begin
         cand[i].now = now;
@@ -1342,13 +1528,25 @@ package wqm_tb_model_pkg;
           end
           options.push_back(x);
         end
+        // outcomes stay in place until the first one that splits
+        if (options.size() == 1 && !split) begin
+          options[0].apply_op(o);
+          options[0].slot = ops + 1;
+          continue;
+        end
+        if (!split) begin
+          split = 1;
+          for (int j = 0; j < i; j++)
+            next.push_back(cand[j]);
+        end
         foreach (options[j]) begin
           options[j].apply_op(o);
           options[j].slot = ops + 1;
           next.push_back(options[j]);
         end
       end
-      cand = next;
+      if (split)
+        cand = next;
       sweep();
       dedupe();
     endfunction
@@ -1440,7 +1638,7 @@ package wqm_tb_model_pkg;
       note_risk();
       if (cand.size() == 1)
         cand[0].commit();
-      else if (now % 16 == 0)
+      else
         fold_common();
     endfunction
 
@@ -1472,6 +1670,7 @@ package wqm_tb_model_pkg;
       tb_model a;
       tb_model b;
       int keys[int];
+      int rows[$];
       a = cand[i];
       b = cand[j];
       text = "";
@@ -1491,20 +1690,26 @@ package wqm_tb_model_pkg;
       if (a.rsp.size() != b.rsp.size())
         text = {text, " rsp"};
       keys.delete();
-      foreach (a.grp_o[g]) keys[g] = 1;
-      foreach (b.grp_o[g]) keys[g] = 1;
+      a.grp_keys(rows);
+      foreach (rows[n]) keys[rows[n]] = 1;
+      b.grp_keys(rows);
+      foreach (rows[n]) keys[rows[n]] = 1;
       foreach (keys[g])
         if (a.gg(g) != b.gg(g))
           text = {text, $sformatf(" group%0d", g)};
       keys.delete();
-      foreach (a.flw_o[f]) keys[f] = 1;
-      foreach (b.flw_o[f]) keys[f] = 1;
+      a.flw_keys(rows);
+      foreach (rows[n]) keys[rows[n]] = 1;
+      b.flw_keys(rows);
+      foreach (rows[n]) keys[rows[n]] = 1;
       foreach (keys[f])
         if (a.gf(f) != b.gf(f))
           text = {text, $sformatf(" flow%0d", f)};
       keys.delete();
-      foreach (a.ent_o[w]) keys[w] = 1;
-      foreach (b.ent_o[w]) keys[w] = 1;
+      a.ent_keys(rows);
+      foreach (rows[n]) keys[rows[n]] = 1;
+      b.ent_keys(rows);
+      foreach (rows[n]) keys[rows[n]] = 1;
       foreach (keys[w])
         if (a.ge(w) != b.ge(w))
           text = {text, $sformatf(" work%0d(st%0d/%0d g%0d/%0d gn%0d/%0d f%0d/%0d fn%0d/%0d)", w, a.ge(w).st, b.ge(w).st,
@@ -1526,22 +1731,20 @@ package wqm_tb_model_pkg;
       flow_t q;
       int keys[$];
       m = cand[0];
-      keys.delete();
-      foreach (m.ent_o[w])
-        keys.push_back(w);
+      m.ent_keys(keys);
       foreach (keys[n]) begin
         int w;
         w = keys[n];
-        e = m.ent_o[w];
+        e = m.ge(w);
         same = 1;
         foreach (cand[i])
           if (same && cand[i].ge(w) != e)
             same = 0;
         if (same) begin
           foreach (cand[i])
-            if (cand[i].ent_o.exists(w)) begin
+            if (cand[i].ent_held(w)) begin
               cand[i].delta ^= cand[i].he(w, e) ^ cand[i].he(w, base.ent.exists(w) ? base.ent[w] : m.ge(-1));
-              cand[i].ent_o.delete(w);
+              cand[i].ent_drop(w);
             end
           if (e.st == ENTRY_FREE)
             base.ent.delete(w);
@@ -1549,42 +1752,38 @@ package wqm_tb_model_pkg;
             base.ent[w] = e;
         end
       end
-      keys.delete();
-      foreach (m.grp_o[g])
-        keys.push_back(g);
+      m.grp_keys(keys);
       foreach (keys[n]) begin
         int g;
         g = keys[n];
-        r = m.grp_o[g];
+        r = m.gg(g);
         same = 1;
         foreach (cand[i])
           if (same && cand[i].gg(g) != r)
             same = 0;
         if (same) begin
           foreach (cand[i])
-            if (cand[i].grp_o.exists(g)) begin
+            if (cand[i].grp_held(g)) begin
               cand[i].delta ^= cand[i].hg(g, r) ^ cand[i].hg(g, base.grp[g]);
-              cand[i].grp_o.delete(g);
+              cand[i].grp_drop(g);
             end
           base.grp[g] = r;
         end
       end
-      keys.delete();
-      foreach (m.flw_o[f])
-        keys.push_back(f);
+      m.flw_keys(keys);
       foreach (keys[n]) begin
         int f;
         f = keys[n];
-        q = m.flw_o[f];
+        q = m.gf(f);
         same = 1;
         foreach (cand[i])
           if (same && cand[i].gf(f) != q)
             same = 0;
         if (same) begin
           foreach (cand[i])
-            if (cand[i].flw_o.exists(f)) begin
+            if (cand[i].flw_held(f)) begin
               cand[i].delta ^= cand[i].hf(f, q) ^ cand[i].hf(f, base.flw[f]);
-              cand[i].flw_o.delete(f);
+              cand[i].flw_drop(f);
             end
           base.flw[f] = q;
         end

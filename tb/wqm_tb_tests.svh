@@ -118,8 +118,11 @@
   endfunction
 
   function automatic void force_mask(int c, bit [63:0] value);
-    foreach (board.cand[i])
-      board.cand[i].mask[c] = value & board.cand[i].class_bits();
+    tb_model m;
+    foreach (board.cand[i]) begin
+      m = board.cand[i];
+      m.mask[c] = value & m.class_bits();
+    end
   endfunction
 
   function automatic bit [31:0] all_classes();
@@ -329,8 +332,6 @@
 
   // Outside the traced window, new work avoids groups and flows that open outcomes still touch, as in the
   // random runs, since the outcome set of the completion lane's orders there would pass its cap.
-  bit workload_steer = 0;
-
   // the hot phases each use a group, class and flow of their own, apart from the pool, so that
   // work left over from one phase does not meet the stream of the next
   task automatic workload_phase(int kind, int cycles);
@@ -1108,9 +1109,12 @@
     class_change_listed();
     class_change_stranded();
 
-    // the second time with completions running in the completion lane
+    // the second time with completions running in the completion lane, and the third time with the
+    // moved group twelfth on its list, so that the completion at the head of the queue stands there
+    // through the move for longer than the eight cycles that give it precedence
     for (int chain = 0; chain <= 24; chain += 24)
-      class_change_slots(chain);
+      class_change_slots(chain, 4);
+    class_change_slots(24, 12);
   endtask
 
   // completions arriving faster than they issue
@@ -1479,15 +1483,17 @@
   // and then holds the port lane for six cycles: a stall, four move steps and the stall of the last step
   // in P2. Refused get-works (contexts 48 to 63) change nothing and show their issue cycles in their
   // responses. They come every fourth cycle, and in every cycle from just before the write's request on,
-  // where the write must leave a gap of exactly six cycles plus any conflict cycles.
+  // where the write must leave a gap of exactly six cycles plus any conflict cycles. With place other
+  // than 4 the list is groups 140 on, and the moved group stands at that place.
   //
   // With a chain, a head in flow 230 with that many released entries behind it is released as the
   // stream starts, so that leave completions run in the completion lane around the write, and an atomic
   // head in flow 231 is released a little later, so that a join completion adds group 38 to class 3.
-  task automatic class_change_slots(int chain);
-    localparam int PLACE = 4;
+  task automatic class_change_slots(int chain, int place);
     localparam int DENSE = 32;
-    int w[5];
+    int w[$];
+    int base;
+    int moved;
     int id;
     int prior;
     int after;
@@ -1500,11 +1506,14 @@
     string what;
     what = choose(chain == 0, "issue slots of a class write that moves its group",
                   $sformatf("issue slots of a class write that moves its group while %0d leave completions run", chain));
+    what = $sformatf("%s (place %0d)", what, place);
+    base = place == 4 ? 31 : 140;
+    moved = base + place - 1;
     fresh_core(what);
-    for (int i = 0; i < 5; i++)
-      set_class(31 + i, 3);
-    for (int i = 0; i < 5; i++)
-      w[i] = queue_add(0, 31 + i, 0, UNTAGGED, 0);
+    for (int i = 0; i <= place; i++)
+      set_class(base + i, 3);
+    for (int i = 0; i <= place; i++)
+      w.push_back(queue_add(0, base + i, 0, UNTAGGED, 0));
     if (chain > 0) begin
       set_class(36, 6);
       set_class(37, 7);
@@ -1538,7 +1547,7 @@
     while (id == NONE || reg_done_id < id || cyc - dense_from < DENSE + 40) begin
       if (id == NONE && cyc - start >= 16) begin
         id = reg_next_id++;
-        reg_queue.push_back('{write: 1, addr: REG_CLASS + 16'd34, data: 4, id: id});
+        reg_queue.push_back('{write: 1, addr: REG_CLASS + 16'(moved), data: 4, id: id});
       end
       if (id != NONE && dense_from == NONE && (reg_req || (reg_state == REG_ANNOUNCE && reg_lead <= 1))) begin
         dense_from = cyc;
@@ -1573,7 +1582,7 @@
     gap = last - first + 1 - count - (chain > 0 ? 2 : 0);
     note($sformatf("%s: %0d refused get-works in every cycle leave a gap of %0d cycles, %0d conflict cycles", what,
                    count, gap, after - prior));
-    if (count != DENSE || gap != PLACE + 2 + after - prior) begin
+    if (count != DENSE || gap != place + 2 + after - prior) begin
       string text;
       text = "";
       foreach (rsp_record_contexts[i])
@@ -1581,17 +1590,17 @@
           text = {text, $sformatf(" %0d", rsp_record_cycles[i])};
       note($sformatf("%s: responses in cycles%s", what, text));
       fail($sformatf("%s: the stream around the write has a gap of %0d cycles, expected %0d (%0d of %0d responses)",
-                     what, gap, PLACE + 2 + after - prior, count, DENSE));
+                     what, gap, place + 2 + after - prior, count, DENSE));
     end
 
     // class 3 lists 35, 31, 32 and 33, class 4 lists 34, and the round robin still starts after class 19;
     // group 38 joins class 3 before or after the move
-    get_expect(0, STATUS_WORK, w[4], $sformatf("%s: the group behind the moved one leads class 3", what));
-    get_expect(1, STATUS_WORK, w[3], $sformatf("%s: the moved group on class 4", what));
-    for (int i = 0; i < 3; i++)
+    get_expect(0, STATUS_WORK, w[place], $sformatf("%s: the group behind the moved one leads class 3", what));
+    get_expect(1, STATUS_WORK, w[place - 1], $sformatf("%s: the moved group on class 4", what));
+    for (int i = 0; i < place - 1; i++)
       get_expect(2 + i, STATUS_WORK, chain == 0 ? w[i] : NONE, $sformatf("%s: groups ahead of the moved one, in order", what));
     if (chain > 0)
-      get_expect(5, STATUS_WORK, NONE, what);
+      get_expect(place + 1, STATUS_WORK, NONE, what);
     release_each(0, CONTEXTS, what);
     restore_masks();
   endtask
