@@ -18,9 +18,10 @@ Structure
      - Contents
    * - ``tb/wqm_tb.sv``
      - clocks and resets, the design, port drivers, the monitor, the 48
-       engines, the register master and the port trace
+       engines, the register master, the port trace, and the class
+       ``tb_tests`` that holds the runs
    * - ``tb/wqm_tb_tests.svh``
-     - the runs, included into ``wqm_tb``
+     - the runs, included into ``tb_tests``
    * - ``tb/wqm_tb_directed.svh``
      - the directed run, which brings the write buffers to their last entry
        or past their limit and releases entries across whole blocks of 32,
@@ -38,6 +39,14 @@ Structure
      - the committed port trace of the sustained workload
    * - ``tests/cases/make_workload_trace.py``
      - turns the trace that the bench prints into that file
+
+The runs and the register accesses they make are methods of the class
+``tb_tests`` rather than tasks of the module. Verilator copies a module's task
+into every place that calls it, and with the runs as module tasks the test
+process became one C++ function of 17.5 MB, which an optimized build had not
+compiled after 30 minutes. A method is compiled once, the largest generated
+file is now under 1 MB, and the bench builds at ``-O1`` on four threads in
+about a minute. The runs give the same output, line for line, either way.
 
 ``clk`` runs at the period of ``+period_ns`` and ``reg_clk`` at 10 ns, started
 3.37 ns into the run, so that no edge of one clock meets an edge of the other.
@@ -189,16 +198,14 @@ Runs
 ----
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and the reason. The cycle
-counts are those on the first RTL with the completion lane and include the
+counts are those on the RTL with the completion lane (20c8152) and include the
 initial reset and, where a run resets the core, every initialization. Times
-are Verilator's on that RTL, with the generated C++ compiled at ``-O0`` on a
-machine heavily shared with other builds, and add up to 461 s; a run of the
-same build a little earlier took 356 s. The same build took 146 s for the
-runs on the frozen RTL, where the directed and review runs stop at their
-first completion-lane check, and those runs took about 20 s together in the
-bench's own build. The twelve runs on the lane's RTL are therefore likely to
-take more than the 40 s that sign-off allows for them. In the four-state
-simulator they take 72 s together.
+are Verilator's, from the bench check of the sign-off command on that RTL
+(``make function``, in ``build/signoff/wqm.function``), which builds the C++
+at ``-O1``. The twelve runs took 61 s together there, with a load of about 20
+on the 15 cores of the machine, and 55 s in the run before with fewer cases.
+Both miss the 40 s that sign-off asks for (see Open findings). In the four-state simulator the runs
+before the lane's cases took 72 s together.
 
 .. list-table::
    :header-rows: 1
@@ -210,21 +217,21 @@ simulator they take 72 s together.
    * - ``test=workload``
      - sustained workload, figures and port trace (below)
      - 14,631
-     - 140.0
+     - 18.2
    * - ``test=random`` (seeds 1 to 3)
      - eight phases of random mixes: rates, hold times, hot groups and
        flows, a sparse phase for latency, mask and class writes in traffic;
        seed 2 uses six groups, four flows, mostly atomic work and invalid
        descriptors; seed 3 runs ``reg_clk`` at 9.93 ns
-     - 18,700 to 19,000
-     - 8.6 to 60.7
+     - 18,698 to 18,975
+     - 1.1 to 2.7
    * - ``test=ordering``
      - releases from the tail of an ordered flow forward; switches out of one
        ordered flow and into one atomic flow asked in scrambled order, which
        must complete in flow order; ordered and atomic work in one flow; then
        sixteen contexts on two groups and two flows
      - 5,303
-     - 9.1
+     - 1.5
    * - ``test=back_to_back``
      - the bank-rule cases (below); two add-works on one edge to one group
        and flow; add-work and get-work on one edge; get-works of two contexts
@@ -234,34 +241,34 @@ simulator they take 72 s together.
        one group bank and one flow bank, which fills the write buffers; hot
        groups and flows from 24 contexts
      - 12,351
-     - 84.3
+     - 7.6
    * - ``test=review``
      - one case for each of R1 to R8 and M1, each after a core reset so that
        entries are numbered from 0; completions arising faster than they
        issue; the port rate of atomic flows; class writes of groups that hold
-       work, the last also with completions running
-     - 66,663
-     - 34.5
+       work, the last two also with completions running
+     - 77,055
+     - 5.9
    * - ``test=registers``
      - ID, STATUS, CONTROL, unused addresses, every MASK, CLASS with values
        in and out of range, counters holding between snapshots, masks and
        classes changed in traffic, an empty mask
      - 54,871
-     - 20.6
+     - 3.8
    * - ``test=core_reset``
      - core reset three times in traffic with ports stalled and requests
        open; requests on all four ports waiting when initialization ends;
        R9: a counter read and a MASK write cut by a core reset at 0 to 40
        cycles after ``reg_req`` rises (below)
      - 25,551
-     - 5.7
+     - 1.1
    * - ``test=reg_reset``
      - register-port reset at each phase of a MASK write and while
        ``reg_ack`` is high or falling, with core traffic running; an access
        asked for during the reset, taken on its first edge after it;
        ``reg_clk`` at 10.07 ns
      - 7,300
-     - 5.7
+     - 1.0
    * - ``test=limits``
      - latency of every kind of request taken alone; refused get-works (out
        of range, busy context); discarded tag-switch requests (out of range,
@@ -273,7 +280,7 @@ simulator they take 72 s together.
        swapped; every entry in use (M2), where a release passes the waiting
        add-work and lets exactly one in
      - 65,103
-     - 16.4
+     - 4.3
    * - ``test=directed``
      - the flow and links write buffers filled from two banks, discarded
        requests between appends to one flow bank, get-works after a class
@@ -281,8 +288,8 @@ simulator they take 72 s together.
        buffer by reads of their bank, completions arising faster than they
        issue, released entries across two blocks of 32 entries, and the
        completion-lane cases (below); ``+lane`` runs the last alone
-     - 34,359
-     - 63.9
+     - 41,023
+     - 13.7
 
 The review cases follow the review's failing cases: R1 builds group 40 ending
 at entry 7 with entry 15 behind it in flow 300 and appends entry 12 in flow
@@ -327,7 +334,10 @@ cycle, issues the four move steps and stalls while the last is in P2. The
 slot case is then repeated while a chain of 24 leave completions runs in the
 completion lane and a join completion adds group 38 to class 3 around the
 write, and the gap must still be exactly six cycles plus the conflict
-cycles.
+cycles. The third time the moved group stands twelfth on a list of groups 140
+to 152, with the same chain running, so the gap must be fourteen cycles plus
+the conflict cycles, and the completion at the head of the queue stands there
+through the move for longer than the eight cycles that give it precedence.
 
 In the R9 sweep a read cut by a core reset must return the value from before
 the reset or the value read after initialization (0, since the counter copies
@@ -386,6 +396,17 @@ numbered from 0, and checks them through the model and the counters alone:
   second release, which is discarded, and the two heads are then released.
   Every switch must complete and the released entry must leave. Each block
   has two rounds, with entries 30 and 0 released.
+- Every entry is put in use, entries 0 and 1 in group 204, entry 260 in group
+  203 and the rest in group 200. Entries 0, 1 and 260 are fetched and
+  released in that order with no add-work waiting, so the first two fill the
+  queue of free entries and entry 260 returns into its map word. Four
+  add-works then take the three free entries, the fourth waits in its port,
+  and FREE must read 0.
+- Group 207 of class 3 loses its only entry to a get-work, and an add-work to
+  it is taken one, two or three edges later, so that its group row comes from
+  the P3 row, from the group write buffer or from the macro. A context that
+  sees class 3 alone must then get the added entry, because the group joins
+  the ready list of its own class whatever the source of its row.
 
 Completion lane
 ---------------
@@ -466,6 +487,12 @@ Further cases:
   they are released. Every flow read is in flow bank 0, so a completion loses
   the bank to the port lane until it has precedence, and the port lane must
   then wait at least once (six conflict cycles on the lane's RTL).
+- A grant sent alone from the backlog. Releases on consecutive edges owe
+  three grants in one cycle (two on the grant lanes, context 2 to the
+  backlog) and four in the next, all to the backlog, which sends context 2
+  alone. Its round robin then starts after context 2, so contexts 3 and 12
+  leave a cycle before contexts 0 and 1, at fixed cycles after the first
+  release.
 - Core resets in mid-traffic: five cycles after the first release of the
   grant case, with grants in the backlog; six cycles after six releases that
   start chains of released entries; and some 60 cycles after a CLASS write
@@ -544,11 +571,9 @@ outcomes), which the traced window does not do.
 
 The table gives the bench run ``workload`` on the frozen RTL (24283b7), with
 one issue slot, whose figures other than the raw port rate are also those of
-run 12, and on the first RTL with the completion lane (``wqm_issue.sv`` with
-SHA-256 543985d0deef…), against a trace taken from that RTL in the build
-folder. With the
-lane ISSUED counts the operations of both lanes, so ``ops_per_kcycle`` can
-pass 1,000.
+run 12, and on the RTL with the completion lane (20c8152), against the
+committed trace taken from that RTL (see Port trace). With the lane ISSUED
+counts the operations of both lanes, so ``ops_per_kcycle`` can pass 1,000.
 
 .. list-table::
    :header-rows: 1
@@ -618,27 +643,50 @@ workload run compares against it. Because the stimulus depends only on the
 outputs and the seed, a design that matches the trace sees the same stimulus.
 A change of the workload's stimulus needs a new trace from that same RTL.
 
-The completion lane changes the port trace by design, since completions no
-longer take cycles from the ports. The committed trace is still that of the
-RTL before the lane, so the workload run fails its trace check on the lane's
-RTL until the trace is taken again. ``TRACE_OUT`` sends a trace to another
+The completion lane changes the port trace by design. Completions no longer
+take the issue slot, so a port operation issues in a cycle that a completion
+used to take, and a port has a free place earlier. The trace of the frozen RTL
+first differs from the lane's at cycle 2,665 after initialization, where the
+packet-input port is ready in a cycle in which the frozen RTL held every port
+full, and the stimulus follows the outputs from there on. The committed trace was therefore taken
+again, once, from the RTL of commit 20c8152 (the completion lane with its
+cycle-exact timing restructuring), on which every run passes, with
+``make bench-trace``. That RTL's egress assertions were moved into generate
+blocks for synthesis at the same time, which changes no output. Restructuring
+that is cycle-exact must match this trace from now on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen RTL (24283b7), old trace
+     - Lane (20c8152), new trace
+   * - ``port_ops_per_kcycle``
+     - 908.4
+     - 1000.0
+   * - ``raw_port_ops_per_kcycle``
+     - 877.7
+     - 950.4
+   * - ``atomic_port_ops_per_kcycle``
+     - 752.6
+     - 1000.0
+   * - ``atomic_raw_port_ops_per_kcycle``
+     - 750.0
+     - 971.9
+
+The frozen figures are those of run 12 and the bench runs ``workload`` and
+``review`` on that RTL. The lane figures are from the same runs in the
+function check of the lane (see Runs). ``TRACE_OUT`` sends a trace to another
 file and ``WORKLOAD_TRACE`` makes the workload run compare against another
-file, so that the check can run against a trace in the build folder:
+file, so that a change of the stimulus can be checked against a trace in the
+build folder before it is committed:
 
 .. code-block:: sh
 
    make bench-trace TRACE_OUT=build/tb/workload_trace.hex
    make bench WORKLOAD_TRACE=build/tb/workload_trace.hex
 
-The committed trace is taken again, once, from the first RTL with the lane
-that passes every run, by running this in a checkout of that RTL and
-committing the file with a note of the RTL it came from:
-
-.. code-block:: sh
-
-   make bench-trace
-
-It runs the workload with ``+trace_print`` and writes
+``make bench-trace`` runs the workload with ``+trace_print`` and writes
 ``tests/cases/workload_trace.hex`` through
 ``tests/cases/make_workload_trace.py``, which refuses a log without
 ``BENCH PASS``.
@@ -646,54 +694,55 @@ It runs the workload with ``+trace_print`` and writes
 Mutants
 -------
 
-These figures are of the frozen RTL. The bench of the completion lane has not
-been through the mutant draw on the lane's RTL, whose modules the draw takes
-anew.
-
-Of the sign-off draw of 30 mutants over all modules and 20 in control logic,
-the twelve runs catch 26 and 15 on the frozen RTL, against bars of 26 and 14
-(run ci-24283b7, and the same after the group-buffer case was added to the
-directed run). The directed run catches most of those that the other runs
-missed: the flow buffer's last entry retiring to a wrong row, the links
-buffer's last entry keeping an old row address, reads presented by a
-reserved tag-switch operation and by a context after a get-work with no
-work, the released flag of one entry written with every other flag of its
-block, and a retire that leaves its flag set. The survivors:
+On the RTL with the completion lane (20c8152), the sign-off draw of 30
+mutants over all modules and 20 in control logic gives 22 and 17 caught,
+against bars of 26 and 14, in the function check named under Runs. The
+control draw passes and the draw over all modules does not. Five of its eight
+survivors change no output, but the command did not try them for differences
+that no output uses, because the design is too large for that analysis, so
+they count as survivors. The other three need directed cases that the bench
+does not have yet. The mutants check therefore fails, and the miss stands in
+``signoff/pending``. The case that returns an entry into the map with every
+other entry in use was written for survivor 25 of that draw (a return into
+one map word that also sets a bit of another), and catches it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Survivor
+   * - Survivor (draw over all modules)
      - Why no run sees it
+   * - a reserved tag-switch operation (3) taken as a release by the
+       decode of its kind
+     - the operation is refused at issue, and every use of its flow leave
+       is qualified by the operation being accepted
    * - bit 57 of a group macro's read data stuck
      - the group row uses bits 37:0 only
    * - a free-map word's clock gate held open (two mutants)
      - each bit of the word loads only under its own clear, set or evict
        condition, so an open gate reloads the word unchanged
-   * - a write-buffer entry's clock gate held open (links and flow buffers)
-     - address and data reload their own value; only the field flags of a
-       free entry clear, and every use of them is qualified by the entry
-       being valid
-   * - group-buffer entry 3 merging the macro data as if filling
-     - a complete row holds every bit, and the bits that a partial row does
-       not hold are masked at lookup and replaced when its fill arrives
-   * - flow-buffer fill choice stuck at none
-     - a flow row is always written whole, so no flow entry waits for a fill
-   * - launch during initialization
-     - no source holds an operation then: the ports are not ready, the
-       register side takes no access, and the completion queue is reset
-   * - the group buffer's second write port (the P2 ready link) passing
-       over a free entry 2
-     - the port never loses a row. Its operation issued in the cycle before,
-       with at most three entries held, so at most five are held when it
-       writes and the P3 row takes a sixth. The ready link only lands in a
-       higher entry, which changes which of two partial rows of one bank is
-       filled first and so the cycles of some stalls. In ``test=random``
-       with seed 2 it gives 386 conflict cycles instead of 393 and another
-       port trace from the 15,600th cycle after initialization, but no run
-       predicts stalls in such traffic. Neither the directed case that
-       holds group rows behind reads of their bank nor 600 random bursts of
-       add-works and get-works on six groups in two banks reach it
+   * - a links-buffer entry's clock gate held open
+     - address and data reload their own value, and every use of the field
+       flags is qualified by the entry being valid
+   * - the port lane's held flow row missing the completion lane's
+       enter-row write
+     - only a switch held under rule 3 or 6 for more than its pre-read
+       cycle, while a switch completion enters the same flow, shows it; no
+       case builds that
+   * - the grant backlog's pointer taking its low bit set while the
+       backlog is empty
+     - it shows only when a backlog empties after an even context, and the
+       next episode has three or more waiting contexts in its third cycle
+   * - class bit 0 of group-buffer entry 13 read as 0
+     - no case fills the group buffer to its fourteenth entry with a row of
+       an odd class that a later operation reads
+
+On the frozen RTL the same bars were met with 26 and 15 (run ci-24283b7). The
+directed run catches most of the mutants that the other runs miss: the flow
+buffer's last entry retiring to a wrong row, the links buffer's last entry
+keeping an old row address, reads presented by a reserved tag-switch
+operation and by a context after a get-work with no work, the released flag
+of one entry written with every other flag of its block, and a retire that
+leaves its flag set.
 
 What the bench does not check
 -----------------------------
@@ -735,21 +784,32 @@ Open findings
 On the frozen RTL the ports get 908.4 operations per 1,000 conflict-free
 cycles on the sustained workload and 752.6 on atomic flows with work always
 waiting, because completions share the one issue slot (design review S3). On
-the first RTL with the completion lane both figures are 1000.0. These are
-figures, not checks, so the runs pass either way.
+the RTL with the completion lane both figures are 1000.0, which meets the two
+rate goals of the limits. These are figures, not checks, so the runs pass
+either way.
 
-On the RTL with the completion lane every run passes, the workload against a
-trace taken from that RTL, since the committed trace is still that of the
-frozen RTL and its check fails there at cycle 2,665 after initialization.
-The cases of the completion lane fail on the frozen RTL, as they must: the
-group buffer's eight appends count three conflict cycles there (limit three),
-the class write's gap is seven cycles, and a join completion goes ahead of an
-add-work taken in the cycle in which it issues.
+On the RTL with the completion lane every run passes, the workload against
+the trace taken again from that RTL (see Port trace). The cases of the
+completion lane fail on the frozen RTL, as they must: the group buffer's
+eight appends count three conflict cycles there (limit three), the class
+write's gap is seven cycles, and a join completion goes ahead of an add-work
+taken in the cycle in which it issues.
 
-The runs are slower on the lane's RTL (see Runs), mostly in the model's
-outcome sets, and the largest file of C++ that Verilator writes for the bench
-has grown from 11.5 MB to 17.5 MB, since Verilator copies a task into every
-place that calls it. An optimized build (``-Os``) of the bench as it stood
-before its cases were given one call site each, with a file of 20.8 MB, had
-not finished that file after more than 30 minutes on the shared machine.
-Neither is addressed yet.
+The twelve runs take 55 to 61 s together in the sign-off command's bench check,
+against the 40 s that it asks for, so gate-level simulation and mutants take
+longer than they should. Before the runs became methods of a class and the
+model was made cheaper, the same runs took about 80 s (the workload alone
+29.8 s, now 16.6 to 18.2 s), and the runs now hold more cases. About two thirds of
+the time is the model's set of outcomes where completions float: each
+outcome is copied for every place that a floating completion can take, and
+the copies are merged again by their digest. The atomic phases of the
+workload, the directed run and the back-to-back run make most of these
+copies. The rest is the RTL itself, at 55 to 65 µs a cycle with its 270
+gated clocks, as the limits run shows (65,103 cycles in 4.3 s). The model's
+changes keep its output the same line for line: the rows that an outcome
+changed are held in slots inside the outcome rather than in associative
+arrays, outcomes are dropped and merged in place, the digest combines the
+words of each context before it mixes them, and the rows that every outcome
+agrees on go to the shared base in every cycle. The remaining 15 s would take
+fewer cycles in those phases, which changes the stimulus and the committed
+trace, or a model that shares rows between its outcomes, and neither is done.
