@@ -919,22 +919,50 @@ tightest area, at (141.4, 67.3) to (143.6, 69.5) um, lies in the street
 below bank 0 of the group table, at 111% of what the detailed route can
 fill, and 1.8% of the die is above 100%.
 
+Routed (lane-10)
+~~~~~~~~~~~~~~~~
+
+Lane-10 is ``make gds`` at eight threads on the lane RTL with the bench and
+trace changes merged (the RTL of lane-9 with the egress assertions in
+generate blocks). It took about seven minutes to GDS. The router leaves only
+the 260 markers at the packet-input pins of the notch edge that the frozen
+design has (run record "L outline"), and the flow's final report gives
+setup +40.5 ps and hold +6.9 ps on its own extraction, with the design at
+26,758 um2, 49% of the die. The sign-off command, run with ``--only`` on
+its GDS (size, placement, structure, grid, macros, LVS, equivalence,
+electrical, parasitics, slack, corners, routing and DRC), passed all 13 of
+them (``SIGNOFF PARTIAL wqm: 13 passed``), with 78,275 cells by its count,
+12,477 um2 of cell area, 1.03 m of wire and these slacks:
+
+.. list-table:: Lane-10 at sign-off (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS, typical, FF
+     - Hold FF, typical, SS
+   * - ``func``
+     - +45.4, +314.3, +374.6
+     - +2.2, +8.3, +10.7
+   * - ``shift``
+     - +1,085.0 at SS
+     - as ``func``
+
+Hold at FF is thinner than the frozen design's +8.7 ps. A block timed flat at
+a level above read 4 to 6 ps less hold than alone, so this margin would not
+survive there. Setup at SS is close to the frozen design's +53.8 ps.
+
 What is left
 ~~~~~~~~~~~~
 
-With the settings of lane-9 the completion lane meets the placement target
-with +87.5 ps and no negative slack, and keeps +23.9 ps of setup at the slow
-corner and +10.0 ps of hold at the fast corner after the global route. Four
-things are not shown yet. The detailed route was not run, so whether the
-street between the rows of group macros, now the most crowded part of the
-global route, routes without violations is open. No timing on extracted
-parasitics or by the sign-off command exists for this layout, and the early
-sign-off run of CI was not made on its placement. The figures
-rest on the abstract timing views of the SRAMs and are estimates. Last, the
-lane RTL fills 60.4% of the frozen outline's core at synthesis (58.7% for
-lane-4), against the 52% that fixed the outline, so ``make floorplan-check``
-fails on the starting utilization while its other seven checks pass. The
-placed design of lane-9 fills 65.2%.
+The completion lane meets timing through the detailed route, by the sign-off
+command's own slack check. Not run on it: the gate-level simulation, power
+and IR drop, the constraint audit, the whole sign-off run with its record,
+and the ECO of the quick-return revision on its routed database. The
+figures rest on the abstract timing views of the SRAMs and are estimates.
+The lane RTL fills 60.4% of the frozen outline's core at synthesis (58.7%
+for lane-4), against the 52% that fixed the outline, so ``make
+floorplan-check`` fails on the starting utilization while its other seven
+checks pass. The placed design of lane-9 fills 65.2%.
 
 Proposals
 ~~~~~~~~~
