@@ -99,7 +99,9 @@ add-work port registers to the group-table addresses went from +34.6 to
 -52.4 ps, although P8 changed nothing on it. A single run's figure within
 about 50 ps of another is therefore not taken as a result. Every change below
 was kept for what it does to the logic depth of its path, and was checked
-over several runs.
+over several runs. The families that start or end at a macro are estimates,
+because the macros have only a typical timing view, which every corner takes
+with a 10% derate.
 
 .. list-table:: Worst slack of each path family (ps)
    :header-rows: 1

@@ -142,8 +142,18 @@ route-picture: $(FLOW_BUILD)/wqm_route.png
 
 $(FLOW_BUILD)/wqm_route.png: $(FINAL_DEF) $(FLOW_ROOT)/flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen SRAM_MACROS='fakeram_256x128 fakeram_256x64 fakeram7_256x32' \
-	  PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=600 PICTURE_LAYERS='M4 M5 M6 M7' \
+	  PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=400 PICTURE_LAYERS='M4 M5 M6 M7' \
 	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/route_picture.log 2>&1
+
+# floorplan picture of the README, drawn from the final DEF with the routing
+# left out; it is committed, so it is written into doc/images
+PYTHON_EXE ?= python3
+FLOORPLAN_PICTURE = $(FLOW_ROOT)/doc/images/wqm_floorplan.png
+
+.PHONY: floorplan-picture
+floorplan-picture: $(FINAL_DEF) $(FLOW_ROOT)/flow/floorplan_picture.py
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/floorplan_picture.py --def $(FINAL_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
+	  --pins $(FLOW_ROOT)/flow/pins --png $(FLOORPLAN_PICTURE)
 
 -include $(FLOW_ROOT)/tools/checks.mk
 
@@ -181,6 +191,16 @@ CLOCK_SPEF = $(shell for corner in slow:SS fast:FF; do spef=$(SIGNOFF_SPEF)/$${c
 clock-report:
 	$(CLOCK_REPORT) --def $(FINAL_DEF) $(CLOCK_SPEF) --max-skew 50 --out $(FLOW_BUILD)/clock_report
 
+# worst paths of the last sign-off run for its record, read from the timing
+# reports and parasitics that the command keeps
+PATH_TABLE = python3 $(FLOW_ROOT)/scripts/path_table.py
+SIGNOFF_OUT ?= $(FLOW_ROOT)/build/signoff/wqm
+
+.PHONY: paths paths-bad
+paths:
+	@mkdir -p $(FLOW_BUILD)
+	$(PATH_TABLE) --signoff $(SIGNOFF_OUT) --out $(FLOW_BUILD)/paths.rst
+
 # each check must refuse a bad input: a chain whose middle flop has its
 # scan enable tied low, an output valid from a flop that no reset reaches,
 # and the placed design, whose clocks have no tree
@@ -204,6 +224,18 @@ reset-check-bad:
 	@grep -q "out_valid UNKNOWN" $(FLOW_BUILD)/reset_check_bad.log
 	@grep -q "out_ready known" $(FLOW_BUILD)/reset_check_bad.log
 	@echo "reset-check-bad: refused as expected"
+
+# the table must refuse a sign-off folder whose setup report lost the end of
+# its only path and whose hold report is missing
+paths-bad:
+	@mkdir -p $(FLOW_BUILD)
+	@rm -f $(FLOW_BUILD)/paths_bad.rst
+	@if $(PATH_TABLE) --signoff $(CHECK_BAD)/signoff_paths --out $(FLOW_BUILD)/paths_bad.rst > $(FLOW_BUILD)/paths_bad.log 2>&1; then \
+	  cat $(FLOW_BUILD)/paths_bad.log; echo "paths-bad: the table was written from a broken report"; exit 1; fi
+	@cat $(FLOW_BUILD)/paths_bad.log
+	@grep -q "has no arrival or slack line" $(FLOW_BUILD)/paths_bad.log
+	@test ! -e $(FLOW_BUILD)/paths_bad.rst
+	@echo "paths-bad: refused as expected"
 
 clock-report-bad:
 	@mkdir -p $(FLOW_BUILD)

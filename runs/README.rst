@@ -6,6 +6,12 @@ figures after global routing (setup at the slow corner, hold at the fast
 corner), not sign-off figures. Area is the placed instance area, macros
 included, and the share of the bounding core. The DRC column counts the
 router's own markers, and the sign-off routing check where it was run.
+In every run with pins on the notch edge the router's count holds 260
+markers at those pins, which come from its model of the outside of the die
+(record "L outline"). Slacks of paths that start or end at an SRAM macro, in
+this table and in the records, are estimates, because the macros have only
+a typical timing view, which every corner takes with a 10% derate instead of
+5%.
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +120,14 @@ router's own markers, and the sign-off routing check where it was run.
      - 117 tracks on 112 gcell edges
      - router 260, sign-off 0
      - 22,696 um2, 42%
+   * - 13
+     - route, pin trial
+     - +22.7
+     - 0
+     - +10.0 ps, 952 and 307 hold buffers
+     - 75 tracks on 74 gcell edges
+     - router 130, sign-off not run
+     - 22,685 um2, 41%
    * - ci-ceb7cc4
      - placement
      - +14.3
@@ -167,8 +181,11 @@ typical and FF in ``func``, +1,083 ps in ``shift``, and hold +8.7 ps at FF.
 Run 12 is ``make signoff`` from a clean checkout of commit 24283b7, the
 frozen RTL, with the figures recorded (``--record``). It repeats the layout
 of run 11 exactly and gave SIGNOFF PASS (``signoff_release_24283b7.rst``).
-The hold column of runs 6 to 12 gives the buffers of the tree stage and of
-the global-route stage. The records in this folder say what the runs decided.
+Run 13 takes the netlist of run 12 (the same file) through routing with the
+packet-input pins drawn 0.048 um back from the notch edge, to find the cause
+of the router's markers there. It was a trial and is not kept. The hold
+column of runs 6 to 13 gives the buffers of the tree stage and of the
+global-route stage. The records in this folder say what the runs decided.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +194,9 @@ the global-route stage. The records in this folder say what the runs decided.
      - Decision
    * - L outline
      - The die is a true L polygon. The router marks the packet-input pins on
-       the notch edge, and the sign-off routing check does not.
+       the notch edge because it counts the notch as a wide obstruction (run
+       13). The shapes are legal, and the sign-off routing check and DRC
+       find nothing there, so the pins stay on the edge.
    * - Stacked flow-table macros
      - The stacked flow-table macros keep a gap of 2.16 um.
    * - Power grid sizing
@@ -205,4 +224,5 @@ the global-route stage. The records in this folder say what the runs decided.
        open, which confirms that run 9's FAIL came from stale open items.
    * - Whole sign-off of 24283b7
      - Run 12, on the frozen RTL with the directed bench run, gives SIGNOFF
-       PASS. Its figures are now the record in ``runs/signoff.csv``.
+       PASS. Its figures are now the record in ``runs/signoff.csv``. The
+       record lists the worst setup and hold paths and the loop of each.
