@@ -316,3 +316,91 @@ on the design as it stood.
      - Bench runs ``workload`` (``port_ops_per_kcycle`` 908.4) and
        ``review`` (``atomic_port_ops_per_kcycle`` 752.6). Listed as an open
        item of the sign-off configuration.
+
+Review of the quick-return revision
+-----------------------------------
+
+The quick-return revision was reviewed the same way, by a reviewer who had
+no part in it and was given only the requirements and the revision's
+specification. Q7 is a fault of the base text that the review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - Q1
+     - Firmware sets QUICK, and base software then takes a counter
+       snapshot by writing 0x2 to CONTROL. The write loaded QUICK from
+       bit 0, and quick return was turned off without notice.
+     - medium
+     - A CONTROL write with bit 1 set takes the snapshot and leaves QUICK
+       unchanged. Only a write with bit 1 clear loads QUICK from bit 0.
+       Specification, interface, RTL patch and reference model changed.
+     - Model test ``test_snapshot_write_leaves_the_quick_bit_alone``.
+       Quick-return bench runs (see Verification).
+   * - Q2
+     - A spare context takes entry *e* from the only group
+       *g* = [*e*, *Q*], quick-deschedules it and gets it back, for ever.
+       *Q* heads flow *f*, on which contexts 0 and 1 wait, so they wait
+       without bound although the progress rule is kept.
+     - medium
+     - The progress rule is amended for the revision. The spare context
+       deschedules with ``ts_req_quick`` at 0, and it ends the head of a
+       flow on which contexts wait with a release or a switch to ordered
+       or untagged work. The specification states that quick returns can
+       hold back the rest of a group without bound.
+     - None needed in the RTL, since the rule binds software. Model test
+       ``test_quick_returns_hold_back_a_flow_head_until_the_spare_context_tail_returns``
+       (the failing case, then the amended rule).
+   * - Q3
+     - The interface still said that each group is a first-in, first-out
+       list, and the operations chapter said so too, with a deschedule
+       that always joins the tail. Head insertion contradicts all three.
+     - low
+     - Each statement now names the head insert of the quick-return
+       revision.
+     - None needed, a text fix.
+   * - Q4
+     - No model covered the head insert, so its bypasses with the pop and
+       the appends were checked nowhere before the RTL.
+     - low-medium
+     - Pipeline model runs with quick deschedules were added.
+     - Model run ``pipeline_quick_groups`` (head insert meeting a pop, an
+       append, another head insert and the ready-list join, partial links
+       writes, draining). Model run ``pipeline_quick_flows`` (head insert
+       meeting the join completion of parked atomic work, deschedule of an
+       atomic flow head). Model run ``pipeline_quick_stale`` must fail (a
+       head insert that reads the head before the pop's direct path).
+   * - Q5
+     - The head insert taps the group pop loop's head net for the data of
+       the links write of *e*, one more sink on every bit of that net,
+       while the text said that the loop kept its length.
+     - low
+     - The tap is taken from ``row.head``, the branch that feeds the P3
+       row's head field, and the layout places the sink on that branch or
+       behind a buffer. The ECO run reports the loop's slack at the slow
+       corner before and after the change.
+     - ECO run of the quick-return revision (loop slack before and after).
+   * - Q6
+     - A register-port reset cuts a CONTROL write that the core has
+       already done. QUICK changes, and ``reg_ack`` never rises for it.
+     - low
+     - Software reads CONTROL back after a register-port reset that cut a
+       CONTROL write. The interface and the specification say so.
+     - Quick-return bench runs (see Verification).
+   * - Q7
+     - An ordered add-work of *x* into group *g* and flow *f*, whose old
+       tails are the same entry *t*, writes the group-next field and the
+       flow fields of row *t* in one cycle. The pipeline chapter said that
+       two writes to one row in one cycle occur only in the group buffer.
+     - medium
+     - The text now states both cases and that the write buffer merges
+       writes to one row in one cycle into one entry, as the RTL does (a
+       later insert that hits an earlier insert of the same cycle takes its
+       entry).
+     - Quick-return bench runs (see Verification).

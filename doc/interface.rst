@@ -92,7 +92,9 @@ of ``clk``. The register port is on ``reg_clk``, which is asynchronous to
    * - ``ts_req_quick``
      - in
      - 1
-     - quick-return bit of a deschedule, reserved (ignored) in the base revision
+     - quick-return bit of a deschedule: ignored by the base revision; in
+       the quick-return revision a deschedule with this bit set inserts at
+       the head of its group while CONTROL bit 0 is set
    * - ``ts_gnt_valid``
      - out
      - 2
@@ -178,7 +180,9 @@ the first add-works get entries 0, 1, 2 and so on. While no entry is free,
 add-work operations wait at the head of their port and the port's ready
 falls once its buffer is full.
 
-Each group is a first-in, first-out list of queued entries. Each group
+Each group is a first-in, first-out list of queued entries, except that in
+the quick-return revision a deschedule can return its entry to the head
+(Tag switch below). Each group
 belongs to one of ``NUM_CLASSES`` scheduling classes (20 in this revision),
 class 0 after a core reset. Each class keeps a ready list of its non-empty
 groups in the order in which they became non-empty, were last served or were
@@ -234,6 +238,17 @@ get-work could take Q. Software must therefore keep at least one context
 that never sends a switch, has every class in use in its mask, and ends its
 work with a release or a deschedule. With that rule every queued entry is
 eventually taken, and every waiting switch completes.
+
+In the quick-return revision, with CONTROL bit 0 set, quick returns can hold
+back the rest of a group without bound. For example, a context that takes
+entry *e* from group *g* = [*e*, *Q*], returns it to the head and takes it
+again keeps *Q* queued, and with it every context that waits on the flow of
+*Q*. The rule is therefore amended for that revision. The spare context
+sends its deschedules with ``ts_req_quick`` at 0. When it holds the head of
+a flow on which other contexts wait, it ends that work with a release or
+with a switch to ordered or untagged work, not with a deschedule. That
+switch completes at once, because the entry already heads its flow, and it
+is the only switch that the spare context may send.
 
 Operations
 ----------
@@ -320,6 +335,17 @@ tail.
 flow. The context becomes idle and receives a grant at once. An atomic entry
 that is descheduled is still the head of its flow, so it is queued again.
 
+In the quick-return revision a deschedule that issues while CONTROL bit 0
+(QUICK) is set, and whose request has ``ts_req_quick`` set, returns the entry
+to the head of the group instead. A group that was empty joins the tail of
+its class's ready list as usual. A group that held entries keeps its place on
+its ready list, and the next get-work served from it returns the descheduled
+entry. Add-work
+and completions always append at the tail, and switches and releases ignore
+``ts_req_quick``. With QUICK at 0 the revision behaves as the base revision.
+The specification's chapter Quick-return revision gives the stages and every
+meeting of a head insert with another operation on the same group.
+
 *Release* ends the work. If the entry is untagged, or is the head of its
 flow, it leaves the flow and becomes free. Otherwise it becomes released and
 leaves when it reaches the head. The context becomes idle and receives a
@@ -394,6 +420,16 @@ Meeting cases
        waits, and judged on the held entry once it has completed
    * - Two grants in one cycle
      - lane assignment free
+   * - Quick-return deschedule and an append (add-work, tail deschedule or
+       join completion) on one group, in either order
+     - the returned entry heads the group and the appended one is its tail;
+       only the group's place on its ready list depends on the order
+   * - Get-work and a quick-return deschedule on one group, back to back
+     - each sees the other's result; a get-work served from that group after
+       the deschedule returns the descheduled entry
+   * - CONTROL write of QUICK and a deschedule
+     - order free; a deschedule transferred after ``reg_ack`` rose for the
+       write sees the new value
 
 Stalls and throughput
 ---------------------
@@ -442,9 +478,11 @@ valid on ``reg_rdata`` while ``reg_ack`` is high. The requester then lowers
    * - 0x0002
      - CONTROL
      - R/W
-     - bit 0 reserved for quick return (reads 0, writes ignored); bit 1
-       snapshot: writing 1 copies every counter into its read register at
-       once (reads 0)
+     - bit 0 QUICK: reserved in the base revision (reads 0, writes
+       ignored); in the quick-return revision read, 0 after a core reset,
+       and written only by a write with bit 1 clear. Bit 1 snapshot:
+       writing 1 copies every counter into its read register at once
+       (reads 0), and in the quick-return revision leaves QUICK unchanged
    * - 0x0010
      - CYCLES
      - R
@@ -528,7 +566,8 @@ group and flow tables are cleared), ``aw_ready``, ``pi_ready``,
 ``gw_req_ready`` and ``ts_req_ready`` are low, ``gw_rsp_valid`` and
 ``ts_gnt_valid`` are low, and every entry, group, flow, context and counter
 returns to its reset state: all entries free, all lists empty, all contexts
-idle, masks all ones, group classes 0. The first transfer can be taken on
+idle, masks all ones, group classes 0, CONTROL bit 0 (QUICK) 0. The first
+transfer can be taken on
 the first edge at which ready is high after initialization; STATUS bit 0 is
 then 1.
 
@@ -550,3 +589,7 @@ any access that it has not yet done. An access that the core has done stays
 done. After ``reg_rst_n`` rises, a new access is taken once the core side
 has seen the old request end, which takes a few cycles of each clock. The
 core keeps running, and no other port sees the register-port reset.
+CONTROL bit 0 (QUICK) of the quick-return revision keeps its value. A write
+that the core has done when the reset cuts it lands without ``reg_ack``, so
+after a register-port reset that cut a CONTROL write, software reads CONTROL
+back to learn QUICK.

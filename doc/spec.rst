@@ -73,6 +73,8 @@ Units
 
 .. include:: spec_registers.rst
 
+.. include:: spec_quick_return.rst
+
 .. include:: spec_models.rst
 
 .. include:: spec_physical.rst

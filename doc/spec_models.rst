@@ -22,12 +22,27 @@ CLASS write, the context table, the grants, the refused cases, and the
 registers MASK, CLASS, CONTROL and the counters with their snapshot. CYCLES
 and CONFLICTS depend on timing, which the model does not keep, and read as no
 value. An add-work that finds no free entry returns no result and leaves the
-caller to issue it later.
+caller to issue it later. The constructor option ``quick_return`` gives the
+quick-return revision, in which CONTROL bit 0 is kept and a deschedule with
+its quick bit inserts at the group head. Without the option the model is the
+base revision and ignores both.
 
 Its tests work the review cases R1 to R9 as directed cases, checking their
 outcome at the ports (the model has no timing, so R2, R3 and R9 are covered
 only in part), the three model findings M1 to M3, the refused requests, the
-registers, class moves and the quick-return revision. One class move test
+registers, class moves and the quick-return revision. The quick-return
+tests check CONTROL bit 0 in each revision, its clearing by a core reset
+and a snapshot write that leaves it unchanged, a spare context whose quick
+returns hold back a flow head until it returns its work to the tail, that
+both the request's bit and the control bit are needed, the ready-list
+join of an empty group and the unchanged place of a listed one, the head
+insert of an atomic flow head, a join completion that appends at the tail
+while the bit is set, switches and releases that ignore the bit, stacked head
+inserts, and a join completion and a head insert in either order. Three seeds
+of random traffic run the base model, the base model with random quick bits
+and the revision with the control bit clear, and require the same answer to
+every request from all three; three more run the revision with the bit set
+and check the rules after every operation. One class move test
 changes the class of a listed group and then clears its old class from every
 mask, and a context of the new class must still get the group's work. A random
 test runs six seeds of 1,200 operations each over five groups, five tags in
@@ -37,7 +52,7 @@ work is held or queued only at its head and by at most one context, that every
 entry is in exactly the lists its state names, that every grant goes to a
 context owed one, and that every group on a ready list has that list's class.
 At the end it checks the counters, and that the block drains until every entry
-is free and every list empty. The 31 tests take about 2 s.
+is free and every list empty. The 49 tests take about 4 s.
 
 Protocol model
 ~~~~~~~~~~~~~~
@@ -224,6 +239,66 @@ The pipeline model leaves these out:
 - progress of the protocol, which the protocol model checks (the pipeline
   model has the deadlock of M1 in its state space and does not report it)
 
+Quick-return runs
+~~~~~~~~~~~~~~~~~
+
+The constant ``QUICK_RETURN`` adds the head insert of the quick-return
+revision to the pipeline model. Each deschedule then carries a quick bit of
+its own, chosen freely, and CONTROL bit 0 is taken as set, since the model
+has no register port. A deschedule with the bit writes, in stage two, the
+group-next field of its own links row with the head of the group row as the
+bypasses give it, and the group row with the entry as head. Into an empty
+group it does what the tail insert does. The sequential copy keeps the
+entry that the last head insert put at each group head, and the next
+get-work of that group must return it. A copy of ``pipeline_quick_groups``
+whose head insert leaves the head of a listed group alone, in both copies,
+fails that check after 149 states. ``TAGGED_DESCHEDULES`` allows
+deschedules of ordered and atomic work, and ``SWITCHES`` set to false leaves
+switches out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Size and operations
+     - Covers
+     - States
+     - Time
+   * - ``pipeline_quick_groups``
+     - as ``pipeline_groups``, with head and tail deschedules
+     - a head insert meeting a pop, an append, another head insert and the
+       ready-list join of its group in adjacent stages and through the
+       buffers, partial links writes of the inserted entry, draining
+     - 344,194
+     - 57 s
+   * - ``pipeline_quick_flows``
+     - one group and three entries, ordered and atomic add-work into one
+       flow, get-work, head and tail deschedules of every type, release and
+       every completion, no switches
+     - a head insert meeting a join completion of parked atomic work, the
+       deschedule of an atomic flow head, draining
+     - 532,428
+     - 52 s
+   * - ``pipeline_quick_stale``
+     - as ``pipeline_quick_groups``, with a head insert that takes the
+       group head as it was before a pop of the same group in stage three
+       wrote it
+     - must fail: the deschedule issued in the cycle after the pop reads a
+       stale head
+     - 781
+     - below 1 s
+
+The stale run stands for RTL in which the group-next data of a head insert
+bypasses the direct path of the pop. Its counterexample has two get-works
+of one group and a head insert into that group in the next cycle.
+
+The quick-return runs leave out the register port and CONTROL bit 0,
+head inserts that meet a class move (there is one class), head inserts of
+tagged work into two groups, and switches in the tagged run, since a switch
+changes no group list. ``pipeline_flows`` covers switches without head
+inserts. Every base run has the same state count as before the constants
+were added, because a deschedule then always takes the tail.
+
 Model runs and their figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -236,3 +311,10 @@ minutes and found no error, and every run that drops a rule found its
 counterexample. The checker searches with several threads, so a run that
 finds a counterexample stops after a number of states that varies from run
 to run, and its trace varies too.
+
+The quick-return runs and a repeat of every other run come from ``make
+model`` with three checker threads (``MODEL_THREADS=3``) on the same shared
+machine, which took 18.6 minutes. The passing base runs had the same state
+counts as in the tables above, and times within 15 s of them. The figures of
+``pipeline_quick_flows`` come from a later run of that model alone, with the
+drain property, which the first run had lacked.

@@ -3,7 +3,8 @@ Operations
 
 The block keeps every entry in at most three kinds of list. A group list is a
 first-in, first-out list of the entries queued in one group, linked through the
-group-next field of the links rows. A flow list holds the ordered and atomic
+group-next field of the links rows. In the quick-return revision a deschedule
+can also insert at the head of a group list (chapter Quick-return revision). A flow list holds the ordered and atomic
 entries of one flow in the order in which they joined it, linked through the
 flow-next field. A ready list holds the non-empty groups of one class, linked
 through the ready-list link of the group rows, with its head and tail in the
@@ -97,7 +98,8 @@ Effect on the lists
      - holding, or waiting
    * - deschedule
      - none, the entry keeps its place
-     - joins the tail of the given group
+     - joins the tail of the given group, or its head in the quick-return
+       revision when the request's quick bit and QUICK are set
      - idle
    * - release
      - leaves at the head, or stays as released

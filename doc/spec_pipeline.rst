@@ -274,12 +274,23 @@ The write then merges into the entry as usual, and the entry stays. The macro
 receives the row as it was before the write, and the merged row retires in a
 later cycle, so the write takes no new entry and the row is written twice.
 
-Two writes to one row in one cycle occur only in the group buffer, where the
-P3 row of a group meets the ready link that the operation in P2 writes to the
-same group. The ready link belongs to the younger operation, so it replaces
-the ready-list field of the P3 row. This happens whenever two consecutive
-operations join groups to one class, and whenever a get-work moves a group to
-the tail of its class and the next operation joins another group behind it.
+Two writes to one row can arrive in one cycle in the group buffer and in the
+links buffer. A buffer merges them into one entry, with the second write of
+the table below merged over the first: the second write takes the entry that
+the first found or took, and never takes one of its own.
+
+In the group buffer the P3 row of a group meets the ready link that the
+operation in P2 writes to the same group. The ready link belongs to the
+younger operation, so it replaces the ready-list field of the P3 row. This
+happens whenever two consecutive operations join groups to one class, and
+whenever a get-work moves a group to the tail of its class and the next
+operation joins another group behind it.
+
+In the links buffer one operation writes two fields of one row. An ordered
+add-work of *x* into group *g* and flow *J*, where the old tail of *g* and
+the old tail of *J* are the same entry *t*, writes the group field and the
+flow fields of row *t* in its P2. The two writes change different fields, and
+the merged entry holds both.
 
 .. list-table::
    :header-rows: 1

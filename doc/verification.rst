@@ -442,6 +442,22 @@ workload run compares against it. Because the stimulus depends only on the
 outputs and the seed, a design that matches the trace sees the same stimulus.
 A change of the workload's stimulus needs a new trace from that same RTL.
 
+Base runs on the quick-return revision
+--------------------------------------
+
+``make eco-bench`` builds the testbench on the patched copy of the RTL and
+runs the twelve runs of ``design.json`` unchanged. The bench never sets
+CONTROL bit 0 outside the registers run, and its random traffic sets
+``ts_req_quick`` on deschedules at random, so these runs check that the
+revision with QUICK at 0 behaves as the base. With the patch in ``eco/``
+(``ts_req_quick`` in a port flop of its own, and QUICK left alone by a
+snapshot write) 11 runs pass, and the workload run matches the committed
+port trace in all 9,200 cycles of the trace. The registers run fails at
+its check "CONTROL quick-return bit is reserved" (register 0002 reads
+00000001 at cycle 871), because the revision keeps the bit that the base
+ignores. That failure is the revision's specified behaviour. The runs
+that set QUICK are the quick-return bench runs.
+
 Mutants
 -------
 
@@ -494,8 +510,8 @@ What the bench does not check
 -----------------------------
 
 - Scan shift, ``scan_out`` and the shift mode.
-- The quick-return revision. The base revision's ignoring of
-  ``ts_req_quick`` is checked for deschedules only.
+- The quick-return revision with QUICK set. The base revision's ignoring
+  of ``ts_req_quick`` is checked for deschedules only.
 - Stalls in random traffic and rule 2 outside the directed cases, and with
   them the order in which the write buffers retire and fill rows of one
   bank. The exact issue cycle of an add-work or of a completion without a

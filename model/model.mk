@@ -23,14 +23,29 @@ MODEL_EDITS_pipeline_switches := -e 's/^  ENTRIES: 3;/  ENTRIES: 2;/' -e 's/^  L
 MODEL_EDITS_pipeline_groups := -e 's/^  GROUPS: 1;/  GROUPS: 2;/' -e 's/^  TAGGED_WORK: true;/  TAGGED_WORK: false;/'
 MODEL_EDITS_pipeline_merge := $(MODEL_EDITS_pipeline_groups) -e 's/^  YOUNGER_WINS: true;/  YOUNGER_WINS: false;/'
 
+# quick-return revision: head inserts of untagged work in two groups, and of
+# tagged work in one group without switches, where they meet join
+# completions; the last run drops the pop's direct path into a head insert
+# and must fail
+MODEL_QUICK := -e 's/^  QUICK_RETURN: false;/  QUICK_RETURN: true;/'
+MODEL_EDITS_pipeline_quick_groups := $(MODEL_EDITS_pipeline_groups) $(MODEL_QUICK)
+MODEL_EDITS_pipeline_quick_flows := $(MODEL_QUICK) \
+	-e 's/^  TAGGED_DESCHEDULES: false;/  TAGGED_DESCHEDULES: true;/' -e 's/^  SWITCHES: true;/  SWITCHES: false;/'
+MODEL_EDITS_pipeline_quick_stale := $(MODEL_EDITS_pipeline_quick_groups) \
+	-e 's/^  QUICK_POP_BYPASS: true;/  QUICK_POP_BYPASS: false;/'
+
 # progress is the protocol model's job, and the pipeline model checks only that it drains
 MODEL_RUMUR_FLAGS_pipeline_flows := --deadlock-detection off
 MODEL_RUMUR_FLAGS_pipeline_switches := --deadlock-detection off
 MODEL_RUMUR_FLAGS_pipeline_groups := --deadlock-detection off
 MODEL_RUMUR_FLAGS_pipeline_merge := --deadlock-detection off
+MODEL_RUMUR_FLAGS_pipeline_quick_groups := --deadlock-detection off
+MODEL_RUMUR_FLAGS_pipeline_quick_flows := --deadlock-detection off
+MODEL_RUMUR_FLAGS_pipeline_quick_stale := --deadlock-detection off
 
-MODEL_PASS_RUNS := protocol_order protocol_classes pipeline_flows pipeline_switches pipeline_groups
-MODEL_FAIL_RUNS := protocol_no_spare protocol_strict_order pipeline_merge
+MODEL_PASS_RUNS := protocol_order protocol_classes pipeline_flows pipeline_switches pipeline_groups \
+	pipeline_quick_groups pipeline_quick_flows
+MODEL_FAIL_RUNS := protocol_no_spare protocol_strict_order pipeline_merge pipeline_quick_stale
 
 MODEL_RUNS := $(MODEL_PASS_RUNS) $(MODEL_FAIL_RUNS)
 
@@ -49,12 +64,12 @@ model-test:
 model-tools:
 	@command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 
-$(MODEL_BUILD)/protocol_%.m: $(MODEL_DIR)/wqm_protocol.m
+$(MODEL_BUILD)/protocol_%.m: $(MODEL_DIR)/wqm_protocol.m $(MODEL_DIR)/model.mk
 	@mkdir -p $(MODEL_BUILD)
 	sed -e '' $(MODEL_EDITS_protocol_$*) $< > $@.tmp
 	mv $@.tmp $@
 
-$(MODEL_BUILD)/pipeline_%.m: $(MODEL_DIR)/wqm_pipeline.m
+$(MODEL_BUILD)/pipeline_%.m: $(MODEL_DIR)/wqm_pipeline.m $(MODEL_DIR)/model.mk
 	@mkdir -p $(MODEL_BUILD)
 	sed -e '' $(MODEL_EDITS_pipeline_$*) $< > $@.tmp
 	mv $@.tmp $@
@@ -75,6 +90,7 @@ $(addprefix $(MODEL_BUILD)/,$(addsuffix .pass,$(MODEL_PASS_RUNS))): $(MODEL_BUIL
 $(MODEL_BUILD)/protocol_no_spare.pass: MODEL_EXPECTED = some context is free, or a completion will free one
 $(MODEL_BUILD)/protocol_strict_order.pass: MODEL_EXPECTED = a waiting add-work gets a free entry
 $(MODEL_BUILD)/pipeline_merge.pass: MODEL_EXPECTED = the sequential tables
+$(MODEL_BUILD)/pipeline_quick_stale.pass: MODEL_EXPECTED = group read differs from the sequential tables
 $(addprefix $(MODEL_BUILD)/,$(addsuffix .pass,$(MODEL_FAIL_RUNS))): $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
 	rm -f $@
 	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1; test $$? -ne 124

@@ -491,6 +491,254 @@ def test_quick_return_revision_inserts_at_the_group_head():
         assert list(model.groups[1]) == ([first, second] if expect_head else [second, first])
 
 
+def quick_model():
+    model = WqmModel(quick_return=True)
+    model.reg_write(REG_CONTROL, 1)
+    return model
+
+
+def test_quick_control_bit_reads_back_and_clears_on_core_reset():
+    base = WqmModel()
+    base.reg_write(REG_CONTROL, 1)
+    assert base.reg_read(REG_CONTROL) == 0
+    model = WqmModel(quick_return=True)
+    assert model.reg_read(REG_CONTROL) == 0
+    model.reg_write(REG_CONTROL, 1)
+    assert model.reg_read(REG_CONTROL) == 1
+    model.reg_write(REG_CONTROL, 0)
+    assert model.reg_read(REG_CONTROL) == 0
+    model.reg_write(REG_CONTROL, 1)
+    model.reset()
+    assert model.reg_read(REG_CONTROL) == 0
+
+
+def test_snapshot_write_leaves_the_quick_bit_alone():
+    model = WqmModel(quick_return=True)
+    add(model, 0, UNTAGGED, 1)
+    model.reg_write(REG_CONTROL, 3)
+    assert model.reg_read(REG_CONTROL) == 0
+    assert model.reg_read(COUNTER_BASE + COUNTER_NAMES.index("adds")) == 1
+    model.reg_write(REG_CONTROL, 1)
+    add(model, 0, UNTAGGED, 1)
+    model.reg_write(REG_CONTROL, 2)
+    assert model.reg_read(REG_CONTROL) == 1
+    assert model.reg_read(COUNTER_BASE + COUNTER_NAMES.index("adds")) == 2
+
+
+def test_quick_bit_needs_both_the_request_and_the_control_bit():
+    model = quick_model()
+    first = add(model, 0, UNTAGGED, 1)
+    second = add(model, 0, UNTAGGED, 1)
+    held = get(model, 0)
+    assert held == first
+    model.tag_switch(0, DESCHEDULE, group=1, quick=0)
+    assert list(model.groups[1]) == [second, first]
+    assert get(model, 1) == second
+    model.reg_write(REG_CONTROL, 0)
+    model.tag_switch(1, DESCHEDULE, group=1, quick=1)
+    assert list(model.groups[1]) == [first, second]
+
+
+def test_quick_return_into_an_empty_group_joins_the_ready_list_tail():
+    model = quick_model()
+    for group in (10, 11, 12):
+        model.write_class(group, 1)
+    a = add(model, 0, UNTAGGED, 10)
+    add(model, 0, UNTAGGED, 11)
+    held = add(model, 0, UNTAGGED, 13)
+    model.write_mask(0, 1 << 0)
+    assert get(model, 0) == held
+    model.tag_switch(0, DESCHEDULE, group=12, quick=1)
+    assert list(model.ready[1]) == [10, 11, 12]
+    assert list(model.groups[12]) == [held]
+    assert model.entries[held].group == 12
+    model.check()
+    assert get(model, 1) == a
+
+
+def test_quick_return_into_a_listed_group_keeps_its_ready_list_place():
+    model = quick_model()
+    a = add(model, 0, UNTAGGED, 20)
+    b = add(model, 0, UNTAGGED, 21)
+    add(model, 0, UNTAGGED, 20)
+    assert get(model, 0) == a
+    assert list(model.ready[0]) == [21, 20]
+    model.tag_switch(0, DESCHEDULE, group=20, quick=1)
+    assert list(model.ready[0]) == [21, 20]
+    assert get(model, 1) == b
+    result = model.get_work(2)
+    assert result.entry == a
+    assert split_descriptor(result.descriptor)["group"] == 20
+    model.check()
+
+
+def test_quick_return_of_an_atomic_head_keeps_its_flow_place():
+    model = quick_model()
+    head = add(model, 7, ATOMIC, 2)
+    parked = add(model, 7, ATOMIC, 2)
+    other = add(model, 0, UNTAGGED, 2)
+    assert model.entries[parked].state == PARKED
+    assert get(model, 0) == head
+    model.tag_switch(0, DESCHEDULE, group=2, quick=1)
+    assert list(model.groups[2]) == [head, other]
+    assert list(model.flows[flow_hash(7)]) == [head, parked]
+    assert not model.pending
+    assert get(model, 1) == head
+    model.tag_switch(1, RELEASE)
+    model.complete_all()
+    assert list(model.groups[2]) == [other, parked]
+    model.check()
+
+
+def test_quick_returns_hold_back_a_flow_head_until_the_spare_context_tail_returns():
+    model = quick_model()
+    first = add(model, 0, UNTAGGED, 1)
+    second = add(model, 0, UNTAGGED, 1)
+    spare_work = add(model, 0, UNTAGGED, 1)
+    head = add(model, 9, ORDERED, 1)
+    assert get(model, 0) == first
+    assert get(model, 1) == second
+    for context in (0, 1):
+        assert model.tag_switch(context, SWITCH, tag=9, kind=ATOMIC).grants == []
+        assert model.contexts[context].state == WAIT_HEAD
+
+    # quick returns by the spare context starve the flow head
+    for _ in range(10):
+        assert get(model, 2) == spare_work
+        model.tag_switch(2, DESCHEDULE, group=1, quick=1)
+        model.complete_all()
+        assert list(model.groups[1]) == [spare_work, head]
+        assert [model.contexts[context].state for context in (0, 1)] == [WAIT_HEAD, WAIT_HEAD]
+
+    # the amended rule: tail return, then release of the flow head
+    assert get(model, 2) == spare_work
+    model.tag_switch(2, DESCHEDULE, group=1, quick=0)
+    assert get(model, 2) == head
+    model.tag_switch(2, RELEASE)
+    model.complete_all()
+    assert model.contexts[0].state == HOLDING
+    model.check()
+
+
+def test_parked_work_joins_at_the_tail_while_quick_is_set():
+    model = quick_model()
+    head = add(model, 5, ORDERED, 3)
+    parked = add(model, 5, ATOMIC, 3)
+    queued = add(model, 0, UNTAGGED, 3)
+    assert get(model, 0) == head
+    model.tag_switch(0, RELEASE, quick=1)
+    model.complete_all()
+    assert list(model.groups[3]) == [queued, parked]
+
+
+def test_switch_and_release_ignore_the_quick_bit():
+    model = quick_model()
+    entry = add(model, 0, UNTAGGED, 4)
+    add(model, 0, UNTAGGED, 4)
+    get(model, 0)
+    result = model.tag_switch(0, SWITCH, tag=9, kind=ORDERED, quick=1)
+    assert result.grants == [0]
+    assert model.contexts[0].state == HOLDING
+    assert len(model.groups[4]) == 1
+    model.tag_switch(0, RELEASE, quick=1)
+    assert model.entries[entry].state == "free"
+
+
+@pytest.mark.parametrize("join_first", (False, True))
+def test_quick_return_and_a_join_completion_commute(join_first):
+    model = quick_model()
+    head = add(model, 6, ORDERED, 8)
+    parked = add(model, 6, ATOMIC, 9)
+    returned = add(model, 0, UNTAGGED, 1)
+    assert get(model, 0) == head
+    assert get(model, 1) == returned
+    model.tag_switch(0, RELEASE)
+    assert list(model.pending) and not model.groups.get(9)
+    if join_first:
+        model.complete_all()
+    model.tag_switch(1, DESCHEDULE, group=9, quick=1)
+    model.complete_all()
+    assert list(model.groups[9]) == [returned, parked]
+    model.check()
+
+
+def test_quick_returns_stack_at_the_head():
+    model = quick_model()
+    entries = [add(model, 0, UNTAGGED, 5) for _ in range(4)]
+    for context in range(3):
+        assert get(model, context) == entries[context]
+    for context in range(3):
+        model.tag_switch(context, DESCHEDULE, group=5, quick=1)
+    assert list(model.groups[5]) == [entries[2], entries[1], entries[0], entries[3]]
+    model.check()
+
+
+def random_requests(seed, count=1500):
+    rng = random.Random(seed)
+    tags = [0, 1, 1 << 10 | 1, 2]
+    requests = []
+    for _ in range(count):
+        choice = rng.random()
+        context = rng.randrange(6)
+        if choice < 0.25:
+            kind = rng.choice((ORDERED, ATOMIC, UNTAGGED))
+            requests.append(("add", make_descriptor(rng.getrandbits(64), rng.choice(tags), kind,
+                                                    rng.randrange(4))))
+        elif choice < 0.55:
+            requests.append(("get", context))
+        elif choice < 0.9:
+            op = rng.choice((SWITCH, DESCHEDULE, DESCHEDULE, RELEASE, RELEASE))
+            if context == 5 and op == SWITCH:
+                op = DESCHEDULE
+            requests.append(("switch", context, op, rng.choice(tags),
+                             rng.choice((ORDERED, ATOMIC, UNTAGGED)), rng.randrange(4),
+                             rng.randrange(2)))
+        else:
+            requests.append(("complete",))
+    return requests
+
+
+def run_requests(model, requests, quick_seen):
+    outcomes = []
+    for request in requests:
+        if request[0] == "add":
+            if len(model.used) >= 30:
+                continue
+            result = model.add_work(request[1])
+        elif request[0] == "get":
+            result = model.get_work(request[1])
+        elif request[0] == "switch":
+            _, context, op, tag, kind, group, quick = request
+            if model.contexts[context].state in (WAIT_LEAVE, WAIT_HEAD):
+                continue
+            result = model.tag_switch(context, op, tag=tag, kind=kind, group=group,
+                                      quick=quick if quick_seen else 0)
+        else:
+            if not model.pending:
+                continue
+            result = model.complete()
+        outcomes.append((result.status, result.descriptor, result.entry, tuple(result.grants)))
+        model.check()
+    return outcomes
+
+
+@pytest.mark.parametrize("seed", range(3))
+def test_quick_bit_changes_nothing_while_control_is_clear(seed):
+    requests = random_requests(seed)
+    reference = run_requests(WqmModel(), requests, quick_seen=False)
+    assert run_requests(WqmModel(), requests, quick_seen=True) == reference
+    assert run_requests(WqmModel(quick_return=True), requests, quick_seen=True) == reference
+
+
+@pytest.mark.parametrize("seed", range(3))
+def test_quick_return_random_traffic_keeps_the_rules(seed):
+    requests = random_requests(seed)
+    model = quick_model()
+    outcomes = run_requests(model, requests, quick_seen=True)
+    assert outcomes != run_requests(WqmModel(), requests, quick_seen=True)
+    assert model.counters["deschedules"] > 40
+
+
 # random traffic
 
 def drain(model, contexts, owed):

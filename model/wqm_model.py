@@ -396,10 +396,10 @@ class WqmModel:
 
     def reg_write(self, address, data):
         if address == REG_CONTROL:
-            if self.quick_return:
-                self.quick_enable = data & 1
             if data >> 1 & 1:
                 self.snapshot = dict(self.counters)
+            elif self.quick_return:
+                self.quick_enable = data & 1
         elif REG_MASK <= address < REG_MASK + NUM_CONTEXTS:
             self.write_mask(address - REG_MASK, data)
         elif REG_CLASS <= address < REG_CLASS + NUM_GROUPS:

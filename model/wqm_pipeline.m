@@ -25,6 +25,18 @@ const
   -- two writes to one row in one cycle: the younger operation's fields land last
   YOUNGER_WINS: true;
 
+  -- quick-return revision: a deschedule may insert at the head of its group
+  QUICK_RETURN: false;
+
+  -- deschedules of ordered and atomic work as well
+  TAGGED_DESCHEDULES: false;
+
+  -- switches offered at all
+  SWITCHES: true;
+
+  -- a head insert just after a pop of its group takes the new head from the pop
+  QUICK_POP_BYPASS: true;
+
 type
   Ctx: scalarset(CONTEXTS);
   Entry: 0..ENTRIES-1;
@@ -129,6 +141,7 @@ type
     leave: Flow;
     enter: Flow;
     kind: Kind;
+    quick: boolean;
     reads_group: boolean;
     reads_leave: boolean;
     reads_enter: boolean;
@@ -187,6 +200,10 @@ var
 
   stage2: OpRecord;
   stage3: OpRecord;
+
+  -- the entry that the last head insert of each group put there, until a
+  -- get-work pops it (sequential copy only)
+  front: array [Group] of Entry;
   queue: array [QueueIndex] of Completion;
   queue_count: QueueCount;
   held: HeldRead;
@@ -529,6 +546,26 @@ begin
   op.writes_group := true;
 end;
 
+procedure GroupInsertHead(copy: Copy; var op: OpRecord; row: GroupRow);
+var next: GroupRow;
+begin
+  next := row;
+  if row.nonempty then
+    WriteLinksGroupPart(copy, op.entry, row.head);
+  else
+    next.tail := op.entry;
+    undefine next.ready_next;
+    ReadyAppend(copy, op.group);
+  end;
+  next.head := op.entry;
+  next.nonempty := true;
+  op.group_row := next;
+  op.writes_group := true;
+  if copy = SEQ then
+    front[op.group] := op.entry;
+  end;
+end;
+
 procedure Successor(copy: Copy; var op: OpRecord; n: Entry; links: LinksRow; f: Flow);
 var done: Completion;
     found: boolean;
@@ -755,6 +792,10 @@ begin
     assert group_row.nonempty "get-work pops an empty group";
     assert classes[copy].head = op.group "ready list changed under a get-work";
     op.popped := group_row.head;
+    if copy = SEQ & !isundefined(front[op.group]) then
+      assert op.popped = front[op.group] "a get-work after a head insert returns another entry";
+      undefine front[op.group];
+    end;
     contexts[copy][c].entry := group_row.head;
     op.keeps := group_row.head != group_row.tail;
     op.group_row := group_row;
@@ -794,7 +835,11 @@ begin
       FinishSwitch(copy, op, c, op.entry, enter_next, enter_written);
     end;
   case OP_DESCHEDULE:
-    GroupAppend(copy, op, group_row);
+    if op.quick then
+      GroupInsertHead(copy, op, group_row);
+    else
+      GroupAppend(copy, op, group_row);
+    end;
     Grant(copy, op, op.ctx);
   case OP_RELEASE:
     Grant(copy, op, op.ctx);
@@ -1075,6 +1120,7 @@ var full: boolean;
     start_flow: FlowBuffer;
     start_links: LinksBuffer;
     start_store: StoreBuffer;
+    stale_row: GroupRow;
 begin
   start_group := group_buffer;
   start_flow := flow_buffer;
@@ -1082,6 +1128,15 @@ begin
   start_store := store_buffer;
   full := Occupancy(0) > GROUP_LIMIT | Occupancy(1) > FLOW_LIMIT
           | Occupancy(2) > LINKS_LIMIT | Occupancy(3) > STORE_LIMIT;
+
+  -- the group row as it was before a pop of the same group in stage three
+  -- wrote it, for the variant without the pop's direct path to a head insert
+  undefine stale_row;
+  if stage2.valid & stage2.reads_group & stage3.valid then
+    if stage3.op = OP_GET & stage3.group = stage2.group then
+      stale_row := GroupRead(stage2.group);
+    end;
+  end;
 
   -- stage three
   if stage3.valid then
@@ -1104,6 +1159,11 @@ begin
     undefine enter_row;
     if stage2.reads_group then
       group_row := GroupRead(stage2.group);
+      if !QUICK_POP_BYPASS & stage2.op = OP_DESCHEDULE & group_row.nonempty & !isundefined(stale_row.head) then
+        if stage2.quick then
+          group_row.head := stale_row.head;
+        end;
+      end;
       assert SameGroupRow(group_row, stage2.expect_group) "group read differs from the sequential tables";
     end;
     if stage2.reads_leave then
@@ -1308,6 +1368,7 @@ begin
   stage2.valid := false;
   undefine stage3;
   stage3.valid := false;
+  undefine front;
   undefine queue;
   queue_count := 0;
   undefine held;
@@ -1374,7 +1435,7 @@ ruleset c: Ctx do
 
   ruleset k: Kind; f: Flow do
     rule "cycle with switch to ordered or atomic offered"
-      TAGGED_WORK & agents[c] = A_HOLD & (k = ATOMIC | (k = ORDERED & ORDERED_SWITCHES))
+      SWITCHES & TAGGED_WORK & agents[c] = A_HOLD & (k = ATOMIC | (k = ORDERED & ORDERED_SWITCHES))
     ==>
     var request: OpRecord;
     begin
@@ -1388,7 +1449,7 @@ ruleset c: Ctx do
   end;
 
   rule "cycle with switch to untagged offered"
-    !TAGGED_WORK & agents[c] = A_HOLD
+    SWITCHES & !TAGGED_WORK & agents[c] = A_HOLD
   ==>
   var request: OpRecord;
   begin
@@ -1399,9 +1460,9 @@ ruleset c: Ctx do
     Cycle(true, request, false);
   end;
 
-  ruleset g: Group do
+  ruleset g: Group; q: boolean do
     rule "cycle with deschedule offered"
-      !TAGGED_WORK & agents[c] = A_HOLD
+      (!TAGGED_WORK | TAGGED_DESCHEDULES) & agents[c] = A_HOLD & (QUICK_RETURN | !q)
     ==>
     var request: OpRecord;
     begin
@@ -1409,6 +1470,7 @@ ruleset c: Ctx do
       request.op := OP_DESCHEDULE;
       request.ctx := c;
       request.group := g;
+      request.quick := q;
       Cycle(true, request, false);
     end;
   end;
