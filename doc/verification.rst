@@ -32,6 +32,9 @@ Structure
    * - ``tb/bench.mk``
      - ``make bench`` (Verilator), ``make bench-sim`` (four-state
        simulator), ``make bench-trace``
+   * - ``eco/tb_quick_return.patch``
+     - the quick-return revision's changes to the bench, applied to a copy of
+       ``tb/`` (Quick-return revision, below)
    * - ``tests/cases/workload_trace.hex``
      - the committed port trace of the sustained workload
    * - ``tests/cases/make_workload_trace.py``
@@ -241,10 +244,11 @@ runs take about 20 s together.
      - the flow and links write buffers filled to their last entry from two
        banks, discarded requests between appends to one flow bank,
        get-works after a class move with four rows for the group buffer,
-       group rows held in their buffer by reads of their bank, completions
-       arising faster than they issue, and released entries across two
-       blocks of 32 entries (below)
-     - 9,831
+       group rows held in their buffer by reads of their bank, a ready link
+       beside complete group rows of its bank, completions arising faster
+       than they issue, and released entries across two blocks of 32
+       entries (below)
+     - 10,631
      - 0.5
 
 The review cases follow the review's failing cases: R1 builds group 40 ending
@@ -271,7 +275,9 @@ then offers every port in every cycle, with each flow kept stocked. Each item
 costs an add-work, a get-work and a release, and each release queues the next
 parked entry by a completion. The case prints
 ``FIGURE atomic_port_ops_per_kcycle``, the port operations per 1,000 cycles
-free of conflicts, as a measurement and not a check.
+free of conflicts, and ``FIGURE atomic_raw_port_ops_per_kcycle``, the raw
+port rate defined under Sustained workload, as measurements and not
+checks.
 
 The class cases come last. Group 5 holds three entries on class 3's ready list,
 behind group 6 and ahead of group 7, when it moves to class 4 and class 3 then
@@ -325,6 +331,13 @@ numbered from 0, and checks them through the model and the counters alone:
   rows for three cycles, which rule 2 counts, and CONFLICTS must rise by
   exactly three. Get-works on consecutive edges then take every entry, each
   group's first entry and then the appended one, through the same bank.
+- Groups 6, 14 and 5 hold one entry each and stand on class 0 in that
+  order. Add-works on consecutive edges append to 14 and 6, make 13 join
+  behind 5 and append to 14 again, and get-works of contexts 0, 1 and 2
+  follow on the next three edges. The ready link of group 5 lands in entry
+  2 beside complete rows, and the bank rule gives exactly one conflict
+  cycle (Stalls, below). Each context must get the entry of the next
+  listed group, 4, 5 and 5 cycles after its request.
 - Six heads, each with three entries released behind it, are released on
   consecutive edges. Each released entry leaves as a completion that finds the
   next, so the completion queue passes its high mark.
@@ -369,11 +382,68 @@ reaches its limit. It leaves no flow, so the bench predicts no conflict cycle
 and no cycle with a port not ready, and checks both. The directed run predicts
 no conflict cycle for appends to one flow bank with discarded requests between
 them, and none for the get-works after a class move. It predicts rule 2 (a
-write buffer above its limit) in one case only, the three conflict cycles of
-eight appends to one group bank. The random runs and the workload do
-not predict stalls: there the bench checks only that ready falls after a
-transfer, that CONFLICTS does not exceed CYCLES, and the latency of requests
-taken alone.
+write buffer above its limit) in two cases: the three conflict cycles of
+eight appends to one group bank, and the one conflict cycle of the ready-link
+case. The random runs and the workload do not predict stalls: there the bench
+checks only that ready falls after a transfer, that CONFLICTS does not exceed
+CYCLES, and the latency of requests taken alone.
+
+The ready-link case follows the group buffer entry by entry. The first
+add-work issues in cycle *t* and each operation issues in the cycle of its
+transfer unless the bank rule holds it. A row read for its missing fields in
+one cycle arrives in the next, since the macro returns a row in the cycle
+after its address, and the entry is complete from then on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Issues (group bank read)
+     - Entries at the start (row)
+     - New rows and merges
+     - Retired
+   * - *t*
+     - add-work, append to 14 (6)
+     - none
+     - none
+     - none
+   * - *t+1*
+     - add-work, append to 6 (6)
+     - none
+     - none
+     - none
+   * - *t+2*
+     - add-work, 13 joins behind 5 (5)
+     - none
+     - row 14 into entry 0
+     - none
+   * - *t+3*
+     - add-work, append to 14 (6)
+     - 0 (14)
+     - row 6 into entry 1, then the ready link of 5 into entry 2
+     - none, bank 6 is read
+   * - *t+4*
+     - get-work of context 0, pops 6, which moves behind 13 (6)
+     - 0 (14), 1 (6), 2 (5, link only)
+     - row 13 into entry 3
+     - bank 5 is idle and holds no complete row, so row 5 presents its read
+   * - *t+5*
+     - none: four entries are above the limit of three (rule 2)
+     - 0 (14), 1 (6), 2 (5), 3 (13)
+     - row 14 merges into entry 0, the ready link of 13 into entry 3
+     - bank 6 writes entry 0, which stays through its merge; bank 5 writes
+       entry 2, its lowest complete entry
+   * - *t+6*
+     - get-work of context 1, pops 14 (6)
+     - 0 (14), 1 (6), 3 (13)
+     - row 6 merges into entry 1
+     - bank 5 writes entry 3
+
+From *t+6* on the buffer holds at most three entries, so the case has one
+conflict cycle, and the get-works of contexts 1 and 2 respond one cycle
+late. A ready link that took entry 3 or above would leave row 13 in entry 2,
+so bank 5 would write row 13 in *t+5*, the merge would keep it, and the
+buffer would stay above its limit for a second conflict cycle.
 
 Sustained workload
 ------------------
@@ -411,6 +481,10 @@ after the traced window, between the second snapshot and a third.
      - 1000 × (ΔISSUED − ΔCOMPLETIONS − CLASS operations) / (ΔCYCLES −
        ΔCONFLICTS), over the round after the traced window
      - 908.4
+   * - ``raw_port_ops_per_kcycle``
+     - 1000 × (ΔISSUED − ΔCOMPLETIONS − CLASS operations) / (ΔCYCLES −
+       cycles with no request offered), over the same round
+     - 877.7
    * - ``cycles``
      - cycles of the whole run
      - 14,519
@@ -418,8 +492,15 @@ after the traced window, between the second snapshot and a third.
 The raw rate agrees with the estimate of 0.970 in the pipeline chapter
 (sustained rate). The run gives the activity for power.
 
+The raw port rate counts the same port operations per 1,000 cycles in which
+a port request waits, conflict cycles included. A cycle is left out only when
+no request port has valid high at its rising edge, and the bench prints how
+many were left out (none in the round after the traced window, so the
+denominator there is all 2,600 cycles).
+
 The atomic case of the review run gives ``atomic_port_ops_per_kcycle`` 752.6
-over 2,600 cycles with 641 completions. Completions take a quarter of the issue
+and ``atomic_raw_port_ops_per_kcycle`` 750.0 over 2,600 cycles with 641
+completions, 9 conflict cycles and no cycle without a request offered. Completions take a quarter of the issue
 slots there, so the ports get about three operations in four cycles, against
 the requirement of one operation per cycle across add-work, get-work and tag
 switch. The completion stress drains its 300 flows in about 2,800 cycles, and
@@ -446,14 +527,21 @@ Mutants
 -------
 
 Of the sign-off draw of 30 mutants over all modules and 20 in control logic,
-the twelve runs catch 26 and 15 on the frozen RTL, against bars of 26 and 14
-(run ci-24283b7, and the same after the group-buffer case was added to the
-directed run). The directed run catches most of those that the other runs
-missed: the flow buffer's last entry retiring to a wrong row, the links
-buffer's last entry keeping an old row address, reads presented by a
-reserved tag-switch operation and by a context after a get-work with no
-work, the released flag of one entry written with every other flag of its
-block, and a retire that leaves its flag set. The survivors:
+the twelve runs catch 27 and 15 on the frozen RTL, against bars of 26 and 14.
+These figures come from the sign-off command's mutants check run alone
+(``--only mutants``) on the frozen RTL with the bench as described here; run
+ci-24283b7 caught 26 and 15 before the ready-link case was added. The
+directed run catches most of those that the other runs missed: the flow
+buffer's last entry retiring to a wrong row, the links buffer's last entry
+keeping an old row address, reads presented by a reserved tag-switch
+operation and by a context after a get-work with no work, the released flag
+of one entry written with every other flag of its block, a retire that
+leaves its flag set, and the group buffer's second write port (the P2 ready
+link) passing over a free entry 2. The last of these survived every run
+until the ready-link case, whose second get-work responds six cycles after
+its request under the mutant instead of five, as the second conflict cycle
+under Stalls predicts. In ``test=random`` with seed 2 the same mutant gives
+386 conflict cycles instead of 393, which no check reads. The survivors:
 
 .. list-table::
    :header-rows: 1
@@ -477,25 +565,147 @@ block, and a retire that leaves its flag set. The survivors:
    * - launch during initialization
      - no source holds an operation then: the ports are not ready, the
        register side takes no access, and the completion queue is reset
-   * - the group buffer's second write port (the P2 ready link) passing
-       over a free entry 2
-     - the port never loses a row. Its operation issued in the cycle before,
-       with at most three entries held, so at most five are held when it
-       writes and the P3 row takes a sixth. The ready link only lands in a
-       higher entry, which changes which of two partial rows of one bank is
-       filled first and so the cycles of some stalls. In ``test=random``
-       with seed 2 it gives 386 conflict cycles instead of 393 and another
-       port trace from the 15,600th cycle after initialization, but no run
-       predicts stalls in such traffic. Neither the directed case that
-       holds group rows behind reads of their bank nor 600 random bursts of
-       add-works and get-works on six groups in two banks reach it
+
+Quick-return revision
+---------------------
+
+The revision's bench is the base bench with ``eco/tb_quick_return.patch``
+applied to a copy of ``tb/``, run against the revision's RTL. ``tb/`` stays
+the base. The patch was written from the specification's chapter
+Quick-return revision and the Interface document alone. It makes these
+changes:
+
+- the model keeps QUICK for each outcome and inserts the entry of an
+  accepted deschedule at the head of its group when QUICK and the request's
+  ``ts_req_quick`` are both set. A group that was empty joins the tail of its
+  ready list, and one that held entries keeps its place there;
+- a CONTROL write floats like a MASK write, from its announcement to
+  ``reg_ack``, against every deschedule with ``ts_req_quick`` set, so both
+  values are tried for a deschedule that issues while the write is in
+  progress. A core reset clears QUICK in the model, and a register-port
+  reset leaves it;
+- snapshot writes carry the QUICK value that the bench last wrote, and the
+  register run expects CONTROL to read QUICK in bit 0;
+- the random runs write a random QUICK at each of their register writes in
+  traffic;
+- the directed run ends with the cases below, which ``+test=quick`` also
+  runs alone, one group of them with ``+quick_case=NAME``.
+
+Every case starts after a core reset, sets QUICK and checks the order in
+which get-works of single contexts take the work, besides the model's checks
+of every response and grant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Case
+   * - ``bit``
+     - CONTROL reads 0 after a core reset and 1 once written. A deschedule
+       with ``ts_req_quick`` set returns its entry ahead of two queued ones,
+       one with the bit clear appends it, and with QUICK cleared a
+       deschedule with the bit set appends it too
+   * - ``empty``
+     - a quick deschedule into an empty group, which must join its ready
+       list behind the group already listed
+   * - ``pop``
+     - a get-work of the only listed group (three entries, then one) and a
+       quick deschedule into it, transferred 2 and 1 edges before, on the
+       same edge and 1, 2 and 3 edges after. The get-work returns the
+       returned entry only when the deschedule was transferred first, and
+       the group then gives the rest in order; a group left empty by the pop
+       must give the returned entry
+   * - ``append``
+     - add-works to the same group on the edges before and after a quick
+       deschedule, and both after it, into a group that is empty or holds
+       one entry. The group gives the returned entry, its own, then the
+       appended ones in transfer order
+   * - ``class``
+     - a quick deschedule sent when ``reg_req`` rises for a CLASS write that
+       moves the group to class 3. Contexts that see only class 3 must get
+       the returned entry first, in either order of the two. Then a quick
+       deschedule into an empty group followed by a CLASS write that moves
+       it to class 4
+   * - ``completion``
+     - the release of an atomic flow head, whose parked successor joins a
+       group by a completion, and a quick deschedule into that group on the
+       next edge or the edge before, into a group that is empty or holds one
+       entry. The returned entry must come first and the successor last
+   * - ``flow``
+     - a quick deschedule of an ordered flow head, behind which stands
+       parked atomic work, and then ordered work whose switch waits. Once the
+       returned head is taken again and released, the atomic successor must
+       be queued and the waiting switch must be granted
+   * - ``traffic``
+     - QUICK written 16 times at random points of traffic in which 60% of
+       tag-switch requests are deschedules and a third of those set
+       ``ts_req_quick``, then the counters
+   * - ``resets``
+     - a core reset in traffic with QUICK set, after which CONTROL must read
+       0 and a quick deschedule append; a CONTROL write asked for during a
+       second core reset, taken once initialization ends, after which a
+       quick deschedule must insert at the head; a register-port reset in
+       traffic with QUICK set, with a CONTROL read asked for during it that
+       must read 1 on its first edge after the reset, and head insertion
+       afterwards
+
+The workload run of the patched bench must still match the committed port
+trace, since QUICK stays 0 there and the patch changes neither its stimulus
+nor its CONTROL writes.
+
+The patched bench was run against the revision's RTL, which is the base RTL
+with ``eco/quick_return.patch`` applied to a copy of ``rtl/``. Its twelve
+runs take about 26 s together in Verilator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Result
+   * - ``+test=quick``, each group of cases alone
+     - all nine pass
+   * - ``test=workload``
+     - passes, and matches the committed port trace cycle for cycle
+   * - ``test=random`` seeds 1 and 2, ``ordering``, ``back_to_back``,
+       ``review``, ``registers``, ``core_reset``, ``reg_reset``, ``limits``,
+       ``directed``
+     - pass
+   * - ``test=random`` seed 3, ``reg_clk`` at 9.93 ns
+     - fails at cycle 17,289 (open, the bench's miss, below)
+
+On the base RTL the patched bench fails seven of the eight groups of cases
+that were run there, as it must, because the base ignores QUICK. Only
+``empty`` passes, since a head insert into an empty group is the same
+operation as a tail insert. ``flow`` was added later and was not run on the
+base RTL.
+
+The failing random run is the bench's miss and not the revision's. A
+get-work of context 23 returns a parked atomic entry of flow 0 that the
+model still holds behind other entries. A copy of the bench that prints the
+issued operations shows what the revision did. A switch completion put a
+waiting entry back at the tail of flow 0 in cycle 17,199, one cycle before
+the add-work of the atomic entry issued, so two released entries stood
+ahead of it. Their leave completions and the join completion of the atomic
+entry issued in cycles 17,277, 17,281 and 17,285. Each followed its cause
+after at most one port operation plus one for each completion queued ahead
+of it, as the issue round robin of the pipeline chapter allows. No outcome
+left in the model held that flow order, so the set ran out of outcomes. With
+the model's completion bound one port operation looser the run passes, and
+with QUICK held at 0 (the same random draws, other traffic) it passes too.
+The model prunes completion orders too tightly in this traffic, and the run
+stays a listed miss until the model is fixed. The base bench passes seeds 4
+to 24 with the same ``reg_clk`` on the base RTL.
 
 What the bench does not check
 -----------------------------
 
 - Scan shift, ``scan_out`` and the shift mode.
-- The quick-return revision. The base revision's ignoring of
-  ``ts_req_quick`` is checked for deschedules only.
+- On the quick-return revision, a CONTROL write cut by a core reset or a
+  register-port reset. No case cuts one, because the model would have to
+  learn the outcome by reading CONTROL back.
+- On the base revision, that ``ts_req_quick`` is ignored by switches and
+  releases, and that a written CONTROL bit 0 changes no deschedule (the
+  register run only reads it back as 0).
 - Stalls in random traffic and rule 2 outside the directed cases, and with
   them the order in which the write buffers retire and fill rows of one
   bank. The exact issue cycle of an add-work or of a completion without a
@@ -519,5 +729,7 @@ Open findings
 
 The ports get 908.4 operations per 1,000 conflict-free cycles on the
 sustained workload and 752.6 on atomic flows with work always waiting,
-because completions share the one issue slot (design review S3). These are
-figures, not checks, so the runs pass.
+because completions share the one issue slot (design review S3). Counted
+over every cycle in which a port request waits, conflict cycles included,
+the rates are 877.7 and 750.0. These are figures, not checks, so the runs
+pass.

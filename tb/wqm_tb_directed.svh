@@ -257,6 +257,50 @@
     wait_quiet(what);
   endtask
 
+  // Groups 6, 14 and 5 hold one entry each, listed on class 0 in that order. Add-works append to 14
+  // and 6, join 13 behind 5 and append to 14 on consecutive edges, and three get-works follow. The
+  // ready link of group 5 takes entry 2, below row 13, and is read while bank 5 is idle, so in the one
+  // conflict cycle bank 5 writes it while the ready link of 13 merges into row 13. A link placed above
+  // row 13 would retire row 13 instead, which the merge keeps, and cost a second conflict cycle.
+  task automatic ready_link_order();
+    int listed[3];
+    int latency[3] = '{4, 5, 5};
+    int at;
+    int prior;
+    int after;
+    string what;
+    what = "ready link beside full group rows of its bank";
+    fresh_core(what);
+    listed[0] = queue_add(0, 6, 0, UNTAGGED, 0);
+    listed[1] = queue_add(0, 14, 0, UNTAGGED, 0);
+    listed[2] = queue_add(0, 5, 0, UNTAGGED, 0);
+    wait_quiet(what);
+    read_conflicts(prior);
+    tick(8);
+    at = cyc + 2;
+    void'(queue_add(0, 14, 0, UNTAGGED, at));
+    void'(queue_add(0, 6, 0, UNTAGGED, at + 1));
+    void'(queue_add(0, 13, 0, UNTAGGED, at + 2));
+    void'(queue_add(0, 14, 0, UNTAGGED, at + 3));
+    for (int c = 0; c < 3; c++)
+      queue_get(c, at + 4 + c);
+    tick(24);
+
+    // each get-work takes the head of the next listed group, and the second and third wait out the
+    // conflict cycle
+    for (int c = 0; c < 3; c++)
+      if (rsp_wid[c] != listed[c] || rsp_cycle[c] - gw_take_cycle[c] != latency[c])
+        fail($sformatf("%s: context %0d gets work %0d %0d cycles after its request, the bank rule gives work %0d after %0d",
+                       what, c, rsp_wid[c], rsp_cycle[c] - gw_take_cycle[c], listed[c], latency[c]));
+    wait_quiet(what);
+    read_conflicts(after);
+    if (after - prior != 1)
+      fail($sformatf("%s: %0d conflict cycles counted, the bank rule gives 1", what, after - prior));
+    hold_each(3, 4, what);
+    release_each(0, 7, what);
+    wait_quiet(what);
+  endtask
+
   // Six heads, each with three entries released behind it, leave on consecutive edges, so
   // completions arise faster than the round robin issues them and the queue passes its high mark.
   task automatic completion_burst();
@@ -362,6 +406,7 @@
     discarded_requests();
     class_move_stall();
     group_buffer_burst();
+    ready_link_order();
     completion_burst();
     released_blocks();
   endtask

@@ -310,14 +310,16 @@
     reg_read_word(REG_COMPLETIONS, completions);
   endtask
 
-  // port operations alone: ISSUED less completions and CLASS operations, per 1,000 cycles free of conflicts
-  function automatic real port_rate(bit [31:0] cycles, bit [31:0] issued, bit [31:0] conflicts, bit [31:0] completions,
+  // Port operations alone: ISSUED less completions and CLASS operations, per 1,000 cycles of the window
+  // less those left out. The port rate leaves out the conflict cycles, the raw port rate only the cycles
+  // in which no request was offered.
+  function automatic real port_rate(bit [31:0] cycles, bit [31:0] issued, bit [31:0] left_out, bit [31:0] completions,
                                     int classes);
-    if (cycles <= conflicts) begin
-      fail("port rate: the window has no cycle free of conflicts");
+    if (cycles <= left_out) begin
+      fail("port rate: the window has no cycle left to count");
       return 0.0;
     end
-    return 1000.0 * real'(int'(issued) - int'(completions) - classes) / real'(cycles - conflicts);
+    return 1000.0 * real'(int'(issued) - int'(completions) - classes) / real'(cycles - left_out);
   endfunction
 
   // the hot phases each use a group, class and flow of their own, apart from the pool, so that
@@ -382,6 +384,7 @@
     int window;
     int done;
     int stalled;
+    int gaps;
     real rate;
     real raw;
     spread_classes(0, 16);
@@ -419,14 +422,18 @@
     // shortened to 400 cycles each to keep the run's time.
     reg_read_word(REG_COMPLETIONS, completions1);
     classes = class_accesses;
+    gaps = offer_gaps;
     for (int kind = 0; kind < 5; kind++)
       workload_phase(kind, 400);
     snapshot_completions(cycles2, issued2, conflicts2, completions2);
+    gaps = offer_gaps - gaps;
     rate = port_rate(cycles2 - cycles1, issued2 - issued1, conflicts2 - conflicts1, completions2 - completions1,
                      class_accesses - classes);
     $display("FIGURE port_ops_per_kcycle %0.1f", rate);
-    note($sformatf("port window: %0d cycles, %0d issued, %0d completions, %0d conflict cycles, %0.1f operations per 1,000 cycles with completions",
-                   cycles2 - cycles1, issued2 - issued1, completions2 - completions1, conflicts2 - conflicts1,
+    rate = port_rate(cycles2 - cycles1, issued2 - issued1, gaps, completions2 - completions1, class_accesses - classes);
+    $display("FIGURE raw_port_ops_per_kcycle %0.1f", rate);
+    note($sformatf("port window: %0d cycles, %0d issued, %0d completions, %0d conflict cycles, %0d cycles with no request offered, %0.1f operations per 1,000 cycles with completions",
+                   cycles2 - cycles1, issued2 - issued1, completions2 - completions1, conflicts2 - conflicts1, gaps,
                    1000.0 * real'(issued2 - issued1) / real'((cycles2 - cycles1) - (conflicts2 - conflicts1))));
   endtask
 
@@ -1304,6 +1311,7 @@
     bit [31:0] completions1;
     int next;
     int empty0;
+    int gaps;
     real rate;
     string what;
     what = "atomic flows with work always waiting";
@@ -1325,13 +1333,17 @@
     atomic_stream(400, 5 * ATOMIC_FLOWS, next);
     snapshot_completions(cycles0, issued0, conflicts0, completions0);
     empty0 = board.one().count[COUNT_EMPTY];
+    gaps = offer_gaps;
     atomic_stream(2000, 5 * ATOMIC_FLOWS, next);
     snapshot_completions(cycles1, issued1, conflicts1, completions1);
+    gaps = offer_gaps - gaps;
     rate = port_rate(cycles1 - cycles0, issued1 - issued0, conflicts1 - conflicts0, completions1 - completions0, 0);
     $display("FIGURE atomic_port_ops_per_kcycle %0.1f", rate);
-    note($sformatf("%s: %0d cycles, %0d issued, %0d completions, %0d conflict cycles, %0d get-works found no work",
+    rate = port_rate(cycles1 - cycles0, issued1 - issued0, gaps, completions1 - completions0, 0);
+    $display("FIGURE atomic_raw_port_ops_per_kcycle %0.1f", rate);
+    note($sformatf("%s: %0d cycles, %0d issued, %0d completions, %0d conflict cycles, %0d cycles with no request offered, %0d get-works found no work",
                    what, cycles1 - cycles0, issued1 - issued0, completions1 - completions0, conflicts1 - conflicts0,
-                   board.one().count[COUNT_EMPTY] - empty0));
+                   gaps, board.one().count[COUNT_EMPTY] - empty0));
     gen_on = 0;
     drain_all(what);
   endtask
