@@ -84,8 +84,10 @@ allows for what has been seen so far. A completion or register write that is
 still floating is tried before each later port operation that it can meet on
 a group, flow, class list or context. Outcomes that reach the same state are
 merged, and an outcome is dropped when an output contradicts it. A run fails
-when no outcome is left. The set is bounded by these rules, taken from the
-pipeline chapter:
+when no outcome is left. A floating operation of a merged outcome keeps the
+later of its two limits (port operations and cycles), because it can still
+issue wherever either history allows. The set is bounded by these rules,
+taken from the pipeline chapter:
 
 - completions issue in the order in which they arise;
 - at most one port operation issues between a completion's cause and the
@@ -119,9 +121,17 @@ placement that it admits without need multiplies the outcomes. A looser
 completion bound (four port operations, and two more for each completion
 queued ahead) took the ordering run with seeds 3 and 8 past the cap, and the
 cut dropped the outcome that the design had taken. With the bound above the
-ordering run peaks at 690 outcomes over seeds 1 to 20, and no run reaches the
-cap. The bound is exact for the current RTL: with no port operation allowed,
-or one whatever the queue holds, runs fail.
+twelve runs peak at 140 outcomes (``test=random`` with seed 3). Over seeds 1
+to 20 the ordering run peaks
+at 360 or fewer, except for seeds 15, 5 and 16 at 1,470, 2,124 and 3,528.
+Seeds 5 and 16 are cut and still pass. These peaks are higher than before
+the merge kept the later limit (690 over the same seeds), because a merged
+outcome used to hold each floating operation to the earliest cause of either
+history, which is tighter than the pipeline chapter allows (Quick-return
+revision, below). The bound is exact for the current RTL: with no port
+operation allowed, or one whatever the queue holds, runs fail. With the
+first of these, 11 of the twelve runs (all but ``limits``) and the ordering
+run with seeds 1 to 5 fail.
 
 Checks
 ------
@@ -666,12 +676,10 @@ runs take about 26 s together in Verilator:
      - all nine pass
    * - ``test=workload``
      - passes, and matches the committed port trace cycle for cycle
-   * - ``test=random`` seeds 1 and 2, ``ordering``, ``back_to_back``,
+   * - ``test=random`` seeds 1 to 3, ``ordering``, ``back_to_back``,
        ``review``, ``registers``, ``core_reset``, ``reg_reset``, ``limits``,
        ``directed``
-     - pass
-   * - ``test=random`` seed 3, ``reg_clk`` at 9.93 ns
-     - fails at cycle 17,289 (open, the bench's miss, below)
+     - pass (seed 3 failed at cycle 17,289 before the merge fix, below)
 
 On the base RTL the patched bench fails seven of the eight groups of cases
 that were run there, as it must, because the base ignores QUICK. Only
@@ -679,22 +687,31 @@ that were run there, as it must, because the base ignores QUICK. Only
 operation as a tail insert. ``flow`` was added later and was not run on the
 base RTL.
 
-The failing random run is the bench's miss and not the revision's. A
-get-work of context 23 returns a parked atomic entry of flow 0 that the
-model still holds behind other entries. A copy of the bench that prints the
-issued operations shows what the revision did. A switch completion put a
-waiting entry back at the tail of flow 0 in cycle 17,199, one cycle before
-the add-work of the atomic entry issued, so two released entries stood
-ahead of it. Their leave completions and the join completion of the atomic
-entry issued in cycles 17,277, 17,281 and 17,285. Each followed its cause
-after at most one port operation plus one for each completion queued ahead
-of it, as the issue round robin of the pipeline chapter allows. No outcome
-left in the model held that flow order, so the set ran out of outcomes. With
-the model's completion bound one port operation looser the run passes, and
-with QUICK held at 0 (the same random draws, other traffic) it passes too.
-The model prunes completion orders too tightly in this traffic, and the run
-stays a listed miss until the model is fixed. The base bench passes seeds 4
-to 24 with the same ``reg_clk`` on the base RTL.
+The random run with seed 3 failed at cycle 17,289 until the merge of
+outcomes was corrected, and the fault was the bench's. A get-work of context
+23 returned a parked atomic entry of flow 0 that the model still held behind
+other entries. A copy of the bench that prints the issued operations shows
+what the revision did. A switch completion put a waiting entry back at the
+tail of flow 0 in cycle 17,199, one cycle before the add-work of the atomic
+entry issued, so two released entries stood ahead of it. Their leave
+completions and the join completion of the atomic entry issued in cycles
+17,277, 17,281 and 17,285. Each followed its cause after at most one port
+operation plus one for each completion queued ahead of it, as the issue round
+robin of the pipeline chapter allows.
+
+The outcome that followed this order was merged with one that had reached
+the same state by issuing both leave completions before the get-work of
+context 1, an order that the issue cycles shown by later outputs ruled out.
+The merge kept the earlier cause of each floating completion of the two
+outcomes, so the bound of the join completion was counted from a cause that
+the surviving history never had. The join completion then had to issue
+before the get-work of context 18, which in fact issued one cycle ahead of
+it, and the outcome set ran out. The bound itself was right. The merged
+outcome now keeps the later of the two limits of each floating operation,
+which admits exactly the places that either history allows, and the run
+passes with the bound unchanged. The fix is in the base bench as well, since
+the merge is shared, and ``eco/tb_quick_return.patch`` was made again
+against it and applies with no offset or fuzz.
 
 What the bench does not check
 -----------------------------

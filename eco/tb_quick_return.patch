@@ -199,7 +199,7 @@ diff -ruN a/tb/wqm_tb_model.sv b/tb/wqm_tb_model.sv
          fp.g[0] = o.grp;
          r = gg(o.grp);
          if (r.count == 0)
-@@ -1170,6 +1200,14 @@
+@@ -1172,6 +1202,14 @@
        end
      endfunction
  

@@ -1069,13 +1069,15 @@ package wqm_tb_model_pkg;
             m.completions_high = cand[i].completions_high;
           if (cand[i].count[COUNT_REGISTER] > m.count[COUNT_REGISTER])
             m.count[COUNT_REGISTER] = cand[i].count[COUNT_REGISTER];
+          // Keep the later limit of each floating operation, since it may still issue wherever either
+          // history lets it. The earlier cause would count port operations from a point that one history never had.
           foreach (m.pend[j]) begin
-            if (cand[i].pend[j].born < m.pend[j].born)
+            if (cand[i].pend[j].born > m.pend[j].born)
               m.pend[j].born = cand[i].pend[j].born;
-            if (cand[i].pend[j].born_op < m.pend[j].born_op)
+            if (cand[i].pend[j].born_op + cand[i].pend[j].window > m.pend[j].born_op + m.pend[j].window) begin
               m.pend[j].born_op = cand[i].pend[j].born_op;
-            if (cand[i].pend[j].window > m.pend[j].window)
               m.pend[j].window = cand[i].pend[j].window;
+            end
             if (cand[i].pend[j].lo < m.pend[j].lo)
               m.pend[j].lo = cand[i].pend[j].lo;
           end
