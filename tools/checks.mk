@@ -1,3 +1,14 @@
 # the reset check's four-state run: the simulator compiles and runs the
 # files that the check lists, with its generated testbench as the top
 RESET_SIM = $(SIM_RUN) --top reset_check_tb --threads $(TOOL_THREADS)
+
+# one session of the place-and-route tool on a script of the project's own,
+# for the hand-off views and the abstract's read-back
+PNR_SCRIPT = $(PNR_EXE) -no_init -no_splash -threads $(TOOL_THREADS) -exit
+
+# the ECO's layout keeps the numbered names of the base's synthesis, which
+# the hints of the patched synthesis give to other logic, so the equivalence
+# check names the register outputs, and the nets that the ECO's compare
+# paired, as the patched synthesis does, and gives every other numbered name
+# a prefix
+ECO_EQ_SCRIPT = $(EQ_SCRIPT) --names-from $(ECO_SYNTH_NETLIST) --pairs $(ECO_RESULTS)/eco_names.tsv

@@ -29,6 +29,12 @@ def options():
     parser.add_argument("--hold", action="append", default=[], help="INPUT=VALUE held through the proof")
     parser.add_argument("--remove-port", action="append", default=[], help="output taken off both designs")
     parser.add_argument("--ignore-cell", action="append", default=[], help="physical cell without logic")
+    parser.add_argument("--names-from", type=Path,
+                        help="the synthesized netlist that the hints describe, when the netlist's numbered names come "
+                             "from another synthesis run: register outputs take its names, other numbered names a prefix")
+    parser.add_argument("--pairs", type=Path,
+                        help="with --names-from: a file of netlist nets and the synthesized nets of the same function, "
+                             "one pair a line, whose names are taken over too")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--wall", type=int, default=1800, help="seconds")
     parser.add_argument("rtl", nargs="+", type=Path)
@@ -51,6 +57,51 @@ def without_ports(text, top, ports):
         if not count:
             sys.exit(f"no output declaration of {port} in the netlist")
     return text
+
+
+INSTANCE = re.compile(r"\n\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S)
+REGISTER = re.compile(r"^(DFF|SDF)")
+OUTPUT = re.compile(r"\.(QN|Q)\s*\(\s*(\\\S+\s|[^)\s]+)\s*\)")
+
+
+def register_outputs(text):
+    """Output net of every register, by instance name."""
+    found = {}
+    for match in INSTANCE.finditer(text):
+        if REGISTER.match(match.group(1)):
+            output = OUTPUT.search(match.group(3))
+            if output:
+                found[match.group(2).strip().lstrip("\\")] = output.group(2).strip()
+    return found
+
+
+def renamed(netlist, synthesized, pairs=None):
+    """The netlist with the register outputs (and the given nets) named as in
+    the synthesized netlist and every other numbered name given a prefix, so
+    that no name pairs two different signals."""
+    theirs = register_outputs(synthesized)
+    mapping = {}
+    for name, net in register_outputs(netlist).items():
+        if name in theirs:
+            mapping[net] = theirs[name]
+    if pairs:
+        used = set(mapping.values())
+        for line in pairs.read_text().splitlines():
+            mine, other = line.split("\t")
+            plain = all(re.fullmatch(r"_\d+_", name) for name in (mine, other))
+            if plain and mine not in mapping and other not in used:
+                mapping[mine] = other
+                used.add(other)
+
+    def rename(match):
+        token = match.group(0)
+        if token in mapping:
+            return mapping[token]
+        if re.fullmatch(r"_\d+_", token):
+            return "layout" + token
+        return token
+
+    return re.sub(r"(?<![\w$\\.])[A-Za-z_][\w$]*(?![\w$])", rename, netlist)
 
 
 def yaml_list(items):
@@ -94,6 +145,8 @@ def main():
         print(f"eqcheck: the RTL leaves open: {line}")
 
     netlist = args.netlist.read_text()
+    if args.names_from:
+        netlist = renamed(netlist, args.names_from.read_text(), args.pairs)
     if args.remove_port:
         netlist = without_ports(netlist, args.top, args.remove_port)
     (inputs / "netlist.v").write_text(netlist)
