@@ -32,6 +32,13 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 include tools/tools.mk
 include flow/flow.mk
 
+# the quick-return revision: eco/eco.mk patches a copy of the RTL and
+# synthesizes it, and flow/eco.mk takes it onto the routed database
+ECO_DIR ?= eco
+-include $(ECO_DIR)/eco.mk
+include flow/eco.mk
+include flow/handoff.mk
+
 # content stamps, so that a stage is redone when the hash of its inputs
 # changes and not when a file is touched ($(1) lists the files, $(2) the
 # settings)

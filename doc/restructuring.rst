@@ -292,3 +292,28 @@ pick for the operation at issue and the group read to the group-table write
 enables (+12.6 ps) and addresses (+33.6 ps). The first gates after that
 register are weak cells that placement does not resize. Clock-tree and
 routing effects are not in these figures.
+
+Quick-return ECO
+----------------
+
+The quick-return revision is not a restructuring for timing, but it is the
+one change made on the routed database, so its effect on the paths is kept
+here. The patch adds the CONTROL bit, a port flop for ``ts_req_quick`` and a
+quick bit in the operation of P2. A deschedule whose quick bit is set writes
+its entry as the group's head rather than its tail, and the link write goes
+from the new entry to the old head rather than from the old tail to the new
+entry. It touches the group pop loop only at its write side: the P3 group
+row (``p3_row``) and the address and data of the links write buffer, which
+the group row in P2 feeds through the bypass. The read side of the loop, from
+the links row of the popped head to the next read address, is unchanged.
+
+The ECO stage (run record "ECO stage on the run 12 database", run eco-1)
+kept the routed logic of the links write buffer and gave 142 of its pins the
+new link row and link entry, which are multiplexers of the old ones. The
+worst setup slack at the 119 changed end points, at SS on the flow's own
+extraction, went from +87.9 ps to +59.1 ps, on the path from the group write
+buffer through the P2 row and the link-row compare to the address of links
+buffer entry 3. With sign-off's extraction the block's worst setup slack at
+SS in ``func`` went from +53.8 ps (run 12) to +51.0 ps (eco-1), on the same
+path as in the base, and hold at FF stayed at +8.7 ps. These figures are of
+a layout that sign-off's equivalence check does not yet pass.

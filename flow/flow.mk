@@ -216,10 +216,19 @@ clock-report-bad:
 # above; every step runs, and any failure fails the target
 SIGNOFF_FLAGS ?=
 
-signoff: gds
+.PHONY: signoff-base
+signoff-base: gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in scan-shift reset-check clock-report route-picture; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	exit $$status
+
+# both levels: the base, and the quick-return revision on the base's routed
+# database (flow/eco.mk); the two sign-off runs go side by side once the
+# base's layout is built
+signoff: gds
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-eco || status=1; \
 	exit $$status

@@ -114,6 +114,46 @@ router's own markers, and the sign-off routing check where it was run.
      - 117 tracks on 112 gcell edges
      - router 260, sign-off 0
      - 22,696 um2, 42%
+   * - eco-trial-1
+     - ECO to GDS on run 12, trial patch
+     - +19.4
+     - 0
+     - +7.4 ps
+     - 28 tracks after the first incremental pass, rerouted
+     - router 260
+     - 22,732 um2, 42%; 466 cells added, 64 removed
+   * - eco-trial-2
+     - ECO to GDS on run 12, trial patch
+     - +28.3
+     - 0
+     - +7.4 ps
+     - 28 tracks after the first incremental pass, rerouted
+     - router 260
+     - 22,713 um2, 42%; 211 cells added, 28 removed
+   * - eco-1
+     - ECO to GDS on run 12, ``eco/quick_return.patch``, rectification; sign-off frozen, parasitics and slack pass, equiv fails (382 registers)
+     - +38.5
+     - 0
+     - +7.4 ps, 2 hold buffers
+     - 37 tracks after the first incremental pass, rerouted
+     - router 260
+     - 22,716 um2, 42%; 247 cells added, 33 removed, none moved; sign-off setup +51.0 ps, hold +8.7 ps
+   * - eco-2
+     - ECO to GDS on run 12, ``eco/quick_return.patch``, cones copied whole
+     - +35.7
+     - 0
+     - +7.4 ps, 2 hold buffers
+     - not recorded
+     - router 260
+     - 22,723 um2, 42%; 442 cells added (goal 300 missed), 139 removed, none moved; sign-off equiv fails (382 registers)
+   * - lef-readback-1
+     - LEF abstracts of run 12 and eco-1 read back
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - the notch free on every layer
    * - ci-ceb7cc4
      - placement
      - +14.3
@@ -167,6 +207,13 @@ typical and FF in ``func``, +1,083 ps in ``shift``, and hold +8.7 ps at FF.
 Run 12 is ``make signoff`` from a clean checkout of commit 24283b7, the
 frozen RTL, with the figures recorded (``--record``). It repeats the layout
 of run 11 exactly and gave SIGNOFF PASS (``signoff_release_24283b7.rst``).
+Runs eco-trial-1, eco-trial-2, eco-1 and eco-2 are ``make eco`` on a copy of the
+routed database of run 12; their slacks are the flow's final report of the
+ECO database, and the hold column gives the hold buffers that the ECO's
+repair added. The first two take a trial patch of the same shape as the
+quick-return revision, and eco-1 and eco-2 take ``eco/quick_return.patch``. Run
+lef-readback-1 reads the LEF abstracts of run 12 and eco-1 back into the
+router.
 The hold column of runs 6 to 12 gives the buffers of the tree stage and of
 the global-route stage. The records in this folder say what the runs decided.
 
@@ -203,6 +250,15 @@ the global-route stage. The records in this folder say what the runs decided.
    * - Whole sign-off of 34d6dca
      - Run 10 repeats run 9 and gives SIGNOFF OPEN with only the mutants
        open, which confirms that run 9's FAIL came from stale open items.
+   * - ECO stage on the run 12 database
+     - The quick-return revision is made on run 12's database by a netlist
+       compare that keeps the routed logic and gives changed pins the new
+       signals (eco-1, 247 cells), not by copying whole cones (eco-trial-1,
+       eco-2, 442 cells). Both eco-1 and eco-2 fail sign-off's equivalence
+       check on the same 382 registers, and the cause is open.
+   * - LEF read-back
+     - The abstract's obstructions are trimmed to the L, and the read-back
+       finds the notch free for the packet-input buffer in both revisions.
    * - Whole sign-off of 24283b7
      - Run 12, on the frozen RTL with the directed bench run, gives SIGNOFF
        PASS. Its figures are now the record in ``runs/signoff.csv``.

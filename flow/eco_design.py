@@ -1,0 +1,28 @@
+#!/usr/bin/env python3
+"""Design description of the quick-return revision: the base's, with every
+RTL file taken from the patched copy."""
+
+import argparse
+import json
+from pathlib import Path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", required=True, type=Path)
+    parser.add_argument("--rtl", required=True, help="folder of the patched RTL, from the project's root")
+    parser.add_argument("--out", required=True, type=Path)
+    args = parser.parse_args()
+
+    design = json.loads(args.design.read_text())
+    rtl = args.rtl.rstrip("/")
+    design["files"] = [f"{rtl}/{Path(name).name}" if name.startswith("rtl/") else name for name in design["files"]]
+    for name in design["files"]:
+        if not Path(name).is_file():
+            raise SystemExit(f"eco design: {name} is missing")
+    args.out.parent.mkdir(parents=True, exist_ok=True)
+    args.out.write_text(json.dumps(design, indent=2) + "\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,184 @@
+ECO stage on the run 12 database
+================================
+
+The quick-return revision is made by ``make eco`` on a copy of the routed
+database of run 12 (``6_final.odb`` of the base). The stage synthesizes the
+patched RTL, compares the two netlists by register and cone, edits the
+database, places the new cells with every other cell locked, joins new flops
+to clock leaves and scan chains, repairs the new nets, routes incrementally,
+fills and writes DEF and GDS. Four runs decided its form, and a fifth
+undid one decision. Runs eco-trial-1
+and eco-trial-2 took a trial patch of the same shape as the revision (a
+CONTROL flop, and head insertion in the group row and the link write) before
+the patch in ``eco/`` existed. Run eco-1 takes that patch.
+
+Cone copy alone (eco-trial-1)
+-----------------------------
+
+The first compare matched each patched gate to a routed gate of the same
+function on matched inputs. It failed on the routed netlist itself, because
+repair had put in inverter pairs and rebuilt gates (``remap``), so 6,951 end
+points of the base's own synthesis looked changed. Matching nets by the
+values of a random simulation (8,192 patterns, the same at registers and
+ports of the same name), with structure only for nets that are nearly
+constant, brought that to 9. On the trial patch 94 end points were changed
+and the cones behind them were copied whole::
+
+   eco: 447 cells added, 1 of them registers
+   eco: 64 dead cells removed
+
+466 cells added, over the budget of 300. The copies repeated the address
+compares and merges of the links write buffer, which the change does not
+alter.
+
+Rectification (eco-trial-2)
+---------------------------
+
+The compare now keeps the routed logic behind each changed end point and
+looks for routed pins whose net is close to a new patched signal (a
+multiplexer of the old one, say). A pin is given the new signal if the
+simulated end points downstream come closer to their patched values and no
+end point that matched stops matching. Only the cones of the new signals are
+copied, and end points that stay apart get their whole cone. On the trial
+patch 97 pins took a new signal and 20 end points were copied whole: 211
+cells added, 28 removed, none moved.
+
+The real patch (eco-1)
+----------------------
+
+.. code-block:: text
+
+   end points changed      119
+   registers added         3
+   gates added             162
+   pins given a new signal 142
+   end points copied whole 16
+   eco: u_issue.p2_op[64]$_SDFF_PP0_ joins chain 6 in front of u_entry.p3_entry\[9\]$_SDFF_PP0_, clock leaf clknet_leaf_81_clk
+   eco: u_ts_port.g_quick.capture_quick$_DFF_P_ joins chain 0 in front of u_ts_port.capture_data\[38\]$_DFF_P_, clock leaf clknet_leaf_62_clk
+   eco: u_csr.quick_enable$_SDFFE_PP0P_ joins chain 3 in front of u_issue.moving_class\[0\]$_SDFFE_PP0P_, clock leaf clknet_leaf_63_clk
+
+A first sign-off run on eco-1 failed ``parasitics`` at every corner::
+
+   fail SS: 5 of 59146 loaded nets have no or partial parasitics (unrouted or open?): clknet_leaf_81_clk, eco_net_0, eco_net_154, net1042, net7536
+
+All five are nets of the new flop ``u_issue.p2_op[64]$_SDFF_PP0_``, the only
+new register with a bus index in its name. The database keeps the routed
+registers' brackets escaped (``p2_op\[50\]``), and the ECO had created the
+new one with bare brackets, which DEF reads as a bus bit, so the extraction
+did not find the flop's pins. The compare now escapes them, and eco-1 was
+made again with the same edits; the figures below are of that second make.
+
+The changed end points are the address and data registers of the links
+write buffer (96), the P3 group row (20), the two tag-switch port slots and
+one grant register. Repair of the new nets, with every base cell and net
+held, added 80 buffers against setup and 2 against hold as estimated from
+the placement. Detailed routing left the 260 markers of the base, all on
+the packet-input pins of the notch edge (run record "L outline").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 12 (base)
+     - eco-1
+   * - Cells added, moved, removed
+     - none
+     - 247, 0, 33
+   * - Nets routed again, by the stage and by sign-off's ``frozen``
+     - none
+     - 510 and 833
+   * - Flow's final setup and hold at SS and FF
+     - +41.3 and +7.4 ps
+     - +38.5 and +7.4 ps
+   * - Worst setup slack at the 119 changed end points, SS, flow extraction
+     - +87.9 ps
+     - +59.1 ps
+   * - Sign-off setup, ``func``, SS, typical and FF
+     - +53.8, +303.4 and +364.6 ps
+     - +51.0, +302.4 and +364.7 ps
+   * - Sign-off setup, ``shift``, SS
+     - +1,083.1 ps
+     - +1,083.1 ps
+   * - Sign-off hold, FF, typical and SS
+     - +8.7, +13.5 and +23.8 ps
+     - +8.7, +13.5 and +23.8 ps
+   * - Sign-off ``frozen`` (pins, pin order, outline, clock tree, placement, M8, M9, V7, V8)
+     - none
+     - pass, with 3 added flops and 33 removed gates excepted
+   * - Sign-off goal ``eco_cells_changed`` (cells added plus moved, at most 300)
+     - none
+     - 247, met
+   * - Router markers
+     - 260
+     - 260
+
+Equivalence is open. ``make eco-eqcheck`` gave no answer on the eco-1
+netlist within its 1,800 s (exit 2)::
+
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1489 s; no-proof no relation between the registers was found
+
+The same check proves the patched synthesis equal to the patched RTL, with
+the same renaming of names, and proves the base's routed netlist equal to
+the base RTL, each in about three minutes (Tools, section Equivalence). The ECO's
+netlist against the patched synthesis is left to sign-off's ``equiv``.
+
+The project's own checks pass on the netlist and database of the first make
+of eco-1, which differs from the second only in the new flop's name in the
+DEF and in the order of the netlist's instances. The scan
+shift check flushes all eight chains (1,236 flops on chains 0, 3 and 6, which
+no longer invert, 1,235 on the other core chains and 87 on chain 7), the
+four-state reset check finds all eight control outputs known in the 400
+cycles after reset, and the clock report, on sign-off's extraction of eco-1,
+gives 31.6 ps of skew on ``clk`` at SS and 18.2 ps at FF (31.1 and 17.9 ps
+on run 12).
+
+The worst setup path of eco-1 is the base's own, from a links buffer address
+to the clock gate of a group write-buffer entry, 2.8 ps worse than in run 12.
+The sign-off figures come from ``signoff run signoff/wqm_eco.toml --only
+parasitics,frozen,goals,slack`` on the second make, in which ``parasitics``,
+``frozen`` and ``slack`` passed and the goal on changed cells was met, and
+from an earlier run with ``corners`` and ``electrical``, which passed on the
+first make. The other goals have no figure in such a run. The constraint
+audit, the function, logic (but for ``frozen``), layout and deck checks of
+``wqm_eco`` were not run, so the revision is not signed off.
+
+Equivalence fails (eco-2)
+-------------------------
+
+Sign-off's ``equiv`` check, run on eco-1 against the patched synthesis,
+failed::
+
+   fail registers: 382 of 8735 registers' next states differ from the synthesised netlist: u_csr.core_rdata[0], u_entry.u_links_buffer.g_entry[0].entry_address[0], ...
+
+The rectification was the first suspect, because it fits the simulated
+patterns rather than the logic. Run eco-2 copies every changed cone whole
+(``ECO_PATCH_OPTIONS = --tries 0``), and failed on exactly the same 382
+registers, so the cause lies elsewhere: in the nets that both forms reuse by
+their simulated values, or in how the check pairs the new registers. It is
+open. The project's own random simulation of the eco-1 netlist drew the same
+patterns as the compare and could not see such a difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-1 (rectification)
+     - eco-2 (cones copied whole)
+   * - End points changed, copied whole
+     - 119, 16
+     - 119, 118
+   * - Cells added by the patch, by repair, removed, moved
+     - 165, 82, 33, 0
+     - 291, 151, 139, 0
+   * - Cells added plus moved (goal at most 300)
+     - 247
+     - 442, missed
+   * - Flow's final setup and hold at SS and FF
+     - +38.5 and +7.4 ps
+     - +35.7 and +7.4 ps
+   * - Sign-off ``equiv`` against the patched synthesis
+     - fail, 382 registers
+     - fail, the same 382 registers
+
+The stage keeps the rectification (eco-1's form) as its default. The build
+folder holds eco-2, whose timing, scan, reset and clock checks were not run.

@@ -1,0 +1,55 @@
+LEF read-back
+=============
+
+The LEF abstract of the block is written by the router's abstract writer
+from the routed database, in the slow-corner session of ``make handoff``.
+Run lef-readback-1 wrote it for run 12 and for eco-1 and read each back into
+the router, to see whether the notch stays free for the packet-input buffer.
+
+Cause
+-----
+
+The writer gives the bounding box as the macro's ``SIZE`` and blocks every
+layer over the whole of it, notch included::
+
+   OBS
+     LAYER M4 ;
+      RECT  0 0 238.14 238.14 ;
+
+Read back so, the block would take the notch on all 20 layers, and the top
+could place nothing there. The read-back check refused this first abstract::
+
+   lef readback: FAIL, the notch above x 119.07 and y 119.07 um holds 20 shapes, such as obstruction on LVTN
+
+Fix
+---
+
+``flow/lef_outline.py`` replaces each obstruction that spans the bounding box
+by the two rectangles of the L, taken from the DEF's die area. The
+technology LEF has no ``OVERLAP`` layer, so no overlap polygon is added.
+The read-back of both trimmed abstracts::
+
+   lef outline: 20 obstructions trimmed to the L outline
+   lef readback: block wqm, 238.14 by 238.14 um, 581 pins with 623 shapes, obstructions on 20 layers
+   lef readback: the notch above x 119.07 and y 119.07 um is free on every layer
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract
+     - Shapes in the notch
+     - Pins
+   * - as written, run 12
+     - 20 obstructions
+     - 581, none in the notch
+   * - trimmed, run 12
+     - none
+     - 581, none in the notch
+   * - trimmed, eco-1
+     - none
+     - 581, none in the notch
+
+The two revisions give the same pins and obstructions. The check also
+refuses the small hand-made abstract in ``tests/cases/lef_bad``
+(``make lef-readback-bad``). Not checked: placing the block and a buffer in
+its notch in a top design, and the abstract against the GDS.
