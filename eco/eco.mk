@@ -9,7 +9,7 @@ ECO_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 ECO_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(ECO_DESIGN_FILES))
 ECO_SYNTH_RTL := $(filter-out tb/%,$(ECO_RTL))
 
-.PHONY: eco-rtl eco-synth eco-bench
+.PHONY: eco-rtl eco-tb eco-synth eco-bench
 
 eco-rtl: $(ECO_STAMP)
 
@@ -22,6 +22,24 @@ $(ECO_STAMP): $(wildcard rtl/*.sv) $(ECO_PATCH)
 	cd $(ECO_RTL_DIR).new && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH)
 	! find $(ECO_RTL_DIR).new -name '*.rej' | grep -q .
 	mv $(ECO_RTL_DIR).new $(ECO_RTL_DIR)
+	touch $@
+
+# the testbench of the revision: tb/ with its patch, in a copy whose root
+# holds tb/ so that the patch applies as it was cut
+ECO_TB_PATCH := eco/tb_quick_return.patch
+ECO_TB_ROOT := $(ECO_BUILD)/bench_source
+ECO_TB_DIR := $(ECO_TB_ROOT)/tb
+ECO_TB_STAMP := $(ECO_TB_DIR)/.patched
+
+eco-tb: $(ECO_TB_STAMP)
+
+$(ECO_TB_STAMP): $(shell find tb -type f) $(ECO_TB_PATCH)
+	rm -rf $(ECO_TB_ROOT) $(ECO_TB_ROOT).new
+	mkdir -p $(ECO_TB_ROOT).new
+	cp -r tb $(ECO_TB_ROOT).new/tb
+	cd $(ECO_TB_ROOT).new && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$(ECO_TB_PATCH)
+	! find $(ECO_TB_ROOT).new -name '*.rej' | grep -q .
+	mv $(ECO_TB_ROOT).new $(ECO_TB_ROOT)
 	touch $@
 
 # synthesis of the patched copy, by the same recipe as the base
@@ -38,19 +56,19 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(ECO_SYNTH_DIR))
 	cat $(ECO_SYNTH_DIR)/results.rpt
 
-# the base testbench on the patched copy, with CONTROL bit 0 as each run
-# leaves it; the workload run compares its port trace with the committed one
+# the revision's testbench on the patched copy, with CONTROL bit 0 as each
+# run leaves it; the workload run compares its port trace with the committed one
 ECO_BENCH_DIR := $(ECO_BUILD)/tb
 ECO_BENCH_PROGRAM := $(ECO_BENCH_DIR)/verilator/bench
 ECO_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-ECO_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ECO_BENCH_FILES := $(patsubst tb/%,$(ECO_TB_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
 ECO_BENCH_LIST := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 ECO_BENCH_THREADS ?= 3
 
-$(ECO_BENCH_PROGRAM): $(ECO_STAMP) design.json $(ECO_BENCH_FILES) $(wildcard tb/*.svh)
+$(ECO_BENCH_PROGRAM): $(ECO_STAMP) $(ECO_TB_STAMP) design.json
 	mkdir -p $(ECO_BENCH_DIR)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
-	  --x-initial unique --x-assign unique --top-module $(ECO_BENCH_TOP) -Itb -O1 -j $(ECO_BENCH_THREADS) \
+	  --x-initial unique --x-assign unique --top-module $(ECO_BENCH_TOP) -I$(ECO_TB_DIR) -O1 -j $(ECO_BENCH_THREADS) \
 	  --build-jobs $(ECO_BENCH_THREADS) --Mdir $(ECO_BENCH_DIR)/verilator -o bench $(ECO_RTL) $(ECO_BENCH_FILES) \
 	  > $(ECO_BENCH_DIR)/build.log 2>&1 || { grep -m 5 '%Error' $(ECO_BENCH_DIR)/build.log; exit 1; }
 

@@ -21,8 +21,8 @@ ECO_PATCH_OPTIONS ?=
 # the patched design description: the base's, with the patched RTL
 eco-design: $(ECO_DESIGN)
 
-$(ECO_DESIGN): design.json $(FLOW_ROOT)/flow/eco_design.py $(ECO_STAMP)
-	python3 $(FLOW_ROOT)/flow/eco_design.py --design design.json --rtl $(ECO_RTL_DIR) --out $@
+$(ECO_DESIGN): design.json $(FLOW_ROOT)/flow/eco_design.py $(ECO_STAMP) $(ECO_TB_STAMP)
+	python3 $(FLOW_ROOT)/flow/eco_design.py --design design.json --rtl $(ECO_RTL_DIR) --bench $(ECO_TB_DIR) --out $@
 
 ECO_INPUTS = $(FLOW_STAMPS)/gds $(ECO_SYNTH_NETLIST) $(FLOW_ROOT)/flow/eco.mk $(FLOW_ROOT)/flow/eco_patch.py $(FLOW_ROOT)/flow/eco.tcl \
   $(FLOW_ROOT)/flow/eco_repair.tcl
