@@ -13,7 +13,8 @@ ECO_LIBS = $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT 
 ECO_LEFS = $(FLOW_LEFS) $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 # --tries 0 makes the compare copy every changed cone whole rather than give
-# routed pins new signals (run eco-2)
+# routed pins new signals (run eco-2); --patterns FILE starts it from the
+# patterns and forced end points that an earlier run saved in prove/
 ECO_PATCH_OPTIONS ?=
 
 .PHONY: eco eco-design
@@ -25,10 +26,11 @@ $(ECO_DESIGN): design.json $(FLOW_ROOT)/flow/eco_design.py $(ECO_STAMP)
 	python3 $(FLOW_ROOT)/flow/eco_design.py --design design.json --rtl $(ECO_RTL_DIR) --out $@
 
 ECO_INPUTS = $(FLOW_STAMPS)/gds $(ECO_SYNTH_NETLIST) $(FLOW_ROOT)/flow/eco.mk $(FLOW_ROOT)/flow/eco_patch.py $(FLOW_ROOT)/flow/eco.tcl \
-  $(FLOW_ROOT)/flow/eco_repair.tcl
+  $(FLOW_ROOT)/flow/eco_repair.tcl $(ECO_PROVE_INPUTS)
 
 eco: gds $(ECO_SYNTH_NETLIST)
 	@test -n "$(ECO_SYNTH_NETLIST)" || { echo "eco: $(ECO_DIR)/eco.mk, which patches and synthesizes the RTL, is missing"; exit 1; }
+	@test -n "$(ECO_PROVE)" || { echo "eco: no proof of the edits is set up (ECO_PROVE)"; exit 1; }
 	@$(call flow_hash,$(ECO_INPUTS)); \
 	if $(call flow_fresh,$(ECO_GDS),$(FLOW_STAMPS)/eco); then \
 	  echo "eco: inputs unchanged"; \
@@ -40,6 +42,7 @@ eco: gds $(ECO_SYNTH_NETLIST)
 	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc; \
 	  python3 $(FLOW_ROOT)/flow/eco_patch.py --routed $(FINAL_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
 	    --inserted $(SCAN_OUTPUTS) $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(ECO_LIBS)) $(ECO_PATCH_OPTIONS) \
+	    --prove "$(ECO_PROVE)" --prove-dir $(ECO_RESULTS)/prove \
 	    --tcl $(ECO_RESULTS)/eco_edits.tcl --report $(ECO_RESULTS)/eco_patch.rpt --names $(ECO_RESULTS)/eco_names.tsv; \
 	  ECO_EDITS=$(ECO_RESULTS)/eco_edits.tcl ECO_CHAINS_IN=$(FLOW_RESULTS)/scan_chains_cts.tsv \
 	    $(FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; \

@@ -73,11 +73,11 @@ proc move {name pin net} {
 
 proc move_port {name net} {
   set bterm [[ord::get_db_block] findBTerm $name]
-  set driver [[$bterm getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "eco: port $name has no driver"
-  }
-  move [[$driver getInst] getName] [[$driver getMTerm] getName] $net
+  set old [$bterm getNet]
+  lappend ::old_nets [$old getName]
+  dict set ::touched [$old getName] 1
+  $bterm disconnect
+  $bterm connect $net
 }
 
 source $::env(ECO_EDITS)

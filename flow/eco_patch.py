@@ -3,13 +3,18 @@
 
 The two netlists share register, macro, clock-gate and port names, but not
 gate or net names, so nets are paired by random simulation from those shared
-points, and by structure where a net is nearly constant.
+points, and by structure where a net is nearly constant. Each plan of edits
+is proved against the resynthesized netlist before it is written.
 """
 
 import argparse
+import ast
 import gzip
+import json
 import random
 import re
+import shlex
+import subprocess
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -60,8 +65,10 @@ def read_directions(lefs):
 
 
 def read_functions(libraries):
-    """Boolean function of every output pin, by master, from Liberty."""
+    """Boolean function of every output pin, by master, from Liberty, compiled
+    and as text."""
     functions = {}
+    expressions = {}
     for library in libraries:
         opener = gzip.open if library.endswith(".gz") else open
         cell = None
@@ -80,7 +87,8 @@ def read_functions(libraries):
                 if found and cell and pin:
                     expression = found.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
                     functions.setdefault(cell, {})[pin] = compile(expression, cell, "eval")
-    return functions
+                    expressions.setdefault(cell, {})[pin] = expression
+    return functions, expressions
 
 
 def function_of(master):
@@ -145,14 +153,20 @@ class Design:
             bit = self.alias[bit]
         return bit
 
-    def simulate(self, functions, width):
+    def simulate(self, functions, width, witnesses=()):
         """A word of random values on every net, the same on both designs for
-        ports, register outputs and macro outputs of the same name."""
-        mask = (1 << width) - 1
+        ports, register outputs and macro outputs of the same name. Each
+        witness adds a pattern with the leaf values that it gives."""
+        mask = (1 << (width + len(witnesses))) - 1
         values = {"1'b0": 0, "1'b1": mask}
 
         def leaf(key):
-            return random.Random(key).getrandbits(width)
+            word = random.Random(key).getrandbits(width + len(witnesses))
+            for index, witness in enumerate(witnesses):
+                if key in witness:
+                    bit = 1 << (width + index)
+                    word = word | bit if witness[key] else word & ~bit
+            return word
 
         for bit in self.inputs:
             values[bit] = leaf(f"port {bit}")
@@ -263,6 +277,177 @@ class Routed(Design):
         return gates
 
 
+def counterexample(designs, points, expressions, seconds):
+    """Leaf values under which the two designs differ at one of the given end
+    points, from an SMT solver, or None when none is found in time. Leaves
+    are ports and the outputs of registers, clock gates and macros, keyed as
+    in the simulation."""
+    definitions = []
+    leaves = set()
+    done = set()
+
+    def symbol(text):
+        return "|" + text.replace("|", "/").replace("\\", "/") + "|"
+
+    def define(design, tag, start):
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if (tag, net) in done or net in CONSTANT:
+                stack.pop()
+                continue
+            driver = design.driver.get(net)
+            if driver is None or is_sequential(design.cells[driver[0]][0]):
+                key = f"port {net}" if driver is None else f"cell {driver[0]} {driver[1]}"
+                leaves.add(key)
+                definitions.append(f"(define-fun {symbol(tag + ' ' + net)} () Bool {symbol(key)})")
+                done.add((tag, net))
+                stack.pop()
+                continue
+            name, pin = driver
+            inputs = design.cell_inputs(name)
+            pending = [source for source in inputs.values() if (tag, source) not in done and source not in CONSTANT]
+            if pending:
+                stack += pending
+                continue
+            expression = expressions.get(design.cells[name][0], {}).get(pin)
+            if expression is None:
+                return False
+
+            def term(node):
+                if isinstance(node, ast.BinOp):
+                    operator = {ast.BitAnd: "and", ast.BitOr: "or", ast.BitXor: "xor"}[type(node.op)]
+                    return f"({operator} {term(node.left)} {term(node.right)})"
+                if isinstance(node, ast.UnaryOp):
+                    return f"(not {term(node.operand)})"
+                source = inputs[node.id]
+                if source in CONSTANT:
+                    return "true" if source == "1'b1" else "false"
+                return symbol(tag + " " + source)
+
+            definitions.append(f"(define-fun {symbol(tag + ' ' + net)} () Bool "
+                               f"{term(ast.parse(expression, mode='eval').body)})")
+            done.add((tag, net))
+            stack.pop()
+        return True
+
+    apart = []
+    for owner, first, second in points:
+        for tag, design, net in (("golden", designs[0], first), ("candidate", designs[1], second)):
+            if net not in CONSTANT and not define(design, tag, net):
+                return None
+        ends = []
+        for tag, net in (("golden", first), ("candidate", second)):
+            ends.append(("true" if net == "1'b1" else "false") if net in CONSTANT else symbol(tag + " " + net))
+        apart.append(f"(not (= {ends[0]} {ends[1]}))")
+    if not apart:
+        return None
+    text = ["(set-option :produce-models true)"]
+    text += [f"(declare-const {symbol(key)} Bool)" for key in sorted(leaves)]
+    text += definitions
+    text += [f"(assert (or {' '.join(apart)}))" if len(apart) > 1 else f"(assert {apart[0]})", "(check-sat)"]
+    text.append(f"(get-value ({' '.join(symbol(key) for key in sorted(leaves))}))")
+    try:
+        result = subprocess.run(["z3", "-in", f"-T:{seconds}"], input="\n".join(text), capture_output=True,
+                                text=True, timeout=seconds + 30)
+    except subprocess.TimeoutExpired:
+        return None
+    if not result.stdout.startswith("sat"):
+        return None
+    return {key: int(value == "true") for key, value in re.findall(r"\(\|([^|]*)\| (true|false)\)", result.stdout)}
+
+
+def verilog_name(net, module):
+    if net in CONSTANT:
+        return net
+    found = re.fullmatch(r"(.+)\[(\d+)\]", net)
+    if found and found.group(1) in module.ranges:
+        return f"{verilog_name(found.group(1), module)}[{found.group(2)}]"
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", net):
+        return net
+    return f"\\{net} "
+
+
+def write_netlist(path, routed, added, edits, register_edits):
+    """The routed netlist with the edits applied, as the database will hold it
+    before placement, for the proof against the patched netlist."""
+    module = routed.module
+    moved = defaultdict(dict)
+    port_moves = {}
+    for name, pin, (_, net) in edits:
+        if name == "PORT":
+            port_moves[pin] = net
+        else:
+            moved[name][pin] = net
+    body = []
+    nets = set()
+
+    def use(net):
+        nets.add(net)
+        return verilog_name(net, module)
+
+    for master, name, pins in module.instances:
+        connections = []
+        for bus, bits in pins.items():
+            names = []
+            for index, bit in enumerate(bits):
+                pin = bus if len(bits) == 1 else f"{bus}[{len(bits) - 1 - index}]"
+                names.append(use(moved[name].get(pin, routed.net(bit))))
+            if not names:
+                connections.append(f".{bus}()")
+            elif len(names) == 1:
+                connections.append(f".{bus}({names[0]})")
+            else:
+                connections.append(f".{bus}({{{', '.join(names)}}})")
+        body.append(f"  {master} {verilog_name(name, netlist.Module(''))}({', '.join(connections)});")
+    for name, master, pins in register_edits:
+        connections = [f".{pin}({use(net)})" for pin, (_, net) in pins.items()]
+        body.append(f"  {master} {verilog_name(name, netlist.Module(''))}({', '.join(connections)});")
+    for cell, (master, inputs, output_pin, output_net) in added.items():
+        connections = [f".{output_pin}({use(output_net)})"]
+        connections += [f".{pin}({use(net)})" for pin, (_, net) in inputs.items()]
+        body.append(f"  {master} {cell}({', '.join(connections)});")
+    for port in routed.output_ports:
+        source = port_moves.get(port, routed.net(port))
+        if source != port:
+            body.append(f"  assign {use(port)} = {use(source)};")
+
+    lines = [f"module {module.name} ({', '.join(module.port_order)});"]
+    for port in module.port_order:
+        span = module.ranges.get(port)
+        width = f" [{span[0]}:{span[1]}]" if span else ""
+        lines.append(f"  {module.ports[port]}{width} {verilog_name(port, netlist.Module(''))};")
+    vectors = set()
+    for net in sorted(nets):
+        found = re.fullmatch(r"(.+)\[(\d+)\]", net)
+        if net in CONSTANT or net in module.ports:
+            continue
+        if found and found.group(1) in module.ranges:
+            if found.group(1) not in module.ports and found.group(1) not in vectors:
+                vectors.add(found.group(1))
+                span = module.ranges[found.group(1)]
+                lines.append(f"  wire [{span[0]}:{span[1]}] {verilog_name(found.group(1), netlist.Module(''))};")
+            continue
+        lines.append(f"  wire {verilog_name(net, module)};")
+    Path(path).write_text("\n".join(lines + body + ["endmodule"]) + "\n")
+
+
+def end_points(patched, name):
+    """Input pins of a patched register, clock gate or macro, or an output
+    port bit, as the proof names them."""
+    if name in patched.cells and is_sequential(patched.cells[name][0]):
+        return [(name, pin) for pin in patched.cell_inputs(name) if pin != "CLK"]
+    if name in patched.output_ports:
+        return [("PORT", name)]
+    return []
+
+
+def patched_net(patched, owner, pin):
+    if owner == "PORT":
+        return patched.net(pin)
+    return patched.cells[owner][1][pin]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--routed", required=True, help="netlist of the routed database")
@@ -277,302 +462,404 @@ def main():
     parser.add_argument("--cone", type=int, default=1500, help="largest cone simulated again for one trial")
     parser.add_argument("--tcl", required=True, help="edits for the database")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prove", help="command that proves an edited netlist against the patched one "
+                        "(it takes --golden, --candidate and --out, and lists the points apart in differs.txt)")
+    parser.add_argument("--prove-dir", help="folder for the edited netlists and the proofs")
+    parser.add_argument("--rounds", type=int, default=20, help="proofs before the patch is given up")
+    parser.add_argument("--patterns", type=Path, help="patterns and forced end points that an earlier run saved, to start from")
     parser.add_argument("--names", help="routed nets and the patched nets of the same function, for the equivalence check")
     args = parser.parse_args()
 
     outputs = read_directions(args.lef)
-    functions = read_functions(args.lib)
+    functions, expressions = read_functions(args.lib)
     routed = Routed(args.routed, args.top, outputs)
     patched = Design(args.patched, args.top, outputs)
     gates = routed.index()
-    routed_values = routed.simulate(functions, args.width)
-    patched_values = patched.simulate(functions, args.width)
+    def compare(witnesses, forced):
+        """One pass of the compare: simulation with the random patterns and the
+        differences that the proof found so far, matching, rectification and
+        the edits."""
+        width = args.width + len(witnesses)
+        routed_values = routed.simulate(functions, args.width, witnesses)
+        patched_values = patched.simulate(functions, args.width, witnesses)
 
-    # A net whose patterns are nearly all 0 or all 1 (a wide compare, say)
-    # is told apart from others of its kind by structure alone.
-    least = 2
+        # A net whose patterns are nearly all 0 or all 1 (a wide compare, say)
+        # is told apart from others of its kind by structure alone.
+        least = 2
 
-    def distinct(value):
-        ones = bin(value).count("1")
-        return least <= ones <= args.width - least
+        def distinct(value):
+            ones = bin(value).count("1")
+            return least <= ones <= width - least
 
-    by_value = {}
-    for net, value in routed_values.items():
-        if net in routed.driver and distinct(value):
-            by_value.setdefault(value, routed.root(net))
+        by_value = {}
+        for net, value in routed_values.items():
+            if net in routed.driver and distinct(value):
+                by_value.setdefault(value, routed.root(net))
 
-    # match every patched net to a routed net, from the shared points forward
-    matched = {}
+        # match every patched net to a routed net, from the shared points forward
+        matched = {}
 
-    def match(net):
-        if net in matched:
-            return matched[net]
-        if net in CONSTANT:
-            matched[net] = net
-            return net
-        value = patched_values.get(net)
-        result = by_value.get(value) if value is not None and distinct(value) else None
-        driver = patched.driver.get(net)
-        if result is not None:
-            pass
-        elif driver is None:
-            if net in patched.inputs:
-                result = routed.root(net)
-        else:
-            name, pin = driver
-            master = patched.cells[name][0]
-            function = function_of(master)
-            if is_sequential(master):
-                if name in routed.cells and pin in routed.cells[name][1]:
-                    result = routed.root(routed.cells[name][1][pin])
-            elif function.startswith("TIEHI"):
-                result = "1'b1"
-            elif function.startswith("TIELO"):
-                result = "1'b0"
+        def match(net):
+            if net in matched:
+                return matched[net]
+            if net in CONSTANT:
+                matched[net] = net
+                return net
+            value = patched_values.get(net)
+            result = by_value.get(value) if value is not None and distinct(value) else None
+            driver = patched.driver.get(net)
+            if result is not None:
+                pass
+            elif driver is None:
+                if net in patched.inputs:
+                    result = routed.root(net)
             else:
-                inputs = patched.cell_inputs(name)
-                if BUFFER.match(function) and len(inputs) == 1:
-                    result = match(next(iter(inputs.values())))
+                name, pin = driver
+                master = patched.cells[name][0]
+                function = function_of(master)
+                if is_sequential(master):
+                    if name in routed.cells and pin in routed.cells[name][1]:
+                        result = routed.root(routed.cells[name][1][pin])
+                elif function.startswith("TIEHI"):
+                    result = "1'b1"
+                elif function.startswith("TIELO"):
+                    result = "1'b0"
                 else:
-                    found = {pin: match(source) for pin, source in inputs.items()}
-                    if all(value is not None for value in found.values()):
-                        result = gates.get((function, pin_key(function, found)))
-        matched[net] = result
-        return result
+                    inputs = patched.cell_inputs(name)
+                    if BUFFER.match(function) and len(inputs) == 1:
+                        result = match(next(iter(inputs.values())))
+                    else:
+                        found = {pin: match(source) for pin, source in inputs.items()}
+                        if all(value is not None for value in found.values()):
+                            result = gates.get((function, pin_key(function, found)))
+            matched[net] = result
+            return result
 
-    def unchanged(net, present):
-        value = patched_values.get(net)
-        if value is not None and distinct(value):
-            return value == routed_values.get(present)
-        return match(net) == routed.root(present)
+        def unchanged(net, present):
+            value = patched_values.get(net)
+            if value is not None and distinct(value):
+                return value == routed_values.get(present)
+            return match(net) == routed.root(present)
 
-    sys.setrecursionlimit(200000)
+        sys.setrecursionlimit(200000)
 
-    # end points: inputs of registers, clock gates and macros, and output ports
-    changed = []
-    new_registers = []
-    for name, (master, connections) in patched.cells.items():
-        if not is_sequential(master):
-            continue
-        if name not in routed.cells:
-            new_registers.append(name)
-            continue
-        routed_connections = routed.cells[name][1]
-        for pin, net in patched.cell_inputs(name).items():
-            if pin == "CLK":
+        # end points: inputs of registers, clock gates and macros, and output ports
+        changed = []
+        new_registers = []
+        for name, (master, connections) in patched.cells.items():
+            if not is_sequential(master):
                 continue
-            present = routed_connections.get(pin)
-            if present is None or not unchanged(net, present):
-                changed.append((name, pin, net))
-    for name in routed.cells:
-        master = routed.cells[name][0]
-        if re.match(r"^(DFF|SDF)", master) and name not in patched.cells:
-            print(f"eco patch: register {name} is gone from the patched netlist")
-    for port in patched.output_ports:
-        if re.sub(r"\[\d+\]$", "", port) in args.inserted:
-            continue
-        present = routed.net(port)
-        if not unchanged(patched.net(port), present):
-            changed.append(("PORT", port, patched.net(port)))
-
-    # Rectification. A routed pin whose net is near a new patched signal (a
-    # mux of the old one, say) is given that signal, if the simulated end
-    # points downstream come closer to the patched values and none that
-    # matched stops matching. The routed logic behind the pin is kept, and
-    # only the new signal's cone is added. End points that stay apart get a
-    # copy of their whole patched cone.
-    current = dict(routed_values)
-    target = {}
-    for name, pin, net in changed:
-        target[(name, pin)] = patched_values.get(net)
-    for name, (master, connections) in routed.cells.items():
-        if is_sequential(master) and name in patched.cells:
+            if name not in routed.cells:
+                new_registers.append(name)
+                continue
+            routed_connections = routed.cells[name][1]
             for pin, net in patched.cell_inputs(name).items():
-                if pin != "CLK" and (name, pin) not in target:
-                    target[(name, pin)] = patched_values.get(net)
-    port_of = defaultdict(list)
-    for port in routed.output_ports:
-        port_of[routed.net(port)].append(port)
-        if re.sub(r"\[\d+\]$", "", port) not in args.inserted:
-            target[("PORT", port)] = patched_values.get(patched.net(port))
-
-    def endpoint_value(owner, pin):
-        if owner == "PORT":
-            return current.get(routed.net(pin), 0)
-        return current.get(routed.cells[owner][1].get(pin), 0)
-
-    def distance(owner, pin):
-        wanted = target.get((owner, pin))
-        if wanted is None:
-            return 0
-        return (endpoint_value(owner, pin) ^ wanted).bit_count()
-
-    # new patched signals in the changed cones
-    fresh = []
-    seen = set()
-    stack = [net for _, _, net in changed]
-    while stack:
-        net = stack.pop()
-        if net in seen or net in CONSTANT:
-            continue
-        seen.add(net)
-        if match(net) is not None:
-            continue
-        value = patched_values.get(net)
-        if value is not None and distinct(value):
-            fresh.append(net)
-        driver = patched.driver.get(net)
-        if driver and not is_sequential(patched.cells[driver[0]][0]):
-            stack += list(patched.cell_inputs(driver[0]).values())
-
-    # routed pins in the changed cones, a few levels deep
-    candidates = []
-    seen = set()
-    frontier = [(name, pin) for name, pin, _ in changed if name != "PORT"]
-    for depth in range(args.depth):
-        following = []
-        for owner, pin in frontier:
-            net = routed.cells[owner][1].get(pin)
-            driver = routed.driver.get(net)
-            if driver is None or is_sequential(routed.cells[driver[0]][0]):
+                if pin == "CLK":
+                    continue
+                present = routed_connections.get(pin)
+                if present is None or not unchanged(net, present):
+                    changed.append((name, pin, net))
+        for name in routed.cells:
+            master = routed.cells[name][0]
+            if re.match(r"^(DFF|SDF)", master) and name not in patched.cells:
+                print(f"eco patch: register {name} is gone from the patched netlist")
+        for port in patched.output_ports:
+            if re.sub(r"\[\d+\]$", "", port) in args.inserted:
                 continue
-            gate = driver[0]
-            for input_pin in routed.cell_inputs(gate):
-                if (gate, input_pin) not in seen:
-                    seen.add((gate, input_pin))
-                    candidates.append((gate, input_pin))
-                    following.append((gate, input_pin))
-        frontier = following
+            present = routed.net(port)
+            if not unchanged(patched.net(port), present):
+                changed.append(("PORT", port, patched.net(port)))
 
-    gate_rank = {}
-    for name, (master, connections) in routed.cells.items():
-        ranks = [routed.order_index.get(net, 0) for pin, net in connections.items() if pin in outputs.get(master, ())]
-        gate_rank[name] = min(ranks) if ranks else 0
+        # Rectification. A routed pin whose net is near a new patched signal (a
+        # mux of the old one, say) is given that signal, if the simulated end
+        # points downstream come closer to the patched values and none that
+        # matched stops matching. The routed logic behind the pin is kept, and
+        # only the new signal's cone is added. End points that stay apart get a
+        # copy of their whole patched cone.
+        current = dict(routed_values)
+        target = {}
+        for name, pin, net in changed:
+            target[(name, pin)] = patched_values.get(net)
+        for name, (master, connections) in routed.cells.items():
+            if is_sequential(master) and name in patched.cells:
+                for pin, net in patched.cell_inputs(name).items():
+                    if pin != "CLK" and (name, pin) not in target:
+                        target[(name, pin)] = patched_values.get(net)
+        port_of = defaultdict(list)
+        for port in routed.output_ports:
+            port_of[routed.net(port)].append(port)
+            if re.sub(r"\[\d+\]$", "", port) not in args.inserted:
+                target[("PORT", port)] = patched_values.get(patched.net(port))
 
-    def forward(gate, overrides):
-        """Values downstream of a gate, and the end points that they reach."""
-        reached = {gate}
-        queue = [gate]
-        endpoints = set()
-        while queue and len(reached) < args.cone:
+        def endpoint_value(owner, pin):
+            if owner == "PORT":
+                return current.get(routed.net(pin), 0)
+            return current.get(routed.cells[owner][1].get(pin), 0)
+
+        def distance(owner, pin):
+            wanted = target.get((owner, pin))
+            if wanted is None:
+                return 0
+            return (endpoint_value(owner, pin) ^ wanted).bit_count()
+
+        # new patched signals in the changed cones
+        fresh = []
+        seen = set()
+        stack = [net for _, _, net in changed]
+        while stack:
+            net = stack.pop()
+            if net in seen or net in CONSTANT:
+                continue
+            seen.add(net)
+            if match(net) is not None:
+                continue
+            value = patched_values.get(net)
+            if value is not None and distinct(value):
+                fresh.append(net)
+            driver = patched.driver.get(net)
+            if driver and not is_sequential(patched.cells[driver[0]][0]):
+                stack += list(patched.cell_inputs(driver[0]).values())
+
+        # routed pins in the changed cones, a few levels deep
+        candidates = []
+        seen = set()
+        frontier = [(name, pin) for name, pin, _ in changed if name != "PORT"]
+        for depth in range(args.depth):
+            following = []
+            for owner, pin in frontier:
+                net = routed.cells[owner][1].get(pin)
+                driver = routed.driver.get(net)
+                if driver is None or is_sequential(routed.cells[driver[0]][0]):
+                    continue
+                gate = driver[0]
+                for input_pin in routed.cell_inputs(gate):
+                    if (gate, input_pin) not in seen:
+                        seen.add((gate, input_pin))
+                        candidates.append((gate, input_pin))
+                        following.append((gate, input_pin))
+            frontier = following
+
+        gate_rank = {}
+        for name, (master, connections) in routed.cells.items():
+            ranks = [routed.order_index.get(net, 0) for pin, net in connections.items() if pin in outputs.get(master, ())]
+            gate_rank[name] = min(ranks) if ranks else 0
+
+        def forward(gate, overrides):
+            """Values downstream of a gate, and the end points that they reach."""
+            reached = {gate}
+            queue = [gate]
+            endpoints = set()
+            while queue and len(reached) < args.cone:
+                name = queue.pop()
+                master = routed.cells[name][0]
+                for pin, net in routed.cells[name][1].items():
+                    if pin not in outputs.get(master, ()):
+                        continue
+                    for port in port_of.get(net, []):
+                        endpoints.add(("PORT", port))
+                    for owner, load_pin in routed.loads.get(net, []):
+                        if is_sequential(routed.cells[owner][0]):
+                            endpoints.add((owner, load_pin))
+                        elif owner not in reached:
+                            reached.add(owner)
+                            queue.append(owner)
+            if queue:
+                return None, None
+            order = sorted(reached, key=lambda name: gate_rank.get(name, 0))
+            view = {}
+            for name in order:
+                view.update(routed.evaluate(functions, name, _Overlay(view, current), overrides))
+            return view, endpoints
+
+        substitutions = {}
+        overrides = {}
+        scored = []
+        for gate, pin in candidates:
+            value = current.get(routed.cells[gate][1][pin], 0)
+            nearest = sorted(fresh, key=lambda net: (value ^ patched_values[net]).bit_count())[:args.tries]
+            for net in nearest:
+                gap = (value ^ patched_values[net]).bit_count()
+                if 0 < gap < width // 32:
+                    scored.append((gap, gate, pin, net))
+        scored.sort(key=lambda item: item[0])
+        print(f"eco patch: {len(fresh)} new signals, {len(candidates)} routed pins searched, {len(scored)} trials", flush=True)
+        for gap, gate, pin, net in scored:
+            if (gate, pin) in overrides:
+                continue
+            trial = dict(overrides)
+            trial[(gate, pin)] = patched_values[net]
+            view, endpoints = forward(gate, trial)
+            if view is None or not endpoints:
+                continue
+            before = {point: distance(*point) for point in endpoints}
+            saved = {net: current[net] for net in view if net in current}
+            current.update(view)
+            after = {point: distance(*point) for point in endpoints}
+            worse = any(before[point] == 0 and after[point] > 0 for point in endpoints)
+            if not worse and sum(after.values()) < sum(before.values()):
+                overrides = trial
+                substitutions[(gate, pin)] = net
+            else:
+                current.update(saved)
+
+        remaining = [(name, pin, net) for name, pin, net in changed if distance(name, pin) > 0]
+
+        # nets whose value the rectification changes are not reused
+        affected = set()
+        queue = [gate for gate, _ in substitutions]
+        seen = set()
+        while queue:
             name = queue.pop()
+            if name in seen:
+                continue
+            seen.add(name)
             master = routed.cells[name][0]
             for pin, net in routed.cells[name][1].items():
-                if pin not in outputs.get(master, ()):
-                    continue
-                for port in port_of.get(net, []):
-                    endpoints.add(("PORT", port))
-                for owner, load_pin in routed.loads.get(net, []):
-                    if is_sequential(routed.cells[owner][0]):
-                        endpoints.add((owner, load_pin))
-                    elif owner not in reached:
-                        reached.add(owner)
-                        queue.append(owner)
-        if queue:
-            return None, None
-        order = sorted(reached, key=lambda name: gate_rank.get(name, 0))
-        view = {}
-        for name in order:
-            view.update(routed.evaluate(functions, name, _Overlay(view, current), overrides))
-        return view, endpoints
+                if pin in outputs.get(master, ()):
+                    affected.add(net)
+                    affected.add(routed.root(net))
+                    for owner, _ in routed.loads.get(net, []):
+                        if not is_sequential(routed.cells[owner][0]):
+                            queue.append(owner)
 
-    substitutions = {}
-    overrides = {}
-    scored = []
-    for gate, pin in candidates:
-        value = current.get(routed.cells[gate][1][pin], 0)
-        nearest = sorted(fresh, key=lambda net: (value ^ patched_values[net]).bit_count())[:args.tries]
-        for net in nearest:
-            gap = (value ^ patched_values[net]).bit_count()
-            if 0 < gap < args.width // 32:
-                scored.append((gap, gate, pin, net))
-    scored.sort(key=lambda item: item[0])
-    print(f"eco patch: {len(fresh)} new signals, {len(candidates)} routed pins searched, {len(scored)} trials")
-    for gap, gate, pin, net in scored:
-        if (gate, pin) in overrides:
-            continue
-        trial = dict(overrides)
-        trial[(gate, pin)] = patched_values[net]
-        view, endpoints = forward(gate, trial)
-        if view is None or not endpoints:
-            continue
-        before = {point: distance(*point) for point in endpoints}
-        saved = {net: current[net] for net in view if net in current}
-        current.update(view)
-        after = {point: distance(*point) for point in endpoints}
-        worse = any(before[point] == 0 and after[point] > 0 for point in endpoints)
-        if not worse and sum(after.values()) < sum(before.values()):
-            overrides = trial
-            substitutions[(gate, pin)] = net
-        else:
-            current.update(saved)
 
-    remaining = [(name, pin, net) for name, pin, net in changed if distance(name, pin) > 0]
+        def plan(forced):
+            """New cells and pin moves: the cones of the new signals, of the end
+            points that stayed apart and of those that the proof found apart."""
+            added = {}
+            created_nets = {}
 
-    # nets whose value the rectification changes are not reused
-    affected = set()
-    queue = [gate for gate, _ in substitutions]
-    seen = set()
-    while queue:
-        name = queue.pop()
-        if name in seen:
-            continue
-        seen.add(name)
-        master = routed.cells[name][0]
-        for pin, net in routed.cells[name][1].items():
-            if pin in outputs.get(master, ()):
-                affected.add(net)
-                affected.add(routed.root(net))
-                for owner, _ in routed.loads.get(net, []):
-                    if not is_sequential(routed.cells[owner][0]):
-                        queue.append(owner)
+            def build(net):
+                found = match(net)
+                if found is not None and found not in affected:
+                    return ("routed", found)
+                if net in created_nets:
+                    return ("new", created_nets[net])
+                name, pin = patched.driver[net]
+                master = patched.cells[name][0]
+                inputs = patched.cell_inputs(name)
+                if BUFFER.match(function_of(master)) and len(inputs) == 1:
+                    return build(next(iter(inputs.values())))
+                created_nets[net] = f"eco_net_{len(created_nets)}"
+                if is_sequential(master):
+                    return ("new", created_nets[net])
+                cell = f"eco_cell_{len(added)}"
+                added[cell] = (master, {}, pin, created_nets[net])
+                for input_pin, source in inputs.items():
+                    added[cell][1][input_pin] = build(source)
+                return ("new", created_nets[net])
 
-    # gates to add: the cones of the new signals and of the end points that
-    # stayed apart
-    added = {}
-    created_nets = {}
+            for name in new_registers:
+                master, connections = patched.cells[name]
+                for pin, net in connections.items():
+                    if pin in outputs.get(master, ()):
+                        created_nets.setdefault(net, f"eco_net_{len(created_nets)}")
 
-    def build(net):
-        found = match(net)
-        if found is not None and found not in affected:
-            return ("routed", found)
-        if net in created_nets:
-            return ("new", created_nets[net])
-        name, pin = patched.driver[net]
-        master = patched.cells[name][0]
-        inputs = patched.cell_inputs(name)
-        if BUFFER.match(function_of(master)) and len(inputs) == 1:
-            return build(next(iter(inputs.values())))
-        created_nets[net] = f"eco_net_{len(created_nets)}"
-        if is_sequential(master):
-            return ("new", created_nets[net])
-        cell = f"eco_cell_{len(added)}"
-        added[cell] = (master, {}, pin, created_nets[net])
-        for input_pin, source in inputs.items():
-            added[cell][1][input_pin] = build(source)
-        return ("new", created_nets[net])
+            copied = [(name, pin) for name, pin, _ in remaining]
+            copied += sorted(point for point in forced if point not in copied and point[0] not in new_registers)
+            edits = [(gate, pin, build(net)) for (gate, pin), net in substitutions.items()]
+            edits += [(name, pin, build(patched_net(patched, name, pin))) for name, pin in copied]
+            register_edits = []
+            for name in new_registers:
+                master, connections = patched.cells[name]
+                pins = {}
+                for pin, net in connections.items():
+                    if pin in outputs.get(master, ()):
+                        pins[pin] = ("new", created_nets[net])
+                    elif pin == "CLK":
+                        pins[pin] = ("routed", match(net)) if match(net) else None
+                    else:
+                        pins[pin] = build(net)
+                register_edits.append((name, master, pins))
+            return added, edits, register_edits, copied
 
-    for name in new_registers:
-        master = patched.cells[name][0]
-        qn = [pin for pin in patched.cells[name][1] if pin in outputs.get(master, ())]
-        for pin in qn:
-            created_nets.setdefault(patched.cells[name][1][pin], f"eco_net_{len(created_nets)}")
+        added, edits, register_edits, copied = plan(forced)
+        return {
+            "added": added, "edits": edits, "register_edits": register_edits, "copied": copied, "changed": changed,
+            "substitutions": substitutions, "new_registers": new_registers, "patched_values": patched_values,
+            "routed_values": routed_values, "by_value": by_value, "affected": affected,
+            "distinct": distinct,
+        }
 
-    edits = [(gate, pin, build(net)) for (gate, pin), net in substitutions.items()]
-    edits += [(name, pin, build(net)) for name, pin, net in remaining]
-    done = substitutions
-    register_edits = []
-    for name in new_registers:
-        master, connections = patched.cells[name]
-        pins = {}
-        for pin, net in connections.items():
-            if pin in outputs.get(master, ()):
-                pins[pin] = ("new", created_nets[net])
-            elif pin == "CLK":
-                pins[pin] = ("routed", match(net)) if match(net) else None
+    # The random patterns decide which end points change and which nets are
+    # reused, and they cannot show a difference under a rare condition (an
+    # address decode, say). Each edited netlist is therefore proved against
+    # the patched netlist with registers paired by name. For each point that
+    # it finds apart, a solver gives leaf values under which the two differ,
+    # and these join the patterns of the next pass. An end point that still
+    # differs after two such patterns, or for which the solver finds none, is
+    # copied whole.
+    witnesses = []
+    witnessed = defaultdict(int)
+    forced = set()
+    if args.patterns:
+        saved = json.loads(args.patterns.read_text())
+        witnesses = saved["witnesses"]
+        witnessed.update(saved["witnessed"])
+        forced = {tuple(point) for point in saved["forced"]}
+    rounds = []
+    proved = "not run"
+    while True:
+        result = compare(witnesses, forced)
+        if not args.prove:
+            break
+        work = Path(args.prove_dir)
+        work.mkdir(parents=True, exist_ok=True)
+        candidate = work / f"round_{len(rounds)}.v"
+        write_netlist(candidate, routed, result["added"], result["edits"], result["register_edits"])
+        proof = subprocess.run(shlex.split(args.prove) + ["--golden", args.patched, "--candidate", str(candidate),
+                                                         "--out", str(work / f"round_{len(rounds)}")])
+        if proof.returncode == 0:
+            rounds.append((len(witnesses), len(forced), 0, len(result["added"])))
+            proved = f"equal in round {len(rounds)}"
+            break
+        if proof.returncode != 1:
+            sys.exit(f"eco patch: the proof of round {len(rounds)} gave no answer (exit {proof.returncode})")
+        apart = (work / f"round_{len(rounds)}" / "differs.txt").read_text().split()
+        rounds.append((len(witnesses), len(forced), len(apart), len(result["added"])))
+        candidate_design = Design(candidate, args.top, outputs)
+        grown = False
+        for point in apart:
+            points = end_points(patched, point)
+            if not points:
+                sys.exit(f"eco patch: the proof names a point that is no end point of the patched netlist: {point}")
+            witness = None
+            if witnessed[point] < 2 and len(witnesses) < args.width // 8:
+                pairs = [(owner, patched_net(patched, owner, pin),
+                          candidate_design.net(pin) if owner == "PORT" else candidate_design.cells[owner][1].get(pin, "1'b0"))
+                         for owner, pin in points]
+                witness = counterexample((patched, candidate_design), pairs, expressions, 60)
+            if witness is not None:
+                witnessed[point] += 1
+                witnesses.append(witness)
+                grown = True
             else:
-                pins[pin] = build(net)
-        register_edits.append((name, master, pins))
+                for owner, pin in points:
+                    if (owner, pin) not in forced and owner not in result["new_registers"]:
+                        forced.add((owner, pin))
+                        grown = True
+        print(f"eco patch: round {len(rounds)}: {len(apart)} points apart, {len(witnesses)} differences "
+              f"simulated, {len(forced)} end points forced", flush=True)
+        (work / "patterns.json").write_text(json.dumps({"witnesses": witnesses, "witnessed": witnessed,
+                                                        "forced": sorted(forced)}) + "\n")
+        if not grown:
+            sys.exit(f"eco patch: {len(apart)} points still apart, such as {apart[0]['point']}, with their "
+                     "differences simulated and their cones copied")
+        if len(rounds) >= args.rounds:
+            sys.exit(f"eco patch: points still apart after {len(rounds)} rounds")
+
+    added = result["added"]
+    edits = result["edits"]
+    register_edits = result["register_edits"]
+    copied = result["copied"]
+    changed = result["changed"]
+    substitutions = result["substitutions"]
+    new_registers = result["new_registers"]
+    patched_values = result["patched_values"]
+    routed_values = result["routed_values"]
+    by_value = result["by_value"]
+    affected = result["affected"]
+    distinct = result["distinct"]
 
     # a new net that no added cell drives comes from a new register
     def reference(item):
@@ -625,15 +912,20 @@ def main():
         f"registers added\t{len(new_registers)}",
         f"gates added\t{len(added)}",
         f"pins given a new signal\t{len(substitutions)}",
-        f"end points copied whole\t{len(remaining)}",
+        f"end points copied whole\t{len(copied)}",
         f"pins moved\t{len(edits)}",
+        f"end points forced by the proof\t{len(forced)}",
+        f"proof against the patched netlist\t{proved}",
     ]
-    report += [f"copied whole\t{name}/{pin}" for name, pin, _ in remaining]
+    report += [f"proof round\t{number}\tdifferences simulated {simulated}\tforced {forced_count}\tgates {gates_added}"
+               f"\tpoints apart {apart}" for number, (simulated, forced_count, apart, gates_added) in enumerate(rounds, 1)]
+    report += [f"copied whole\t{name}/{pin}" for name, pin in copied]
+    report += [f"forced\t{name}/{pin}" for name, pin in sorted(forced)]
     report += [f"new signal\t{gate}/{pin}" for gate, pin in substitutions]
     report += [f"changed\t{name}/{pin}" for name, pin, _ in changed]
     report += [f"new register\t{name}" for name in new_registers]
     Path(args.report).write_text("\n".join(report) + "\n")
-    print("\n".join(report[:5]))
+    print("\n".join(report[:8]))
     return 0
 
 

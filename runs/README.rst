@@ -160,6 +160,14 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - not recorded
      - router 260
      - 22,723 um2, 42%; 442 cells added (goal 300 missed), 139 removed, none moved; sign-off equiv fails (382 registers)
+   * - eco-3
+     - ECO on run 12, ``eco/quick_return.patch``, each plan proved against the patched synthesis; stopped in the compare after 12 rounds with 4 points apart
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - no database; 637 gates in the last plan
    * - lef-readback-1
      - LEF abstracts of run 12 and eco-1 read back
      - not timed
@@ -221,8 +229,9 @@ typical and FF in ``func``, +1,083 ps in ``shift``, and hold +8.7 ps at FF.
 Run 12 is ``make signoff`` from a clean checkout of commit 24283b7, the
 frozen RTL, with the figures recorded (``--record``). It repeats the layout
 of run 11 exactly and gave SIGNOFF PASS (``signoff_release_24283b7.rst``).
-Runs eco-trial-1, eco-trial-2, eco-1 and eco-2 are ``make eco`` on a copy of the
-routed database of run 12; their slacks are the flow's final report of the
+Runs eco-trial-1, eco-trial-2, eco-1, eco-2 and eco-3 are ``make eco`` on a copy of the
+routed database of run 12 (eco-3 with ``-o gds``, because the base stamps no
+longer match ``flow/flow.mk``); their slacks are the flow's final report of the
 ECO database, and the hold column gives the hold buffers that the ECO's
 repair added. The first two take a trial patch of the same shape as the
 quick-return revision, and eco-1 and eco-2 take ``eco/quick_return.patch``. Run
@@ -274,7 +283,11 @@ global-route stage. The records in this folder say what the runs decided.
        compare that keeps the routed logic and gives changed pins the new
        signals (eco-1, 247 cells), not by copying whole cones (eco-trial-1,
        eco-2, 442 cells). Both eco-1 and eco-2 fail sign-off's equivalence
-       check on the same 382 registers, and the cause is open.
+       check on the same 382 registers, because the compare's random
+       patterns miss changes under rare conditions. The compare now proves
+       each plan against the patched synthesis and feeds the solver's
+       counterexamples back as patterns (eco-3), so it writes no unproved
+       edits. It has not yet reached a proof on this patch.
    * - LEF read-back
      - The abstract's obstructions are trimmed to the L, and the read-back
        finds the notch free for the packet-input buffer in both revisions.

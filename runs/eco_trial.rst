@@ -6,8 +6,8 @@ database of run 12 (``6_final.odb`` of the base). The stage synthesizes the
 patched RTL, compares the two netlists by register and cone, edits the
 database, places the new cells with every other cell locked, joins new flops
 to clock leaves and scan chains, repairs the new nets, routes incrementally,
-fills and writes DEF and GDS. Four runs decided its form, and a fifth
-undid one decision. Runs eco-trial-1
+fills and writes DEF and GDS. Four runs decided its form, a fifth
+undid one decision, and eco-3 found why the ECO is not equivalent. Runs eco-trial-1
 and eco-trial-2 took a trial patch of the same shape as the revision (a
 CONTROL flop, and head insertion in the group row and the link write) before
 the patch in ``eco/`` existed. Run eco-1 takes that patch.
@@ -182,3 +182,169 @@ patterns as the compare and could not see such a difference.
 
 The stage keeps the rectification (eco-1's form) as its default. The build
 folder holds eco-2, whose timing, scan, reset and clock checks were not run.
+
+Cause and the proof in the compare (eco-3)
+------------------------------------------
+
+The compare decides two things from the values of its 8,192 random
+patterns: which end points change, and which routed net can stand for a
+patched net inside a copied cone. A change that shows only under a rare
+condition gives the same values on every pattern, so both decisions can be
+wrong, and both forms of the ECO share them. A proof of the eco-2 netlist
+against the patched synthesis, with registers paired by name and
+``scan_en`` at 0, took 9 s and named the same kinds of points as sign-off:
+entry data and address bits and clock-gate inputs of the links write
+buffer, and bits of ``u_group.p3_row``. It counts 390 points apart,
+against sign-off's 382 registers (excerpts in Tools, section Log
+excerpts). A solver on the two cones of single registers gave the
+conditions:
+
+* ``u_csr.core_rdata[0]`` reads the new ``u_csr.quick_enable`` when a read
+  decodes CONTROL. Random register values never decode that address, so
+  the end point looked unchanged and kept the base read multiplexer.
+* ``u_issue.p2_op[2]`` (bit 0 of the op's ``enter_flow``) reads the new
+  ``capture_quick``, which takes the place of tag bit 0 on a deschedule
+  that issues straight from the port's capture register.
+* The links write buffer takes the group link's row and next entry, which
+  change only for a quick-return insert, and merges a write into an entry
+  whose address matches its row. The proof names the entries' clock gates
+  beside their data and address bits. Sign-off counts a register's
+  clock-gate enable in its next state, so whole entries fail (352 entry
+  registers and the 8 valid bits).
+* ``u_group.p3_row`` (20 bits) was found changed in both forms, but its
+  new logic reused routed nets that match the patched ones on every
+  pattern and differ in logic.
+
+The other suspects were ruled out. The 8,732 registers that both syntheses
+keep have the same names, fates and polarity in their register reports, and
+the patched synthesis adds the three new flops and drops ``u_issue.p3_op[64]``
+as unused. Sign-off paired all 8,735 registers by name and proved their
+clocks and resets, and it holds ``scan_en`` at 0, so the scan insertion of
+the three flops does not enter the next-state functions.
+
+The compare now proves every plan before it writes the edits. It writes the
+routed netlist with the edits applied, and the equivalence tool proves it
+against the patched synthesis with registers paired by name (``ECO_PROVE``,
+Tools, section Equivalence). One proof names at most about 64 points apart.
+For each of them a solver (z3) on the two cones gives complete leaf values
+under which they differ, and these join the random patterns of the next
+round. The simulation then sees the difference, the end point counts as
+changed, and nets that differ under the new patterns no longer pair. An end
+point that still differs after two such patterns, or for which the solver
+finds none, is copied whole. The stage stops with an error when no proof is
+set up, when a proof gives no answer, and when points are still apart after
+20 rounds (12 when eco-3 was made), so it never writes edits that are not
+proved. A changed output
+port is now moved to its new net. The old script moved the port driver's
+output pin instead, which would have left the port undriven; no port
+changes in this patch.
+
+Run eco-3 is ``make -o gds eco`` with this compare on a copy of run 12's
+database. The base stamps of the build folder do not match the present
+``flow/flow.mk``, which changed after run 12, so ``-o gds`` keeps make from
+building the base again. The compare did not reach a proof. Its rounds, from
+``eco/prove`` of the stage (points apart as the proof names them, gates of
+the plan before repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - Points apart
+     - 61
+     - 63
+     - 64
+     - 6
+     - 1
+     - 4
+     - 1
+     - 21
+     - 7
+     - 7
+     - 2
+     - 4
+   * - Gates added
+     - 162
+     - 545
+     - 550
+     - 603
+     - 607
+     - 621
+     - 613
+     - 613
+     - 637
+     - 637
+     - 634
+     - 637
+
+The first round is eco-1's plan, and its 61 points are only the first that
+the proof names (on the eco-2 netlist it counted 390 points apart). The
+proof holds on a correct pair: run 12's routed netlist, written out by the
+compare without edits, is proved equal to the base synthesis in 8 s. The
+stage stopped after 12 rounds::
+
+   eco patch: round 12: 4 points apart, 230 differences simulated, 11 end points forced
+   eco patch: points still apart after 12 rounds
+
+The points left are single bits of the links write buffer's entries, which
+come back in new places after each round. A second make, started from the
+230 saved patterns and 11 forced end points (``--patterns``), had 2, 17, 23
+and 23 points apart in its first four rounds, with 617 to 634 gates, and
+was stopped there. No eco-3 database was written, so sign-off's
+``equiv`` and ``frozen``, the goal on changed cells and the scan shift,
+reset and clock checks did not run on it, and the own equivalence proof
+(``make eco-eqcheck``) was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-1
+     - eco-2
+     - eco-3
+   * - End points changed, copied whole
+     - 119, 16
+     - 119, 118
+     - not reached
+   * - Gates added by the patch before repair
+     - 162
+     - 288
+     - 637 in the last round
+   * - Cells added, moved, removed
+     - 247, 0, 33
+     - 442, 0, 139
+     - no database
+   * - Sign-off ``equiv``
+     - fail, 382 registers
+     - fail, the same 382 registers
+     - not run; 4 points apart in the compare's own proof
+   * - Proof against the patched synthesis, registers paired
+     - 61 points named (round 1 of eco-3)
+     - 390 points apart
+     - 4 points apart after 12 rounds
+
+Two weaknesses remain. The points that the proof keeps finding lie in cones
+copied whole, in which routed nets still pair by value, and a pattern from
+the solver rules out one pairing at a time. A copy that pairs by structure
+alone does not rest on the patterns, but the cones of the port slots and of
+the op in P2 reach far into issue (about 2,000 gates each). A first trial
+that copied the failing end points so went over 3,900 gates and still left
+three points apart, which was not followed up. The other weakness is size: every pattern that
+shows a rare difference also stops nets downstream of it from pairing, so
+the plan grew from 162 to over 600 gates, and the goal of 300 cells added
+or moved cannot be met this way. The change itself sits in the group's
+link row and next entry and in the head and tail of the P3 row (a few
+multiplexers on ``front``). A compare that gives such a routed net its new
+signal at all of its loads, rather than pin by pin, is the next step.
