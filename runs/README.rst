@@ -128,6 +128,14 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - 75 tracks on 74 gcell edges
      - router 130, sign-off not run
      - 22,685 um2, 41%
+   * - 14
+     - GDS and ECO, whole sign-off of both levels, SIGNOFF FAIL (base: record only; ECO: equiv)
+     - +28.5
+     - 0
+     - +10.2 ps, 995 and 739 hold buffers
+     - 117 tracks on 112 gcell edges
+     - router 260, sign-off 0
+     - 22,696 um2, 42%; ECO 247 cells added, none moved
    * - eco-trial-1
      - ECO to GDS on run 12, trial patch
      - +19.4
@@ -176,6 +184,14 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - not routed
      - not routed
      - the notch free on every layer
+   * - ci-bc444a2
+     - placement
+     - +14.3
+     - 0
+     - +0.1 ps with ideal clocks
+     - not routed
+     - not routed
+     - the frozen RTL, as ci-24283b7
    * - ci-ceb7cc4
      - placement
      - +14.3
@@ -201,7 +217,10 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - not routed
      - 22,361 um2 placed, 52.04% starting utilization
 
-Run ci-ceb7cc4 is ``.ci/run`` on a clean checkout of commit ceb7cc4, which
+Run ci-bc444a2 is ``.ci/run`` with an empty home on a clean checkout of
+commit bc444a2, with the bench's ready-link case and the quick-return
+revision's files: seven steps passed in about seven minutes. Later commits
+change only records, documents and ``signoff/pending``. Run ci-ceb7cc4 is ``.ci/run`` on a clean checkout of commit ceb7cc4, which
 changes only the testbench after run 12: seven steps passed in about ten
 minutes, mutants 26 of 30 and 15 of 20, coverage 100%. Run ci-24283b7 is ``.ci/run`` on a clean checkout of commit 24283b7, the
 frozen RTL (50,343 cells): seven steps passed in about ten minutes, with
@@ -239,8 +258,11 @@ lef-readback-1 reads the LEF abstracts of run 12 and eco-1 back into the
 router.
 Run 13 takes the netlist of run 12 (the same file) through routing with the
 packet-input pins drawn 0.048 um back from the notch edge, to find the cause
-of the router's markers there. It was a trial and is not kept. The hold
-column of runs 6 to 13 gives the buffers of the tree stage and of the
+of the router's markers there. It was a trial and is not kept. Run 14 is
+``make signoff`` from a clean checkout of commit ae2f1be under the current
+limits, with both levels: the base repeats run 12 and fails only the record
+(two new bench figures), and the quick-return revision's ECO database fails
+equivalence (``signoff_run14.rst``). The hold column of runs 6 to 14 gives the buffers of the tree stage and of the
 global-route stage. The records in this folder say what the runs decided.
 
 .. list-table::
