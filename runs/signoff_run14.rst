@@ -101,9 +101,19 @@ mutants were not run again.
 The record check has no row for ``wqm_eco``, which only a whole run of a
 correct ECO database with ``--record`` can write.
 
+Own scripts
+-----------
+
+On the base, every own script passed as in run 12: all eight scan chains
+shift (1,235 flops in each of chains 0 to 6, 87 in chain 7), the eight
+control outputs are known in all 400 cycles after reset, and the clock
+report gives a skew of 17.9 ps at FF and 31.1 ps at SS over the 8,645
+``clk`` registers and the 20 macro clock pins.
+
 Not checked
 -----------
 
-The project's own scan shift, reset and clock scripts on both levels, and
-the own equivalence proof of the ECO netlist, were still running when this
-record was written; their results are not recorded here.
+On the quick-return revision, the own equivalence proof of the ECO netlist
+was still searching (660 of its 1,800 s) when this record was written, and
+the scan shift, reset and clock scripts on the ECO database, which follow it,
+had not started. The run was stopped there, so they have no result.
