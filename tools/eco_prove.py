@@ -26,6 +26,8 @@ def main():
     parser.add_argument("--ignore-cell", action="append", default=[])
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1200, help="seconds")
+    parser.add_argument("--sweep", action="store_true",
+                        help="one sweep that lists every point apart, in place of a proof")
     args = parser.parse_args()
 
     # eqcheck refuses paths through links, and inputs in its working folder
@@ -57,6 +59,8 @@ def main():
         f"threads: {args.threads}",
         f"budget_wall_s: {args.wall}",
     ]
+    if args.sweep:
+        job.append("search: points")
     (work / "job.yaml").write_text("\n".join(job) + "\n")
 
     # only 0 is a proof; with 1 the report names the points apart, which may
@@ -64,7 +68,31 @@ def main():
     with open(work / "run.log", "w") as log:
         result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work, stdout=log, stderr=subprocess.STDOUT)
     points = set()
-    if result.returncode == 1:
+    if args.sweep:
+        # a sweep ends in exit 2 with the points left as its reason, or in 0;
+        # an undecided point or any other reason is no answer
+        report = json.loads((work / "report.json").read_text())
+        if result.returncode == 2:
+            reasons = report.get("reasons", [])
+            undecided = [reason for reason in reasons if reason.get("code") != "points-left"]
+            detail = " ".join(reason.get("detail", "") for reason in reasons)
+            if undecided or not reasons or " 0 are not decided" not in detail:
+                print(f"eco prove: the sweep left points undecided, see {work / 'eqcheck.log'}")
+                sys.exit(2)
+            listed = 0
+            for reason in reasons:
+                listed += len(reason.get("objects", []))
+                for item in reason.get("objects", []):
+                    kind, _, point = item.partition(" ")
+                    if kind != "differs":
+                        print(f"eco prove: the sweep gave an unknown object {item!r}")
+                        sys.exit(2)
+                    points.add(point.rsplit(":", 1)[0])
+            if listed != sum(reason.get("objects_count", 0) for reason in reasons):
+                print("eco prove: the sweep's list of points is cut short")
+                sys.exit(2)
+            result.returncode = 1 if points else 2
+    elif result.returncode == 1:
         report = json.loads((work / "report.json").read_text())
         found = report.get("comparison", {}).get("differences", []) + report.get("diagnosis", {}).get("failing", [])
         for item in found:
