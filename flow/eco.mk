@@ -14,8 +14,11 @@ ECO_LEFS = $(FLOW_LEFS) $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 # --tries 0 makes the compare copy every changed cone whole rather than give
 # routed pins new signals (run eco-2); --patterns FILE starts it from the
-# patterns and forced end points that an earlier run saved in prove/
+# end points that an earlier run forced, saved in prove/patterns.json
 ECO_PATCH_OPTIONS ?=
+
+# setup margin of the ECO's repair, in ps
+export ECO_SETUP_MARGIN = 20
 
 .PHONY: eco eco-design
 
@@ -84,12 +87,23 @@ eco-reset-check:
 eco-clock-report:
 	$(CLOCK_REPORT) --def $(ECO_DEF) $(ECO_CLOCK_SPEF) --max-skew 50 --out $(FLOW_BUILD)/eco_clock_report
 
+# the swept gates in the [frozen] table of the ECO's configuration, written
+# from the stage's report (eco-frozen) and checked against it before sign-off
+ECO_FROZEN = python3 $(FLOW_ROOT)/scripts/eco_frozen.py --removed $(ECO_REPORTS)/eco_removed.txt --config $(ECO_SIGNOFF_CONFIG)
+
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen:
+	$(ECO_FROZEN)
+
+eco-frozen-check:
+	$(ECO_FROZEN) --check
+
 # the ECO's level of make signoff: the stage, its design description, the
 # equivalence with the patched RTL, the sign-off run and the checks above
 .PHONY: signoff-eco
 signoff-eco:
 	@status=0; \
-	$(MAKE) --no-print-directory eco eco-design || exit 1; \
+	$(MAKE) --no-print-directory eco eco-design eco-frozen-check || exit 1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in eco-eqcheck eco-scan-shift eco-reset-check eco-clock-report; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff-eco: $$check failed"; status=1; }; \

@@ -3,8 +3,10 @@
 
 The two netlists share register, macro, clock-gate and port names, but not
 gate or net names, so nets are paired by random simulation from those shared
-points, and by structure where a net is nearly constant. Each plan of edits
-is proved against the resynthesized netlist before it is written.
+points, and by structure where a net is nearly constant. A routed net stands
+in for a patched one only once a solver has proved the two equal, and each
+plan of edits is proved against the resynthesized netlist before it is
+written.
 """
 
 import argparse
@@ -153,20 +155,14 @@ class Design:
             bit = self.alias[bit]
         return bit
 
-    def simulate(self, functions, width, witnesses=()):
+    def simulate(self, functions, width):
         """A word of random values on every net, the same on both designs for
-        ports, register outputs and macro outputs of the same name. Each
-        witness adds a pattern with the leaf values that it gives."""
-        mask = (1 << (width + len(witnesses))) - 1
+        ports, register outputs and macro outputs of the same name."""
+        mask = (1 << width) - 1
         values = {"1'b0": 0, "1'b1": mask}
 
         def leaf(key):
-            word = random.Random(key).getrandbits(width + len(witnesses))
-            for index, witness in enumerate(witnesses):
-                if key in witness:
-                    bit = 1 << (width + index)
-                    word = word | bit if witness[key] else word & ~bit
-            return word
+            return random.Random(key).getrandbits(width)
 
         for bit in self.inputs:
             values[bit] = leaf(f"port {bit}")
@@ -277,42 +273,71 @@ class Routed(Design):
         return gates
 
 
-def counterexample(designs, points, expressions, seconds):
-    """Leaf values under which the two designs differ at one of the given end
-    points, from an SMT solver, or None when none is found in time. Leaves
-    are ports and the outputs of registers, clock gates and macros, keyed as
-    in the simulation."""
-    definitions = []
-    leaves = set()
-    done = set()
+class Prover:
+    """Equality of a patched net and a routed net as functions of the shared
+    leaves (ports and the outputs of registers, clock gates and macros), by
+    an SMT solver kept open across queries. Each proven pair is asserted, so
+    that later queries on deeper nets start from it."""
 
+    def __init__(self, designs, expressions, milliseconds):
+        self.designs = designs
+        self.expressions = expressions
+        self.process = subprocess.Popen(["z3", "-in", f"-t:{milliseconds}"], stdin=subprocess.PIPE,
+                                        stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, bufsize=1)
+        self.done = set()
+        self.leaves = set()
+        self.cache = {}
+        self.counts = defaultdict(int)
+
+    @staticmethod
     def symbol(text):
         return "|" + text.replace("|", "/").replace("\\", "/") + "|"
 
-    def define(design, tag, start):
+    def send(self, lines):
+        self.process.stdin.write("\n".join(lines) + "\n")
+
+    def leaf(self, key):
+        if key not in self.leaves:
+            self.leaves.add(key)
+            self.send([f"(declare-const {self.symbol(key)} Bool)"])
+        return self.symbol(key)
+
+    def term(self, tag, net):
+        if net in CONSTANT:
+            return "true" if net == "1'b1" else "false"
+        self.define(tag, net)
+        return self.symbol(tag + " " + net)
+
+    def define(self, tag, start):
+        design = self.designs[tag]
         stack = [start]
+        lines = []
         while stack:
             net = stack[-1]
-            if (tag, net) in done or net in CONSTANT:
+            if (tag, net) in self.done or net in CONSTANT:
                 stack.pop()
                 continue
             driver = design.driver.get(net)
-            if driver is None or is_sequential(design.cells[driver[0]][0]):
-                key = f"port {net}" if driver is None else f"cell {driver[0]} {driver[1]}"
-                leaves.add(key)
-                definitions.append(f"(define-fun {symbol(tag + ' ' + net)} () Bool {symbol(key)})")
-                done.add((tag, net))
+            name = driver[0] if driver else None
+            expression = self.expressions.get(design.cells[name][0], {}).get(driver[1]) if driver else None
+            if driver is None or is_sequential(design.cells[name][0]) or expression is None:
+                # a cell without a function is a free leaf of its own, which
+                # keeps every proof over it sound
+                if driver is None:
+                    key = f"port {net}"
+                elif is_sequential(design.cells[name][0]):
+                    key = f"cell {name} {driver[1]}"
+                else:
+                    key = f"unknown {tag} {net}"
+                lines.append(f"(define-fun {self.symbol(tag + ' ' + net)} () Bool {self.leaf(key)})")
+                self.done.add((tag, net))
                 stack.pop()
                 continue
-            name, pin = driver
             inputs = design.cell_inputs(name)
-            pending = [source for source in inputs.values() if (tag, source) not in done and source not in CONSTANT]
+            pending = [source for source in inputs.values() if (tag, source) not in self.done and source not in CONSTANT]
             if pending:
                 stack += pending
                 continue
-            expression = expressions.get(design.cells[name][0], {}).get(pin)
-            if expression is None:
-                return False
 
             def term(node):
                 if isinstance(node, ast.BinOp):
@@ -320,41 +345,38 @@ def counterexample(designs, points, expressions, seconds):
                     return f"({operator} {term(node.left)} {term(node.right)})"
                 if isinstance(node, ast.UnaryOp):
                     return f"(not {term(node.operand)})"
+                if isinstance(node, ast.Constant):
+                    return "true" if node.value else "false"
                 source = inputs[node.id]
                 if source in CONSTANT:
                     return "true" if source == "1'b1" else "false"
-                return symbol(tag + " " + source)
+                return self.symbol(tag + " " + source)
 
-            definitions.append(f"(define-fun {symbol(tag + ' ' + net)} () Bool "
-                               f"{term(ast.parse(expression, mode='eval').body)})")
-            done.add((tag, net))
+            symbol = self.symbol(tag + " " + net)
+            lines.append(f"(declare-const {symbol} Bool)")
+            lines.append(f"(assert (= {symbol} {term(ast.parse(expression, mode='eval').body)}))")
+            self.done.add((tag, net))
             stack.pop()
-        return True
+        if lines:
+            self.send(lines)
 
-    apart = []
-    for owner, first, second in points:
-        for tag, design, net in (("golden", designs[0], first), ("candidate", designs[1], second)):
-            if net not in CONSTANT and not define(design, tag, net):
-                return None
-        ends = []
-        for tag, net in (("golden", first), ("candidate", second)):
-            ends.append(("true" if net == "1'b1" else "false") if net in CONSTANT else symbol(tag + " " + net))
-        apart.append(f"(not (= {ends[0]} {ends[1]}))")
-    if not apart:
-        return None
-    text = ["(set-option :produce-models true)"]
-    text += [f"(declare-const {symbol(key)} Bool)" for key in sorted(leaves)]
-    text += definitions
-    text += [f"(assert (or {' '.join(apart)}))" if len(apart) > 1 else f"(assert {apart[0]})", "(check-sat)"]
-    text.append(f"(get-value ({' '.join(symbol(key) for key in sorted(leaves))}))")
-    try:
-        result = subprocess.run(["z3", "-in", f"-T:{seconds}"], input="\n".join(text), capture_output=True,
-                                text=True, timeout=seconds + 30)
-    except subprocess.TimeoutExpired:
-        return None
-    if not result.stdout.startswith("sat"):
-        return None
-    return {key: int(value == "true") for key, value in re.findall(r"\(\|([^|]*)\| (true|false)\)", result.stdout)}
+    def equal(self, first, second):
+        """True when proved equal, False when apart or undecided in time."""
+        key = (first, second)
+        if key in self.cache:
+            return self.cache[key]
+        left = self.term(*first)
+        right = self.term(*second)
+        self.send(["(push)", f"(assert (xor {left} {right}))", "(check-sat)", "(pop)"])
+        answer = self.process.stdout.readline().strip()
+        if answer not in ("sat", "unsat", "unknown"):
+            sys.exit(f"eco patch: the solver answered {answer!r}")
+        self.counts[answer] += 1
+        result = answer == "unsat"
+        if result:
+            self.send([f"(assert (= {left} {right}))"])
+        self.cache[key] = result
+        return result
 
 
 def verilog_name(net, module):
@@ -432,11 +454,56 @@ def write_netlist(path, routed, added, edits, register_edits):
     Path(path).write_text("\n".join(lines + body + ["endmodule"]) + "\n")
 
 
+def live_edits(routed, outputs, added, edits, register_edits):
+    """The plan without the new cells and pin moves that no end point reads:
+    a pin given a new signal behind an end point that is later copied whole
+    leaves that signal's cone dead."""
+    moved = defaultdict(dict)
+    for name, pin, item in edits:
+        if name != "PORT":
+            moved[name][pin] = item[1]
+    driver_of = {output_net: cell for cell, (_, _, _, output_net) in added.items()}
+    live_cells = set()
+    live_gates = set()
+    stack = []
+    for name, (master, connections) in routed.cells.items():
+        if is_sequential(master):
+            for pin, net in routed.cell_inputs(name).items():
+                stack.append(moved[name].get(pin, net))
+    for _, _, pins in register_edits:
+        stack += [item[1] for pin, item in pins.items() if item is not None]
+    ports = {pin: item[1] for name, pin, item in edits if name == "PORT"}
+    stack += [ports.get(port, routed.net(port)) for port in routed.output_ports]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in driver_of:
+            cell = driver_of[net]
+            live_cells.add(cell)
+            stack += [item[1] for item in added[cell][1].values()]
+            continue
+        driver = routed.driver.get(net)
+        if driver is None or is_sequential(routed.cells[driver[0]][0]):
+            continue
+        live_gates.add(driver[0])
+        for pin, source in routed.cell_inputs(driver[0]).items():
+            stack.append(moved[driver[0]].get(pin, source))
+    kept = {cell: value for cell, value in added.items() if cell in live_cells}
+    kept_edits = [(name, pin, item) for name, pin, item in edits
+                  if name == "PORT" or is_sequential(routed.cells[name][0]) or name in live_gates]
+    return kept, kept_edits
+
+
 def end_points(patched, name):
     """Input pins of a patched register, clock gate or macro, or an output
     port bit, as the proof names them."""
+    # a clock gate's test enable is tied off in the patched netlist and
+    # driven by scan in the routed one, so it is never an edit
     if name in patched.cells and is_sequential(patched.cells[name][0]):
-        return [(name, pin) for pin in patched.cell_inputs(name) if pin != "CLK"]
+        return [(name, pin) for pin in patched.cell_inputs(name) if pin not in ("CLK", "SE", "SI")]
     if name in patched.output_ports:
         return [("PORT", name)]
     return []
@@ -466,7 +533,8 @@ def main():
                         "(it takes --golden, --candidate and --out, and lists the points apart in differs.txt)")
     parser.add_argument("--prove-dir", help="folder for the edited netlists and the proofs")
     parser.add_argument("--rounds", type=int, default=20, help="proofs before the patch is given up")
-    parser.add_argument("--patterns", type=Path, help="patterns and forced end points that an earlier run saved, to start from")
+    parser.add_argument("--patterns", type=Path, help="end points forced by an earlier run, to start from")
+    parser.add_argument("--solver-ms", type=int, default=20000, help="time for one proof of a reused net")
     parser.add_argument("--names", help="routed nets and the patched nets of the same function, for the equivalence check")
     args = parser.parse_args()
 
@@ -475,13 +543,14 @@ def main():
     routed = Routed(args.routed, args.top, outputs)
     patched = Design(args.patched, args.top, outputs)
     gates = routed.index()
-    def compare(witnesses, forced):
-        """One pass of the compare: simulation with the random patterns and the
-        differences that the proof found so far, matching, rectification and
-        the edits."""
-        width = args.width + len(witnesses)
-        routed_values = routed.simulate(functions, args.width, witnesses)
-        patched_values = patched.simulate(functions, args.width, witnesses)
+    prover = Prover({"patched": patched, "routed": routed}, expressions, args.solver_ms)
+
+    def compare():
+        """Simulation with random patterns, matching and rectification, and
+        the plan of edits for a set of end points copied whole."""
+        width = args.width
+        routed_values = routed.simulate(functions, width)
+        patched_values = patched.simulate(functions, width)
 
         # A net whose patterns are nearly all 0 or all 1 (a wide compare, say)
         # is told apart from others of its kind by structure alone.
@@ -723,6 +792,28 @@ def main():
                             queue.append(owner)
 
 
+        # A routed net stands in for a patched one only once the solver has
+        # proved them equal, since random patterns miss rare conditions (an
+        # address decode, say). The matched nets below it are proved first.
+        tried = {}
+
+        def reusable(net):
+            if net in tried:
+                return tried[net]
+            found = match(net)
+            if found is None or found in affected:
+                tried[net] = None
+                return None
+            tried[net] = None
+            driver = patched.driver.get(net)
+            if driver and not is_sequential(patched.cells[driver[0]][0]):
+                for source in patched.cell_inputs(driver[0]).values():
+                    if source not in CONSTANT:
+                        reusable(source)
+            if prover.equal(("patched", net), ("routed", found)):
+                tried[net] = found
+            return tried[net]
+
         def plan(forced):
             """New cells and pin moves: the cones of the new signals, of the end
             points that stayed apart and of those that the proof found apart."""
@@ -730,8 +821,8 @@ def main():
             created_nets = {}
 
             def build(net):
-                found = match(net)
-                if found is not None and found not in affected:
+                found = reusable(net)
+                if found is not None:
                     return ("routed", found)
                 if net in created_nets:
                     return ("new", created_nets[net])
@@ -773,85 +864,74 @@ def main():
                 register_edits.append((name, master, pins))
             return added, edits, register_edits, copied
 
-        added, edits, register_edits, copied = plan(forced)
         return {
-            "added": added, "edits": edits, "register_edits": register_edits, "copied": copied, "changed": changed,
-            "substitutions": substitutions, "new_registers": new_registers, "patched_values": patched_values,
-            "routed_values": routed_values, "by_value": by_value, "affected": affected,
-            "distinct": distinct,
+            "plan": plan, "changed": changed, "substitutions": substitutions, "new_registers": new_registers,
+            "patched_values": patched_values, "routed_values": routed_values, "by_value": by_value,
+            "affected": affected, "distinct": distinct,
         }
 
-    # The random patterns decide which end points change and which nets are
-    # reused, and they cannot show a difference under a rare condition (an
-    # address decode, say). Each edited netlist is therefore proved against
-    # the patched netlist with registers paired by name. For each point that
-    # it finds apart, a solver gives leaf values under which the two differ,
-    # and these join the patterns of the next pass. An end point that still
-    # differs after two such patterns, or for which the solver finds none, is
-    # copied whole.
-    witnesses = []
-    witnessed = defaultdict(int)
+    # Each edited netlist is proved against the patched netlist with
+    # registers paired by name. An end point that the proof finds apart (one
+    # that the random patterns took for unchanged, or one behind a pin given a
+    # new signal that is right only on those patterns) gets its whole patched
+    # cone in the next round. Since every reused net is proved, that copy is
+    # exact, and the set of points apart can only shrink.
     forced = set()
     if args.patterns:
-        saved = json.loads(args.patterns.read_text())
-        witnesses = saved["witnesses"]
-        witnessed.update(saved["witnessed"])
-        forced = {tuple(point) for point in saved["forced"]}
+        forced = {tuple(point) for point in json.loads(args.patterns.read_text())["forced"] if point[1] not in ("SE", "SI")}
+    result = compare()
+
     rounds = []
     proved = "not run"
     while True:
-        result = compare(witnesses, forced)
+        added, edits, register_edits, copied = result["plan"](forced)
+        planned = len(added)
+        added, edits = live_edits(routed, outputs, added, edits, register_edits)
+        print(f"eco patch: {planned - len(added)} planned gates left dead by later copies are dropped", flush=True)
+
         if not args.prove:
             break
         work = Path(args.prove_dir)
         work.mkdir(parents=True, exist_ok=True)
         candidate = work / f"round_{len(rounds)}.v"
-        write_netlist(candidate, routed, result["added"], result["edits"], result["register_edits"])
-        proof = subprocess.run(shlex.split(args.prove) + ["--golden", args.patched, "--candidate", str(candidate),
-                                                         "--out", str(work / f"round_{len(rounds)}")])
+        write_netlist(candidate, routed, added, edits, register_edits)
+        # a sweep lists every point apart at once, and only a plan that the
+        # sweep finds no point apart in goes to the proof
+        sweep = subprocess.run(shlex.split(args.prove) + ["--sweep", "--golden", args.patched, "--candidate", str(candidate),
+                                                         "--out", str(work / f"round_{len(rounds)}_sweep")])
+        if sweep.returncode == 1:
+            proof = sweep
+            folder = work / f"round_{len(rounds)}_sweep"
+        elif sweep.returncode in (0, 2):
+            proof = subprocess.run(shlex.split(args.prove) + ["--golden", args.patched, "--candidate", str(candidate),
+                                                             "--out", str(work / f"round_{len(rounds)}")])
+            folder = work / f"round_{len(rounds)}"
+        else:
+            sys.exit(f"eco patch: the sweep of round {len(rounds)} failed (exit {sweep.returncode})")
         if proof.returncode == 0:
-            rounds.append((len(witnesses), len(forced), 0, len(result["added"])))
+            rounds.append((len(forced), 0, len(added)))
             proved = f"equal in round {len(rounds)}"
             break
         if proof.returncode != 1:
             sys.exit(f"eco patch: the proof of round {len(rounds)} gave no answer (exit {proof.returncode})")
-        apart = (work / f"round_{len(rounds)}" / "differs.txt").read_text().split()
-        rounds.append((len(witnesses), len(forced), len(apart), len(result["added"])))
-        candidate_design = Design(candidate, args.top, outputs)
+        apart = (folder / "differs.txt").read_text().split()
+        rounds.append((len(forced), len(apart), len(added)))
         grown = False
         for point in apart:
             points = end_points(patched, point)
             if not points:
                 sys.exit(f"eco patch: the proof names a point that is no end point of the patched netlist: {point}")
-            witness = None
-            if witnessed[point] < 2 and len(witnesses) < args.width // 8:
-                pairs = [(owner, patched_net(patched, owner, pin),
-                          candidate_design.net(pin) if owner == "PORT" else candidate_design.cells[owner][1].get(pin, "1'b0"))
-                         for owner, pin in points]
-                witness = counterexample((patched, candidate_design), pairs, expressions, 60)
-            if witness is not None:
-                witnessed[point] += 1
-                witnesses.append(witness)
-                grown = True
-            else:
-                for owner, pin in points:
-                    if (owner, pin) not in forced and owner not in result["new_registers"]:
-                        forced.add((owner, pin))
-                        grown = True
-        print(f"eco patch: round {len(rounds)}: {len(apart)} points apart, {len(witnesses)} differences "
-              f"simulated, {len(forced)} end points forced", flush=True)
-        (work / "patterns.json").write_text(json.dumps({"witnesses": witnesses, "witnessed": witnessed,
-                                                        "forced": sorted(forced)}) + "\n")
+            for owner, pin in points:
+                if (owner, pin) not in forced and owner not in result["new_registers"]:
+                    forced.add((owner, pin))
+                    grown = True
+        print(f"eco patch: round {len(rounds)}: {len(apart)} points apart, {len(forced)} end points forced", flush=True)
+        (work / "patterns.json").write_text(json.dumps({"forced": sorted(forced)}) + "\n")
         if not grown:
-            sys.exit(f"eco patch: {len(apart)} points still apart, such as {apart[0]['point']}, with their "
-                     "differences simulated and their cones copied")
+            sys.exit(f"eco patch: {len(apart)} points still apart, such as {apart[0]}, with their cones copied whole")
         if len(rounds) >= args.rounds:
             sys.exit(f"eco patch: points still apart after {len(rounds)} rounds")
 
-    added = result["added"]
-    edits = result["edits"]
-    register_edits = result["register_edits"]
-    copied = result["copied"]
     changed = result["changed"]
     substitutions = result["substitutions"]
     new_registers = result["new_registers"]
@@ -917,8 +997,9 @@ def main():
         f"end points forced by the proof\t{len(forced)}",
         f"proof against the patched netlist\t{proved}",
     ]
-    report += [f"proof round\t{number}\tdifferences simulated {simulated}\tforced {forced_count}\tgates {gates_added}"
-               f"\tpoints apart {apart}" for number, (simulated, forced_count, apart, gates_added) in enumerate(rounds, 1)]
+    report += [f"proof round\t{number}\tforced {forced_count}\tgates {gates_added}\tpoints apart {apart}"
+               for number, (forced_count, apart, gates_added) in enumerate(rounds, 1)]
+    report += [f"solver answers\t{answer}\t{count}" for answer, count in sorted(prover.counts.items())]
     report += [f"copied whole\t{name}/{pin}" for name, pin in copied]
     report += [f"forced\t{name}/{pin}" for name, pin in sorted(forced)]
     report += [f"new signal\t{gate}/{pin}" for gate, pin in substitutions]

@@ -19,12 +19,8 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $report
 report_worst_slack -min -digits 1 >> $report
 
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-
-unset_dont_touch [get_cells *]
-unset_dont_touch [get_nets *]
-
+# unchanged cells stay locked through the repair too, whose own
+# legalization otherwise shifts neighbours of the cells that it inserts
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_places [$inst getName]]} {
@@ -32,6 +28,15 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# the copied cones come at synthesis sizes and lose about 10 ps from the
+# placement estimate to the extracted layout, hence the setup margin
+repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
