@@ -7,7 +7,8 @@ patched RTL, compares the two netlists by register and cone, edits the
 database, places the new cells with every other cell locked, joins new flops
 to clock leaves and scan chains, repairs the new nets, routes incrementally,
 fills and writes DEF and GDS. Four runs decided its form, a fifth
-undid one decision, and eco-3 found why the ECO is not equivalent. Runs eco-trial-1
+undid one decision, eco-3 found why the ECO is not equivalent, and eco-4
+and eco-5 made it equivalent. Runs eco-trial-1
 and eco-trial-2 took a trial patch of the same shape as the revision (a
 CONTROL flop, and head insertion in the group row and the link write) before
 the patch in ``eco/`` existed. Run eco-1 takes that patch.
@@ -348,3 +349,89 @@ or moved cannot be met this way. The change itself sits in the group's
 link row and next entry and in the head and tail of the P3 row (a few
 multiplexers on ``front``). A compare that gives such a routed net its new
 signal at all of its loads, rather than pin by pin, is the next step.
+
+Proved reuse and sweeps (eco-4, eco-5)
+--------------------------------------
+
+Two changes made the stage converge. A routed net now stands in for a
+patched net only once a solver has proved the two equal as functions of the
+registers, ports and macro outputs (``z3``, kept open across queries, with
+every proved pair asserted, so that deeper nets start from it). The net
+pairs of the random simulation are only the candidates. Each plan is then
+swept against the patched synthesis with registers paired by name, and the
+sweep lists every end point apart at once, where a failing proof named only
+the first few. Those end points get their whole patched cones in the next
+plan, and, since every reused net is proved, the copies are exact and the
+set of points apart can only shrink. The patterns no longer grow between
+rounds, so the rectification gives the same plan in every round. New cells
+that no end point reads any longer, behind a pin whose end points were later
+copied whole, are dropped.
+
+Run eco-4 converged in two rounds::
+
+   eco patch: plan of 486 gates with 0 end points forced; solver sat 117, unsat 2795
+   eco prove: 359 points apart (exit 1)
+   eco prove: equal (exit 0)
+   proof against the patched netlist	equal in round 2
+
+The solver refused 117 of the simulation's pairs in the first plan, and
+about 150 in the last. Those false pairs were the cause of the 382
+registers of eco-1. The 359 end points apart are the links write buffer's
+entries (250 data bits, 75 address bits, 16 field bits, 8 valid flags, the
+8 entry clock-gate enables), one bit of the P2 op and one bit of the CSR
+read data. Random patterns did not show the change at most of them, so the
+rectification did not aim at them. A run that gave the rectification a
+solver's witness for each of the 392 end points that differ before any edit
+still copied 331 end points whole, with 985 gates, and the witnesses were
+taken out again.
+
+In eco-4 the stage's own timing after repair read -12.2 ps, but sign-off
+(``--only equiv,rtl,frozen,slack,goals``) passed setup at +0.4 ps and hold
+at +8.7 ps, and ``equiv`` and ``rtl`` found the ECO netlist equal to the
+patched RTL (each failed only on its now empty pending row). ``frozen``
+failed on 12 unchanged cells that the repair's own legalization had shifted
+by one or two sites, and on the 727 swept gates, which the table did not
+list. Run eco-5 locks every unchanged cell before the repair as well as
+after it, and gives the repair a setup margin of 20 ps. The swept gates are
+written into the ``[frozen]`` table by ``scripts/eco_frozen.py`` (``make
+eco-frozen``), and ``make signoff-eco`` checks the list against the stage's
+report before the sign-off run. The check failed on the empty list before it
+was written::
+
+   eco frozen: signoff/wqm_eco.toml lists 0 swept gates and the stage swept 727: 727 missing (such as ['_055851_', '_056496_', '_057292_']), 0 not swept (such as []); run make eco-frozen
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-4
+     - eco-5
+   * - Gates added by the patch, end points copied whole
+     - 994, 375
+     - 994, 375
+   * - Cells added, moved, removed
+     - 1,411, 12, 727
+     - 1,520, 0, 727
+   * - Stage's own setup WNS after repair, after routing
+     - -9.2, -12.2 ps
+     - -8.3, -9.1 ps
+   * - Sign-off ``frozen``
+     - fail, 12 moved and 727 swept gates not listed
+     - pass
+   * - Sign-off setup, hold (worst of all modes and corners)
+     - +0.4, +8.7 ps
+     - +3.8, +8.7 ps
+   * - Sign-off ``equiv``, ``rtl``
+     - equal (pending rows left)
+     - equal (pending row left)
+
+The ECO is now correct, but it misses its own goal of 300 cells added or
+moved by about five times. Each of the 359 end points gets the patched
+synthesis' cone, which reads the new link row and next entry through the
+links buffer's compares and merge, at synthesis sizes, and repair adds
+about 500 buffers and resizings to bring those cones to the clock. The
+RTL change itself is a multiplexer on each bit of the link row, the next
+entry and the P3 row's head and tail. A compare that finds the routed nets
+of the link row and next entry at the links buffer's input, and gives them
+their new signals there, would be near the goal; random patterns do not
+lead the present rectification to those pins.
