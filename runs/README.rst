@@ -136,6 +136,14 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - 117 tracks on 112 gcell edges
      - router 260, sign-off 0
      - 22,696 um2, 42%; ECO 247 cells added, none moved
+   * - 15
+     - GDS, whole sign-off of the base, SIGNOFF FAIL (record: the pending row left; goals open)
+     - +28.5
+     - 0
+     - +10.2 ps, 995 and 739 hold buffers
+     - 117 tracks on 112 gcell edges
+     - router 260, sign-off 0
+     - 22,696 um2, 42%
    * - eco-trial-1
      - ECO to GDS on run 12, trial patch
      - +19.4
@@ -176,6 +184,22 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - not routed
      - not routed
      - no database; 637 gates in the last plan
+   * - eco-4
+     - ECO to GDS on the base, each reused net proved and each plan swept; sign-off equiv, rtl and slack pass, frozen fails (12 cells moved, swept gates not listed)
+     - -12.2
+     - -32
+     - +7.4 ps, 3 hold buffers
+     - 477 tracks after the first incremental pass, rerouted
+     - router 260
+     - 1,411 cells added, 727 removed, 12 moved; sign-off setup +0.4 ps, hold +8.7 ps
+   * - eco-5
+     - ECO to GDS on the base, as eco-4 with unchanged cells locked through repair and a 20 ps setup margin; sign-off frozen, equiv and slack pass
+     - -9.1
+     - -29
+     - +7.4 ps, 2 hold buffers
+     - 477 tracks after the first incremental pass, rerouted
+     - router 260
+     - 22,763 um2, 42%; 1,520 cells added (goal 300 missed), 727 removed, none moved; sign-off setup +3.8 ps, hold +8.7 ps
    * - lef-readback-1
      - LEF abstracts of run 12 and eco-1 read back
      - not timed
@@ -262,7 +286,14 @@ of the router's markers there. It was a trial and is not kept. Run 14 is
 ``make signoff`` from a clean checkout of commit ae2f1be under the current
 limits, with both levels: the base repeats run 12 and fails only the record
 (two new bench figures), and the quick-return revision's ECO database fails
-equivalence (``signoff_run14.rst``). The hold column of runs 6 to 14 gives the buffers of the tree stage and of the
+equivalence (``signoff_run14.rst``). Run 15 is ``make signoff-base`` with
+``--record`` from a clean checkout of commit 2a04731: it repeats run 12's
+layout and figures and wrote the two raw port rates into ``signoff.csv``
+(``signoff_run15.rst``). Runs eco-4 and eco-5 are ``make eco`` on a base
+database that make rebuilt in their own build folder from the files of run
+12, with the compare that proves every reused net and sweeps each plan
+(``eco_trial.rst``); their sign-off figures come from ``signoff run
+--only`` on the ECO database. The hold column of runs 6 to 14 gives the buffers of the tree stage and of the
 global-route stage. The records in this folder say what the runs decided.
 
 .. list-table::
