@@ -5,8 +5,9 @@ Sign-off of the base with the record, commit 2a04731 (run 15)
 clean checkout of commit 2a04731 at four threads, from synthesis to GDS, and
 ran the sign-off command and the own scripts on it. The RTL, constraints and
 layout scripts are those of runs 12 and 14, and the limits are the current
-ones. The run took 1 h 55 min, of which the constraint audit took 1 h 51 min
-(the checks ``exceptions``, ``constrained``, ``clocks`` and ``sdc``).
+ones. The layout took about three minutes and the sign-off command 1 h 52 min,
+most of it in the constraint audit (``exceptions``, ``constrained``,
+``clocks`` and ``sdc`` ended at 6,700 s; every other check by 2,103 s).
 
 The command's verdict::
 
