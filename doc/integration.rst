@@ -100,7 +100,7 @@ Scan
 There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``. The scan
 flop has only an inverted output, so a chain with an odd number of flops
 inverts. Every chain of the base inverts. In the quick-return revision chains
-0, 3 and 6 take one flop more and do not invert (run eco-1).
+0, 3 and 6 take one flop more and do not invert (runs eco-1 and eco-5).
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,7 @@ inverts. Every chain of the base inverts. In the quick-return revision chains
    * - Chains
      - Clock
      - Flops each, base
-     - Flops each, quick-return (run eco-1)
+     - Flops each, quick-return (run eco-5)
    * - 0 to 6
      - ``clk``
      - 1,235
@@ -213,12 +213,10 @@ over the M9 supply pins. The specification's limit of 3% per rail is shared
 with the levels above, whose drops add to the block's, so the top must keep
 its own drop to the block's supply pins within the 1.0% that is left.
 
-Sign-off has not yet measured the quick-return revision's drop. The flow's
-own analysis, which feeds the grid differently and reads lower than
-sign-off, gives 1.70% on VDD for both revisions and 1.31% and 1.33% on VSS
-(runs 12 and eco-2), as the patch adds no load of note. The quick-return
-revision is not yet correct: see the run record "ECO stage on the run 12
-database".
+Sign-off measures the quick-return revision's drop at 1.99% as well (run
+16), as the patch adds no load of note. The flow's own analysis, which feeds
+the grid differently and reads lower than sign-off, gives 1.70% on VDD for
+both revisions and 1.31% and 1.33% on VSS (runs 12 and eco-2).
 
 Estimates
 ---------

@@ -309,13 +309,22 @@ row (``p3_row``) and the address and data of the links write buffer, which
 the group row in P2 feeds through the bypass. The read side of the loop, from
 the links row of the popped head to the next read address, is unchanged.
 
-The ECO stage (run record "ECO stage on the run 12 database", run eco-1)
-kept the routed logic of the links write buffer and gave 142 of its pins the
-new link row and link entry, which are multiplexers of the old ones. The
-worst setup slack at the 119 changed end points, at SS on the flow's own
-extraction, went from +87.9 ps to +59.1 ps, on the path from the group write
-buffer through the P2 row and the link-row compare to the address of links
-buffer entry 3. With sign-off's extraction the block's worst setup slack at
-SS in ``func`` went from +53.8 ps (run 12) to +51.0 ps (eco-1), on the same
-path as in the base, and hold at FF stayed at +8.7 ps. These figures are of
-a layout that sign-off's equivalence check does not yet pass.
+In run eco-1 the ECO stage kept the routed logic of the links write buffer
+and gave 142 of its pins the new link row and link entry. That layout kept
+the base's worst setup slack almost unchanged (+51.0 ps at SS in ``func``,
+against +53.8 ps), but it was not equivalent to the patched RTL, because
+nets that agreed on the random patterns only were taken as equal (run record
+"ECO stage on the run 12 database").
+
+The equivalent ECO (run eco-5) copies the whole patched cone of each of the
+375 end points that differ, almost all in the links write buffer, and
+reuses only routed nets that a solver proves equal. Those cones come at the
+sizes of the patched synthesis and sit on the write side of the loop, so the
+ECO's repair had to work on them. Before repair the worst path ran to the
+address of links buffer entry 1 at -377.7 ps (placement estimate). After
+repair and routing, on the stage's own extraction, the worst path of eco-4
+ran from an entry address of the flow write buffer through the P2 group row
+and the link-row compare into the new enable of the clock gate of links
+buffer entry 0 (-12.2 ps). Sign-off gives eco-5 a worst setup slack of
++3.8 ps over every mode and corner, against +53.8 ps in the base, with hold
+unchanged at +8.7 ps. The read side of the loop is unchanged.

@@ -144,6 +144,14 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - 117 tracks on 112 gcell edges
      - router 260, sign-off 0
      - 22,696 um2, 42%
+   * - 16
+     - ECO level of make signoff from commit 3b411bc (base rebuilt, ECO as eco-5), SIGNOFF OPEN (goals only)
+     - +28.5 (base)
+     - 0
+     - +10.2 ps (base); ECO 2 hold buffers
+     - 477 tracks after the ECO's first incremental pass, rerouted
+     - router 260, sign-off 0
+     - 22,763 um2, 42%; 1,520 cells added, none moved, 727 swept; sign-off setup +3.8 ps, hold +8.7 ps
    * - eco-trial-1
      - ECO to GDS on run 12, trial patch
      - +19.4
@@ -208,6 +216,22 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - not routed
      - not routed
      - the notch free on every layer
+   * - lef-readback-2
+     - LEF abstracts of the base and eco-5 read back (``make handoff``)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - the notch free on every layer
+   * - ci-6dbef54
+     - placement
+     - +14.3
+     - 0
+     - +0.1 ps with ideal clocks
+     - not routed
+     - not routed
+     - the frozen RTL, as ci-24283b7
    * - ci-bc444a2
      - placement
      - +14.3
@@ -241,7 +265,10 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - not routed
      - 22,361 um2 placed, 52.04% starting utilization
 
-Run ci-bc444a2 is ``.ci/run`` with an empty home on a clean checkout of
+Run ci-6dbef54 is ``.ci/run`` with an empty home on a clean checkout of
+commit 6dbef54, with the ECO stage of run eco-5: seven steps passed in about
+thirteen minutes, with an SLVT share of 14.8% of the placed cells. Later
+commits change only records and documents. Run ci-bc444a2 is ``.ci/run`` with an empty home on a clean checkout of
 commit bc444a2, with the bench's ready-link case and the quick-return
 revision's files: seven steps passed in about seven minutes. Later commits
 change only records, documents and ``signoff/pending``. Run ci-ceb7cc4 is ``.ci/run`` on a clean checkout of commit ceb7cc4, which
@@ -293,7 +320,11 @@ layout and figures and wrote the two raw port rates into ``signoff.csv``
 database that make rebuilt in their own build folder from the files of run
 12, with the compare that proves every reused net and sweeps each plan
 (``eco_trial.rst``); their sign-off figures come from ``signoff run
---only`` on the ECO database. The hold column of runs 6 to 14 gives the buffers of the tree stage and of the
+--only`` on the ECO database. Run 16 is ``make signoff-eco`` with
+``--record`` from a clean checkout of commit 3b411bc: make rebuilt the base
+(the files of run 15) and the ECO of eco-5, and the revision passed every
+check but its goals (``signoff_run16.rst``). Run lef-readback-2 is ``make
+handoff`` on the base of run 15's files and the eco-5 database. The hold column of runs 6 to 14 gives the buffers of the tree stage and of the
 global-route stage. The records in this folder say what the runs decided.
 
 .. list-table::
@@ -332,15 +363,15 @@ global-route stage. The records in this folder say what the runs decided.
      - Run 10 repeats run 9 and gives SIGNOFF OPEN with only the mutants
        open, which confirms that run 9's FAIL came from stale open items.
    * - ECO stage on the run 12 database
-     - The quick-return revision is made on run 12's database by a netlist
-       compare that keeps the routed logic and gives changed pins the new
-       signals (eco-1, 247 cells), not by copying whole cones (eco-trial-1,
-       eco-2, 442 cells). Both eco-1 and eco-2 fail sign-off's equivalence
-       check on the same 382 registers, because the compare's random
-       patterns miss changes under rare conditions. The compare now proves
-       each plan against the patched synthesis and feeds the solver's
-       counterexamples back as patterns (eco-3), so it writes no unproved
-       edits. It has not yet reached a proof on this patch.
+     - The quick-return revision is made on the base's routed database by a
+       netlist compare that keeps the routed logic where it can. A routed
+       net is reused only once a solver proves it equal to the patched one,
+       each plan is swept against the patched synthesis, and the end points
+       apart get their whole patched cones (eco-4, eco-5). The ECO is then
+       equal to the patched RTL and passes sign-off with 1,520 cells added
+       and none moved (run 16), over the goal of 300. The faster compare of
+       eco-1 (247 cells) paired nets by random patterns and failed
+       equivalence on 382 registers.
    * - LEF read-back
      - The abstract's obstructions are trimmed to the L, and the read-back
        finds the notch free for the packet-input buffer in both revisions.
