@@ -48,8 +48,16 @@ The read-back of both trimmed abstracts::
    * - trimmed, eco-1
      - none
      - 581, none in the notch
+   * - trimmed, eco-5 (run lef-readback-2)
+     - none
+     - 581, none in the notch
 
-The two revisions give the same pins and obstructions. The check also
-refuses the small hand-made abstract in ``tests/cases/lef_bad``
+The two revisions give the same pins and obstructions, with the ECO of
+eco-1 and with the equivalent ECO of eco-5::
+
+   lef readback: block wqm, 238.14 by 238.14 um, 581 pins with 623 shapes, obstructions on 20 layers
+   lef readback: the notch above x 119.07 and y 119.07 um is free on every layer
+
+The check also refuses the small hand-made abstract in ``tests/cases/lef_bad``
 (``make lef-readback-bad``). Not checked: placing the block and a buffer in
 its notch in a top design, and the abstract against the GDS.
