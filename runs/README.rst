@@ -224,6 +224,14 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - not routed
      - not routed
      - the notch free on every layer
+   * - ci-01b8414
+     - placement
+     - +14.3
+     - 0
+     - +0.1 ps with ideal clocks
+     - not routed
+     - not routed
+     - the frozen RTL, as ci-24283b7
    * - ci-6dbef54
      - placement
      - +14.3
@@ -265,7 +273,10 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - not routed
      - 22,361 um2 placed, 52.04% starting utilization
 
-Run ci-6dbef54 is ``.ci/run`` with an empty home on a clean checkout of
+Run ci-01b8414 is ``.ci/run`` with an empty home on a clean checkout of
+commit 01b8414, the records of runs 15 and 16: seven steps passed in about
+eight minutes, with an SLVT share of 14.8%. Later commits change only
+records and documents. Run ci-6dbef54 is ``.ci/run`` with an empty home on a clean checkout of
 commit 6dbef54, with the ECO stage of run eco-5: seven steps passed in about
 thirteen minutes, with an SLVT share of 14.8% of the placed cells. Later
 commits change only records and documents. Run ci-bc444a2 is ``.ci/run`` with an empty home on a clean checkout of
