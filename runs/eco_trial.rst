@@ -375,8 +375,9 @@ Run eco-4 converged in two rounds::
    proof against the patched netlist	equal in round 2
 
 The solver refused 117 of the simulation's pairs in the first plan, and
-about 150 in the last. Those false pairs were the cause of the 382
-registers of eco-1. The 359 end points apart are the links write buffer's
+about 150 in the last. Such false pairs, and pins given new signals that the
+random patterns could not check, are the two ways in which eco-1 went wrong
+on its 382 registers. The 359 end points apart are the links write buffer's
 entries (250 data bits, 75 address bits, 16 field bits, 8 valid flags, the
 8 entry clock-gate enables), one bit of the P2 op and one bit of the CSR
 read data. Random patterns did not show the change at most of them, so the
