@@ -33,9 +33,11 @@ include tools/tools.mk
 include flow/flow.mk
 
 # the quick-return revision: eco/eco.mk patches a copy of the RTL and of the
-# testbench, and synthesizes and simulates the copies
+# testbench and synthesizes the RTL, and flow/eco.mk takes it onto the routed database
 ECO_DIR ?= eco
 -include $(ECO_DIR)/eco.mk
+include flow/eco.mk
+include flow/handoff.mk
 
 # content stamps, so that a stage is redone when the hash of its inputs
 # changes and not when a file is touched ($(1) lists the files, $(2) the

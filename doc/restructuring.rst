@@ -99,7 +99,9 @@ add-work port registers to the group-table addresses went from +34.6 to
 -52.4 ps, although P8 changed nothing on it. A single run's figure within
 about 50 ps of another is therefore not taken as a result. Every change below
 was kept for what it does to the logic depth of its path, and was checked
-over several runs.
+over several runs. The families that start or end at a macro are estimates,
+because the macros have only a typical timing view, which every corner takes
+with a 10% derate.
 
 .. list-table:: Worst slack of each path family (ps)
    :header-rows: 1
@@ -1040,3 +1042,37 @@ specification, a review and the bench before it is made.
      - cycle-exact RTL
      - unknown, since lane-5 lost up to 180 ps without the buffers
      - not made, since the buffers brought no gain
+
+Quick-return ECO
+----------------
+
+The quick-return revision is not a restructuring for timing, but it is the
+one change made on the routed database, so its effect on the paths is kept
+here. The patch adds the CONTROL bit, a port flop for ``ts_req_quick`` and a
+quick bit in the operation of P2. A deschedule whose quick bit is set writes
+its entry as the group's head rather than its tail, and the link write goes
+from the new entry to the old head rather than from the old tail to the new
+entry. It touches the group pop loop only at its write side: the P3 group
+row (``p3_row``) and the address and data of the links write buffer, which
+the group row in P2 feeds through the bypass. The read side of the loop, from
+the links row of the popped head to the next read address, is unchanged.
+
+In run eco-1 the ECO stage kept the routed logic of the links write buffer
+and gave 142 of its pins the new link row and link entry. That layout kept
+the base's worst setup slack almost unchanged (+51.0 ps at SS in ``func``,
+against +53.8 ps), but it was not equivalent to the patched RTL, because
+nets that agreed on the random patterns only were taken as equal (run record
+"ECO stage on the run 12 database").
+
+The equivalent ECO (run eco-5) copies the whole patched cone of each of the
+375 end points that differ, almost all in the links write buffer, and
+reuses only routed nets that a solver proves equal. Those cones come at the
+sizes of the patched synthesis and sit on the write side of the loop, so the
+ECO's repair had to work on them. Before repair the worst path ran to the
+address of links buffer entry 1 at -377.7 ps (placement estimate). After
+repair and routing, on the stage's own extraction, the worst path of eco-4
+ran from an entry address of the flow write buffer through the P2 group row
+and the link-row compare into the new enable of the clock gate of links
+buffer entry 0 (-12.2 ps). Sign-off gives eco-5 a worst setup slack of
++3.8 ps over every mode and corner, against +53.8 ps in the base, with hold
+unchanged at +8.7 ps. The read side of the loop is unchanged.

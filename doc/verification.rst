@@ -35,6 +35,9 @@ Structure
    * - ``tb/bench.mk``
      - ``make bench`` (Verilator), ``make bench-sim`` (four-state
        simulator), ``make bench-trace``
+   * - ``eco/tb_quick_return.patch``
+     - the quick-return revision's changes to the bench, applied to a copy of
+       ``tb/`` (Quick-return revision, below)
    * - ``tests/cases/workload_trace.hex``
      - the committed port trace of the sustained workload
    * - ``tests/cases/make_workload_trace.py``
@@ -317,8 +320,9 @@ then offers every port in every cycle, with each flow kept stocked. Each item
 costs an add-work, a get-work and a release, and each release queues the next
 parked entry by a completion. The case prints
 ``FIGURE atomic_port_ops_per_kcycle``, the port operations per 1,000 cycles
-free of conflicts, and ``FIGURE atomic_raw_port_ops_per_kcycle``, per 1,000
-cycles in which a request is offered, as measurements and not checks.
+free of conflicts, and ``FIGURE atomic_raw_port_ops_per_kcycle``, the raw
+port rate defined under Sustained workload, as measurements and not
+checks.
 
 The class cases come last. Group 5 holds three entries on class 3's ready list,
 behind group 6 and ahead of group 7, when it moves to class 4 and class 3 then
@@ -619,6 +623,12 @@ close to the estimate of 0.970 in the pipeline chapter (sustained rate), and
 the port operations fill every cycle free of conflicts. The run gives the
 activity for power.
 
+The raw port rate counts the same port operations per 1,000 cycles in which
+a port request waits, conflict cycles included. A cycle is left out only when
+no request port has valid high at its rising edge, and the bench prints how
+many were left out (none in the round after the traced window, so the
+denominator there is all 2,600 cycles).
+
 The atomic case of the review run gives ``atomic_port_ops_per_kcycle`` and
 ``atomic_raw_port_ops_per_kcycle``, defined as above over 2,600 cycles: 752.6
 and 750.0 on the frozen RTL (641 completions), and 1000.0 and 971.9 on the lane's
@@ -691,6 +701,22 @@ build folder before it is committed:
 ``tests/cases/make_workload_trace.py``, which refuses a log without
 ``BENCH PASS``.
 
+Base runs on the quick-return revision
+--------------------------------------
+
+``make eco-bench`` builds the testbench on the patched copy of the RTL and
+runs the twelve runs of ``design.json`` unchanged. The bench never sets
+CONTROL bit 0 outside the registers run, and its random traffic sets
+``ts_req_quick`` on deschedules at random, so these runs check that the
+revision with QUICK at 0 behaves as the base. With the patch in ``eco/``
+(``ts_req_quick`` in a port flop of its own, and QUICK left alone by a
+snapshot write) 11 runs pass, and the workload run matches the committed
+port trace in all 9,200 cycles of the trace. The registers run fails at
+its check "CONTROL quick-return bit is reserved" (register 0002 reads
+00000001 at cycle 871), because the revision keeps the bit that the base
+ignores. That failure is the revision's specified behaviour. The runs
+that set QUICK are the quick-return bench runs.
+
 Mutants
 -------
 
@@ -744,12 +770,153 @@ operation and by a context after a get-work with no work, the released flag
 of one entry written with every other flag of its block, and a retire that
 leaves its flag set.
 
+Quick-return revision
+---------------------
+
+The revision's bench is the base bench with ``eco/tb_quick_return.patch``
+applied to a copy of ``tb/``, run against the revision's RTL. ``tb/`` stays
+the base. The patch was written from the specification's chapter
+Quick-return revision and the Interface document alone. It makes these
+changes:
+
+- the model keeps QUICK for each outcome and inserts the entry of an
+  accepted deschedule at the head of its group when QUICK and the request's
+  ``ts_req_quick`` are both set. A group that was empty joins the tail of its
+  ready list, and one that held entries keeps its place there;
+- a CONTROL write floats like a MASK write, from its announcement to
+  ``reg_ack``, against every deschedule with ``ts_req_quick`` set, so both
+  values are tried for a deschedule that issues while the write is in
+  progress. A core reset clears QUICK in the model, and a register-port
+  reset leaves it;
+- snapshot writes carry the QUICK value that the bench last wrote, and the
+  register run expects CONTROL to read QUICK in bit 0;
+- the random runs write a random QUICK at each of their register writes in
+  traffic;
+- the directed run ends with the cases below, which ``+test=quick`` also
+  runs alone, one group of them with ``+quick_case=NAME``.
+
+Every case starts after a core reset, sets QUICK and checks the order in
+which get-works of single contexts take the work, besides the model's checks
+of every response and grant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Case
+   * - ``bit``
+     - CONTROL reads 0 after a core reset and 1 once written. A deschedule
+       with ``ts_req_quick`` set returns its entry ahead of two queued ones,
+       one with the bit clear appends it, and with QUICK cleared a
+       deschedule with the bit set appends it too
+   * - ``empty``
+     - a quick deschedule into an empty group, which must join its ready
+       list behind the group already listed
+   * - ``pop``
+     - a get-work of the only listed group (three entries, then one) and a
+       quick deschedule into it, transferred 2 and 1 edges before, on the
+       same edge and 1, 2 and 3 edges after. The get-work returns the
+       returned entry only when the deschedule was transferred first, and
+       the group then gives the rest in order; a group left empty by the pop
+       must give the returned entry
+   * - ``append``
+     - add-works to the same group on the edges before and after a quick
+       deschedule, and both after it, into a group that is empty or holds
+       one entry. The group gives the returned entry, its own, then the
+       appended ones in transfer order
+   * - ``class``
+     - a quick deschedule sent when ``reg_req`` rises for a CLASS write that
+       moves the group to class 3. Contexts that see only class 3 must get
+       the returned entry first, in either order of the two. Then a quick
+       deschedule into an empty group followed by a CLASS write that moves
+       it to class 4
+   * - ``completion``
+     - the release of an atomic flow head, whose parked successor joins a
+       group by a completion, and a quick deschedule into that group on the
+       next edge or the edge before, into a group that is empty or holds one
+       entry. The returned entry must come first and the successor last
+   * - ``flow``
+     - a quick deschedule of an ordered flow head, behind which stands
+       parked atomic work, and then ordered work whose switch waits. Once the
+       returned head is taken again and released, the atomic successor must
+       be queued and the waiting switch must be granted
+   * - ``traffic``
+     - QUICK written 16 times at random points of traffic in which 60% of
+       tag-switch requests are deschedules and a third of those set
+       ``ts_req_quick``, then the counters
+   * - ``resets``
+     - a core reset in traffic with QUICK set, after which CONTROL must read
+       0 and a quick deschedule append; a CONTROL write asked for during a
+       second core reset, taken once initialization ends, after which a
+       quick deschedule must insert at the head; a register-port reset in
+       traffic with QUICK set, with a CONTROL read asked for during it that
+       must read 1 on its first edge after the reset, and head insertion
+       afterwards
+
+The workload run of the patched bench must still match the committed port
+trace, since QUICK stays 0 there and the patch changes neither its stimulus
+nor its CONTROL writes.
+
+The patched bench was run against the revision's RTL, which is the base RTL
+with ``eco/quick_return.patch`` applied to a copy of ``rtl/``. Its twelve
+runs take about 26 s together in Verilator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Result
+   * - ``+test=quick``, each group of cases alone
+     - all nine pass
+   * - ``test=workload``
+     - passes, and matches the committed port trace cycle for cycle
+   * - ``test=random`` seeds 1 to 3, ``ordering``, ``back_to_back``,
+       ``review``, ``registers``, ``core_reset``, ``reg_reset``, ``limits``,
+       ``directed``
+     - pass (seed 3 failed at cycle 17,289 before the merge fix, below)
+
+On the base RTL the patched bench fails seven of the eight groups of cases
+that were run there, as it must, because the base ignores QUICK. Only
+``empty`` passes, since a head insert into an empty group is the same
+operation as a tail insert. ``flow`` was added later and was not run on the
+base RTL.
+
+The random run with seed 3 failed at cycle 17,289 until the merge of
+outcomes was corrected, and the fault was the bench's. A get-work of context
+23 returned a parked atomic entry of flow 0 that the model still held behind
+other entries. A copy of the bench that prints the issued operations shows
+what the revision did. A switch completion put a waiting entry back at the
+tail of flow 0 in cycle 17,199, one cycle before the add-work of the atomic
+entry issued, so two released entries stood ahead of it. Their leave
+completions and the join completion of the atomic entry issued in cycles
+17,277, 17,281 and 17,285. Each followed its cause after at most one port
+operation plus one for each completion queued ahead of it, as the issue round
+robin of the pipeline chapter allows.
+
+The outcome that followed this order was merged with one that had reached
+the same state by issuing both leave completions before the get-work of
+context 1, an order that the issue cycles shown by later outputs ruled out.
+The merge kept the earlier cause of each floating completion of the two
+outcomes, so the bound of the join completion was counted from a cause that
+the surviving history never had. The join completion then had to issue
+before the get-work of context 18, which in fact issued one cycle ahead of
+it, and the outcome set ran out. The bound itself was right. The merged
+outcome now keeps the later of the two limits of each floating operation,
+which admits exactly the places that either history allows, and the run
+passes with the bound unchanged. The fix is in the base bench as well, since
+the merge is shared, and ``eco/tb_quick_return.patch`` was made again
+against it and applies with no offset or fuzz.
+
 What the bench does not check
 -----------------------------
 
 - Scan shift, ``scan_out`` and the shift mode.
-- The quick-return revision. The base revision's ignoring of
-  ``ts_req_quick`` is checked for deschedules only.
+- On the quick-return revision, a CONTROL write cut by a core reset or a
+  register-port reset. No case cuts one, because the model would have to
+  learn the outcome by reading CONTROL back.
+- On the base revision, that ``ts_req_quick`` is ignored by switches and
+  releases, and that a written CONTROL bit 0 changes no deschedule (the
+  register run only reads it back as 0).
 - Stalls in random traffic and rule 2 outside the directed cases, and with
   them the order in which the write buffers retire and fill rows of one
   bank. The exact issue cycle of an add-work, and of a completion outside

@@ -6,6 +6,12 @@ figures after global routing (setup at the slow corner, hold at the fast
 corner), not sign-off figures. Area is the placed instance area, macros
 included, and the share of the bounding core. The DRC column counts the
 router's own markers, and the sign-off routing check where it was run.
+In every run with pins on the notch edge the router's count holds 260
+markers at those pins, which come from its model of the outside of the die
+(record "L outline"). Slacks of paths that start or end at an SRAM macro, in
+this table and in the records, are estimates, because the macros have only
+a typical timing view, which every corner takes with a 10% derate instead of
+5%.
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +120,134 @@ router's own markers, and the sign-off routing check where it was run.
      - 117 tracks on 112 gcell edges
      - router 260, sign-off 0
      - 22,696 um2, 42%
+   * - 13
+     - route, pin trial
+     - +22.7
+     - 0
+     - +10.0 ps, 952 and 307 hold buffers
+     - 75 tracks on 74 gcell edges
+     - router 130, sign-off not run
+     - 22,685 um2, 41%
+   * - 14
+     - GDS and ECO, whole sign-off of both levels, SIGNOFF FAIL (base: record only; ECO: equiv)
+     - +28.5
+     - 0
+     - +10.2 ps, 995 and 739 hold buffers
+     - 117 tracks on 112 gcell edges
+     - router 260, sign-off 0
+     - 22,696 um2, 42%; ECO 247 cells added, none moved
+   * - 15
+     - GDS, whole sign-off of the base, SIGNOFF FAIL (record: the pending row left; goals open)
+     - +28.5
+     - 0
+     - +10.2 ps, 995 and 739 hold buffers
+     - 117 tracks on 112 gcell edges
+     - router 260, sign-off 0
+     - 22,696 um2, 42%
+   * - 16
+     - ECO level of make signoff from commit 3b411bc (base rebuilt, ECO as eco-5), SIGNOFF OPEN (goals only)
+     - +28.5 (base)
+     - 0
+     - +10.2 ps (base); ECO 2 hold buffers
+     - 477 tracks after the ECO's first incremental pass, rerouted
+     - router 260, sign-off 0
+     - 22,763 um2, 42%; 1,520 cells added, none moved, 727 swept; sign-off setup +3.8 ps, hold +8.7 ps
+   * - eco-trial-1
+     - ECO to GDS on run 12, trial patch
+     - +19.4
+     - 0
+     - +7.4 ps
+     - 28 tracks after the first incremental pass, rerouted
+     - router 260
+     - 22,732 um2, 42%; 466 cells added, 64 removed
+   * - eco-trial-2
+     - ECO to GDS on run 12, trial patch
+     - +28.3
+     - 0
+     - +7.4 ps
+     - 28 tracks after the first incremental pass, rerouted
+     - router 260
+     - 22,713 um2, 42%; 211 cells added, 28 removed
+   * - eco-1
+     - ECO to GDS on run 12, ``eco/quick_return.patch``, rectification; sign-off frozen, parasitics and slack pass, equiv fails (382 registers)
+     - +38.5
+     - 0
+     - +7.4 ps, 2 hold buffers
+     - 37 tracks after the first incremental pass, rerouted
+     - router 260
+     - 22,716 um2, 42%; 247 cells added, 33 removed, none moved; sign-off setup +51.0 ps, hold +8.7 ps
+   * - eco-2
+     - ECO to GDS on run 12, ``eco/quick_return.patch``, cones copied whole
+     - +35.7
+     - 0
+     - +7.4 ps, 2 hold buffers
+     - not recorded
+     - router 260
+     - 22,723 um2, 42%; 442 cells added (goal 300 missed), 139 removed, none moved; sign-off equiv fails (382 registers)
+   * - eco-3
+     - ECO on run 12, ``eco/quick_return.patch``, each plan proved against the patched synthesis; stopped in the compare after 12 rounds with 4 points apart
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - no database; 637 gates in the last plan
+   * - eco-4
+     - ECO to GDS on the base, each reused net proved and each plan swept; sign-off equiv, rtl and slack pass, frozen fails (12 cells moved, swept gates not listed)
+     - -12.2
+     - -32
+     - +7.4 ps, 3 hold buffers
+     - 477 tracks after the first incremental pass, rerouted
+     - router 260
+     - 1,411 cells added, 727 removed, 12 moved; sign-off setup +0.4 ps, hold +8.7 ps
+   * - eco-5
+     - ECO to GDS on the base, as eco-4 with unchanged cells locked through repair and a 20 ps setup margin; sign-off frozen, equiv and slack pass
+     - -9.1
+     - -29
+     - +7.4 ps, 2 hold buffers
+     - 477 tracks after the first incremental pass, rerouted
+     - router 260
+     - 22,763 um2, 42%; 1,520 cells added (goal 300 missed), 727 removed, none moved; sign-off setup +3.8 ps, hold +8.7 ps
+   * - lef-readback-1
+     - LEF abstracts of run 12 and eco-1 read back
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - the notch free on every layer
+   * - lef-readback-2
+     - LEF abstracts of the base and eco-5 read back (``make handoff``)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - the notch free on every layer
+   * - ci-01b8414
+     - placement
+     - +14.3
+     - 0
+     - +0.1 ps with ideal clocks
+     - not routed
+     - not routed
+     - the frozen RTL, as ci-24283b7
+   * - ci-6dbef54
+     - placement
+     - +14.3
+     - 0
+     - +0.1 ps with ideal clocks
+     - not routed
+     - not routed
+     - the frozen RTL, as ci-24283b7
+   * - ci-bc444a2
+     - placement
+     - +14.3
+     - 0
+     - +0.1 ps with ideal clocks
+     - not routed
+     - not routed
+     - the frozen RTL, as ci-24283b7
    * - ci-ceb7cc4
      - placement
      - +14.3
@@ -139,7 +273,16 @@ router's own markers, and the sign-off routing check where it was run.
      - not routed
      - 22,361 um2 placed, 52.04% starting utilization
 
-Run ci-ceb7cc4 is ``.ci/run`` on a clean checkout of commit ceb7cc4, which
+Run ci-01b8414 is ``.ci/run`` with an empty home on a clean checkout of
+commit 01b8414, the records of runs 15 and 16: seven steps passed in about
+eight minutes, with an SLVT share of 14.8%. Later commits change only
+records and documents. Run ci-6dbef54 is ``.ci/run`` with an empty home on a clean checkout of
+commit 6dbef54, with the ECO stage of run eco-5: seven steps passed in about
+thirteen minutes, with an SLVT share of 14.8% of the placed cells. Later
+commits change only records and documents. Run ci-bc444a2 is ``.ci/run`` with an empty home on a clean checkout of
+commit bc444a2, with the bench's ready-link case and the quick-return
+revision's files: seven steps passed in about seven minutes. Later commits
+change only records, documents and ``signoff/pending``. Run ci-ceb7cc4 is ``.ci/run`` on a clean checkout of commit ceb7cc4, which
 changes only the testbench after run 12: seven steps passed in about ten
 minutes, mutants 26 of 30 and 15 of 20, coverage 100%. Run ci-24283b7 is ``.ci/run`` on a clean checkout of commit 24283b7, the
 frozen RTL (50,343 cells): seven steps passed in about ten minutes, with
@@ -167,8 +310,33 @@ typical and FF in ``func``, +1,083 ps in ``shift``, and hold +8.7 ps at FF.
 Run 12 is ``make signoff`` from a clean checkout of commit 24283b7, the
 frozen RTL, with the figures recorded (``--record``). It repeats the layout
 of run 11 exactly and gave SIGNOFF PASS (``signoff_release_24283b7.rst``).
-The hold column of runs 6 to 12 gives the buffers of the tree stage and of
-the global-route stage. The records in this folder say what the runs decided.
+Runs eco-trial-1, eco-trial-2, eco-1, eco-2 and eco-3 are ``make eco`` on a copy of the
+routed database of run 12 (eco-3 with ``-o gds``, because the base stamps no
+longer match ``flow/flow.mk``); their slacks are the flow's final report of the
+ECO database, and the hold column gives the hold buffers that the ECO's
+repair added. The first two take a trial patch of the same shape as the
+quick-return revision, and eco-1 and eco-2 take ``eco/quick_return.patch``. Run
+lef-readback-1 reads the LEF abstracts of run 12 and eco-1 back into the
+router.
+Run 13 takes the netlist of run 12 (the same file) through routing with the
+packet-input pins drawn 0.048 um back from the notch edge, to find the cause
+of the router's markers there. It was a trial and is not kept. Run 14 is
+``make signoff`` from a clean checkout of commit ae2f1be under the current
+limits, with both levels: the base repeats run 12 and fails only the record
+(two new bench figures), and the quick-return revision's ECO database fails
+equivalence (``signoff_run14.rst``). Run 15 is ``make signoff-base`` with
+``--record`` from a clean checkout of commit 2a04731: it repeats run 12's
+layout and figures and wrote the two raw port rates into ``signoff.csv``
+(``signoff_run15.rst``). Runs eco-4 and eco-5 are ``make eco`` on a base
+database that make rebuilt in their own build folder from the files of run
+12, with the compare that proves every reused net and sweeps each plan
+(``eco_trial.rst``); their sign-off figures come from ``signoff run
+--only`` on the ECO database. Run 16 is ``make signoff-eco`` with
+``--record`` from a clean checkout of commit 3b411bc: make rebuilt the base
+(the files of run 15) and the ECO of eco-5, and the revision passed every
+check but its goals (``signoff_run16.rst``). Run lef-readback-2 is ``make
+handoff`` on the base of run 15's files and the eco-5 database. The hold column of runs 6 to 14 gives the buffers of the tree stage and of the
+global-route stage. The records in this folder say what the runs decided.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +345,9 @@ the global-route stage. The records in this folder say what the runs decided.
      - Decision
    * - L outline
      - The die is a true L polygon. The router marks the packet-input pins on
-       the notch edge, and the sign-off routing check does not.
+       the notch edge because it counts the notch as a wide obstruction (run
+       13). The shapes are legal, and the sign-off routing check and DRC
+       find nothing there, so the pins stay on the edge.
    * - Stacked flow-table macros
      - The stacked flow-table macros keep a gap of 2.16 um.
    * - Power grid sizing
@@ -203,6 +373,20 @@ the global-route stage. The records in this folder say what the runs decided.
    * - Whole sign-off of 34d6dca
      - Run 10 repeats run 9 and gives SIGNOFF OPEN with only the mutants
        open, which confirms that run 9's FAIL came from stale open items.
+   * - ECO stage on the run 12 database
+     - The quick-return revision is made on the base's routed database by a
+       netlist compare that keeps the routed logic where it can. A routed
+       net is reused only once a solver proves it equal to the patched one,
+       each plan is swept against the patched synthesis, and the end points
+       apart get their whole patched cones (eco-4, eco-5). The ECO is then
+       equal to the patched RTL and passes sign-off with 1,520 cells added
+       and none moved (run 16), over the goal of 300. The faster compare of
+       eco-1 (247 cells) paired nets by random patterns and failed
+       equivalence on 382 registers.
+   * - LEF read-back
+     - The abstract's obstructions are trimmed to the L, and the read-back
+       finds the notch free for the packet-input buffer in both revisions.
    * - Whole sign-off of 24283b7
      - Run 12, on the frozen RTL with the directed bench run, gives SIGNOFF
-       PASS. Its figures are now the record in ``runs/signoff.csv``.
+       PASS. Its figures are now the record in ``runs/signoff.csv``. The
+       record lists the worst setup and hold paths and the loop of each.

@@ -1,0 +1,438 @@
+ECO stage on the run 12 database
+================================
+
+The quick-return revision is made by ``make eco`` on a copy of the routed
+database of run 12 (``6_final.odb`` of the base). The stage synthesizes the
+patched RTL, compares the two netlists by register and cone, edits the
+database, places the new cells with every other cell locked, joins new flops
+to clock leaves and scan chains, repairs the new nets, routes incrementally,
+fills and writes DEF and GDS. Four runs decided its form, a fifth
+undid one decision, eco-3 found why the ECO is not equivalent, and eco-4
+and eco-5 made it equivalent. Runs eco-trial-1
+and eco-trial-2 took a trial patch of the same shape as the revision (a
+CONTROL flop, and head insertion in the group row and the link write) before
+the patch in ``eco/`` existed. Run eco-1 takes that patch.
+
+Cone copy alone (eco-trial-1)
+-----------------------------
+
+The first compare matched each patched gate to a routed gate of the same
+function on matched inputs. It failed on the routed netlist itself, because
+repair had put in inverter pairs and rebuilt gates (``remap``), so 6,951 end
+points of the base's own synthesis looked changed. Matching nets by the
+values of a random simulation (8,192 patterns, the same at registers and
+ports of the same name), with structure only for nets that are nearly
+constant, brought that to 9. On the trial patch 94 end points were changed
+and the cones behind them were copied whole::
+
+   eco: 447 cells added, 1 of them registers
+   eco: 64 dead cells removed
+
+466 cells added, over the budget of 300. The copies repeated the address
+compares and merges of the links write buffer, which the change does not
+alter.
+
+Rectification (eco-trial-2)
+---------------------------
+
+The compare now keeps the routed logic behind each changed end point and
+looks for routed pins whose net is close to a new patched signal (a
+multiplexer of the old one, say). A pin is given the new signal if the
+simulated end points downstream come closer to their patched values and no
+end point that matched stops matching. Only the cones of the new signals are
+copied, and end points that stay apart get their whole cone. On the trial
+patch 97 pins took a new signal and 20 end points were copied whole: 211
+cells added, 28 removed, none moved.
+
+The real patch (eco-1)
+----------------------
+
+.. code-block:: text
+
+   end points changed      119
+   registers added         3
+   gates added             162
+   pins given a new signal 142
+   end points copied whole 16
+   eco: u_issue.p2_op[64]$_SDFF_PP0_ joins chain 6 in front of u_entry.p3_entry\[9\]$_SDFF_PP0_, clock leaf clknet_leaf_81_clk
+   eco: u_ts_port.g_quick.capture_quick$_DFF_P_ joins chain 0 in front of u_ts_port.capture_data\[38\]$_DFF_P_, clock leaf clknet_leaf_62_clk
+   eco: u_csr.quick_enable$_SDFFE_PP0P_ joins chain 3 in front of u_issue.moving_class\[0\]$_SDFFE_PP0P_, clock leaf clknet_leaf_63_clk
+
+A first sign-off run on eco-1 failed ``parasitics`` at every corner::
+
+   fail SS: 5 of 59146 loaded nets have no or partial parasitics (unrouted or open?): clknet_leaf_81_clk, eco_net_0, eco_net_154, net1042, net7536
+
+All five are nets of the new flop ``u_issue.p2_op[64]$_SDFF_PP0_``, the only
+new register with a bus index in its name. The database keeps the routed
+registers' brackets escaped (``p2_op\[50\]``), and the ECO had created the
+new one with bare brackets, which DEF reads as a bus bit, so the extraction
+did not find the flop's pins. The compare now escapes them, and eco-1 was
+made again with the same edits; the figures below are of that second make.
+
+The changed end points are the address and data registers of the links
+write buffer (96), the P3 group row (20), the two tag-switch port slots and
+one grant register. Repair of the new nets, with every base cell and net
+held, added 80 buffers against setup and 2 against hold as estimated from
+the placement. Detailed routing left the 260 markers of the base, all on
+the packet-input pins of the notch edge (run record "L outline").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 12 (base)
+     - eco-1
+   * - Cells added, moved, removed
+     - none
+     - 247, 0, 33
+   * - Nets routed again, by the stage and by sign-off's ``frozen``
+     - none
+     - 510 and 833
+   * - Flow's final setup and hold at SS and FF
+     - +41.3 and +7.4 ps
+     - +38.5 and +7.4 ps
+   * - Worst setup slack at the 119 changed end points, SS, flow extraction
+     - +87.9 ps
+     - +59.1 ps
+   * - Sign-off setup, ``func``, SS, typical and FF
+     - +53.8, +303.4 and +364.6 ps
+     - +51.0, +302.4 and +364.7 ps
+   * - Sign-off setup, ``shift``, SS
+     - +1,083.1 ps
+     - +1,083.1 ps
+   * - Sign-off hold, FF, typical and SS
+     - +8.7, +13.5 and +23.8 ps
+     - +8.7, +13.5 and +23.8 ps
+   * - Sign-off ``frozen`` (pins, pin order, outline, clock tree, placement, M8, M9, V7, V8)
+     - none
+     - pass, with 3 added flops and 33 removed gates excepted
+   * - Sign-off goal ``eco_cells_changed`` (cells added plus moved, at most 300)
+     - none
+     - 247, met
+   * - Router markers
+     - 260
+     - 260
+
+Equivalence is open. ``make eco-eqcheck`` gave no answer on the eco-1
+netlist within its 1,800 s (exit 2)::
+
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1489 s; no-proof no relation between the registers was found
+
+The same check proves the patched synthesis equal to the patched RTL, with
+the same renaming of names, and proves the base's routed netlist equal to
+the base RTL, each in about three minutes (Tools, section Equivalence). The ECO's
+netlist against the patched synthesis is left to sign-off's ``equiv``.
+
+The project's own checks pass on the netlist and database of the first make
+of eco-1, which differs from the second only in the new flop's name in the
+DEF and in the order of the netlist's instances. The scan
+shift check flushes all eight chains (1,236 flops on chains 0, 3 and 6, which
+no longer invert, 1,235 on the other core chains and 87 on chain 7), the
+four-state reset check finds all eight control outputs known in the 400
+cycles after reset, and the clock report, on sign-off's extraction of eco-1,
+gives 31.6 ps of skew on ``clk`` at SS and 18.2 ps at FF (31.1 and 17.9 ps
+on run 12).
+
+The worst setup path of eco-1 is the base's own, from a links buffer address
+to the clock gate of a group write-buffer entry, 2.8 ps worse than in run 12.
+The sign-off figures come from ``signoff run signoff/wqm_eco.toml --only
+parasitics,frozen,goals,slack`` on the second make, in which ``parasitics``,
+``frozen`` and ``slack`` passed and the goal on changed cells was met, and
+from an earlier run with ``corners`` and ``electrical``, which passed on the
+first make. The other goals have no figure in such a run. The constraint
+audit, the function, logic (but for ``frozen``), layout and deck checks of
+``wqm_eco`` were not run, so the revision is not signed off.
+
+Equivalence fails (eco-2)
+-------------------------
+
+Sign-off's ``equiv`` check, run on eco-1 against the patched synthesis,
+failed::
+
+   fail registers: 382 of 8735 registers' next states differ from the synthesised netlist: u_csr.core_rdata[0], u_entry.u_links_buffer.g_entry[0].entry_address[0], ...
+
+The rectification was the first suspect, because it fits the simulated
+patterns rather than the logic. Run eco-2 copies every changed cone whole
+(``ECO_PATCH_OPTIONS = --tries 0``), and failed on exactly the same 382
+registers, so the cause lies elsewhere: in the nets that both forms reuse by
+their simulated values, or in how the check pairs the new registers. It is
+open. The project's own random simulation of the eco-1 netlist drew the same
+patterns as the compare and could not see such a difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-1 (rectification)
+     - eco-2 (cones copied whole)
+   * - End points changed, copied whole
+     - 119, 16
+     - 119, 118
+   * - Cells added by the patch, by repair, removed, moved
+     - 165, 82, 33, 0
+     - 291, 151, 139, 0
+   * - Cells added plus moved (goal at most 300)
+     - 247
+     - 442, missed
+   * - Flow's final setup and hold at SS and FF
+     - +38.5 and +7.4 ps
+     - +35.7 and +7.4 ps
+   * - Sign-off ``equiv`` against the patched synthesis
+     - fail, 382 registers
+     - fail, the same 382 registers
+
+The stage keeps the rectification (eco-1's form) as its default. The build
+folder holds eco-2, whose timing, scan, reset and clock checks were not run.
+
+Cause and the proof in the compare (eco-3)
+------------------------------------------
+
+The compare decides two things from the values of its 8,192 random
+patterns: which end points change, and which routed net can stand for a
+patched net inside a copied cone. A change that shows only under a rare
+condition gives the same values on every pattern, so both decisions can be
+wrong, and both forms of the ECO share them. A proof of the eco-2 netlist
+against the patched synthesis, with registers paired by name and
+``scan_en`` at 0, took 9 s and named the same kinds of points as sign-off:
+entry data and address bits and clock-gate inputs of the links write
+buffer, and bits of ``u_group.p3_row``. It counts 390 points apart,
+against sign-off's 382 registers (excerpts in Tools, section Log
+excerpts). A solver on the two cones of single registers gave the
+conditions:
+
+* ``u_csr.core_rdata[0]`` reads the new ``u_csr.quick_enable`` when a read
+  decodes CONTROL. Random register values never decode that address, so
+  the end point looked unchanged and kept the base read multiplexer.
+* ``u_issue.p2_op[2]`` (bit 0 of the op's ``enter_flow``) reads the new
+  ``capture_quick``, which takes the place of tag bit 0 on a deschedule
+  that issues straight from the port's capture register.
+* The links write buffer takes the group link's row and next entry, which
+  change only for a quick-return insert, and merges a write into an entry
+  whose address matches its row. The proof names the entries' clock gates
+  beside their data and address bits. Sign-off counts a register's
+  clock-gate enable in its next state, so whole entries fail (352 entry
+  registers and the 8 valid bits).
+* ``u_group.p3_row`` (20 bits) was found changed in both forms, but its
+  new logic reused routed nets that match the patched ones on every
+  pattern and differ in logic.
+
+The other suspects were ruled out. The 8,732 registers that both syntheses
+keep have the same names, fates and polarity in their register reports, and
+the patched synthesis adds the three new flops and drops ``u_issue.p3_op[64]``
+as unused. Sign-off paired all 8,735 registers by name and proved their
+clocks and resets, and it holds ``scan_en`` at 0, so the scan insertion of
+the three flops does not enter the next-state functions.
+
+The compare now proves every plan before it writes the edits. It writes the
+routed netlist with the edits applied, and the equivalence tool proves it
+against the patched synthesis with registers paired by name (``ECO_PROVE``,
+Tools, section Equivalence). One proof names at most about 64 points apart.
+For each of them a solver (z3) on the two cones gives complete leaf values
+under which they differ, and these join the random patterns of the next
+round. The simulation then sees the difference, the end point counts as
+changed, and nets that differ under the new patterns no longer pair. An end
+point that still differs after two such patterns, or for which the solver
+finds none, is copied whole. The stage stops with an error when no proof is
+set up, when a proof gives no answer, and when points are still apart after
+20 rounds (12 when eco-3 was made), so it never writes edits that are not
+proved. A changed output
+port is now moved to its new net. The old script moved the port driver's
+output pin instead, which would have left the port undriven; no port
+changes in this patch.
+
+Run eco-3 is ``make -o gds eco`` with this compare on a copy of run 12's
+database. The base stamps of the build folder do not match the present
+``flow/flow.mk``, which changed after run 12, so ``-o gds`` keeps make from
+building the base again. The compare did not reach a proof. Its rounds, from
+``eco/prove`` of the stage (points apart as the proof names them, gates of
+the plan before repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - Points apart
+     - 61
+     - 63
+     - 64
+     - 6
+     - 1
+     - 4
+     - 1
+     - 21
+     - 7
+     - 7
+     - 2
+     - 4
+   * - Gates added
+     - 162
+     - 545
+     - 550
+     - 603
+     - 607
+     - 621
+     - 613
+     - 613
+     - 637
+     - 637
+     - 634
+     - 637
+
+The first round is eco-1's plan, and its 61 points are only the first that
+the proof names (on the eco-2 netlist it counted 390 points apart). The
+proof holds on a correct pair: run 12's routed netlist, written out by the
+compare without edits, is proved equal to the base synthesis in 8 s. The
+stage stopped after 12 rounds::
+
+   eco patch: round 12: 4 points apart, 230 differences simulated, 11 end points forced
+   eco patch: points still apart after 12 rounds
+
+The points left are single bits of the links write buffer's entries, which
+come back in new places after each round. A second make, started from the
+230 saved patterns and 11 forced end points (``--patterns``), had 2, 17, 23
+and 23 points apart in its first four rounds, with 617 to 634 gates, and
+was stopped there. No eco-3 database was written, so sign-off's
+``equiv`` and ``frozen``, the goal on changed cells and the scan shift,
+reset and clock checks did not run on it, and the own equivalence proof
+(``make eco-eqcheck``) was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-1
+     - eco-2
+     - eco-3
+   * - End points changed, copied whole
+     - 119, 16
+     - 119, 118
+     - not reached
+   * - Gates added by the patch before repair
+     - 162
+     - 288
+     - 637 in the last round
+   * - Cells added, moved, removed
+     - 247, 0, 33
+     - 442, 0, 139
+     - no database
+   * - Sign-off ``equiv``
+     - fail, 382 registers
+     - fail, the same 382 registers
+     - not run; 4 points apart in the compare's own proof
+   * - Proof against the patched synthesis, registers paired
+     - 61 points named (round 1 of eco-3)
+     - 390 points apart
+     - 4 points apart after 12 rounds
+
+Two weaknesses remain. The points that the proof keeps finding lie in cones
+copied whole, in which routed nets still pair by value, and a pattern from
+the solver rules out one pairing at a time. A copy that pairs by structure
+alone does not rest on the patterns, but the cones of the port slots and of
+the op in P2 reach far into issue (about 2,000 gates each). A first trial
+that copied the failing end points so went over 3,900 gates and still left
+three points apart, which was not followed up. The other weakness is size: every pattern that
+shows a rare difference also stops nets downstream of it from pairing, so
+the plan grew from 162 to over 600 gates, and the goal of 300 cells added
+or moved cannot be met this way. The change itself sits in the group's
+link row and next entry and in the head and tail of the P3 row (a few
+multiplexers on ``front``). A compare that gives such a routed net its new
+signal at all of its loads, rather than pin by pin, is the next step.
+
+Proved reuse and sweeps (eco-4, eco-5)
+--------------------------------------
+
+Two changes made the stage converge. A routed net now stands in for a
+patched net only once a solver has proved the two equal as functions of the
+registers, ports and macro outputs (``z3``, kept open across queries, with
+every proved pair asserted, so that deeper nets start from it). The net
+pairs of the random simulation are only the candidates. Each plan is then
+swept against the patched synthesis with registers paired by name, and the
+sweep lists every end point apart at once, where a failing proof named only
+the first few. Those end points get their whole patched cones in the next
+plan, and, since every reused net is proved, the copies are exact and the
+set of points apart can only shrink. The patterns no longer grow between
+rounds, so the rectification gives the same plan in every round. New cells
+that no end point reads any longer, behind a pin whose end points were later
+copied whole, are dropped.
+
+Run eco-4 converged in two rounds::
+
+   eco patch: plan of 486 gates with 0 end points forced; solver sat 117, unsat 2795
+   eco prove: 359 points apart (exit 1)
+   eco prove: equal (exit 0)
+   proof against the patched netlist	equal in round 2
+
+The solver refused 117 of the simulation's pairs in the first plan, and
+about 150 in the last. Such false pairs, and pins given new signals that the
+random patterns could not check, are the two ways in which eco-1 went wrong
+on its 382 registers. The 359 end points apart are the links write buffer's
+entries (250 data bits, 75 address bits, 16 field bits, 8 valid flags, the
+8 entry clock-gate enables), one bit of the P2 op and one bit of the CSR
+read data. Random patterns did not show the change at most of them, so the
+rectification did not aim at them. A run that gave the rectification a
+solver's witness for each of the 392 end points that differ before any edit
+still copied 331 end points whole, with 985 gates, and the witnesses were
+taken out again.
+
+In eco-4 the stage's own timing after repair read -12.2 ps, but sign-off
+(``--only equiv,rtl,frozen,slack,goals``) passed setup at +0.4 ps and hold
+at +8.7 ps, and ``equiv`` and ``rtl`` found the ECO netlist equal to the
+patched RTL (each failed only on its now empty pending row). ``frozen``
+failed on 12 unchanged cells that the repair's own legalization had shifted
+by one or two sites, and on the 727 swept gates, which the table did not
+list. Run eco-5 locks every unchanged cell before the repair as well as
+after it, and gives the repair a setup margin of 20 ps. The swept gates are
+written into the ``[frozen]`` table by ``scripts/eco_frozen.py`` (``make
+eco-frozen``), and ``make signoff-eco`` checks the list against the stage's
+report before the sign-off run. The check failed on the empty list before it
+was written::
+
+   eco frozen: signoff/wqm_eco.toml lists 0 swept gates and the stage swept 727: 727 missing (such as ['_055851_', '_056496_', '_057292_']), 0 not swept (such as []); run make eco-frozen
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-4
+     - eco-5
+   * - Gates added by the patch, end points copied whole
+     - 994, 375
+     - 994, 375
+   * - Cells added, moved, removed
+     - 1,411, 12, 727
+     - 1,520, 0, 727
+   * - Stage's own setup WNS after repair, after routing
+     - -9.2, -12.2 ps
+     - -8.3, -9.1 ps
+   * - Sign-off ``frozen``
+     - fail, 12 moved and 727 swept gates not listed
+     - pass
+   * - Sign-off setup, hold (worst of all modes and corners)
+     - +0.4, +8.7 ps
+     - +3.8, +8.7 ps
+   * - Sign-off ``equiv``, ``rtl``
+     - equal (pending rows left)
+     - equal (pending row left)
+
+The ECO is now correct, but it misses its own goal of 300 cells added or
+moved by about five times. Each of the 359 end points gets the patched
+synthesis' cone, which reads the new link row and next entry through the
+links buffer's compares and merge, at synthesis sizes, and repair adds
+about 500 buffers and resizings to bring those cones to the clock. The
+RTL change itself is a multiplexer on each bit of the link row, the next
+entry and the P3 row's head and tail. A compare that finds the routed nets
+of the link row and next entry at the links buffer's input, and gives them
+their new signals there, would be near the goal; random patterns do not
+lead the present rectification to those pins.
