@@ -558,6 +558,17 @@ The quick-return revision was reviewed the same way, by a reviewer who had
 no part in it and was given only the requirements and the revision's
 specification. Q7 is a fault of the base text that the review found.
 
+Q8 to Q13 come from a second review of the revision's chapter after it was
+rebased onto the completion lane. Each case in which a head insert meets the
+second lane was worked through the text and the rebased RTL: a head insert
+beside a join completion of its group in one cycle and back to back, the
+late ready-list join, a get-work after a join completion, a pop, a class
+write with and without a move, and a core reset. The class write and the
+core reset gave no finding beyond Q8. A class write of the group always takes
+the bank from the head insert, a move holds the head insert until it ends,
+and a core reset clears the completion queue and the write buffers with the
+operations in flight.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -638,3 +649,116 @@ specification. Q7 is a fault of the base text that the review found.
        later insert that hits an earlier insert of the same cycle takes its
        entry).
      - Quick-return bench runs (see Verification).
+   * - Q8
+     - A join completion of *x* and a quick-return deschedule of *e*, both
+       on group *g*, are the candidates of the two lanes in one cycle. The
+       chapter said that two operations never share a stage and that one
+       operation issues per cycle, so it gave no order for the pair and no
+       outcome for a completion or class write issued beside a head insert.
+     - low
+     - The chapter (Meeting cases) states that the head insert is the port
+       lane's operation and the older of its cycle, that both operations
+       read row *g* in one bank so that rule 5 lets only one of them issue,
+       the head insert unless the completion has precedence (a class write
+       always has it), and that the group list is the same either way. The
+       interface's Meeting cases has the pair. The RTL already behaved this
+       way.
+     - Bench run ``+test=quick +quick_case=lane`` (the deschedule taken on
+       the edge on which the completion can first issue, with *g* empty and
+       holding work). Model run ``pipeline_quick_flows`` reaches both as
+       candidates in one cycle, under its check of one read per bank.
+   * - Q9
+     - A get-work pops *a* from *g* = [*a*, *b*] in cycle *t*, a join
+       completion of *x* into *g* issues in *t+1* and a quick-return
+       deschedule of *e* in *t+2*. The completion's row must take head *b*
+       from the links macro, and the deschedule's row the completion's P3
+       row, or *e* links to the popped *a*. The chapter named the direct
+       path only for an operation issued a cycle before in the same lane.
+     - low
+     - The chapter names the direct paths of both lanes: the port lane's
+       row takes the P3 row of either lane, and the completion lane's row
+       the port lane's P3 row with the head from the links macro. The RTL
+       already had both paths.
+     - Bench run ``+test=quick +quick_case=lane`` has the completion and
+       the deschedule back to back in both orders, without the pop. Model
+       run ``pipeline_quick_flows`` reaches a head insert beside a join
+       completion of its group in P3 and the reverse, with a pop anywhere
+       before them, and ``pipeline_quick_stale`` must fail without the
+       pop's path into the port lane's row.
+   * - Q10
+     - A join completion of *x* into empty group *g* issues in cycle *t*,
+       and a quick-return deschedule of *e* into *g* in *t+1*. The
+       completion fills the row in P2 but lists *g* only in P3, in the
+       cycle of the deschedule's P2. The chapter had the head insert join
+       an empty group to the ready list without saying whether it judged
+       the row or the list. Judged by the list, the deschedule lists *g* a
+       second time, and with the row from before the completion, it writes
+       [*e*] over [*x*].
+     - medium
+     - The chapter states that the deschedule takes the completion's P3
+       row, finds *g* holding *x*, writes the group-next field of *e* and
+       no ready link, and that *g* is listed once, by the completion. The
+       RTL decides the port lane's ready-list change from the row, as
+       stated.
+     - Bench run ``+test=quick +quick_case=lane`` (deschedule one edge
+       after the completion can issue, into an empty group of a class that
+       already lists another group). Model run ``pipeline_quick_flows``
+       reaches a head insert beside the late ready-list join of its group,
+       and checks the ready list whenever the lanes are empty.
+   * - Q11
+     - A join completion of *P* into empty group 76 issues in cycle *t*, a
+       get-work of a context that sees only its class in *t+1*, and a
+       quick-return deschedule of *e* into group 76 in *t+2*. The chapter
+       had a get-work between the two return the head that the completion
+       left (*P*), but a get-work in the cycle after the completion does not
+       find the group and returns no work.
+     - low
+     - The chapter and the interface's Meeting cases state the exception of
+       the pipeline chapter (Order of the lanes) for this order. The
+       get-work is served as if it came before the completion, and the
+       group then gives *e* and *P*.
+     - Bench run ``+test=quick +quick_case=lane`` (get-work one and two
+       edges after the completion can issue). Model run
+       ``pipeline_quick_flows`` reaches the get-work served before the join
+       completion and checks that a get-work after a head insert returns its
+       entry.
+   * - Q12
+     - Context 1 holds ordered entry *e*, the tail of flow *f*, and
+       quick-deschedules it into a group that holds entries, while a switch
+       completion of context 2 into *f* issues beside it. Both lanes write
+       links row *e* in one cycle, the group-next field and the flow
+       fields. The chapter said only that the insert writes one links row,
+       and the pipeline chapter listed a links row written by both lanes
+       only as an old group tail.
+     - medium
+     - The chapter states the meeting, and that the two writes merge into
+       one entry of the links write buffer and keep both fields, as the
+       RTL's buffer merges a later write into the entry that an earlier
+       write of the same cycle has taken.
+     - None at this meeting. The pipeline model needs four entries for it
+       (*e*, the switching entry, the flow head ahead of it and an entry
+       queued in the group), and a run with quick deschedules and switches
+       at three entries passed 5.26 million states in 279 s with its queue
+       still growing. The merge of two writes to one links row in one cycle
+       is covered as under Q7, and no bench case builds this meeting.
+   * - Q13
+     - The patch widens ``op_t`` by the ``quick`` field. On the completion
+       lane the operation registers of both lanes are one packed array that
+       synthesis names by bit (``u_issue.p2_ops[0]`` to ``[127]``), so
+       the port lane's ``quick`` takes ``u_issue.p2_ops[64]``, bit 0 of the
+       completion lane's ``new_type`` in the base, and all 63 flops of the
+       completion lane's P2 register move up by one. The chapter said that
+       every other register keeps its name and gave ``u_issue.p2_op[64]``
+       and the one-slot synthesis counts, while the ECO pairs the two
+       netlists by register name.
+     - high
+     - The chapter names the lane's registers, marks the earlier synthesis
+       counts as those of the one-slot RTL, adds the lane's, and states the
+       renaming. The patch keeps ``op_t`` as in the base and carries the
+       bit in a register of its own, ``u_issue.p2_quick``, beside
+       ``p2_ops``.
+     - ``make eco-synth`` against ``make synth`` of the lane: the patched
+       netlist adds exactly ``u_csr.quick_enable``, ``u_issue.p2_quick`` and
+       ``u_ts_port.g_quick.capture_quick``, and every other register keeps
+       its name. The revision's bench passes its twelve runs on the changed
+       patch.

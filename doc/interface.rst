@@ -456,11 +456,28 @@ Meeting cases
      - two leave, and the others leave in later cycles (see Grants)
    * - Quick-return deschedule and an append (add-work, tail deschedule or
        join completion) on one group, in either order
-     - the returned entry heads the group and the appended one is its tail;
-       only the group's place on its ready list depends on the order
+     - the returned entry heads the group and the appended one is its tail.
+       Only the group's place on its ready list depends on the order, and a
+       group that was empty is listed once
+   * - Quick-return deschedule and a join completion on one group, both
+       ready to issue in one cycle
+     - they never issue together. The deschedule goes first and the
+       completion waits, unless the completion takes the bank as above, and
+       the deschedule then waits a cycle (a bank conflict). The group holds
+       the returned entry at its head and the completion's entry at its tail
+       in either case
+   * - Join completion that queues atomic work in an empty group, a get-work
+       in the next cycle, then a quick-return deschedule into that group
+     - the get-work does not find the group, as for back-to-back operations
+       above. The group then gives the returned entry first and the atomic
+       entry after it
    * - Get-work and a quick-return deschedule on one group, back to back
-     - each sees the other's result; a get-work served from that group after
+     - each sees the other's result. A get-work served from that group after
        the deschedule returns the descheduled entry
+   * - Quick-return deschedule and a CLASS write of its group
+     - order free. The returned entry heads the group, and the group ends on
+       the ready list of the new class, moved there by the write if the
+       deschedule listed it first
    * - CONTROL write of QUICK and a deschedule
      - order free; a deschedule transferred after ``reg_ack`` rose for the
        write sees the new value

@@ -378,59 +378,94 @@ Quick-return runs
 The constant ``QUICK_RETURN`` adds the head insert of the quick-return
 revision to the pipeline model. Each deschedule then carries a quick bit of
 its own, chosen freely, and CONTROL bit 0 is taken as set, since the model
-has no register port. A deschedule with the bit writes, in stage two, the
-group-next field of its own links row with the head of the group row as the
-bypasses give it, and the group row with the entry as head. Into an empty
-group it does what the tail insert does. The sequential copy keeps the
-entry that the last head insert put at each group head, and the next
-get-work of that group must return it. A copy of ``pipeline_quick_groups``
-whose head insert leaves the head of a listed group alone, in both copies,
-fails that check after 149 states. ``TAGGED_DESCHEDULES`` allows
-deschedules of ordered and atomic work, and ``SWITCHES`` set to false leaves
-switches out.
+has no register port. Deschedules are port operations, so the head insert is
+made in the port lane only, as in the RTL. A deschedule with the bit writes,
+in stage two, the group-next field of its own links row with the head of the
+group row as the bypasses of both lanes give it, and the group row with the
+entry as head. Into an empty group it does what the tail insert does. The
+sequential copy keeps the entry that the last head insert put at each group
+head, and the next get-work of that group must return it. A copy of
+``pipeline_quick_groups`` whose head insert leaves the head of a listed group
+alone, in both copies, fails that check after 152 states.
+``TAGGED_DESCHEDULES`` allows deschedules of ordered and atomic work, and
+``SWITCHES`` set to false leaves switches out.
+
+The runs must reach the cases below, as the lane runs must reach theirs
+(cover bits in ``model.mk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Reached in
+   * - a head insert reads its group row beside a join completion of that
+       group in stage three (the completion issued a cycle before)
+     - ``pipeline_quick_flows``
+   * - a join completion reads its group row beside a head insert into that
+       group in stage three (the head insert issued a cycle before)
+     - ``pipeline_quick_flows``
+   * - a head insert and a join completion of its group are the two lanes'
+       candidates in one cycle, so that rule 5 lets one issue
+     - ``pipeline_quick_flows``
+   * - a head insert meets the late ready-list join of its group (the
+       completion's stage three beside the head insert's stage two)
+     - ``pipeline_quick_flows``
+   * - a head insert reads its group row beside a pop of that group in
+       stage three that leaves entries
+     - ``pipeline_quick_groups``, ``pipeline_quick_flows``
+   * - a get-work returns the entry of a head insert
+     - ``pipeline_quick_groups``, ``pipeline_quick_flows``
+
+``pipeline_quick_flows`` also reaches these lane cases: both lanes issue in
+one cycle, rule 5 holds a completion and holds a port operation, a join
+completion joins the ready list beside a port operation, a get-work is
+served before the join completion of the cycle before, and an add-work
+issues while a completion's entry waits to be free. ``pipeline_quick_groups``
+has untagged work only, so it makes no completions.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Size and operations
-     - Covers
      - States
      - Time
    * - ``pipeline_quick_groups``
      - as ``pipeline_groups``, with head and tail deschedules
-     - a head insert meeting a pop, an append, another head insert and the
-       ready-list join of its group in adjacent stages and through the
-       buffers, partial links writes of the inserted entry, draining
-     - 344,194
-     - 57 s
+     - 322,082
+     - 86 s
    * - ``pipeline_quick_flows``
      - one group and three entries, ordered and atomic add-work into one
        flow, get-work, head and tail deschedules of every type, release and
-       every completion, no switches
-     - a head insert meeting a join completion of parked atomic work, the
-       deschedule of an atomic flow head, draining
-     - 532,428
-     - 52 s
+       every completion, no switches, a high mark of two
+     - 409,909
+     - 66 s
    * - ``pipeline_quick_stale``
      - as ``pipeline_quick_groups``, with a head insert that takes the
        group head as it was before a pop of the same group in stage three
        wrote it
      - must fail: the deschedule issued in the cycle after the pop reads a
-       stale head
-     - 781
+       stale head, after 148 states
      - below 1 s
 
-The stale run stands for RTL in which the group-next data of a head insert
-bypasses the direct path of the pop. Its counterexample has two get-works
-of one group and a head insert into that group in the next cycle.
+Both passing runs check the drain property. The stale run stands for RTL in
+which the group-next data of a head insert bypasses the direct path of the
+pop. In the run recorded here its counterexample has three add-works to one
+group, two get-works of it, and a head insert into that group in the cycle
+after the second get-work.
 
-The quick-return runs leave out the register port and CONTROL bit 0,
-head inserts that meet a class move (there is one class), head inserts of
-tagged work into two groups, and switches in the tagged run, since a switch
-changes no group list. ``pipeline_flows`` covers switches without head
-inserts. Every base run has the same state count as before the constants
-were added, because a deschedule then always takes the tail.
+The quick-return runs leave out the register port and CONTROL bit 0, head
+inserts that meet a class write or a class move (the model has neither),
+head inserts of tagged work into two groups, and switches in the tagged run.
+Without switches no completion writes the flow fields of a descheduled
+entry's links row, so the meeting of a head insert with a switch completion
+in one links row is not checked. It needs four entries, and a trial run as
+``pipeline_flows`` with head and tail deschedules of every type (switches
+included, three entries, three checker threads) passed 5.26 million states in
+279 s with 0.39 million still queued, and the time limit stopped it.
+``pipeline_flows`` covers switches without head inserts. Every base run
+has the same state count with the constants added, because a deschedule then
+always takes the tail.
 
 Model runs and their figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -449,9 +484,21 @@ The checker searches with several threads, so a run that finds a
 counterexample stops after a number of states that varies from run to run,
 and its trace varies too.
 
-The quick-return runs and a repeat of every other run come from ``make
-model`` with three checker threads (``MODEL_THREADS=3``) on the same shared
-machine, which took 18.6 minutes. The passing base runs had the same state
-counts as in the tables above, and times within 15 s of them. The figures of
-``pipeline_quick_flows`` come from a later run of that model alone, with the
-drain property, which the first run had lacked.
+The quick-return runs come from ``make model`` with three checker threads
+(``MODEL_THREADS=3``) on the merged tree of the completion lane (commit
+61692a3 with the quick-return constants added to the lane's pipeline model),
+on the same shared machine. That ``make model`` ran every run and took 63.7
+minutes, most of it in generating and compiling the C, three to five
+minutes for each pipeline run. Every passing run found no error and reached
+its cover cases, and every run that drops a rule found its counterexample.
+The base runs had the same state counts as in the tables above, and the
+checker's times were 148 s for ``pipeline_flows``, 203 s for
+``pipeline_switches``, 26 s for ``pipeline_groups``, 65 s for
+``pipeline_lane_banks``, 27 s for ``pipeline_lane_groups``, 24 s for
+``protocol_order`` and 46 s for ``protocol_classes``. The runs that must
+fail stopped after 111,793 states (``protocol_no_spare``), 371, 95, 5,963,
+671, 942 and 148 states, each in 6 s or less, in the order of the tables.
+The copy of ``pipeline_quick_groups`` that leaves the head of a listed
+group alone and the trial run with switches were generated, compiled and
+run by hand in the same way, outside ``make model``, with three checker
+threads.

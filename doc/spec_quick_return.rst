@@ -15,6 +15,10 @@ The revision's RTL is the base RTL with the patch in ``eco/`` applied
 base keeps CONTROL bit 0 reserved and ignores ``ts_req_quick``, so its
 netlist holds no head-insert logic, and the patch adds all of it.
 
+Deschedules issue only in the port lane (pipeline chapter, Issue), so the
+head insert is made by the port lane alone. The completion lane's join
+completions and class writes change the group table exactly as in the base.
+
 Control bit
 ~~~~~~~~~~~
 
@@ -129,9 +133,10 @@ Head insert
 ~~~~~~~~~~~
 
 A head insert of entry *e* into group *g* reads and writes the same tables
-at the same stages as the tail insert of a deschedule. It differs only in
-which links row it writes and which fields of the group row change. *K* is
-the stored class of *g*.
+at the same stages as the tail insert of a deschedule, in the port lane. It
+differs only in which links row it writes and which fields of the group row
+change. *K* is the stored class of *g*. The row of *g* arrives in P2 with the
+bypasses of the pipeline chapter, which include the P3 rows of both lanes.
 
 .. list-table::
    :header-rows: 1
@@ -151,8 +156,8 @@ the stored class of *g*.
        buffer; row *g* with head *e*, tail, ready link and class unchanged;
        grant
    * - P3
-     - group row *g* into the group write buffer
-     - group row *g* into the group write buffer
+     - the port lane's group row *g* into the group write buffer
+     - the port lane's group row *g* into the group write buffer
 
 Into an empty group the head insert and the tail insert are the same
 operation. Into a group that holds entries the tail insert writes the
@@ -160,11 +165,12 @@ group-next field of the old tail *t*, and the head insert that of *e*. The
 other links fields of *e* (flow next, successor group and successor atomic)
 keep their values, because the field is a partial write that the links write
 buffer completes from the macro, as it does for the old tail's row. Each
-insert writes one links row and one group row, so the limits of the write
-buffers are unchanged. Rule 2 of the bank rule can fire in different cycles
-than in the base, because the links write goes to bank *e*\ [1:0] rather than
-*t*\ [1:0], and the order of retirement under Write buffers applies as
-written.
+insert writes one links row and one group row, as the port lane's group-field
+write and P3 row in the order of writes under Write buffers, so the writes
+per cycle and the limits of the write buffers are unchanged. Rule 2 of the
+bank rule can fire in different cycles than in the base, because the links
+write goes to bank *e*\ [1:0] rather than *t*\ [1:0], and the order of
+retirement under Write buffers applies as written.
 
 A head insert into a group that holds entries leaves the group where it is on
 the ready list of *K*. The returned entry is the next entry that *g* gives,
@@ -181,15 +187,34 @@ Meeting cases
 
 Each operation sees the group list as every older operation left it, so a
 head insert next to another operation on the same group has the outcome that
-the two give one after the other in issue order. None of these cases stalls.
-Two operations never share a stage. An operation in P2 meets the one issued a
-cycle before it in P3, where the group row passes by the direct path, and
-operations issued further apart meet through the group write buffer with the
-same outcome.
+the two give one after the other in issue order. The head insert is always
+the port lane's operation, and of two operations issued in one cycle the port
+lane's is the older (pipeline chapter, Order of the lanes). A completion or
+register operation issued beside a head insert is therefore applied after
+it.
+
+A head insert into *g* and a completion-lane operation on *g* (a join
+completion, class read or class write of *g*) never issue in one cycle,
+because both read row *g* at issue and the row lies in one bank. Rule 5 of
+the bank rule gives the bank to the head insert unless the completion lane's
+candidate has precedence, and a register operation always has it. The other
+operation issues in a later cycle, and the port lane's wait counts in
+CONFLICTS as any bank conflict does. The two then meet back to back in the
+order in which they issued, as below.
+
+An operation in P2 meets an operation issued a cycle before it in P3, in
+either lane. Its group row takes that P3 row by a direct path (pipeline
+chapter, Bypasses): the port lane's row takes the P3 row of either lane, and
+the completion lane's row takes the port lane's P3 row, with the head that
+the links macro has just given when that row belongs to a pop. Operations
+issued further apart meet through the group write buffer with the same
+outcome. None of these cases stalls beyond the bank rule and the class move.
 
 In the table, *g* = [*a*, ..., *z*] lists the group from head to tail, *e*
 and *e2* are returned by quick-return deschedules, and *x* is appended by
-add-work, a tail deschedule or a join completion.
+add-work or a tail deschedule in the port lane, or by a join completion in
+the completion lane. "Next cycle" means that the younger operation issued in
+the cycle after the older one.
 
 .. list-table::
    :header-rows: 1
@@ -199,13 +224,12 @@ add-work, a tail deschedule or a join completion.
      - *g* after both
      - How the younger sees the older
    * - get-work pops *a* from [*a*, *b*, ..., *z*]
-     - quick-return deschedule of *e*
+     - quick-return deschedule of *e*, next cycle
      - [*e*, *b*, ..., *z*]
-     - issued in the cycle after the get-work, the deschedule takes head *b*
-       straight from the links macro output of *a* and writes it as the
-       group-next field of *e*
+     - the deschedule takes head *b* straight from the links macro output
+       of *a* and writes it as the group-next field of *e*
    * - get-work pops the only entry *a*
-     - quick-return deschedule of *e*
+     - quick-return deschedule of *e*, next cycle
      - [*e*], *g* back on the tail of the ready list of *K*
      - the row shows *g* empty
    * - quick-return deschedule of *e* into [*a*, ..., *z*]
@@ -217,16 +241,37 @@ add-work, a tail deschedule or a join completion.
      - get-work that picks *g*
      - returns *e*, *g* empty and off the ready list
      - as for a tail insert
-   * - append of *x* to [*a*, ..., *z*] or to an empty group
+   * - add-work or tail deschedule of *x* into [*a*, ..., *z*] or into an
+       empty group
      - quick-return deschedule of *e*
      - [*e*, *a*, ..., *z*, *x*], or [*e*, *x*]
      - the row carries the tail and head that the append left
+   * - join completion of *x* into [*a*, ..., *z*]
+     - quick-return deschedule of *e*, next cycle
+     - [*e*, *a*, ..., *z*, *x*]
+     - the port lane's row takes the completion lane's P3 row
+   * - join completion of *x* into an empty group
+     - quick-return deschedule of *e*, next cycle
+     - [*e*, *x*], *g* on the tail of the ready list of *K* once
+     - the deschedule's P2 and the completion's ready-list join in P3 fall
+       in one cycle. The row shows *g* holding *x*, so the deschedule writes
+       the group-next field of *e* and no ready link, and *g* joins the list
+       only by the completion
    * - quick-return deschedule of *e* into [*a*, ..., *z*] or into an empty
        group
-     - append of *x*
+     - append of *x* (add-work, tail deschedule or join completion)
      - [*e*, *a*, ..., *z*, *x*], or [*e*, *x*] with the group-next field of
        *e* set to *x*
-     - as above
+     - the row carries the head *e* and the tail. A join completion into
+       the group that the deschedule has just listed sees it non-empty and
+       does not join it again in P3
+   * - join completion of *x* into an empty group, then a get-work in the
+       next cycle
+     - quick-return deschedule of *e*, after the get-work
+     - [*e*, *x*]
+     - the get-work does not find *g* (pipeline chapter, Order of the
+       lanes) and is served as if it issued before the completion, so it
+       takes other work or finds none. The deschedule then sees [*x*]
    * - quick-return deschedule of *e*
      - quick-return deschedule of *e2*
      - [*e2*, *e*, *a*, ..., *z*]
@@ -234,31 +279,58 @@ add-work, a tail deschedule or a join completion.
    * - quick-return deschedule of *e* into an empty group
      - CLASS write of *g*
      - *g* holds *e* and is listed, so a write of another class moves it
-     - as for a tail insert
-   * - CLASS write of *g*, with or without a move
+     - the completion lane's row takes the port lane's P3 row
+   * - CLASS write of *g* without a move
      - quick-return deschedule of *e*
-     - *e* at the head; an empty *g* joins the ready list of its new class
-     - the row carries the new class; no deschedule issues while the move
-       runs
+     - *e* at the head, and an empty *g* joins the ready list of its new
+       class
+     - the port lane's row takes the completion lane's P3 row, with the new
+       class
+   * - CLASS write of *g* that starts a move
+     - quick-return deschedule of *e*
+     - *e* at the head of *g*, on the ready list of the new class
+     - the deschedule issues only after the move has ended (pipeline
+       chapter, Class moves)
 
 An append and a head insert of two different entries give the same group
 list in either order. Where a join completion and a quick-return deschedule
 of one group meet, the group list therefore does not depend on which of them
-issues first. Only the place of *g* on its ready list can, when *g* was
-empty, and that order is free as for any completion. A get-work that issues
-between them returns *e* if the deschedule issued first, and otherwise the
-head that the completion left, so the rule of the interface chapter for a
-get-work and a completion stands.
+issues first, nor on whether rule 5 held one of them. Only the place of *g*
+on its ready list can, when *g* was empty, and that order is free as for any
+completion. A get-work that issues between them returns *e* if the deschedule
+issued first, and otherwise the head that the completion left, so the rule of
+the interface chapter for a get-work and a completion stands.
+
+A head insert also meets operations of the completion lane on other groups
+and rows, through the writes that are made without a read of their row:
+
+- A head insert into an empty group *g* of class *K* writes, in P2, the
+  ready link of the tail group of *K*, as a tail insert does. When the
+  completion lane's operation of the same cycle is a join completion or class
+  write of that tail group, the link reaches that operation's P2 row by the
+  direct path of the pipeline chapter (Order of the lanes), and *g* stays on
+  the ready list.
+- A head insert into a group that holds entries writes the group-next field
+  of links row *e* in P2. An ordered or atomic *e* is still in its flow, and
+  when it is the tail of the new flow of a switch completion issued beside
+  the deschedule, the completion writes the flow fields of the same row in
+  the same cycle. The two writes change different fields and merge into one
+  entry of the links write buffer (pipeline chapter, Write buffers), so the
+  row keeps both. A join completion beside the deschedule never writes row
+  *e*, because *e* is held and in no group.
 
 A get-work that picks *g* in the same cycle as a head insert into *g* is
-impossible, because one operation issues per cycle. A class move step never
-meets a head insert, because only move steps issue while a move runs.
+impossible, because both are port operations and the port lane issues one
+operation per cycle. A class move step never meets a head insert, because
+only move steps issue while a move runs.
 
 Resets
 ~~~~~~
 
-A core reset clears QUICK, the group lists and every operation in flight, so
-a head insert cut by the reset leaves no trace. After initialization the
+A core reset clears QUICK, the group lists, the operations in flight in both
+lanes, the write buffers and the completion queue, so a head insert cut by
+the reset leaves no trace, and neither does a join completion that was to
+meet it. After initialization the
 revision inserts at the tail until QUICK is written again. A register-port
 reset leaves QUICK and the pipeline untouched, and a deschedule that issues
 during it follows QUICK as before.
@@ -284,15 +356,14 @@ Changes to the RTL
        operation 3), and takes ``ts_req_quick`` on ``quick_in``
    * - ``wqm_csr``
      - QUICK flop with its write (bit 1 clear only), read and core reset
-   * - ``wqm_pkg``
-     - operation field ``quick``, placed above the other fields so that the
-       existing bits of the pipeline registers keep their positions
    * - ``wqm_issue``
-     - ``quick`` of a deschedule set from the request's bit and QUICK at
-       issue
+     - ``p2_quick``, a register beside the port lane's P2 operation, loaded
+       from the request's bit and QUICK when the port lane issues a
+       deschedule, and cleared otherwise
    * - ``wqm_group``
-     - head insert in P2, with the links row and data of the group-next
-       write taken from the entry and the row's head
+     - head insert in the port lane's P2 (``front``, from ``p2_quick``), with the links row and
+       data of the port lane's group-next write taken from the entry and the
+       row's head. The completion lane's row is unchanged
 
 A deschedule carries no tag, so the quick bit travels in tag bit 0 from the
 port register on, and the two-entry buffer keeps its width. The pins of the
@@ -302,36 +373,49 @@ every core-fabric port requires, so the input path and its budget of
 between the port registers and the buffer slots and issue, in a path that
 starts at a flop.
 
-The revision adds three flops: the port flop of ``ts_req_quick``, QUICK and
-the ``quick`` field of the P2 operation register. The port flop sits on the
-ungated ``clk`` with the other tag-switch port registers, QUICK with the
-csr's access registers, and the P2 field with the rest of that register, so
-all three join clock leaves and scan chains that exist in the base. The
-``quick`` field of the P3 operation register has no load and is removed by
-synthesis. The added logic is 20 two-input multiplexers for the row and data
-of the group-next write, the head and tail selects of the group row, the
-multiplexer after the port register, one gate at issue, and the write
-enable and read bit of QUICK, about 30 gates in all.
+The revision adds three flops: the port flop of ``ts_req_quick``
+(``u_ts_port.g_quick.capture_quick``), QUICK (``u_csr.quick_enable``) and
+``u_issue.p2_quick``. The port flop sits on the ungated ``clk`` with the
+other tag-switch port registers, QUICK with the csr's access registers, and
+``p2_quick`` with the P2 operation registers, so all three join clock leaves
+and scan chains that exist in the base. The added logic is 20 two-input multiplexers for the row and data of the
+group-next write, the head and tail selects of the group row, the
+multiplexer after the port register, one gate at issue, and the write enable
+and read bit of QUICK, about 30 gates in all.
+
+The operation registers of the two lanes are one packed array
+(``op_t [LANES-1:0]``), and synthesis names their flops by bit of the whole
+array (``u_issue.p2_ops[0]`` to ``u_issue.p2_ops[127]``, where bit 64 is the
+completion lane's first bit). A field added to ``op_t`` would move every bit
+of the completion lane's register up by one, so that 63 flops of the patched
+netlist would carry the names of base flops with another function, while the
+ECO pairs the two netlists by register name. The bit therefore has a register
+of its own, and ``op_t`` is the base's (Design review, Q13).
 
 Synthesis of the patched copy (``make eco-synth``, in ``build/eco/synth``)
-gives 50,271 cells and 8,735 registers, against 50,343 cells and 8,732
+gave 50,271 cells and 8,735 registers, against 50,343 cells and 8,732
 registers for the base (``make synth``), both from the RTL of commit
-``fd02308``. The three new registers are the three flops above
-(``u_ts_port.g_quick.capture_quick``, ``u_csr.quick_enable`` and
-``u_issue.p2_op[64]``), and every other register keeps its name. The
+``fd02308``, which issued every operation in one slot. There the operation
+register was a single ``op_t`` (``u_issue.p2_op``), its new bit was
+``u_issue.p2_op[64]`` and every other register kept its name. The
 difference in cells comes mostly from synthesis mapping the whole block
-anew for a changed text, so it is no measure of the change. The patched
-netlist is proved equivalent to the patched RTL by the same check as the
-base netlist.
+anew for a changed text, so it is no measure of the change.
+
+On the completion lane, ``make eco-synth`` gives 77,422 cells and 9,691
+registers, against 78,295 cells and 9,688 registers from ``make synth`` of
+the same tree. The three added registers are the three flops above, and
+every other register keeps its name and its fate in synthesis. The cell
+difference is again no measure of the change.
 
 The head insert adds one timing path. In the cycle after a pop of the same
 group, the head that the links macro gives (the group pop loop's input) also
 drives the data of the links write for *e*. The patch takes this data from
-``row.head`` of ``wqm_group``, the same net that feeds the head field of the
-P3 group row. Each bit of that net carries one more sink (the data
-multiplexer of the links write for *e*), so in the layout the new sink is
-connected to the branch that feeds the P3 row's head field, or behind a
-buffer, and the branch toward the links macro address keeps its load. The
+``row.head`` of ``wqm_group``, the port lane's P2 row, which is the same net
+that feeds the head field of the port lane's P3 group row. Each bit of that
+net carries one more sink (the data multiplexer of the links write for *e*),
+so in the layout the new sink is connected to the branch that feeds the P3
+row's head field, or behind a buffer, and the branch toward the links macro
+address keeps its load. The
 path ends at a write-buffer register and not at a macro address, so the
 group pop loop keeps its end points. The ECO run reports the loop's slack at
 the slow corner before and after the change.

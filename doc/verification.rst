@@ -704,18 +704,46 @@ build folder before it is committed:
 Base runs on the quick-return revision
 --------------------------------------
 
-``make eco-bench`` builds the testbench on the patched copy of the RTL and
-runs the twelve runs of ``design.json`` unchanged. The bench never sets
-CONTROL bit 0 outside the registers run, and its random traffic sets
-``ts_req_quick`` on deschedules at random, so these runs check that the
-revision with QUICK at 0 behaves as the base. With the patch in ``eco/``
-(``ts_req_quick`` in a port flop of its own, and QUICK left alone by a
-snapshot write) 11 runs pass, and the workload run matches the committed
-port trace in all 9,200 cycles of the trace. The registers run fails at
-its check "CONTROL quick-return bit is reserved" (register 0002 reads
-00000001 at cycle 871), because the revision keeps the bit that the base
-ignores. That failure is the revision's specified behaviour. The runs
-that set QUICK are the quick-return bench runs.
+The base bench (``tb/`` without the revision's patch) was built on the
+patched copy of the RTL with the simulator command of ``make eco-bench``,
+with ``tb/`` in place of the patched copy, and its twelve runs of
+``design.json`` were run unchanged. The bench never sets CONTROL bit 0
+outside the registers run, and its random traffic sets ``ts_req_quick`` on
+30% of its tag-switch requests and at random while no request is valid, so
+these runs check that the revision with QUICK at 0 behaves as the base. On
+the completion lane (commit 61692a3 with the rebased ``eco/`` patches) 11
+runs pass, and the workload run matches the committed port trace in all
+9,200 cycles of the trace. The registers run fails at its check "CONTROL
+quick-return bit is reserved" (register 0002 reads 00000001 at cycle 871),
+because the revision keeps the bit that the base ignores. That failure is
+the revision's specified behaviour. The runs that set QUICK are the
+quick-return bench runs below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``test=workload``
+     - passes, port trace equal in all 9,200 cycles
+     - 23.3 s
+   * - ``test=random`` seeds 1, 2 and 3
+     - pass
+     - 2.6, 2.0 and 5.7 s
+   * - ``ordering``, ``back_to_back``, ``review``
+     - pass
+     - 2.5, 11.7 and 11.7 s
+   * - ``registers``
+     - fails as expected (CONTROL bit 0 reads 1)
+     - 0.2 s
+   * - ``core_reset``, ``reg_reset``, ``limits``, ``directed``
+     - pass
+     - 3.3, 1.3, 6.5 and 18.0 s
+
+The times are wall-clock times of single runs on the shared 15-core machine
+while the model checker and other jobs ran, so they are longer than those of
+the same runs below.
 
 Mutants
 -------
@@ -835,6 +863,25 @@ of every response and grant.
        group by a completion, and a quick deschedule into that group on the
        next edge or the edge before, into a group that is empty or holds one
        entry. The returned entry must come first and the successor last
+   * - ``lane``
+     - ten cases where a head insert meets a join completion issued in the
+       completion lane. The release of an atomic flow head makes a join
+       completion of its parked successor into group 76, and a quick
+       deschedule into group 76 is taken one edge before the edge on which
+       the completion can first issue, on that edge, and one and two edges
+       after it, into a group that is empty or holds one entry (eight
+       cases). On the shared edge the deschedule takes the group's bank and
+       the completion issues a cycle later. One edge after it, the
+       deschedule's P2 meets the completion's P3 row and its ready-list join.
+       Group 77 of the same class is listed before both, and the class must
+       give group 77's entry, the returned entry, the entry already in group
+       76 and then the successor, so group 76 is listed once. In two more
+       cases a get-work of a context that sees only that class is taken one
+       or two edges after the completion can issue, and the deschedule on
+       the edge after the get-work. One edge after, the get-work finds no
+       work and the group then gives the returned entry and the successor.
+       Two edges after, the get-work takes the successor and the group then
+       gives the returned entry
    * - ``flow``
      - a quick deschedule of an ordered flow head, behind which stands
        parked atomic work, and then ordered work whose switch waits. Once the
@@ -857,29 +904,49 @@ The workload run of the patched bench must still match the committed port
 trace, since QUICK stays 0 there and the patch changes neither its stimulus
 nor its CONTROL writes.
 
-The patched bench was run against the revision's RTL, which is the base RTL
-with ``eco/quick_return.patch`` applied to a copy of ``rtl/``. Its twelve
-runs take about 26 s together in Verilator:
+``make eco-bench`` builds the patched bench on the revision's RTL, which is
+the base RTL with ``eco/quick_return.patch`` applied to a copy of ``rtl/``,
+and runs the twelve runs of ``design.json``. On the completion lane (commit
+61692a3) the build and the twelve runs took 2 min 34 s with three simulator
+build threads, and the runs 63 s together:
 
 .. list-table::
    :header-rows: 1
 
    * - Runs
      - Result
-   * - ``+test=quick``, each group of cases alone
-     - all nine pass
+     - Time
    * - ``test=workload``
-     - passes, and matches the committed port trace cycle for cycle
+     - passes, QUICK clear, and matches the committed port trace in all
+       9,200 cycles
+     - 22.2 s
    * - ``test=random`` seeds 1 to 3, ``ordering``, ``back_to_back``,
-       ``review``, ``registers``, ``core_reset``, ``reg_reset``, ``limits``,
-       ``directed``
-     - pass (seed 3 failed at cycle 17,289 before the merge fix, below)
+       ``review``, ``registers``, ``core_reset``, ``reg_reset``, ``limits``
+     - pass
+     - 29.7 s together
+   * - ``test=directed``, which ends with every quick-return case
+     - passes
+     - 11.2 s
+   * - ``+test=quick``, each of the ten groups of cases alone
+       (``+quick_case=NAME``)
+     - all ten pass, ``lane`` with its ten completion cases among them
+     - 0.2 to 0.7 s each
 
-On the base RTL the patched bench fails seven of the eight groups of cases
-that were run there, as it must, because the base ignores QUICK. Only
-``empty`` passes, since a head insert into an empty group is the same
-operation as a tail insert. ``flow`` was added later and was not run on the
-base RTL.
+The same patched bench, built on the base RTL of the lane (``rtl/``
+unpatched), fails nine of the ten groups, as it must, because the base
+ignores QUICK. Only ``empty`` passes, since a head insert into an empty group
+is the same operation as a tail insert. The ``lane`` group stops at its
+second case (group 76 holding work, the deschedule one edge before the
+completion can issue, cycle 2,932), where the base returns the entry already
+queued instead of the returned one. Its first case passes on the base RTL,
+because the deschedule into the empty group goes ahead of the completion and
+the tail insert gives the same order, and a group stops at its first failing
+case, so its later cases were not run there one by one.
+
+Two meetings with the completion lane have no bench case: the head insert
+beside a switch completion that writes the flow fields of the same links row
+(Design review, Q12), and a CLASS write of the group ready in the same cycle
+as the deschedule, which the bench cannot time to the cycle.
 
 The random run with seed 3 failed at cycle 17,289 until the merge of
 outcomes was corrected, and the fault was the bench's. A get-work of context

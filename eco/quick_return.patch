@@ -62,7 +62,15 @@ diff -ru a/wqm.sv b/wqm.sv
      .ready_out(ts_req_ready),
      .head_valid(switch_valid),
      .head_data(switch_head),
-@@ -356,6 +363,7 @@
+@@ -305,6 +312,7 @@
+   logic [118:0] store_data;
+   logic [2:0] store_fields;
+   op_t [LANES-1:0] p2_ops;
++  logic p2_quick;
+   op_t [LANES-1:0] p3_ops;
+ 
+   wqm_issue u_issue (
+@@ -356,6 +364,7 @@
      .free_valid(free_valid),
      .free_head(free_head),
      .allocate(allocate),
@@ -70,6 +78,22 @@ diff -ru a/wqm.sv b/wqm.sv
      .class_op_valid(class_op_valid),
      .class_op_write(class_op_write),
      .class_op_group(class_op_group),
+@@ -393,6 +402,7 @@
+     .store_data(store_data),
+     .store_fields(store_fields),
+     .p2_ops(p2_ops),
++    .p2_quick(p2_quick),
+     .p3_ops(p3_ops),
+     .event_issued(event_issued),
+     .event_conflict(event_conflict),
+@@ -488,6 +498,7 @@
+     .read_bank(group_bank),
+     .issue_ops(issue_ops),
+     .p2_ops(p2_ops),
++    .p2_quick(p2_quick),
+     .group_join(group_join),
+     .move_start(move_start),
+     .move_end(move_end),
 diff -ru a/wqm_csr.sv b/wqm_csr.sv
 --- a/wqm_csr.sv
 +++ b/wqm_csr.sv
@@ -113,7 +137,15 @@ diff -ru a/wqm_csr.sv b/wqm_csr.sv
 diff -ru a/wqm_group.sv b/wqm_group.sv
 --- a/wqm_group.sv
 +++ b/wqm_group.sv
-@@ -109,6 +109,7 @@
+@@ -21,6 +21,7 @@
+   // operations in P2
+   /* verilator lint_off UNUSEDSIGNAL */
+   input  op_t [LANES-1:0] p2_ops,
++  input  logic p2_quick,
+   /* verilator lint_on UNUSEDSIGNAL */
+   input  logic group_join,
+   output logic move_start,
+@@ -112,6 +113,7 @@
    logic single_row;
    logic active;
    logic append;
@@ -121,15 +153,15 @@ diff -ru a/wqm_group.sv b/wqm_group.sv
    logic pop;
    logic write_row;
  
-@@ -329,6 +330,7 @@
+@@ -337,6 +339,7 @@
    // port lane operation in P2
    assign active = p2_ops[LANE_PORT].valid & p2_ops[LANE_PORT].accepted;
    assign append = active & (((p2_ops[LANE_PORT].kind == OP_ADD) & group_join) | (p2_ops[LANE_PORT].kind == OP_DESCHEDULE));
-+  assign front = append & p2_ops[LANE_PORT].quick;
++  assign front = append & p2_quick;
    assign pop = active & (p2_ops[LANE_PORT].kind == OP_GET) & p2_ops[LANE_PORT].work;
    assign empty_after = single_row;
  
-@@ -341,8 +343,9 @@
+@@ -349,8 +352,9 @@
      if (append) begin
        write_row = 1'b1;
        next_row.nonempty = 1'b1;
@@ -141,7 +173,7 @@ diff -ru a/wqm_group.sv b/wqm_group.sv
          next_row.head = p2_ops[LANE_PORT].entry;
      end
      if (pop) begin
-@@ -351,10 +354,11 @@
+@@ -359,10 +363,11 @@
      end
    end
  
@@ -156,6 +188,7 @@ diff -ru a/wqm_group.sv b/wqm_group.sv
  
    // A move ends when a step finds the group under its new class.
    assign move_end = active & (p2_ops[LANE_PORT].kind == OP_MOVE) & ~class_equal;
+Only in b: wqm_group.sv.orig
 diff -ru a/wqm_ingress.sv b/wqm_ingress.sv
 --- a/wqm_ingress.sv
 +++ b/wqm_ingress.sv
@@ -178,29 +211,54 @@ diff -ru a/wqm_issue.sv b/wqm_issue.sv
    input  logic class_op_valid,
    input  logic class_op_write,
    input  logic [GROUP_BITS-1:0] class_op_group,
-@@ -338,6 +339,7 @@
+@@ -123,6 +124,7 @@
+ 
+   // pipeline
+   output op_t [LANES-1:0] p2_ops,
++  output logic p2_quick,
+   output op_t [LANES-1:0] p3_ops,
+ 
+   // counter events
+@@ -161,6 +163,7 @@
+   logic port_from_order;
+   logic [2:0] order_index;
+   op_t port_op;
++  logic port_quick;
+ 
+   // completion queue
+   done_t [DONE_DEPTH-1:0] done_queue;
+@@ -303,6 +306,7 @@
+   always_comb begin
+     logic static_ok;
+     port_op = '0;
++    port_quick = 1'b0;
+     port_op.valid = port_found;
+     static_ok = (switch_port_ctx < CONTEXT_BITS'(NUM_CONTEXTS)) & (switch_port_op != 2'd3)
+               & ~((switch_port_op == TS_SWITCH) & (switch_port_type == 2'd3));
+@@ -338,6 +342,7 @@
            end
            TS_DESCHEDULE: begin
              port_op.kind = OP_DESCHEDULE;
-+            port_op.quick = switch_port_tag[0] & quick_enable;
++            port_quick = switch_port_tag[0] & quick_enable;
            end
            TS_RELEASE: begin
              port_op.kind = OP_RELEASE;
-diff -ru a/wqm_pkg.sv b/wqm_pkg.sv
---- a/wqm_pkg.sv
-+++ b/wqm_pkg.sv
-@@ -107,8 +107,10 @@
-     logic [ENTRY_BITS-1:0] group_next;
-   } links_row_t;
+@@ -756,6 +761,15 @@
+     end
+   end
  
--  // an operation as it leaves issue
-+  // an operation as it leaves issue, with quick first so that the other
-+  // fields keep their bit positions from the base revision
-   typedef struct packed {
-+    logic quick;
-     logic valid;
-     logic [3:0] kind;
-     logic accepted;
++  // The quick-return bit of the port lane's operation has a register of its
++  // own, so that the operation registers keep their bit names in the netlist.
++  always_ff @(posedge clk) begin
++    if (reset)
++      p2_quick <= 1'b0;
++    else
++      p2_quick <= port_issue & ~moving & port_quick;
++  end
++
+   // storage bounds
+   always @(posedge clk) begin
+     if (~reset) begin
 diff -ru a/wqm_port.sv b/wqm_port.sv
 --- a/wqm_port.sv
 +++ b/wqm_port.sv

@@ -32,11 +32,24 @@ MODEL_EDITS_pipeline_lane_link := $(MODEL_EDITS_pipeline_lane_groups) -e 's/^  L
 MODEL_EDITS_pipeline_lane_bank_rule := $(MODEL_EDITS_pipeline_flows) -e 's/^  LANE_BANKS: true;/  LANE_BANKS: false;/'
 MODEL_EDITS_pipeline_late_join := $(MODEL_EDITS_pipeline_flows) -e 's/^  LATE_JOIN: true;/  LATE_JOIN: false;/'
 
+# quick-return revision: head inserts of untagged work in two groups, and of
+# tagged work in one group without switches, where they meet join
+# completions; the last run drops the pop's direct path into a head insert
+# and must fail
+MODEL_QUICK := -e 's/^  QUICK_RETURN: false;/  QUICK_RETURN: true;/'
+MODEL_EDITS_pipeline_quick_groups := $(MODEL_EDITS_pipeline_groups) $(MODEL_QUICK)
+MODEL_EDITS_pipeline_quick_flows := $(MODEL_QUICK) \
+	-e 's/^  TAGGED_DESCHEDULES: false;/  TAGGED_DESCHEDULES: true;/' -e 's/^  SWITCHES: true;/  SWITCHES: false;/'
+MODEL_EDITS_pipeline_quick_stale := $(MODEL_EDITS_pipeline_quick_groups) \
+	-e 's/^  QUICK_POP_BYPASS: true;/  QUICK_POP_BYPASS: false;/'
+
 # lane cases that each run must reach, as bits of COVERS (the list at the end of Cycle)
 MODEL_COVERS_pipeline_flows := 7925
 MODEL_COVERS_pipeline_switches := 7783
 MODEL_COVERS_pipeline_lane_banks := 7421
 MODEL_COVERS_pipeline_lane_groups := 7175
+MODEL_COVERS_pipeline_quick_groups := 393216
+MODEL_COVERS_pipeline_quick_flows := 523271
 
 # progress is the protocol model's job, and the pipeline model checks only that it drains
 MODEL_RUMUR_FLAGS_pipeline_flows := --deadlock-detection off
@@ -48,11 +61,14 @@ MODEL_RUMUR_FLAGS_pipeline_lane_groups := --deadlock-detection off
 MODEL_RUMUR_FLAGS_pipeline_lane_link := --deadlock-detection off
 MODEL_RUMUR_FLAGS_pipeline_lane_bank_rule := --deadlock-detection off
 MODEL_RUMUR_FLAGS_pipeline_late_join := --deadlock-detection off
+MODEL_RUMUR_FLAGS_pipeline_quick_groups := --deadlock-detection off
+MODEL_RUMUR_FLAGS_pipeline_quick_flows := --deadlock-detection off
+MODEL_RUMUR_FLAGS_pipeline_quick_stale := --deadlock-detection off
 
 MODEL_PASS_RUNS := protocol_order protocol_classes pipeline_flows pipeline_switches pipeline_groups \
-	pipeline_lane_banks pipeline_lane_groups
+	pipeline_lane_banks pipeline_lane_groups pipeline_quick_groups pipeline_quick_flows
 MODEL_FAIL_RUNS := protocol_no_spare protocol_strict_order pipeline_merge \
-	pipeline_lane_link pipeline_lane_bank_rule pipeline_late_join
+	pipeline_lane_link pipeline_lane_bank_rule pipeline_late_join pipeline_quick_stale
 
 MODEL_RUNS := $(MODEL_PASS_RUNS) $(MODEL_FAIL_RUNS)
 
@@ -71,12 +87,12 @@ model-test:
 model-tools:
 	@command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 
-$(MODEL_BUILD)/protocol_%.m: $(MODEL_DIR)/wqm_protocol.m
+$(MODEL_BUILD)/protocol_%.m: $(MODEL_DIR)/wqm_protocol.m $(MODEL_DIR)/model.mk
 	@mkdir -p $(MODEL_BUILD)
 	sed -e '' $(MODEL_EDITS_protocol_$*) $< > $@.tmp
 	mv $@.tmp $@
 
-$(MODEL_BUILD)/pipeline_%.m: $(MODEL_DIR)/wqm_pipeline.m
+$(MODEL_BUILD)/pipeline_%.m: $(MODEL_DIR)/wqm_pipeline.m $(MODEL_DIR)/model.mk
 	@mkdir -p $(MODEL_BUILD)
 	sed -e '' $(MODEL_EDITS_pipeline_$*) \
 	  $(if $(MODEL_COVERS_pipeline_$*),-e 's/^  COVERS: 0;/  COVERS: $(MODEL_COVERS_pipeline_$*);/') $< > $@.tmp
@@ -101,6 +117,7 @@ $(MODEL_BUILD)/pipeline_merge.pass: MODEL_EXPECTED = the sequential tables
 $(MODEL_BUILD)/pipeline_lane_link.pass: MODEL_EXPECTED = group read differs from the sequential tables
 $(MODEL_BUILD)/pipeline_lane_bank_rule.pass: MODEL_EXPECTED = two reads of one .* bank in one cycle
 $(MODEL_BUILD)/pipeline_late_join.pass: MODEL_EXPECTED = issue differs from the sequential tables
+$(MODEL_BUILD)/pipeline_quick_stale.pass: MODEL_EXPECTED = group read differs from the sequential tables
 $(addprefix $(MODEL_BUILD)/,$(addsuffix .pass,$(MODEL_FAIL_RUNS))): $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
 	rm -f $@
 	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1; test $$? -ne 124

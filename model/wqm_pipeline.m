@@ -25,6 +25,18 @@ const
   -- two writes to one row in one cycle: the younger operation's fields land last
   YOUNGER_WINS: true;
 
+  -- quick-return revision: a deschedule may insert at the head of its group
+  QUICK_RETURN: false;
+
+  -- deschedules of ordered and atomic work as well
+  TAGGED_DESCHEDULES: false;
+
+  -- switches offered at all
+  SWITCHES: true;
+
+  -- a head insert just after a pop of its group takes the new head from the pop
+  QUICK_POP_BYPASS: true;
+
 type
   Ctx: scalarset(CONTEXTS);
   Entry: 0..ENTRIES-1;
@@ -129,6 +141,7 @@ type
     leave: Flow;
     enter: Flow;
     kind: Kind;
+    quick: boolean;
     reads_group: boolean;
     reads_leave: boolean;
     reads_enter: boolean;
@@ -241,6 +254,10 @@ var
 
   stage2: OpRecord;
   stage3: OpRecord;
+
+  -- the entry that the last head insert of each group put there, until a
+  -- get-work pops it (sequential copy only)
+  front: array [Group] of Entry;
   queue: array [QueueIndex] of Completion;
   queue_count: QueueCount;
   held: HeldRead;
@@ -267,6 +284,9 @@ var
   backlog_last: Ctx;
   seq_join: LateJoin;
   seq_late_free: array [Entry] of boolean;
+
+  -- a get-work of the sequential copy popped the entry of a head insert, this cycle
+  front_popped: boolean;
 
 -- field copies that carry undefined values
 
@@ -590,6 +610,26 @@ begin
   op.writes_group := true;
 end;
 
+procedure GroupInsertHead(copy: Copy; var op: OpRecord; row: GroupRow);
+var next: GroupRow;
+begin
+  next := row;
+  if row.nonempty then
+    WriteLinksGroupPart(copy, op.entry, row.head);
+  else
+    next.tail := op.entry;
+    undefine next.ready_next;
+    ReadyAppend(copy, op.group);
+  end;
+  next.head := op.entry;
+  next.nonempty := true;
+  op.group_row := next;
+  op.writes_group := true;
+  if copy = SEQ then
+    front[op.group] := op.entry;
+  end;
+end;
+
 procedure Successor(copy: Copy; var op: OpRecord; n: Entry; links: LinksRow; f: Flow);
 var done: Completion;
     found: boolean;
@@ -834,6 +874,11 @@ begin
     assert group_row.nonempty "get-work pops an empty group";
     assert classes[copy].head = op.group "ready list changed under a get-work";
     op.popped := group_row.head;
+    if copy = SEQ & !isundefined(front[op.group]) then
+      assert op.popped = front[op.group] "a get-work after a head insert returns another entry";
+      undefine front[op.group];
+      front_popped := true;
+    end;
     contexts[copy][c].entry := group_row.head;
     op.keeps := group_row.head != group_row.tail;
     op.group_row := group_row;
@@ -873,7 +918,11 @@ begin
       FinishSwitch(copy, op, c, op.entry, enter_next, enter_written);
     end;
   case OP_DESCHEDULE:
-    GroupAppend(copy, op, group_row);
+    if op.quick then
+      GroupInsertHead(copy, op, group_row);
+    else
+      GroupAppend(copy, op, group_row);
+    end;
     Grant(copy, op, op.ctx);
   case OP_RELEASE:
     Grant(copy, op, op.ctx);
@@ -1448,7 +1497,14 @@ begin
   return next;
 end;
 
-function Skip(bit: 0..4096): boolean;
+function IsHeadInsert(op: OpRecord): boolean;
+begin
+  if !op.valid then return false; end;
+  if op.op != OP_DESCHEDULE then return false; end;
+  return op.quick;
+end;
+
+function Skip(bit: 0..262144): boolean;
 begin
   return (COVERS / bit) % 2 = 0;
 end;
@@ -1496,6 +1552,12 @@ var full: boolean;
     held_issue: boolean;
     late_free_add: boolean;
     join_empty: boolean;
+    stale_row: GroupRow;
+    quick_after_join: boolean;
+    join_after_quick: boolean;
+    quick_candidates: boolean;
+    quick_late_join: boolean;
+    quick_after_pop: boolean;
     start_group: GroupBuffer;
     start_flow: FlowBuffer;
     start_links: LinksBuffer;
@@ -1517,6 +1579,31 @@ begin
     lane_op.valid := true;
   end;
 
+  -- head inserts beside a completion or a pop of their group
+  quick_after_join := false;
+  join_after_quick := false;
+  quick_after_pop := false;
+  if IsHeadInsert(stage2) & completion_stage3.valid then
+    quick_after_join := completion_stage3.op = OP_JOIN & completion_stage3.group = stage2.group;
+  end;
+  if IsHeadInsert(stage3) & completion_stage2.valid then
+    join_after_quick := completion_stage2.op = OP_JOIN & completion_stage2.group = stage3.group;
+  end;
+  if IsHeadInsert(stage2) & stage3.valid then
+    if stage3.op = OP_GET & stage3.group = stage2.group then
+      quick_after_pop := stage3.keeps;
+    end;
+  end;
+
+  -- the group row as it was before a pop of the same group in stage three
+  -- wrote it, for the variant without the pop's direct path to a head insert
+  undefine stale_row;
+  if stage2.valid & stage2.reads_group & stage3.valid then
+    if stage3.op = OP_GET & stage3.group = stage2.group then
+      stale_row := GroupRead(stage2.group);
+    end;
+  end;
+
   -- stage three, port lane first
   if stage3.valid then
     undefine popped_links;
@@ -1530,6 +1617,7 @@ begin
     StageThree(PIPE, stage3, popped_links, popped_store);
   end;
   join_beside := false;
+  quick_late_join := false;
   if completion_stage3.valid then
     undefine popped_links;
     undefine popped_store;
@@ -1538,13 +1626,22 @@ begin
       if completion_stage3.group_row.head = completion_stage3.entry then
         ReadyAppend(PIPE, completion_stage3.group);
         join_beside := stage2.valid;
+        if IsHeadInsert(stage2) then
+          quick_late_join := stage2.group = completion_stage3.group;
+        end;
       end;
     end;
   end;
 
   -- stage two: both lanes read before either writes
   if stage2.valid then
-    StageTwoReads(stage2, group_row, leave_row, links, enter_row, true);
+    StageTwoReads(stage2, group_row, leave_row, links, enter_row, QUICK_POP_BYPASS);
+    if !QUICK_POP_BYPASS & stage2.reads_group then
+      if IsHeadInsert(stage2) & group_row.nonempty & !isundefined(stale_row.head) then
+        group_row.head := stale_row.head;
+      end;
+      assert SameGroupRow(group_row, stage2.expect_group) "group read differs from the sequential tables";
+    end;
   end;
   if completion_stage2.valid then
     StageTwoReads(completion_stage2, lane_group_row, lane_leave_row, lane_links, lane_enter_row, !LANE_READY_LINK);
@@ -1613,6 +1710,10 @@ begin
   end;
   port_candidate := offered & !full;
   lane_candidate := lane_op.valid & !full;
+  quick_candidates := false;
+  if port_candidate & lane_candidate & IsHeadInsert(op) then
+    quick_candidates := lane_op.op = OP_JOIN & lane_op.group = op.group;
+  end;
 
   -- rule 4: the pop in stage two keeps its links bank
   if stage2.valid then
@@ -1799,6 +1900,13 @@ begin
   cover "a join completion joins the ready list beside a port operation" Skip(1024) | join_beside;
   cover "a get-work is served before the join completion of the cycle before" Skip(2048) | !join_first;
   cover "an add-work issues while a completion's entry waits to be free" Skip(4096) | late_free_add;
+  cover "a head insert reads its group beside a join completion of it in stage three" Skip(8192) | quick_after_join;
+  cover "a join completion reads its group beside a head insert into it in stage three" Skip(16384) | join_after_quick;
+  cover "a head insert and a join completion of its group are candidates in one cycle" Skip(32768) | quick_candidates;
+  cover "a head insert meets the late ready-list join of its group" Skip(65536) | quick_late_join;
+  cover "a head insert reads its group beside a pop of it in stage three" Skip(131072) | quick_after_pop;
+  cover "a get-work returns the entry of a head insert" Skip(262144) | front_popped;
+  front_popped := false;
 
   for e: Entry do
     if lane_freed[e] then free[PIPE][e] := true; end;
@@ -1887,6 +1995,8 @@ begin
   undefine seq_join;
   seq_join.valid := false;
   for e: Entry do seq_late_free[e] := false; end;
+  undefine front;
+  front_popped := false;
   for g: Group do group_reads[g] := 0; end;
   for b: FlowBank do flow_reads[b] := 0; end;
   for b: 0..LINK_BANKS-1 do
@@ -1949,7 +2059,7 @@ ruleset c: Ctx do
 
   ruleset k: Kind; f: Flow do
     rule "cycle with switch to ordered or atomic offered"
-      TAGGED_WORK & agents[c] = A_HOLD & (k = ATOMIC | (k = ORDERED & ORDERED_SWITCHES))
+      SWITCHES & TAGGED_WORK & agents[c] = A_HOLD & (k = ATOMIC | (k = ORDERED & ORDERED_SWITCHES))
     ==>
     var request: OpRecord;
     begin
@@ -1963,7 +2073,7 @@ ruleset c: Ctx do
   end;
 
   rule "cycle with switch to untagged offered"
-    !TAGGED_WORK & agents[c] = A_HOLD
+    SWITCHES & !TAGGED_WORK & agents[c] = A_HOLD
   ==>
   var request: OpRecord;
   begin
@@ -1974,9 +2084,9 @@ ruleset c: Ctx do
     Cycle(true, request);
   end;
 
-  ruleset g: Group do
+  ruleset g: Group; q: boolean do
     rule "cycle with deschedule offered"
-      !TAGGED_WORK & agents[c] = A_HOLD
+      (!TAGGED_WORK | TAGGED_DESCHEDULES) & agents[c] = A_HOLD & (QUICK_RETURN | !q)
     ==>
     var request: OpRecord;
     begin
@@ -1984,6 +2094,7 @@ ruleset c: Ctx do
       request.op := OP_DESCHEDULE;
       request.ctx := c;
       request.group := g;
+      request.quick := q;
       Cycle(true, request);
     end;
   end;
