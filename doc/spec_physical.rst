@@ -27,20 +27,35 @@ Floorplan
 
 The outline is an L: a square bounding box with its north-east quarter cut
 out for the packet-input buffer. The place-and-route tool takes the L as a
-true six-point die. Its size follows from the starting utilization of 52%:
-the synthesized standard-cell area plus 14,044.8 um2 of macros, divided by
-0.52, gives the area of the L's core, which is (D - 2m)² - (D/2)² for a
-bounding box of side D and a core margin m of 2.16 um. D is rounded to a
-multiple of 0.54 um so that the notch corner lands on a row boundary. The
-first synthesis at full size gave 6,871.5 um2 of cells, so D = 237.6 um and
-the starting utilization was 51.89%.
+true six-point die. The outline was sized at RTL freeze from a starting
+utilization of 52%: the synthesized standard-cell area plus 14,044.8 um2 of
+macros, divided by 0.52, gave the area of the L's core, which is
+(D - 2m)² - (D/2)² for a bounding box of side D and a core margin m of
+2.16 um. D was rounded to a multiple of 0.54 um so that the notch corner
+lands on a row boundary. The frozen netlist (50,343 cells, about 6,992 um2
+by the cells' LEF sizes) gave D = 238.14 um at 51.95%.
 
-The outline was fixed at RTL freeze from the frozen netlist (50,343 cells,
-about 6,992 um2 by the cells' LEF sizes): D = 238.14 um, a die area of
-56,710.7 um2 for the bounding box and 40,494.1 um2 for the L's core, and a
-starting utilization of 51.95%. The die's corners are (0, 0),
+The outline is now fixed, and its bounding box is a limit of the
+specification (``die_area_um2``, at most 56,711 um2). D is 238.14 um, the
+die area is 56,710.7 um2 for the bounding box and 42,533.0 um2 for the L,
+and the L's core is 40,494.1 um2. The die's corners are (0, 0),
 (238.14, 0), (238.14, 119.07), (119.07, 119.07), (119.07, 238.14) and
-(0, 238.14). The floorplan generator keeps this side whatever the netlist.
+(0, 238.14). The floorplan generator keeps this side whatever the netlist,
+so the starting utilization rises with the logic. The completion lane's
+netlist (78,295 cells, 10,421.3 um2 of standard cells) starts at 60.42%.
+
+The starting utilization must stay at or below 61% of the L's core. The lane
+is the fullest netlist routed on this outline: it placed at 65.2%, covered
+66.1% after the repair at global route, and routed with no marker beyond the
+packet-input pins of the notch edge (runs lane-9 and lane-10). Its global
+route already had 1.8% of the die above the router's capacity, with the
+tightest gcells at 111% in the street below the group table. The ceiling is
+therefore the lane's figure rounded up to the next whole percent, which
+leaves about 240 um2 of cells (2% of the lane's standard-cell area). A
+netlist that starts higher must first route clean on this outline before the
+ceiling is raised. The floorplan check (``make floorplan-check``) takes the
+die and core from the flow settings, holds the die to the frozen L and
+reports the starting utilization against the ceiling.
 
 .. list-table::
    :header-rows: 1

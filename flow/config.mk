@@ -42,16 +42,16 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export SCAN_CORE_CHAINS = 7
 export SCAN_SYNC_FIRST_STAGE = stage1
 
-# clock tree and timing repair; the last hold repair is at global route,
-# and the routed design reads 2 to 5 ps less hold than that repair aimed
-# for, so the margin is 10 ps and no more, because every scan link and
-# port input is a hold path
+# clock tree and timing repair; the last hold repair is at global route.
+# The hold margin is 18 ps because the routed lane read up to 8 ps less hold
+# at sign-off than that repair aimed for, and a level above that times the
+# block flat reads 4 to 6 ps less again.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export CTS_ARGS = -max_skew 30 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/groute_report.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 18
 
 # routing: signals up to M7, M8 and M9 carry the supply
 export MIN_ROUTING_LAYER = M2

@@ -1,6 +1,6 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= $(TOOL_THREADS)
 SYNTH_NETLIST ?= build/synth/wqm.v
 FLOW_NETLIST ?= $(abspath $(SYNTH_NETLIST))
 FLOW_SDC ?= $(FLOW_ROOT)/constraints/wqm_func.sdc
@@ -143,7 +143,8 @@ floorplan-check:
 	  --settings $(FLOW_ROOT)/flow/config.mk --settings $(FLOW_BUILD)/floorplan/floorplan.mk
 
 # the check must refuse a hand-made placement with a turned macro, a
-# packet-input pin on the west edge and a chain ending on a synchronizer
+# packet-input pin on the west edge, a chain ending on a synchronizer,
+# signals up to M9, and an outline and netlist that start over the ceiling
 floorplan-check-bad:
 	@mkdir -p $(FLOW_BUILD)
 	@if $(FLOORPLAN_CHECK) --def $(FLOORPLAN_BAD)/wqm_placed.def --netlist $(FLOORPLAN_BAD)/wqm.v \
@@ -154,6 +155,7 @@ floorplan-check-bad:
 	@grep -q "pi_valid .* is off the notch edge" $(FLOW_BUILD)/floorplan_bad.log
 	@grep -q "ends on the synchronizer first stage" $(FLOW_BUILD)/floorplan_bad.log
 	@grep -q "MAX_ROUTING_LAYER is M9" $(FLOW_BUILD)/floorplan_bad.log
+	@grep -q "starting utilization .* is over the ceiling" $(FLOW_BUILD)/floorplan_bad.log
 	@echo "floorplan-check-bad: refused as expected"
 
 # picture of the placed design, drawn by OpenROAD from the DEF

@@ -152,6 +152,14 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - 477 tracks after the ECO's first incremental pass, rerouted
      - router 260, sign-off 0
      - 22,763 um2, 42%; 1,520 cells added, none moved, 727 swept; sign-off setup +3.8 ps, hold +8.7 ps
+   * - lane-11
+     - GDS, sign-off slack and corners pass
+     - +25.6
+     - 0
+     - +18.0 ps, 3,617 and 346 hold buffers
+     - 1,299 tracks on 1,270 gcell edges
+     - router 260, sign-off not run
+     - 26,910 um2, 49%; sign-off setup +43.1 ps at SS, hold +9.8 ps at FF
    * - eco-trial-1
      - ECO to GDS on run 12, trial patch
      - +19.4
@@ -208,6 +216,14 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - 477 tracks after the first incremental pass, rerouted
      - router 260
      - 22,763 um2, 42%; 1,520 cells added (goal 300 missed), 727 removed, none moved; sign-off setup +3.8 ps, hold +8.7 ps
+   * - eco-6
+     - ECO on lane-11, 63 registers renamed, proved in two rounds; route not closed, no GDS
+     - -153.7 after repair
+     - -49,194 after repair
+     - 3 hold buffers
+     - 19,139 tracks above the start after the incremental pass
+     - router 53,100 (20,630 shorts)
+     - 3,213 cells added (goal 300 missed), 1,980 removed, none moved
    * - lef-readback-1
      - LEF abstracts of run 12 and eco-1 read back
      - not timed
@@ -224,6 +240,22 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - not routed
      - not routed
      - the notch free on every layer
+   * - lef-readback-3
+     - LEF abstract of lane-11 read back (``make handoff-wqm``); the ECO revision not written
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - the notch free on every layer
+   * - ci-lane-11
+     - placement, CI's layout steps
+     - +87.5
+     - 0
+     - +0.5 ps with ideal clocks
+     - not routed
+     - not routed
+     - 26,413 um2 placed, 48%; 60.42% starting utilization; SLVT 21.9%
    * - ci-01b8414
      - placement
      - +14.3
@@ -292,6 +324,23 @@ final RTL of the timing restructuring (50,909 cells, 8,732 registers,
 ``NUM_CLASSES`` 20). Its placement slack repeats the last run of the
 restructuring notes (P9). The whole sign-off run has not yet been made on
 this RTL.
+
+Run eco-6 is ``make eco`` on the database of lane-11 (record "ECO stage on
+the run 12 database"): the compare and its proof passed, and the layout of
+the ECO failed at the incremental route. Run lef-readback-3 is ``make
+handoff-wqm`` on lane-11. Run lane-11 is ``make gds`` at four threads on the
+completion lane's RTL (78,295 cells and 9,688 registers at synthesis, 60.42%
+starting utilization), with the flow's hold margin raised from 10 to 18 ps.
+Its sign-off figures come from ``signoff run --only slack,corners`` on its
+GDS (Timing restructuring, section Hold margin). Run ci-lane-11 is CI's five
+layout steps (``make ci-place ci-eqcheck ci-early ci-floorplan-check
+ci-vt-share`` at two threads) on the build of lane-11, not on a clean
+checkout: the placement was fresh from lane-11 and was not made again, the
+placed netlist was proved equal to the RTL in 194 s, the early sign-off run
+passed lock, placement, exceptions, constrained and sdc in 1,290 s (over
+CI's aim of 20 minutes on its own, at two threads on a shared machine), and
+the floorplan check passed all eight of its items with the starting
+utilization of 60.42% under the ceiling of 61%.
 
 Runs 1 to 3 take the first synthesis of the full RTL (51,993 cells, 9,554
 registers) with ``NUM_CLASSES`` at 32. Run 1 had a die of 240.30 um, and runs

@@ -436,3 +436,151 @@ entry and the P3 row's head and tail. A compare that finds the routed nets
 of the link row and next entry at the links buffer's input, and gives them
 their new signals there, would be near the goal; random patterns do not
 lead the present rectification to those pins.
+
+The completion lane's base (eco-6)
+----------------------------------
+
+Run eco-6 is ``make eco`` at two threads on the routed database of run
+lane-11 (the completion lane with the hold margin of 18 ps), with the
+rebased patch. The lane issues two operations a cycle, and ``p2_ops`` packs
+the port lane's op in bits 0 to 63 and the completion lane's in bits 64 to
+127. The patch puts the quick bit first in the op, so the patched synthesis
+gives the port lane's quick bit the name ``u_issue.p2_ops[64]``, and every
+bit of the completion lane's op moves up by one (its constant quick bit is
+dropped). By name alone, the first compare found only ``p2_ops[89]`` gone
+and ``p2_ops[88]`` and ``p2_ops[128]`` new, and it paired the other 62
+routed bits of the completion lane with patched bits that hold the bit below
+them, so that every reader of those registers would count as changed. That
+compare was stopped by hand after 16 minutes in its first round, before it
+had a plan.
+
+The compare now renames such registers before it matches nets. A routed
+register whose data input differs from that of the patched register of the
+same name takes the name of the patched register whose data input has the
+same random values, as long as exactly one has them. The other bits of a bus
+whose matched bits all moved by one offset take that offset too where their
+data inputs agree, because a valid bit, say, is nearly constant on random
+patterns. The database renames each register through a name of its own
+first, since its new name can still belong to another register of the set,
+and it keeps its place, clock leaf and chain. ``make eco-frozen`` writes
+both names of each renamed register into the ``[frozen]`` table with the
+swept gates. On this patch the first rule renamed 43 of the 63 bits and the
+second the other 20::
+
+   eco patch: register u_issue.p2_ops[99]$_SDFF_PP0_ takes the name u_issue.p2_ops[100]$_SDFF_PP0_, whose data it holds
+   registers renamed	63
+   end points changed	241
+   gates added	2334
+   end points copied whole	464
+   proof against the patched netlist	equal in round 2
+
+The proof converged as in eco-5. The sweep of the first plan found 461 end
+points apart, all but two in the links write buffer, which has ten entries
+on the lane (319 data bits, 100 address bits, 20 field bits, 10 clock-gate
+enables and 10 valid bits), with one bit of the CSR read data and one of the
+P2 op. The second plan copied them whole and was proved equal to the patched
+synthesis.
+
+The layout of the ECO failed. The cones come at synthesis sizes into the
+hub, where the lane is densest. The repair, with every unchanged cell
+locked, took the worst setup slack from -790.8 ps to -153.7 ps and stopped
+with 461 end points failing, all at the links write buffer. The worst path
+runs from an entry address of the flow write buffer to the clock-gate enable
+of links buffer entry 9 (-149.5 ps). The incremental global route then left
+19,139 tracks of overflow above what the base had, the tightest near (107.2,
+77.5) um, and the detailed route stopped after one round at 53,100 markers,
+because the count no longer fell. The final report's extraction counted
+4,650 faults, nets whose metal touches another net, and kept no parasitics,
+so ``make eco`` stopped before the GDS, and ``make handoff`` has no ECO
+revision to write. The router's and the extraction's lines are in Tools,
+section Log excerpts.
+
+Of the 53,100 markers, 20,630 are shorts, and 49,631 lie in the 40 um square
+from (80, 80) to (120, 120) um, south-west of the inner corner. A further
+detailed route on the stage's database, as a trial outside the stage, went
+from 30,384 markers after its first pass to 50,071 and also stopped, so more
+rounds do not close it.
+
+The netlist of the ECO is correct all the same. ``make eco-eqcheck`` proved
+it equal to the patched RTL in about ten minutes at two threads.
+
+The renaming step was a trial for this run and is not kept in the stage.
+The patch now keeps ``op_t`` as in the base and carries the quick bit in a
+register of its own, ``u_issue.p2_quick`` (Design review, Q13), so the
+patched synthesis adds exactly three registers and every other register
+keeps its name. The frozen list committed with the stage is therefore not
+eco-6's, and the cones of the links write buffer, which make the ECO too
+large to route, are not changed by the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-5 (run 12 base)
+     - eco-6 (lane-11 base)
+   * - Registers renamed, added
+     - 0, 3
+     - 63, 3
+   * - Gates added by the patch, end points copied whole
+     - 994, 375
+     - 2,334, 464
+   * - Cells added, moved, removed
+     - 1,520, 0, 727
+     - 3,213, 0, 1,980
+   * - Nets routed again
+     - not recorded
+     - 5,098
+   * - Stage's setup WNS before and after repair
+     - -8.3 ps after repair
+     - -790.8 and -153.7 ps, 461 end points failing
+   * - Hold buffers added by the repair
+     - 2
+     - 3 for 7 end points, with some left under the margin
+   * - Router markers after the incremental route
+     - 260
+     - 53,100, the route not closed
+   * - Sign-off
+     - equiv, frozen, slack and the rest pass (run 16)
+     - ``frozen`` passes; drc and lvs stop without a GDS, and the run of the
+       other checks was ended by the machine running out of memory
+
+Sign-off's ``frozen`` check, run with ``--only lock,frozen`` on the ECO's
+DEF, first failed on the renamed registers, which it counts as 63 moved
+cells and 47 changed clock leaves, and on the old name ``u_issue.p2_op[64]``
+of the frozen design's new flop, which matched nothing::
+
+   fail placement: 63 changes: u_issue.p2_ops[100]$_SDFF_PP0_ (was 102.654 78.84 R0, is 96.984 75.33 MX), ...
+   fail listed: 1 frozen.except names that match no change: u_issue.p2_op[64]*
+
+With the lane's name of the new flop (``u_issue.p2_ops[64]``) and the list
+rewritten by ``make eco-frozen`` (1,980 swept gates and the 65 names of the
+renamed registers), it passed all ten items. The list check refuses the same table when the
+stage's report of renames is left out::
+
+   eco frozen: signoff/wqm_eco.toml lists 2045 swept gates and renamed registers, and the stage gives 1980: 0 missing (such as []), 65 not in the reports (such as ['u_issue.p2_ops[100]$_SDFF_PP0_', ...]); run make eco-frozen
+
+The project's own checks pass on the ECO's netlist. The scan shift check
+flushes all eight chains, and the new flops lengthen chains 0, 3 and 5 by
+one each (1,372, 1,373 and 1,373 flops), and the four-state reset check
+finds all eight control outputs known in the 400 cycles after reset. The
+clock report was not run, because it extracts the layout, which has
+shorts.
+
+The ECO's sign-off run with ``--only
+lock,frozen,equiv,rtl,slack,corners,routing,drc,lvs`` (at two jobs) passed
+lock, and drc and lvs stopped at once because the GDS is missing. About ten
+minutes in, the machine, which other sign-off runs shared, ran out of
+memory, and the kernel ended the run's main process at 10 GB, so frozen,
+equiv, rtl, slack, corners and routing gave no verdict in it. Frozen passed
+in its own run above and ``make eco-eqcheck`` proved the netlist, but the
+ECO has no sign-off timing, routing or equivalence result.
+
+The ECO has to shrink before it can route on the lane. Its cones are the
+patched synthesis' cones of the whole links write buffer, while the RTL
+change is a multiplexer on each bit of the link row and next entry and on
+the head and tail of the P3 row. Giving the routed nets of the link row and
+next entry their new signals at the links buffer's inputs, as the record of
+eco-5 proposes, would leave the buffer's routed logic in place. A spread of
+the new cells over the free area around the hub would treat the symptom
+only.
+

@@ -51,12 +51,27 @@ The read-back of both trimmed abstracts::
    * - trimmed, eco-5 (run lef-readback-2)
      - none
      - 581, none in the notch
+   * - trimmed, lane-11 (run lef-readback-3)
+     - none
+     - 581, none in the notch
 
 The two revisions give the same pins and obstructions, with the ECO of
 eco-1 and with the equivalent ECO of eco-5::
 
    lef readback: block wqm, 238.14 by 238.14 um, 581 pins with 623 shapes, obstructions on 20 layers
    lef readback: the notch above x 119.07 and y 119.07 um is free on every layer
+
+Run lef-readback-3 wrote the views of the completion lane's base (run
+lane-11) with ``make handoff-wqm`` at two threads, and its abstract reads
+back as the frozen design's did, with the same pins and obstructions::
+
+   lef outline: 20 obstructions trimmed to the L outline
+   lef readback: block wqm, 238.14 by 238.14 um, 581 pins with 623 shapes, obstructions on 20 layers
+   lef readback: the notch above x 119.07 and y 119.07 um is free on every layer
+
+The ECO revision on that base (run eco-6) has no GDS, because its route did
+not close, so ``make handoff`` stops at the ECO and the revision's views and
+read-back were not made.
 
 The check also refuses the small hand-made abstract in ``tests/cases/lef_bad``
 (``make lef-readback-bad``). Not checked: placing the block and a buffer in

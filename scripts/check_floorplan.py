@@ -6,8 +6,8 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-TARGET_UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.005
+# the fullest netlist routed clean on the frozen outline started at 60.4%
+UTILIZATION_CEILING = 0.61
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ["M8", "M9"]
 ORIENTATIONS = {"N": "R0", "FN": "MY"}
@@ -147,7 +147,17 @@ class Report:
             print(f"PASS {name}{': ' + detail if detail else ''}")
 
 
-def check_outline(report, design, settings, masters, netlist_instances):
+def polygon_setting(settings, name):
+    values = [float(value) for value in settings.get(name, "").split()]
+    return list(zip(values[0::2], values[1::2]))
+
+
+def same_points(first, second):
+    return len(first) == len(second) and all(
+        abs(x1 - x2) < 1e-3 and abs(y1 - y2) < 1e-3 for (x1, y1), (x2, y2) in zip(sorted(first), sorted(second)))
+
+
+def check_outline(report, design, settings, masters, netlist_instances, frozen_side):
     problems = []
     die = design["die"]
     xs = sorted({x for x, _ in die})
@@ -156,13 +166,17 @@ def check_outline(report, design, settings, masters, netlist_instances):
     expected = [(0, 0), (side, 0), (side, side / 2), (side / 2, side / 2), (side / 2, side), (0, side)]
     if len(die) != 6 or ys[-1] - ys[0] != side or sorted(die) != sorted(expected):
         problems.append(f"die is not a square less its north-east quarter: {die}")
-    report.item("outline", problems, f"L of {side:.2f} um, notch {side / 2:.2f} um square")
+    if not same_points(die, polygon_setting(settings, "DIE_AREA")):
+        problems.append(f"die {die} is not the DIE_AREA of the flow settings")
+    if abs(side - frozen_side) > 1e-3:
+        problems.append(f"die side {side:.2f} um, the outline is frozen at {frozen_side:.2f} um")
+    report.item("outline", problems, f"frozen L of {side:.2f} um, notch {side / 2:.2f} um square, "
+                f"{polygon_area(die):.1f} um2 ({side * side:.1f} um2 bounding box)")
 
     problems = []
-    core = [float(value) for value in settings.get("CORE_AREA", "").split()]
-    core = list(zip(core[0::2], core[1::2]))
+    core = polygon_setting(settings, "CORE_AREA")
     if len(core) != 6:
-        report.item("utilization", ["no L-shaped CORE_AREA in the flow settings"])
+        report.item("starting utilization", ["no L-shaped CORE_AREA in the flow settings"])
         return
     for row in design["rows"]:
         ends = [(row[0] + 1e-3, row[1] + 1e-3), (row[2] - 1e-3, row[1] + 1e-3)]
@@ -171,9 +185,11 @@ def check_outline(report, design, settings, masters, netlist_instances):
             break
     cells = sum(masters[master]["size"][0] * masters[master]["size"][1] for master in netlist_instances)
     utilization = cells / polygon_area(core)
-    if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
-        problems.append(f"starting utilization {100 * utilization:.2f}%, target {100 * TARGET_UTILIZATION:.0f}%")
-    report.item("utilization", problems, f"{100 * utilization:.2f}% of the L core ({polygon_area(core):.0f} um2)")
+    if utilization > UTILIZATION_CEILING:
+        problems.append(f"starting utilization {100 * utilization:.2f}% of the L core is over the ceiling "
+                        f"of {100 * UTILIZATION_CEILING:.0f}%")
+    report.item("starting utilization", problems, f"{100 * utilization:.2f}% of the L core "
+                f"({polygon_area(core):.0f} um2), ceiling {100 * UTILIZATION_CEILING:.0f}%")
 
 
 def inside_polygon(x, y, polygon):
@@ -457,7 +473,7 @@ def main():
     halo = float(settings.get("MACRO_ROWS_HALO_X", "0"))
 
     report = Report()
-    check_outline(report, design, settings, masters, [master for master, _ in instances])
+    check_outline(report, design, settings, masters, [master for master, _ in instances], rules.FROZEN_SIDE)
     check_macros(report, design, masters, halo, rules)
     check_pins(report, design, orders)
     check_scan(report, design)

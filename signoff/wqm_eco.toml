@@ -25,7 +25,7 @@ start = "$base/6_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
 except = [
-  "u_csr.quick_enable*", "u_issue.p2_op[64]*", "u_ts_port.g_quick.capture_quick*",
+  "u_csr.quick_enable*", "u_issue.p2_quick*", "u_ts_port.g_quick.capture_quick*",
   # swept gates, written by scripts/eco_frozen.py from the ECO stage's eco_removed.txt
   "_055851_", "_056496_", "_057292_", "_062110_", "_062111_", "_062807_",
   "_062994_", "_062995_", "_063000_", "_067426_", "_067431_", "_067432_",
@@ -151,7 +151,7 @@ except = [
   "remap9188",
   # end of swept gates
 ]
-reason = "the quick-return revision adds the CONTROL bit, the quick bit of the op in P2 and the port flop of ts_req_quick, each on a clk leaf and a scan chain, and removes the gates that only the cones replaced by the patch read"
+reason = "the quick-return revision adds the CONTROL bit, the quick bit of the port lane's op in P2 (u_issue.p2_quick) and the port flop of ts_req_quick, each on a clk leaf and a scan chain, and removes the gates that only the cones replaced by the patch read"
 
 [[goal]]
 figure = "eco_cells_changed"
