@@ -37,9 +37,10 @@
   ],
   "bench": {
     "top": "wqm_tb",
-    "files": ["tb/wqm_tb_pkg.sv", "tb/wqm_tb_model.sv", "tb/wqm_tb.sv", "tb/models/ICGx1_ASAP7_75t_L.v"],
+    "files": ["tb/wqm_tb_pkg.sv", "tb/wqm_tb_model.sv", "tb/wqm_tb.sv", "tb/wqm_tb_checks.sv", "tb/models/ICGx1_ASAP7_75t_L.v"],
     "inc": ["tb"],
     "data": ["tests/cases/workload_trace.hex"],
+    "defines": ["WQM_BENCH_CHECKS"],
     "seconds": 30,
     "plusargs": [
       "+test=workload +trace=tests/cases/workload_trace.hex",

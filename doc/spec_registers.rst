@@ -250,6 +250,16 @@ pulses. ``test_enable`` is connected to ``scan_en``, so that every gated
 flop shifts in the shift mode. The simulation model of the cell is
 ``tb/models/ICGx1_ASAP7_75t_L.v``.
 
+Each gate opens only in a cycle in which its storage loads: a row that is
+written, a word of flags with a bit that changes, a counter that counts, or
+a row that a core reset clears. The gate of CYCLES is the one that is open
+in every cycle. Every other gate is therefore closed while the core is
+idle, that is, in a cycle with no request offered on any port, no register
+access in progress, neither reset asserted, and nothing left in the
+pipeline: no operation, completion or class move still to issue, no
+response or grant still owed, and the write buffers, the grant backlog and
+the completion queue empty.
+
 Unit testbenches
 ~~~~~~~~~~~~~~~~
 

@@ -32,6 +32,12 @@ Structure
      - the model of the interface rules and the set of outcomes still open
    * - ``tb/wqm_tb_pkg.sv``
      - encodings, the flow index of a tag, and the bench's random source
+   * - ``tb/wqm_tb_checks.sv``
+     - the idle check of a clock gate, which the bench's model of the
+       clock-gate cell instantiates when ``WQM_BENCH_CHECKS`` is defined
+   * - ``tb/wqm_tb_macros.sv``
+     - the read check of the SRAM macro models and the bind statements that
+       place it, for ``make bench`` and ``make bench-sim`` only
    * - ``tb/bench.mk``
      - ``make bench`` (Verilator), ``make bench-sim`` (four-state
        simulator), ``make bench-trace``
@@ -181,7 +187,29 @@ In every cycle after initialization:
   before, nothing floating and no grant that can be in the backlog; every
   response and grant comes within 2,000 cycles;
 - ready falls only in the cycle after a transfer on its port, and ready,
-  response and grant valids are never unknown.
+  response and grant valids are never unknown;
+- every clock gate except that of CYCLES has its enable low in each idle
+  cycle, as the register chapter states under Clock gates.
+
+The bench counts a cycle as idle when the core is out of initialization,
+neither reset is asserted, no request port has valid high, ``reg_req`` and
+``reg_ack`` are low, and the model holds a single outcome with no response,
+grant, completion or register operation open, and all of this has held for
+the 32 cycles before. Those 32 cycles cover the retirement of the write
+buffers and the last completions, which the ports do not show. Every run
+waits for 16 idle cycles after it drains and before its last counter
+snapshot, so the check acts in every run. The check is an instance in the
+bench's model of the clock-gate cell, ``tb/models/ICGx1_ASAP7_75t_L.v``,
+present when the bench's define ``WQM_BENCH_CHECKS`` is set. It reads the
+cell's own enable pin and the bench's idle flag, so it needs no names of the
+design and also runs on the netlist that the mutants check simulates. The
+gate of CYCLES is recognized by its instance name (index 0 of ``g_counter``).
+
+``make bench`` and ``make bench-sim`` also bind a read check into each SRAM
+macro model (``tb/wqm_tb_macros.sv``). Every read of a row that was written
+since the run began must return, bit for bit, the data of the last write to
+that row. The sign-off command refuses a bench that binds into the design,
+so its own bench runs leave this file out.
 
 Around resets and at the end of each run:
 
@@ -201,14 +229,16 @@ Runs
 ----
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and the reason. The cycle
-counts are those on the RTL with the completion lane (20c8152) and include the
-initial reset and, where a run resets the core, every initialization. Times
-are Verilator's, from the bench check of the sign-off command on that RTL
-(``make function``, in ``build/signoff/wqm.function``), which builds the C++
-at ``-O1``. The twelve runs took 61 s together there, with a load of about 20
-on the 15 cores of the machine, and 55 s in the run before with fewer cases.
-Both miss the 40 s that sign-off asks for (see Open findings). In the four-state simulator the runs
-before the lane's cases took 72 s together.
+counts are those on the RTL with the completion lane with the cases added
+for the mutants (the grant backlog's pointer, the switch held by rule 6, the
+ready link merged with a P3 row, and the idle cycles at the end of every
+run), and include the initial reset and, where a run resets the core, every
+initialization. Times are Verilator's, from the bench check of the sign-off
+command on that RTL and bench (``make function``, in
+``build/signoff/wqm.function``), which builds the C++ at ``-O1``. The twelve
+runs took 60 s together there, with a load of about 10 on the 15 cores of
+the machine, against the 40 s that sign-off asks for (see Open findings). In
+the four-state simulator the runs before the lane's cases took 72 s together.
 
 .. list-table::
    :header-rows: 1
@@ -219,22 +249,22 @@ before the lane's cases took 72 s together.
      - Seconds
    * - ``test=workload``
      - sustained workload, figures and port trace (below)
-     - 14,631
-     - 18.2
+     - 14,679
+     - 15.4
    * - ``test=random`` (seeds 1 to 3)
      - eight phases of random mixes: rates, hold times, hot groups and
        flows, a sparse phase for latency, mask and class writes in traffic;
        seed 2 uses six groups, four flows, mostly atomic work and invalid
        descriptors; seed 3 runs ``reg_clk`` at 9.93 ns
-     - 18,698 to 18,975
-     - 1.1 to 2.7
+     - 18,738 to 19,023
+     - 1.4 to 3.3
    * - ``test=ordering``
      - releases from the tail of an ordered flow forward; switches out of one
        ordered flow and into one atomic flow asked in scrambled order, which
        must complete in flow order; ordered and atomic work in one flow; then
        sixteen contexts on two groups and two flows
-     - 5,303
-     - 1.5
+     - 5,351
+     - 1.8
    * - ``test=back_to_back``
      - the bank-rule cases (below); two add-works on one edge to one group
        and flow; add-work and get-work on one edge; get-works of two contexts
@@ -243,34 +273,34 @@ before the lane's cases took 72 s together.
        one operation per cycle spread over every bank, and the same stream on
        one group bank and one flow bank, which fills the write buffers; hot
        groups and flows from 24 contexts
-     - 12,351
-     - 7.6
+     - 12,399
+     - 7.2
    * - ``test=review``
      - one case for each of R1 to R8 and M1, each after a core reset so that
        entries are numbered from 0; completions arising faster than they
        issue; the port rate of atomic flows; class writes of groups that hold
        work, the last two also with completions running
-     - 77,055
-     - 5.9
+     - 77,103
+     - 6.0
    * - ``test=registers``
      - ID, STATUS, CONTROL, unused addresses, every MASK, CLASS with values
        in and out of range, counters holding between snapshots, masks and
        classes changed in traffic, an empty mask
-     - 54,871
-     - 3.8
+     - 54,919
+     - 5.2
    * - ``test=core_reset``
      - core reset three times in traffic with ports stalled and requests
        open; requests on all four ports waiting when initialization ends;
        R9: a counter read and a MASK write cut by a core reset at 0 to 40
        cycles after ``reg_req`` rises (below)
-     - 25,551
-     - 1.1
+     - 25,599
+     - 1.3
    * - ``test=reg_reset``
      - register-port reset at each phase of a MASK write and while
        ``reg_ack`` is high or falling, with core traffic running; an access
        asked for during the reset, taken on its first edge after it;
        ``reg_clk`` at 10.07 ns
-     - 7,300
+     - 7,341
      - 1.0
    * - ``test=limits``
      - latency of every kind of request taken alone; refused get-works (out
@@ -282,17 +312,18 @@ before the lane's cases took 72 s together.
        in windows that tile the whole entry range, twice with the parities
        swapped; every entry in use (M2), where a release passes the waiting
        add-work and lets exactly one in
-     - 65,103
-     - 4.3
+     - 65,151
+     - 3.2
    * - ``test=directed``
      - the flow and links write buffers filled from two banks, discarded
        requests between appends to one flow bank, get-works after a class
        move with four rows for the group buffer, group rows held in their
        buffer by reads of their bank, completions arising faster than they
-       issue, released entries across two blocks of 32 entries, and the
-       completion-lane cases (below); ``+lane`` runs the last alone
-     - 41,023
-     - 13.7
+       issue, released entries across two blocks of 32 entries, a ready link
+       that merges with the P3 row of its group, and the completion-lane
+       cases (below); ``+lane`` runs the last alone
+     - 44,703
+     - 12.5
 
 The review cases follow the review's failing cases: R1 builds group 40 ending
 at entry 7 with entry 15 behind it in flow 300 and appends entry 12 in flow
@@ -411,6 +442,13 @@ numbered from 0, and checks them through the model and the counters alone:
   the P3 row, from the group write buffer or from the macro. A context that
   sees class 3 alone must then get the added entry, because the group joins
   the ready list of its own class whatever the source of its row.
+- Group 1034 of class 7 leaves the ready list with its ready link still
+  naming group 1038, which followed it there. Add-works on consecutive edges
+  then fill the empty groups 1034 and 1041 of class 7, so that the P3 row of
+  1034 and the ready link from 1034 to 1041 reach the group buffer in one
+  cycle and must merge into one entry. A get-work on the next edge pops 1034
+  while both writes are in the buffer, and the next get-work of class 7 must
+  find 1041 at the head of the list, not a group made from both links.
 
 Completion lane
 ---------------
@@ -485,7 +523,16 @@ Further cases:
   completions queued at each release (below), which must not exceed four.
   Refused get-works follow the releases, so that the model settles the
   completions that it holds open. On the lane's RTL the releases issue over
-  38 cycles, and the bound reaches four.
+  40 cycles, and the bound reaches four.
+- A switch held past its pre-read, in the same case. Between the seventh and
+  eighth releases, context 8 switches its ordered head of flow 216 to flow
+  220, in the same flow bank, where context 9 holds an ordered entry. Rule 3
+  has the switch read row 220 first, and rule 6 then holds it for many
+  cycles, while its own read of flow 216 and the completions' reads of flows
+  200 and 204 pass through that bank. The held row must stay the row that was
+  read, so the switch joins flow 220 behind context 9's entry. After both
+  contexts release, FREE must read 1,024. A held row reloaded from the bank's
+  later reads would lose context 9's entry, which then never leaves.
 - Precedence (rule 5). Two heads in flows 200 and 204 have twelve released
   entries each, and ordered work is added to flow 240 in every cycle while
   they are released. Every flow read is in flow bank 0, so a completion loses
@@ -497,6 +544,17 @@ Further cases:
   alone. Its round robin then starts after context 2, so contexts 3 and 12
   leave a cycle before contexts 0 and 1, at fixed cycles after the first
   release.
+- The backlog's pointer kept while the backlog is empty. Context 5
+  releases the head of flow 16, behind which context 2 waits to leave, and
+  two edges later context 20 releases the atomic head of flow 17 with context
+  21 waiting for it. Grants to 20, 21 and 2 are owed in one cycle, so context
+  2 is sent alone from the backlog, which leaves the pointer at context 2.
+  After the backlog has been empty for some cycles, four releases as in the
+  case of four grants owed in each of two cycles, with other contexts, leave
+  12 and 3 in the backlog first and 30, 6, 0 and 1 in the next cycle. The
+  round robin from context 2 sends 3 and 12 together, which moves the pointer
+  to 12, so 30 and 0 must leave seven cycles after the first release and 1
+  and 6 eight cycles after it.
 - Core resets in mid-traffic: five cycles after the first release of the
   grant case, with grants in the backlog; six cycles after six releases that
   start chains of released entries; and some 60 cycles after a CLASS write
@@ -615,7 +673,7 @@ counts the operations of both lanes, so ``ops_per_kcycle`` can pass 1,000.
    * - ``cycles``
      - cycles of the whole run
      - 14,519
-     - 14,631
+     - 14,679
 
 The workload offers a request in every cycle, so its raw port rate counts
 conflict cycles as cycles in which a request waits. On the lane's RTL it is
@@ -748,49 +806,88 @@ the same runs below.
 Mutants
 -------
 
-On the RTL with the completion lane (20c8152), the sign-off draw of 30
-mutants over all modules and 20 in control logic gives 22 and 17 caught,
-against bars of 26 and 14, in the function check named under Runs. The
-control draw passes and the draw over all modules does not. Five of its eight
-survivors change no output, but the command did not try them for differences
-that no output uses, because the design is too large for that analysis, so
-they count as survivors. The other three need directed cases that the bench
-does not have yet. The mutants check therefore fails, and the miss stands in
-``signoff/pending``. The case that returns an entry into the map with every
-other entry in use was written for survivor 25 of that draw (a return into
-one map word that also sets a bit of another), and catches it.
+On the RTL with the completion lane, the sign-off draw of 30 mutants over
+all modules and 20 in control logic gives 27 and 18 caught, against bars of
+26 and 14, so the mutants check passes (``make function``, in
+``build/signoff/wqm.function``). The command did not try the survivors for
+differences that no output uses, because the design is too large for that
+analysis, so every survivor counts.
+
+Before the cases below, the same draw left eight survivors over all modules
+and three in control logic. Each new check or case catches these:
 
 .. list-table::
    :header-rows: 1
 
-   * - Survivor (draw over all modules)
-     - Why no run sees it
-   * - a reserved tag-switch operation (3) taken as a release by the
-       decode of its kind
-     - the operation is refused at issue, and every use of its flow leave
-       is qualified by the operation being accepted
-   * - bit 57 of a group macro's read data stuck
-     - the group row uses bits 37:0 only
-   * - a free-map word's clock gate held open (two mutants)
-     - each bit of the word loads only under its own clear, set or evict
-       condition, so an open gate reloads the word unchanged
-   * - a links-buffer entry's clock gate held open
-     - address and data reload their own value, and every use of the field
-       flags is qualified by the entry being valid
-   * - the port lane's held flow row missing the completion lane's
-       enter-row write
-     - only a switch held under rule 3 or 6 for more than its pre-read
-       cycle, while a switch completion enters the same flow, shows it; no
-       case builds that
+   * - Mutant
+     - Caught by
+   * - the clock gates of free-map words 4 and 30 held open, and in
+       control logic the clock gate of flow-buffer entry 2 held open
+     - the idle check of the clock gates (Checks), in the first idle cycles
+       of the first run. The check is also the first to fail for two
+       control mutants that other runs caught before (the spare hit of
+       free-map word 18 held high, and a counter's gate enable inverted)
    * - the grant backlog's pointer taking its low bit set while the
        backlog is empty
-     - it shows only when a backlog empties after an even context, and the
-       next episode has three or more waiting contexts in its third cycle
-   * - class bit 0 of group-buffer entry 13 read as 0
-     - no case fills the group buffer to its fourteenth entry with a row of
-       an odd class that a later operation reads
+     - the backlog's pointer case of the completion lane: the grant to
+       context 0 leaves eight cycles after the first release instead of
+       seven
+   * - the port lane's held flow row reloaded in every cycle that the
+       completion lane's enter write does not hit it, and missing that
+       write
+     - the switch held by rule 6 in the high-mark case: FREE reads 1,022
+       instead of 1,024 after both releases, because the held row of flow
+       220 was reloaded from the bank's later reads
+   * - bit 6 of class 7's tail inverted where the group buffer compares a
+       ready link with the older writes of its cycle
+     - the ready link merged with the P3 row of its group (directed run):
+       the ready link takes an entry of its own, and the get-work after it
+       finds a group made from both links
 
-On the frozen RTL the same bars were met with 26 and 15 (run ci-24283b7). The
+Three survivors are left in each draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no run sees it
+   * - a reserved tag-switch operation (3) taken as a release by the
+       decode of its kind (draw over all modules)
+     - it changes no output. Operations 0 to 2 decode as before, and for
+       operation 3 only the flag that the operation leaves a flow changes.
+       The operation is refused at issue, and every use of that flag is
+       qualified by the operation being accepted. A simulation of the design
+       with and without the mutant, every output compared on both edges of
+       ``clk`` whether valid or not, found no difference in the twelve runs
+       or in a run of 40 rounds in which 16 contexts that hold ordered and
+       atomic work send 1,920 reserved operations with random tag, type,
+       group and quick bit
+   * - bit 57 of the read data of group macro 1 stuck at 1 (draw over all
+       modules)
+     - it changes no output, because the group row uses bits 37:0 of the
+       macro word and the group table writes zeros above them. The read
+       check of ``make bench`` catches it: with bit 57 of every read forced
+       to 1 in a copy of the model, the ordering run fails at cycle 2 in
+       Verilator and at cycle 5 in the four-state simulator. The sign-off
+       command's bench cannot carry that check (Checks), and its mutants
+       check simulates a flattened netlist in which the read register of
+       the model has no name
+   * - class bit 0 read as 0 from group-buffer entry 13 (draw over all
+       modules)
+     - it shows only when fourteen rows are in the group buffer at once and
+       a later operation reads the row in entry 13 for its class. Rule 2
+       stops issue with six rows in the buffer, and the eleven writes still
+       to come would all have to be new rows in banks that stay busy; no
+       case builds that
+   * - the look-ahead of the class round robin inverted for one class where
+       the stay-joined decision uses it (control logic)
+     - not analysed further; the control draw is above its bar
+   * - entry 11 of the group buffer always taken as filling (control logic)
+     - it changes only a partial row in entry 11, which needs twelve rows in
+       the group buffer at once; not analysed further, since the control
+       draw is above its bar
+
+On the frozen RTL the bars were met with 26 and 15 (run ci-24283b7). The
 directed run catches most of the mutants that the other runs miss: the flow
 buffer's last entry retiring to a wrong row, the links buffer's last entry
 keeping an old row address, reads presented by a reserved tag-switch
@@ -1011,6 +1108,11 @@ What the bench does not check
 - Entry indices, except where a review case or the directed run builds them
   after a reset.
 - Netlists; sign-off runs these same runs on them.
+- Clock gates outside idle cycles as the bench counts them. A gate that opens
+  without need during traffic, or in the 32 cycles that settle after it, is
+  not seen.
+- SRAM read data in the sign-off command's runs. The read check is bound in
+  only by ``make bench`` and ``make bench-sim``.
 
 Open findings
 -------------
@@ -1029,12 +1131,17 @@ eight appends count three conflict cycles there (limit three), the class
 write's gap is seven cycles, and a join completion goes ahead of an add-work
 taken in the cycle in which it issues.
 
-The twelve runs take 55 to 61 s together in the sign-off command's bench check,
-against the 40 s that it asks for, so gate-level simulation and mutants take
-longer than they should. Before the runs became methods of a class and the
-model was made cheaper, the same runs took about 80 s (the workload alone
-29.8 s, now 16.6 to 18.2 s), and the runs now hold more cases. About two thirds of
-the time is the model's set of outcomes where completions float: each
+The twelve runs take 60 to 63 s together in the sign-off command's bench
+check (the two function checks with the cases added for the mutants, at
+loads of about 10 and 16), against the 40 s that it asks for, so gate-level
+simulation and mutants take longer than they should. The idle check of the
+clock gates costs about 4% per cycle: the registers run took 5.5 and 5.7 s
+of CPU without ``WQM_BENCH_CHECKS`` and 5.8 s twice with it, run one after
+the other. The cases added for the mutants lengthen the directed run by
+3,680 cycles, and every run ends with about 48 idle cycles more. Before
+the runs became methods of a class and the model was made cheaper, the same
+runs took about 80 s (the workload alone 29.8 s, now 15.4 to 18.6 s), and
+the runs now hold more cases. About two thirds of the time is the model's set of outcomes where completions float: each
 outcome is copied for every place that a floating completion can take, and
 the copies are merged again by their digest. The atomic phases of the
 workload, the directed run and the back-to-back run make most of these

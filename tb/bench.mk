@@ -4,7 +4,10 @@ BENCH_DIR := $(BUILD)/tb
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_DESIGN := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) tb/wqm_tb_tests.svh tb/wqm_tb_directed.svh tb/wqm_tb_lane.svh
+BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join("+define+" + d for d in json.load(open("design.json"))["bench"].get("defines", [])))')
+# the macro read checks are bound in here only, since sign-off's bench may not bind into the design
+BENCH_BINDS := tb/wqm_tb_macros.sv
+BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_BINDS) tb/wqm_tb_tests.svh tb/wqm_tb_directed.svh tb/wqm_tb_lane.svh
 BENCH_PERIOD := +period_ns=1.25
 BENCH_PROGRAM := $(BENCH_DIR)/verilator/bench
 BENCH_THREADS := 4
@@ -19,7 +22,7 @@ $(BENCH_PROGRAM): design.json $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
 	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -Itb -O1 -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) \
-	  --Mdir $(BENCH_DIR)/verilator -o bench $(BENCH_DESIGN) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  --Mdir $(BENCH_DIR)/verilator -o bench $(BENCH_DEFINES) $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_BINDS) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep -m 5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 
 # each run passes when the last line it prints before the simulator's own report is BENCH PASS
@@ -51,7 +54,7 @@ bench: $(BENCH_PROGRAM)
 # the four-state simulator compiles and runs in one call
 bench-sim: design.json $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)/sim; \
-	printf '%s\n' $(BENCH_DESIGN) $(BENCH_FILES) > $(BENCH_DIR)/sim/files.f; \
+	printf '%s\n' $(BENCH_DEFINES) $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_BINDS) > $(BENCH_DIR)/sim/files.f; \
 	failed=0; \
 	while read -r args; do \
 	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \

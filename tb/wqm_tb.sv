@@ -891,6 +891,15 @@ module wqm_tb;
   bit reg_req_before = 0;
   bit reg_ack_before = 0;
 
+  // A cycle is idle once the core has been quiet for IDLE_SETTLE cycles before
+  // it: no request offered, no register access, no reset, and no response,
+  // grant, completion or register operation open in the model. The settling
+  // time covers write-buffer retires and the last completions.
+  localparam int IDLE_SETTLE = 32;
+  int quiet_cycles = 0;
+  int idle_cycles = 0;
+  bit gate_idle = 0;
+
   always @(posedge clk) begin
     bit [3:0] ready_now;
     bit [3:0] valid_now;
@@ -1060,6 +1069,16 @@ module wqm_tb;
       if (valid_now[3] && ready_now[3])
         ts_taken = 1;
     end
+
+    // idle cycles for the clock-gate checks
+    if (core_live && !finished && rst_n && reg_rst_n && valid_now == 0 && !reg_req && !reg_ack &&
+        reg_state == REG_IDLE && board.cand.size() == 1 && board.quiet())
+      quiet_cycles++;
+    else
+      quiet_cycles = 0;
+    gate_idle = quiet_cycles > IDLE_SETTLE;
+    if (gate_idle)
+      idle_cycles++;
 
     ready_before = ready_now;
     taken_before = taken;

@@ -457,6 +457,47 @@
     restore_masks();
   endtask
 
+  // Group 1034 leaves the ready list of class 7 with its ready link still naming group 1038, which
+  // followed it there. Add-works on consecutive edges then fill the empty groups 1034 and 1041 of
+  // class 7, so that in one cycle the P3 row of 1034 and the ready link from 1034 to 1041 are written
+  // to the group buffer, and the two must merge into one entry. A get-work of context 14 (class 7
+  // alone) on the next edge pops 1034 while both writes are in the buffer, and must leave 1041 at the
+  // head of the list for context 15.
+  task automatic ready_link_merge();
+    int w[4];
+    int at;
+    string what;
+    what = "a ready link merged with the P3 row of the same group";
+    fresh_core(what);
+    set_class(1034, 7);
+    set_class(1038, 7);
+    set_class(1041, 7);
+    for (int c = 13; c <= 15; c++)
+      set_mask(c, 32'h80);
+    w[0] = queue_add(0, 1034, 0, UNTAGGED, 0);
+    w[1] = queue_add(0, 1038, 0, UNTAGGED, 0);
+    wait_quiet(what);
+    get_expect(13, STATUS_WORK, w[0], what);
+    release_each(13, 1, what);
+    get_expect(13, STATUS_WORK, w[1], what);
+    release_each(13, 1, what);
+    wait_quiet(what);
+    tick(8);
+
+    at = cyc + 4;
+    w[2] = queue_add(0, 1034, 0, UNTAGGED, at);
+    w[3] = queue_add(0, 1041, 0, UNTAGGED, at + 1);
+    queue_get(14, at + 2);
+    wait_quiet(what);
+    expect_spacing(add_take[w[2]], gw_take_cycle[14], 2, what);
+    if (rsp_wid[14] != w[2])
+      fail($sformatf("%s: the get-work returns work %0d, expected %0d", what, rsp_wid[14], w[2]));
+    get_expect(15, STATUS_WORK, w[3], $sformatf("%s: group 1041 at the head of class 7", what));
+    release_each(0, CONTEXTS, what);
+    wait_quiet(what);
+    restore_masks();
+  endtask
+
   task automatic test_directed();
     manual(0, CONTEXTS - 1);
 
@@ -477,5 +518,6 @@
     free_map_return();
     for (int spacing = 0; spacing < 3; spacing++)
       class_from_buffer(spacing);
+    ready_link_merge();
     test_lane();
   endtask

@@ -206,6 +206,14 @@
   // shows from the releases' issue cycles. With a stream, ordered work is added to flow 240 in every cycle,
   // and the heads' flows step by 4, so that every flow read is in flow bank 0. A completion then loses
   // the bank to the port lane until it has precedence, and the port lane must then wait (rule 5).
+  //
+  // Without a stream, a switch held past its pre-read must keep the row that it read. Between the
+  // seventh and eighth releases context 8 switches its ordered head of flow 216 to flow 220, in the same
+  // flow bank, where context 9 holds an ordered entry. Rule 3 has the switch read row 220 first, and
+  // rule 6 then holds it for many cycles while its own read of flow 216 and the completions' reads of
+  // flows 200 and 204 pass through the same bank. The switch must still join flow 220 behind context
+  // 9's entry, which a row taken from the bank's later reads would lose, so that entry would never
+  // leave after both releases and FREE would read one short.
   task automatic high_mark(int chains, int length, int stream);
     int head[48];
     int issued[$];
@@ -216,7 +224,10 @@
     int most;
     int left;
     int step;
+    int held[2];
+    bit switching;
     string what;
+    switching = stream == 0 && chains == 8;
     what = $sformatf("%0d chains of %0d released entries%s", chains, length,
                      choose(stream > 0, " beside appends to their flow bank", ""));
     fresh_core(what);
@@ -240,6 +251,13 @@
       hold_each(chains, left < CONTEXTS - chains ? left : CONTEXTS - chains, what);
       release_each(chains, CONTEXTS - chains, what);
     end
+    if (switching) begin
+      held[0] = queue_add(0, 445, tag_for_flow(216, 22'(1)), ORDERED, 0);
+      held[1] = queue_add(0, 445, tag_for_flow(220, 22'(2)), ORDERED, 0);
+      wait_quiet(what);
+      get_expect(8, STATUS_WORK, held[0], what);
+      get_expect(9, STATUS_WORK, held[1], what);
+    end
     wait_quiet(what);
     read_conflicts(prior);
     tick(8);
@@ -248,16 +266,20 @@
     for (int i = 0; i < stream; i++)
       void'(queue_add(0, 445, tag_for_flow(240, 22'(i)), ORDERED, at + i));
     for (int f = 0; f < chains; f++) begin
+      if (switching && f == 7) begin
+        prior_grants[8] = gnt_count[8];
+        queue_tag(8, OP_SWITCH, tag_for_flow(220, 22'(3)), ORDERED, 0, 0, at + 15);
+      end
       prior_grants[f] = gnt_count[f];
-      queue_tag(f, OP_RELEASE, 0, 0, 0, 0, at + 8 + f);
+      queue_tag(f, OP_RELEASE, 0, 0, 0, 0, at + 8 + f + (switching && f == 7));
     end
 
     // Refused get-works read nothing, so no completion waits for them, and each one settles the
     // completions that the model still holds open. They come after the releases in transfer order.
     if (stream == 0)
       for (int i = 0; i < 160; i++)
-        gw_queue.push_back('{ctx: CONTEXTS + i % 16, at: at + 8 + chains + i});
-    for (int f = 0; f < chains; f++)
+        gw_queue.push_back('{ctx: CONTEXTS + i % 16, at: at + 8 + chains + switching + i});
+    for (int f = 0; f < chains + switching; f++)
       wait_grant(f, prior_grants[f], what);
     wait_quiet(what);
     read_conflicts(after);
@@ -273,6 +295,11 @@
     if (stream > 0 && after == prior)
       fail($sformatf("%s: no conflict cycle counted, but completions with precedence must take bank 0 from the port lane",
                      what));
+    if (switching) begin
+      release_each(8, 2, what);
+      wait_quiet(what);
+      check_counters(what);
+    end
   endtask
 
   // Contexts 1, 5, 20 and 40 release on consecutive edges from cycle s. The first two releases each
@@ -567,6 +594,116 @@
     wait_quiet(what);
   endtask
 
+  // The backlog's pointer stays where the last grant sent from the backlog left it, through the cycles
+  // in which the backlog is empty. First, from cycle s1, context 5 releases the head of flow 16 behind
+  // which context 2 waits to leave, and two edges later context 20 releases the atomic head of flow 17
+  // with context 21 waiting for it. Grants to 20, 21 and 2 are owed in one cycle, so 2 waits and is sent
+  // alone, which leaves the pointer at context 2. Then, from cycle s2, the four releases of the case of
+  // four grants owed in each of two cycles, with other contexts: 12 and 3 wait first and leave together,
+  // 3 first, so the pointer moves to 12. Of the four owed in the next cycle, 30 and 0 come after 12 and
+  // leave a cycle before 1 and 6.
+  task automatic grant_backlog_pointer();
+    int order[14] = '{5, 2, 20, 21, 4, 12, 3, 7, 0, 1, 40, 41, 6, 30};
+    int first_granted[4] = '{5, 20, 21, 2};
+    int first_expected[4] = '{3, 5, 5, 6};
+    int granted[10] = '{4, 7, 40, 41, 3, 12, 30, 0, 1, 6};
+    int expected[10] = '{3, 4, 5, 5, 6, 6, 7, 7, 8, 8};
+    int work[14];
+    int s;
+    int at;
+    int got;
+    bit [31:0] tag[6];
+    string what;
+    what = "the grant backlog's pointer kept while the backlog is empty";
+    fresh_core(what);
+    for (int f = 0; f < 6; f++)
+      tag[f] = tag_for_flow(16 + f, 22'(f + 120));
+
+    // entries 0 to 3 for the first releases, then the layout of the four-release case from entry 4
+    work[0] = queue_add(0, 452, tag[0], ORDERED, 0);
+    work[1] = queue_add(0, 452, tag[0], ORDERED, 0);
+    work[2] = queue_add(0, 452, tag[1], ATOMIC, 0);
+    work[3] = queue_add(0, 452, 0, UNTAGGED, 0);
+    work[4] = queue_add(0, 452, tag[4], ORDERED, 0);
+    work[5] = queue_add(0, 452, tag[4], ORDERED, 0);
+    work[6] = queue_add(0, 452, 0, UNTAGGED, 0);
+    work[7] = queue_add(0, 452, tag[2], ORDERED, 0);
+    work[8] = queue_add(0, 452, tag[2], ORDERED, 0);
+    work[9] = queue_add(0, 452, 0, UNTAGGED, 0);
+    work[10] = queue_add(0, 452, tag[5], ATOMIC, 0);
+    work[11] = queue_add(0, 452, 0, UNTAGGED, 0);
+    work[12] = queue_add(0, 452, 0, UNTAGGED, 0);
+    work[13] = queue_add(0, 452, tag[3], ATOMIC, 0);
+    wait_quiet(what);
+    foreach (order[i])
+      get_expect(order[i], STATUS_WORK, work[i], what);
+    tag_expect(2, OP_SWITCH, 0, UNTAGGED, 0, 0, what);
+    tag_expect(21, OP_SWITCH, tag[1], ATOMIC, 0, 0, what);
+    tag_expect(12, OP_SWITCH, 0, UNTAGGED, 0, 0, what);
+    tag_expect(3, OP_SWITCH, tag[4], ATOMIC, 0, 0, what);
+    tag_expect(0, OP_SWITCH, 0, UNTAGGED, 0, 0, what);
+    tag_expect(1, OP_SWITCH, tag[2], ATOMIC, 0, 0, what);
+    tag_expect(41, OP_SWITCH, tag[5], ATOMIC, 0, 0, what);
+    tag_expect(6, OP_SWITCH, tag[3], ATOMIC, 0, 0, what);
+    wait_quiet(what);
+    tick(8);
+
+    // one grant sent alone from the backlog
+    gnt_record_cycles.delete();
+    gnt_record_contexts.delete();
+    gnt_record = 1;
+    at = cyc + 4;
+    queue_tag(5, OP_RELEASE, 0, 0, 0, 0, at);
+    queue_tag(20, OP_RELEASE, 0, 0, 0, 0, at + 2);
+    while (cyc < at + 2)
+      tick(1);
+    s = ts_take_cycle[5];
+    while (recorded_grant(2) == NONE) begin
+      tick(1);
+      if (cyc - s > 200)
+        fail($sformatf("%s: not every grant of the first releases leaves", what));
+    end
+    gnt_record = 0;
+    wait_quiet(what);
+    expect_spacing(s, ts_take_cycle[20], 2, what);
+    foreach (first_granted[i]) begin
+      got = recorded_grant(first_granted[i]) - s;
+      if (got != first_expected[i])
+        fail($sformatf("%s: the grant to context %0d leaves %0d cycles after the first release, the grant backlog gives %0d",
+                       what, first_granted[i], got, first_expected[i]));
+    end
+    tick(8);
+
+    // four grants owed in each of two cycles, with the pointer at context 2
+    gnt_record_cycles.delete();
+    gnt_record_contexts.delete();
+    gnt_record = 1;
+    at = cyc + 4;
+    queue_tag(4, OP_RELEASE, 0, 0, 0, 0, at);
+    queue_tag(7, OP_RELEASE, 0, 0, 0, 0, at + 1);
+    queue_tag(40, OP_RELEASE, 0, 0, 0, 0, at + 2);
+    queue_tag(30, OP_RELEASE, 0, 0, 0, 0, at + 3);
+    while (cyc < at + 3)
+      tick(1);
+    s = ts_take_cycle[4];
+    while (recorded_grant(1) == NONE || recorded_grant(6) == NONE) begin
+      tick(1);
+      if (cyc - s > 200)
+        fail($sformatf("%s: not every grant leaves", what));
+    end
+    gnt_record = 0;
+    wait_quiet(what);
+    expect_spacing(s, ts_take_cycle[30], 3, what);
+    foreach (granted[i]) begin
+      got = recorded_grant(granted[i]) - s;
+      if (got != expected[i])
+        fail($sformatf("%s: the grant to context %0d leaves %0d cycles after the first release, the grant backlog gives %0d",
+                       what, granted[i], got, expected[i]));
+    end
+    release_each(0, CONTEXTS, what);
+    wait_quiet(what);
+  endtask
+
   // each case has one call site, since Verilator copies a task into every place that calls it
   task automatic test_lane();
     int append_layout[10] = '{0, 0, 0, 0, 1, 1, 2, 2, 3, 3};
@@ -586,6 +723,7 @@
     for (int reset_after = -1; reset_after < 6; reset_after += 6)
       grant_backlog(reset_after);
     grant_backlog_single();
+    grant_backlog_pointer();
     foreach (chains[i])
       high_mark(chains[i], lengths[i], streams[i]);
     reset_in_chains(6);

@@ -214,6 +214,19 @@
         fail($sformatf("%s: context %0d is not idle after draining", what, c));
   endtask
 
+  // sixteen idle cycles, in which every clock gate but that of CYCLES must stay closed
+  task automatic wait_idle(string what);
+    int start;
+    int first;
+    start = cyc;
+    first = idle_cycles;
+    while (idle_cycles < first + 16) begin
+      tick(1);
+      if (cyc - start > 400)
+        fail($sformatf("%s: the core does not become idle", what));
+    end
+  endtask
+
   // counters after a snapshot, against every outcome still open
   task automatic check_counters(string what);
     bit [31:0] v[12];
@@ -267,15 +280,16 @@
     if (finished)
       return;
     drain_all("end");
+    wait_idle("end");
     check_counters("end");
     if (!board.single())
       fail($sformatf("%0d outcomes are still open at the end", board.cand.size()));
     if (trace_check && trace_index != trace_length)
       fail($sformatf("port trace: the run ends after %0d cycles, the committed trace after %0d", trace_index, trace_length));
     $display("FIGURE cycles %0d", cyc);
-    note($sformatf("transfers aw %0d pi %0d gw %0d ts %0d, responses %0d, grants %0d (%0d cycles with two), bounded checks %0d, largest outcome set %0d",
+    note($sformatf("transfers aw %0d pi %0d gw %0d ts %0d, responses %0d, grants %0d (%0d cycles with two), bounded checks %0d, largest outcome set %0d, idle cycles %0d",
                    transfers[0], transfers[1], transfers[2], transfers[3], responses_seen, grants_seen,
-                   gnt_pair_cycles, board.one().bounded_seen, board.peak));
+                   gnt_pair_cycles, board.one().bounded_seen, board.peak, idle_cycles));
     if (!finished) begin
       finished = 1;
       $display("BENCH PASS");

@@ -15,4 +15,12 @@ module ICGx1_ASAP7_75t_L (
 
   assign GCLK = CLK & enable_latch;
 
+  // the testbench checks that the gate stays closed while the core is idle
+`ifdef WQM_BENCH_CHECKS
+  wqm_tb_gate_check u_idle_check (
+    .CLK(CLK),
+    .ENA(ENA)
+  );
+`endif
+
 endmodule
