@@ -1145,3 +1145,26 @@ repair the worst path ran into the address of links buffer entry 7 at
 from a flow write-buffer entry address to the clock-gate enable of links
 buffer entry 9 still missed by 149.5 ps. The incremental route did not close
 in the same area, so no timing after routing exists for the lane's ECO.
+
+With the cut option (``ECO_CUT``, run eco-min-1 on the completion lane's
+base) the stage no longer copies those cones. It finds the routed nets that
+carry the row's tail, the P2 entry, the P3 row's next head and tail, tag
+bit 0 at the tag-switch port and the CONTROL read value, and gives their
+loads inside the links write buffer, the P3 row, the port and the read
+register the patched values. The patch is then 97 gates and 3 flops, proved
+equal to the patched synthesis in one round. In that run the patch still
+widened the operation, so the completion lane's 63 registers of the P2
+operation took the patched names; the patch now keeps them (Design review,
+Q13).
+
+The multiplexer on ``front`` now sits in the link row itself, ahead of the
+links buffer's address compares, so it lengthens the write side of the loop
+where the cones of eco-5 had been rebuilt at synthesis sizes. The worst end
+points of eco-min-1 are the enables of the links buffer's entry clock gates
+and the entries' address and data bits, which the link row's multiplexer
+feeds. The worst, the clock gate of entry 6, has -45.7 ps after routing
+(flow extraction at SS) against +40.5 ps on the lane's base, with 217 repair
+buffers in place. Sign-off's extraction gives -25.9 ps at SS in ``func``,
+from a flow write-buffer address to that enable, with 97 end points short,
+so this layout is not signed off. The P3 row's multiplexers sit at the row's register
+inputs, and none of the 20 worst paths ends there.

@@ -17,6 +17,42 @@ ECO_LEFS = $(FLOW_LEFS) $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 # end points that an earlier run forced, saved in prove/patterns.json
 ECO_PATCH_OPTIONS ?=
 
+# Cut points of the patch: with ECO_CUT set, the compare gives the patched
+# wires to the loads of the routed nets that carry the base wires at the cut,
+# in place of the rectification. The base and the patched RTL are synthesized
+# again with the cut's wires kept, to find those nets and to build the new
+# logic. An empty ECO_CUT selects the rectification.
+ECO_CUT ?= $(ECO_DIR)/quick_return.cut
+ECO_CUT_DIR = $(BUILD)/eco/cut
+ECO_CUT_BASE = $(ECO_CUT_DIR)/base/$(TOP).v
+ECO_CUT_PATCHED = $(ECO_CUT_DIR)/patched/$(TOP).v
+ECO_CUT_SOURCE_RTL := $(SYNTH_RTL)
+ECO_CUT_BASE_RTL = $(patsubst rtl/%,$(ECO_CUT_DIR)/base/rtl/%,$(ECO_CUT_SOURCE_RTL))
+ECO_CUT_PATCHED_RTL = $(patsubst $(ECO_RTL_DIR)/%,$(ECO_CUT_DIR)/patched/rtl/%,$(ECO_SYNTH_RTL))
+ECO_CUT_NETLISTS = $(if $(ECO_CUT),$(ECO_CUT_BASE) $(ECO_CUT_PATCHED))
+# An undecided query costs its whole time and only leaves a gate copied, so
+# the cut gives each one 4 s.
+ECO_CUT_OPTIONS = $(if $(ECO_CUT),--cut $(ECO_CUT) --cut-base $(ECO_CUT_BASE) --cut-patched $(ECO_CUT_PATCHED) --solver-ms 4000)
+
+.PHONY: eco-cut
+eco-cut: $(ECO_CUT_NETLISTS)
+
+$(ECO_CUT_DIR)/base/inputs.sha256: FORCE
+	$(call stamp,$(ECO_CUT_SOURCE_RTL) $(ECO_CUT) $(FLOW_ROOT)/flow/eco_keep.py $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_EFFORT) $(SYNTH_VERSION))
+
+$(ECO_CUT_BASE): SYNTH_RTL := $(ECO_CUT_BASE_RTL)
+$(ECO_CUT_BASE): $(ECO_CUT_DIR)/base/inputs.sha256
+	python3 $(FLOW_ROOT)/flow/eco_keep.py --cut $(ECO_CUT) --revision base --rtl rtl --out $(ECO_CUT_DIR)/base/rtl
+	$(call synthesize,$(ECO_CUT_DIR)/base)
+
+$(ECO_CUT_DIR)/patched/inputs.sha256: $(ECO_STAMP) FORCE
+	$(call stamp,$(ECO_SYNTH_RTL) $(ECO_CUT) $(FLOW_ROOT)/flow/eco_keep.py $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_EFFORT) $(SYNTH_VERSION))
+
+$(ECO_CUT_PATCHED): SYNTH_RTL := $(ECO_CUT_PATCHED_RTL)
+$(ECO_CUT_PATCHED): $(ECO_CUT_DIR)/patched/inputs.sha256
+	python3 $(FLOW_ROOT)/flow/eco_keep.py --cut $(ECO_CUT) --revision patched --rtl $(ECO_RTL_DIR) --out $(ECO_CUT_DIR)/patched/rtl
+	$(call synthesize,$(ECO_CUT_DIR)/patched)
+
 # setup margin of the ECO's repair, in ps
 export ECO_SETUP_MARGIN = 20
 
@@ -29,9 +65,9 @@ $(ECO_DESIGN): design.json $(FLOW_ROOT)/flow/eco_design.py $(ECO_STAMP) $(ECO_TB
 	python3 $(FLOW_ROOT)/flow/eco_design.py --design design.json --rtl $(ECO_RTL_DIR) --bench $(ECO_TB_DIR) --out $@
 
 ECO_INPUTS = $(FLOW_STAMPS)/gds $(ECO_SYNTH_NETLIST) $(FLOW_ROOT)/flow/eco.mk $(FLOW_ROOT)/flow/eco_patch.py $(FLOW_ROOT)/flow/eco.tcl \
-  $(FLOW_ROOT)/flow/eco_repair.tcl $(ECO_PROVE_INPUTS)
+  $(FLOW_ROOT)/flow/eco_repair.tcl $(ECO_PROVE_INPUTS) $(ECO_CUT) $(ECO_CUT_NETLISTS)
 
-eco: gds $(ECO_SYNTH_NETLIST)
+eco: gds $(ECO_SYNTH_NETLIST) $(ECO_CUT_NETLISTS)
 	@test -n "$(ECO_SYNTH_NETLIST)" || { echo "eco: $(ECO_DIR)/eco.mk, which patches and synthesizes the RTL, is missing"; exit 1; }
 	@test -n "$(ECO_PROVE)" || { echo "eco: no proof of the edits is set up (ECO_PROVE)"; exit 1; }
 	@$(call flow_hash,$(ECO_INPUTS)); \
@@ -44,7 +80,7 @@ eco: gds $(ECO_SYNTH_NETLIST)
 	  cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb; \
 	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc; \
 	  python3 $(FLOW_ROOT)/flow/eco_patch.py --routed $(FINAL_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
-	    --inserted $(SCAN_OUTPUTS) $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(ECO_LIBS)) $(ECO_PATCH_OPTIONS) \
+	    --inserted $(SCAN_OUTPUTS) $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(ECO_LIBS)) $(ECO_PATCH_OPTIONS) $(ECO_CUT_OPTIONS) \
 	    --prove "$(ECO_PROVE)" --prove-dir $(ECO_RESULTS)/prove \
 	    --tcl $(ECO_RESULTS)/eco_edits.tcl --report $(ECO_RESULTS)/eco_patch.rpt --names $(ECO_RESULTS)/eco_names.tsv; \
 	  ECO_EDITS=$(ECO_RESULTS)/eco_edits.tcl ECO_CHAINS_IN=$(FLOW_RESULTS)/scan_chains_cts.tsv \
@@ -88,8 +124,11 @@ eco-clock-report:
 	$(CLOCK_REPORT) --def $(ECO_DEF) $(ECO_CLOCK_SPEF) --max-skew 50 --out $(FLOW_BUILD)/eco_clock_report
 
 # the swept gates in the [frozen] table of the ECO's configuration, written
-# from the stage's report (eco-frozen) and checked against it before sign-off
-ECO_FROZEN = python3 $(FLOW_ROOT)/scripts/eco_frozen.py --removed $(ECO_REPORTS)/eco_removed.txt --config $(ECO_SIGNOFF_CONFIG)
+# from the stage's report (eco-frozen) and checked against it before sign-off;
+# with the cut, the renamed registers' old names and their new names that the
+# base did not hold join them
+ECO_FROZEN = python3 $(FLOW_ROOT)/scripts/eco_frozen.py --removed $(ECO_REPORTS)/eco_removed.txt \
+  $(if $(ECO_CUT),--renamed $(ECO_REPORTS)/eco_renamed.txt --edits $(ECO_RESULTS)/eco_edits.tcl) --config $(ECO_SIGNOFF_CONFIG)
 
 .PHONY: eco-frozen eco-frozen-check
 eco-frozen:

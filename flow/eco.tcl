@@ -71,6 +71,29 @@ proc move {name pin net} {
   $iterm connect $net
 }
 
+# a register of the base that the patched RTL names otherwise; the old name
+# goes on record for the frozen check
+set renamed_record [open $::env(REPORTS_DIR)/eco_renamed.txt w]
+
+proc rename_cell {name new} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name to rename"
+  }
+  set old [$inst getName]
+  if {[string first "\\\[" $old] >= 0} {
+    set new [string map {[ \\[ ] \\]} $new]
+  }
+  if {![$inst rename $new]} {
+    error "eco: $name cannot take the name $new"
+  }
+  puts $::renamed_record $old
+}
+
 proc move_port {name net} {
   set bterm [[ord::get_db_block] findBTerm $name]
   set old [$bterm getNet]
@@ -81,6 +104,7 @@ proc move_port {name net} {
 }
 
 source $::env(ECO_EDITS)
+close $renamed_record
 puts "eco: [llength $new_cells] cells added, [llength $new_registers] of them registers"
 
 # sweep the gates that only the old cones read

@@ -18,6 +18,7 @@ import re
 import shlex
 import subprocess
 import sys
+import time
 from collections import defaultdict
 from pathlib import Path
 
@@ -117,8 +118,11 @@ def pin_key(function, inputs):
 
 
 class Design:
-    def __init__(self, path, top, outputs):
+    def __init__(self, path, top, outputs, renames=None):
         self.module = netlist.read(path, top)
+        if renames:
+            self.module.instances = [(master, renames.get(name.split("$")[0], name), pins)
+                                     for master, name, pins in self.module.instances]
         self.outputs = outputs
         self.alias = {}
         for left, right in self.module.assigns:
@@ -360,15 +364,21 @@ class Prover:
         if lines:
             self.send(lines)
 
-    def equal(self, first, second):
-        """True when proved equal, False when apart or undecided in time."""
-        key = (first, second)
+    def equal(self, first, second, negate=False):
+        """True when proved equal (or, with negate, complementary), False when
+        apart or undecided in time."""
+        key = (first, second, negate)
         if key in self.cache:
             return self.cache[key]
         left = self.term(*first)
         right = self.term(*second)
+        if negate:
+            right = f"(not {right})"
         self.send(["(push)", f"(assert (xor {left} {right}))", "(check-sat)", "(pop)"])
+        started = time.monotonic()
         answer = self.process.stdout.readline().strip()
+        if time.monotonic() - started > 2:
+            print(f"eco patch: slow query ({time.monotonic() - started:.0f} s, {answer}): {first} {second}", flush=True)
         if answer not in ("sat", "unsat", "unknown"):
             sys.exit(f"eco patch: the solver answered {answer!r}")
         self.counts[answer] += 1
@@ -509,6 +519,286 @@ def end_points(patched, name):
     return []
 
 
+def bit_names(text, bit):
+    """A name with {bit}, {bit+N} or {bit-N} filled in."""
+    return re.sub(r"\{bit([+-]\d+)?\}", lambda found: str(bit + int(found.group(1) or 0)), text)
+
+
+def read_renames(path):
+    """Registers of the base whose names the patched RTL gives to other bits,
+    as pairs of names without the suffix that synthesis adds."""
+    pairs = []
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if not words or words[0] != "rename":
+            continue
+        old, new, bits = words[1:4]
+        low, high = (int(number) for number in bits.split(":"))
+        pairs += [(bit_names(old, bit), bit_names(new, bit)) for bit in range(high, low - 1, -1)]
+    return pairs
+
+
+def read_inputs(path):
+    """Register inputs that a cut file builds as an AND of terms: the net at a
+    pin of a register (NAME/PIN), or a wire of the patched synthesis with the
+    cut kept (wire:NAME), each with ~ for its complement."""
+    inputs = {}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words and words[0] == "input":
+            if len(words) < 5 or words[3] != "and":
+                sys.exit(f"eco patch: an input row is NAME PIN and TERMS: {line}")
+            inputs[(words[1], words[2])] = words[4:]
+    return inputs
+
+
+def read_cut(path):
+    """Rows of a cut file, one for each bit: base wire, patched wire, scope."""
+    rows = []
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if not words or words[0] != "cut":
+            continue
+        if len(words) != 5:
+            sys.exit(f"eco patch: a cut row needs a base wire, a patched wire, bits and a scope: {line}")
+        base, patched, bits, scope = words[1:]
+        indices = [None]
+        if bits != "-":
+            low, high = (int(number) for number in bits.split(":"))
+            indices = range(low, high + 1)
+        for bit in indices:
+            texts = [text if bit is None else bit_names(text, bit) for text in (base, patched, scope)]
+            rows.append(tuple(texts))
+    return rows
+
+
+def scope_test(pattern):
+    """Test of an end point (owner, pin) against a scope such as NAME*/D; a
+    register's name is taken without the suffix that synthesis gives it."""
+    if pattern == "*":
+        def everything(owner, pin):
+            return True
+        everything.everywhere = True
+        return everything
+    name, _, pin_pattern = pattern.partition("/")
+    expression = re.compile("^" + ".*".join(re.escape(part) for part in name.split("*")) + "$")
+
+    def test(owner, pin):
+        if pin_pattern and pin != pin_pattern:
+            return False
+        return bool(expression.match(owner.split("$")[0]))
+    test.everywhere = False
+    return test
+
+
+def kept_net(design, name):
+    """The net of a kept wire, or None where synthesis joined it to another."""
+    if name in design.driver or name in design.alias:
+        return design.net(name)
+    return None
+
+
+class Cut:
+    """Substitution at cut points. A routed net that a solver proves to carry
+    a base wire of the cut (or its complement) hands its loads whose end points
+    all lie in the row's scope to the patched wire, which is built from the
+    patched synthesis with the cut's wires kept. A load whose end points lie
+    partly in the scope is copied, and the copy takes the loads in the scope."""
+
+    inverter_master = "INVx2_ASAP7_75t_SL"
+    and_master = "AND2x2_ASAP7_75t_SL"
+
+    def __init__(self, rows, routed, outputs, base_kept, patched_kept, prover, depth, cone):
+        self.rows = rows
+        self.routed = routed
+        self.outputs = outputs
+        self.base_kept = base_kept
+        self.patched_kept = patched_kept
+        self.prover = prover
+        self.depth = depth
+        self.cone = cone
+        self.ends = {}
+        self.moves = {}
+        self.copies = []
+        self.notes = []
+        self.found = []
+
+    def end_points(self, gate):
+        """Register, clock-gate and macro pins behind a gate, or None for a cone
+        too large to follow."""
+        if gate in self.ends:
+            return self.ends[gate]
+        routed = self.routed
+        reached = {gate}
+        queue = [gate]
+        points = set()
+        while queue:
+            name = queue.pop()
+            master = routed.cells[name][0]
+            for pin, net in routed.cells[name][1].items():
+                if pin not in self.outputs.get(master, ()):
+                    continue
+                if net in routed.output_ports:
+                    points.add(("PORT", net))
+                for owner, load_pin in routed.loads.get(net, []):
+                    if is_sequential(routed.cells[owner][0]):
+                        points.add((owner, load_pin))
+                    elif owner not in reached:
+                        reached.add(owner)
+                        queue.append(owner)
+            if len(reached) > self.cone:
+                self.ends[gate] = None
+                return None
+        self.ends[gate] = points
+        return points
+
+    def loads(self, net):
+        """Loads of a net and of the buffers and inverters behind it, with the
+        parity of the inverters between."""
+        routed = self.routed
+        result = []
+        stack = [(net, 0)]
+        seen = set()
+        while stack:
+            current, parity = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for owner, pin in routed.loads.get(current, []):
+                master = routed.cells[owner][0]
+                function = function_of(master)
+                single = len(routed.cell_inputs(owner)) == 1
+                if not is_sequential(master) and single and (BUFFER.match(function) or function == "INV"):
+                    for output_pin, output in routed.cells[owner][1].items():
+                        if output_pin in self.outputs.get(master, ()):
+                            stack.append((output, parity ^ (function == "INV")))
+                else:
+                    result.append((owner, pin, parity))
+        return result
+
+    def carriers(self, net, base_values, by_value, mask):
+        """Routed nets proved to carry a base net, each with its parity."""
+        value = base_values.get(net)
+        if value is None:
+            return []
+        self.lemmas("base_kept", self.base_kept, base_values, by_value, net)
+        found = []
+        for parity, wanted in ((0, value), (1, value ^ mask)):
+            for root in sorted(by_value.get(wanted, ())):
+                if self.prover.equal(("base_kept", net), ("routed", root), negate=bool(parity)):
+                    found.append((root, parity))
+        return found
+
+    def lemmas(self, tag, design, values, by_value, start):
+        """Proofs of the nets below a kept net that match a routed net by
+        value, from the leaves up, so that each query starts from proved
+        pairs rather than from the registers."""
+        order = []
+        stack = [(start, False)]
+        seen = set()
+        while stack:
+            net, expanded = stack.pop()
+            if expanded:
+                order.append(net)
+                continue
+            if net in seen or net in CONSTANT:
+                continue
+            seen.add(net)
+            stack.append((net, True))
+            driver = design.driver.get(net)
+            if driver and not is_sequential(design.cells[driver[0]][0]):
+                stack += [(source, False) for source in design.cell_inputs(driver[0]).values()]
+        for net in order[:-1]:
+            candidates = by_value.get(values.get(net), ())
+            if len(candidates) >= 1:
+                self.prover.equal((tag, net), ("routed", min(candidates)))
+
+    def place(self, gate, pin, source, parity, test, depth):
+        """Give one load the patched value, or copy its gate."""
+        master = self.routed.cells[gate][0]
+        if test.everywhere:
+            self.moves[(gate, pin)] = (source, parity)
+            return 1
+        points = {(gate, pin)} if is_sequential(master) else self.end_points(gate)
+        if points is None:
+            self.notes.append(f"cone of {gate} too large to follow")
+            return 0
+        inside = {point for point in points if test(*point)}
+        if not inside:
+            return 0
+        if len(inside) == len(points):
+            self.moves[(gate, pin)] = (source, parity)
+            return 1
+        if depth == 0 or is_sequential(master):
+            self.notes.append(f"{gate}/{pin} reaches end points inside and outside the scope")
+            return 0
+        copy = len(self.copies)
+        self.copies.append((gate, pin, source, parity))
+        moved = 0
+        for output_pin, output in self.routed.cells[gate][1].items():
+            if output_pin in self.outputs.get(master, ()):
+                for owner, load_pin, load_parity in self.loads(output):
+                    moved += self.place(owner, load_pin, ("copy", copy), load_parity, test, depth - 1)
+        return moved
+
+    def analyse(self, base_values, by_value, mask):
+        for base_name, patched_name, scope in self.rows:
+            base_net = kept_net(self.base_kept, base_name)
+            patched_net_name = kept_net(self.patched_kept, patched_name)
+            if base_net is None or patched_net_name is None:
+                missing = base_name if base_net is None else patched_name
+                sys.exit(f"eco patch: the kept synthesis has no net {missing}")
+            carriers = self.carriers(base_net, base_values, by_value, mask)
+            test = scope_test(scope)
+            moved = 0
+            for root, parity in carriers:
+                for owner, pin, load_parity in self.loads(root):
+                    moved += self.place(owner, pin, ("cut", patched_net_name), parity ^ load_parity, test, self.depth)
+            self.found.append((base_name, patched_name, len(carriers), moved))
+            print(f"eco patch: cut {base_name}: {len(carriers)} routed nets, {moved} loads", flush=True)
+        return self
+
+    def affected_gates(self):
+        return [gate for gate, _ in self.moves if not is_sequential(self.routed.cells[gate][0])]
+
+    def materialize(self, added, build_kept, skipped):
+        """New cells of the plan, and the pin moves, with an inverter on each
+        source that a load takes in the other polarity."""
+        routed = self.routed
+        sources = {}
+        inverted = {}
+
+        def inverter(item):
+            if item not in inverted:
+                cell = f"eco_cell_{len(added)}"
+                net = f"eco_cut_net_{len(inverted)}_n"
+                added[cell] = (self.inverter_master, {"A": item}, "Y", net)
+                inverted[item] = ("new", net)
+            return inverted[item]
+
+        def source(kind, parity):
+            if kind not in sources:
+                if kind[0] == "cut":
+                    sources[kind] = build_kept(kind[1])
+                else:
+                    gate, pin, inner, inner_parity = self.copies[kind[1]]
+                    master, connections = routed.cells[gate]
+                    inputs = {input_pin: ("routed", net) for input_pin, net in routed.cell_inputs(gate).items()}
+                    inputs[pin] = source(inner, inner_parity)
+                    output_pin = next(pin for pin in connections if pin in self.outputs.get(master, ()))
+                    cell = f"eco_cell_{len(added)}"
+                    net = f"eco_copy_net_{kind[1]}"
+                    added[cell] = (master, inputs, output_pin, net)
+                    sources[kind] = ("new", net)
+            return inverter(sources[kind]) if parity else sources[kind]
+
+        edits = []
+        for (gate, pin), (kind, parity) in self.moves.items():
+            if (gate, pin) not in skipped:
+                edits.append((gate, pin, source(kind, parity)))
+        return edits
+
+
 def patched_net(patched, owner, pin):
     if owner == "PORT":
         return patched.net(pin)
@@ -536,14 +826,43 @@ def main():
     parser.add_argument("--patterns", type=Path, help="end points forced by an earlier run, to start from")
     parser.add_argument("--solver-ms", type=int, default=20000, help="time for one proof of a reused net")
     parser.add_argument("--names", help="routed nets and the patched nets of the same function, for the equivalence check")
+    parser.add_argument("--cut", type=Path, help="cut points of the patch, in place of the rectification")
+    parser.add_argument("--cut-base", help="synthesis of the base RTL with the cut's wires kept")
+    parser.add_argument("--cut-patched", help="synthesis of the patched RTL with the cut's wires kept")
+    parser.add_argument("--cut-depth", type=int, default=4, help="levels of gates copied behind a cut net")
+    parser.add_argument("--cut-cone", type=int, default=100000, help="largest cone followed to the end points of a load")
     args = parser.parse_args()
+    if args.cut and not (args.cut_base and args.cut_patched):
+        parser.error("--cut needs --cut-base and --cut-patched")
 
     outputs = read_directions(args.lef)
     functions, expressions = read_functions(args.lib)
-    routed = Routed(args.routed, args.top, outputs)
     patched = Design(args.patched, args.top, outputs)
+
+    # Registers that the patched RTL names otherwise take the names of the
+    # patched synthesis, so that the proof pairs them by name; the highest
+    # bit goes first, so that no two cells hold one name at a time.
+    renames = {}
+    renamed = []
+    if args.cut:
+        routed_names = {name.split("$")[0]: name for _, name, _ in netlist.read(args.routed, args.top).instances}
+        patched_names = {name.split("$")[0]: name for name in patched.cells}
+        for old, new in read_renames(args.cut):
+            if old not in routed_names:
+                continue
+            if new not in patched_names:
+                sys.exit(f"eco patch: the patched synthesis has no register {new} to rename {old} to")
+            renames[old] = patched_names[new]
+            renamed.append((routed_names[old], patched_names[new]))
+    routed = Routed(args.routed, args.top, outputs, renames)
     gates = routed.index()
     prover = Prover({"patched": patched, "routed": routed}, expressions, args.solver_ms)
+    cut_rows = read_cut(args.cut) if args.cut else []
+    cut_inputs = read_inputs(args.cut) if args.cut else {}
+    if args.cut:
+        prover.designs["base_kept"] = Design(args.cut_base, args.top, outputs, renames)
+        prover.designs["patched_kept"] = Design(args.cut_patched, args.top, outputs)
+    cut = None
 
     def compare():
         """Simulation with random patterns, matching and rectification, and
@@ -551,6 +870,7 @@ def main():
         width = args.width
         routed_values = routed.simulate(functions, width)
         patched_values = patched.simulate(functions, width)
+        print("eco patch: both netlists simulated", flush=True)
 
         # A net whose patterns are nearly all 0 or all 1 (a wide compare, say)
         # is told apart from others of its kind by structure alone.
@@ -674,7 +994,7 @@ def main():
         # new patched signals in the changed cones
         fresh = []
         seen = set()
-        stack = [net for _, _, net in changed]
+        stack = [] if cut_rows else [net for _, _, net in changed]
         while stack:
             net = stack.pop()
             if net in seen or net in CONSTANT:
@@ -693,7 +1013,7 @@ def main():
         candidates = []
         seen = set()
         frontier = [(name, pin) for name, pin, _ in changed if name != "PORT"]
-        for depth in range(args.depth):
+        for depth in range(0 if cut_rows else args.depth):
             following = []
             for owner, pin in frontier:
                 net = routed.cells[owner][1].get(pin)
@@ -743,7 +1063,7 @@ def main():
         substitutions = {}
         overrides = {}
         scored = []
-        for gate, pin in candidates:
+        for gate, pin in ([] if cut_rows else candidates):
             value = current.get(routed.cells[gate][1][pin], 0)
             nearest = sorted(fresh, key=lambda net: (value ^ patched_values[net]).bit_count())[:args.tries]
             for net in nearest:
@@ -773,9 +1093,28 @@ def main():
 
         remaining = [(name, pin, net) for name, pin, net in changed if distance(name, pin) > 0]
 
-        # nets whose value the rectification changes are not reused
+        # With a cut the end points are not copied up front: the cut moves
+        # their inputs, and the sweep names what it leaves apart.
+        nonlocal cut
+        kept_values = {}
+        if cut_rows:
+            roots = defaultdict(set)
+            for net, value in routed_values.items():
+                if net in routed.driver and distinct(value):
+                    roots[value].add(routed.root(net))
+            base_values = prover.designs["base_kept"].simulate(functions, width)
+            print(f"eco patch: base with the cut kept simulated, {len(roots)} routed values", flush=True)
+            cut = Cut(cut_rows, routed, outputs, prover.designs["base_kept"], prover.designs["patched_kept"], prover,
+                      args.cut_depth, args.cut_cone).analyse(base_values, roots, (1 << width) - 1)
+            cut.by_value = roots
+            del base_values
+            kept_values = prover.designs["patched_kept"].simulate(functions, width)
+            remaining = []
+            print(f"eco patch: cut of {len(cut_rows)} bits, {len(cut.moves)} loads moved, {len(cut.copies)} gate copies planned", flush=True)
+
+        # nets whose value the rectification or the cut changes are not reused
         affected = set()
-        queue = [gate for gate, _ in substitutions]
+        queue = [gate for gate, _ in substitutions] + (cut.affected_gates() if cut else [])
         seen = set()
         while queue:
             name = queue.pop()
@@ -846,9 +1185,93 @@ def main():
                     if pin in outputs.get(master, ()):
                         created_nets.setdefault(net, f"eco_net_{len(created_nets)}")
 
+            # the patched wires of the cut, from the kept synthesis, reusing
+            # proved routed nets and the new registers
+            kept = prover.designs.get("patched_kept")
+            kept_created = {}
+
+            def build_kept(net):
+                if net in CONSTANT:
+                    return ("routed", net)
+                if net in kept_created:
+                    return kept_created[net]
+                driver = kept.driver.get(net)
+                if driver is None:
+                    if net not in kept.inputs:
+                        sys.exit(f"eco patch: {net} of the kept synthesis has no driver")
+                    return ("routed", routed.root(net))
+                name, pin = driver
+                master = kept.cells[name][0]
+                inputs = kept.cell_inputs(name)
+                value = kept_values.get(net)
+                found = by_value.get(value) if value is not None and distinct(value) else None
+                if is_sequential(master):
+                    if name in routed.cells:
+                        item = ("routed", routed.cells[name][1][pin])
+                    elif name in patched.cells and patched.cells[name][1].get(pin) in created_nets:
+                        item = ("new", created_nets[patched.cells[name][1][pin]])
+                    else:
+                        sys.exit(f"eco patch: register {name} of the kept synthesis is in neither netlist")
+                elif (found is not None and found not in affected
+                      and cut.lemmas("patched_kept", kept, kept_values, cut.by_value, net) is None
+                      and prover.equal(("patched_kept", net), ("routed", found))):
+                    item = ("routed", found)
+                elif BUFFER.match(function_of(master)) and len(inputs) == 1:
+                    item = build_kept(next(iter(inputs.values())))
+                else:
+                    cell = f"eco_cell_{len(added)}"
+                    item = ("new", f"eco_kept_net_{len(kept_created)}")
+                    kept_created[net] = item
+                    added[cell] = (master, {}, pin, item[1])
+                    for input_pin, source in inputs.items():
+                        added[cell][1][input_pin] = build_kept(source)
+                kept_created[net] = item
+                return item
+
+            registers = {cell.split("$")[0]: cell for cell, (master, _) in routed.cells.items() if is_sequential(master)}
+            fresh_registers = {cell.split("$")[0]: cell for cell in new_registers}
+
+            def build_term(term):
+                inverted = term.startswith("~")
+                term = term.lstrip("~")
+                if term.startswith("wire:"):
+                    net = kept_net(kept, term[len("wire:"):])
+                    if net is None:
+                        sys.exit(f"eco patch: the kept synthesis has no wire {term}")
+                    item = build_kept(net)
+                else:
+                    name, _, pin = term.rpartition("/")
+                    # the net as the edited design drives it, which the cut
+                    # may have changed too; the proof of that register covers it
+                    if name in registers:
+                        item = ("routed", routed.cells[registers[name]][1][pin])
+                    elif name in fresh_registers:
+                        item = ("new", created_nets[patched.cells[fresh_registers[name]][1][pin]])
+                    else:
+                        sys.exit(f"eco patch: no register {name} for the term {term}")
+                if inverted:
+                    cell = f"eco_cell_{len(added)}"
+                    added[cell] = (Cut.inverter_master, {"A": item}, "Y", f"eco_term_net_{len(added)}")
+                    item = ("new", added[cell][3])
+                return item
+
+            def build_and(terms):
+                items = [build_term(term) for term in terms]
+                while len(items) > 1:
+                    joined = []
+                    for index in range(0, len(items) - 1, 2):
+                        cell = f"eco_cell_{len(added)}"
+                        added[cell] = (Cut.and_master, {"A": items[index], "B": items[index + 1]}, "Y",
+                                       f"eco_term_net_{len(added)}")
+                        joined.append(("new", added[cell][3]))
+                    items = joined + items[len(items) - len(items) % 2:]
+                return items[0]
+
             copied = [(name, pin) for name, pin, _ in remaining]
             copied += sorted(point for point in forced if point not in copied and point[0] not in new_registers)
             edits = [(gate, pin, build(net)) for (gate, pin), net in substitutions.items()]
+            if cut:
+                edits += cut.materialize(added, build_kept, set(copied))
             edits += [(name, pin, build(patched_net(patched, name, pin))) for name, pin in copied]
             register_edits = []
             for name in new_registers:
@@ -859,6 +1282,10 @@ def main():
                         pins[pin] = ("new", created_nets[net])
                     elif pin == "CLK":
                         pins[pin] = ("routed", match(net)) if match(net) else None
+                    elif cut and (name.split("$")[0], pin) in cut_inputs:
+                        pins[pin] = build_and(cut_inputs[(name.split("$")[0], pin)])
+                    elif cut and name in kept.cells and pin in kept.cells[name][1]:
+                        pins[pin] = build_kept(kept.cells[name][1][pin])
                     else:
                         pins[pin] = build(net)
                 register_edits.append((name, master, pins))
@@ -947,6 +1374,8 @@ def main():
         return f"[net {kind} {{{value}}}]"
 
     lines = ["# generated by flow/eco_patch.py from the routed and the patched netlists", ""]
+    for old, new in renamed:
+        lines.append(f"rename_cell {{{old}}} {{{new}}}")
     for name, master, pins in register_edits:
         # the database keeps the bus brackets of a register's name escaped, as
         # the routed registers have them; a bare bracket reads as a bus bit in DEF
@@ -999,6 +1428,17 @@ def main():
     ]
     report += [f"proof round\t{number}\tforced {forced_count}\tgates {gates_added}\tpoints apart {apart}"
                for number, (forced_count, apart, gates_added) in enumerate(rounds, 1)]
+    if cut:
+        report += [
+            f"registers renamed\t{len(renamed)}",
+            f"cut bits\t{len(cut.found)}",
+            f"cut bits without a proved routed net\t{sum(1 for row in cut.found if row[2] == 0)}",
+            f"loads given a patched wire\t{len(cut.moves)}",
+            f"gate copies planned at the cut\t{len(cut.copies)}",
+        ]
+        report += [f"cut\t{base}\t{patched_name}\tcarriers {carriers}\tloads {moved}"
+                   for base, patched_name, carriers, moved in cut.found]
+        report += [f"cut note\t{note}" for note in sorted(set(cut.notes))]
     report += [f"solver answers\t{answer}\t{count}" for answer, count in sorted(prover.counts.items())]
     report += [f"copied whole\t{name}/{pin}" for name, pin in copied]
     report += [f"forced\t{name}/{pin}" for name, pin in sorted(forced)]

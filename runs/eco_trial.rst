@@ -584,3 +584,150 @@ eco-5 proposes, would leave the buffer's routed logic in place. A spread of
 the new cells over the free area around the hub would treat the symptom
 only.
 
+
+Cut points on the completion lane (eco-min-1)
+---------------------------------------------
+
+Run eco-min-1 is ``make eco`` with the cut option on a routed base of the
+completion lane, built with ``make gds`` from the merge of the ECO stage
+into the lane (flow's final setup +40.5 ps at SS, hold +6.9 ps at FF).
+
+Cause. Two things made the stage large. The first is the one that eco-5
+showed: flat synthesis of the patched RTL restructures the logic around
+the links write buffer, so few patched nets match routed ones, and every
+entry of the buffer gets its whole patched cone. The second shows only on
+the lane, whose operation in P2 holds both lanes (``u_issue.p2_ops``, 64
+bits each). The quick bit is the top bit of an operation, so the completion
+lane's half moves up by one bit in the patched RTL, and 63 routed registers
+(``p2_ops[127:64]`` but for the unused bit 88) carry the name that the
+patched synthesis gives to the bit below. Paired by name, each of them
+looks changed, and the new register of the stage would have been
+``p2_ops[128]`` rather than the port lane's quick bit ``p2_ops[64]``.
+
+Method. ``ECO_CUT`` (``eco/quick_return.cut``, selected in ``flow/eco.mk``)
+names the cut and the renamed registers:
+
+* The base and the patched RTL are synthesized again with the cut's wires
+  kept (``make eco-cut``): the group row, ``append``, the link row and next
+  entry, the P2 row written to P3, the tag-switch port's capture register
+  and request, the CONTROL read value and hit, ``port_issue`` and
+  ``port_candidate``.
+* For each bit of a cut, the routed nets that carry the base wire, or its
+  complement, are found by random simulation and proved by the solver
+  (bottom-up, every matched net of the cone first). Their loads whose end
+  points all lie in the row's scope take the patched wire instead, with an
+  inverter where the load reads the complement. A load whose end points lie
+  partly in the scope gets a copy of its gate, up to four levels deep.
+* The patched wires are built from the kept patched synthesis, reusing
+  routed nets that the solver proves equal. The new CONTROL flop takes its
+  input from there too. The port lane's quick bit is loaded only with a
+  deschedule, so its input is the AND of the D pins of the operation's
+  kind (4), the patched tag bit 0 at the port's head and ``QUICK``.
+* The 63 registers of the completion lane's operation take the patched
+  names, highest bit first. Their old names, and the new names that the
+  base did not hold, go into the ``[frozen]`` except list through ``make
+  eco-frozen``.
+* The plan is swept and proved against the patched synthesis as before,
+  and an end point still apart would get its whole patched cone.
+
+The cut of 42 bits found a proved routed net for every bit (one to four
+nets each), moved 482 load pins and needed none of the 168 gate copies that
+it had planned, which live-edit pruning dropped. The sweep and the proof
+found the first plan equal::
+
+   eco patch: cut of 42 bits, 482 loads moved, 168 gates copied
+   eco prove: equal (exit 0), see .../prove/round_0_sweep/eqcheck.log
+   eco prove: equal (exit 0), see .../prove/round_0/eqcheck.log
+   proof against the patched netlist	equal in round 1
+
+Of the 97 gates added, 74 are the patched wires' own logic (the
+multiplexers on ``front``, the head and tail of the P3 row, the tag bit,
+the CONTROL write and read), 14 are inverters for loads that read the
+complement and 9 build the quick bit's input. The stage's layout then gave::
+
+   cells added	311
+   cells added by the patch	100
+   cells removed	137
+   cells moved	62
+   nets routed again	646
+
+The 62 moved cells are renamed registers: the stage counts moves by name,
+and each renamed register now holds the name of its neighbour bit at the
+neighbour's place. No cell was moved by legalization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-5 (frozen RTL's base)
+     - eco-min-1 (lane base)
+   * - Gates and flops added by the patch
+     - 994 and 3
+     - 97 and 3
+   * - End points copied whole, proof rounds
+     - 375, 2
+     - 0, 1
+   * - Swept gates, registers renamed
+     - 727, none
+     - 137, 63
+   * - Cells after repair (added), moved
+     - 1,520, 0
+     - 311, 0 (62 by name)
+   * - Repair
+     - about 500 buffers and resizings
+     - 217 buffers inserted, 9 removed, 3 for hold
+   * - Stage's setup WNS after repair, after routing (SS, flow extraction)
+     - -8.3, -9.1 ps
+     - -52.5, -45.7 ps (TNS -4,460.5 ps)
+   * - Stage's hold after routing (FF)
+     - not recorded
+     - +7.2 ps
+
+The cut meets the size of a hand ECO, but not timing. The link row's
+multiplexer sits on the group-table loop, from the group row through the
+links buffer's address compares to the enables of its entry clock gates,
+where the base had +40.5 ps. Before repair the stage read -267.4 ps there
+(placement estimate). Repair inserted 217 buffers and still left 431
+end points short (RSZ-0062), the worst at the clock gate of links buffer
+entry 6 (-45.7 ps after routing). The 311 cells added therefore miss the
+goal of 300 cells added or moved by 11, all of the excess from repair.
+Building the complement of a patched wire directly, rather than inverting
+it at 14 loads, and placing the multiplexers at the row's registers are the
+next steps. Neither was tried.
+
+Sign-off on eco-min-1 (``signoff run signoff/wqm_eco.toml --only
+lock,frozen,equiv,rtl,slack,corners --out build/signoff/eco_min``, after
+``make eco-frozen`` and ``make eco-design``)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  frozen       9 of 10 items passed, 421 s
+           fail clock_tree: 2 changes: u_issue.p2_ops[128]$_SDFF_PP0_ (added), u_issue.p2_ops[88]$_SDFF_PP0_ (added)
+   PASS  equiv        6 of 6 items passed, 812 s
+   PASS  rtl          6 of 6 items passed, 1225 s
+   FAIL  slack        35 of 36 items passed, 1974 s
+           fail setup/func/SS: -0.025939 ns (at least 0), u_flow.u_write_buffer.g_entry[2].entry_address[4]$_SDFFE_PP0P_/QN to u_entry.u_links_buffer.g_entry[6].u_clock_gate.u_cell/ENA; 97 of 20810 endpoints miss, by 0.8892 ns in all
+   PASS  corners      11 of 11 items passed, 1984 s
+   figures: period_ns=1.25 setup_slack_ns=-0.025939 hold_slack_ns=0.003221
+
+The ECO netlist is equal to the patched synthesis (``equiv``) and to the
+patched RTL (``rtl``), each with ``scan_en`` at 0. ``frozen`` failed because
+the list held only the old names of the renamed registers, and two new
+names (``p2_ops[128]``, and ``p2_ops[88]``, which the base's synthesis had
+dropped as unused) count as added flops on the clock tree.
+``scripts/eco_frozen.py`` now also lists the new names of renamed registers
+from the stage's edits, and a second run with ``--only frozen --out
+build/signoff/eco_min_frozen`` on the same database passed::
+
+   PASS  frozen       10 of 10 items passed, 360 s
+
+Setup fails at SS in ``func`` by 25.9 ps on 97 end points, on the path that
+the stage's own timing showed: from a flow write-buffer address through the
+group row and the link row's multiplexer into the clock-gate enable of links
+buffer entry 6. Hold passes at +3.2 ps. The revision is not signed off on
+this layout. The goal on changed cells was not judged in this run (``goals``
+was left out), and by the stage's own count it is missed by 11 cells. The
+scan shift, reset and clock checks and the ``make eco-eqcheck`` proof were
+not run on eco-min-1. The cut file was touched after the run only to write
+the tail rows as ``u_group.row[{bit+10}]`` rather than ``u_group.row[1{bit}]``,
+which names the same bits, and the stage's code only in messages and in a
+helper that named one candidate twice.

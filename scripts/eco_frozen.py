@@ -15,11 +15,24 @@ END = "  # end of swept gates\n"
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--removed", required=True, type=Path, help="eco_removed.txt of the ECO stage")
+    parser.add_argument("--renamed", type=Path, help="eco_renamed.txt of the ECO stage, registers whose old names are gone")
+    parser.add_argument("--edits", type=Path, help="eco_edits.tcl of the ECO stage, for the new names of those registers")
     parser.add_argument("--config", required=True, type=Path)
     parser.add_argument("--check", action="store_true", help="only compare, and fail on a difference")
     args = parser.parse_args()
 
     names = sorted(line.strip() for line in args.removed.read_text().splitlines() if line.strip())
+    # the database keeps a register's brackets escaped, and the list takes
+    # the names as DEF readers give them
+    if args.renamed:
+        renamed = {line.strip().replace("\\", "") for line in args.renamed.read_text().splitlines() if line.strip()}
+        names = sorted(set(names) | renamed)
+
+    # a new name that the base did not hold is an added flop to the clock
+    # tree check
+    if args.edits:
+        new_names = set(re.findall(r"^rename_cell \{[^}]*\} \{([^}]*)\}", args.edits.read_text(), re.M))
+        names = sorted(set(names) | new_names)
     if not names:
         sys.exit(f"eco frozen: {args.removed} lists no gate")
     text = args.config.read_text()
