@@ -1,12 +1,12 @@
 diff -ruN a/tb/bench.mk b/tb/bench.mk
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
-@@ -4,7 +4,7 @@
- BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
- BENCH_DESIGN := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
- BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
--BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) tb/wqm_tb_tests.svh tb/wqm_tb_directed.svh tb/wqm_tb_lane.svh
-+BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) tb/wqm_tb_tests.svh tb/wqm_tb_directed.svh tb/wqm_tb_lane.svh tb/wqm_tb_quick.svh
+@@ -7,7 +7,7 @@
+ BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join("+define+" + d for d in json.load(open("design.json"))["bench"].get("defines", [])))')
+ # the macro read checks are bound in here only, since sign-off's bench may not bind into the design
+ BENCH_BINDS := tb/wqm_tb_macros.sv
+-BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_BINDS) tb/wqm_tb_tests.svh tb/wqm_tb_directed.svh tb/wqm_tb_lane.svh
++BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_BINDS) tb/wqm_tb_tests.svh tb/wqm_tb_directed.svh tb/wqm_tb_lane.svh tb/wqm_tb_quick.svh
  BENCH_PERIOD := +period_ns=1.25
  BENCH_PROGRAM := $(BENCH_DIR)/verilator/bench
  BENCH_THREADS := 4
@@ -47,7 +47,7 @@ diff -ruN a/tb/wqm_tb.sv b/tb/wqm_tb.sv
      o.bound = uncontended(order);
      ts_take_cycle[c] = cyc;
      if (c < CONTEXTS && o.op == OP_RELEASE && engine_state[c] == ENGINE_TAG && engine_op[c] == OP_RELEASE &&
-@@ -932,6 +938,7 @@
+@@ -941,6 +947,7 @@
          adds_taken = 0;
          releases_taken = 0;
          engines_after_reset();
@@ -55,7 +55,7 @@ diff -ruN a/tb/wqm_tb.sv b/tb/wqm_tb.sv
          class_accesses = 0;
          reg_accesses = 0;
          reg_announce = 0;
-@@ -1104,6 +1111,8 @@
+@@ -1123,6 +1130,8 @@
        board.reg_start(FLOAT_MASK, a - int'(REG_MASK), 0, 64'(reg_current.data));
      else if (a >= int'(REG_CLASS) && a < int'(REG_CLASS) + GROUPS)
        board.reg_start(FLOAT_CLASS, a - int'(REG_CLASS), int'(reg_current.data), 0);
@@ -64,7 +64,7 @@ diff -ruN a/tb/wqm_tb.sv b/tb/wqm_tb.sv
    endfunction
  
    int reg_reset_edges = 0;
-@@ -1223,6 +1232,15 @@
+@@ -1242,6 +1251,15 @@
        reg_access(0, addr, 0, data);
      endtask
  
@@ -80,7 +80,7 @@ diff -ruN a/tb/wqm_tb.sv b/tb/wqm_tb.sv
      task automatic reg_expect(bit [15:0] addr, bit [31:0] value, string what);
        bit [31:0] got;
        reg_read_word(addr, got);
-@@ -1233,6 +1251,7 @@
+@@ -1252,6 +1270,7 @@
      `include "wqm_tb_tests.svh"
      `include "wqm_tb_directed.svh"
      `include "wqm_tb_lane.svh"
@@ -91,9 +91,9 @@ diff -ruN a/tb/wqm_tb.sv b/tb/wqm_tb.sv
 diff -ruN a/tb/wqm_tb_directed.svh b/tb/wqm_tb_directed.svh
 --- a/tb/wqm_tb_directed.svh
 +++ b/tb/wqm_tb_directed.svh
-@@ -478,4 +478,5 @@
-     for (int spacing = 0; spacing < 3; spacing++)
+@@ -520,4 +520,5 @@
        class_from_buffer(spacing);
+     ready_link_merge();
      test_lane();
 +    test_quick();
    endtask
@@ -752,7 +752,7 @@ diff -ruN a/tb/wqm_tb_quick.svh b/tb/wqm_tb_quick.svh
 diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
 --- a/tb/wqm_tb_tests.svh
 +++ b/tb/wqm_tb_tests.svh
-@@ -230,7 +230,7 @@
+@@ -243,7 +243,7 @@
      regs = reg_accesses;
      classes = class_accesses;
      prior = cyc;
@@ -761,7 +761,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
      after = cyc;
      for (int i = 0; i < 12; i++)
        reg_read_word(REG_CYCLES + 16'(i), v[i]);
-@@ -298,6 +298,7 @@
+@@ -312,6 +312,7 @@
        "reg_reset": test_reg_reset();
        "limits": test_limits();
        "directed": test_directed();
@@ -769,7 +769,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -306,7 +307,7 @@
+@@ -320,7 +321,7 @@
    // sustained workload
  
    task automatic snapshot(output bit [31:0] cycles, output bit [31:0] issued, output bit [31:0] conflicts);
@@ -778,7 +778,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
      reg_read_word(REG_CYCLES, cycles);
      reg_read_word(REG_ISSUED, issued);
      reg_read_word(REG_CONFLICTS, conflicts);
-@@ -460,6 +461,7 @@
+@@ -474,6 +475,7 @@
      set_mask(c, m);
      g = knob_group_base + rng.below(knob_groups);
      set_class(g, rng.below(num_classes + 2));
@@ -786,7 +786,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
    endtask
  
    // a class of its own for each group of the pool keeps every ready list short
-@@ -615,7 +617,7 @@
+@@ -629,7 +631,7 @@
  
    task automatic read_conflicts(output int value);
      bit [31:0] v;
@@ -795,7 +795,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
      reg_read_word(REG_CONFLICTS, v);
      value = int'(v);
    endtask
-@@ -1253,7 +1255,7 @@
+@@ -1267,7 +1269,7 @@
  
      // every entry is free again once the untagged work is drained
      drain_all(what);
@@ -804,7 +804,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
      reg_expect(REG_FREE, ENTRIES, $sformatf("%s: FREE once every entry has left", what));
  
      // each flow takes new ordered work in order: X heads it, so a switch of Y behind X waits for X
-@@ -1617,10 +1619,14 @@
+@@ -1631,10 +1633,14 @@
      bit [15:0] empty_addresses[] = '{16'h0003, 16'h000f, 16'h001c, 16'h00ff, 16'h0130, 16'h0fff, 16'h1800, 16'hffff};
  
      reg_expect(REG_CONTROL, 0, "CONTROL after reset");
@@ -823,7 +823,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
      foreach (empty_addresses[i]) begin
        reg_write_word(empty_addresses[i], 32'hffff_ffff);
        reg_expect(empty_addresses[i], 0, "unused address");
-@@ -1650,7 +1656,7 @@
+@@ -1664,7 +1670,7 @@
  
      // counters hold between snapshots
      gen_on = 1;
@@ -832,7 +832,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
      reg_read_word(REG_CYCLES, v);
      tick(200);
      reg_read_word(REG_CYCLES, v2);
-@@ -1659,7 +1665,7 @@
+@@ -1673,7 +1679,7 @@
      reg_read_word(REG_ADDS, v);
      tick(100);
      reg_expect(REG_ADDS, v, "ADDS holds without a snapshot");
@@ -841,7 +841,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
      reg_read_word(REG_CYCLES, v2);
      if (v2 <= v)
        fail("CYCLES does not advance after a snapshot");
-@@ -1780,7 +1786,7 @@
+@@ -1794,7 +1800,7 @@
        for (int e = 0; e < 3; e++)
          void'(queue_add(0, 9, 0, UNTAGGED, 0));
        wait_quiet("R9");
@@ -850,7 +850,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
        reg_read_word(REG_ADDS, pre);
        if (pre == 0)
          fail("R9: ADDS reads zero although work was added");
-@@ -1864,7 +1870,7 @@
+@@ -1878,7 +1884,7 @@
  
      // reset while the acknowledge is high and while it falls
      for (int phase = 0; phase < 2; phase++) begin
@@ -859,7 +859,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
        id = reg_next_id++;
        reg_queue.push_back('{write: 0, addr: REG_CYCLES, data: 0, id: id});
        start = cyc;
-@@ -2068,7 +2074,7 @@
+@@ -2082,7 +2088,7 @@
      wait_quiet("bad descriptors");
      get_expect(4, STATUS_EMPTY, NONE, "bad descriptors are not stored");
  
@@ -868,7 +868,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
      x = queue_add(0, 8, 0, UNTAGGED, 0);
      y = queue_add(0, 8, 0, UNTAGGED, 0);
      get_expect(5, STATUS_WORK, x, "quick return");
-@@ -2099,7 +2105,7 @@
+@@ -2113,7 +2119,7 @@
        if (cyc - start > 4000)
          fail("add-work port stays ready with every entry in use");
      end
