@@ -1168,3 +1168,49 @@ buffers in place. Sign-off's extraction gives -25.9 ps at SS in ``func``,
 from a flow write-buffer address to that enable, with 97 end points short,
 so this layout is not signed off. The P3 row's multiplexers sit at the row's register
 inputs, and none of the 20 worst paths ends there.
+
+The select of that multiplexer is late. ``front`` is the AND of ``append``
+and the port lane's quick bit, and ``append`` comes from the group row's
+compare with the flow write buffer, so it reaches the multiplexer at about
+915 ps at SS. The unchanged logic behind the link row takes about 510 ps
+to the entry data of the links buffer, which leaves about 70 ps for
+``front``, its complement, the multiplexer and the load of the bit. The
+row's tail arrives earlier and is not the limit. On the base of run 17
+(run eco-8, against eco-7) the stage therefore builds each link-row and
+next-entry bit as one gate for each polarity that the bit's loads read
+(an AO22, or an AOI22 where a load reads the complement), so that
+``front`` and the tail each pass one gate and no inverter follows it. The
+complement of ``front`` is a NAND2 beside the AND2 of ``front``, and each
+gate is placed at the centre of its loads. One gate for every routed
+carrier net was tried and was slower (eco-8b, -501.3 ps before repair),
+because it multiplies the fan-out of ``front``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-7
+     - eco-8
+   * - Gates and flops added by the patch
+     - 99 and 3
+     - 129 and 3
+   * - Cells added, moved
+     - 309, 0
+     - 349, 0
+   * - Setup before repair (placement estimate)
+     - -203.0 ps
+     - -257.0 ps
+   * - Setup after routing (flow's final report, SS)
+     - -34.9 ps
+     - -31.6 ps
+   * - Hold after routing
+     - +13.6 ps
+     - +13.6 ps
+
+Neither layout meets setup or the goal of 300 cells added or moved. The
+staged form gains 3.3 ps after routing, and repair still adds about 220
+buffers around ``front``. Sign-off gives eco-8 -12.4 ps of setup at SS in
+``func`` on 21 end points of the links buffer, and +9.8 ps of
+hold at FF, so the revision is not signed off on this layout. Closing the ECO needs ``append`` to arrive
+earlier, either by sizing the group row's compare, whose cells the ECO
+keeps locked, or by folding the quick bit into that compare.

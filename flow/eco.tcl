@@ -94,6 +94,13 @@ proc rename_cell {name new} {
   puts $::renamed_record $old
 }
 
+# a cell that takes a cut wire's loads starts at the centre of those loads
+set centred {}
+
+proc centre {name} {
+  lappend ::centred $name
+}
+
 proc move_port {name net} {
   set bterm [[ord::get_db_block] findBTerm $name]
   set old [$bterm getNet]
@@ -178,7 +185,30 @@ proc place_near {inst} {
   return 1
 }
 
-set waiting $new_cells
+set waiting {}
+foreach inst $new_cells {
+  if {[lsearch -exact $centred [$inst getName]] < 0} {
+    lappend waiting $inst
+    continue
+  }
+  set x 0
+  set y 0
+  set count 0
+  foreach other [[[$inst findITerm Y] getNet] getITerms] {
+    set neighbour [$other getInst]
+    if {$neighbour ne $inst && [$neighbour isPlaced]} {
+      lassign [$neighbour getLocation] nx ny
+      incr x $nx
+      incr y $ny
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "eco: [$inst getName] drives nothing placed"
+  }
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $inst setPlacementStatus PLACED
+}
 for {set round 0} {$round < 50 && [llength $waiting] > 0} {incr round} {
   set later {}
   foreach inst $waiting {

@@ -12,6 +12,7 @@ written.
 import argparse
 import ast
 import gzip
+import itertools
 import json
 import random
 import re
@@ -622,6 +623,16 @@ class Cut:
         self.copies = []
         self.notes = []
         self.found = []
+        self.base_value = {}
+        self.carrier_roots = {}
+        self.kept_values = {}
+        self.functions = {}
+        self.expressions = {}
+        self.mask = 0
+        self.stage_cells = []
+        self.complements = {}
+        self.staged = []
+        self.whole = []
 
     def end_points(self, gate):
         """Register, clock-gate and macro pins behind a gate, or None for a cone
@@ -749,6 +760,8 @@ class Cut:
                 missing = base_name if base_net is None else patched_name
                 sys.exit(f"eco patch: the kept synthesis has no net {missing}")
             carriers = self.carriers(base_net, base_values, by_value, mask)
+            self.base_value[patched_net_name] = base_values.get(base_net)
+            self.carrier_roots[patched_net_name] = carriers
             test = scope_test(scope)
             moved = 0
             for root, parity in carriers:
@@ -761,12 +774,206 @@ class Cut:
     def affected_gates(self):
         return [gate for gate, _ in self.moves if not is_sequential(self.routed.cells[gate][0])]
 
+    # gates that may take a carrier's loads, each with its size for more
+    # than four loads and for fewer, in order of preference
+    stage_masters = [
+        ("AO22x2_ASAP7_75t_SL", "AO22x1_ASAP7_75t_SL"), ("AOI22x1_ASAP7_75t_SL", "AOI22x1_ASAP7_75t_SL"),
+        ("AO21x2_ASAP7_75t_SL", "AO21x1_ASAP7_75t_SL"), ("AOI21x1_ASAP7_75t_SL", "AOI21x1_ASAP7_75t_SL"),
+        ("OA22x2_ASAP7_75t_SL", "OA22x2_ASAP7_75t_SL"), ("OAI22x1_ASAP7_75t_SL", "OAI22x1_ASAP7_75t_SL"),
+        ("OA21x2_ASAP7_75t_SL", "OA21x2_ASAP7_75t_SL"), ("OAI21x1_ASAP7_75t_SL", "OAI21x1_ASAP7_75t_SL"),
+        ("AND2x4_ASAP7_75t_SL", "AND2x2_ASAP7_75t_SL"), ("OR2x4_ASAP7_75t_SL", "OR2x2_ASAP7_75t_SL"),
+        ("NAND2x2_ASAP7_75t_SL", "NAND2x1_ASAP7_75t_SL"), ("NOR2x2_ASAP7_75t_SL", "NOR2x1_ASAP7_75t_SL"),
+    ]
+    early_inverter = "INVx2_ASAP7_75t_L"
+
+    def decompose(self, patched):
+        """The patched wire's driver in the kept synthesis: its function, its
+        inputs, the pins that carry the base wire with their parity, the other
+        nets as variables (a net that is the complement of another shares its
+        variable), and the nets that hold a variable's complement, or None."""
+        kept = self.patched_kept
+        base = self.base_value.get(patched)
+        if base is None:
+            return None
+        net = patched
+        while True:
+            driver = kept.driver.get(net)
+            if driver is None or is_sequential(kept.cells[driver[0]][0]):
+                return None
+            name, output_pin = driver
+            master = kept.cells[name][0]
+            inputs = kept.cell_inputs(name)
+            if BUFFER.match(function_of(master)) and len(inputs) == 1:
+                net = next(iter(inputs.values()))
+                continue
+            break
+        code = self.functions.get(master, {}).get(output_pin)
+        if code is None:
+            return None
+        late = {}
+        early = []
+        variable = {}
+        complements = {}
+        for pin, source in inputs.items():
+            value = self.kept_values.get(source)
+            if value == base:
+                late[pin] = 0
+            elif value == base ^ self.mask:
+                late[pin] = 1
+            elif source not in variable:
+                for index, other in enumerate(early):
+                    if value == self.kept_values.get(other) ^ self.mask:
+                        variable[source] = (index, 1)
+                        complements[index] = source
+                        break
+                else:
+                    variable[source] = (len(early), 0)
+                    early.append(source)
+        if not late or len(early) > 4:
+            return None
+        return code, inputs, late, early, variable, complements
+
+    def table(self, found, late_parity, parity):
+        """The value that a carrier's loads want, over the carrier (bit 0 of
+        the row) and the early nets, for a carrier that holds the base wire
+        xor late_parity and loads that want the patched wire xor parity."""
+        code, inputs, late, early, variable, _ = found
+        bits = 0
+        for row in range(1 << (len(early) + 1)):
+            base = (row & 1) ^ late_parity
+            values = {}
+            for pin, source in inputs.items():
+                if pin in late:
+                    values[pin] = base ^ late[pin]
+                else:
+                    index, inverted = variable[source]
+                    values[pin] = ((row >> (1 + index)) & 1) ^ inverted
+            if (eval(code, {}, values) & 1) ^ parity:
+                bits |= 1 << row
+        return bits
+
+    def fit(self, bits, count, held):
+        """One gate with the carrier on a pin for a table over the carrier
+        and count early variables: its masters and its pins, each with a
+        variable and whether the pin takes the variable's complement. The
+        complements that a net holds already (held) are tried before those
+        that need an inverter."""
+        rows = 1 << (count + 1)
+        support = [index for index in range(count + 1)
+                   if any(((bits >> row) & 1) != ((bits >> (row ^ (1 << index))) & 1) for row in range(rows))]
+        if 0 not in support:
+            return None
+        for complements in (set(), held, set(range(1, count + 1))):
+            choices = [(index, False) for index in support]
+            choices += [(index, True) for index in support if index in complements]
+            for sizes in self.stage_masters:
+                expression = self.expressions.get(sizes[0], {}).get("Y")
+                code = self.functions.get(sizes[0], {}).get("Y")
+                if expression is None or code is None:
+                    continue
+                pins = sorted(set(re.findall(r"[A-Z][A-Z0-9]*", expression)))
+                if len(pins) < len(support):
+                    continue
+                for order in itertools.product(choices, repeat=len(pins)):
+                    if len(set(order)) != len(pins) or {index for index, _ in order} != set(support):
+                        continue
+                    found = 0
+                    for row in range(rows):
+                        values = {pin: ((row >> index) & 1) ^ inverted for pin, (index, inverted) in zip(pins, order)}
+                        if eval(code, {}, values) & 1:
+                            found |= 1 << row
+                    if found == bits:
+                        return sizes, dict(zip(pins, order))
+        return None
+
+    def select(self, added, build_kept, net, inverted):
+        """A kept net or its complement for a staged gate. Inverters in
+        front of the net are taken back to their source, and a complement of
+        an AND or OR gate is built from that gate's inputs, so that it comes
+        in the same stage as the gate rather than one inverter later."""
+        kept = self.patched_kept
+        while True:
+            driver = kept.driver.get(net)
+            if driver is None or is_sequential(kept.cells[driver[0]][0]):
+                break
+            function = function_of(kept.cells[driver[0]][0])
+            inputs = kept.cell_inputs(driver[0])
+            if len(inputs) != 1 or not (BUFFER.match(function) or function == "INV"):
+                break
+            net = next(iter(inputs.values()))
+            inverted ^= function == "INV"
+        if not inverted:
+            return build_kept(net)
+        if net in self.complements:
+            return self.complements[net]
+        master = kept.cells[driver[0]][0] if driver is not None else ""
+        found = re.match(r"^(N?)(AND|OR)(\d)x", master)
+        inverse = None
+        if found:
+            stem = ("" if found.group(1) else "N") + found.group(2) + found.group(3)
+            inverse = next((f"{stem}{size}_ASAP7_75t_SL" for size in ("x2", "x4", "x1")
+                            if f"{stem}{size}_ASAP7_75t_SL" in self.functions), None)
+        if inverse:
+            inputs = {pin: build_kept(source) for pin, source in kept.cell_inputs(driver[0]).items()}
+        else:
+            inverse = self.early_inverter
+            inputs = {"A": build_kept(net)}
+        cell = f"eco_cell_{len(added)}"
+        output = f"eco_early_net_{len(added)}"
+        added[cell] = (inverse, inputs, "Y", output)
+        self.complements[net] = ("new", output)
+        return self.complements[net]
+
+    def stage(self, added, build_kept, patched, loads):
+        """The cut of one patched wire with one gate for each polarity that
+        its loads read: the select and the carrier each pass that single
+        gate, and a complement is built in it rather than by an inverter
+        behind it. Gives the pin moves, or None, before it builds anything,
+        where no single gate fits."""
+        found = self.decompose(patched)
+        carriers = self.carrier_roots.get(patched, [])
+        if found is None or not carriers:
+            return None
+        early = found[3]
+        held = {index + 1 for index in found[5]}
+        late, late_parity = carriers[0]
+        groups = defaultdict(list)
+        for gate, pin, parity in loads:
+            groups[parity].append((gate, pin))
+        plans = []
+        for parity, members in sorted(groups.items()):
+            gate = self.fit(self.table(found, late_parity, parity), len(early), held)
+            if gate is None:
+                return None
+            plans.append((members, gate))
+        edits = []
+        for members, (sizes, pins) in plans:
+            connections = {}
+            for pin, (index, inverted) in pins.items():
+                if index == 0:
+                    connections[pin] = ("routed", late)
+                else:
+                    connections[pin] = self.select(added, build_kept, early[index - 1], inverted)
+            cell = f"eco_cell_{len(added)}"
+            output = f"eco_stage_net_{len(added)}"
+            added[cell] = (sizes[0] if len(members) > 4 else sizes[1], connections, "Y", output)
+            self.stage_cells.append(cell)
+            edits += [(gate, pin, ("new", output)) for gate, pin in members]
+        return edits
+
     def materialize(self, added, build_kept, skipped):
-        """New cells of the plan, and the pin moves, with an inverter on each
-        source that a load takes in the other polarity."""
+        """New cells of the plan, and the pin moves. A cut wire whose kept
+        driver is a function of the base wire and a few other nets is staged,
+        with one gate for each polarity that its loads read; another takes
+        the kept synthesis whole, with an inverter on each source that a load
+        takes in the other polarity."""
         routed = self.routed
         sources = {}
         inverted = {}
+        self.stage_cells = []
+        self.complements = {}
+        self.staged = []
+        self.whole = []
 
         def inverter(item):
             if item not in inverted:
@@ -792,9 +999,22 @@ class Cut:
                     sources[kind] = ("new", net)
             return inverter(sources[kind]) if parity else sources[kind]
 
-        edits = []
+        direct = defaultdict(list)
         for (gate, pin), (kind, parity) in self.moves.items():
-            if (gate, pin) not in skipped:
+            if (gate, pin) not in skipped and kind[0] == "cut":
+                direct[kind[1]].append((gate, pin, parity))
+        staged = set()
+        edits = []
+        for patched, loads in direct.items():
+            found = self.stage(added, build_kept, patched, loads)
+            if found is None:
+                self.whole.append(patched)
+                continue
+            edits += found
+            staged.add(patched)
+            self.staged.append(patched)
+        for (gate, pin), (kind, parity) in self.moves.items():
+            if (gate, pin) not in skipped and not (kind[0] == "cut" and kind[1] in staged):
                 edits.append((gate, pin, source(kind, parity)))
         return edits
 
@@ -1109,6 +1329,10 @@ def main():
             cut.by_value = roots
             del base_values
             kept_values = prover.designs["patched_kept"].simulate(functions, width)
+            cut.kept_values = kept_values
+            cut.functions = functions
+            cut.expressions = expressions
+            cut.mask = (1 << width) - 1
             remaining = []
             print(f"eco patch: cut of {len(cut_rows)} bits, {len(cut.moves)} loads moved, {len(cut.copies)} gate copies planned", flush=True)
 
@@ -1394,6 +1618,8 @@ def main():
         lines.append(f"connect {cell} {output_pin} [net new {output_net}]")
         for pin, item in inputs.items():
             lines.append(f"connect {cell} {pin} {reference(item)}")
+    if cut:
+        lines += [f"centre {cell}" for cell in cut.stage_cells if cell in added]
     for name, pin, item in edits:
         if name == "PORT":
             lines.append(f"move_port {{{pin}}} {reference(item)}")
@@ -1435,7 +1661,10 @@ def main():
             f"cut bits without a proved routed net\t{sum(1 for row in cut.found if row[2] == 0)}",
             f"loads given a patched wire\t{len(cut.moves)}",
             f"gate copies planned at the cut\t{len(cut.copies)}",
+            f"cut wires staged\t{len(cut.staged)}",
+            f"cut gates of staged wires\t{sum(1 for cell in cut.stage_cells if cell in added)}",
         ]
+        report += [f"cut wire built whole\t{name}" for name in cut.whole]
         report += [f"cut\t{base}\t{patched_name}\tcarriers {carriers}\tloads {moved}"
                    for base, patched_name, carriers, moved in cut.found]
         report += [f"cut note\t{note}" for note in sorted(set(cut.notes))]

@@ -224,6 +224,30 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - 19,139 tracks above the start after the incremental pass
      - router 53,100 (20,630 shorts)
      - 3,213 cells added (goal 300 missed), 1,980 removed, none moved
+   * - eco-min-1
+     - ECO to GDS on a lane base with the cut option (63 registers renamed), proved in one round; sign-off equiv, rtl and corners pass, slack fails
+     - -45.7
+     - -4,461
+     - +7.2 ps, 3 hold buffers
+     - rerouted incrementally
+     - router 260
+     - 311 cells added (goal 300 missed), 137 removed, none moved; sign-off setup -25.9 ps, hold +3.2 ps
+   * - eco-7
+     - ECO to GDS on the base of run 17 with the cut option and the quick bit's own register, proved in one round; sign-off not run
+     - -34.9
+     - -1,935
+     - +13.6 ps, 3 hold buffers
+     - rerouted incrementally
+     - router 260
+     - 309 cells added (goal 300 missed), 133 removed, none moved
+   * - eco-8
+     - ECO to GDS on run 17 (lane-11) with the cut option, link row and next entry staged as one gate a polarity, proved in one round
+     - -31.6
+     - -1,472
+     - +13.6 ps
+     - not recorded
+     - router 260
+     - 349 cells added (goal 300 missed), 129 removed, none moved; sign-off setup -12.4 ps (func, SS), hold +9.8 ps
    * - lef-readback-1
      - LEF abstracts of run 12 and eco-1 read back
      - not timed
@@ -341,6 +365,13 @@ passed lock, placement, exceptions, constrained and sdc in 1,290 s (over
 CI's aim of 20 minutes on its own, at two threads on a shared machine), and
 the floorplan check passed all eight of its items with the starting
 utilization of 60.42% under the ceiling of 61%.
+Run eco-min-1 is ``make eco`` with the cut option on a lane base that its
+own build folder made from the merge of the ECO stage into the lane (hold
+margin 10 ps), with the patch that still widened the operation. Run eco-7
+is the same stage with the patch that carries the quick bit in a register of
+its own, on a copy of lane-11's routed base, whose DEF and netlist are those
+of run 17 (record "ECO stage on the run 12 database", sections eco-min-1
+and eco-7).
 
 Runs 1 to 3 take the first synthesis of the full RTL (51,993 cells, 9,554
 registers) with ``NUM_CLASSES`` at 32. Run 1 had a die of 240.30 um, and runs

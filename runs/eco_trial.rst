@@ -731,3 +731,263 @@ not run on eco-min-1. The cut file was touched after the run only to write
 the tail rows as ``u_group.row[{bit+10}]`` rather than ``u_group.row[1{bit}]``,
 which names the same bits, and the stage's code only in messages and in a
 helper that named one candidate twice.
+
+The patch's own register on run 17's base (eco-7)
+-------------------------------------------------
+
+Run eco-7 is ``make eco`` at four threads with the cut option, from commit
+065ef62, on a copy of the routed base of lane-11, whose DEF and netlist are
+the same files as those of run 17. The patch now carries the quick bit in
+``u_issue.p2_quick`` and keeps the operation as in the base, so the patched
+synthesis adds exactly three registers, and the cut file has no renamed
+registers. The quick bit's input is built as before from the D pins of the
+port lane's kind, the patched tag bit 0 and ``QUICK``. The cut again found a
+proved routed net for each of its 42 bits and needed none of its planned
+gate copies, and the first plan was equal in the sweep and in the proof::
+
+   eco patch: cut of 42 bits, 482 loads moved, 168 gate copies planned
+   eco prove: equal (exit 0), see .../prove/round_0_sweep/eqcheck.log
+   eco prove: equal (exit 0), see .../prove/round_0/eqcheck.log
+   end points changed	249
+   registers added	3
+   gates added	99
+   cells added	309
+   cells added by the patch	102
+   cells removed	133
+   cells moved	0
+   nets routed again	447
+
+Before repair the worst setup slack at the placement estimate was -203.0
+ps on 460 end points, all in the links write buffer (entry data and the
+enables of its entry clock gates). Repair, with every unchanged cell locked,
+inserted 221 buffers, removed 17 and resized 271 cells, and stopped at
+-66.5 ps (RSZ-0062). Hold repair added three buffers. The incremental route
+closed with only the 260 markers at the packet-input pins that the base
+has too. The flow's final report of the ECO database reads setup -34.9 ps
+at SS (TNS -1,935.1 ps) and hold +13.6 ps at FF, against +37.1 ps and
++13.7 ps on the base. The worst path runs from address bit 4 of flow write
+buffer entry 2 through the group row in P2 and the new link-row multiplexer
+to bit 10 of links buffer entry 4's data.
+
+So the ECO adds 309 cells, 9 over the goal, all of the excess from repair,
+and misses setup. The cause is the shape of the new logic: each cut bit's
+multiplexer is one gate at synthesis size that takes over every load of
+the bit (66 to 70 for the link row), which the base spread over two to four
+buffered nets, and 14 inverters follow multiplexers whose loads read the
+complement. The sign-off command was not run on eco-7, and ``make
+eco-frozen`` was not run, so the frozen list committed with the stage is
+still eco-min-1's, with the renamed registers' names in it.
+
+Timing of the cut (eco-8)
+-------------------------
+
+Run eco-7 is ``make eco`` with the cut option on the routed base of run 17
+(lane-11). It put the patch at 42 cut bits with 99 gates and 3 flops,
+proved equal to the patched synthesis in one round, and routed with only
+the 260 notch markers of the base. It missed both of its targets. Setup
+was -203.0 ps before repair (placement estimate) and -34.9 ps after routing
+(the flow's final report at SS, TNS -1,935 ps), and 309 cells were added
+against the goal of 300 cells added or moved. The worst path of eco-7
+after routing runs from ``u_flow.u_write_buffer.g_entry[2].entry_address[4]``
+through the group row in P2 into the entry data of the links buffer::
+
+   23.5  901.4 ^ remap27846/Y (NAND2x1_ASAP7_75t_L)
+   17.2  918.6 v rebuffer6585/Y (INVx2_ASAP7_75t_L)
+   33.0  951.6 v eco_cell_1/Y (AND2x4_ASAP7_75t_SL)
+   19.3  970.9 ^ rebuffer40390/Y (INVxp67_ASAP7_75t_SL)
+   33.2 1004.1 ^ eco_cell_19/Y (AO22x2_ASAP7_75t_SL)
+   19.9 1024.0 v eco_cell_20/Y (INVx4_ASAP7_75t_SL)
+   ...
+        -34.9   slack (VIOLATED)
+
+Cause. Each cut bit had one multiplexer at synthesis size, which took all
+the loads of the bit (up to 70, which the base spread over two to four
+buffered nets), and 14 load inverters followed some of them. The path
+above shows a second cause that decides the result. The select
+``front = append & p2_quick`` is not early. ``append`` (routed net
+``net6577``, driven by ``rebuffer6585``) comes from the group row's compare
+with the flow write buffer and arrives at about 915 ps after routing, and
+the unchanged logic from the link row to the links buffer's entry data
+takes about 510 ps. The tail of the row arrives well before ``front`` on
+these paths. About 70 ps is therefore left from ``append`` to the loads of
+the bit, for ``front``, its complement and the multiplexer, and eco-7
+spends 105 ps there.
+
+Change. ``flow/eco_patch.py`` now stages a cut wire whose kept driver is a
+function of the base wire and at most four other nets:
+
+* The stage finds a single gate from a short list of AO, AOI, OA and OAI
+  cells for each polarity that the bit's loads read. The carrier and the
+  select each pass that one gate. A load that reads the complement gets an
+  AOI22 (or an AO22 on a complemented carrier), so no inverter follows the
+  multiplexer.
+* The complement of ``front`` is a NAND2 of ``append`` and the quick bit,
+  beside the AND2 of ``front``, rather than an inverter behind it. Where a
+  carrier holds the tail's complement, the gate takes the entry's
+  complement from an inverter on the entry, which is early.
+* Each staged gate is placed at the centre of the loads that it drives.
+* Wires that no single gate fits (the P3 row's next head and tail and the
+  CONTROL read) keep the kept synthesis, as before.
+
+Four variants were run before this one. Their figures come from the
+repair tables of the stage's logs, which were overwritten by the next run,
+so only the figures below remain:
+
+* eco-8a: one AO21 per carrier net, with the multiplexer's cofactors built
+  once per bit from ``front`` and the entry, and the buffer of a carrier
+  whose loads all moved replaced by the gate. That gave 193 gates,
+  -455.0 ps before repair and -153.8 ps after it, because each cofactor gate put a weak cell on
+  the path from ``front`` (518 ps of slew at one AOI21xp5).
+* eco-8b: one AO22 or AOI22 per carrier net. That gave 142 gates and
+  -501.3 ps before repair, with ``front`` and its inverter each driving 64
+  loads (95 fF).
+* eco-8c: the patched value given at the top of each carrier's buffer
+  tree, so that the base's trees keep their loads. The first plan had a
+  combinational loop, because one carrier (``_018416_``) is the inverter
+  output of another. The second plan left ``p3_data[18]`` apart, because
+  the P3 row's kept cone reused a net inside a tree whose top had moved.
+  With both mended, it gave 249 gates and -337.4 ps before repair
+  (-147.5 ps after repair), because ``front`` then passes the
+  multiplexer and the base's tree.
+* eco-8d: the staged form above, with the complement of ``front`` by an
+  inverter. That gave 106 gates and 3 flops, -204.0 ps before repair, -42.0 ps after
+  repair and -33.2 ps after routing (TNS -1,706.2 ps), with 324 cells
+  added.
+
+Run eco-8 is ``make eco TOOL_THREADS=4`` with the change as committed.
+It stages 21 of the 42 cut wires (the link row, the next entry and the
+tag bit) with 35 gates. The patch is 129 gates and 3 flops and is equal to the patched
+synthesis in the first round::
+
+   eco prove: equal (exit 0), see .../prove/round_0_sweep/eqcheck.log
+   eco prove: equal (exit 0), see .../prove/round_0/eqcheck.log
+   proof against the patched netlist	equal in round 1
+
+Repair (``repair_timing``, unchanged cells locked, ``ECO_SETUP_MARGIN`` 20)::
+
+        0 |       0 |       0 |        0 | ... | -256.969 |  -106960.0 |    460 | ...entry_data\[10\]$_DFF_P_/D
+    final |       5 |     332 |      220 | ... |  -43.402 |    -3754.3 |    258 | ...entry_data\[10\]$_DFF_P_/D
+
+The stage's summary::
+
+   cells added	349
+   cells added by the patch	132
+   cells removed	129
+   cells moved	0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-7
+     - eco-8
+   * - Gates and flops added by the patch
+     - 99 and 3
+     - 129 and 3
+   * - Proof rounds
+     - 1
+     - 1
+   * - Cells added, moved, removed by the sweep
+     - 309, 0, 133
+     - 349, 0, 129
+   * - Setup before repair (placement estimate)
+     - -203.0 ps
+     - -257.0 ps
+   * - Setup after repair (placement estimate)
+     - -44.3 ps
+     - -43.4 ps
+   * - Setup after routing (flow's final report, SS)
+     - -34.9 ps (TNS -1,935 ps)
+     - -31.6 ps (TNS -1,471.7 ps)
+   * - Hold after routing (flow's final report)
+     - +13.6 ps
+     - +13.6 ps
+   * - Router markers
+     - 260 (notch)
+     - 260 (notch)
+
+The change gains 3.3 ps of setup after routing and a quarter of the total
+negative slack, but the revision still misses setup, and it adds 40 more
+cells than eco-7. The worst path after routing is the same family::
+
+   11.6  912.9 v rebuffer6585/Y (INVx2_ASAP7_75t_L)
+   20.6  933.5 v rebuffer40259/Y (BUFx6f_ASAP7_75t_SL)
+   21.8  955.3 ^ eco_cell_1/Y (NAND2x1p5_ASAP7_75t_SL)
+   12.4  967.7 v rebuffer40357/Y (INVx5_ASAP7_75t_SL)
+   12.1  979.8 ^ rebuffer40358/Y (INVx1_ASAP7_75t_SL)
+   16.4  996.2 v eco_cell_29/Y (AOI22xp5_ASAP7_75t_SL)
+   27.1 1023.3 v rebuffer40227/Y (BUFx6f_ASAP7_75t_SL)
+   ...
+        -31.6   slack (VIOLATED)
+
+From ``append`` to the loads the path takes 110 ps, against about 80 ps
+of room, and repair has put three buffers around the NAND2 and one behind
+the AOI22. The buffers that repair adds on ``front``, its complement and
+the staged gates' loads (220 in all) are the cells over the goal. A
+multiplexer at the links buffer's side of the cut cannot give ``front`` the
+30 ps that it lacks. That needs ``append`` to arrive earlier, which only a
+change to the unchanged cells of the group row's compare can give (their
+sizes are locked in the ECO), or a select folded into that compare.
+
+``make eco-design`` fails at this commit, because the testbench part of
+the quick-return patch no longer applies to ``tb/wqm_tb_directed.svh``
+(one hunk is rejected). For the sign-off run below, ``build/eco/design.json``
+was written by ``flow/eco_design.py`` directly, with the partly patched
+testbench. None of the checks in this run reads the testbench.
+
+Sign-off on eco-8 (``signoff run signoff/wqm_eco.toml -j 4 --only
+lock,frozen,equiv,rtl,slack,corners,routing --out build/signoff/eco8``,
+after ``make eco-frozen``)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       10 of 10 items passed, 465 s
+   PASS  rtl          6 of 6 items passed, 891 s
+   PASS  equiv        6 of 6 items passed, 901 s
+   PASS  routing      6 of 6 items passed, 1496 s
+   FAIL  slack        35 of 36 items passed, 1504 s
+           fail setup/func/SS: -0.012397 ns (at least 0), u_flow.u_write_buffer.g_entry[2].entry_address[4]$_SDFFE_PP0P_/QN to u_entry.u_links_buffer.g_entry[4].entry_data[25]$_DFF_P_/D; 21 of 20810 endpoints miss, by 0.114 ns in all
+   PASS  corners      11 of 11 items passed, 1511 s
+   figures: wire_length_um=1.0374e+06 period_ns=1.25 setup_slack_ns=-0.012397 hold_slack_ns=0.009783
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func
+     - SS
+     - -12.4
+     - +28.0
+   * - func
+     - TT
+     - +265.1
+     - +16.4
+   * - func
+     - FF
+     - +368.8
+     - +9.8
+   * - shift
+     - SS
+     - +1,075.6
+     - +28.0
+   * - shift
+     - TT
+     - +1,130.5
+     - +16.4
+   * - shift
+     - FF
+     - +1,160.8
+     - +9.8
+
+The netlist is equal to the patched synthesis and to the patched RTL, each
+with ``scan_en`` at 0, and the frozen check passes with the 129 swept gates
+and the three new flops listed. Setup misses at SS in ``func`` by 12.4 ps
+on 21 end points, on the path that the stage's report shows (the five
+paths in the report end at the links buffer's entry data and at the
+clock-gate enable of entry 2) (eco-min-1 missed by 25.9 ps on 97). The
+revision is not signed off on this layout. The goal on changed cells was
+not judged by sign-off (``goals`` was left out), and by the stage's own
+count it is missed by 49 cells. The scan shift, reset and clock checks and
+``make eco-eqcheck`` were not run on eco-8.
