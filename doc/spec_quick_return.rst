@@ -361,9 +361,16 @@ Changes to the RTL
        from the request's bit and QUICK when the port lane issues a
        deschedule, and cleared otherwise
    * - ``wqm_group``
-     - head insert in the port lane's P2 (``front``, from ``p2_quick``), with the links row and
-       data of the port lane's group-next write taken from the entry and the
-       row's head. The completion lane's row is unchanged
+     - head insert in the port lane's P2, selected by ``p2_quick``: the
+       links row and data of the port lane's group-next write are the entry
+       and the row's head, and the row's head and tail change as a head
+       insert within an append. The completion lane's row is unchanged
+
+The select is ``p2_quick`` alone and not its AND with ``append``, because
+``append`` settles late in the cycle (it comes from the group row's compare
+with the flow write buffer). The group-next write is made only under
+``link_valid``, which holds ``append``, and the row's fields change only
+within an append, so the outcome is the same.
 
 A deschedule carries no tag, so the quick bit travels in tag bit 0 from the
 port register on, and the two-entry buffer keeps its width. The pins of the

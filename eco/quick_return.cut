@@ -14,7 +14,6 @@ keep both wqm_group append
 keep both wqm_group link_row
 keep both wqm_group link_next
 keep both wqm_group next_row
-keep patched wqm_group front
 keep both wqm_port capture_data
 keep patched wqm_port request_data
 keep patched wqm_port head_data

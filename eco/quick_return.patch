@@ -145,50 +145,35 @@ diff -ru a/wqm_group.sv b/wqm_group.sv
    /* verilator lint_on UNUSEDSIGNAL */
    input  logic group_join,
    output logic move_start,
-@@ -112,6 +113,7 @@
-   logic single_row;
-   logic active;
-   logic append;
-+  logic front;
-   logic pop;
-   logic write_row;
- 
-@@ -337,6 +339,7 @@
-   // port lane operation in P2
-   assign active = p2_ops[LANE_PORT].valid & p2_ops[LANE_PORT].accepted;
-   assign append = active & (((p2_ops[LANE_PORT].kind == OP_ADD) & group_join) | (p2_ops[LANE_PORT].kind == OP_DESCHEDULE));
-+  assign front = append & p2_quick;
-   assign pop = active & (p2_ops[LANE_PORT].kind == OP_GET) & p2_ops[LANE_PORT].work;
-   assign empty_after = single_row;
- 
-@@ -349,8 +352,9 @@
+@@ -349,8 +350,9 @@
      if (append) begin
        write_row = 1'b1;
        next_row.nonempty = 1'b1;
 -      next_row.tail = p2_ops[LANE_PORT].entry;
 -      if (~row.nonempty)
-+      if (~front | ~row.nonempty)
++      if (~p2_quick | ~row.nonempty)
 +        next_row.tail = p2_ops[LANE_PORT].entry;
-+      if (front | ~row.nonempty)
++      if (p2_quick | ~row.nonempty)
          next_row.head = p2_ops[LANE_PORT].entry;
      end
      if (pop) begin
-@@ -359,10 +363,11 @@
+@@ -359,10 +361,13 @@
      end
    end
  
 -  // group link of the old tail
 +  // group link of the old tail, or of a quick-return entry to the old head,
-+  // which comes straight from the links macro when a pop of this group is in P3
++  // which comes straight from the links macro when a pop of this group is in P3.
++  // The quick bit selects without append, which settles late in the cycle: the
++  // link is written only under link_valid, and the row's fields only in an append.
    assign link_valid[LANE_PORT] = append & row.nonempty;
 -  assign link_row[LANE_PORT] = row.tail;
 -  assign link_next[LANE_PORT] = p2_ops[LANE_PORT].entry;
-+  assign link_row[LANE_PORT] = front ? p2_ops[LANE_PORT].entry : row.tail;
-+  assign link_next[LANE_PORT] = front ? row.head : p2_ops[LANE_PORT].entry;
++  assign link_row[LANE_PORT] = p2_quick ? p2_ops[LANE_PORT].entry : row.tail;
++  assign link_next[LANE_PORT] = p2_quick ? row.head : p2_ops[LANE_PORT].entry;
  
    // A move ends when a step finds the group under its new class.
    assign move_end = active & (p2_ops[LANE_PORT].kind == OP_MOVE) & ~class_equal;
-Only in b: wqm_group.sv.orig
 diff -ru a/wqm_ingress.sv b/wqm_ingress.sv
 --- a/wqm_ingress.sv
 +++ b/wqm_ingress.sv

@@ -727,6 +727,10 @@ class Cut:
     def place(self, gate, pin, source, parity, test, depth):
         """Give one load the patched value, or copy its gate."""
         master = self.routed.cells[gate][0]
+
+        # a scan input keeps its routed chain, which the proof leaves out
+        if is_sequential(master) and pin in ("SI", "SE"):
+            return 0
         if test.everywhere:
             self.moves[(gate, pin)] = (source, parity)
             return 1

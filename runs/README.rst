@@ -248,6 +248,22 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - not recorded
      - router 260
      - 349 cells added (goal 300 missed), 129 removed, none moved; sign-off setup -12.4 ps (func, SS), hold +9.8 ps
+   * - eco-9
+     - ECO to GDS on run 17 (lane-11) with the cut option, the quick bit alone as the link row's select, proved in one round
+     - +36.4
+     - 0
+     - +13.7 ps, 2 hold buffers
+     - rerouted incrementally
+     - router 260
+     - 209 cells added, 126 removed, none moved; equivalent to the patched RTL, scan chain 0 broken at the tag bit
+   * - eco-10
+     - as eco-9, with scan inputs left on their routed nets, proved in one round
+     - +31.5
+     - 0
+     - +14.1 ps, 3 hold buffers
+     - rerouted incrementally
+     - router 260
+     - 169 cells added (goal 300 met), 126 removed, none moved; all eight chains shift; @@ECO10_ROW@@
    * - lef-readback-1
      - LEF abstracts of run 12 and eco-1 read back
      - not timed
