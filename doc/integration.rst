@@ -99,27 +99,27 @@ Scan
 
 There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``. The scan
 flop has only an inverted output, so a chain with an odd number of flops
-inverts. Every chain of the base inverts. In the quick-return revision chains
-0, 3 and 6 take one flop more and do not invert (runs eco-1 and eco-5).
+inverts. In the base chains 0, 2 and 4 (1,371 flops) and chain 7 (87) invert,
+and chains 1, 3, 5 and 6 (1,372) do not (run 17).
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops each, base
-     - Flops each, quick-return (run eco-5)
-   * - 0 to 6
+     - Flops each, base (run 17)
+   * - 0, 2 and 4
      - ``clk``
-     - 1,235
-     - 1,236 on chains 0, 3 and 6, 1,235 on the others
+     - 1,371
+   * - 1, 3, 5 and 6
+     - ``clk``
+     - 1,372
    * - 7
      - ``reg_clk``
      - 87
-     - 87
 
 The quick-return revision adds three flops (the CONTROL bit, the port flop of
-``ts_req_quick`` and the quick bit of the operation in P2). Each goes in front
+``ts_req_quick`` and ``u_issue.p2_quick``). Each goes in front
 of the nearest flop on its own clock leaf, in a chain that takes no other new
 flop, so the chains keep their order and differ in length by at most one.
 
@@ -207,16 +207,16 @@ full behaviour.
 IR drop
 -------
 
-Sign-off measures the block's own static drop at 1.99% of the supply on run
-12 of the base revision, with each SRAM at its Liberty power plus 1.5 mW, fed
-over the M9 supply pins. The specification's limit of 3% per rail is shared
-with the levels above, whose drops add to the block's, so the top must keep
-its own drop to the block's supply pins within the 1.0% that is left.
+Sign-off measures the block's own static drop at 1.90% of the supply on
+VDD (13.3 mV) and 1.45% on VSS on run 17 of the base revision, with each
+SRAM at its Liberty power plus 1.5 mW, fed over the M9 supply pins. The
+specification's limit of 3% per rail is shared with the levels above, whose
+drops add to the block's, so the top must keep its own drop to the block's
+supply pins within the 1.1% that is left.
 
-Sign-off measures the quick-return revision's drop at 1.99% as well (run
-16), as the patch adds no load of note. The flow's own analysis, which feeds
-the grid differently and reads lower than sign-off, gives 1.70% on VDD for
-both revisions and 1.31% and 1.33% on VSS (runs 12 and eco-2).
+The quick-return revision's drop has not been measured on the completion
+lane. On the frozen one-slot RTL it read 1.99%, as its base did (runs 12 and
+16), since the patch adds no load of note.
 
 Estimates
 ---------
@@ -225,4 +225,4 @@ The SRAM macros have a typical Liberty view only, which the constraints
 derate by 10%. Every figure that rests on them is an estimate: the arcs of
 the Liberty models through the SRAMs at the slow and fast corners, the
 setup and hold slack of paths that start or end at an SRAM, the block's
-power (75.8 mW of the 82.6 mW on run 12 is SRAM power) and the IR drop.
+power (75.8 mW of the 84.0 mW on run 17 is SRAM power) and the IR drop.

@@ -160,6 +160,14 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - 1,299 tracks on 1,270 gcell edges
      - router 260, sign-off not run
      - 26,910 um2, 49%; sign-off setup +43.1 ps at SS, hold +9.8 ps at FF
+   * - 17
+     - GDS, whole sign-off of the completion lane from a clean checkout of 337b8c9, SIGNOFF PASS
+     - +25.6
+     - 0
+     - +18.0 ps, 3,617 and 346 hold buffers
+     - 1,299 tracks on 1,270 gcell edges
+     - router 260, sign-off 0
+     - 26,910 um2, 49%; the layout of lane-11; sign-off setup +43.1 ps at SS, hold +9.8 ps at FF
    * - eco-trial-1
      - ECO to GDS on run 12, trial patch
      - +19.4
@@ -263,7 +271,7 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - +14.1 ps, 3 hold buffers
      - rerouted incrementally
      - router 260
-     - 169 cells added (goal 300 met), 126 removed, none moved; all eight chains shift; @@ECO10_ROW@@
+     - 169 cells added (goal 300 met), 126 removed, none moved; all eight chains shift; sign-off lock, frozen, equiv and rtl pass, slack not finished
    * - lef-readback-1
      - LEF abstracts of run 12 and eco-1 read back
      - not timed
@@ -288,6 +296,14 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - not routed
      - not routed
      - the notch free on every layer
+   * - ci-065ef62
+     - placement, CI from a clean checkout, seven steps passed
+     - +87.5
+     - 0
+     - +0.5 ps with ideal clocks
+     - not routed
+     - not routed
+     - 26,413 um2 placed, 48%; 60.42% starting utilization; SLVT 21.9%
    * - ci-lane-11
      - placement, CI's layout steps
      - +87.5
@@ -381,6 +397,14 @@ passed lock, placement, exceptions, constrained and sdc in 1,290 s (over
 CI's aim of 20 minutes on its own, at two threads on a shared machine), and
 the floorplan check passed all eight of its items with the starting
 utilization of 60.42% under the ceiling of 61%.
+Run 17 is ``make signoff-base`` with ``--record`` from a clean checkout of
+commit 337b8c9, the completion lane with the hold margin of 18 ps, at four
+threads. Its layout is byte for byte that of lane-11, and it gave SIGNOFF
+PASS (``signoff_run17.rst``). Run ci-065ef62 is ``.ci/run`` on a clean
+checkout of commit 065ef62 with an empty home folder: seven steps passed in
+about 16 minutes (function 675 s, placement 244 s, early sign-off 597 s).
+Runs eco-8 to eco-10 are ``make eco`` on the same copy of lane-11's base as
+eco-7 (record "ECO stage on the run 12 database", sections eco-8 to eco-10).
 Run eco-min-1 is ``make eco`` with the cut option on a lane base that its
 own build folder made from the merge of the ECO stage into the lane (hold
 margin 10 ps), with the patch that still widened the operation. Run eco-7
@@ -484,5 +508,12 @@ global-route stage. The records in this folder say what the runs decided.
        finds the notch free for the packet-input buffer in both revisions.
    * - Whole sign-off of 24283b7
      - Run 12, on the frozen RTL with the directed bench run, gives SIGNOFF
-       PASS. Its figures are now the record in ``runs/signoff.csv``. The
+       PASS. Its figures were the record in ``runs/signoff.csv`` until run
+       17. The
        record lists the worst setup and hold paths and the loop of each.
+   * - Whole sign-off of 337b8c9
+     - Run 17, the completion lane with the hold margin of 18 ps, gives
+       SIGNOFF PASS with both port-rate goals at 1,000 and the die within the
+       frozen outline. Its figures are now the record in
+       ``runs/signoff.csv``, and its record lists the worst setup and hold
+       paths.
