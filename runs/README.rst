@@ -271,7 +271,7 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - +14.1 ps, 3 hold buffers
      - rerouted incrementally
      - router 260
-     - 169 cells added (goal 300 met), 126 removed, none moved; all eight chains shift; sign-off lock, frozen, equiv and rtl pass, slack not finished
+     - 169 cells added (goal 300 met), 126 removed, none moved; all eight chains shift; sign-off lock, frozen, equiv, rtl, slack and corners pass, setup +42.6 ps, hold +10.0 ps
    * - lef-readback-1
      - LEF abstracts of run 12 and eco-1 read back
      - not timed
