@@ -296,6 +296,14 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - not routed
      - not routed
      - the notch free on every layer
+   * - ci-7f51257
+     - placement, CI from a clean checkout, seven steps passed
+     - +87.5
+     - 0
+     - +0.5 ps with ideal clocks
+     - not routed
+     - not routed
+     - as ci-065ef62
    * - ci-065ef62
      - placement, CI from a clean checkout, seven steps passed
      - +87.5
@@ -403,6 +411,8 @@ threads. Its layout is byte for byte that of lane-11, and it gave SIGNOFF
 PASS (``signoff_run17.rst``). Run ci-065ef62 is ``.ci/run`` on a clean
 checkout of commit 065ef62 with an empty home folder: seven steps passed in
 about 16 minutes (function 675 s, placement 244 s, early sign-off 597 s).
+Run ci-7f51257 is the same on commit 7f51257, with run 17's record: seven
+steps passed (function 512 s, placement 144 s, early sign-off 451 s).
 Runs eco-8 to eco-10 are ``make eco`` on the same copy of lane-11's base as
 eco-7 (record "ECO stage on the run 12 database", sections eco-8 to eco-10).
 Run eco-min-1 is ``make eco`` with the cut option on a lane base that its
