@@ -138,12 +138,16 @@ eco-frozen-check:
 	$(ECO_FROZEN) --check
 
 # the ECO's level of make signoff: the stage, its design description, the
-# equivalence with the patched RTL, the sign-off run and the checks above
+# equivalence with the patched RTL, the sign-off run and the checks above;
+# its flags may differ from the base's (a release run of one level beside a
+# recording run of the other)
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
 .PHONY: signoff-eco
 signoff-eco:
 	@status=0; \
 	$(MAKE) --no-print-directory eco eco-design eco-frozen-check || exit 1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	for check in eco-eqcheck eco-scan-shift eco-reset-check eco-clock-report; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff-eco: $$check failed"; status=1; }; \
 	done; \
