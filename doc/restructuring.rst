@@ -1214,3 +1214,45 @@ buffers around ``front``. Sign-off gives eco-8 -12.4 ps of setup at SS in
 hold at FF, so the revision is not signed off on this layout. Closing the ECO needs ``append`` to arrive
 earlier, either by sizing the group row's compare, whose cells the ECO
 keeps locked, or by folding the quick bit into that compare.
+
+The quick bit as the select
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch now selects the link row and the next entry with the quick bit of
+the operation in P2 (``u_issue.p2_quick``) alone, a flop, instead of
+``front``. The group-next write is made only under ``link_valid``, which
+holds ``append``, and the row's head and tail change only within an append,
+so every outcome stays as it was (Design review, Q13). The late ``append``
+no longer reaches the multiplexer, and the stage keeps the one gate for
+each polarity of eco-8. The ECO stage also leaves every scan input and scan
+enable on its routed net (runs eco-9 and eco-10, record "The scan chain
+kept").
+
+.. list-table:: The ECO on the base of run 17 (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Base (run 17)
+     - eco-8
+     - eco-10
+   * - Setup before repair (placement estimate)
+     - none
+     - -257.0
+     - -5.4 (eco-9, same plan)
+   * - Setup after routing (flow's final report, SS)
+     - +37.1
+     - -31.6
+     - +31.5
+   * - Sign-off setup, ``func`` at SS
+     - +43.1
+     - -12.4
+     - +42.6
+   * - Sign-off hold, FF
+     - +9.8
+     - +9.8
+     - +10.0
+
+Run eco-10 adds 169 cells and moves none (121 gates and 3 flops from the
+patch, 42 repair buffers, three hold buffers), and sweeps 126. Its worst
+setup path at SS in ``func`` is within 0.5 ps of the base's, so the write
+side of the group pop loop no longer limits the revision.
