@@ -140,13 +140,16 @@ eco-frozen-check:
 # the ECO's level of make signoff: the stage, its design description, the
 # equivalence with the patched RTL, the sign-off run and the checks above;
 # its flags may differ from the base's (a release run of one level beside a
-# recording run of the other)
+# recording run of the other). The steps run one by one, since under make
+# signoff's two jobs one make given all three would start them together
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-eco
 signoff-eco:
 	@status=0; \
-	$(MAKE) --no-print-directory eco eco-design eco-frozen-check || exit 1; \
+	for step in eco eco-design eco-frozen-check; do \
+	  $(MAKE) --no-print-directory $$step || exit 1; \
+	done; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	for check in eco-eqcheck eco-scan-shift eco-reset-check eco-clock-report; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff-eco: $$check failed"; status=1; }; \
