@@ -100,14 +100,14 @@ Scan
 There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``. The scan
 flop has only an inverted output, so a chain with an odd number of flops
 inverts. In the base chains 0, 2 and 4 (1,371 flops) and chain 7 (87) invert,
-and chains 1, 3, 5 and 6 (1,372) do not (run 17).
+and chains 1, 3, 5 and 6 (1,372) do not (runs 17 and 19).
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops each, base (run 17)
+     - Flops each, base (runs 17 and 19)
    * - 0, 2 and 4
      - ``clk``
      - 1,371
@@ -122,6 +122,10 @@ The quick-return revision adds three flops (the CONTROL bit, the port flop of
 ``ts_req_quick`` and ``u_issue.p2_quick``). Each goes in front
 of the nearest flop on its own clock leaf, in a chain that takes no other new
 flop, so the chains keep their order and differ in length by at most one.
+In run 19 the port flop joined chain 0, ``u_issue.p2_quick`` chain 6 and the
+CONTROL bit chain 3, so the revision's chains 0, 3 and 6 hold 1,372, 1,373
+and 1,373 flops; chain 0 then no longer inverts and chains 3 and 6 do. The
+scan shift check passes all eight chains of both revisions.
 
 Port budgets
 ------------
@@ -214,9 +218,9 @@ specification's limit of 3% per rail is shared with the levels above, whose
 drops add to the block's, so the top must keep its own drop to the block's
 supply pins within the 1.1% that is left.
 
-The quick-return revision's drop has not been measured on the completion
-lane. On the frozen one-slot RTL it read 1.99%, as its base did (runs 12 and
-16), since the patch adds no load of note.
+The quick-return revision takes the same drop: 1.90% (13.3 mV) on VDD and
+1.45% on VSS in run 19, the same worst points as the base, since the patch
+adds 169 cells and no load of note.
 
 Estimates
 ---------

@@ -160,6 +160,22 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - 1,299 tracks on 1,270 gcell edges
      - router 260, sign-off not run
      - 26,910 um2, 49%; sign-off setup +43.1 ps at SS, hold +9.8 ps at FF
+   * - 19
+     - GDS and the ECO, ``make signoff`` of both levels from a clean checkout of 2526a6d (release 1.0), SIGNOFF PASS for ``wqm`` (at the release bars) and ``wqm_eco``
+     - +25.6 (base); +31.5 (ECO)
+     - 0
+     - +18.0 ps (base); +14.1 ps, 3 hold buffers (ECO)
+     - as run 17; the ECO rerouted incrementally
+     - router 260, sign-off 0 (both)
+     - the layouts of run 17 and eco-10, byte for byte; sign-off setup +43.1 and +42.6 ps at SS, hold +9.8 and +10.0 ps at FF; 169 cells added, none moved
+   * - 18
+     - GDS and the ECO, ``make signoff`` from a clean checkout of 490998f, stopped after 22 minutes
+     - as run 17
+     - as run 17
+     - as run 17
+     - as run 17
+     - as run 17
+     - the ECO level stopped at the frozen-list check, which had started beside the ECO stage; the base's sign-off run was stopped with it
    * - 17
      - GDS, whole sign-off of the completion lane from a clean checkout of 337b8c9, SIGNOFF PASS
      - +25.6
@@ -296,6 +312,22 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - not routed
      - not routed
      - the notch free on every layer
+   * - lef-readback-4
+     - LEF abstracts of run 17's base and eco-10 read back, every view of both written (``make handoff-wqm_eco handoff-wqm``)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - the notch free on every layer
+   * - handoff-19
+     - ``make handoff`` on the build of run 19: every view of both revisions, LEF abstracts read back
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - the notch free on every layer; the views equal those of lef-readback-4
    * - ci-7f51257
      - placement, CI from a clean checkout, seven steps passed
      - +87.5
@@ -405,6 +437,16 @@ passed lock, placement, exceptions, constrained and sdc in 1,290 s (over
 CI's aim of 20 minutes on its own, at two threads on a shared machine), and
 the floorplan check passed all eight of its items with the starting
 utilization of 60.42% under the ceiling of 61%.
+Run 19 is ``make signoff TOOL_THREADS=4 SIGNOFF_FLAGS="--release -j 4"
+ECO_SIGNOFF_FLAGS="--record -j 4"`` from a clean checkout of commit
+2526a6d, release 1.0: both levels rebuilt to GDS, the base's sign-off run at
+the release bars and the revision's with ``--record``, both SIGNOFF PASS, and
+the own scripts pass on both (``signoff_run19.rst``). Run 18 was the same
+command on commit 490998f and was stopped when the ECO level's frozen-list
+check started before the ECO stage had written its report. Run
+lef-readback-4 is ``make handoff-wqm_eco handoff-wqm`` on the build of
+eco-10 and its base, and run handoff-19 is ``make handoff`` on the build of
+run 19 (``lef_readback.rst``).
 Run 17 is ``make signoff-base`` with ``--record`` from a clean checkout of
 commit 337b8c9, the completion lane with the hold margin of 18 ps, at four
 threads. Its layout is byte for byte that of lane-11, and it gave SIGNOFF
@@ -521,6 +563,12 @@ global-route stage. The records in this folder say what the runs decided.
        PASS. Its figures were the record in ``runs/signoff.csv`` until run
        17. The
        record lists the worst setup and hold paths and the loop of each.
+   * - Whole sign-off of 2526a6d
+     - Run 19 makes both revisions from one clean-checkout ``make signoff``
+       and gives SIGNOFF PASS for each, the base at the release bars, so
+       2526a6d is release 1.0. The revision's figures are now its record in
+       ``runs/signoff.csv``; its own run at the release bars is still to be
+       made.
    * - Whole sign-off of 337b8c9
      - Run 17, the completion lane with the hold margin of 18 ps, gives
        SIGNOFF PASS with both port-rate goals at 1,000 and the die within the

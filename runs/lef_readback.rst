@@ -54,6 +54,12 @@ The read-back of both trimmed abstracts::
    * - trimmed, lane-11 (run lef-readback-3)
      - none
      - 581, none in the notch
+   * - trimmed, base of run 17 (run lef-readback-4)
+     - none
+     - 581, none in the notch
+   * - trimmed, eco-10 (run lef-readback-4)
+     - none
+     - 581, none in the notch
 
 The two revisions give the same pins and obstructions, with the ECO of
 eco-1 and with the equivalent ECO of eco-5::
@@ -72,6 +78,28 @@ back as the frozen design's did, with the same pins and obstructions::
 The ECO revision on that base (run eco-6) has no GDS, because its route did
 not close, so ``make handoff`` stops at the ECO and the revision's views and
 read-back were not made.
+
+Run lef-readback-4 is ``make -j 3 handoff-wqm_eco handoff-wqm`` on the
+layout of run eco-10 and its base (a copy of run 17's routed database, the
+layout of lane-11), with the files of commit 490998f. It wrote every view of
+both revisions: GDS, the LEF abstract, Liberty models and SPEF at the slow,
+typical and fast corners, the scan-inserted netlist, the SDC of ``func``
+and ``shift`` and both pin orders. Both abstracts read back with the same
+pins and obstructions as before::
+
+   lef outline: 20 obstructions trimmed to the L outline
+   lef readback: block wqm, 238.14 by 238.14 um, 581 pins with 623 shapes, obstructions on 20 layers
+   lef readback: the notch above x 119.07 and y 119.07 um is free on every layer
+   pin order: 345 core-fabric pins, 130 packet-input pins
+   handoff: wqm_eco written to .../build/handoff/wqm_eco
+
+Run handoff-19 is ``make handoff`` at four threads on the build of run 19
+(the clean checkout of commit 2526a6d, release 1.0). Make found every stage's
+inputs unchanged, wrote the views of both revisions, and both abstracts read
+back with the notch free, in the same lines as above. The LEF abstracts,
+the Liberty models of all three corners, the SPEF of the slow corner, the
+SDC of ``func`` and the core-fabric pin order that were compared are the
+same files as those of lef-readback-4, since the layouts are the same.
 
 The check also refuses the small hand-made abstract in ``tests/cases/lef_bad``
 (``make lef-readback-bad``). Not checked: placing the block and a buffer in

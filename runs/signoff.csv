@@ -21,26 +21,26 @@ wqm,setup_slack_ns,0.043142
 wqm,synth_cells,78275
 wqm,timed_endpoints,42000
 wqm,wire_length_um,1.03218e+06
-wqm_eco,bench_atomic_port_ops_per_kcycle,752.6
-wqm_eco,bench_atomic_raw_port_ops_per_kcycle,750
-wqm_eco,bench_conflict_cycles,223
-wqm_eco,bench_cycles,14519
-wqm_eco,bench_ops_per_kcycle,1000
-wqm_eco,bench_port_ops_per_kcycle,908.4
-wqm_eco,bench_raw_ops_per_kcycle,959.3
-wqm_eco,bench_raw_port_ops_per_kcycle,877.7
+wqm_eco,bench_atomic_port_ops_per_kcycle,1000
+wqm_eco,bench_atomic_raw_port_ops_per_kcycle,971.9
+wqm_eco,bench_conflict_cycles,229
+wqm_eco,bench_cycles,14679
+wqm_eco,bench_ops_per_kcycle,1134.8
+wqm_eco,bench_port_ops_per_kcycle,1000
+wqm_eco,bench_raw_ops_per_kcycle,1087.4
+wqm_eco,bench_raw_port_ops_per_kcycle,950.4
 wqm_eco,bench_window_cycles,5480
-wqm_eco,cell_area_um2,8481.94
+wqm_eco,cell_area_um2,12633.5
 wqm_eco,core_area_um2,54671.8
 wqm_eco,die_area_um2,56710.7
-wqm_eco,eco_cells_changed,1520
+wqm_eco,eco_cells_changed,169
 wqm_eco,excepted_endpoints,340
 wqm_eco,exceptions,18
-wqm_eco,hold_slack_ns,0.008701
+wqm_eco,hold_slack_ns,0.009991
 wqm_eco,max_delays_ns,1.25
 wqm_eco,period_ns,1.25
-wqm_eco,power_mw,82.7359
-wqm_eco,setup_slack_ns,0.003836
-wqm_eco,synth_cells,50251
-wqm_eco,timed_endpoints,38142
-wqm_eco,wire_length_um,663345
+wqm_eco,power_mw,84.0387
+wqm_eco,setup_slack_ns,0.042624
+wqm_eco,synth_cells,77511
+wqm_eco,timed_endpoints,42012
+wqm_eco,wire_length_um,1.0362e+06
