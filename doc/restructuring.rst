@@ -1256,3 +1256,27 @@ Run eco-10 adds 169 cells and moves none (121 gates and 3 flops from the
 patch, 42 repair buffers, three hold buffers), and sweeps 126. Its worst
 setup path at SS in ``func`` is within 0.5 ps of the base's, so the write
 side of the group pop loop no longer limits the revision.
+
+On the 247 end points that the patch changes, almost all in the links
+write buffer, ``make eco-paths`` on the build of run 19 (the flow's own
+extraction at SS, both revisions) gives the slack before and after:
+
+.. list-table:: The patch's end points, base and revision of run 19 (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Revision
+   * - Worst setup
+     - +109.1, links buffer entry 0 address bit 0
+     - +52.8, links buffer entry 4 address bit 7
+   * - Worst hold
+     - +43.5, tag-switch port slot 0 bit 8
+     - +43.3, the same end point
+
+The patch takes 56 ps of setup from its own end points by the flow's
+extraction. By sign-off's extraction the revision's worst path (+42.6 ps,
+from a group write-buffer entry address) ends at bit 25 of links-buffer
+entry 4's data, an end point that the patch does not change logically,
+against the base's worst of +43.1 ps at the free map's find-first (run 19,
+record of run 19).
