@@ -328,6 +328,14 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - not routed
      - not routed
      - the notch free on every layer; the views equal those of lef-readback-4
+   * - ci-1582e29
+     - placement, CI from a clean checkout, seven steps passed
+     - +87.5
+     - 0
+     - +0.5 ps with ideal clocks
+     - not routed
+     - not routed
+     - as ci-065ef62
    * - ci-7f51257
      - placement, CI from a clean checkout, seven steps passed
      - +87.5
@@ -455,6 +463,9 @@ checkout of commit 065ef62 with an empty home folder: seven steps passed in
 about 16 minutes (function 675 s, placement 244 s, early sign-off 597 s).
 Run ci-7f51257 is the same on commit 7f51257, with run 17's record: seven
 steps passed (function 512 s, placement 144 s, early sign-off 451 s).
+Run ci-1582e29 is the same on commit 1582e29, with run 19's record of both
+revisions: seven steps passed in about 13 minutes (function 523 s, placement
+162 s, early sign-off 515 s).
 Runs eco-8 to eco-10 are ``make eco`` on the same copy of lane-11's base as
 eco-7 (record "ECO stage on the run 12 database", sections eco-8 to eco-10).
 Run eco-min-1 is ``make eco`` with the cut option on a lane base that its
