@@ -160,6 +160,14 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - 1,299 tracks on 1,270 gcell edges
      - router 260, sign-off not run
      - 26,910 um2, 49%; sign-off setup +43.1 ps at SS, hold +9.8 ps at FF
+   * - 20
+     - GDS and the ECO, ``make signoff-eco`` with ``--release`` from a clean checkout of 46c5c7f, SIGNOFF PASS for ``wqm_eco`` at the release bars
+     - +25.6 (base); +31.5 (ECO)
+     - 0
+     - +18.0 ps (base); +14.1 ps, 3 hold buffers (ECO)
+     - as run 19
+     - router 260, sign-off 0
+     - the record's figures of run 19 within 2% (25 of 25, every figure equal but the cell area, 12,633 against 12,634 um2)
    * - 19
      - GDS and the ECO, ``make signoff`` of both levels from a clean checkout of 2526a6d (release 1.0), SIGNOFF PASS for ``wqm`` (at the release bars) and ``wqm_eco``
      - +25.6 (base); +31.5 (ECO)
@@ -445,6 +453,10 @@ passed lock, placement, exceptions, constrained and sdc in 1,290 s (over
 CI's aim of 20 minutes on its own, at two threads on a shared machine), and
 the floorplan check passed all eight of its items with the starting
 utilization of 60.42% under the ceiling of 61%.
+Run 20 is ``make signoff-eco TOOL_THREADS=4 ECO_SIGNOFF_FLAGS="--release
+-j 8"`` from a clean checkout of commit 46c5c7f into an empty build folder,
+the quick-return revision's run at the release bars: SIGNOFF PASS, record
+25 of 25, and the own scripts pass (``signoff_run20.rst``).
 Run 19 is ``make signoff TOOL_THREADS=4 SIGNOFF_FLAGS="--release -j 4"
 ECO_SIGNOFF_FLAGS="--record -j 4"`` from a clean checkout of commit
 2526a6d, release 1.0: both levels rebuilt to GDS, the base's sign-off run at
