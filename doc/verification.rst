@@ -318,12 +318,14 @@ the four-state simulator the runs before the lane's cases took 72 s together.
      - the flow and links write buffers filled from two banks, discarded
        requests between appends to one flow bank, get-works after a class
        move with four rows for the group buffer, group rows held in their
-       buffer by reads of their bank, completions arising faster than they
-       issue, released entries across two blocks of 32 entries, a ready link
-       that merges with the P3 row of its group, and the completion-lane
-       cases (below); ``+lane`` runs the last alone
-     - 44,703
-     - 12.5
+       buffer by reads of their bank, group rows of both lanes up to entry
+       13 of the group buffer, completions arising faster than they issue,
+       released entries across two blocks of 32 entries, an add-work beside
+       a CLASS write of its empty group, a ready link that merges with the
+       P3 row of its group, and the completion-lane cases (below);
+       ``+lane`` runs the last alone
+     - 48,887
+     - 10.2
 
 The review cases follow the review's failing cases: R1 builds group 40 ending
 at entry 7 with entry 15 behind it in flow 300 and appends entry 12 in flow
@@ -843,8 +845,33 @@ and three in control logic. Each new check or case catches these:
      - the ready link merged with the P3 row of its group (directed run):
        the ready link takes an entry of its own, and the get-work after it
        finds a group made from both links
+   * - class bit 0 read as 0 by the port lane from group-buffer entry 13
+       (draw over all modules)
+     - group rows of both lanes (directed run): group 1034, refilled while
+       its row is in entry 13, joins class 12 instead of 13, and context 40
+       finds no work where it must get the refilled entry
+   * - in control logic, the look-ahead of the class round robin inverted
+       for class 1 where the stay-joined decision takes the class from the
+       completion lane's P3 row
+     - the add-work beside a CLASS write of its empty group (directed run):
+       in phase 0 the get-work after the add-work finds no work
+   * - in control logic, entry 11 of the group buffer always taken as
+       filling
+     - group rows of both lanes: the ready link of group 1026 in entry 11
+       is written to the macro at once over the other fields of the bank's
+       last read, and the get-work that should take the entry of group
+       1026 gets one of group 1065
 
-Three survivors are left in each draw.
+These three were each applied by hand to a copy of the RTL, and the directed
+run fails with each of them and passes without, on both revisions. The mutants
+check itself was not run again with these cases. Two survivors are left, both
+in the draw over all modules.
+
+Neither of the two new cases checks from the ports that it reached the state
+it aims at (entries 11 and 13 of the group buffer filled, or the add-work
+issued in the cycle after the CLASS write). A change of the pipeline's timing
+could leave them passing without reaching that state, so they must be
+checked again with these mutants after any such change.
 
 .. list-table::
    :header-rows: 1
@@ -872,20 +899,6 @@ Three survivors are left in each draw.
        command's bench cannot carry that check (Checks), and its mutants
        check simulates a flattened netlist in which the read register of
        the model has no name
-   * - class bit 0 read as 0 from group-buffer entry 13 (draw over all
-       modules)
-     - it shows only when fourteen rows are in the group buffer at once and
-       a later operation reads the row in entry 13 for its class. Rule 2
-       stops issue with six rows in the buffer, and the eleven writes still
-       to come would all have to be new rows in banks that stay busy; no
-       case builds that
-   * - the look-ahead of the class round robin inverted for one class where
-       the stay-joined decision uses it (control logic)
-     - not analysed further; the control draw is above its bar
-   * - entry 11 of the group buffer always taken as filling (control logic)
-     - it changes only a partial row in entry 11, which needs twelve rows in
-       the group buffer at once; not analysed further, since the control
-       draw is above its bar
 
 On the frozen RTL the bars were met with 26 and 15 (run ci-24283b7). The
 directed run catches most of the mutants that the other runs miss: the flow

@@ -91,7 +91,7 @@ diff -ruN a/tb/wqm_tb.sv b/tb/wqm_tb.sv
 diff -ruN a/tb/wqm_tb_directed.svh b/tb/wqm_tb_directed.svh
 --- a/tb/wqm_tb_directed.svh
 +++ b/tb/wqm_tb_directed.svh
-@@ -520,4 +520,5 @@
+@@ -621,4 +621,5 @@
        class_from_buffer(spacing);
      ready_link_merge();
      test_lane();

@@ -498,6 +498,104 @@
     restore_masks();
   endtask
 
+  // Group 486 of class 1 is filled by an add-work and emptied by a get-work of a context with every
+  // class in its mask, on alternate edges, while a CLASS write sets its class to 1 again. The write
+  // takes the group's bank, so the port lane's candidate of that cycle waits one cycle. When that
+  // candidate is an add-work, it issues in the cycle after the write and its P2 takes the group row from
+  // the completion lane's P3 row, and the get-work on the next edge must find the group that joins
+  // class 1. Which of the two kinds waits depends on the phase of the stream against the write, so the
+  // case runs with both phases.
+  task automatic class_write_beside_join(int phase);
+    int id;
+    int from;
+    string what;
+    what = $sformatf("add-work beside a CLASS write of its empty group (phase %0d)", phase);
+    fresh_core(what);
+    set_class(486, 1);
+    wait_quiet(what);
+    id = reg_next_id++;
+    reg_queue.push_back('{write: 1, addr: REG_CLASS + 16'd486, data: 1, id: id});
+    while (!(reg_req || (reg_state == REG_ANNOUNCE && reg_lead <= 1)))
+      tick(1);
+    from = cyc + 1 + phase;
+    for (int k = 0; k < 16; k++) begin
+      void'(queue_add(0, 486, 0, UNTAGGED, from + 2 * k));
+      queue_get(k, from + 2 * k + 1);
+    end
+    wait_access(id, what);
+    wait_quiet(what);
+    release_each(0, 16, what);
+    wait_quiet(what);
+  endtask
+
+  // Both lanes write new group rows in the same cycles, so the group buffer reaches entry 13. Contexts
+  // 0, 2, 4 and 6 hold the ordered heads of flows 500 to 503, each with a released entry and then parked
+  // atomic work behind it, and release them on consecutive edges. Each release makes a leave completion
+  // and then a join completion, which adds a parked entry's group (1066 on, bank 2) to one of classes 10
+  // to 13 behind its listed group (1010 on, bank 2). Add-works into the empty groups 1065 on (bank 1)
+  // of classes 1 to 6, each behind a listed group of bank 1, are taken on consecutive edges from six
+  // edges after the first release. Banks 1 and 2 are read in every cycle, so no row retires until rule 2
+  // stops issue, and the ready links of groups 1026 and 1034 wait in entries 11 and 13 as partial rows.
+  // A get-work of context 40 (class 13 alone) then empties group 1034, and an add-work refills it two
+  // edges later, while the group's whole row is in entry 13. The add-work to group 1042 between them
+  // keeps bank 2 read. Group 1034 must join class 13 again, behind the parked entry's group 1090.
+  task automatic group_buffer_lanes();
+    int head[4];
+    int parked[4];
+    int refill;
+    int at;
+    string what;
+    what = "group rows of both lanes past entry 13 of the group buffer";
+    fresh_core(what);
+    for (int i = 0; i < 6; i++) begin
+      set_class(1009 + 8 * i, 1 + i);
+      set_class(1065 + 8 * i, 1 + i);
+    end
+    for (int i = 0; i < 4; i++) begin
+      set_class(1010 + 8 * i, 10 + i);
+      set_class(1066 + 8 * i, 10 + i);
+    end
+    set_mask(40, 32'h2000);
+    for (int i = 0; i < 4; i++) begin
+      head[i] = queue_add(0, 1100, tag_for_flow(500 + i, 22'(i)), ORDERED, 0);
+      void'(queue_add(0, 1100, tag_for_flow(500 + i, 22'(i + 4)), ORDERED, 0));
+    end
+    wait_quiet(what);
+    hold_each(0, 8, what);
+    for (int i = 0; i < 4; i++) begin
+      if (holder_of(head[i]) != 2 * i)
+        fail($sformatf("%s: context %0d does not hold the head of flow %0d", what, 2 * i, 500 + i));
+      tag_expect(2 * i + 1, OP_RELEASE, 0, 0, 0, 1, what);
+    end
+    for (int i = 0; i < 4; i++)
+      parked[i] = queue_add(0, 1066 + 8 * i, tag_for_flow(500 + i, 22'(i + 8)), ATOMIC, 0);
+    for (int i = 0; i < 6; i++)
+      void'(queue_add(0, 1009 + 8 * i, 0, UNTAGGED, 0));
+    for (int i = 0; i < 4; i++)
+      void'(queue_add(0, 1010 + 8 * i, 0, UNTAGGED, 0));
+    wait_quiet(what);
+    tick(8);
+
+    at = cyc + 4;
+    for (int i = 0; i < 4; i++)
+      queue_tag(2 * i, OP_RELEASE, 0, 0, 0, 0, at + i);
+    for (int i = 0; i < 6; i++)
+      void'(queue_add(0, 1065 + 8 * i, 0, UNTAGGED, at + 6 + i));
+    queue_get(40, at + 12);
+    void'(queue_add(0, 1042, 0, UNTAGGED, at + 13));
+    refill = queue_add(0, 1034, 0, UNTAGGED, at + 14);
+    wait_quiet(what);
+
+    tag_expect(40, OP_RELEASE, 0, 0, 0, 1, what);
+    get_expect(40, STATUS_WORK, parked[3], what);
+    tag_expect(40, OP_RELEASE, 0, 0, 0, 1, what);
+    get_expect(40, STATUS_WORK, refill, $sformatf("%s: group 1034 refilled on class 13", what));
+    hold_each(8, 19, what);
+    release_each(0, CONTEXTS, what);
+    wait_quiet(what);
+    restore_masks();
+  endtask
+
   task automatic test_directed();
     manual(0, CONTEXTS - 1);
 
@@ -513,9 +611,12 @@
     class_move_stall();
     group_buffer_burst(8, 0);
     group_buffer_burst(12, 6);
+    group_buffer_lanes();
     completion_burst();
     released_blocks();
     free_map_return();
+    for (int phase = 0; phase < 2; phase++)
+      class_write_beside_join(phase);
     for (int spacing = 0; spacing < 3; spacing++)
       class_from_buffer(spacing);
     ready_link_merge();
