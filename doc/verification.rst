@@ -809,9 +809,11 @@ Mutants
 -------
 
 On the RTL with the completion lane, the sign-off draw of 30 mutants over
-all modules and 20 in control logic gives 27 and 18 caught, against bars of
-26 and 14, so the mutants check passes (``make function``, in
-``build/signoff/wqm.function``). The command did not try the survivors for
+all modules and 20 in control logic gives 28 and 19 caught, against bars of
+26 and 14, so the mutants check passes. These counts come from ``signoff run``
+with ``--only bench,coverage,mutants`` on both revisions with the bench of
+commit d55ee92 (run function-d55ee92); the release runs 19 and 20, with the
+bench before the last two cases below, gave 27 and 18. The command did not try the survivors for
 differences that no output uses, because the design is too large for that
 analysis, so every survivor counts.
 
@@ -855,17 +857,10 @@ and three in control logic. Each new check or case catches these:
        completion lane's P3 row
      - the add-work beside a CLASS write of its empty group (directed run):
        in phase 0 the get-work after the add-work finds no work
-   * - in control logic, entry 11 of the group buffer always taken as
-       filling
-     - group rows of both lanes: the ready link of group 1026 in entry 11
-       is written to the macro at once over the other fields of the bank's
-       last read, and the get-work that should take the entry of group
-       1026 gets one of group 1065
 
-These three were each applied by hand to a copy of the RTL, and the directed
-run fails with each of them and passes without, on both revisions. The mutants
-check itself was not run again with these cases. Two survivors are left, both
-in the draw over all modules.
+Run function-d55ee92 confirms the last two as caught on both revisions. Three
+survivors are left, two in the draw over all modules and one in control
+logic.
 
 Neither of the two new cases checks from the ports that it reached the state
 it aims at (entries 11 and 13 of the group buffer filled, or the add-work
@@ -899,6 +894,21 @@ checked again with these mutants after any such change.
        command's bench cannot carry that check (Checks), and its mutants
        check simulates a flattened netlist in which the read register of
        the model has no name
+   * - entry 11 of the group buffer taken as filling where its merged data
+       is formed (control logic)
+     - the mutant changes only the data that entry 11 offers while it is
+       not filling, which then takes the bank's read data in the fields
+       that the entry does not hold. Those bits are never held: a write to
+       the macro takes only a complete entry, whose data the merge leaves
+       as it is, a lookup masks the stored data by the held fields, and a
+       later fill replaces the unheld fields. This was reasoned from the
+       RTL and not proved. The group-rows case catches the stronger form in
+       which the whole fill step of entry 11 is forced (its fields too): the
+       ready link of group 1026 is then written to the macro at once over
+       the other fields of the bank's last read, and a get-work that should
+       take the entry of group 1026 gets one of group 1065. That form was
+       applied by hand to a copy of the RTL; the sign-off draw changes only
+       the data
 
 On the frozen RTL the bars were met with 26 and 15 (run ci-24283b7). The
 directed run catches most of the mutants that the other runs miss: the flow

@@ -453,6 +453,17 @@ passed lock, placement, exceptions, constrained and sdc in 1,290 s (over
 CI's aim of 20 minutes on its own, at two threads on a shared machine), and
 the floorplan check passed all eight of its items with the starting
 utilization of 60.42% under the ceiling of 61%.
+Runs function-d55ee92 and gatesim-d55ee92 check the bench of commit
+d55ee92, which adds two directed cases. The first is ``signoff run`` with
+``--only bench,coverage,mutants`` for each revision, from a worktree equal
+to that commit in its RTL, bench, patches and flow: both levels pass 12 of
+12 runs (62 s and 66 s together, with the two runs side by side), coverage
+100% of lines and branches, and mutants 28 of 30 and 19 of 20 (survivors 5,
+16 and 103). The second is ``signoff run`` with ``--only gatesim`` for each
+revision on the layouts of run 20 with that bench: 24 of 24 on both. Run
+ci-d55ee92 is ``.ci/run`` with an empty home on a clean checkout of commit
+d55ee92: seven steps passed in about 13 minutes (function 607 s, placement
+183 s, early sign-off 595 s).
 Run 20 is ``make signoff-eco TOOL_THREADS=4 ECO_SIGNOFF_FLAGS="--release
 -j 8"`` from a clean checkout of commit 46c5c7f into an empty build folder,
 the quick-return revision's run at the release bars: SIGNOFF PASS, record
