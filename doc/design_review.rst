@@ -762,3 +762,55 @@ operations in flight.
        ``u_ts_port.g_quick.capture_quick``, and every other register keeps
        its name. The revision's bench passes its twelve runs on the changed
        patch.
+
+Defects found at the ports
+--------------------------
+
+Two defects of the released RTL were found from the ports, after both
+revisions had been signed off. Both were mended in the RTL of both
+revisions, which were then laid out and signed off again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - Context 7, whose last work was in flow *L0*, sends a get-work two
+       cycles after a release of the head of flow *F* (*L0*\ [1:0] equal
+       to *F*\ [1:0]) and, two cycles later and before the response, a
+       switch of the untagged entry *e* that it gets to *F*. Judged on the
+       context's old flow while it waited for its own context, the switch
+       pre-read and held row *F*. At issue it left no flow, took *F* from
+       the held row, and left *F*'s bank out of rule 5, so a leave
+       completion of *F* issued beside it and its P2 write of row *F* was
+       merged last. The switch's new tail was lost: an atomic switch was
+       never granted, and an ordered *e* never left *F* (FREE 1,023 when
+       drained). A second switch sent before the grant of a first switch
+       to another flow bank met the same fault.
+     - high
+     - A lane issues from its held row only if bank rule 3 applies to its
+       candidate in the cycle of issue, so that its own read of the old
+       flow covers the bank. Otherwise the new flow is read at issue and
+       its bank takes part in rule 5. The pipeline chapter states it under
+       Bank rule.
+     - Bench run ``early_requests``: both forms, each with an atomic and an
+       ordered switch, fail on the RTL before the fix and pass after it.
+   * - D2
+     - With ``NUM_CLASSES`` at 40, a CLASS write puts group 77 in class 38
+       and a MASK write of 0xFFFFFFFF for context 3 clears classes 32 and
+       up, so context 3's get-work finds no work. Once every mask had been
+       written, no context could take work of classes 32 to 39 until a
+       core reset.
+     - medium
+     - A second mask word, MASK_HIGH, holds classes 32 and up, and a write
+       of either word keeps the other word's classes. The interface's
+       register table and the register chapter give it.
+     - Make target ``bench-classes40`` (CI step ``classes40``): the bench
+       built at 40 classes runs ``classes40``, which fails on the RTL
+       before the fix and passes after it. Model test
+       ``test_mask_high_word_holds_classes_above_31``.

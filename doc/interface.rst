@@ -613,9 +613,16 @@ valid on ``reg_rdata`` while ``reg_ack`` is high. The requester then lowers
    * - 0x0100 to 0x012F
      - MASK[c]
      - R/W
-     - class mask of context c, bits ``NUM_CLASSES-1``:0; all ones after a
-       core reset. One word holds at most 32 classes, so a revision with
-       more than 32 classes needs a second mask word
+     - classes 31:0 of context c's mask (bits ``NUM_CLASSES-1``:0 with 32
+       classes or fewer); all ones after a core reset. A write leaves
+       classes 32 and up as they were
+   * - 0x0140 to 0x016F
+     - MASK_HIGH[c]
+     - R/W
+     - classes ``NUM_CLASSES-1`` to 32 of context c's mask, in bits
+       ``NUM_CLASSES-33``:0; all ones after a core reset. A write leaves
+       classes 31:0 as they were. With 32 classes or fewer it reads zero
+       and ignores writes
    * - 0x1000 to 0x17FF
      - CLASS[g]
      - R/W

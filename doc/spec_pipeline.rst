@@ -306,8 +306,9 @@ paths above, as a single lane would.
 
 Rule 5 of the bank rule keeps the two operations of one cycle from both
 reading one row, since a row lies in one bank. A flow row that a lane holds
-from a pre-read is covered too, because rule 3 applies only when that lane's
-own read of *L* uses the same bank in the cycle of issue. Rule 5 does not
+from a pre-read is covered too, because a lane uses its held row only when
+rule 3 applies in the cycle of issue, so that its own read of *L* takes the
+same bank. Rule 5 does not
 keep one lane from writing a row that the other reads, because two kinds of
 write are made without a read of their row: the links fields of an old tail
 and the ready link of a class tail. The operations of one cycle can still
@@ -401,7 +402,10 @@ A candidate issues unless one of the following holds.
    candidate, which can issue from the next cycle on.
    Each lane has its own held row. It keeps the row while the same operation
    stays its candidate, and every write of that row that enters the flow
-   buffer meanwhile is applied to the held row as well.
+   buffer meanwhile is applied to the held row as well. The candidate issues
+   from the held row only if this rule still applies to it in the cycle of
+   issue. Otherwise it reads row *J* at issue like any other candidate, and
+   that read takes part in rule 5.
 4. The candidate leaves a flow, and the get-work in P2 pops entry *h* with
    *h*\ [1:0] equal to *e*\ [1:0]. When the candidate is a completion with
    precedence, a get-work in the port lane that passes its context check
@@ -424,7 +428,10 @@ except during initialization and under rule 2. It does so also while a class
 move holds issue, while rule 6 holds it, and while a tag-switch request waits
 for its own context (see Issue). These reads take part in rule 5 as if the
 candidate issued, and a pre-read row whose bank the lane gets is held as
-under rule 3.
+under rule 3. A tag-switch request that waits for its own context is judged
+on the context's flow, type and entry as they stand in each cycle, which the
+older operation can still change. Its pre-read of *J* can therefore be made
+on the old flow, and the held row is then not used at issue.
 
 Whether a cycle counts in CONFLICTS is decided by the first hold in the
 table below that applies to the port lane's candidate, even when a buffer is

@@ -51,8 +51,9 @@ An access runs through these steps.
    its own registers. From then on the access no longer depends on the
    bridge.
 #. In the next cycle the csr decodes the address. A read of ID, STATUS,
-   CONTROL, a counter, MASK or an unused address loads ``core_rdata``. A MASK
-   write gives a one-cycle ``mask_write`` to the context table, and a CONTROL
+   CONTROL, a counter, MASK, MASK_HIGH or an unused address loads
+   ``core_rdata``. A MASK or MASK_HIGH write gives a one-cycle
+   ``mask_write`` to the context table, and a CONTROL
    write with bit 1 set copies the counters. A CLASS access raises
    ``class_op_valid``, holds it until ``class_op_taken``, and finishes at
    ``class_op_done``, whose ``class_op_read_data`` a read loads into
@@ -82,7 +83,7 @@ synchronizers.
 
    * - Event
      - ``reg_clk`` edges after the edge that takes the access
-   * - ``reg_ack`` rises, register and MASK accesses
+   * - ``reg_ack`` rises, register, MASK and MASK_HIGH accesses
      - 3
    * - ``reg_ack`` rises, CLASS accesses
      - 4, or up to 6 when the operation waits for a completion in its lane
@@ -237,8 +238,12 @@ after it.
 A snapshot copies the counter values from before the cycle in which it is
 taken, so events of that cycle show at the next snapshot.
 
-MASK is a 32-bit register. With ``NUM_CLASSES`` above 32, a MASK write clears
-mask bits 32 and up, and a read returns bits 31:0.
+A context's mask of ``NUM_CLASSES`` bits is one row of flops in the
+context table, written whole. MASK holds classes 31:0 and MASK_HIGH the
+classes from 32 up, so the csr forms the written row from the written word
+and the context's row as read in the same cycle, and a write of one word
+leaves the other word's classes as they were. With ``NUM_CLASSES`` of 32 or
+fewer, MASK_HIGH reads 0 and a write to it gives no ``mask_write``.
 
 Clock gates
 ~~~~~~~~~~~

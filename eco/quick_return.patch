@@ -109,7 +109,7 @@ diff -ru a/wqm_csr.sv b/wqm_csr.sv
  );
  
    localparam logic [31:0] ID_VALUE = 32'h57514D01;
-@@ -207,6 +210,15 @@
+@@ -214,6 +217,15 @@
      counter_read[NUM_COUNTERS] = {21'd0, free_copy};
    end
  
@@ -125,7 +125,7 @@ diff -ru a/wqm_csr.sv b/wqm_csr.sv
    // read multiplexer
    assign status_value = {18'd0, 6'(NUM_CLASSES), 7'd0, init_done};
  
-@@ -216,6 +228,8 @@
+@@ -223,6 +235,8 @@
        read_value = ID_VALUE;
      if (status_hit)
        read_value = status_value;
@@ -133,7 +133,7 @@ diff -ru a/wqm_csr.sv b/wqm_csr.sv
 +      read_value = {31'd0, quick_enable};
      if (counter_hit)
        read_value = counter_read[access_addr[3:0]];
-     if (mask_hit)
+     if (mask_hit | mask_high_hit)
 diff -ru a/wqm_group.sv b/wqm_group.sv
 --- a/wqm_group.sv
 +++ b/wqm_group.sv
@@ -212,7 +212,7 @@ diff -ru a/wqm_issue.sv b/wqm_issue.sv
  
    // completion queue
    done_t [DONE_DEPTH-1:0] done_queue;
-@@ -303,6 +306,7 @@
+@@ -307,6 +310,7 @@
    always_comb begin
      logic static_ok;
      port_op = '0;
@@ -220,7 +220,7 @@ diff -ru a/wqm_issue.sv b/wqm_issue.sv
      port_op.valid = port_found;
      static_ok = (switch_port_ctx < CONTEXT_BITS'(NUM_CONTEXTS)) & (switch_port_op != 2'd3)
                & ~((switch_port_op == TS_SWITCH) & (switch_port_type == 2'd3));
-@@ -338,6 +342,7 @@
+@@ -342,6 +346,7 @@
            end
            TS_DESCHEDULE: begin
              port_op.kind = OP_DESCHEDULE;
@@ -228,7 +228,7 @@ diff -ru a/wqm_issue.sv b/wqm_issue.sv
            end
            TS_RELEASE: begin
              port_op.kind = OP_RELEASE;
-@@ -756,6 +761,15 @@
+@@ -769,6 +774,15 @@
      end
    end
  

@@ -5,7 +5,7 @@ import pytest
 from wqm_model import (
     ATOMIC, DESCHEDULE, HOLDING, IDLE, NO_WORK, NUM_CONTEXTS, NUM_ENTRIES, ORDERED, PARKED,
     QUEUED, REFUSED, RELEASE, RELEASED, SWITCH, UNTAGGED, WAIT_HEAD, WAIT_LEAVE, WORK,
-    COUNTER_BASE, COUNTER_NAMES, REG_CLASS, REG_CONTROL, REG_ID, REG_MASK, REG_STATUS,
+    COUNTER_BASE, COUNTER_NAMES, REG_CLASS, REG_CONTROL, REG_ID, REG_MASK, REG_MASK_HIGH, REG_STATUS,
     WqmModel, flow_hash, make_descriptor, split_descriptor,
 )
 
@@ -478,6 +478,22 @@ def test_registers():
     assert model.reg_read(COUNTER_BASE + COUNTER_NAMES.index("adds")) == 0
     assert counter(model, "adds") == 1
     assert counter(model, "issued") == 3
+
+
+def test_mask_high_word_holds_classes_above_31():
+    model = WqmModel(num_classes=40)
+    model.reg_write(REG_CLASS + 77, 38)
+    entry = add(model, 0, UNTAGGED, 77)
+    model.reg_write(REG_MASK + 3, 0xFFFFFFFF)
+    assert model.reg_read(REG_MASK_HIGH + 3) == 0xFF
+    assert get(model, 3) == entry
+    model.reg_write(REG_MASK_HIGH + 4, 0x3F)
+    assert model.reg_read(REG_MASK_HIGH + 4) == 0x3F
+    assert model.reg_read(REG_MASK + 4) == 0xFFFFFFFF
+    small = WqmModel(num_classes=20)
+    small.reg_write(REG_MASK_HIGH + 3, 0xFFFFFFFF)
+    assert small.reg_read(REG_MASK_HIGH + 3) == 0
+    assert small.reg_read(REG_MASK + 3) == (1 << 20) - 1
 
 
 def test_quick_return_revision_inserts_at_the_group_head():

@@ -36,6 +36,7 @@ REG_ID = 0x0000
 REG_STATUS = 0x0001
 REG_CONTROL = 0x0002
 REG_MASK = 0x0100
+REG_MASK_HIGH = 0x0140
 REG_CLASS = 0x1000
 ID_VALUE = 0x57514D01
 
@@ -369,8 +370,12 @@ class WqmModel:
 
     # register port
 
-    def write_mask(self, context_index, mask):
-        self.contexts[context_index].mask = mask & ((1 << self.num_classes) - 1)
+    def write_mask(self, context_index, mask, word=0):
+        """Word 0 is MASK (classes 31:0) and word 1 MASK_HIGH (classes 32 and up)."""
+        context = self.contexts[context_index]
+        shift = 32 * word
+        kept = context.mask & ~(0xFFFFFFFF << shift)
+        context.mask = (kept | ((mask & 0xFFFFFFFF) << shift)) & ((1 << self.num_classes) - 1)
 
     def write_class(self, group, cls):
         # a class out of range never reaches the pipeline and does not count
@@ -402,6 +407,8 @@ class WqmModel:
                 self.quick_enable = data & 1
         elif REG_MASK <= address < REG_MASK + NUM_CONTEXTS:
             self.write_mask(address - REG_MASK, data)
+        elif REG_MASK_HIGH <= address < REG_MASK_HIGH + NUM_CONTEXTS:
+            self.write_mask(address - REG_MASK_HIGH, data, word=1)
         elif REG_CLASS <= address < REG_CLASS + NUM_GROUPS:
             self.write_class(address - REG_CLASS, data)
 
@@ -419,7 +426,9 @@ class WqmModel:
                 return None
             return self.snapshot[name]
         if REG_MASK <= address < REG_MASK + NUM_CONTEXTS:
-            return self.contexts[address - REG_MASK].mask
+            return self.contexts[address - REG_MASK].mask & 0xFFFFFFFF
+        if REG_MASK_HIGH <= address < REG_MASK_HIGH + NUM_CONTEXTS:
+            return self.contexts[address - REG_MASK_HIGH].mask >> 32
         if REG_CLASS <= address < REG_CLASS + NUM_GROUPS:
             return self.read_class(address - REG_CLASS)
         return 0

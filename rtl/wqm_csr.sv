@@ -67,6 +67,7 @@ module wqm_csr #(
   logic control_hit;
   logic counter_hit;
   logic mask_hit;
+  logic mask_high_hit;
   logic class_hit;
   logic class_legal;
   logic class_start;
@@ -116,6 +117,7 @@ module wqm_csr #(
   assign control_hit = access_addr == 16'h0002;
   assign counter_hit = access_addr[15:4] == 12'h001;
   assign mask_hit = (access_addr[15:6] == 10'h004) & (access_addr[5:0] < 6'd48);
+  assign mask_high_hit = (access_addr[15:6] == 10'h005) & (access_addr[5:0] < 6'd48);
   assign class_hit = access_addr[15:11] == 5'b00010;
   assign class_legal = access_wdata < 32'(NUM_CLASSES);
   assign class_start = class_hit & (~access_write | class_legal);
@@ -184,19 +186,24 @@ module wqm_csr #(
   assign class_op_class = access_wdata[5:0];
 
   // class masks
-  assign mask_write = (state == STATE_ACCESS) & access_write & mask_hit;
+  // MASK holds classes 31:0 and MASK_HIGH the classes above, so a write of
+  // either word keeps the other word's classes from the context's row
+  assign mask_write = (state == STATE_ACCESS) & access_write & (mask_hit | (mask_high_hit & (NUM_CLASSES > 32)));
   assign mask_context = access_addr[5:0];
 
   always_comb begin
-    mask_data = '0;
-    for (int i = 0; i < NUM_CLASSES && i < 32; i++)
-      mask_data[i] = access_wdata[i];
+    for (int i = 0; i < NUM_CLASSES; i++)
+      if (i < 32)
+        mask_data[i] = ((NUM_CLASSES > 32) & ~mask_hit) ? mask_read_data[i] : access_wdata[i];
+      else
+        mask_data[i] = mask_hit ? mask_read_data[i] : access_wdata[i % 32];
   end
 
   always_comb begin
     mask_read_value = '0;
-    for (int i = 0; i < NUM_CLASSES && i < 32; i++)
-      mask_read_value[i] = mask_read_data[i];
+    for (int i = 0; i < NUM_CLASSES; i++)
+      if ((i < 32) ? mask_hit : mask_high_hit)
+        mask_read_value[i % 32] = mask_read_data[i];
   end
 
   // counter copies by address, FREE at 0x001B and zeros above
@@ -218,7 +225,7 @@ module wqm_csr #(
       read_value = status_value;
     if (counter_hit)
       read_value = counter_read[access_addr[3:0]];
-    if (mask_hit)
+    if (mask_hit | mask_high_hit)
       read_value = mask_read_value;
   end
 

@@ -194,6 +194,8 @@ module wqm_issue
   logic [FLOW_BITS-1:0] switch_enter_flow;
   logic switch_same;
   logic switch_held;
+  logic switch_shared_bank;
+  logic switch_use_held;
   logic switch_split;
   logic switch_preread;
   logic [3:0] port_shares;
@@ -218,6 +220,8 @@ module wqm_issue
   logic done_enter;
   logic done_same;
   logic done_held;
+  logic done_shared_bank;
+  logic done_use_held;
   logic done_preread;
   logic done_links_stall;
   logic done_bank_lost;
@@ -382,9 +386,16 @@ module wqm_issue
   assign switch_enter_flow = flow_hash(switch_port_tag);
   assign switch_same = switch_flow == switch_enter_flow;
   assign switch_held = held_valid[LANE_PORT] & (held_flow[LANE_PORT] == switch_enter_flow);
-  assign switch_split = switch_leave & switch_enter & ~switch_same & (switch_flow[1:0] == switch_enter_flow[1:0])
-                      & ~switch_held;
+  assign switch_shared_bank = switch_leave & switch_enter & ~switch_same
+                            & (switch_flow[1:0] == switch_enter_flow[1:0]);
+  assign switch_split = switch_shared_bank & ~switch_held;
   assign switch_preread = from_switch & switch_split;
+
+  // A row held while the request waited for its own context was judged on
+  // the context's old flow. It is used only if the switch still leaves a
+  // flow in the new flow's bank, whose read then covers that bank in the
+  // lanes' conflict check; otherwise the new flow is read again at issue.
+  assign switch_use_held = switch_held & switch_shared_bank;
 
   // a tag-switch request waits until its context's older operation has
   // settled and its context's grant has left
@@ -452,7 +463,9 @@ module wqm_issue
   assign done_enter = from_queue & done_candidate.enter;
   assign done_same = done_head.flow == done_flow;
   assign done_held = held_valid[LANE_DONE] & (held_flow[LANE_DONE] == done_flow);
-  assign done_preread = done_leave & done_enter & ~done_same & (done_head.flow[1:0] == done_flow[1:0]) & ~done_held;
+  assign done_shared_bank = done_leave & done_enter & ~done_same & (done_head.flow[1:0] == done_flow[1:0]);
+  assign done_preread = done_shared_bank & ~done_held;
+  assign done_use_held = done_held & done_shared_bank;
 
   // a write buffer above its limit holds both lanes and their reads until it drains
   assign buffer_stall = (group_occupancy > 5'(GROUP_LIMIT)) | (flow_occupancy > 4'(FLOW_LIMIT))
@@ -483,7 +496,7 @@ module wqm_issue
 
   assign group_read[LANE_PORT] = port_present & port_group_read;
   assign group_bank[LANE_PORT] = port_group_bank;
-  assign issue_held[LANE_PORT] = from_switch & switch_enter & switch_held;
+  assign issue_held[LANE_PORT] = from_switch & switch_enter & switch_use_held;
   assign flow_read_leave[LANE_PORT] = port_present & port_candidate.accepted & port_candidate.leave & ~switch_preread;
   assign flow_read_enter[LANE_PORT] = port_present & port_candidate.accepted & port_candidate.enter
                                     & ~issue_held[LANE_PORT]
@@ -497,9 +510,9 @@ module wqm_issue
   assign done_present = done_valid & ~init_active & ~buffer_stall;
   assign group_read[LANE_DONE] = done_present & (~from_queue | (done_head.kind == DONE_QUEUE));
   assign group_bank[LANE_DONE] = 8'd1 << done_candidate.group[2:0];
-  assign issue_held[LANE_DONE] = done_enter & done_held;
+  assign issue_held[LANE_DONE] = done_enter & done_use_held;
   assign flow_read_leave[LANE_DONE] = done_present & done_leave & ~done_preread;
-  assign flow_read_enter[LANE_DONE] = done_present & done_enter & ~done_held & ~done_same;
+  assign flow_read_enter[LANE_DONE] = done_present & done_enter & ~done_use_held & ~done_same;
   assign links_read[LANE_DONE] = flow_read_leave[LANE_DONE];
 
   assign done_group_banks = {8{group_read[LANE_DONE]}} & group_bank[LANE_DONE];
@@ -519,7 +532,7 @@ module wqm_issue
     port_shares[PORT_TS] = (switch_accepted & (switch_port_op == TS_DESCHEDULE) & done_group_banks[switch_port_group[2:0]])
                          | (switch_leave & ~switch_split
                             & (done_flow_banks[switch_flow[1:0]] | done_links_banks[switch_entry[1:0]]))
-                         | (switch_enter & ~switch_held & ~(switch_leave & switch_same)
+                         | (switch_enter & ~switch_use_held & ~(switch_leave & switch_same)
                             & done_flow_banks[switch_enter_flow[1:0]]);
   end
 
