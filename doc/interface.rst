@@ -127,8 +127,8 @@ of ``clk``. The register port is on ``reg_clk``, which is asynchronous to
 A request port transfers on a ``clk`` edge at which both valid and ready are
 high. Ready does not depend on valid in the same cycle. A requester may
 raise valid while ready is low, and must then hold the request stable until
-it transfers. Responses and grants have no ready: a context has at most one
-request outstanding, and the engines always take them.
+it transfers. Responses and grants have no ready: each request gets at most
+one response or grant, and the engines always take them.
 
 Descriptor
 ----------
@@ -215,8 +215,9 @@ Contexts
 --------
 
 Each of the 48 contexts is idle, holding one entry, or waiting for a
-switch to complete. A context has at most one request outstanding on the
-get-work and tag-switch ports together.
+switch to complete. A context sends its next request only after its
+previous request has transferred. It need not wait for the response or
+grant.
 
 A request is judged on the state of its context when it issues, not when
 its response or grant leaves. A get-work that finds work makes its context

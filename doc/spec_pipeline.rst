@@ -630,8 +630,8 @@ the completion lane's own, the completion lane's successor grant. The first
 goes to grant lane 0 and the second to grant lane 1 at the end of the cycle,
 and the others set their contexts' flags. In a cycle that starts with the
 backlog not empty, the grant lanes carry the first two flagged contexts in
-round-robin order, starting after the context last sent from the backlog
-(context 47 after a reset) and counting up with wrap-around, lane 0 first.
+round-robin order, starting after the later, in that order, of the
+contexts last sent from the backlog (context 47 after a reset) and counting up with wrap-around, lane 0 first.
 Every grant owed in such a cycle sets its flag.
 
 A context owes at most one grant at a time, because its tag-switch requests

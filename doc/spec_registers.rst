@@ -86,7 +86,7 @@ synchronizers.
    * - ``reg_ack`` rises, register, MASK and MASK_HIGH accesses
      - 3
    * - ``reg_ack`` rises, CLASS accesses
-     - 4, or up to 6 when the operation waits for a completion in its lane
+     - 3, or up to 5 when the operation waits for a completion in its lane
        (at most 11 ``clk`` cycles), and more while a write buffer is above
        its limit or the write moves a group
    * - ``reg_ack`` falls, with ``reg_req`` lowered right after ``reg_ack``
