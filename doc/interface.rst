@@ -615,15 +615,15 @@ valid on ``reg_rdata`` while ``reg_ack`` is high. The requester then lowers
      - MASK[c]
      - R/W
      - classes 31:0 of context c's mask (bits ``NUM_CLASSES-1``:0 with 32
-       classes or fewer); all ones after a core reset. A write leaves
+       classes or fewer); every class set after a core reset. A write leaves
        classes 32 and up as they were
    * - 0x0140 to 0x016F
      - MASK_HIGH[c]
      - R/W
      - classes ``NUM_CLASSES-1`` to 32 of context c's mask, in bits
-       ``NUM_CLASSES-33``:0; all ones after a core reset. A write leaves
-       classes 31:0 as they were. With 32 classes or fewer it reads zero
-       and ignores writes
+       ``NUM_CLASSES-33``:0; every class set after a core reset. A write
+       leaves classes 31:0 as they were. With 32 classes or fewer it reads
+       zero and ignores writes
    * - 0x1000 to 0x17FF
      - CLASS[g]
      - R/W
@@ -634,6 +634,8 @@ valid on ``reg_rdata`` while ``reg_ack`` is high. The requester then lowers
 
 Counters are 32 bits, wrap, and clear on a core reset. They read the value
 copied by the last snapshot. Other addresses read zero and ignore writes.
+Bits of MASK and MASK_HIGH above the last class read zero and are ignored on
+write.
 A class read or write goes through the pipeline as a register operation, so
 it is ordered with port operations in the way that completions are.
 

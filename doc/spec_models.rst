@@ -19,7 +19,7 @@ them between port operations, which covers every order that the interface
 chapter leaves free. It keeps the entries with lowest-first allocation, the
 group, flow and ready lists, the round-robin pointer, the class move of a
 CLASS write, the context table, the grants, the refused cases, and the
-registers MASK, CLASS, CONTROL and the counters with their snapshot. CYCLES
+registers MASK, MASK_HIGH, CLASS, CONTROL and the counters with their snapshot. CYCLES
 and CONFLICTS depend on timing, which the model does not keep, and read as no
 value. An add-work that finds no free entry returns no result and leaves the
 caller to issue it later. The constructor option ``quick_return`` gives the
@@ -162,6 +162,10 @@ retires, the bypass of buffered fields over macro data, the direct paths of
 the group table, the class and context tables, the completion queue with the
 age of its head and its precedence, the grant backlog with its round-robin
 pointer, and bank rules 2 to 6 with a held flow row for each lane.
+A context is offered a request only once the response or grant of its
+previous one has left, so the model has no tag-switch request that waits for
+its own context, and no held row made during such a wait. Design review
+case D1 is covered by the bench run ``early_requests`` alone.
 
 Every operation also runs at once, at issue, on a sequential copy of the
 tables, in the order of the lanes: the port operation first, then the

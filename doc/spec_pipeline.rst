@@ -306,9 +306,9 @@ paths above, as a single lane would.
 
 Rule 5 of the bank rule keeps the two operations of one cycle from both
 reading one row, since a row lies in one bank. A flow row that a lane holds
-from a pre-read is covered too, because a lane uses its held row only when
-rule 3 applies in the cycle of issue, so that its own read of *L* takes the
-same bank. Rule 5 does not
+from a pre-read is covered too, because a lane uses its held row only for a
+same-bank switch (rule 3), whose own read of *L* takes the same bank in the
+cycle of issue. Rule 5 does not
 keep one lane from writing a row that the other reads, because two kinds of
 write are made without a read of their row: the links fields of an old tail
 and the ready link of a class tail. The operations of one cycle can still
@@ -395,17 +395,20 @@ A candidate issues unless one of the following holds.
    two banks retire nothing in the cycle. Every other bank that holds a row
    retires one entry, or presents the read of a row with fields missing, by
    the order given under Write buffers.
-3. The candidate leaves flow *L* and enters flow *J*, both in one flow bank
-   (*L*\ [1:0] equal to *J*\ [1:0]) and *L* not equal to *J*, and its lane
-   does not hold row *J* for it. The lane reads row *J* alone in this cycle
-   and holds it, with the buffer's fields over the macro's, for the
-   candidate, which can issue from the next cycle on.
+3. The candidate is a same-bank switch, that is, it leaves flow *L* and
+   enters flow *J*, both in one flow bank (*L*\ [1:0] equal to
+   *J*\ [1:0]) and *L* not equal to *J*, and its lane does not hold row
+   *J* for it. The lane reads row *J* alone in this cycle and holds it,
+   with the buffer's fields over the macro's, for the candidate, which can
+   issue from the next cycle on.
    Each lane has its own held row. It keeps the row while the same operation
    stays its candidate, and every write of that row that enters the flow
-   buffer meanwhile is applied to the held row as well. The candidate issues
-   from the held row only if this rule still applies to it in the cycle of
-   issue. Otherwise it reads row *J* at issue like any other candidate, and
-   that read takes part in rule 5.
+   buffer meanwhile is applied to the held row as well. A same-bank switch
+   whose lane holds row *J* issues from the held row and presents its reads
+   of *L* and of the links row, but no read of *J*. A candidate that enters
+   *J* and is not a same-bank switch in the cycle of issue presents its read
+   of *J* whether or not its lane holds row *J*, and that read takes part in
+   rule 5.
 4. The candidate leaves a flow, and the get-work in P2 pops entry *h* with
    *h*\ [1:0] equal to *e*\ [1:0]. When the candidate is a completion with
    precedence, a get-work in the port lane that passes its context check
@@ -431,7 +434,8 @@ candidate issued, and a pre-read row whose bank the lane gets is held as
 under rule 3. A tag-switch request that waits for its own context is judged
 on the context's flow, type and entry as they stand in each cycle, which the
 older operation can still change. Its pre-read of *J* can therefore be made
-on the old flow, and the held row is then not used at issue.
+on the old flow. The held row is then used at issue only if the request is
+still a same-bank switch on the context's flow in that cycle.
 
 Whether a cycle counts in CONFLICTS is decided by the first hold in the
 table below that applies to the port lane's candidate, even when a buffer is

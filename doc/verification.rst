@@ -1126,8 +1126,9 @@ What the bench does not check
   eight cycles; the bench cannot see whether an older operation waits.
 - A register write cut by a register-port reset is read back and accepted
   as done or not done; it is only written to contexts that carry no traffic.
-- Counter wrap at 32 bits, ``NUM_CLASSES`` other than the RTL's 20 (the bench
-  reads it from STATUS), and mask bits above 31.
+- Counter wrap at 32 bits, and ``NUM_CLASSES`` other than the RTL's 20 (the
+  bench reads it from STATUS) apart from the 40-class runs of
+  ``make bench-classes40``.
 - Entry indices, except where a review case or the directed run builds them
   after a reset.
 - Netlists; sign-off runs these same runs on them.
