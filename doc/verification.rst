@@ -28,6 +28,9 @@ Structure
        included after the runs
    * - ``tb/wqm_tb_lane.svh``
      - the completion-lane cases, which end the directed run
+   * - ``tb/wqm_tb_early.svh``
+     - the early-request cases, tag switches sent before the previous
+       response or grant, which end the directed run
    * - ``tb/wqm_tb_model.sv``
      - the model of the interface rules and the set of outcomes still open
    * - ``tb/wqm_tb_pkg.sv``
@@ -322,10 +325,15 @@ the four-state simulator the runs before the lane's cases took 72 s together.
        13 of the group buffer, completions arising faster than they issue,
        released entries across two blocks of 32 entries, an add-work beside
        a CLASS write of its empty group, a ready link that merges with the
-       P3 row of its group, and the completion-lane cases (below);
-       ``+lane`` runs the last alone
+       P3 row of its group, the completion-lane cases and the early-request
+       cases (below); ``+lane`` and ``+early`` run those alone
      - 48,887
      - 10.2
+   * - ``test=directed +early``
+     - the early-request cases of the directed run alone (below); ``+form``
+       and ``+switch_type`` run one case
+     - 11,479
+     - 0.4 (``make bench``)
 
 The review cases follow the review's failing cases: R1 builds group 40 ending
 at entry 7 with entry 15 behind it in flow 300 and appends entry 12 in flow
@@ -575,6 +583,59 @@ most one completion is being made. The bench takes, at each release, the
 largest such bound over every earlier release *t*\ :sub:`1`, and fails the
 run when it exceeds four. The 300-flow drain of the review run applies the
 same check to its releases of A (*L* = 2).
+
+Early requests
+--------------
+
+A tag-switch request sent before its context's previous response or grant
+waits at issue, and while it waits the context's flow and type are still
+those of the older operation. The early-request cases take such a switch into
+a flow whose head has just been released, so that leave completions of that
+flow run beside it. Each case is built after a core reset and runs once with
+the switch to atomic and once to ordered work. In the table, *r* is the edge
+that takes context 1's release of the head H of the new flow, behind which
+four ordered entries B1 to B4 are released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Timing
+     - Expected
+   * - context 7 last held work of flow 52 and released it; a get-work
+       returns untagged e; a switch of e to flow 48, the flow of H (both in
+       flow bank 0); an ordered add-work X into flow 48 on the packet-input
+       port
+     - get-work at *r* + 2, response at *r* + 6, switch at *r* + 4,
+       add-work at *r* + 5
+     - the ordered switch is granted at *r* + 8; the atomic one at
+       *r* + 14, once B4 has left, since flow 48 keeps its bank from B2 in
+       cycles *r* + 4 to *r* + 6
+   * - context 7 holds ordered e, the only entry of flow 60; switches of e
+       to ordered work of empty flow 57 (flow bank 1), then to flow 56, the
+       flow of H (bank 0, as flow 60)
+     - switches at *r* + 3 and *r* + 4, the second before the first one's
+       grant
+     - the first switch is granted at *r* + 6, the second at *r* + 8
+       (ordered) or *r* + 13 (atomic)
+
+While the later switch waits, it is judged on the context's old flow, which
+shares a bank with its new flow, so it pre-reads the new flow's row under rule
+3 and takes the bank from the leave completion of B2. At issue it leaves no
+flow in that bank, so it reads the row again and keeps the bank, and the
+completion follows it. A row kept from the wait would let both write the
+flow's row in one cycle, and the switched entry would drop out of the flow.
+Every case checks the edges of its transfers, the response and each grant, and
+that the release of H is granted at *r* + 3. Context 7 must get exactly one
+grant per switch, and its release afterwards must be granted. Once every entry
+is released, FREE must read 1,024 and the counters must agree with the model.
+A switch that is not granted by *r* + 60 fails the run, after a release of
+context 7 has shown whether the context is still taken as waiting.
+
+The issue cycles of the leave completions show at the ports only through the
+atomic cases' grants, and only when the switch joins its flow. The ordered
+cases are the same up to the switch's type, and their timing is checked
+through the transfers, the response and the switch's grant.
 
 Stalls
 ------

@@ -5,8 +5,8 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
  BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join("+define+" + d for d in json.load(open("design.json"))["bench"].get("defines", [])))')
  # the macro read checks are bound in here only, since sign-off's bench may not bind into the design
  BENCH_BINDS := tb/wqm_tb_macros.sv
--BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_BINDS) tb/wqm_tb_tests.svh tb/wqm_tb_directed.svh tb/wqm_tb_lane.svh
-+BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_BINDS) tb/wqm_tb_tests.svh tb/wqm_tb_directed.svh tb/wqm_tb_lane.svh tb/wqm_tb_quick.svh
+-BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_BINDS) tb/wqm_tb_tests.svh tb/wqm_tb_directed.svh tb/wqm_tb_lane.svh tb/wqm_tb_early.svh
++BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_BINDS) tb/wqm_tb_tests.svh tb/wqm_tb_directed.svh tb/wqm_tb_lane.svh tb/wqm_tb_early.svh tb/wqm_tb_quick.svh
  BENCH_PERIOD := +period_ns=1.25
  BENCH_PROGRAM := $(BENCH_DIR)/verilator/bench
  BENCH_THREADS := 4
@@ -80,10 +80,10 @@ diff -ruN a/tb/wqm_tb.sv b/tb/wqm_tb.sv
      task automatic reg_expect(bit [15:0] addr, bit [31:0] value, string what);
        bit [31:0] got;
        reg_read_word(addr, got);
-@@ -1252,6 +1270,7 @@
-     `include "wqm_tb_tests.svh"
+@@ -1253,6 +1271,7 @@
      `include "wqm_tb_directed.svh"
      `include "wqm_tb_lane.svh"
+     `include "wqm_tb_early.svh"
 +    `include "wqm_tb_quick.svh"
    endclass
  
@@ -761,10 +761,10 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
      after = cyc;
      for (int i = 0; i < 12; i++)
        reg_read_word(REG_CYCLES + 16'(i), v[i]);
-@@ -312,6 +312,7 @@
-       "reg_reset": test_reg_reset();
+@@ -313,6 +313,7 @@
        "limits": test_limits();
        "directed": test_directed();
+       "early_requests": test_early_requests();
 +      "quick": test_quick();
        default: fail($sformatf("unknown test %s", test_name));
      endcase

@@ -1252,6 +1252,7 @@ module wqm_tb;
     `include "wqm_tb_tests.svh"
     `include "wqm_tb_directed.svh"
     `include "wqm_tb_lane.svh"
+    `include "wqm_tb_early.svh"
   endclass
 
   tb_tests tests;

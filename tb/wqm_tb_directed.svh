@@ -604,6 +604,12 @@
       test_lane();
       return;
     end
+
+    // +early runs the requests sent before a response or grant alone
+    if ($test$plusargs("early")) begin
+      test_early_requests();
+      return;
+    end
     for (int bank = 0; bank < 4; bank++)
       flow_buffer_burst(bank, (bank + 1) % 4);
     links_buffer_burst();
@@ -621,4 +627,5 @@
       class_from_buffer(spacing);
     ready_link_merge();
     test_lane();
+    test_early_requests();
   endtask
