@@ -111,7 +111,7 @@ endif
 # continuous integration, in which every step runs and each failure is
 # counted, and the steps that need the placed design wait for it
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function model-test place eqcheck early floorplan-check vt-share
+CI_STEPS := function classes40 model-test place eqcheck early floorplan-check vt-share
 
 .PHONY: ci
 ci:
@@ -134,6 +134,9 @@ ci-eqcheck:
 
 ci-function ci-model-test ci-place ci-early ci-floorplan-check ci-vt-share:
 	@$(call ci_step,$(@:ci-%=%),$(MAKE) --no-print-directory $(@:ci-%=%))
+
+ci-classes40:
+	@$(call ci_step,classes40,$(MAKE) --no-print-directory bench-classes40)
 
 # $(1) names the step and $(2) runs it, and the result file says pass or fail
 define ci_step

@@ -28,6 +28,8 @@ Structure
        included after the runs
    * - ``tb/wqm_tb_lane.svh``
      - the completion-lane cases, which end the directed run
+   * - ``tb/wqm_tb_classes.svh``
+     - the run of classes 32 to 39, for the build at 40 classes
    * - ``tb/wqm_tb_model.sv``
      - the model of the interface rules and the set of outcomes still open
    * - ``tb/wqm_tb_pkg.sv``
@@ -40,7 +42,7 @@ Structure
        place it, for ``make bench`` and ``make bench-sim`` only
    * - ``tb/bench.mk``
      - ``make bench`` (Verilator), ``make bench-sim`` (four-state
-       simulator), ``make bench-trace``
+       simulator), ``make bench-trace``, ``make bench-classes40``
    * - ``eco/tb_quick_return.patch``
      - the quick-return revision's changes to the bench, applied to a copy of
        ``tb/`` (Quick-return revision, below)
@@ -254,7 +256,7 @@ the four-state simulator the runs before the lane's cases took 72 s together.
    * - ``test=random`` (seeds 1 to 3)
      - eight phases of random mixes: rates, hold times, hot groups and
        flows, a sparse phase for latency, mask and class writes in traffic;
-       seed 2 uses six groups, four flows, mostly atomic work and invalid
+       seeds 1 and 3 use six groups, four flows, mostly atomic work and invalid
        descriptors; seed 3 runs ``reg_clk`` at 9.93 ns
      - 18,738 to 19,023
      - 1.4 to 3.3
@@ -283,7 +285,8 @@ the four-state simulator the runs before the lane's cases took 72 s together.
      - 77,103
      - 6.0
    * - ``test=registers``
-     - ID, STATUS, CONTROL, unused addresses, every MASK, CLASS with values
+     - ID, STATUS, CONTROL, unused addresses, every MASK, MASK_HIGH (which
+       reads 0 and ignores writes at 32 classes or fewer), CLASS with values
        in and out of range, counters holding between snapshots, masks and
        classes changed in traffic, an empty mask
      - 54,919
@@ -451,6 +454,35 @@ numbered from 0, and checks them through the model and the counters alone:
   cycle and must merge into one entry. A get-work on the next edge pops 1034
   while both writes are in the buffer, and the next get-work of class 7 must
   find 1041 at the head of the list, not a group made from both links.
+
+Build at 40 classes
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off command builds the bench at the design's own ``NUM_CLASSES``
+(20). ``make bench-classes40`` builds it again in ``build/tb/classes40`` with
+``WQM_TB_CLASSES`` defined as 40, which sets the parameter of ``dut``, and
+passes only when every one of its runs ends with ``BENCH PASS``. CI runs it
+as the step ``classes40``. Its runs are ``test=classes40``,
+``test=registers`` and ``test=random`` with seed 2, whose 48 groups take
+classes 0 to 39, so that work of classes 32 to 39 is served while MASK and
+MASK_HIGH of contexts 40 to 47 change in traffic.
+
+``test=classes40`` fails on any other class count. It makes these checks in
+order:
+
+- Group 77 is placed in class 38 and given one untagged entry. MASK[3] is
+  written with all ones, and a get-work of context 3 must return the entry.
+  MASK_HIGH[3] must then still read 0xFF.
+- For contexts 5, 6, 7, 46 and 47, MASK and MASK_HIGH are written in turn
+  and read back. Bits above class 39 read 0, and a write of either word
+  leaves the other word as it was.
+- Context 8, whose MASK_HIGH lacks class 38, gets status 1 while group 77
+  holds an entry, and context 9, with class 38 alone, gets the entry.
+- Groups 78 and 79 are placed in classes 32 and 39. Contexts with one of
+  these classes alone get each group's entry, and a context with every other
+  class gets status 1.
+- After a core reset, MASK and MASK_HIGH of every context read all ones, and
+  a context whose masks were not written gets work of class 38.
 
 Completion lane
 ---------------
@@ -1126,8 +1158,11 @@ What the bench does not check
   eight cycles; the bench cannot see whether an older operation waits.
 - A register write cut by a register-port reset is read back and accepted
   as done or not done; it is only written to contexts that carry no traffic.
-- Counter wrap at 32 bits, ``NUM_CLASSES`` other than the RTL's 20 (the bench
-  reads it from STATUS), and mask bits above 31.
+- Counter wrap at 32 bits, and ``NUM_CLASSES`` other than 20 and 40 (the
+  bench reads it from STATUS). At 40 classes only the three runs above are
+  made, outside the sign-off command.
+- A MASK_HIGH write cut by a core reset or a register-port reset. The reset
+  cases cut MASK writes alone, and ``wqm_regs_tb`` does the same.
 - Entry indices, except where a review case or the directed run builds them
   after a reset.
 - Netlists; sign-off runs these same runs on them.

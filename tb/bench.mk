@@ -11,6 +11,7 @@ BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_BINDS) tb/wqm_tb_tests.s
 BENCH_PERIOD := +period_ns=1.25
 BENCH_PROGRAM := $(BENCH_DIR)/verilator/bench
 BENCH_THREADS := 4
+BENCH_SOURCES += tb/wqm_tb_classes.svh
 
 # one line for each run, its plusargs separated by spaces; the workload's port trace can be taken
 # from another file, such as one that bench-trace wrote into the build folder
@@ -72,3 +73,30 @@ TRACE_OUT ?= tests/cases/workload_trace.hex
 bench-trace: $(BENCH_PROGRAM)
 	$(BENCH_PROGRAM) +verilator+seed+1 +test=workload +trace_print $(BENCH_PERIOD) > $(BENCH_DIR)/run.trace.log 2>&1
 	python3 tests/cases/make_workload_trace.py $(BENCH_DIR)/run.trace.log $(TRACE_OUT)
+
+# The testbench is built again at 40 classes, the top of the range that the design accepts. Random
+# seed 2 spreads work over 48 groups, so classes 32 to 39 hold work.
+CLASSES40_DIR := $(BENCH_DIR)/classes40
+CLASSES40_PROGRAM := $(CLASSES40_DIR)/verilator/bench
+CLASSES40_LIST := printf '%s\n' '+test=classes40' '+test=registers' '+test=random +seed=2'
+
+$(CLASSES40_PROGRAM): design.json $(BENCH_SOURCES)
+	mkdir -p $(CLASSES40_DIR)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -Itb -O1 -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) \
+	  --Mdir $(CLASSES40_DIR)/verilator -o bench $(BENCH_DEFINES) +define+WQM_TB_CLASSES=40 \
+	  $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_BINDS) > $(CLASSES40_DIR)/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(CLASSES40_DIR)/build.log; exit 1; }
+
+.PHONY: bench-classes40
+bench-classes40: $(CLASSES40_PROGRAM)
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  log=$(CLASSES40_DIR)/run.$$(echo "$$name" | tr / _).log; \
+	  start=$$(date +%s.%N); \
+	  $(CLASSES40_PROGRAM) +verilator+seed+1 $$args $(BENCH_PERIOD) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  $(bench_verdict); \
+	done < <($(CLASSES40_LIST)); \
+	[ $$failed -eq 0 ] || { echo "$$failed runs failed at 40 classes"; exit 1; }

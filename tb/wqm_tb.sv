@@ -50,7 +50,14 @@ module wqm_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  wqm dut (
+  // class count of the design, its own default unless WQM_TB_CLASSES is defined
+`ifdef WQM_TB_CLASSES
+  `define WQM_TB_PARAMETERS #(.NUM_CLASSES(`WQM_TB_CLASSES))
+`else
+  `define WQM_TB_PARAMETERS
+`endif
+
+  wqm `WQM_TB_PARAMETERS dut (
     .clk(clk),
     .rst_n(rst_n),
     .aw_valid(aw_valid),
@@ -1119,7 +1126,9 @@ module wqm_tb;
     reg_float_open = 1;
     if (verbose)
       note($sformatf("register write %h %h", reg_current.addr, reg_current.data));
-    if (a >= int'(REG_MASK) && a < int'(REG_MASK) + CONTEXTS)
+    if (a >= int'(REG_MASK_HIGH) && a < int'(REG_MASK_HIGH) + CONTEXTS)
+      board.reg_start(FLOAT_MASK, a - int'(REG_MASK_HIGH), 1, 64'(reg_current.data));
+    else if (a >= int'(REG_MASK) && a < int'(REG_MASK) + CONTEXTS)
       board.reg_start(FLOAT_MASK, a - int'(REG_MASK), 0, 64'(reg_current.data));
     else if (a >= int'(REG_CLASS) && a < int'(REG_CLASS) + GROUPS)
       board.reg_start(FLOAT_CLASS, a - int'(REG_CLASS), int'(reg_current.data), 0);
@@ -1249,6 +1258,7 @@ module wqm_tb;
         fail($sformatf("%s: register %h reads %h, expected %h", what, addr, got, value));
     endtask
 
+    `include "wqm_tb_classes.svh"
     `include "wqm_tb_tests.svh"
     `include "wqm_tb_directed.svh"
     `include "wqm_tb_lane.svh"

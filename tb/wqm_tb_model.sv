@@ -145,6 +145,14 @@ package wqm_tb_model_pkg;
       return (num_classes >= 64) ? '1 : ((64'd1 << num_classes) - 1);
     endfunction
 
+    // MASK is word 0 (classes 31:0) and MASK_HIGH word 1 (classes 63:32), and a write of one word
+    // keeps the classes of the other
+    function bit [63:0] mask_merge(int c, int word, bit [63:0] v);
+      bit [63:0] field;
+      field = 64'hffff_ffff << (32 * word);
+      return (mask[c] & ~field) | ((v << (32 * word)) & field);
+    endfunction
+
     // row access
 
     function int ent_slot(int w);
@@ -1555,6 +1563,11 @@ package wqm_tb_model_pkg;
       foreach (cand[i]) begin
         cand[i].regop = '{kind: kind, a: a, b: b, v: v, born: now, born_op: ops, window: 0, late: 0, first: ops + 1,
                           hold: 1, lo: ops + 1};
+
+        // A mask write is merged here, since only the register port changes a mask and it serves one
+        // access at a time. After a core reset the access is started again on the reset masks.
+        if (kind == FLOAT_MASK)
+          cand[i].regop.v = cand[i].mask_merge(a, b, v);
         cand[i].reg_pending = 1;
       end
     endfunction

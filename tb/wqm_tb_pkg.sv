@@ -72,6 +72,7 @@ package wqm_tb_pkg;
   localparam bit [15:0] REG_COMPLETIONS = 16'h001A;
   localparam bit [15:0] REG_FREE = 16'h001B;
   localparam bit [15:0] REG_MASK = 16'h0100;
+  localparam bit [15:0] REG_MASK_HIGH = 16'h0140;
   localparam bit [15:0] REG_CLASS = 16'h1000;
   localparam bit [31:0] ID_VALUE = 32'h57514D01;
 

@@ -117,11 +117,12 @@
       engine_auto[c] = 0;
   endfunction
 
+  // the MASK word of a context, as read back after an access that a reset may have cut
   function automatic void force_mask(int c, bit [63:0] value);
     tb_model m;
     foreach (board.cand[i]) begin
       m = board.cand[i];
-      m.mask[c] = value & m.class_bits();
+      m.mask[c] = m.mask_merge(c, 0, value) & m.class_bits();
     end
   endfunction
 
@@ -129,8 +130,17 @@
     return (num_classes >= 32) ? 32'hffff_ffff : ((32'd1 << num_classes) - 1);
   endfunction
 
+  // classes 32 and up, as MASK_HIGH holds them
+  function automatic bit [31:0] high_classes();
+    return (num_classes > 32) ? ((32'd1 << (num_classes - 32)) - 1) : 32'd0;
+  endfunction
+
   task automatic set_mask(int c, bit [31:0] value);
     reg_write_word(REG_MASK + 16'(c), value);
+  endtask
+
+  task automatic set_mask_high(int c, bit [31:0] value);
+    reg_write_word(REG_MASK_HIGH + 16'(c), value);
   endtask
 
   task automatic set_class(int g, int k);
@@ -138,9 +148,12 @@
   endtask
 
   task automatic restore_masks();
-    for (int c = 0; c < CONTEXTS; c++)
-      if (board.one().mask[c] != 64'(all_classes()))
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (board.one().mask[c][31:0] != all_classes())
         set_mask(c, all_classes());
+      if (board.one().mask[c][63:32] != high_classes())
+        set_mask_high(c, high_classes());
+    end
   endtask
 
   // start, drain and finish
@@ -309,6 +322,7 @@
       "review": test_review();
       "registers": test_registers();
       "core_reset": test_core_reset();
+      "classes40": test_classes40();
       "reg_reset": test_reg_reset();
       "limits": test_limits();
       "directed": test_directed();
@@ -464,6 +478,12 @@
 
   // random mixes
 
+  task automatic random_high_mask();
+    int c;
+    c = 40 + rng.below(8);
+    set_mask_high(c, 32'(rng.next()) & high_classes());
+  endtask
+
   task automatic random_registers();
     int c;
     int g;
@@ -514,6 +534,8 @@
       end
       if (phase % 3 == 1)
         random_registers();
+      if (phase % 3 == 2 && num_classes > 32)
+        random_high_mask();
       tick(1200);
     end
   endtask
@@ -1628,6 +1650,7 @@
     int g;
     int k;
     int groups[$];
+    bit [15:0] mask_gaps[] = '{16'h00f0, 16'h013f, 16'h0170, 16'h017f, 16'h01c0};
     bit [15:0] empty_addresses[] = '{16'h0003, 16'h000f, 16'h001c, 16'h00ff, 16'h0130, 16'h0fff, 16'h1800, 16'hffff};
 
     reg_expect(REG_CONTROL, 0, "CONTROL after reset");
@@ -1639,7 +1662,13 @@
       reg_write_word(empty_addresses[i], 32'hffff_ffff);
       reg_expect(empty_addresses[i], 0, "unused address");
     end
+    foreach (mask_gaps[i]) begin
+      reg_write_word(mask_gaps[i], 32'hffff_ffff);
+      reg_expect(mask_gaps[i], 0, "unused address beside the masks");
+    end
     reg_expect(REG_MASK, all_classes(), "MASK after reset");
+    reg_expect(REG_MASK_HIGH, high_classes(), "MASK_HIGH after reset");
+    reg_expect(REG_MASK_HIGH + 16'(CONTEXTS - 1), high_classes(), "MASK_HIGH after reset");
     reg_expect(REG_CLASS, 0, "CLASS after reset");
     reg_expect(REG_ID, ID_VALUE, "ID");
 
@@ -1650,6 +1679,15 @@
     end
     for (int c = 0; c < CONTEXTS; c++)
       reg_expect(REG_MASK + 16'(c), (32'h9e37_79b9 * (c + 1)) & all_classes(), "MASK pattern");
+
+    // MASK_HIGH holds only the classes above 31, and reads 0 and ignores writes up to 32 classes
+    for (int c = 0; c < CONTEXTS; c += 3) begin
+      pattern = 32'h5a5a_c3c3 ^ (32'h0101_0101 * c);
+      set_mask_high(c, pattern);
+      reg_expect(REG_MASK_HIGH + 16'(c), pattern & high_classes(), "MASK_HIGH pattern");
+    end
+    for (int c = 0; c < CONTEXTS; c++)
+      reg_expect(REG_MASK + 16'(c), (32'h9e37_79b9 * (c + 1)) & all_classes(), "MASK after MASK_HIGH writes");
     restore_masks();
 
     for (int i = 0; i < 24; i++) begin
@@ -1705,6 +1743,7 @@
 
     // a context with no class gets no work
     set_mask(0, 0);
+    set_mask_high(0, 0);
     engine_auto[0] = 0;
     void'(queue_add(0, 64, 0, UNTAGGED, 0));
     wait_quiet("empty mask");

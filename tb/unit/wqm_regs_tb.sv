@@ -8,6 +8,10 @@ module wqm_regs_tb #(
   localparam int INIT_CYCLES = 256;
   localparam logic [NUM_CLASSES-1:0] ALL_ONES = '1;
 
+  // MASK holds classes 31:0 and MASK_HIGH the classes above
+  localparam logic [31:0] LOW_ONES = 32'(ALL_ONES);
+  localparam logic [31:0] HIGH_ONES = 32'(ALL_ONES >> 32);
+
   // clocks, with a slowly drifting phase between them
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -128,6 +132,14 @@ module wqm_regs_tb #(
 
   int errors = 0;
   int checks = 0;
+
+  function automatic logic [31:0] low_word(input logic [NUM_CLASSES-1:0] mask);
+    return 32'(mask);
+  endfunction
+
+  function automatic logic [31:0] high_word(input logic [NUM_CLASSES-1:0] mask);
+    return 32'(mask >> 32);
+  endfunction
 
   task automatic fail(input string message);
     $display("ERROR %0t: %s", $realtime, message);
@@ -478,12 +490,15 @@ module wqm_regs_tb #(
     reg_write_word(16'h0003, 32'hFFFF_FFFF);
     reg_write_word(16'h0130, 32'h0000_0000);
     reg_write_word(16'h013F, 32'h0000_0000);
+    reg_write_word(16'h0170, 32'h0000_0000);
+    reg_write_word(16'h017F, 32'h0000_0000);
     reg_write_word(16'h1800, 32'h0000_0001);
     reg_write_word(16'hFFFF, 32'h0000_0001);
     reg_write_word(16'h0110, 32'h0000_0000);
+    reg_write_word(16'h0150, 32'hFFFF_FFFF);
     for (int i = 0; i < 48; i++) begin
-      if (i == 16 && mask_writes[i] != 1)
-        fail("MASK[16] write not seen once");
+      if (i == 16 && mask_writes[i] != ((NUM_CLASSES > 32) ? 2 : 1))
+        fail($sformatf("MASK[16] and MASK_HIGH[16] writes reached the context table %0d times", mask_writes[i]));
       if (i != 16 && mask_writes[i] != 0)
         fail($sformatf("write to an unused address reached MASK[%0d]", i));
     end
@@ -497,6 +512,12 @@ module wqm_regs_tb #(
     expect_equal("0x001C", value, 32'd0);
     reg_read(16'h0130, value);
     expect_equal("0x0130", value, 32'd0);
+    reg_read(16'h0170, value);
+    expect_equal("0x0170", value, 32'd0);
+    reg_read(16'h0150, value);
+    expect_equal("MASK_HIGH[16]", value, HIGH_ONES);
+    reg_read(16'h0110, value);
+    expect_equal("MASK[16] after a MASK_HIGH write", value, 32'd0);
     reg_read(16'h1800, value);
     expect_equal("0x1800", value, 32'd0);
     reg_read(16'hFFFF, value);
@@ -508,19 +529,33 @@ module wqm_regs_tb #(
   task automatic test_masks();
     logic [31:0] value;
     logic [31:0] written [48];
+    logic [31:0] written_high [48];
 
     for (int i = 0; i < 48; i++) begin
       reg_read(16'h0100 + 16'(i), value);
-      expect_equal($sformatf("MASK[%0d] after reset", i), value, 32'(ALL_ONES));
+      expect_equal($sformatf("MASK[%0d] after reset", i), value, LOW_ONES);
+      reg_read(16'h0140 + 16'(i), value);
+      expect_equal($sformatf("MASK_HIGH[%0d] after reset", i), value, HIGH_ONES);
     end
+
+    // each word keeps the other's classes
     for (int i = 0; i < 48; i++) begin
-      written[i] = $urandom & 32'(ALL_ONES);
+      written[i] = $urandom & LOW_ONES;
+      reg_write_word(16'h0100 + 16'(i), written[i]);
+      written_high[i] = $urandom;
+      reg_write_word(16'h0140 + 16'(i), written_high[i]);
+      written_high[i] &= HIGH_ONES;
+    end
+    for (int i = 0; i < 48; i += 2) begin
+      written[i] = ~written[i] & LOW_ONES;
       reg_write_word(16'h0100 + 16'(i), written[i]);
     end
     for (int i = 47; i >= 0; i--) begin
       reg_read(16'h0100 + 16'(i), value);
       expect_equal($sformatf("MASK[%0d]", i), value, written[i]);
-      if (masks[i] !== NUM_CLASSES'(written[i]))
+      reg_read(16'h0140 + 16'(i), value);
+      expect_equal($sformatf("MASK_HIGH[%0d]", i), value, written_high[i]);
+      if (low_word(masks[i]) !== written[i] || high_word(masks[i]) !== written_high[i])
         fail($sformatf("context table MASK[%0d] is %h", i, masks[i]));
     end
   endtask
@@ -720,7 +755,7 @@ module wqm_regs_tb #(
     // the port is usable again and the context table agrees
     reg_read(addr, value);
     expect_equal($sformatf("%s: MASK read back", name), value, 32'(masks[context_index]));
-    if (core && write && writes == 2 && masks[context_index] !== NUM_CLASSES'(new_value))
+    if (core && write && writes == 2 && low_word(masks[context_index]) !== new_value)
       fail($sformatf("%s: write repeated after initialization did not land", name));
     $display("cut: %s: writes %0d acknowledged %0d read %h", name, writes, acknowledged, rdata);
   endtask
