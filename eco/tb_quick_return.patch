@@ -1,19 +1,19 @@
 diff -ruN a/tb/bench.mk b/tb/bench.mk
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
-@@ -7,7 +7,7 @@
- BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join("+define+" + d for d in json.load(open("design.json"))["bench"].get("defines", [])))')
+@@ -8,7 +8,7 @@
  # the macro read checks are bound in here only, since sign-off's bench may not bind into the design
  BENCH_BINDS := tb/wqm_tb_macros.sv
--BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_BINDS) tb/wqm_tb_tests.svh tb/wqm_tb_directed.svh tb/wqm_tb_lane.svh tb/wqm_tb_early.svh
-+BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_BINDS) tb/wqm_tb_tests.svh tb/wqm_tb_directed.svh tb/wqm_tb_lane.svh tb/wqm_tb_early.svh tb/wqm_tb_quick.svh
+ BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_BINDS) tb/wqm_tb_tests.svh tb/wqm_tb_directed.svh tb/wqm_tb_lane.svh tb/wqm_tb_early.svh \
+-  tb/wqm_tb_classes.svh
++  tb/wqm_tb_classes.svh tb/wqm_tb_quick.svh
  BENCH_PERIOD := +period_ns=1.25
  BENCH_PROGRAM := $(BENCH_DIR)/verilator/bench
  BENCH_THREADS := 4
 diff -ruN a/tb/wqm_tb.sv b/tb/wqm_tb.sv
 --- a/tb/wqm_tb.sv
 +++ b/tb/wqm_tb.sv
-@@ -249,6 +249,9 @@
+@@ -256,6 +256,9 @@
    int reg_accesses;
    bit reg_seen_ack;
  
@@ -23,7 +23,7 @@ diff -ruN a/tb/wqm_tb.sv b/tb/wqm_tb.sv
    // stall predictions: flows switched to in turn from flow 20, their types and the conflict cycles each costs
    int stall_flows[5] = '{24, 25, 21, 21, 0};
    int stall_types[5] = '{ORDERED, ATOMIC, ORDERED, UNTAGGED, ORDERED};
-@@ -343,6 +346,7 @@
+@@ -350,6 +353,7 @@
      gw_taken = 0;
      ts_taken = 0;
      gnt_pair_cycles = 0;
@@ -31,7 +31,7 @@ diff -ruN a/tb/wqm_tb.sv b/tb/wqm_tb.sv
      rsp_record = 0;
      gnt_record = 0;
      chain_record = 0;
-@@ -725,6 +729,7 @@
+@@ -732,6 +736,7 @@
      o.desc = '0;
      o.since = cyc;
      o.bound = 0;
@@ -39,7 +39,7 @@ diff -ruN a/tb/wqm_tb.sv b/tb/wqm_tb.sv
      return o;
    endfunction
  
-@@ -778,6 +783,7 @@
+@@ -785,6 +790,7 @@
      o.tag = ts_req_tag;
      o.typ = int'(ts_req_type);
      o.grp = int'(ts_req_group);
@@ -47,7 +47,7 @@ diff -ruN a/tb/wqm_tb.sv b/tb/wqm_tb.sv
      o.bound = uncontended(order);
      ts_take_cycle[c] = cyc;
      if (c < CONTEXTS && o.op == OP_RELEASE && engine_state[c] == ENGINE_TAG && engine_op[c] == OP_RELEASE &&
-@@ -941,6 +947,7 @@
+@@ -948,6 +954,7 @@
          adds_taken = 0;
          releases_taken = 0;
          engines_after_reset();
@@ -55,7 +55,7 @@ diff -ruN a/tb/wqm_tb.sv b/tb/wqm_tb.sv
          class_accesses = 0;
          reg_accesses = 0;
          reg_announce = 0;
-@@ -1123,6 +1130,8 @@
+@@ -1132,6 +1139,8 @@
        board.reg_start(FLOAT_MASK, a - int'(REG_MASK), 0, 64'(reg_current.data));
      else if (a >= int'(REG_CLASS) && a < int'(REG_CLASS) + GROUPS)
        board.reg_start(FLOAT_CLASS, a - int'(REG_CLASS), int'(reg_current.data), 0);
@@ -64,7 +64,7 @@ diff -ruN a/tb/wqm_tb.sv b/tb/wqm_tb.sv
    endfunction
  
    int reg_reset_edges = 0;
-@@ -1242,6 +1251,15 @@
+@@ -1251,6 +1260,15 @@
        reg_access(0, addr, 0, data);
      endtask
  
@@ -80,7 +80,7 @@ diff -ruN a/tb/wqm_tb.sv b/tb/wqm_tb.sv
      task automatic reg_expect(bit [15:0] addr, bit [31:0] value, string what);
        bit [31:0] got;
        reg_read_word(addr, got);
-@@ -1253,6 +1271,7 @@
+@@ -1263,6 +1281,7 @@
      `include "wqm_tb_directed.svh"
      `include "wqm_tb_lane.svh"
      `include "wqm_tb_early.svh"
@@ -91,10 +91,10 @@ diff -ruN a/tb/wqm_tb.sv b/tb/wqm_tb.sv
 diff -ruN a/tb/wqm_tb_directed.svh b/tb/wqm_tb_directed.svh
 --- a/tb/wqm_tb_directed.svh
 +++ b/tb/wqm_tb_directed.svh
-@@ -621,4 +621,5 @@
-       class_from_buffer(spacing);
+@@ -628,4 +628,5 @@
      ready_link_merge();
      test_lane();
+     test_early_requests();
 +    test_quick();
    endtask
 diff -ruN a/tb/wqm_tb_model.sv b/tb/wqm_tb_model.sv
@@ -116,7 +116,7 @@ diff -ruN a/tb/wqm_tb_model.sv b/tb/wqm_tb_model.sv
        granter = NONE;
        now = 0;
        ops = 0;
-@@ -408,7 +410,7 @@
+@@ -416,7 +418,7 @@
          h = fold(h, {32'(pend[i].kind), 32'(pend[i].a)});
          h = fold(h, 64'(pend[i].b));
        end
@@ -125,7 +125,7 @@ diff -ruN a/tb/wqm_tb_model.sv b/tb/wqm_tb_model.sv
        foreach (blocked[i])
          h = fold(h, 64'(blocked[i].wid));
        foreach (rsp[i]) begin
-@@ -473,6 +475,27 @@
+@@ -481,6 +483,27 @@
          ready_append(r.cls, g);
      endfunction
  
@@ -153,7 +153,7 @@ diff -ruN a/tb/wqm_tb_model.sv b/tb/wqm_tb_model.sv
      // flows
  
      function void flow_append(int f, int w);
-@@ -871,7 +894,10 @@
+@@ -879,7 +902,10 @@
          OP_DESCHEDULE: begin
            count[COUNT_DESCHEDULES]++;
            ctx[c] = '{st: CTX_IDLE, wid: NONE, tag: 0, typ: 0};
@@ -165,7 +165,7 @@ diff -ruN a/tb/wqm_tb_model.sv b/tb/wqm_tb_model.sv
            owe(c, o.since, o.bound, 1);
          end
          OP_RELEASE: begin
-@@ -1011,6 +1037,7 @@
+@@ -1019,6 +1045,7 @@
              sg(p.a, r);
            end
          end
@@ -173,7 +173,7 @@ diff -ruN a/tb/wqm_tb_model.sv b/tb/wqm_tb_model.sv
          default: mask[p.a] = p.v & class_bits();
        endcase
        finish();
-@@ -1071,6 +1098,7 @@
+@@ -1079,6 +1106,7 @@
            fp.g[0] = p.a;
            fp.lists = 1;
          end
@@ -181,7 +181,7 @@ diff -ruN a/tb/wqm_tb_model.sv b/tb/wqm_tb_model.sv
          default: fp.c[0] = p.a;
        endcase
        return fp;
-@@ -1116,6 +1144,8 @@
+@@ -1124,6 +1152,8 @@
          fp.fh[1] = flow_of(o.tag);
        end
        if (o.op == OP_DESCHEDULE) begin
@@ -190,7 +190,7 @@ diff -ruN a/tb/wqm_tb_model.sv b/tb/wqm_tb_model.sv
          fp.g[0] = o.grp;
          r = gg(o.grp);
          if (r.count == 0)
-@@ -1559,6 +1589,14 @@
+@@ -1572,6 +1602,14 @@
        end
      endfunction
  
@@ -220,7 +220,7 @@ diff -ruN a/tb/wqm_tb_pkg.sv b/tb/wqm_tb_pkg.sv
  
    // port operations
    localparam int PORT_ADD = 0;
-@@ -161,6 +166,7 @@
+@@ -162,6 +167,7 @@
      bit [127:0] desc;
      int since;
      bit bound;
@@ -752,7 +752,7 @@ diff -ruN a/tb/wqm_tb_quick.svh b/tb/wqm_tb_quick.svh
 diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
 --- a/tb/wqm_tb_tests.svh
 +++ b/tb/wqm_tb_tests.svh
-@@ -243,7 +243,7 @@
+@@ -256,7 +256,7 @@
      regs = reg_accesses;
      classes = class_accesses;
      prior = cyc;
@@ -761,15 +761,15 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
      after = cyc;
      for (int i = 0; i < 12; i++)
        reg_read_word(REG_CYCLES + 16'(i), v[i]);
-@@ -313,6 +313,7 @@
+@@ -326,6 +326,7 @@
+       "reg_reset": test_reg_reset();
        "limits": test_limits();
        "directed": test_directed();
-       "early_requests": test_early_requests();
 +      "quick": test_quick();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -320,7 +321,7 @@
+@@ -334,7 +335,7 @@
    // sustained workload
  
    task automatic snapshot(output bit [31:0] cycles, output bit [31:0] issued, output bit [31:0] conflicts);
@@ -778,7 +778,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
      reg_read_word(REG_CYCLES, cycles);
      reg_read_word(REG_ISSUED, issued);
      reg_read_word(REG_CONFLICTS, conflicts);
-@@ -474,6 +475,7 @@
+@@ -494,6 +495,7 @@
      set_mask(c, m);
      g = knob_group_base + rng.below(knob_groups);
      set_class(g, rng.below(num_classes + 2));
@@ -786,7 +786,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
    endtask
  
    // a class of its own for each group of the pool keeps every ready list short
-@@ -629,7 +631,7 @@
+@@ -651,7 +653,7 @@
  
    task automatic read_conflicts(output int value);
      bit [31:0] v;
@@ -795,7 +795,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
      reg_read_word(REG_CONFLICTS, v);
      value = int'(v);
    endtask
-@@ -1267,7 +1269,7 @@
+@@ -1289,7 +1291,7 @@
  
      // every entry is free again once the untagged work is drained
      drain_all(what);
@@ -804,7 +804,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
      reg_expect(REG_FREE, ENTRIES, $sformatf("%s: FREE once every entry has left", what));
  
      // each flow takes new ordered work in order: X heads it, so a switch of Y behind X waits for X
-@@ -1631,10 +1633,14 @@
+@@ -1654,10 +1656,14 @@
      bit [15:0] empty_addresses[] = '{16'h0003, 16'h000f, 16'h001c, 16'h00ff, 16'h0130, 16'h0fff, 16'h1800, 16'hffff};
  
      reg_expect(REG_CONTROL, 0, "CONTROL after reset");
@@ -823,7 +823,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
      foreach (empty_addresses[i]) begin
        reg_write_word(empty_addresses[i], 32'hffff_ffff);
        reg_expect(empty_addresses[i], 0, "unused address");
-@@ -1664,7 +1670,7 @@
+@@ -1702,7 +1708,7 @@
  
      // counters hold between snapshots
      gen_on = 1;
@@ -832,7 +832,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
      reg_read_word(REG_CYCLES, v);
      tick(200);
      reg_read_word(REG_CYCLES, v2);
-@@ -1673,7 +1679,7 @@
+@@ -1711,7 +1717,7 @@
      reg_read_word(REG_ADDS, v);
      tick(100);
      reg_expect(REG_ADDS, v, "ADDS holds without a snapshot");
@@ -841,7 +841,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
      reg_read_word(REG_CYCLES, v2);
      if (v2 <= v)
        fail("CYCLES does not advance after a snapshot");
-@@ -1794,7 +1800,7 @@
+@@ -1833,7 +1839,7 @@
        for (int e = 0; e < 3; e++)
          void'(queue_add(0, 9, 0, UNTAGGED, 0));
        wait_quiet("R9");
@@ -850,7 +850,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
        reg_read_word(REG_ADDS, pre);
        if (pre == 0)
          fail("R9: ADDS reads zero although work was added");
-@@ -1878,7 +1884,7 @@
+@@ -1917,7 +1923,7 @@
  
      // reset while the acknowledge is high and while it falls
      for (int phase = 0; phase < 2; phase++) begin
@@ -859,7 +859,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
        id = reg_next_id++;
        reg_queue.push_back('{write: 0, addr: REG_CYCLES, data: 0, id: id});
        start = cyc;
-@@ -2082,7 +2088,7 @@
+@@ -2121,7 +2127,7 @@
      wait_quiet("bad descriptors");
      get_expect(4, STATUS_EMPTY, NONE, "bad descriptors are not stored");
  
@@ -868,7 +868,7 @@ diff -ruN a/tb/wqm_tb_tests.svh b/tb/wqm_tb_tests.svh
      x = queue_add(0, 8, 0, UNTAGGED, 0);
      y = queue_add(0, 8, 0, UNTAGGED, 0);
      get_expect(5, STATUS_WORK, x, "quick return");
-@@ -2113,7 +2119,7 @@
+@@ -2152,7 +2158,7 @@
        if (cyc - start > 4000)
          fail("add-work port stays ready with every entry in use");
      end

@@ -7,11 +7,11 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join("+define+" + d for d in json.load(open("design.json"))["bench"].get("defines", [])))')
 # the macro read checks are bound in here only, since sign-off's bench may not bind into the design
 BENCH_BINDS := tb/wqm_tb_macros.sv
-BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_BINDS) tb/wqm_tb_tests.svh tb/wqm_tb_directed.svh tb/wqm_tb_lane.svh tb/wqm_tb_early.svh
+BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_BINDS) tb/wqm_tb_tests.svh tb/wqm_tb_directed.svh tb/wqm_tb_lane.svh tb/wqm_tb_early.svh \
+  tb/wqm_tb_classes.svh
 BENCH_PERIOD := +period_ns=1.25
 BENCH_PROGRAM := $(BENCH_DIR)/verilator/bench
 BENCH_THREADS := 4
-BENCH_SOURCES += tb/wqm_tb_classes.svh
 
 # one line for each run, its plusargs separated by spaces; the workload's port trace can be taken
 # from another file, such as one that bench-trace wrote into the build folder
