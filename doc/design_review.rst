@@ -798,8 +798,9 @@ revisions, which were then laid out and signed off again.
        flow covers the bank. Otherwise the new flow is read at issue and
        its bank takes part in rule 5. The pipeline chapter states it under
        Bank rule.
-     - Bench run ``early_requests``: both forms, each with an atomic and an
-       ordered switch, fail on the RTL before the fix and pass after it.
+     - Bench run ``directed`` (its early-request cases, ``+early`` alone):
+       both forms, each with an atomic and an ordered switch, fail on the
+       RTL before the fix and pass after it.
    * - D2
      - With ``NUM_CLASSES`` at 40, a CLASS write puts group 77 in class 38
        and a MASK write of 0xFFFFFFFF for context 3 clears classes 32 and
@@ -811,6 +812,72 @@ revisions, which were then laid out and signed off again.
        of either word keeps the other word's classes. The interface's
        register table and the register chapter give it.
      - Make target ``bench-classes40`` (CI step ``classes40``): the bench
-       built at 40 classes runs ``classes40``, which fails on the RTL
-       before the fix and passes after it. Model test
+       built at 40 classes runs ``classes40``, ``registers`` and ``random``
+       seed 2, which fail on the RTL before the fix and pass after it. Model test
+       ``test_mask_high_word_holds_classes_above_31``.
+
+The changed text of both fixes was reviewed the same way, by a reviewer who
+read only the requirements, the plan and the specification. Its findings
+F1 to F5 follow. The reviewer also noted that the held rows, which every
+write of the flow buffer updates, are ends of the flow loop that Loop timing
+does not list. No change was made for that note, and the timing of those
+rows is judged by the sign-off runs like every other path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - A switch from flow 4 to flow 8 (both bank 0) pre-reads row 8 in
+       cycle *c*. In *c*\ +1 its lane holds the row, so rule 3, whose
+       condition includes "does not hold row *J*", no longer applies, and
+       the text said the held row is used only if rule 3 applies. Read
+       literally, the switch never issues from its held row and presents
+       two reads of bank 0.
+     - medium
+     - Rule 3 names the same-bank switch once, and states the three cases:
+       pre-read without a held row, issue from the held row with no read
+       of *J*, and a read of *J* that takes part in rule 5 for any other
+       candidate that enters *J*.
+     - Text only. The bench run ``directed`` (early-request cases) checks
+       the grant cycles that follow from it.
+   * - F2
+     - Context 3's stale flow is 4. Its get-work pops ordered entry e1 of
+       flow 12 (bank 0), and its early switch to flow 8 (bank 0) pre-reads
+       row 8 while it waits. At issue it is still a same-bank switch (12
+       to 8), but the paragraph after the rules said without condition
+       that the held row is then not used.
+     - medium
+     - The paragraph says the held row is used at issue only if the
+       request is still a same-bank switch on the context's flow.
+     - Text only. The RTL's condition is that of rule 3 at issue.
+   * - F3
+     - The pipeline model offers a context a request only after its
+       previous response or grant, so it has no waiting request and no
+       held row made during a wait, and the models chapter did not say so.
+     - low
+     - The models chapter states the omission and that case D1 rests on
+       the bench alone.
+     - None beyond the bench run ``directed``.
+   * - F4
+     - At 33 classes the text did not say whether MASK_HIGH bits 31:1 read
+       back as written after a write of 0xFFFFFFFE.
+     - low
+     - Bits above the last class read zero and are ignored on write, and a
+       core reset sets every class.
+     - ``make bench-classes40`` (``registers`` run at 40 classes) and
+       ``wqm_regs_tb`` at 16, 20, 32 and 40 classes.
+   * - F5
+     - The models chapter, the verification chapter and the unit testbench
+       still described one mask word.
+     - low
+     - The three are brought up to date. No test cuts a MASK_HIGH write
+       with either reset, which the verification chapter lists as
+       unchecked.
+     - ``make bench-classes40``, ``wqm_regs_tb``, model test
        ``test_mask_high_word_holds_classes_above_31``.

@@ -165,7 +165,8 @@ pointer, and bank rules 2 to 6 with a held flow row for each lane.
 A context is offered a request only once the response or grant of its
 previous one has left, so the model has no tag-switch request that waits for
 its own context, and no held row made during such a wait. Design review
-case D1 is covered by the bench run ``early_requests`` alone.
+case D1 is covered by the early-request cases of the bench run ``directed``
+alone.
 
 Every operation also runs at once, at issue, on a sequential copy of the
 tables, in the order of the lanes: the port operation first, then the

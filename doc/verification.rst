@@ -330,8 +330,8 @@ the four-state simulator the runs before the lane's cases took 72 s together.
        a CLASS write of its empty group, a ready link that merges with the
        P3 row of its group, the completion-lane cases and the early-request
        cases (below); ``+lane`` and ``+early`` run those alone
-     - 48,887
-     - 10.2
+     - 58,231
+     - 7.9 (``make bench``)
    * - ``test=directed +early``
      - the early-request cases of the directed run alone (below); ``+form``
        and ``+switch_type`` run one case

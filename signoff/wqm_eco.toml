@@ -29,27 +29,31 @@ layers = ["V7", "M8", "V8", "M9"]
 except = [
   "u_csr.quick_enable*", "u_issue.p2_quick*", "u_ts_port.g_quick.capture_quick*",
   # swept gates, written by scripts/eco_frozen.py from the ECO stage's eco_removed.txt
-  "_096379_", "_096567_", "_105511_", "_119143_", "_122181_", "_122999_",
-  "_125085_", "_132202_", "_132209_", "_132210_", "_132211_", "_132212_",
-  "_132213_", "_132214_", "_132242_", "_132243_", "_132244_", "_132245_",
-  "_132246_", "_132247_", "_132252_", "_132253_", "_132254_", "_132255_",
-  "_132264_", "_133998_", "_133999_", "load_slew14998", "rebuffer12184", "rebuffer12265",
-  "rebuffer12267", "rebuffer12275", "rebuffer12278", "rebuffer12301", "rebuffer13699", "rebuffer13705",
-  "rebuffer14133", "rebuffer14585", "rebuffer14587", "rebuffer15170", "rebuffer1619", "rebuffer1629",
-  "rebuffer16353", "rebuffer16375", "rebuffer16376", "rebuffer16380", "rebuffer16401", "rebuffer16427",
-  "rebuffer1643", "rebuffer1650", "rebuffer1694", "rebuffer1725", "rebuffer18651", "rebuffer20681",
-  "rebuffer26986", "rebuffer26989", "rebuffer26990", "rebuffer26991", "rebuffer26992", "rebuffer27007",
-  "rebuffer27008", "rebuffer27012", "rebuffer27021", "rebuffer27025", "rebuffer27026", "rebuffer27027",
-  "rebuffer27028", "rebuffer27034", "rebuffer28783", "rebuffer28904", "rebuffer28914", "rebuffer36978",
-  "rebuffer36979", "rebuffer36980", "rebuffer36981", "rebuffer36982", "rebuffer36983", "rebuffer36988",
-  "rebuffer36989", "rebuffer36994", "rebuffer36995", "rebuffer36996", "rebuffer36997", "rebuffer36998",
-  "rebuffer37001", "rebuffer37002", "rebuffer37003", "rebuffer37004", "rebuffer37005", "rebuffer39678",
-  "rebuffer39679", "rebuffer39682", "rebuffer39683", "rebuffer39684", "rebuffer39685", "rebuffer6084",
-  "rebuffer6085", "rebuffer6123", "rebuffer6263", "rebuffer6265", "rebuffer6266", "rebuffer6269",
-  "rebuffer6273", "rebuffer6274", "rebuffer6276", "rebuffer6279", "rebuffer6281", "rebuffer6304",
-  "rebuffer6305", "rebuffer6337", "rebuffer6517", "rebuffer6518", "rebuffer6519", "rebuffer6522",
-  "rebuffer6587", "rebuffer6588", "rebuffer6591", "rebuffer8403", "rebuffer8416", "remap17603",
-  "remap17651", "remap27832", "remap27833", "remap27968", "remap27969", "remap27970",
+  "_085247_", "_108300_", "_115146_", "_119120_", "_122185_", "_124531_",
+  "_125832_", "_125838_", "_126307_", "_126957_", "_126959_", "_127353_",
+  "_127359_", "_127360_", "_127433_", "_129186_", "_129187_", "_129188_",
+  "_129198_", "_129199_", "_129200_", "_130432_", "_130433_", "_130434_",
+  "_131586_", "_131587_", "_131588_", "_131589_", "_131642_", "_131645_",
+  "_132624_", "_132625_", "rebuffer10314", "rebuffer10315", "rebuffer10316", "rebuffer10317",
+  "rebuffer10319", "rebuffer10320", "rebuffer10321", "rebuffer10322", "rebuffer10324", "rebuffer10325",
+  "rebuffer10326", "rebuffer10328", "rebuffer10367", "rebuffer10368", "rebuffer10406", "rebuffer10407",
+  "rebuffer10415", "rebuffer12759", "rebuffer12760", "rebuffer12764", "rebuffer13313", "rebuffer14144",
+  "rebuffer14145", "rebuffer14146", "rebuffer14160", "rebuffer14178", "rebuffer14688", "rebuffer14699",
+  "rebuffer1509", "rebuffer1514", "rebuffer1529", "rebuffer1530", "rebuffer1531", "rebuffer15523",
+  "rebuffer1563", "rebuffer1564", "rebuffer1568", "rebuffer1569", "rebuffer1593", "rebuffer1594",
+  "rebuffer15984", "rebuffer16017", "rebuffer19146", "rebuffer19147", "rebuffer19322", "rebuffer19361",
+  "rebuffer19365", "rebuffer23329", "rebuffer23330", "rebuffer23331", "rebuffer23938", "rebuffer23939",
+  "rebuffer23940", "rebuffer23941", "rebuffer23942", "rebuffer23966", "rebuffer23968", "rebuffer23970",
+  "rebuffer23971", "rebuffer23972", "rebuffer23973", "rebuffer23988", "rebuffer26521", "rebuffer26522",
+  "rebuffer28921", "rebuffer28922", "rebuffer28924", "rebuffer28928", "rebuffer31877", "rebuffer35937",
+  "rebuffer36141", "rebuffer36144", "rebuffer36145", "rebuffer36146", "rebuffer36147", "rebuffer36148",
+  "rebuffer36149", "rebuffer36150", "rebuffer36151", "rebuffer36152", "rebuffer36153", "rebuffer36154",
+  "rebuffer36155", "rebuffer36179", "rebuffer36182", "rebuffer36183", "rebuffer36184", "rebuffer36197",
+  "rebuffer36198", "rebuffer6987", "rebuffer7124", "rebuffer7125", "rebuffer7126", "rebuffer7127",
+  "rebuffer7138", "rebuffer7139", "rebuffer7140", "rebuffer7141", "rebuffer7244", "rebuffer7354",
+  "rebuffer7396", "rebuffer7397", "remap17770", "remap25111", "remap25112", "remap25233",
+  "remap25234", "remap25235", "remap25248", "remap25250", "remap27612", "remap27613",
+  "remap27929",
   # end of swept gates
 ]
 reason = "the quick-return revision adds the CONTROL bit, the quick bit of the port lane's op in P2 (u_issue.p2_quick) and the port flop of ts_req_quick, each on a clk leaf and a scan chain, and removes the gates that only the cones replaced by the patch read"
