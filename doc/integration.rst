@@ -122,7 +122,7 @@ The quick-return revision adds three flops (the CONTROL bit, the port flop of
 ``ts_req_quick`` and ``u_issue.p2_quick``). Each goes in front
 of the nearest flop on its own clock leaf, in a chain that takes no other new
 flop, so the chains keep their order and differ in length by at most one.
-In run 19 the port flop joined chain 0, ``u_issue.p2_quick`` chain 6 and the
+In run 21 the port flop joined chain 0, ``u_issue.p2_quick`` chain 6 and the
 CONTROL bit chain 3, so the revision's chains 0, 3 and 6 hold 1,372, 1,373
 and 1,373 flops; chain 0 then no longer inverts and chains 3 and 6 do. The
 scan shift check passes all eight chains of both revisions.
@@ -212,15 +212,15 @@ IR drop
 -------
 
 Sign-off measures the block's own static drop at 1.90% of the supply on
-VDD (13.3 mV) and 1.45% on VSS on run 17 of the base revision, with each
+VDD (13.3 mV) and 1.45% on VSS on run 21 of the base revision, with each
 SRAM at its Liberty power plus 1.5 mW, fed over the M9 supply pins. The
 specification's limit of 3% per rail is shared with the levels above, whose
 drops add to the block's, so the top must keep its own drop to the block's
 supply pins within the 1.1% that is left.
 
 The quick-return revision takes the same drop: 1.90% (13.3 mV) on VDD and
-1.45% on VSS in run 19, the same worst points as the base, since the patch
-adds 169 cells and no load of note.
+1.45% on VSS in run 21, the same worst points as the base, since the ECO
+adds 215 cells and no load of note.
 
 Estimates
 ---------
@@ -229,4 +229,4 @@ The SRAM macros have a typical Liberty view only, which the constraints
 derate by 10%. Every figure that rests on them is an estimate: the arcs of
 the Liberty models through the SRAMs at the slow and fast corners, the
 setup and hold slack of paths that start or end at an SRAM, the block's
-power (75.8 mW of the 84.0 mW on run 17 is SRAM power) and the IR drop.
+power (75.8 mW of the 84.1 mW on run 21 is SRAM power) and the IR drop.

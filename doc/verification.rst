@@ -1250,10 +1250,11 @@ eight appends count three conflict cycles there (limit three), the class
 write's gap is seven cycles, and a join completion goes ahead of an add-work
 taken in the cycle in which it issues.
 
-The twelve runs take 60 to 63 s together in the sign-off command's bench
-check (the two function checks with the cases added for the mutants, at
-loads of about 10 and 16), against the 40 s that it asks for, so gate-level
-simulation and mutants take longer than they should. The idle check of the
+In run 21 the sign-off command timed the twelve runs at 30.6 s (base) and
+31.0 s (revision) of RTL simulation (``rtl_simulation_s``) and gave no note
+against the 40 s that it asks for. Its earlier bench checks, the two
+function checks with the cases added for the mutants at loads of about 10
+and 16, took 60 to 63 s together and gave that note. The idle check of the
 clock gates costs about 4% per cycle: the registers run took 5.5 and 5.7 s
 of CPU without ``WQM_BENCH_CHECKS`` and 5.8 s twice with it, run one after
 the other. The cases added for the mutants lengthen the directed run by

@@ -160,6 +160,14 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - 1,299 tracks on 1,270 gcell edges
      - router 260, sign-off not run
      - 26,910 um2, 49%; sign-off setup +43.1 ps at SS, hold +9.8 ps at FF
+   * - 21
+     - GDS and the ECO, ``make signoff`` of both levels with ``--record`` from a clean checkout of df97003 (the repaired RTL), SIGNOFF PASS for ``wqm`` and ``wqm_eco``
+     - +22.7 (base); +35.7 after routing (base and ECO)
+     - 0
+     - +18.0 ps at global route (base); +12.3 ps (base) and +12.1 ps, 2 hold buffers (ECO) after routing
+     - 627 tracks on 618 gcell edges at global route, cleared by the router
+     - router 260, sign-off 0 (both)
+     - 26,900 um2, 49% (base); sign-off setup +45.0 ps at SS and hold +7.8 and +6.5 ps at FF; 215 cells added by the ECO, none moved
    * - 20
      - GDS and the ECO, ``make signoff-eco`` with ``--release`` from a clean checkout of 46c5c7f, SIGNOFF PASS for ``wqm_eco`` at the release bars
      - +25.6 (base); +31.5 (ECO)
@@ -453,6 +461,18 @@ passed lock, placement, exceptions, constrained and sdc in 1,290 s (over
 CI's aim of 20 minutes on its own, at two threads on a shared machine), and
 the floorplan check passed all eight of its items with the starting
 utilization of 60.42% under the ceiling of 61%.
+Run 21 is ``make signoff TOOL_THREADS=4 SIGNOFF_FLAGS="--record -j 4"``
+from a clean checkout of commit df97003, the RTL repaired for design review
+cases D1 and D2: both levels rebuilt to GDS and both SIGNOFF PASS, with the
+own scripts passing, in 1 h 48 min; its figures are the record in
+``runs/signoff.csv`` from commit 2d4b35f (``signoff_run21.rst``). Run
+handoff-21 is ``make handoff`` on a build of the same RTL at the same
+thread count whose DEF files equal run 21's byte for byte: both revisions'
+views written, and the LEF read back with the notch free. Run ci-df97003 is
+``.ci/run`` with an empty home on a clean checkout of commit df97003: eight
+steps passed in 6 min 36 s (function 376 s, 40-class bench 152 s,
+placement 102 s, early sign-off 241 s), with bench 12 of 12, coverage 100%
+of 1,373 lines and 484 branches, and mutants 28 of 30 and 19 of 20.
 Runs function-d55ee92 and gatesim-d55ee92 check the bench of commit
 d55ee92, which adds two directed cases. The first is ``signoff run`` with
 ``--only bench,coverage,mutants`` for each revision, from a worktree equal
@@ -597,6 +617,11 @@ global-route stage. The records in this folder say what the runs decided.
        PASS. Its figures were the record in ``runs/signoff.csv`` until run
        17. The
        record lists the worst setup and hold paths and the loop of each.
+   * - Whole sign-off of df97003
+     - Run 21 lays out both revisions again from the repaired RTL (a held
+       flow row used only by a same-bank switch at issue, and MASK_HIGH) and
+       gives SIGNOFF PASS for each. Its figures replace those of runs 17
+       and 19 in ``runs/signoff.csv``.
    * - Whole sign-off of 2526a6d
      - Run 19 makes both revisions from one clean-checkout ``make signoff``
        and gives SIGNOFF PASS for each, the base at the release bars, so
