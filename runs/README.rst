@@ -160,6 +160,14 @@ a typical timing view, which every corner takes with a 10% derate instead of
      - 1,299 tracks on 1,270 gcell edges
      - router 260, sign-off not run
      - 26,910 um2, 49%; sign-off setup +43.1 ps at SS, hold +9.8 ps at FF
+   * - 22
+     - GDS and the ECO, ``make signoff`` of both levels with ``--release`` from a clean checkout of 2d4b35f (release 1.1), SIGNOFF PASS for ``wqm`` and ``wqm_eco`` at the release bars
+     - as run 21
+     - 0
+     - as run 21
+     - as run 21
+     - router 260, sign-off 0 (both)
+     - the layouts of run 21 byte for byte; record 24 of 24 (base) and 25 of 25 (ECO)
    * - 21
      - GDS and the ECO, ``make signoff`` of both levels with ``--record`` from a clean checkout of df97003 (the repaired RTL), SIGNOFF PASS for ``wqm`` and ``wqm_eco``
      - +22.7 (base); +35.7 after routing (base and ECO)
@@ -461,6 +469,12 @@ passed lock, placement, exceptions, constrained and sdc in 1,290 s (over
 CI's aim of 20 minutes on its own, at two threads on a shared machine), and
 the floorplan check passed all eight of its items with the starting
 utilization of 60.42% under the ceiling of 61%.
+Run 22 is ``make signoff TOOL_THREADS=4 SIGNOFF_FLAGS="--release -j 4"``
+from a clean checkout of commit 2d4b35f, release 1.1: both levels rebuilt
+to the layouts of run 21 and both SIGNOFF PASS at the release bars, with
+the own scripts passing, in 1 h 56 min (``signoff_run22.rst``). Run
+ci-78d1ebe is ``.ci/run`` with an empty home on a clean checkout of commit
+78d1ebe, beside run 22: eight steps passed in 7 min 57 s.
 Run 21 is ``make signoff TOOL_THREADS=4 SIGNOFF_FLAGS="--record -j 4"``
 from a clean checkout of commit df97003, the RTL repaired for design review
 cases D1 and D2: both levels rebuilt to GDS and both SIGNOFF PASS, with the
@@ -617,6 +631,9 @@ global-route stage. The records in this folder say what the runs decided.
        PASS. Its figures were the record in ``runs/signoff.csv`` until run
        17. The
        record lists the worst setup and hold paths and the loop of each.
+   * - Release bars on the repaired RTL
+     - Run 22 passes both revisions at the release bars against run 21's
+       record, so commit 2d4b35f is release 1.1.
    * - Whole sign-off of df97003
      - Run 21 lays out both revisions again from the repaired RTL (a held
        flow row used only by a same-bank switch at issue, and MASK_HIGH) and
